@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and each fault below was shown with a failing case.
+A second reading of the plan against the requirements added rows C1 to C3. The
+specification carries every fix, and the last column names the bench run or
+flow step that covers it. A run that has not passed yet is listed as open in
+the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Counting latency in valid samples lets an ``in_valid`` gap shift every
+       later symbol by one, and a FIFO primed on its level starts a cycle early
+       or late with the clock phase at reset.
+     - high
+     - One entry for every ``in_clk`` cycle with ``in_valid`` as a flag; push
+       index i - 2,000 + K with K derived; popping starts at a fixed count.
+     - bench ``+test=latency``
+   * - R2
+     - In idle the output side either reads an output macro every 22 cycles or
+       drains its FIFO and loses the fixed latency.
+     - high
+     - Written-range registers in ``outbuf``; entries outside the range are
+       pushed invalid with no macro access.
+     - bench ``+test=idle`` and ``+test=latency``; the enable-rule script on
+       the routed netlist
+   * - R3
+     - The error reaches the lanes in slot 7 or 8, so a one-symbol LMS delay
+       fails for most taps and depends on idle cycles.
+     - medium
+     - Two-symbol LMS delay for every tap, error captured in slot 0; history
+       segments two positions longer.
+     - bench compares every run bit for bit with the model; the throughput run
+       has no idle cycles and the others have some
+   * - R4
+     - Partial load with all six FFE lanes active is 62 to 76% of full load.
+     - high
+     - Partial load enables FFE lanes 2 and 3 only; ratio estimated on the
+       synthesized netlist.
+     - power script on the synthesized and routed netlists
+   * - R5
+     - A reset synchronizer on the stopped ``spi_sclk`` loses the first two
+       bits of the first frame.
+     - high
+     - No synchronizer: the frame logic is reset by ``rst_n`` or ``spi_cs_n``,
+       with a timed recovery check.
+     - bench ``+test=resets``
+   * - R6
+     - A BIST start on a random cycle can put an access next to an
+       ``A_BIST_EN`` change, and gated unit clocks stop BIST in idle.
+     - medium
+     - Datapath held in reset and ``A_MEN`` low around each change;
+       ``bist_active`` forces the macros' unit gates on.
+     - bench ``+test=bist_traffic`` and ``+test=bist_idle``
+   * - R7
+     - A scan shift into the soft-reset bit or a synchronizer clears the chain.
+     - medium
+     - In test mode every asynchronous reset comes from ``rst_n``.
+     - scan shift simulation on the final netlist
+   * - R8
+     - A read delay held to D0 +/- 384 refuses a second move in the same
+       direction although the buffers have room.
+     - medium
+     - D anywhere in [100, 1850], starting at 1,000.
+     - bench ``+test=relocation``
+   * - R9
+     - The centre region reaches 69 to 75% local density.
+     - medium
+     - Later DFE lanes and the register port move to the east band; region
+       densities reported.
+     - floorplan check in CI, placed congestion map
+   * - R10
+     - 8,600 scan flops give 0.81 mm2 of cells, so a 1,580 um core is at 55%.
+     - medium
+     - Core derived again from the netlist after scan insertion.
+     - utilization check on the placed design
+   * - C1
+     - The profile finishes about 900 symbols after the field sync, so a move
+       made at once leaves only about 35 PN511 and the PN63 symbols to train
+       262 coefficients from the centre-tap setting, and the eight-segment
+       watch then undoes a correct move.
+     - high
+     - The lag is stored and the move is made 64 entries before a later field
+       sync reaches the read point, so the centre trains on the whole sync and
+       the watch starts there.
+     - bench ``+test=relocation``
+   * - C2
+     - Sync flags stored with the samples still mark the old path after a
+       move, so the equalizer would train and flag 150 symbols off.
+     - high
+     - Training position and output flags come from a position counter at the
+       equalizer that runs on through moves; the tracker's segment start and
+       field-sync index move by the lag. Stored flags only align the counter
+       before the first field sync.
+     - bench ``+test=relocation`` (flags and training compared with the
+       model across moves)
+   * - C3
+     - Gating FFE lanes 0 and 1 in partial load also stops their history
+       segments, so lanes 2 and 3 see a frozen sample.
+     - high
+     - A lane's history segment has its own gate, open while any later lane
+       of the filter is enabled.
+     - bench ``+test=partial_load``, bit for bit with the model

@@ -1,0 +1,274 @@
+Karibib-EQ interface
+====================
+
+This is what the chip shows at its pads and through its SPI registers. The
+behaviour behind it is in the specification. All pads are 3.3 V I/O cells with
+1.2 V core logic.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - side
+     - direction
+     - clock
+     - function
+   * - ``in_sample[9:0]``
+     - west
+     - in
+     - ``in_clk`` rising
+     - timing-recovered sample, two's complement, symbol level a at 64a
+   * - ``in_valid``
+     - west
+     - in
+     - ``in_clk`` rising
+     - the sample is valid; an invalid entry still takes its place in the
+       stream
+   * - ``in_clk``
+     - west
+     - in
+     - 
+     - symbol clock, 10.762 MHz nominal, at most 10.909 MHz (one cycle of
+       ``in_clk`` for every 11 of ``clk``)
+   * - ``out_symbol[7:0]``
+     - east
+     - out
+     - ``out_clk`` rising
+     - soft symbol, two's complement, 16 per level step
+   * - ``out_seg_sync``, ``out_field_sync``
+     - east
+     - out
+     - ``out_clk`` rising
+     - first symbol of a segment, of a field (when aligned)
+   * - ``out_valid``
+     - east
+     - out
+     - ``out_clk`` rising
+     - the symbol is valid
+   * - ``out_clk``
+     - east
+     - out
+     - 
+     - ``in_clk`` forwarded; outputs change after its rising edge
+   * - ``clk``
+     - north
+     - in
+     - 
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - north
+     - in
+     - asynchronous
+     - chip reset, active low
+   * - ``lock``
+     - north
+     - out
+     - asynchronous
+     - segment sync locked and position counter aligned to a field sync
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - north
+     - in
+     - 
+     - SPI mode 0, up to 5 MHz; ``spi_sclk`` low while ``spi_cs_n`` is high
+   * - ``spi_miso``
+     - north
+     - out
+     - ``spi_sclk`` falling
+     - read data; 0 outside the data phase of a read
+   * - ``scan_en``, ``test_mode``
+     - south
+     - in
+     - 
+     - scan shift enable; test mode (0 in use)
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south
+     - in, out
+     - ``clk`` in test mode
+     - four scan chains; the outputs are 0 when ``test_mode`` is 0
+
+Timing at the pads: ``in_*`` valid from 40 ns after the ``in_clk`` edge until
+the next edge; ``out_*`` valid 42 ns before the next ``out_clk`` edge into
+10 pF; SPI inputs and ``spi_miso`` 80 ns each way against ``spi_sclk``.
+
+SPI frame
+---------
+
+A frame is 32 bits, MSB first, while ``spi_cs_n`` is low. MOSI is sampled on
+rising edges and MISO changes on falling edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - MOSI
+     - MISO
+   * - 31
+     - 1 for a read, 0 for a write
+     - 0
+   * - 30:24
+     - register address
+     - 0
+   * - 23:16
+     - ignored (time for a read to return)
+     - 0
+   * - 15:0
+     - write data
+     - read data (a read), else 0
+
+A write takes effect after the 32nd rising edge. A frame of fewer than 32 bits
+writes nothing, and bits after the 32nd are ignored. A read takes its data
+about 1 us before bit 15 leaves, so a read in the frame after a write sees the
+write. Reading an unused address returns 0, and writing one or a read-only
+register changes nothing.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4B45
+     - chip identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x000E
+     - 0 ``SOFT_RESET``, 1 ``ADAPT``, 2 ``DD``, 3 ``AUTO``
+   * - 0x02
+     - ``STEP``
+     - RW
+     - 0x00DD
+     - 3:0 ``MU_FFE``, 7:4 ``MU_DFE`` (LMS step is 2^-mu)
+   * - 0x03
+     - ``FFE_LANES``
+     - RW
+     - 0x003F
+     - 5:0 lane enables
+   * - 0x04
+     - ``DFE_LANES_LO``
+     - RW
+     - 0xFFFF
+     - DFE lane enables 15:0
+   * - 0x05
+     - ``DFE_LANES_HI``
+     - RW
+     - 0x003F
+     - DFE lane enables 21:16 (lanes that are not built read 0)
+   * - 0x06
+     - ``SYNC_THRESHOLD``
+     - RW
+     - 0x0320
+     - segment sync correlation threshold, sample units
+   * - 0x07
+     - ``FIELD_THRESHOLD``
+     - RW
+     - 0x1770
+     - field sync threshold, compared with F >>> 4
+   * - 0x08
+     - ``RELOC_MARGIN``
+     - RW
+     - 0x0002
+     - 3:0 pre-echo margin in sixteenths
+   * - 0x09
+     - ``CONV_THRESHOLD``
+     - RW
+     - 0x0100
+     - segment error threshold for a relocation
+   * - 0x0A
+     - ``RELOC_REQUEST``
+     - W
+     - 
+     - 9:0 signed lag; writing requests a relocation by it
+   * - 0x0B
+     - ``READ_DELAY``
+     - R
+     - 1000
+     - 10:0 D
+   * - 0x0C
+     - ``STATUS``
+     - R
+     - 0
+     - 0 ``SEG_LOCK``, 1 ``FIELD_SEEN``, 2 ``ALIGNED``, 3 ``PRE_ECHO``,
+       4 ``RELOC_BUSY``, 5 ``REFUSED``, 6 ``RESTORED``, 7 ``DONE``,
+       8 ``PROFILE_BUSY``, 9 ``BIST_BUSY``, 10 ``BIST_DONE``, 11 ``BIST_PASS``
+   * - 0x0D
+     - ``PEAK_LAG``
+     - R
+     - 0
+     - 9:0 signed lag of the last profile's pre-echo peak
+   * - 0x0E
+     - ``PEAK_MAGNITUDE``
+     - R
+     - 0
+     - P at the peak
+   * - 0x0F
+     - ``MAIN_MAGNITUDE``
+     - R
+     - 0
+     - P(0)
+   * - 0x10
+     - ``SEGMENT_ERROR``
+     - R
+     - 0
+     - the last segment's error energy >>> 16, during a relocation watch
+   * - 0x11
+     - ``PROFILE_ADDRESS``
+     - RW
+     - 0
+     - 8:0 profile macro address (lag + 384)
+   * - 0x12
+     - ``PROFILE_DATA``
+     - R
+     - 
+     - profile macro word at ``PROFILE_ADDRESS``
+   * - 0x13
+     - ``BIST_CONTROL``
+     - RW
+     - 0
+     - write bit 0 to start; reads 8 ``BUSY``, 9 ``DONE``, 15:10 zero; the
+       pass bits are in ``BIST_RESULT``
+   * - 0x14
+     - ``BIST_RESULT``
+     - R
+     - 0
+     - 7:0 pass bit of each macro (0 to 3 input, 4 profile, 5 save, 6 and 7
+       output)
+
+``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
+cleared by the next one. ``BIST_DONE`` and the pass bits stay until the next
+start or reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``RELOC_REQUEST`` written while a relocation is in progress
+     - refused (``REFUSED`` set); the running one goes on
+   * - ``RELOC_REQUEST`` in the same cycle as an automatic request
+     - the SPI request is taken, the automatic one is dropped
+   * - ``BIST_CONTROL`` start while BIST runs
+     - ignored
+   * - ``CONTROL.SOFT_RESET`` written during BIST
+     - the datapath stays in reset until both end; BIST goes on
+   * - a register write in the same cycle as a hardware status change
+     - status bits are read-only, so the order is free
+   * - ``PROFILE_DATA`` read while a profile writes the macro
+     - the profile write goes first, the read waits one cycle; the value may be
+       from either profile
+   * - SPI frame while ``rst_n`` is low
+     - ignored whole

@@ -1,0 +1,592 @@
+Karibib-EQ specification
+========================
+
+Karibib-EQ is an ATSC 8-VSB adaptive equalizer on one IHP SG13G2 die. It takes
+timing-recovered samples from a front end, removes multipath with a 64-tap
+feedforward filter (FFE) and a 198-tap decision-feedback filter (DFE), and hands
+soft symbols to a trellis and Reed-Solomon decoder. When a pre-echo grows
+stronger than the main path, the main tap is moved onto it, and the pad-to-pad
+latency stays at exactly 2,000 symbols.
+
+The ports, the SPI frame and the register map are in the interface
+specification. This document gives the behaviour behind them, every number the
+reference model needs, and the structure of the core. Figures that come from a
+run name the run.
+
+Data flow
+---------
+
+Every ``in_clk`` cycle carries one entry through the chip, whether ``in_valid``
+is high or not. The entries of the input stream are numbered from 0, starting
+with the first ``in_clk`` edge after the ``in_clk`` side leaves reset. This
+number is the *index* of the entry. Indices are kept modulo 65,536.
+
+#. ``in_port`` captures ``in_sample`` and ``in_valid`` on the rising edge of
+   ``in_clk`` and passes each entry through an 8-entry Gray-pointer FIFO into
+   the ``clk`` domain.
+#. ``inbuf`` writes the entries, two to a word, into four 512x32 macros that
+   hold the last 4,096 entries. ``sync_prof`` watches the same entries as they
+   are written.
+#. The equalizer reads one entry for every entry written, at a read delay D
+   behind the write index, and decides one symbol every 11 ``clk`` cycles.
+#. ``outbuf`` writes each decision into two 512x32 macros at the index of its
+   main-path sample, and reads them back in index order into an output FIFO
+   towards ``in_clk``. The output registers launch the entry of index i on the
+   ``in_clk`` edge that captures index i + 2,000.
+
+Sample format
+-------------
+
+``in_sample`` is a 10-bit two's complement number. The front end removes the
+pilot and scales the eight symbol levels to -448, -320, -192, -64, 64, 192,
+320 and 448, so that level a (odd, -7 to 7) has the value 64a. A symbol level is
+kept as its odd integer a in 4-bit two's complement.
+
+An entry with ``in_valid`` low is processed as the sample 0, its error never
+updates a coefficient, and its flag becomes ``out_valid`` 2,000 cycles later.
+
+Stored input word
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 9:0, 25:16
+     - sample of the even, odd index
+   * - 10, 26
+     - ``in_valid`` of that entry
+   * - 11, 27
+     - segment sync flag: the entry is the first symbol of a segment on the
+       tracked path (set by ``sync_prof`` at write time)
+   * - 15:12, 31:28
+     - zero
+
+Word address = index[11:1]; macro = index[11:10], row = index[9:1]. The word
+is written once, after its odd entry arrives.
+
+Symbol schedule
+---------------
+
+The symbol sequencer starts a symbol when the equalizer runs and an entry has
+arrived that it has not yet served. A symbol takes exactly 11 cycles, slots 0 to
+10. A new symbol may start in the cycle after slot 10, so the sequencer keeps
+up with entries that arrive every 11 cycles or slower. The cycles between two
+symbols are idle cycles, and the results below do not depend on their number.
+
+Symbol m reads the entry at the read index r(m) = w(m) - D, where w(m) is the
+index of the entry that started it. The symbol decided in symbol m is the
+*centre entry* c(m) = r(m) - 32.
+
+Feedforward filter
+~~~~~~~~~~~~~~~~~~
+
+The FFE history g[0..65] holds samples. At the start of symbol m it shifts by
+one and g[0] takes the sample of entry r(m) (0 if its valid flag is low), so
+that g[p] = x[r(m) - p] while the entries are read in sequence. Lane l
+(0 to 5) holds taps k = 11l to 11l + 10 (lane 5 holds taps 55 to 63) and
+positions 11l to 11l + 12 of the history. Tap k multiplies g[k], and its LMS
+regressor is g[k + 2], the sample that tap k saw in symbol m - 2.
+
+Decision-feedback filter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The DFE history h[0..] holds symbol levels. Lane l (0 to ``DFE_LANES`` - 1)
+holds taps k = 11l + 1 to 11l + 11. In slot 8 of symbol m the history shifts
+by one and h[0] takes the reference ref(m - 1) (defined under *Slicer and
+error*). So in slots 0 to 7 of symbol m, h[p] = ref(m - 2 - p), and in slots 8
+to 10, h[p] = ref(m - 1 - p).
+
+Lane l works on local tap j = 10 - t in slot t (oldest first), global tap
+k = 11l + 1 + j:
+
+* product operand: ref(m - k), which is h[k - 2] in slots 0 to 7 and h[k - 1]
+  in slots 8 to 10;
+* LMS regressor: ref(m - 2 - k), which is h[k] in slots 0 to 7 and h[k + 1]
+  in slots 8 to 10.
+
+So lane l reads history positions 11l to 11l + 12. Only the first DFE lane
+waits for the newest reference: its tap 1 product is the last product of the
+symbol.
+
+The FFE lanes use the same order (local tap 10 - t in slot t) and one
+pipeline stage more, since nothing in the loop waits for them.
+
+Filter arithmetic
+~~~~~~~~~~~~~~~~~
+
+All numbers are two's complement. ``>>>`` is an arithmetic shift (floor).
+``sat_n`` clamps to the n-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - definition
+   * - coefficient c_k
+     - 16
+     - 1.0 = 16,384
+   * - FFE product
+     - 26
+     - c_k * g[k]
+   * - DFE product
+     - 26
+     - (c_k * a) * 64, a = ref(m - k)
+   * - lane accumulator
+     - 30
+     - sum of the lane's 11 products (9 in FFE lane 5)
+   * - lane sum
+     - 20
+     - accumulator >>> 10
+   * - total
+     - 25
+     - sum of the sums of all enabled lanes (a disabled lane gives 0)
+   * - y (soft value)
+     - 14
+     - sat_14(total >>> 2); 4 units per sample LSB
+   * - ``out_symbol``
+     - 8
+     - sat_8(y >>> 4)
+
+Every product of symbol m uses the coefficients as they were at the start of
+symbol m. The LMS update of a tap is written after that tap's product has read
+it, in the same symbol.
+
+Slicer and error
+~~~~~~~~~~~~~~~~
+
+* Decision: a(m) = clamp(2 * (y >>> 9) + 1, -7, 7).
+* Reference: ref(m) is the known symbol of the centre entry when the
+  equalizer is aligned and the position is a known one (see *Position
+  counter*); otherwise ref(m) = a(m). The reference, not the decision, enters
+  the DFE history.
+* Error: e(m) = sat_12(256 * ref(m) - y), in y units.
+* The error may adapt (e_ok(m) = 1) when ``CONTROL.ADAPT`` is 1, the centre
+  entry is valid, no relocation holds LMS, and either the reference is a known
+  symbol or ``CONTROL.DD`` is 1.
+
+LMS update
+~~~~~~~~~~
+
+The error of symbol m - 2 updates every tap of every enabled lane during symbol
+m, with the regressor that the tap saw in symbol m - 2 (two-symbol delay):
+
+.. code-block:: text
+
+   u      = e(m-2) * v              v = g[k+2] (FFE) or 64 * ref(m-2-k) (DFE)
+   delta  = (u + 2^(mu-1)) >>> mu   mu = STEP.MU_FFE or STEP.MU_DFE; no rounding term when mu = 0
+   c_k    = sat_16(c_k + delta)     only if e_ok(m-2) = 1
+
+The delay is two symbols for every tap, whatever the idle cycles between
+symbols. The error of symbol m - 1 reaches the lanes in slot 7 of symbol m at
+the latest, so in slot 0 of symbol m every lane takes the error of symbol
+m - 2 and holds it for the whole symbol.
+
+Centre-tap setting: c_32 = 16,384 and every other coefficient 0. The
+coefficients take it at reset, at a soft reset, when the tracker loses lock, and
+at a relocation move.
+
+Lane enables
+~~~~~~~~~~~~
+
+``FFE_LANES`` and ``DFE_LANES`` enable lanes. A disabled lane contributes 0 to
+the total, and its coefficients hold. A lane's history segment still shifts if
+any later lane of its filter is enabled, because the later lanes take their
+samples through it. Otherwise it holds. The partial-load setting is FFE lanes 2
+and 3 (taps 22 to 43, around the centre tap 32) and DFE lanes 0 to 5.
+
+One-symbol loop
+~~~~~~~~~~~~~~~
+
+From the tap 1 product of symbol m to the new reference in every lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle after the product (slot 10 of m)
+   * - tap 1 product into the lane accumulator
+     - 0
+   * - lane sum registered at the lane's edge
+     - 1
+   * - combiner adder tree, three register levels
+     - 2 to 4
+   * - slicer and error registered
+     - 5
+   * - broadcast, first level, then one register for each group of six lanes
+     - 6 and 7
+   * - first use (slot 8 history shift of symbol m + 1 at the earliest)
+     - 9
+
+This leaves one slot spare before the shift in slot 8 and three before the
+tap 1 product of symbol m + 1.
+
+Position counter
+----------------
+
+A counter at the equalizer gives the position of the centre entry in its
+field: segment 0 to 312 and symbol 0 to 831. It advances once a symbol and runs
+on unchanged through relocations and restores, because a move changes which
+entry holds the next symbol, not the symbol's place in the field.
+
+* Segment alignment: while not aligned, when the equalizer reads an entry whose
+  segment sync flag is set, the symbol count is set to 800 (that entry becomes
+  the centre 32 symbols later, at symbol 0).
+* Field alignment: when the centre index equals the latest field-sync index
+  from ``sync_prof``, the counter is set to segment 0, symbol 0, and the
+  equalizer is *aligned*. This is repeated at every field sync.
+* Losing segment lock clears both alignments.
+
+Known symbols, when aligned: symbols 0 to 3 of every segment are the segment
+sync (+5, -5, -5, +5), and symbols 4 to 514 of segment 0 are PN511 bits 0 to
+510, bit 1 as +5 and bit 0 as -5.
+
+PN511 is the sequence with b[0..8] = 0, 0, 0, 0, 0, 0, 0, 1, 0 and
+b[n + 9] = b[n + 7] xor b[n + 6] xor b[n + 4] xor b[n + 3] xor b[n + 1] xor b[n]
+(generator x^9 + x^7 + x^6 + x^4 + x^3 + x + 1).
+
+``out_seg_sync`` is 1 with the decision of symbol 0 of a segment, and
+``out_field_sync`` with symbol 0 of segment 0, both only when aligned.
+
+Sync profiler
+-------------
+
+``sync_prof`` runs on the entries as they are written, so it works at any D.
+
+Segment sync tracker
+~~~~~~~~~~~~~~~~~~~~
+
+For an entry index i, s(i) = x[i] - x[i+1] - x[i+2] + x[i+3], computed when
+entry i + 3 is written (invalid entries count as 0).
+
+* Search: entries are taken in windows of 832 start indices. In each window the
+  first index with the largest s is the candidate. If the candidate has
+  s >= ``SYNC_THRESHOLD`` and lies exactly 832 after the previous window's
+  candidate, the tracker locks with that index as a segment start.
+* Locked: every 832 indices the expected start is hit if s >= ``SYNC_THRESHOLD``
+  and missed otherwise. Eight misses in a row lose the lock, and a new search
+  window starts with the next index.
+* While locked, the segment sync flag is written with every expected start.
+
+Field sync detection
+~~~~~~~~~~~~~~~~~~~~
+
+While locked, F = sum over n = 0..510 of (2 b[n] - 1) * x[i + 4 + n] is formed
+for each segment start i. If F >>> 4 >= ``FIELD_THRESHOLD`` when entry
+i + 514 is written, i is the new field-sync index. Any segment can carry a
+field sync, and no field length is assumed.
+
+Channel profile
+~~~~~~~~~~~~~~~
+
+After each field-sync index W, if no profile is running and the equalizer runs,
+the profiler correlates the buffered window against PN511 at the 512 lags
+l = -384 to +127:
+
+.. code-block:: text
+
+   P(l) = min(|sum over n = 0..510 of (2 b[n] - 1) * x[W + 4 + n + l]| >>> 2, 65535)
+
+It works 16 lags a pass, two entries a cycle, in cycles when the input macros
+are not written or read by the equalizer, and writes P(l) to the profile macro
+at address l + 384. The peak is the first largest P(l) over l = -384 to -1.
+A pre-echo is flagged when 16 * P(peak) > (16 + ``RELOC_MARGIN``) * P(0).
+A flag with ``CONTROL.AUTO`` set requests a relocation by the peak's lag.
+The entries used must still be in the buffer: the last profile read comes
+before index W - 380 is overwritten (see *Sizes and margins*).
+
+Relocation
+----------
+
+A relocation by lag L (negative for a pre-echo) makes entry c + L the centre for
+the symbol that entry c held, so D becomes D - L.
+
+#. Request: from the profiler (``CONTROL.AUTO``) or from ``RELOC_REQUEST``. It is
+   refused, and ``STATUS.REFUSED`` set, if D - L lies outside [100, 1850], if L
+   is 0 or outside [-384, 384], or if a relocation is already in progress.
+#. Save: with LMS held, the 264 coefficient registers are copied into the save
+   macro at address 16 * lane + tap (FFE lanes 0 to 5, then DFE lanes).
+#. Wait for a field-sync index W detected after the save. The move happens when
+   the read index reaches W + L - 64. If that index has already passed, the
+   next field sync is used.
+#. Move: the read index jumps by L, the coefficients take the centre-tap
+   setting, LMS runs, and the tracker's segment start and field-sync index
+   move by L. The centre reaches the field sync 96 symbols later and trains on
+   its 515 known symbols.
+#. Watch: from the field sync on, the squared error of every symbol of a
+   segment is summed (32 bits, saturating). At the end of each segment,
+   ``SEGMENT_ERROR`` takes the sum >>> 16. If it is below ``CONV_THRESHOLD``
+   within eight segments, the relocation is done (``STATUS.DONE``).
+#. Restore: otherwise, after the eighth segment, LMS is held, the saved
+   coefficients are written back, and the read index, the tracker and the
+   field-sync index move back by -L at once (``STATUS.RESTORED``).
+
+What the outputs show: each entry carries the last decision written for its
+index. A move by L < 0 rewrites the |L| entries before it with decisions of
+the new path, so |L| symbols of the old path never leave the chip. A move by
+L > 0 skips L indices, and their entries leave with ``out_valid`` low. During
+the 96 symbols before the field sync, the decisions come from the centre-tap
+setting.
+
+Fixed latency
+-------------
+
+The output registers launch entry i on the ``in_clk`` edge that captures
+entry i + 2,000, so every valid sample leaves exactly 2,000 ``in_clk`` cycles
+after it entered, for any D and across relocations.
+
+The ``clk`` side pushes entry i - 2,000 + K into the output FIFO when entry i
+arrives from the input FIFO, and the ``in_clk`` side pops one entry every cycle
+from edge K on. K counts the ``in_clk`` cycles of capture, both crossings and
+launch, plus a margin of two, and is derived under *Sizes and margins*. Popping
+starts at a fixed count, never on the FIFO level, so the latency is the same
+after every reset, whatever the clock phase.
+
+``outbuf`` pushes an entry with ``out_valid`` low and without a macro read when
+the equalizer has not written it since it last started running, or wrote it
+2,048 or more indices ago. Skipped entries (a move by L > 0) are overwritten
+with invalid entries in free cycles of the output macros. So in idle the push
+side runs, and the output macros stay disabled.
+
+Stored output entry: bits 7:0 the soft symbol, bit 8 segment sync, bit 9 field
+sync, bit 10 valid, two entries a word (index[0] selects the half).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what it keeps
+   * - ``rst_n`` low
+     - everything: ``clk`` and ``in_clk`` sides (each through its own
+       synchronizer), the SPI frame logic and the register file
+     - nothing
+   * - ``CONTROL.SOFT_RESET`` = 1
+     - the datapath on both clock sides: FIFOs, buffers' pointers, tracker,
+       profiler, equalizer (centre-tap setting), relocation, output side. The
+       index restarts at 0 when it is cleared
+     - the register file and the SPI port
+   * - ``spi_cs_n`` high
+     - the SPI frame logic (bit counter, shift register)
+     - everything else, and a request already handed to the ``clk`` side
+   * - BIST run
+     - the datapath, as a soft reset, from one cycle before ``A_BIST_EN`` rises
+       to one cycle after it falls
+     - the register file and the SPI port
+
+No port accepts a transfer while the logic behind it is in reset. The input port
+ignores entries until the ``in_clk`` side leaves reset, and the output pads
+show ``out_valid`` = 0 and zero data until entry K is popped. An SPI frame
+started while ``rst_n`` is low is ignored whole. ``spi_cs_n`` must fall at
+least 100 ns before the first rising edge of ``spi_sclk`` (a timed recovery
+check). With ``test_mode`` = 1 every asynchronous reset in the core comes
+straight from ``rst_n``, bypassing the synchronizers and the soft-reset bit,
+so a scan shift cannot clear a chain.
+
+Memory BIST
+-----------
+
+``BIST_CONTROL.START`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) with solid backgrounds on all eight macros at once through
+their BIST ports, on ``clk``. A run takes 5,124 cycles plus 4 for the
+hand-over, and every macro has its own pass bit. The datapath is held in reset
+as above, every wrapper's ``A_MEN`` is 0 from one cycle before ``A_BIST_EN``
+rises to one cycle after it falls, and the unit clock gates of macros are
+forced on, so BIST runs the same from traffic or from idle. After BIST the
+datapath restarts as after a soft reset.
+
+Clock gating
+------------
+
+One gate for each unit sits near the root of the ``clk`` tree, one for each
+lane below its unit gate, and coefficient and history registers have their own
+gates below the lane gate, since each loads once a symbol. Every gate is a
+``clock_gate`` wrapper around the kit's gate with a test enable, which
+``test_mode`` forces on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - clocked
+   * - idle (no signal)
+     - input capture and FIFO, ``inbuf`` write side, tracker (once a symbol),
+       ``outbuf`` push side, register file on access
+   * - partial load
+     - as idle, plus the equalizer with FFE lanes 2 and 3 and DFE lanes 0 to 5,
+       and the history segments of FFE lanes 0 and 1
+   * - full load
+     - everything
+
+SRAM enables
+------------
+
+A wrapper asserts ``A_MEN`` only in a cycle that accesses its macro, and ties
+``A_DLY`` to 1. In idle only the input macro being written is enabled.
+
+Clocking and modes
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - registers
+   * - ``clk``
+     - 8.333 ns (40 ns in ``shift``)
+     - north pad
+     - all core logic and all SRAMs
+   * - ``in_clk``
+     - 92.9 ns
+     - west pad, through a test-mode clock mux
+     - input capture, FIFO write side, output FIFO read side and launch
+   * - ``out_clk``
+     - as ``in_clk``
+     - generated on the ``out_clk`` port from the ``in_clk`` tree root
+     - none (forwarded with the outputs)
+   * - ``spi_sclk``
+     - 200 ns
+     - north pad, through a test-mode clock mux
+     - SPI frame logic and its hand-over registers
+
+The clocks are asynchronous to each other. Data crosses between them only
+through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
+through two-flop synchronizers (``spi_regs``) and reset synchronizers
+(``clk_rst``). The SPI read data is held for over a microsecond by the
+handshake before the frame logic shifts it out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held by case analysis
+     - timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - every clock as above
+   * - ``shift``
+     - ``test_mode`` = 1
+     - ``clk`` at 40 ns alone; the test muxes put the ``in_clk`` and
+       ``spi_sclk`` registers on it; ``scan_en`` free, so shift and capture
+       are both timed
+   * - ``bist``
+     - as ``func``, and the BIST enable register at 1
+     - the SRAM BIST ports at 120 MHz
+
+Sizes and margins
+-----------------
+
+* Input buffer: 4,096 entries. The equalizer's read index must stay behind the
+  write index with D >= 100, and the profile of a field sync at W reads entries
+  from W - 380 to W + 1,157. The profile takes at most 10,000 cycles (900
+  entries at 11.15 cycles each) after W + 642, so its last read is before
+  W + 1,550, while W - 380 is overwritten at W + 3,716.
+* Output buffer: 2,048 entries. The decision for centre index c is written
+  about 33 entries after c is read, that is at w = c + 32 + D + 2, and pushed
+  when w = c + 2,000 - K. So D <= 2,000 - K - 34 - 96 (the margin of a move)
+  = 1,862 for K = 8, and we use 1,850.
+* D starts at 1,000 after every reset.
+* K = 8: capture 1, input crossing up to 1 (three ``clk`` cycles), output-side
+  read and push under 1, output crossing 2, launch 1, margin 2. The output
+  FIFO has 16 entries.
+
+Unit interfaces
+---------------
+
+``eq_core`` instantiates the units, and its port connections are the unit
+boundaries. Every unit runs on ``clk`` (``in_port`` and ``outbuf`` also on the
+``in_clk`` tree root, ``spi_regs`` on the SPI clock root), owns its unit clock
+gate and the gates below it, and resets asynchronously on the reset it is given.
+A *strobe* is high for one ``clk`` cycle. Indices are 16-bit entry indices
+unless the width says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``entry_valid``, ``entry_sample``, ``entry_flag``, ``entry_index``
+     - ``in_port``, all
+     - strobe with the next entry from the input FIFO (sample, ``in_valid``,
+       index); at most one every 8 cycles
+   * - ``seg_flag``
+     - ``sync_prof``, ``inbuf``
+     - combinational, in the cycle of ``entry_valid``: this entry is an
+       expected segment start of the locked tracker
+   * - ``eq_read_request``, ``eq_read_index[11:0]``
+     - equalizer, ``inbuf``
+     - read the entry at buffer index; the equalizer never requests twice in
+       three cycles
+   * - ``eq_read_data[11:0]``, ``eq_read_ready``
+     - ``inbuf``, equalizer
+     - {seg flag, valid, sample}, with a strobe exactly three cycles after
+       the request
+   * - ``prof_read_request``, ``prof_read_word[10:0]``, ``prof_read_grant``
+     - ``sync_prof``, ``inbuf``
+     - word read request, served when ``prof_read_grant`` is high in the same
+       cycle (the write and the equalizer come first)
+   * - ``prof_read_data[31:0]``, ``prof_read_ready``
+     - ``inbuf``, ``sync_prof``
+     - the word, three cycles after the granted request
+   * - ``seg_lock``
+     - ``sync_prof``, all
+     - the tracker is locked
+   * - ``field_index``, ``field_strobe``, ``field_seen``
+     - ``sync_prof``
+     - latest field-sync index (on the tracked path), strobe when a new one is
+       found, and a field sync found since lock
+   * - ``eq_running``
+     - equalizer
+     - the equalizer runs: ``seg_lock`` is high and at least D + 64 entries
+       have been written since reset; it falls at once when lock is lost
+   * - ``read_delay[10:0]``, ``read_index``
+     - equalizer, ``reloc_ctrl``
+     - D, and the read index of the latest symbol
+   * - ``move_strobe``, ``move_lag[9:0]``
+     - ``reloc_ctrl``, equalizer and ``sync_prof``
+     - move by the signed lag now: the read index jumps, D becomes D - lag, the
+       tracker's expected segment start and the field-sync index move by lag.
+       ``coef_reset`` comes in the same cycle for a move and not for a restore
+   * - ``lms_hold``, ``coef_reset``
+     - ``reloc_ctrl``, equalizer
+     - hold every coefficient; take the centre-tap setting (strobe)
+   * - ``coef_lane[4:0]``, ``coef_tap[3:0]``, ``coef_write``,
+       ``coef_write_data``, ``coef_read_data``
+     - ``reloc_ctrl``, equalizer
+     - coefficient access while ``lms_hold`` is high. Lanes 0 to 5 are the FFE
+       lanes, 6 on the DFE lanes. ``coef_read_data`` shows the addressed
+       register two cycles after the address. A write strobe loads it
+   * - ``error_strobe``, ``symbol_error[11:0]``, ``error_valid``
+     - equalizer, ``reloc_ctrl``
+     - the error of each symbol, with ``error_valid`` = valid centre entry
+   * - ``segment_end``, ``field_start``
+     - equalizer, ``reloc_ctrl``
+     - with the error strobe of symbol 831 of a segment, and of symbol 0 of
+       segment 0 (aligned only)
+   * - ``dec_write``, ``dec_index``, ``dec_entry[10:0]``
+     - equalizer, ``outbuf``
+     - write the output entry {valid, field sync, segment sync, symbol} at the
+       centre index; one every 8 cycles at most
+   * - ``aligned``
+     - equalizer
+     - the position counter is aligned to a field sync
+   * - ``bist_*``
+     - ``mbist``, every wrapper
+     - the shared BIST bus (see ``sram_wrapper``); ``bist_active`` forces on
+       the unit gates of macros; ``bist_fail`` comes back from each macro:
+       0 to 3 input, 4 profile, 5 save, 6 and 7 output
+   * - register fields
+     - ``spi_regs``
+     - as the interface specification lists them; ``reloc_request`` and
+       ``bist_start`` are strobes
+   * - ``profile_read_*``
+     - ``spi_regs``, ``sync_prof``
+     - read the profile macro at an address; ready strobe with the data
