@@ -163,13 +163,14 @@ Registers
    * - 0x05
      - ``DFE_LANES_HI``
      - RW
-     - 0x003F
-     - DFE lane enables 21:16 (lanes that are not built read 0)
+     - built lanes
+     - DFE lane enables 21:16; lanes that are not built read 0 (0x0003 at
+       18 lanes)
    * - 0x06
      - ``SYNC_THRESHOLD``
      - RW
-     - 0x0320
-     - segment sync correlation threshold, sample units
+     - 0x0480
+     - segment sync candidate threshold T, sample units
    * - 0x07
      - ``FIELD_THRESHOLD``
      - RW
@@ -268,7 +269,8 @@ Requests that meet
    * - a register write in the same cycle as a hardware status change
      - status bits are read-only, so the order is free
    * - ``PROFILE_DATA`` read while a profile writes the macro
-     - the profile write goes first, the read waits one cycle; the value may be
-       from either profile
+     - the profile goes first, and the read waits for the first free cycle
+       (at most 16); the value may be from either profile
    * - SPI frame while ``rst_n`` is low
-     - ignored whole
+     - ignored; if ``rst_n`` rises inside the frame, only the bits after the
+       release are counted, so a 32-bit frame writes nothing

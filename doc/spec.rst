@@ -261,13 +261,19 @@ Segment sync tracker
 For an entry index i, s(i) = x[i] - x[i+1] - x[i+2] + x[i+3], computed when
 entry i + 3 is written (invalid entries count as 0).
 
-* Search: entries are taken in windows of 832 start indices. In each window the
-  first index with the largest s is the candidate. If the candidate has
-  s >= ``SYNC_THRESHOLD`` and lies exactly 832 after the previous window's
-  candidate, the tracker locks with that index as a segment start.
-* Locked: every 832 indices the expected start is hit if s >= ``SYNC_THRESHOLD``
-  and missed otherwise. Eight misses in a row lose the lock, and a new search
-  window starts with the next index.
+A single value of s does not tell the sync from random data (a data position
+passes 1,152 about 26 times a segment), so a start is confirmed over four
+segments before the tracker locks. T is ``SYNC_THRESHOLD`` and T_c = 3T >>> 2.
+
+* Search: 16 candidate slots each hold an expected start index and a hit count.
+  When s(i) is formed and a slot expects i, the slot counts a hit if
+  s(i) >= T_c, then expects i + 832, and is freed otherwise. At four hits the tracker locks with i as
+  a segment start, and every slot is freed. When no slot expects i,
+  s(i) >= T and a slot is free, the lowest free slot takes i + 832 with one
+  hit.
+* Locked: every 832 indices the expected start is hit if s >= T_c and missed
+  otherwise. Eight misses in a row lose the lock, and the search starts again
+  with every slot free.
 * While locked, the segment sync flag is written with every expected start.
 
 Field sync detection
@@ -304,18 +310,21 @@ A relocation by lag L (negative for a pre-echo) makes entry c + L the centre for
 the symbol that entry c held, so D becomes D - L.
 
 #. Request: from the profiler (``CONTROL.AUTO``) or from ``RELOC_REQUEST``. It is
-   refused, and ``STATUS.REFUSED`` set, if D - L lies outside [100, 1850], if L
-   is 0 or outside [-384, 384], or if a relocation is already in progress.
+   refused, and ``STATUS.REFUSED`` set, if D - L lies outside [100, 1850], if
+   D < 600, if L is 0 or outside [-384, 384], or if a relocation is already in
+   progress.
 #. Save: with LMS held, the 264 coefficient registers are copied into the save
    macro at address 16 * lane + tap (FFE lanes 0 to 5, then DFE lanes).
 #. Wait for a field-sync index W detected after the save. The move happens when
-   the read index reaches W + L - 64. If that index has already passed, the
-   next field sync is used.
+   the read index reaches W - 64, and the jump puts it at W + L - 64, 64
+   entries ahead of the new path's field sync. If W - 64 has already passed,
+   the next field sync is used. A field sync is found when entry W + 514 is
+   written, so a request is refused while D < 600.
 #. Move: the read index jumps by L, the coefficients take the centre-tap
    setting, LMS runs, and the tracker's segment start and field-sync index
    move by L. The centre reaches the field sync 96 symbols later and trains on
    its 515 known symbols.
-#. Watch: from the field sync on, the squared error of every symbol of a
+#. Watch: from the field sync on, the squared error of every valid symbol of a
    segment is summed (32 bits, saturating). At the end of each segment,
    ``SEGMENT_ERROR`` takes the sum >>> 16. If it is below ``CONV_THRESHOLD``
    within eight segments, the relocation is done (``STATUS.DONE``).
@@ -382,7 +391,8 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. The input port
 ignores entries until the ``in_clk`` side leaves reset, and the output pads
 show ``out_valid`` = 0 and zero data until entry K is popped. An SPI frame
-started while ``rst_n`` is low is ignored whole. ``spi_cs_n`` must fall at
+started while ``rst_n`` is low counts only the bits after the release, so
+it writes nothing. ``spi_cs_n`` must fall at
 least 100 ns before the first rising edge of ``spi_sclk`` (a timed recovery
 check). With ``test_mode`` = 1 every asynchronous reset in the core comes
 straight from ``rst_n``, bypassing the synchronizers and the soft-reset bit,
@@ -407,7 +417,8 @@ One gate for each unit sits near the root of the ``clk`` tree, one for each
 lane below its unit gate, and coefficient and history registers have their own
 gates below the lane gate, since each loads once a symbol. Every gate is a
 ``clock_gate`` wrapper around the kit's gate with a test enable, which
-``test_mode`` forces on.
+``test_mode`` forces on. The reset of the gate's domain forces it on too, so
+every register behind it resets on a running clock.
 
 .. list-table::
    :header-rows: 1
@@ -485,17 +496,20 @@ Sizes and margins
 
 * Input buffer: 4,096 entries. The equalizer's read index must stay behind the
   write index with D >= 100, and the profile of a field sync at W reads entries
-  from W - 380 to W + 1,157. The profile takes at most 10,000 cycles (900
+  from W - 380 to W + 1,157. The profile takes about 10,200 cycles (915
   entries at 11.15 cycles each) after W + 642, so its last read is before
-  W + 1,550, while W - 380 is overwritten at W + 3,716.
+  W + 1,560, while W - 380 is overwritten at W + 3,716.
 * Output buffer: 2,048 entries. The decision for centre index c is written
   about 33 entries after c is read, that is at w = c + 32 + D + 2, and pushed
   when w = c + 2,000 - K. So D <= 2,000 - K - 34 - 96 (the margin of a move)
   = 1,862 for K = 8, and we use 1,850.
 * D starts at 1,000 after every reset.
-* K = 8: capture 1, input crossing up to 1 (three ``clk`` cycles), output-side
-  read and push under 1, output crossing 2, launch 1, margin 2. The output
-  FIFO has 16 entries.
+* K = 8. Entry i is captured into an input FIFO slot at ``in_clk`` edge i,
+  reaches the ``clk`` side at most four ``clk`` cycles later, and its output
+  entry is in the output FIFO six cycles after that, within 10 ``clk`` cycles
+  (under one ``in_clk`` cycle). Two ``in_clk`` flops carry the write pointer
+  across, and the pop at edge i + 3 is the earliest that always holds. K = 8
+  leaves five cycles of margin. The output FIFO has 16 entries.
 
 Unit interfaces
 ---------------

@@ -290,7 +290,9 @@ module eq_core #(
     wire        reloc_done;
     wire [15:0] segment_error;
 
-    reloc_ctrl u_reloc (
+    reloc_ctrl #(
+        .DFE_LANES (DFE_LANES)
+    ) u_reloc (
         .clk               (clk),
         .rst_n             (dp_rst_n),
         .test_mode         (test_mode),
@@ -364,7 +366,9 @@ module eq_core #(
     );
 
     // SPI REGISTER PORT
-    spi_regs u_spi (
+    spi_regs #(
+        .DFE_LANES (DFE_LANES)
+    ) u_spi (
         .spi_clk              (spi_clk_root),
         .spi_rst_n            (spi_rst_n),
         .spi_mosi             (spi_mosi),

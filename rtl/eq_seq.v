@@ -1,0 +1,543 @@
+// Symbol sequencer: starts symbols, reads the input buffer, keeps the field position and steps the lanes.
+module eq_seq #(
+    parameter DFE_LANES = 18
+) (
+    input  wire                      clk,
+    input  wire                      rst_n,
+    input  wire                      test_mode,
+
+    // ENTRIES AND TRACKER
+    input  wire                      entry_valid,
+    input  wire [15:0]               entry_index,
+    input  wire                      seg_lock,
+    input  wire [15:0]               field_index,
+    input  wire                      field_strobe,
+    output wire                      eq_running,
+    output wire                      aligned,
+
+    // INPUT BUFFER
+    output wire                      eq_read_request,
+    output wire [11:0]               eq_read_index,
+    input  wire [11:0]               eq_read_data,
+    input  wire                      eq_read_ready,
+
+    // SETTINGS
+    input  wire                      adapt,
+    input  wire                      dd_enable,
+    input  wire [5:0]                ffe_lanes,
+    input  wire [DFE_LANES-1:0]      dfe_lanes,
+
+    // RELOCATION
+    input  wire                      move_strobe,
+    input  wire [9:0]                move_lag,
+    input  wire                      lms_hold,
+    input  wire                      coef_reset,
+    input  wire [4:0]                coef_lane,
+    input  wire [3:0]                coef_tap,
+    input  wire                      coef_write,
+    input  wire [15:0]               coef_write_data,
+    output reg  [15:0]               coef_read_data,
+    output wire [10:0]               read_delay,
+    output reg  [15:0]               read_index,
+
+    // DECISION AND ERROR
+    output wire                      symbol_strobe,
+    output reg  [15:0]               dec_index,
+    output reg                       centre_valid,
+    output reg                       field_sync,
+    output reg                       seg_sync,
+    output reg                       segment_end,
+    output reg                       field_start,
+
+    // COMBINER
+    output wire                      group_load,
+    output wire                      pair_load,
+    output wire                      total_load,
+    output wire                      slicer_load,
+    output wire                      broadcast_load,
+    output wire                      ffe_error_load,
+    output wire                      dfe_error_load,
+    output wire                      reference_load,
+    output reg                       known,
+    output reg                       known_negative,
+    output reg                       adapt_allowed,
+    input  wire                      broadcast_adapt,
+
+    // LANES
+    output wire                      ffe_clock_enable,
+    output wire                      dfe_clock_enable,
+    output reg                       lane_busy,
+    output wire                      accumulate_first,
+    output wire                      sum_load,
+    output wire [5:0]                ffe_segment_enable,
+    output wire [DFE_LANES-1:0]      dfe_segment_enable,
+    output reg  [9:0]                sample,
+    output wire                      ffe_history_shift,
+    output wire                      ffe_regressor_far,
+    output wire                      ffe_regressor_near,
+    output reg  [3:0]                ffe_tap,
+    output wire [3:0]                ffe_write_tap,
+    output reg                       ffe_lms_write,
+    output wire                      dfe_history_shift,
+    output wire                      dfe_regressor_far,
+    output wire                      dfe_regressor_near,
+    output reg  [3:0]                dfe_tap,
+    output reg  [3:0]                dfe_position,
+    output reg  [3:0]                dfe_write_tap,
+    output reg                       dfe_lms_write,
+    output reg                       centre_write,
+
+    // COEFFICIENT ACCESS
+    output reg  [4:0]                access_lane,
+    output reg  [3:0]                access_tap,
+    output reg                       access_write,
+    output reg  [15:0]               access_data,
+    input  wire [6*16-1:0]           ffe_read_data,
+    input  wire [DFE_LANES*16-1:0]   dfe_read_data
+);
+
+    localparam [8:0] PN_START = 9'h080;    // b[0..8] = 0 0 0 0 0 0 0 1 0, b[0] in bit 0
+
+    // SYMBOL SCHEDULE
+    // A token enters at position 1 in the cycle after a start and moves one position a cycle, so
+    // symbol_token[k] is set k cycles after the start of its symbol.
+    reg [24:1] symbol_token;
+    wire       slot_free;
+
+    assign slot_free = ~(|symbol_token[10:1]);
+
+    assign eq_read_request    = symbol_token[1];
+    assign ffe_error_load     = symbol_token[4];
+    assign ffe_regressor_far  = symbol_token[4];
+    assign ffe_history_shift  = symbol_token[5];
+    assign ffe_regressor_near = symbol_token[5];
+    assign dfe_error_load     = symbol_token[5];
+    assign dfe_regressor_far  = symbol_token[5];
+    assign dfe_regressor_near = symbol_token[6];
+    assign accumulate_first   = symbol_token[8];
+    assign broadcast_load     = symbol_token[13];
+    assign reference_load     = symbol_token[14];
+    assign dfe_history_shift  = symbol_token[15];
+    assign sum_load           = symbol_token[19];
+    assign group_load         = symbol_token[20];
+    assign pair_load          = symbol_token[21];
+    assign total_load         = symbol_token[22];
+    assign slicer_load        = symbol_token[23];
+    assign symbol_strobe      = symbol_token[24];
+
+    // UNIT GATES
+    reg  filled;
+    reg  was_running;
+    reg  centre_request;
+    reg  field_known;
+    reg  aligned_state;
+    reg  [10:0] delay;
+    reg  hold_state;
+    wire lock_lost;
+    wire unit_clk;
+    wire fill_clk;
+    wire delay_clk;
+    wire access_clk;
+
+    assign eq_running = seg_lock & filled;
+    assign lock_lost  = was_running & ~eq_running;
+    assign aligned    = aligned_state;
+    assign read_delay = delay;
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (eq_running | was_running | centre_request | centre_write | coef_reset | field_strobe | (|symbol_token)),
+        .test_enable (test_mode),
+        .gated_clk   (unit_clk)
+    );
+
+    clock_gate u_fill_gate (
+        .clk         (clk),
+        .enable      (entry_valid & ~filled),
+        .test_enable (test_mode),
+        .gated_clk   (fill_clk)
+    );
+
+    clock_gate u_delay_gate (
+        .clk         (clk),
+        .enable      (move_strobe),
+        .test_enable (test_mode),
+        .gated_clk   (delay_clk)
+    );
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (lms_hold | hold_state),
+        .test_enable (test_mode),
+        .gated_clk   (access_clk)
+    );
+
+    // READ DELAY AND FILL LEVEL
+    always @(posedge delay_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay <= 11'd1000;
+        end else begin
+            delay <= delay - {move_lag[9], move_lag};
+        end
+    end
+
+    // The equalizer runs once D + 64 entries have arrived, that is after the entry of index D + 63.
+    always @(posedge fill_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            filled <= 1'b0;
+        end else begin
+            filled <= (entry_index >= {5'd0, delay} + 16'd63);
+        end
+    end
+
+    // START OF A SYMBOL
+    // The centre-tap setting is written to all taps at once, in the cycle of the last LMS write of the
+    // last symbol that started before the request, and the centre value wins that cycle. A symbol that
+    // starts after the request must leave 13 cycles to the one before, so that its first coefficient
+    // read comes after that write.
+    reg  [1:0] pending;
+    reg        after_request;      // a symbol has started since the centre-tap request
+    wire       arrival;
+    wire       start_symbol;
+    wire       centre_due;
+
+    assign arrival      = entry_valid & eq_running;
+    assign start_symbol = eq_running & (pending != 2'd0) & slot_free & ~(centre_request & (|symbol_token[12:11]));
+    assign centre_due   = centre_request & ~(|symbol_token[16:5]) & (after_request | ~(|symbol_token[4:1]));
+
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            symbol_token   <= 24'd0;
+            pending        <= 2'd0;
+            after_request  <= 1'b0;
+            centre_write   <= 1'b0;
+            was_running    <= 1'b0;
+            centre_request <= 1'b0;
+            field_known    <= 1'b0;
+        end else begin
+            symbol_token <= {symbol_token[23:1], start_symbol};
+
+            if (!eq_running) begin
+                pending <= 2'd0;
+            end else begin
+                pending <= pending + {1'b0, arrival} - {1'b0, start_symbol};
+            end
+
+            was_running <= eq_running;
+
+            if (coef_reset | lock_lost) begin
+                centre_request <= 1'b1;
+            end else if (centre_due) begin
+                centre_request <= 1'b0;
+            end
+
+            if (centre_due) begin
+                after_request <= 1'b0;
+            end else if (centre_request & start_symbol) begin
+                after_request <= 1'b1;
+            end
+
+            centre_write <= centre_due;
+
+            if (lock_lost) begin
+                field_known <= 1'b0;
+            end else if (field_strobe) begin
+                field_known <= 1'b1;
+            end
+        end
+    end
+
+    // Entries are served in order, so the next one to serve is counted up from the first unserved arrival.
+    reg  [15:0] serve_index;
+    wire        serve_clk;
+
+    clock_gate u_serve_gate (
+        .clk         (unit_clk),
+        .enable      (start_symbol | (arrival & (pending == 2'd0))),
+        .test_enable (test_mode),
+        .gated_clk   (serve_clk)
+    );
+
+    always @(posedge serve_clk) begin
+        if (start_symbol) begin
+            serve_index <= serve_index + 16'd1;
+        end else begin
+            serve_index <= entry_index;
+        end
+    end
+
+    // Adapt and hold are taken at the start, so a symbol adapts as the settings stood when it began.
+    reg  start_adapt;
+    reg  start_dd;
+    wire start_clk;
+
+    clock_gate u_start_gate (
+        .clk         (unit_clk),
+        .enable      (start_symbol),
+        .test_enable (test_mode),
+        .gated_clk   (start_clk)
+    );
+
+    always @(posedge start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_index <= 16'd0;
+        end else begin
+            read_index <= serve_index - {5'd0, delay};
+        end
+    end
+
+    always @(posedge start_clk) begin
+        start_adapt <= adapt & ~lms_hold;
+        start_dd    <= dd_enable;
+    end
+
+    assign eq_read_index = read_index[11:0];
+
+    // ENTRY FROM THE INPUT BUFFER
+    reg  sample_valid;
+    reg  sample_seg_flag;
+    wire entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk         (unit_clk),
+        .enable      (eq_read_ready),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        sample          <= eq_read_data[9:0] & {10{eq_read_data[10]}};
+        sample_valid    <= eq_read_data[10];
+        sample_seg_flag <= eq_read_data[11];
+    end
+
+    // VALID FLAGS UP TO THE CENTRE
+    reg  [32:0] valid_line;    // follows the FFE history, bit p is the flag of g[p]
+    wire        valid_clk;
+
+    clock_gate u_valid_gate (
+        .clk         (unit_clk),
+        .enable      (symbol_token[5]),
+        .test_enable (test_mode),
+        .gated_clk   (valid_clk)
+    );
+
+    always @(posedge valid_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_line <= 33'd0;
+        end else begin
+            valid_line <= {valid_line[31:0], sample_valid};
+        end
+    end
+
+    // POSITION COUNTER
+    reg  [9:0]  symbol_count;
+    reg  [8:0]  segment_count;
+    reg  [8:0]  pn_state;
+    reg  [9:0]  symbol_next;
+    reg  [8:0]  segment_next;
+    wire [15:0] centre_index;
+    wire        field_match;
+    wire        position_clk;
+
+    assign centre_index = read_index - 16'd32;
+    assign field_match  = field_known & (centre_index == field_index);
+
+    always @(*) begin
+        symbol_next  = symbol_count + 10'd1;
+        segment_next = segment_count;
+        if (field_match) begin
+            symbol_next  = 10'd0;
+            segment_next = 9'd0;
+        end else if (!aligned_state && sample_seg_flag) begin
+            symbol_next = 10'd800;
+        end else if (symbol_count == 10'd831) begin
+            symbol_next  = 10'd0;
+            segment_next = (segment_count == 9'd312) ? 9'd0 : segment_count + 9'd1;
+        end
+    end
+
+    clock_gate u_position_gate (
+        .clk         (unit_clk),
+        .enable      (symbol_token[6]),
+        .test_enable (test_mode),
+        .gated_clk   (position_clk)
+    );
+
+    always @(posedge position_clk) begin
+        symbol_count  <= symbol_next;
+        segment_count <= segment_next;
+        if (symbol_next <= 10'd4) begin
+            pn_state <= PN_START;
+        end else begin
+            pn_state <= {pn_state[7] ^ pn_state[6] ^ pn_state[4] ^ pn_state[3] ^ pn_state[1] ^ pn_state[0], pn_state[8:1]};
+        end
+    end
+
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            aligned_state <= 1'b0;
+        end else if (lock_lost) begin
+            aligned_state <= 1'b0;
+        end else if (symbol_token[6] && field_match) begin
+            aligned_state <= 1'b1;
+        end
+    end
+
+    // SYMBOL RESULT FLAGS
+    reg  [15:0] held_centre_index;
+    reg         held_adapt;
+    reg         held_dd;
+    reg         segment_last;
+    wire        sync_position;
+    wire        pn_position;
+    wire        known_next;
+    wire        held_clk;
+    wire        result_clk;
+
+    assign sync_position = (symbol_count < 10'd4);
+    assign pn_position   = (segment_count == 9'd0) & (symbol_count >= 10'd4) & (symbol_count <= 10'd514);
+    assign known_next    = aligned_state & (sync_position | pn_position);
+
+    clock_gate u_held_gate (
+        .clk         (unit_clk),
+        .enable      (symbol_token[11]),
+        .test_enable (test_mode),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_centre_index <= centre_index;
+        held_adapt        <= start_adapt;
+        held_dd           <= start_dd;
+    end
+
+    clock_gate u_result_gate (
+        .clk         (unit_clk),
+        .enable      (symbol_token[16]),
+        .test_enable (test_mode),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
+        dec_index      <= held_centre_index;
+        centre_valid   <= valid_line[32];
+        seg_sync       <= aligned_state & (symbol_count == 10'd0);
+        field_sync     <= aligned_state & (symbol_count == 10'd0) & (segment_count == 9'd0);
+        segment_last   <= aligned_state & (symbol_count == 10'd831);
+        known          <= known_next;
+        known_negative <= sync_position ? ((symbol_count == 10'd1) | (symbol_count == 10'd2)) : ~pn_state[0];
+        adapt_allowed  <= held_adapt & valid_line[32] & (known_next | held_dd);
+    end
+
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            segment_end <= 1'b0;
+            field_start <= 1'b0;
+        end else begin
+            segment_end <= symbol_token[23] & segment_last;
+            field_start <= symbol_token[23] & field_sync;
+        end
+    end
+
+    // LANE CONTROL
+    // Taps are stepped from 10 down to 0, each value registered one cycle ahead of its use.
+    reg  [3:0]  ffe_tap_next;
+    reg  [3:0]  dfe_position_next;
+    reg  [3:0]  slot_value;
+    reg         ffe_update;
+    reg         dfe_update;
+    integer     slot;
+
+    always @(*) begin
+        ffe_tap_next      = 4'd0;
+        dfe_position_next = 4'd0;
+        for (slot = 5; slot <= 15; slot = slot + 1) begin
+            slot_value   = 4'd15 - slot[3:0];
+            ffe_tap_next = ffe_tap_next | ({4{symbol_token[slot]}} & slot_value);
+        end
+        // The DFE history shifts before the last two products, so their positions move up by one.
+        for (slot = 6; slot <= 14; slot = slot + 1) begin
+            slot_value        = 4'd15 - slot[3:0];
+            dfe_position_next = dfe_position_next | ({4{symbol_token[slot]}} & slot_value);
+        end
+        dfe_position_next = dfe_position_next | {3'd0, symbol_token[15]};
+    end
+
+    // DFE products run one cycle behind the FFE products, and each write one cycle behind its product.
+    always @(posedge unit_clk) begin
+        ffe_tap       <= ffe_tap_next;
+        dfe_tap       <= ffe_tap;
+        dfe_position  <= dfe_position_next;
+        dfe_write_tap <= dfe_tap;
+    end
+
+    assign ffe_write_tap = dfe_tap;
+
+    // The error of symbol m - 2 is in the first broadcast level until slot 6 of symbol m.
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ffe_update       <= 1'b0;
+            dfe_update       <= 1'b0;
+            ffe_lms_write    <= 1'b0;
+            dfe_lms_write    <= 1'b0;
+            lane_busy        <= 1'b0;
+        end else begin
+            if (symbol_token[5]) begin
+                ffe_update <= broadcast_adapt;
+            end
+            if (symbol_token[6]) begin
+                dfe_update <= broadcast_adapt;
+            end
+            ffe_lms_write    <= (|symbol_token[16:6]) & ffe_update & ~lms_hold;
+            dfe_lms_write    <= (|symbol_token[17:7]) & dfe_update & ~lms_hold;
+            lane_busy        <= |symbol_token[18:3];
+        end
+    end
+
+    assign ffe_clock_enable = lane_busy | centre_write | access_write;
+    assign dfe_clock_enable = lane_busy | centre_write | access_write;
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 6; lane = lane + 1) begin : g_ffe_segment
+            assign ffe_segment_enable[lane] = |ffe_lanes[5:lane];
+        end
+        for (lane = 0; lane < DFE_LANES; lane = lane + 1) begin : g_dfe_segment
+            assign dfe_segment_enable[lane] = |dfe_lanes[DFE_LANES-1:lane];
+        end
+    endgenerate
+
+    // COEFFICIENT ACCESS
+    // The address is registered here and read through every lane in the next cycle, two cycles in all.
+    reg  [15:0] lane_read;
+    integer     read_lane;
+
+    always @(*) begin
+        lane_read = 16'd0;
+        for (read_lane = 0; read_lane < 6; read_lane = read_lane + 1) begin
+            lane_read = lane_read | ffe_read_data[read_lane*16 +: 16];
+        end
+        for (read_lane = 0; read_lane < DFE_LANES; read_lane = read_lane + 1) begin
+            lane_read = lane_read | dfe_read_data[read_lane*16 +: 16];
+        end
+    end
+
+    always @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_state   <= 1'b0;
+            access_write <= 1'b0;
+        end else begin
+            hold_state   <= lms_hold;
+            access_write <= coef_write;
+        end
+    end
+
+    always @(posedge access_clk) begin
+        access_lane    <= coef_lane;
+        access_tap     <= coef_tap;
+        access_data    <= coef_write_data;
+        coef_read_data <= lane_read;
+    end
+
+endmodule

@@ -1,0 +1,487 @@
+// Main-tap relocation: coefficient save, timed move, convergence watch and restore.
+module reloc_ctrl #(
+    parameter DFE_LANES = 18
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+
+    // REQUESTS
+    input  wire        auto_relocate,
+    input  wire        pre_echo_strobe,
+    input  wire [9:0]  peak_lag,
+    input  wire        reloc_request,
+    input  wire [9:0]  reloc_request_lag,
+    input  wire [15:0] conv_threshold,
+
+    // EQUALIZER STATE
+    input  wire        eq_running,
+    input  wire [10:0] read_delay,
+    input  wire [15:0] read_index,
+    input  wire [15:0] field_index,
+    input  wire        field_strobe,
+    input  wire        error_strobe,
+    input  wire [11:0] symbol_error,
+    input  wire        error_valid,
+    input  wire        segment_end,
+    input  wire        field_start,
+
+    // MOVE AND COEFFICIENT BUS
+    output reg         move_strobe,
+    output reg  [9:0]  move_lag,
+    output reg         lms_hold,
+    output reg         coef_reset,
+    output reg  [4:0]  coef_lane,
+    output reg  [3:0]  coef_tap,
+    output reg         coef_write,
+    output wire [15:0] coef_write_data,
+    input  wire [15:0] coef_read_data,
+
+    // STATUS
+    output reg         reloc_busy,
+    output reg         reloc_refused,
+    output reg         reloc_restored,
+    output reg         reloc_done,
+    output reg  [15:0] segment_error,
+
+    // BIST
+    input  wire        bist_active,
+    input  wire        bist_enable,
+    input  wire        bist_mem_enable,
+    input  wire        bist_write,
+    input  wire        bist_read,
+    input  wire [8:0]  bist_address,
+    input  wire        bist_data,
+    input  wire        bist_clear,
+    output wire        bist_fail
+);
+
+    // Gates are open in reset, so that the registers behind them reset on a running clock.
+    wire gate_force;
+
+    assign gate_force = test_mode | ~rst_n;
+
+    localparam [4:0] LAST_LANE = DFE_LANES + 5;
+
+    localparam [3:0] IDLE        = 4'd0;
+    localparam [3:0] SAVE        = 4'd1;
+    localparam [3:0] FIELD_WAIT  = 4'd2;
+    localparam [3:0] ARMED       = 4'd3;
+    localparam [3:0] MOVE        = 4'd4;
+    localparam [3:0] WATCH_START = 4'd5;
+    localparam [3:0] WATCH       = 4'd6;
+    localparam [3:0] RESTORE     = 4'd7;
+    localparam [3:0] MOVE_BACK   = 4'd8;
+
+    // CLOCKS
+    wire unit_clk;
+    wire lag_clk;
+    wire target_clk;
+    wire copy_clk;
+    wire watch_clk;
+    wire mem_clk;
+
+    reg  [3:0] state;
+
+    // REQUEST CHECK
+    reg  [9:0]  lag;
+
+    wire        request_any;
+    wire [9:0]  request_lag;
+    wire [11:0] new_delay;
+    wire        lag_in_range;
+    wire        delay_in_range;
+    wire        accept;
+
+    assign request_any = reloc_request | (pre_echo_strobe & auto_relocate);
+    assign request_lag = reloc_request ? reloc_request_lag : peak_lag;
+    assign new_delay   = {1'b0, read_delay} - {{2{request_lag[9]}}, request_lag};
+
+    assign lag_in_range = (request_lag != 10'd0)
+                        & ($signed(request_lag) >= -10'sd384)
+                        & ($signed(request_lag) <= 10'sd384);
+
+    // A field sync at W is found with entry W + 514, so below D = 600 the read index
+    // could already be past W - 64 when the move is armed. From D = 600 a lag of at
+    // most 384 leaves D - L at 216 or more, so only the upper limit is compared.
+    assign delay_in_range = (read_delay >= 11'd600) & (new_delay <= 12'd1850);
+    assign accept         = request_any & ~reloc_busy & lag_in_range & delay_in_range;
+
+    clock_gate u_lag_gate (
+        .clk         (unit_clk),
+        .enable      (accept),
+        .test_enable (gate_force),
+        .gated_clk   (lag_clk)
+    );
+
+    always @(posedge lag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag <= 10'd0;
+        end else begin
+            lag <= request_lag;
+        end
+    end
+
+    // MOVE TIMING
+    // The move comes when the read index reaches W - 64, so that after the jump by L
+    // it stands at W + L - 64 and the centre meets the moved field sync 96 symbols later.
+    // The index steps by one while the equalizer runs. It can only be found past the
+    // target after a lost lock, and then the next field sync is used.
+    reg  [15:0] target;
+
+    wire        target_load;
+    wire [15:0] target_distance;
+    wire        target_reached;
+    wire        target_passed;
+
+    assign target_load     = (state == FIELD_WAIT) & field_strobe & eq_running;
+    assign target_distance = read_index - target;
+    assign target_reached  = ~target_distance[15];
+    assign target_passed   = target_reached & (target_distance != 16'd0);
+
+    clock_gate u_target_gate (
+        .clk         (unit_clk),
+        .enable      (target_load),
+        .test_enable (gate_force),
+        .gated_clk   (target_clk)
+    );
+
+    always @(posedge target_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            target <= 16'd0;
+        end else begin
+            target <= {field_index[15:6] - 10'd1, field_index[5:0]};
+        end
+    end
+
+    // COEFFICIENT COPY
+    // Save: address on the coefficient bus, data two cycles later into the save macro.
+    // Restore: macro read, data three cycles later onto the coefficient bus.
+    reg  [4:0] sequence_lane;
+    reg  [3:0] sequence_tap;
+    reg        sequence_done;
+    reg        address_live;
+    reg  [8:0] stage_1_address;
+    reg        stage_1_valid;
+    reg  [8:0] stage_2_address;
+    reg        stage_2_valid;
+
+    wire       saving;
+    wire       restoring;
+    wire       sequence_last;
+    wire       copy_enable;
+    wire       copy_end;
+
+    assign saving        = (state == SAVE);
+    assign restoring     = (state == RESTORE);
+    assign sequence_last = (sequence_lane == LAST_LANE) & (sequence_tap == 4'd10);
+    assign copy_enable   = saving | restoring;
+    assign copy_end      = sequence_done & ~address_live & ~stage_1_valid & ~stage_2_valid & ~coef_write;
+
+    clock_gate u_copy_gate (
+        .clk         (unit_clk),
+        .enable      (copy_enable),
+        .test_enable (gate_force),
+        .gated_clk   (copy_clk)
+    );
+
+    always @(posedge copy_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequence_lane   <= 5'd0;
+            sequence_tap    <= 4'd0;
+            sequence_done   <= 1'b0;
+            address_live    <= 1'b0;
+            stage_1_address <= 9'd0;
+            stage_1_valid   <= 1'b0;
+            stage_2_address <= 9'd0;
+            stage_2_valid   <= 1'b0;
+            coef_lane       <= 5'd0;
+            coef_tap        <= 4'd0;
+            coef_write      <= 1'b0;
+        end else begin
+            if (copy_end) begin
+                sequence_done <= 1'b0;
+            end else if (!sequence_done) begin
+                if (sequence_last) begin
+                    sequence_lane <= 5'd0;
+                    sequence_tap  <= 4'd0;
+                    sequence_done <= 1'b1;
+                end else if (sequence_tap == 4'd10) begin
+                    sequence_lane <= sequence_lane + 5'd1;
+                    sequence_tap  <= 4'd0;
+                end else begin
+                    sequence_tap <= sequence_tap + 4'd1;
+                end
+            end
+
+            address_live    <= saving & ~sequence_done;
+            stage_1_valid   <= saving ? address_live : ~sequence_done;
+            stage_1_address <= saving ? {coef_lane, coef_tap} : {sequence_lane, sequence_tap};
+            stage_2_valid   <= stage_1_valid;
+            stage_2_address <= stage_1_address;
+            coef_write      <= restoring & stage_2_valid;
+
+            if (saving & ~sequence_done) begin
+                coef_lane <= sequence_lane;
+                coef_tap  <= sequence_tap;
+            end else if (restoring & stage_2_valid) begin
+                coef_lane <= stage_2_address[8:4];
+                coef_tap  <= stage_2_address[3:0];
+            end
+        end
+    end
+
+    // CONVERGENCE WATCH
+    // e^2 takes six cycles of two shift-add steps, well inside the 11 cycles of a
+    // symbol. A segment of 832 squares below 2^22 stays under 2^32, so the sum needs
+    // no saturation.
+    reg  [11:0] multiplicand;
+    reg  [11:0] product_high;
+    reg  [11:0] product_low;
+    reg  [2:0]  multiply_step;
+    reg         segment_closing;
+    reg  [31:0] error_sum;
+    reg  [2:0]  segment_count;
+    reg         judge;
+
+    wire        watch_load;
+    wire        watch_first;
+    wire [11:0] error_magnitude;
+    wire [12:0] step_one;
+    wire [11:0] high_one;
+    wire [11:0] low_one;
+    wire [12:0] step_two;
+    wire [31:0] error_total;
+    wire        watch_enable;
+    wire        converged;
+
+    assign watch_first     = (state == WATCH_START) & field_start;
+    assign watch_load      = error_strobe & (watch_first | (state == WATCH));
+    assign error_magnitude = ~error_valid     ? 12'd0 :
+                             symbol_error[11] ? 12'd0 - symbol_error :
+                             symbol_error;
+
+    assign step_one = {1'b0, product_high} + (product_low[0] ? {1'b0, multiplicand} : 13'd0);
+    assign high_one = step_one[12:1];
+    assign low_one  = {step_one[0], product_low[11:1]};
+    assign step_two = {1'b0, high_one} + (low_one[0] ? {1'b0, multiplicand} : 13'd0);
+
+    assign error_total  = error_sum + {8'd0, product_high, product_low};
+    assign watch_enable = watch_load | (multiply_step != 3'd0) | judge;
+    assign converged    = segment_error < conv_threshold;
+
+    clock_gate u_watch_gate (
+        .clk         (unit_clk),
+        .enable      (watch_enable),
+        .test_enable (gate_force),
+        .gated_clk   (watch_clk)
+    );
+
+    always @(posedge watch_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiplicand    <= 12'd0;
+            product_high    <= 12'd0;
+            product_low     <= 12'd0;
+            multiply_step   <= 3'd0;
+            segment_closing <= 1'b0;
+            error_sum       <= 32'd0;
+            segment_count   <= 3'd0;
+            judge           <= 1'b0;
+            segment_error   <= 16'd0;
+        end else begin
+            if (watch_load) begin
+                multiplicand    <= error_magnitude;
+                product_high    <= 12'd0;
+                product_low     <= error_magnitude;
+                multiply_step   <= 3'd1;
+                segment_closing <= segment_end;
+            end else if (multiply_step == 3'd7) begin
+                multiply_step <= 3'd0;
+            end else if (multiply_step != 3'd0) begin
+                product_high  <= step_two[12:1];
+                product_low   <= {step_two[0], low_one[11:1]};
+                multiply_step <= multiply_step + 3'd1;
+            end
+
+            if (watch_load & watch_first) begin
+                error_sum     <= 32'd0;
+                segment_count <= 3'd0;
+            end else if (multiply_step == 3'd7) begin
+                if (segment_closing) begin
+                    error_sum     <= 32'd0;
+                    segment_error <= error_total[31:16];
+                end else begin
+                    error_sum <= error_total;
+                end
+            end
+
+            judge <= (multiply_step == 3'd7) & segment_closing;
+
+            if (judge) begin
+                segment_count <= segment_count + 3'd1;
+            end
+        end
+    end
+
+    // SAVE MACRO
+    reg mem_tail_1;
+    reg mem_tail_2;
+
+    wire mem_write;
+    wire mem_read;
+    wire mem_access;
+    wire mem_enable;
+    wire mem_rst_n;
+
+    assign mem_write  = saving & stage_2_valid;
+    assign mem_read   = restoring & ~sequence_done;
+    assign mem_access = mem_write | mem_read;
+    assign mem_enable = mem_access | mem_tail_1 | mem_tail_2 | bist_active;
+
+    clock_gate u_mem_gate (
+        .clk         (unit_clk),
+        .enable      (mem_enable),
+        .test_enable (gate_force),
+        .gated_clk   (mem_clk)
+    );
+
+    // The datapath reset is held for the whole BIST run, so the wrapper is released to let BIST reach the macro.
+    assign mem_rst_n = rst_n | (bist_active & ~test_mode);
+
+    sram_wrapper #(
+        .WIDTH (16)
+    ) u_save_mem (
+        .clk             (mem_clk),
+        .rst_n           (mem_rst_n),
+        .enable          (mem_access),
+        .write           (mem_write),
+        .address         (saving ? stage_2_address : {sequence_lane, sequence_tap}),
+        .write_data      (coef_read_data),
+        .write_mask      (16'hffff),
+        .read_data       (coef_write_data),
+        .bist_enable     (bist_enable),
+        .bist_mem_enable (bist_mem_enable),
+        .bist_write      (bist_write),
+        .bist_read       (bist_read),
+        .bist_address    (bist_address),
+        .bist_data       (bist_data),
+        .bist_clear      (bist_clear),
+        .bist_fail       (bist_fail)
+    );
+
+    // CONTROL
+    wire unit_enable;
+
+    assign unit_enable = reloc_busy | request_any | bist_active;
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (gate_force),
+        .gated_clk   (unit_clk)
+    );
+
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state          <= IDLE;
+            reloc_busy     <= 1'b0;
+            reloc_refused  <= 1'b0;
+            reloc_restored <= 1'b0;
+            reloc_done     <= 1'b0;
+            lms_hold       <= 1'b0;
+            move_strobe    <= 1'b0;
+            move_lag       <= 10'd0;
+            coef_reset     <= 1'b0;
+            mem_tail_1     <= 1'b0;
+            mem_tail_2     <= 1'b0;
+        end else begin
+            mem_tail_1 <= mem_access;
+            mem_tail_2 <= mem_tail_1;
+
+            // Every request clears the last outcome, and only an accepted one starts work.
+            if (request_any) begin
+                reloc_refused  <= ~accept;
+                reloc_restored <= 1'b0;
+                reloc_done     <= 1'b0;
+            end
+
+            case (state)
+                IDLE: begin
+                    if (accept) begin
+                        state      <= SAVE;
+                        reloc_busy <= 1'b1;
+                        lms_hold   <= 1'b1;
+                    end
+                end
+
+                SAVE: begin
+                    if (copy_end) begin
+                        state    <= FIELD_WAIT;
+                        lms_hold <= 1'b0;
+                    end
+                end
+
+                FIELD_WAIT: begin
+                    if (target_load) begin
+                        state <= ARMED;
+                    end
+                end
+
+                ARMED: begin
+                    if (eq_running & target_passed) begin
+                        state <= FIELD_WAIT;
+                    end else if (eq_running & target_reached) begin
+                        state       <= MOVE;
+                        move_strobe <= 1'b1;
+                        move_lag    <= lag;
+                        coef_reset  <= 1'b1;
+                    end
+                end
+
+                MOVE: begin
+                    state       <= WATCH_START;
+                    move_strobe <= 1'b0;
+                    coef_reset  <= 1'b0;
+                end
+
+                WATCH_START: begin
+                    if (watch_load) begin
+                        state <= WATCH;
+                    end
+                end
+
+                WATCH: begin
+                    if (judge & converged) begin
+                        state      <= IDLE;
+                        reloc_busy <= 1'b0;
+                        reloc_done <= 1'b1;
+                    end else if (judge & (segment_count == 3'd7)) begin
+                        state    <= RESTORE;
+                        lms_hold <= 1'b1;
+                    end
+                end
+
+                RESTORE: begin
+                    if (copy_end) begin
+                        state       <= MOVE_BACK;
+                        move_strobe <= 1'b1;
+                        move_lag    <= 10'd0 - lag;
+                    end
+                end
+
+                MOVE_BACK: begin
+                    state          <= IDLE;
+                    move_strobe    <= 1'b0;
+                    lms_hold       <= 1'b0;
+                    reloc_busy     <= 1'b0;
+                    reloc_restored <= 1'b1;
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule
