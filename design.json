@@ -3,6 +3,7 @@
  "files": [
   "rtl/async_fifo.v",
   "rtl/booth_multiplier.v",
+  "rtl/booth_recoder.v",
   "rtl/clk_rst.v",
   "rtl/clock_gate.v",
   "rtl/clock_mux.v",

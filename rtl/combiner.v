@@ -32,6 +32,11 @@ module combiner #(
     output reg  [3:0]                       dfe_reference
 );
 
+    // Gates are open in reset, so that the registers behind them reset on a running clock.
+    wire gate_force;
+
+    assign gate_force = test_mode | ~rst_n;
+
     localparam LANES      = 6 + DFE_LANES;
     localparam GROUPS     = (LANES + 5) / 6;
     localparam PAIRS      = (GROUPS + 1) / 2;
@@ -49,49 +54,49 @@ module combiner #(
     clock_gate u_group_gate (
         .clk         (clk),
         .enable      (group_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (group_clk)
     );
 
     clock_gate u_pair_gate (
         .clk         (clk),
         .enable      (pair_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (pair_clk)
     );
 
     clock_gate u_total_gate (
         .clk         (clk),
         .enable      (total_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (total_clk)
     );
 
     clock_gate u_slicer_gate (
         .clk         (clk),
         .enable      (slicer_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (slicer_clk)
     );
 
     clock_gate u_broadcast_gate (
         .clk         (clk),
         .enable      (broadcast_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (broadcast_clk)
     );
 
     clock_gate u_ffe_error_gate (
         .clk         (clk),
         .enable      (ffe_error_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (ffe_error_clk)
     );
 
     clock_gate u_reference_gate (
         .clk         (clk),
         .enable      (reference_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (reference_clk)
     );
 
@@ -226,7 +231,7 @@ module combiner #(
             clock_gate u_error_gate (
                 .clk         (clk),
                 .enable      (dfe_error_load),
-                .test_enable (test_mode),
+                .test_enable (gate_force),
                 .gated_clk   (error_clk)
             );
 

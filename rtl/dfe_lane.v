@@ -38,6 +38,11 @@ module dfe_lane #(
     output reg  [15:0] read_data
 );
 
+    // Gates are open in reset, so that the registers behind them reset on a running clock.
+    wire gate_force;
+
+    assign gate_force = test_mode | ~rst_n;
+
     localparam [4:0] LANE_NUMBER = 6 + LANE;
 
     // CLOCK GATES
@@ -53,7 +58,7 @@ module dfe_lane #(
     clock_gate u_lane_gate (
         .clk         (clk),
         .enable      (lane_clock_enable),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (lane_clk)
     );
 
@@ -61,14 +66,14 @@ module dfe_lane #(
     clock_gate u_history_gate (
         .clk         (clk),
         .enable      (history_shift & segment_enable),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (history_clk)
     );
 
     clock_gate u_sum_gate (
         .clk         (lane_clk),
         .enable      (sum_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (sum_clk)
     );
 
@@ -103,7 +108,7 @@ module dfe_lane #(
             clock_gate u_coefficient_gate (
                 .clk         (lane_clk),
                 .enable      (load),
-                .test_enable (test_mode),
+                .test_enable (gate_force),
                 .gated_clk   (coefficient_clk)
             );
 

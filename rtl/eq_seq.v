@@ -96,6 +96,11 @@ module eq_seq #(
     input  wire [DFE_LANES*16-1:0]   dfe_read_data
 );
 
+    // Gates are open in reset, so that the registers behind them reset on a running clock.
+    wire gate_force;
+
+    assign gate_force = test_mode | ~rst_n;
+
     localparam [8:0] PN_START = 9'h080;    // b[0..8] = 0 0 0 0 0 0 0 1 0, b[0] in bit 0
 
     // SYMBOL SCHEDULE
@@ -147,28 +152,28 @@ module eq_seq #(
     clock_gate u_unit_gate (
         .clk         (clk),
         .enable      (eq_running | was_running | centre_request | centre_write | coef_reset | field_strobe | (|symbol_token)),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (unit_clk)
     );
 
     clock_gate u_fill_gate (
         .clk         (clk),
         .enable      (entry_valid & ~filled),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (fill_clk)
     );
 
     clock_gate u_delay_gate (
         .clk         (clk),
         .enable      (move_strobe),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (delay_clk)
     );
 
     clock_gate u_access_gate (
         .clk         (clk),
         .enable      (lms_hold | hold_state),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (access_clk)
     );
 
@@ -254,7 +259,7 @@ module eq_seq #(
     clock_gate u_serve_gate (
         .clk         (unit_clk),
         .enable      (start_symbol | (arrival & (pending == 2'd0))),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (serve_clk)
     );
 
@@ -274,7 +279,7 @@ module eq_seq #(
     clock_gate u_start_gate (
         .clk         (unit_clk),
         .enable      (start_symbol),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (start_clk)
     );
 
@@ -301,7 +306,7 @@ module eq_seq #(
     clock_gate u_entry_gate (
         .clk         (unit_clk),
         .enable      (eq_read_ready),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (entry_clk)
     );
 
@@ -318,7 +323,7 @@ module eq_seq #(
     clock_gate u_valid_gate (
         .clk         (unit_clk),
         .enable      (symbol_token[5]),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (valid_clk)
     );
 
@@ -360,7 +365,7 @@ module eq_seq #(
     clock_gate u_position_gate (
         .clk         (unit_clk),
         .enable      (symbol_token[6]),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (position_clk)
     );
 
@@ -402,7 +407,7 @@ module eq_seq #(
     clock_gate u_held_gate (
         .clk         (unit_clk),
         .enable      (symbol_token[11]),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (held_clk)
     );
 
@@ -415,7 +420,7 @@ module eq_seq #(
     clock_gate u_result_gate (
         .clk         (unit_clk),
         .enable      (symbol_token[16]),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (result_clk)
     );
 

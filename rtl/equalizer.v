@@ -59,6 +59,11 @@ module equalizer #(
     output wire        field_start
 );
 
+    // Gates are open in reset, so that the registers behind them reset on a running clock.
+    wire gate_force;
+
+    assign gate_force = test_mode | ~rst_n;
+
     localparam DFE_GROUPS = (DFE_LANES + 5) / 6;
 
     // SEQUENCER
@@ -237,7 +242,7 @@ module equalizer #(
     clock_gate u_ffe_gate (
         .clk         (clk),
         .enable      (ffe_clock_enable),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (ffe_clk)
     );
 
@@ -285,7 +290,7 @@ module equalizer #(
     clock_gate u_dfe_gate (
         .clk         (clk),
         .enable      (dfe_clock_enable),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (dfe_clk)
     );
 

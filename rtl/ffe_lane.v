@@ -37,6 +37,11 @@ module ffe_lane #(
     output reg  [15:0] read_data
 );
 
+    // Gates are open in reset, so that the registers behind them reset on a running clock.
+    wire gate_force;
+
+    assign gate_force = test_mode | ~rst_n;
+
     localparam       TAPS        = (LANE == 5) ? 9 : 11;
     localparam       POSITIONS   = (LANE == 5) ? 11 : 12;
     localparam       CENTRE_TAP  = 32 - 11 * LANE;
@@ -55,7 +60,7 @@ module ffe_lane #(
     clock_gate u_lane_gate (
         .clk         (clk),
         .enable      (lane_clock_enable),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (lane_clk)
     );
 
@@ -63,14 +68,14 @@ module ffe_lane #(
     clock_gate u_history_gate (
         .clk         (clk),
         .enable      (history_shift & segment_enable),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (history_clk)
     );
 
     clock_gate u_sum_gate (
         .clk         (lane_clk),
         .enable      (sum_load),
-        .test_enable (test_mode),
+        .test_enable (gate_force),
         .gated_clk   (sum_clk)
     );
 
@@ -106,7 +111,7 @@ module ffe_lane #(
                 clock_gate u_coefficient_gate (
                     .clk         (lane_clk),
                     .enable      (load),
-                    .test_enable (test_mode),
+                    .test_enable (gate_force),
                     .gated_clk   (coefficient_clk)
                 );
 
