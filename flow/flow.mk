@@ -1,0 +1,70 @@
+# SETTINGS
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+FLOW_THREADS := 8
+
+FLOW_ROOT := $(abspath .)
+FLOW_RESULTS := $(abspath $(FLOW_BUILD))
+FLOW_STAGE := FLOW_BUILD=$(FLOW_BUILD) flow/stage.sh
+FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl $(FLOW_BUILD)/views.tcl
+FLOW_SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-case flow-views
+
+# VIEWS
+flow-views:
+	@$(FLOW_STAGE) 0_views $(FLOW_BUILD)/views.tcl flow/gen_views.tcl flow/settings.tcl flow/corners.tsv flow/modes.tsv -- \
+		tclsh flow/gen_views.tcl $(FLOW_BUILD)/views.tcl
+
+# SYNTHESIS
+# Every run starts clean, since the stage runs only when the content of its inputs has changed. The netlist
+# is kept as 1_synth.v for the sign-off.
+FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	KARIBIB_ROOT=$(FLOW_ROOT) KARIBIB_RTL="$(abspath $(FLOW_RTL))" NUM_CORES=$(FLOW_THREADS) \
+	RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_RESULTS)/logs/orfs REPORTS_DIR=$(FLOW_RESULTS)/reports/1_synth \
+	OBJECTS_DIR=$(FLOW_RESULTS)/objects
+
+synth:
+	@$(FLOW_STAGE) 1_synth $(FLOW_BUILD)/1_synth.v $(FLOW_RTL) flow/config.mk constraints/func.sdc constraints/environment.sdc -- \
+		sh -c '$(FLOW_ORFS) clean_synth synth && cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v'
+
+# FLOORPLAN
+floorplan: synth flow-views
+	@$(FLOW_STAGE) 2_1_floorplan $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/1_synth.odb $(FLOW_COMMON) $(FLOW_SDC) \
+		flow/scripts/floorplan.tcl -- $(FLOW_OPENROAD) flow/scripts/floorplan.tcl
+	@$(FLOW_STAGE) 2_2_pads $(FLOW_BUILD)/2_2_pads.odb $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_COMMON) \
+		flow/scripts/pads.tcl -- $(FLOW_OPENROAD) flow/scripts/pads.tcl
+	@$(FLOW_STAGE) 2_3_macros $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/2_2_pads.odb $(FLOW_COMMON) \
+		flow/scripts/macros.tcl -- $(FLOW_OPENROAD) flow/scripts/macros.tcl
+
+# POWER GRID
+pdn: floorplan
+	@$(FLOW_STAGE) 3_0_pdn $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/2_floorplan.odb $(FLOW_COMMON) \
+		flow/scripts/pdn.tcl -- $(FLOW_OPENROAD) flow/scripts/pdn.tcl
+
+# PLACEMENT
+place: pdn
+	@$(FLOW_STAGE) 3_1_global_place $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_BUILD)/3_pdn.odb $(FLOW_COMMON) $(FLOW_SDC) \
+		flow/scripts/global_place.tcl -- $(FLOW_OPENROAD) flow/scripts/global_place.tcl
+	@$(FLOW_STAGE) 3_2_detail_place $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_COMMON) $(FLOW_SDC) \
+		flow/scripts/detail_place.tcl flow/scripts/regions.tcl -- $(FLOW_OPENROAD) flow/scripts/detail_place.tcl
+	@$(FLOW_STAGE) 3_3_report $(FLOW_BUILD)/reports/3_place/summary.txt $(FLOW_BUILD)/3_place.odb $(FLOW_COMMON) $(FLOW_SDC) \
+		flow/scripts/report_place.tcl flow/scripts/report_modes.tcl -- env FLOW_BUILD=$(FLOW_BUILD) tclsh flow/scripts/report_modes.tcl
+	@$(FLOW_STAGE) 3_4_image $(FLOW_BUILD)/reports/3_place/layout.png $(FLOW_BUILD)/3_place.odb flow/scripts/image.tcl -- \
+		env FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/scripts/image.tcl
+	@cat $(FLOW_BUILD)/reports/3_place/regions.rpt
+	@grep -E '^(func|flow) +slow' $(FLOW_BUILD)/reports/3_place/summary.txt
+
+# CHECKS
+check-floorplan: place
+	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+# The bad floorplan must fail exactly the items that it breaks.
+FLOOR_CASE := tests/cases/floorplan/bad_floorplan
+check-floorplan-case:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if CHECK_DB=$(FLOOR_CASE).def $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_case.log 2>&1; then \
+		echo "check_floorplan passed $(FLOOR_CASE).def"; exit 1; fi
+	@grep '^FAIL' $(FLOW_BUILD)/logs/check_floorplan_case.log | awk '{print $$2}' | diff - $(FLOOR_CASE).expect
+	@echo "check_floorplan fails $(FLOOR_CASE).def on: $$(tr '\n' ' ' < $(FLOOR_CASE).expect)"

@@ -1,0 +1,298 @@
+# Holds a placed database and the flow settings to the floorplan and scan targets.
+# Usage: CHECK_DB=build/flow/3_place.odb openroad -exit scripts/check_floorplan.tcl
+# CHECK_DB may also be a DEF, read over the kit's LEFs. CHECK_SETTINGS defaults to flow/settings.tcl.
+set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set database $::env(CHECK_DB)
+set failures 0
+
+proc verdict {item passed detail} {
+    if {!$passed} { incr ::failures }
+    puts [format "%-4s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+# Utilization tolerance, in percentage points around the target. The core is sized to the target on the
+# scan netlist and rounded up to whole rows, which can only lower the figure, by less than half a point.
+# Placement repair then adds buffers and tie cells, a few percent of the cell area.
+set utilization_below 0.5
+set utilization_above 3.0
+
+# The side of each port's pad, from the interface that the port belongs to.
+proc port_side {name} {
+    switch -regexp -- $name {
+        {^in_} { return W }
+        {^out_} { return E }
+        {^(clk|rst_n|lock|spi_.*)$} { return N }
+        {^(scan_.*|test_mode)$} { return S }
+    }
+    return ?
+}
+
+if {[catch {
+    source $settings
+    if {[file extension $database] eq ".def"} {
+        set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+        set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+        foreach lef [list $platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $platform/sg13g2_io.lef \
+                         $platform/bondpad_70x70.lef $srams/$sram_wide.lef $srams/$sram_narrow.lef] {
+            read_lef $lef
+        }
+        read_def $database
+    } else {
+        read_db $database
+    }
+} message]} {
+    puts "FAIL read           $database: $message"
+    exit 1
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+set macros {}
+set cells {}
+set pads {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+        lappend macros $inst
+    } elseif {[$master isCore]} {
+        lappend cells $inst
+    } elseif {[string match sg13g2_IOPad* [$master getName]]} {
+        lappend pads $inst
+    }
+}
+
+# UTILIZATION
+set cell_area 0.0
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set target [expr {100.0 * $core_utilization}]
+set measured [expr {$core_area > 0 ? 100.0 * ($cell_area + $macro_area) / $core_area : 0.0}]
+verdict utilization [expr {$measured >= $target - $utilization_below && $measured <= $target + $utilization_above}] \
+    [format "%.2f%% of the core (target %.0f%%, %.1f below to %.1f above)" $measured $target $utilization_below $utilization_above]
+
+# MACROS
+set expected [dict create $sram_wide 6 $sram_narrow 2]
+set found {}
+foreach inst $macros { dict incr found [[$inst getMaster] getName] }
+set count_ok 1
+dict for {master count} $expected {
+    if {![dict exists $found $master] || [dict get $found $master] != $count} { set count_ok 0 }
+}
+verdict macros $count_ok "found $found, expected $expected"
+
+set wrong {}
+foreach inst $macros {
+    if {[$inst getOrient] ni $macro_orientations} { lappend wrong "[$inst getName] [$inst getOrient]" }
+}
+verdict orientation [expr {![llength $wrong]}] \
+    [expr {[llength $wrong] ? [join $wrong ", "] : "every macro is [join $macro_orientations { or }]"}]
+
+set wrong {}
+set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend wrong "[$inst getName] is [$inst getPlacementStatus]" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend wrong "[$inst getName] leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { lappend wrong "[$inst getName] is off the manufacturing grid" }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set a [$other getBBox]
+        if {min([$a xMax], [$box xMax]) > max([$a xMin], [$box xMin]) && min([$a yMax], [$box yMax]) > max([$a yMin], [$box yMin])} {
+            lappend wrong "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+verdict macro_place [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : "placed, fixed, inside the core, on grid, apart"}]
+
+# KEEP-OUTS
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set intruders {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell $cells {
+        if {![$cell isPlaced]} continue
+        set c [$cell getBBox]
+        if {[$c xMax] > $x0 && [$c xMin] < $x1 && [$c yMax] > $y0 && [$c yMin] < $y1} {
+            lappend intruders "[$cell getName] near [$inst getName]"
+        }
+    }
+}
+verdict halo [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
+    "[llength $intruders] cells within $macro_halo um of a macro: [join [lrange $intruders 0 3] {, }]" : \
+    "no cell within $macro_halo um of a macro"}]
+
+# PIN SIDES
+# A pad's side is the die edge nearest its centre.
+proc pad_side {inst die} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+        W [expr {$x - [$die xMin]}] E [expr {[$die xMax] - $x}] \
+        S [expr {$y - [$die yMin]}] N [expr {[$die yMax] - $y}]]
+    return [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+}
+set wrong {}
+set checked 0
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+    set pad ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { set pad [$iterm getInst] }
+    }
+    set want [port_side [$bterm getName]]
+    if {$pad eq ""} {
+        lappend wrong "[$bterm getName] has no pad"
+    } elseif {![$pad isPlaced]} {
+        lappend wrong "[$bterm getName] has an unplaced pad"
+    } elseif {[set side [pad_side $pad $die]] ne $want} {
+        lappend wrong "[$bterm getName] on $side, not $want"
+    }
+    incr checked
+}
+set per_side {}
+foreach pad $pads {
+    if {![$pad isPlaced]} continue
+    set side [pad_side $pad $die]
+    dict incr per_side $side
+    if {[regexp {^pad_(vdd|vss|iovdd|iovss)_([wens])\d+$} [$pad getName] -> kind letter]} {
+        if {[string toupper $letter] ne $side} { lappend wrong "[$pad getName] on $side" }
+        incr checked
+    }
+}
+foreach side {W E N S} {
+    if {![dict exists $per_side $side] || [dict get $per_side $side] != 16} {
+        lappend wrong "$side side has [expr {[dict exists $per_side $side] ? [dict get $per_side $side] : 0}] pads, not 16"
+    }
+}
+verdict pin_sides [expr {![llength $wrong] && $checked}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : \
+    "$checked ports and supply pads on their sides, 16 pads a side"}]
+
+# SCAN CHAINS
+# A chain runs from a scan_in pad through SCD pins, buffers and inverters to a scan_out pad.
+proc is_scan_flop {inst} {
+    return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+}
+proc is_repeater {inst} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
+    }
+    return [expr {$inputs == 1 && $outputs == 1 && [[$inst getMaster] isCore]}]
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+# Follows a net to the next scan flop, or to a scan_out pad (through at most two more cells), or nowhere.
+proc next_link {net depth} {
+    if {$net eq "NULL" || $depth > 8} { return {} }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} { return [list flop $inst] }
+        if {[string match pad_scan_out_* [$inst getName]]} { return [list end $inst] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst] || ($depth < 2 && [[$inst getMaster] isCore] && ![is_scan_flop $inst])} {
+            set found [next_link [output_net $inst] [expr {$depth + 1}]]
+            if {[llength $found]} { return $found }
+        }
+    }
+    return {}
+}
+
+set scan_flops 0
+set stitched 0
+foreach inst $cells {
+    if {![is_scan_flop $inst]} continue
+    incr scan_flops
+    if {[[$inst findITerm SCD] getNet] ne "NULL"} { incr stitched }
+}
+if {!$scan_flops} {
+    verdict scan_chains 0 "no scan flops in the database"
+} elseif {!$stitched} {
+    verdict scan_chains 0 "not stitched yet: none of $scan_flops scan flops has its SCD connected"
+} else {
+    set chains {}
+    set on_chain 0
+    foreach pad $pads {
+        if {![string match pad_scan_in_* [$pad getName]]} continue
+        set length 0
+        set link [next_link [output_net $pad] 0]
+        while {[lindex $link 0] eq "flop" && $length <= $scan_flops} {
+            incr length
+            set link [next_link [output_net [lindex $link 1]] 0]
+        }
+        if {[lindex $link 0] eq "end"} {
+            lappend chains [list [$pad getName] [[lindex $link 1] getName] $length]
+            incr on_chain $length
+        }
+    }
+    set lengths [lmap chain $chains { lindex $chain 2 }]
+    verdict scan_chains [expr {[llength $chains] == 4 && $on_chain == $scan_flops}] \
+        "[llength $chains] complete chains of lengths {$lengths} hold $on_chain of $scan_flops scan flops"
+}
+
+# ROUTING LAYERS
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+set bottom_signal [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+set wrong {}
+foreach layer $route_layers {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level < $bottom_signal || $level > $top_signal} { lappend wrong "route layer $layer" }
+}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level < $bottom_signal || $level > $top_signal} {
+                lappend wrong "port [$bterm getName] on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    foreach shape [[$net getWire] getShapes] {
+        if {[$shape isVia]} continue
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level > $top_signal} { lappend wrong "net [$net getName] on [[$shape getTechLayer] getName]" ; break }
+    }
+}
+verdict route_layers [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : \
+    "signal settings, ports and wires within [join $signal_layers ..]"}]
+
+if {$failures} {
+    puts "check_floorplan: $failures items failed"
+    exit 1
+}
+puts "check_floorplan: every item passed"
