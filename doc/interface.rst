@@ -174,8 +174,9 @@ Registers
    * - 0x07
      - ``FIELD_THRESHOLD``
      - RW
-     - 0x1770
-     - field sync threshold, compared with F >>> 4
+     - 0x0FA0
+     - field sync threshold, compared with F >>> 4 (a full-scale path gives
+       about 10,200, random data about 410 r.m.s.)
    * - 0x08
      - ``RELOC_MARGIN``
      - RW
@@ -237,8 +238,8 @@ Registers
      - ``BIST_CONTROL``
      - RW
      - 0
-     - write bit 0 to start; reads 8 ``BUSY``, 9 ``DONE``, 15:10 zero; the
-       pass bits are in ``BIST_RESULT``
+     - write bit 0 to start; reads 8 ``BUSY``, 9 ``DONE``, other bits 0; the
+       pass bits are in ``BIST_RESULT``. A soft reset leaves them
    * - 0x14
      - ``BIST_RESULT``
      - R

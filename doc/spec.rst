@@ -184,6 +184,10 @@ symbols. The error of symbol m - 1 reaches the lanes in slot 7 of symbol m at
 the latest, so in slot 0 of symbol m every lane takes the error of symbol
 m - 2 and holds it for the whole symbol.
 
+At reset and soft reset the histories, the held errors and the centre valid
+flags are 0, and the valid flag of the centre entry follows the FFE history,
+so it is 0 for the first 32 symbols after the equalizer starts.
+
 Centre-tap setting: c_32 = 16,384 and every other coefficient 0. The
 coefficients take it at reset, at a soft reset, when the tracker loses lock, and
 at a relocation move.
@@ -328,9 +332,15 @@ the symbol that entry c held, so D becomes D - L.
    segment is summed (32 bits, saturating). At the end of each segment,
    ``SEGMENT_ERROR`` takes the sum >>> 16. If it is below ``CONV_THRESHOLD``
    within eight segments, the relocation is done (``STATUS.DONE``).
-#. Restore: otherwise, after the eighth segment, LMS is held, the saved
-   coefficients are written back, and the read index, the tracker and the
-   field-sync index move back by -L at once (``STATUS.RESTORED``).
+#. Restore: otherwise, with the error strobe of the symbol that ends the
+   eighth segment, the read index, the tracker and the field-sync index move
+   back by -L, taking effect at the second symbol after that one. LMS is then
+   held while the saved coefficients are written back (about 270 cycles), and
+   ``STATUS.RESTORED`` is set when the copy ends.
+
+LMS is held only while the save and the restore copy run. Since these copies
+take a fixed number of cycles, not of entries, the symbols that see a
+partly copied set are not fixed by index when LMS is on.
 
 What the outputs show: each entry carries the last decision written for its
 index. A move by L < 0 rewrites the |L| entries before it with decisions of

@@ -456,25 +456,27 @@ module reloc_ctrl #(
                         reloc_busy <= 1'b0;
                         reloc_done <= 1'b1;
                     end else if (judge & (segment_count == 3'd7)) begin
-                        state    <= RESTORE;
-                        lms_hold <= 1'b1;
-                    end
-                end
-
-                RESTORE: begin
-                    if (copy_end) begin
                         state       <= MOVE_BACK;
+                        lms_hold    <= 1'b1;
                         move_strobe <= 1'b1;
                         move_lag    <= 10'd0 - lag;
                     end
                 end
 
+                // The move back comes first, at the segment end, so that it falls on a fixed entry
+                // whatever the length of the copy.
                 MOVE_BACK: begin
-                    state          <= IDLE;
-                    move_strobe    <= 1'b0;
-                    lms_hold       <= 1'b0;
-                    reloc_busy     <= 1'b0;
-                    reloc_restored <= 1'b1;
+                    state       <= RESTORE;
+                    move_strobe <= 1'b0;
+                end
+
+                RESTORE: begin
+                    if (copy_end) begin
+                        state          <= IDLE;
+                        lms_hold       <= 1'b0;
+                        reloc_busy     <= 1'b0;
+                        reloc_restored <= 1'b1;
+                    end
                 end
 
                 default: begin

@@ -399,7 +399,7 @@ module spi_regs #(
 
     always @(posedge field_threshold_clk or negedge rst_n) begin
         if (!rst_n) begin
-            field_threshold <= 16'h1770;
+            field_threshold <= 16'h0fa0;
         end else begin
             field_threshold <= frame_data;
         end

@@ -1,0 +1,869 @@
+// Bit-exact reference_level model of the equalizer as seen at the pads.
+`timescale 1ns/1ps
+package eq_model_pkg;
+
+  localparam int FFE_TAPS      = 64;
+  localparam int FFE_LANE_MAX  = 6;
+  localparam int DFE_LANE_MAX  = 22;
+  localparam int DFE_TAP_MAX   = 11 * DFE_LANE_MAX;
+  localparam int CENTRE_TAP    = 32;
+  localparam int LATENCY       = 2000;
+  localparam int POP_START     = 8;      // K
+  localparam int RING          = 65536;
+  localparam int RING_MASK     = RING - 1;
+  localparam int D_RESET       = 1000;
+  localparam int D_MIN         = 100;
+  localparam int D_MAX         = 1850;
+  localparam int LAG_MAX       = 384;
+
+  // index windows in which an event the pads cannot time exactly may fall
+  localparam int REG_SLACK     = 8;      // SPI write to the entry it first acts on
+  localparam int SAVE_SPAN     = 90;     // request to end of the coefficient save
+  localparam int PROFILE_FIRST = 642;    // after W, first entry with every sample in place
+  localparam int PROFILE_LAST  = 1650;   // after W, latest end of the profile
+  localparam int RESTORE_SPAN  = 90;     // restore to end of the coefficient write-back
+  localparam int STATUS_SLACK  = 4;      // entry to a status bit or the lock pin
+
+  // STATUS bits
+  localparam int ST_SEG_LOCK     = 0;
+  localparam int ST_FIELD_SEEN   = 1;
+  localparam int ST_ALIGNED      = 2;
+  localparam int ST_PRE_ECHO     = 3;
+  localparam int ST_RELOC_BUSY   = 4;
+  localparam int ST_REFUSED      = 5;
+  localparam int ST_RESTORED     = 6;
+  localparam int ST_DONE         = 7;
+  localparam int ST_PROFILE_BUSY = 8;
+
+  typedef enum int {RELOC_IDLE, RELOC_WAIT, RELOC_ARMED, RELOC_WATCH_WAIT, RELOC_WATCH} reloc_state_t;
+
+  function automatic int sat(int value, int bits);
+    int hi = (1 << (bits - 1)) - 1;
+    int lo = -(1 << (bits - 1));
+    if (value > hi) return hi;
+    if (value < lo) return lo;
+    return value;
+  endfunction
+
+  // A register value as a list of changes, each known to fall somewhere in [lo, hi].
+  class value_log;
+    int lo[$];
+    int hi[$];
+    int val[$];
+
+    function new(int value);
+      lo.push_back(-(1 << 30));
+      hi.push_back(-(1 << 30));
+      val.push_back(value);
+    endfunction
+
+    function void set(int value, int from_index, int to_index);
+      if (value == val[$]) return;
+      lo.push_back(from_index);
+      hi.push_back(to_index);
+      val.push_back(value);
+    endfunction
+
+    function int current();
+      return val[$];
+    endfunction
+
+    // true if the value may be seen at some index in [a, b]
+    function bit possible(int value, int a, int b);
+      for (int k = 0; k < val.size(); k++) begin
+        int last_index = (k + 1 < val.size()) ? hi[k + 1] : (1 << 30);
+        if (val[k] == value && lo[k] <= b && last_index >= a) return 1;
+      end
+      return 0;
+    endfunction
+
+    function string choices(int a, int b);
+      string text = "";
+      for (int k = 0; k < val.size(); k++) begin
+        int last_index = (k + 1 < val.size()) ? hi[k + 1] : (1 << 30);
+        if (lo[k] <= b && last_index >= a) text = {text, $sformatf(" 0x%04h", val[k] & 16'hffff)};
+      end
+      return text;
+    endfunction
+  endclass
+
+  class eq_model;
+
+    // SIZES AND REGISTERS
+    int dfe_lanes;
+    int dfe_taps;
+    bit adapt;
+    bit decision_directed;
+    bit auto_reloc;
+    int mu_ffe;
+    int mu_dfe;
+    int ffe_enable;
+    int dfe_enable;
+    int sync_threshold;
+    int field_threshold;
+    int reloc_margin;
+    int conv_threshold;
+
+    // latest register change, for the ambiguity checks
+    int control_change;
+    int auto_change;
+    int margin_change;
+    int conv_change;
+    int datapath_reg_change;
+
+    // PN511
+    bit pn[511];
+
+    // INPUT BUFFER (by index, modulo the index range)
+    int  sample[RING];      // processed sample (0 when invalid)
+    bit  valid[RING];
+    bit  seg_flag[RING];
+    int  written;           // entries written since reset; next index
+
+    // TRACKER
+    bit  locked;
+    int  window_start;
+    int  best_s;
+    int  best_index;
+    bit  have_previous;
+    int  previous_candidate;
+    int  expected;
+    int  misses;
+    int  field_start_pending;
+    int  lock_candidate;
+    bit  moved_during_field;
+    int  moved_lag;
+    int  field_index;
+    bit  field_seen;
+
+    // EQUALIZER
+    int  read_delay;
+    bit  running;
+    int  run_epoch;
+    int  coef_ffe[FFE_TAPS];
+    int  coef_dfe[DFE_TAP_MAX + 1];
+    int  history[FFE_TAPS + 2];
+    bit  history_valid[FFE_TAPS + 2];
+    int  ref_history[DFE_TAP_MAX + 2];
+    int  error_1, error_2;
+    bit  error_ok_1, error_ok_2;
+    int  symbol_count;
+    int  segment_count;
+    bit  aligned;
+    longint symbols;
+
+    // last symbol, for the model-only runs
+    int  last_centre;
+    int  last_y;
+    int  last_decision;
+    int  last_ref;
+    int  last_error;
+    bit  last_known;
+    bit  last_centre_valid;
+    bit  symbol_done;
+
+    // OUTPUT BUFFER
+    int  out_entry[RING];          // {valid, field, seg, symbol[7:0]}
+    int  out_epoch[RING];
+    int  out_delay[RING];          // D that decided the entry
+    bit  out_unsure[RING];
+    int  pushed_entry[RING];
+    bit  pushed_unsure[RING];
+    int  pushed_index_valid_from;
+
+    // RELOCATION
+    reloc_state_t reloc_state;
+    int  reloc_lag;
+    int  wait_field;
+    int  saved_ffe[FFE_TAPS];
+    int  saved_dfe[DFE_TAP_MAX + 1];
+    longint watch_sum;
+    int  watch_segments;
+    int  restore_countdown;
+    int  request_lo, request_hi;
+    int  last_reloc_end;
+    int  restore_lo, restore_hi;
+    bit  refused_during_run;
+    int  relocations_done;
+    int  relocations_restored;
+    int  requests_refused;
+    int  auto_relocations;
+    int  moves;
+
+    // PROFILE
+    bit  profile_running;
+    int  profile_field;
+    int  profile_prev[512];
+    int  profile_cur[512];
+    bit  profile_known;
+    int  profile_lo, profile_hi;
+    bit  profile_unsure;
+    bit  profile_result_unsure;
+    int  profiles_done;
+    bit  pending_auto;
+    int  pending_auto_lag;
+
+    // READABLE STATE
+    value_log status_bit[12];
+    value_log read_delay_log;
+    value_log peak_lag_log;
+    value_log peak_mag_log;
+    value_log main_mag_log;
+    value_log segment_error_log;
+    value_log lock_log;
+
+    string ambiguity[$];
+
+    function new(int lanes);
+      dfe_lanes = lanes;
+      dfe_taps = 11 * lanes;
+      make_pn();
+      relocations_done = 0;
+      relocations_restored = 0;
+      requests_refused = 0;
+      auto_relocations = 0;
+      moves = 0;
+      profiles_done = 0;
+      profile_known = 0;
+      foreach (profile_cur[a]) begin
+        profile_cur[a] = 0;
+        profile_prev[a] = 0;
+      end
+      reset_registers();
+      reset_datapath();
+    endfunction
+
+    function void make_pn();
+      bit b[520];
+      b[0] = 0; b[1] = 0; b[2] = 0; b[3] = 0; b[4] = 0; b[5] = 0; b[6] = 0; b[7] = 1; b[8] = 0;
+      for (int n = 0; n + 9 < 511; n++)
+        b[n + 9] = b[n + 7] ^ b[n + 6] ^ b[n + 4] ^ b[n + 3] ^ b[n + 1] ^ b[n];
+      for (int n = 0; n < 511; n++) pn[n] = b[n];
+    endfunction
+
+    function void reset_registers();
+      adapt = 1;
+      decision_directed = 1;
+      auto_reloc = 1;
+      mu_ffe = 13;
+      mu_dfe = 13;
+      ffe_enable = 6'h3f;
+      dfe_enable = 22'h3fffff;
+      sync_threshold = 16'h0320;
+      field_threshold = 16'h1770;
+      reloc_margin = 2;
+      conv_threshold = 16'h0100;
+      control_change = -(1 << 30);
+      auto_change = -(1 << 30);
+      margin_change = -(1 << 30);
+      conv_change = -(1 << 30);
+      datapath_reg_change = -(1 << 30);
+    endfunction
+
+    function void centre_tap();
+      foreach (coef_ffe[k]) coef_ffe[k] = 0;
+      foreach (coef_dfe[k]) coef_dfe[k] = 0;
+      coef_ffe[CENTRE_TAP] = 16384;
+    endfunction
+
+    function int now();
+      return written - 1;
+    endfunction
+
+    function void amb(string text);
+      ambiguity.push_back($sformatf("index %0d: %s", now(), text));
+    endfunction
+
+    // DATAPATH RESET (rst_n, soft_value reset, BIST)
+    function void reset_datapath();
+      written = 0;
+      foreach (valid[i]) begin
+        valid[i] = 0;
+        sample[i] = 0;
+        seg_flag[i] = 0;
+        out_entry[i] = 0;
+        out_epoch[i] = 0;
+        out_unsure[i] = 0;
+        pushed_entry[i] = 0;
+        pushed_unsure[i] = 0;
+      end
+      locked = 0;
+      window_start = 0;
+      best_s = 0;
+      best_index = 0;
+      have_previous = 0;
+      previous_candidate = 0;
+      expected = 0;
+      misses = 0;
+      field_start_pending = -1;
+      lock_candidate = -1;
+      moved_during_field = 0;
+      moved_lag = 0;
+      field_index = 0;
+      field_seen = 0;
+      read_delay = D_RESET;
+      running = 0;
+      run_epoch = 0;
+      centre_tap();
+      foreach (history[p]) begin
+        history[p] = 0;
+        history_valid[p] = 0;
+      end
+      foreach (ref_history[p]) ref_history[p] = 0;
+      error_1 = 0;
+      error_2 = 0;
+      error_ok_1 = 0;
+      error_ok_2 = 0;
+      symbol_count = 0;
+      segment_count = 0;
+      aligned = 0;
+      symbols = 0;
+      symbol_done = 0;
+      reloc_state = RELOC_IDLE;
+      reloc_lag = 0;
+      wait_field = -1;
+      watch_sum = 0;
+      watch_segments = 0;
+      restore_countdown = 0;
+      request_lo = -(1 << 30);
+      request_hi = -(1 << 30);
+      last_reloc_end = -(1 << 30);
+      restore_lo = -(1 << 30);
+      restore_hi = -(1 << 30);
+      refused_during_run = 0;
+      profile_running = 0;
+      profile_lo = -(1 << 30);
+      profile_hi = -(1 << 30);
+      profile_unsure = 0;
+      profile_result_unsure = 0;
+      pending_auto = 0;
+      pushed_index_valid_from = 0;
+      // readable state restarts with the datapath
+      for (int b = 0; b < 12; b++) status_bit[b] = new(0);
+      read_delay_log = new(D_RESET);
+      peak_lag_log = new(0);
+      peak_mag_log = new(0);
+      main_mag_log = new(0);
+      segment_error_log = new(0);
+      lock_log = new(0);
+    endfunction
+
+    // rst_n also clears the registers and the profile macro contents are unknown
+    function void reset_all();
+      reset_registers();
+      reset_datapath();
+      profile_known = 0;
+    endfunction
+
+    function void set_status(int bit_number, bit value, int from_index, int to_index);
+      status_bit[bit_number].set(value, from_index, to_index);
+    endfunction
+
+    function void update_lock_pin(int from_index, int to_index);
+      set_status(ST_SEG_LOCK, locked, from_index, to_index);
+      set_status(ST_FIELD_SEEN, field_seen, from_index, to_index);
+      set_status(ST_ALIGNED, aligned, from_index, to_index);
+      lock_log.set(locked && aligned, from_index, to_index);
+    endfunction
+
+    // REGISTER WRITES (as the datapath sees them, at the current index)
+    function void write_register(int address, int data);
+      int index = now();
+      case (address)
+        8'h01: begin
+          if ((data[1] != adapt || data[2] != decision_directed) && running) datapath_reg_change = index;
+          if (data[3] != auto_reloc) auto_change = index;
+          adapt = data[1];
+          decision_directed = data[2];
+          auto_reloc = data[3];
+        end
+        8'h02: begin
+          if (running && adapt && data[7:0] != {mu_dfe[3:0], mu_ffe[3:0]}) datapath_reg_change = index;
+          mu_ffe = data[3:0];
+          mu_dfe = data[7:4];
+        end
+        8'h03: begin
+          if (running && data[5:0] != ffe_enable) datapath_reg_change = index;
+          ffe_enable = data[5:0];
+        end
+        8'h04: begin
+          if (running && data[15:0] != dfe_enable[15:0]) datapath_reg_change = index;
+          dfe_enable = (dfe_enable & 32'h3f0000) | data[15:0];
+        end
+        8'h05: begin
+          if (running && data[5:0] != dfe_enable[21:16]) datapath_reg_change = index;
+          dfe_enable = (dfe_enable & 32'hffff) | (data[5:0] << 16);
+        end
+        8'h06: begin
+          if (data[15:0] != sync_threshold) datapath_reg_change = index;
+          sync_threshold = data[15:0];
+        end
+        8'h07: begin
+          if (data[15:0] != field_threshold) datapath_reg_change = index;
+          field_threshold = data[15:0];
+        end
+        8'h08: begin
+          if (data[3:0] != reloc_margin) margin_change = index;
+          reloc_margin = data[3:0];
+        end
+        8'h09: begin
+          if (data[15:0] != conv_threshold) conv_change = index;
+          conv_threshold = data[15:0];
+        end
+        default: ;
+      endcase
+      if (datapath_reg_change == index && running)
+        amb($sformatf("register 0x%02h changed while the equalizer runs", address));
+    endfunction
+
+    function bit near(int index, int change);
+      return index - change <= REG_SLACK && change - index <= REG_SLACK;
+    endfunction
+
+    // RELOCATION REQUEST (SPI or profile), known to fall within [lo, hi]
+    function void request_relocation(int lag, int lo, int hi);
+      bit refuse;
+      if (last_reloc_end >= lo - REG_SLACK)
+        amb("relocation request next to the end of a relocation");
+      refuse = (reloc_state != RELOC_IDLE) || lag == 0 || lag < -LAG_MAX || lag > LAG_MAX ||
+               read_delay - lag < D_MIN || read_delay - lag > D_MAX;
+      for (int b = ST_REFUSED; b <= ST_DONE; b++) set_status(b, 0, lo, hi + STATUS_SLACK);
+      if (refuse) begin
+        requests_refused++;
+        set_status(ST_REFUSED, 1, lo, hi + STATUS_SLACK);
+        if (reloc_state != RELOC_IDLE) refused_during_run = 1;
+        return;
+      end
+      reloc_state = RELOC_WAIT;
+      reloc_lag = lag;
+      wait_field = -1;
+      request_lo = lo;
+      request_hi = hi + SAVE_SPAN;
+      refused_during_run = 0;
+      foreach (coef_ffe[k]) saved_ffe[k] = coef_ffe[k];
+      foreach (coef_dfe[k]) saved_dfe[k] = coef_dfe[k];
+      set_status(ST_RELOC_BUSY, 1, lo, hi + STATUS_SLACK);
+    endfunction
+
+    function void end_relocation(bit done);
+      int index = now();
+      reloc_state = RELOC_IDLE;
+      last_reloc_end = index;
+      if (done) begin
+        relocations_done++;
+        set_status(ST_DONE, 1, index, index + STATUS_SLACK);
+        set_status(ST_RELOC_BUSY, 0, index, index + STATUS_SLACK);
+      end else begin
+        relocations_restored++;
+        set_status(ST_RESTORED, 1, index, index + RESTORE_SPAN);
+        set_status(ST_RELOC_BUSY, 0, index, index + RESTORE_SPAN);
+      end
+      if (auto_reloc && pending_auto) amb("profile result during the end of a relocation");
+    endfunction
+
+    // move the read index, the tracker and the field-sync index by lag
+    function void apply_move(int lag, bit fresh_coefficients);
+      int index = now();
+      read_delay = read_delay - lag;
+      read_delay_log.set(read_delay, index, index + STATUS_SLACK);
+      if (expected + lag + 3 <= index)
+        amb("move puts the tracker's expected segment start behind the write index");
+      expected = expected + lag;
+      if (field_start_pending >= 0) begin
+        moved_during_field = 1;
+        moved_lag = lag;
+      end
+      field_index = field_index + lag;
+      if (profile_running) profile_unsure = 1;
+      if (fresh_coefficients) centre_tap();
+      moves++;
+    endfunction
+
+    // PROFILE
+    function void run_profile(int field);
+      int peak, peak_lag, main_value, flagged;
+      foreach (profile_cur[a]) profile_prev[a] = profile_cur[a];
+      for (int lag = -384; lag <= 127; lag++) begin
+        int sum = 0;
+        for (int n = 0; n < 511; n++) begin
+          int x = sample[(field + 4 + n + lag) & RING_MASK];
+          sum += pn[n] ? x : -x;
+        end
+        if (sum < 0) sum = -sum;
+        sum = sum >>> 2;
+        if (sum > 65535) sum = 65535;
+        profile_cur[lag + 384] = sum;
+      end
+      peak = -1;
+      peak_lag = -384;
+      for (int lag = -384; lag <= -1; lag++)
+        if (profile_cur[lag + 384] > peak) begin
+          peak = profile_cur[lag + 384];
+          peak_lag = lag;
+        end
+      main_value = profile_cur[384];
+      flagged = (16 * peak) > ((16 + reloc_margin) * main_value);
+      profile_result_unsure = profile_unsure;
+      profile_lo = field + PROFILE_FIRST;
+      profile_hi = field + PROFILE_LAST;
+      if (margin_change >= field + PROFILE_FIRST - REG_SLACK && margin_change <= field + PROFILE_LAST + REG_SLACK)
+        amb("RELOC_MARGIN written while a profile may finish");
+      peak_lag_log.set(peak_lag & 16'h03ff, profile_lo, profile_hi);
+      peak_mag_log.set(peak, profile_lo, profile_hi);
+      main_mag_log.set(main_value, profile_lo, profile_hi);
+      set_status(ST_PRE_ECHO, flagged, profile_lo, profile_hi);
+      set_status(ST_PROFILE_BUSY, 0, profile_lo, profile_hi);
+      profile_running = 0;
+      profiles_done++;
+      if (flagged) begin
+        if (auto_change >= profile_lo - REG_SLACK && auto_change <= profile_hi + REG_SLACK)
+          amb("CONTROL.AUTO written while a flagged profile may finish");
+        if (auto_reloc) begin
+          if (profile_unsure) amb("automatic request from a profile that a move overlapped");
+          pending_auto = 1;
+          pending_auto_lag = peak_lag;
+          request_relocation(peak_lag, profile_lo, profile_hi);
+          if (reloc_state == RELOC_WAIT) auto_relocations++;
+        end
+      end
+      profile_unsure = 0;
+    endfunction
+
+    function bit profile_possible(int address, int value, int a, int b);
+      if (!profile_known) return 1;
+      if (b < profile_lo - 128) return profile_cur[address] == value;
+      if (a > profile_hi) return profile_cur[address] == value;
+      return profile_cur[address] == value || profile_prev[address] == value;
+    endfunction
+
+    // TRACKER, on each written entry
+    function void tracker(int index);
+      seg_flag[index & RING_MASK] = locked && index == expected;
+      if (index >= 3) begin
+        int j = index - 3;
+        int s = sample[j & RING_MASK] - sample[(j + 1) & RING_MASK]
+                - sample[(j + 2) & RING_MASK] + sample[(j + 3) & RING_MASK];
+        if (!locked) begin
+          if (j >= window_start) begin
+            if (j == window_start || s > best_s) begin
+              best_s = s;
+              best_index = j;
+            end
+            if (j == window_start + 831) begin
+              if (best_s >= sync_threshold && have_previous && best_index == previous_candidate + 832) begin
+                locked = 1;
+                expected = best_index + 832;
+                misses = 0;
+                lock_candidate = best_index;
+                if (expected <= index) amb("lock with the next segment start already written");
+                update_lock_pin(index, index + STATUS_SLACK);
+              end else begin
+                previous_candidate = best_index;
+                have_previous = 1;
+                window_start = window_start + 832;
+              end
+            end
+          end
+        end else if (j == expected) begin
+          if (s >= sync_threshold) misses = 0;
+          else misses++;
+          expected = expected + 832;
+          if (misses == 8) lose_lock(j);
+          else field_start_pending = j;
+        end
+      end
+      if (locked && lock_candidate >= 0 && index == lock_candidate + 514) begin
+        if (correlate(lock_candidate) >= field_threshold)
+          amb("field sync in the segment the tracker locked on");
+        lock_candidate = -1;
+      end
+      if (locked && field_start_pending >= 0 && index == field_start_pending + 514) begin
+        int start = field_start_pending;
+        int f = correlate(start);
+        field_start_pending = -1;
+        if (moved_during_field) begin
+          if (f >= field_threshold || correlate(start + moved_lag) >= field_threshold)
+            amb("field sync being correlated across a move");
+          moved_during_field = 0;
+        end else if (f >= field_threshold) begin
+          new_field(start);
+        end
+      end
+    endfunction
+
+    function int correlate(int start);
+      int sum = 0;
+      for (int n = 0; n < 511; n++) begin
+        int x = sample[(start + 4 + n) & RING_MASK];
+        sum += pn[n] ? x : -x;
+      end
+      return sum >>> 4;
+    endfunction
+
+    function void lose_lock(int j);
+      int index = now();
+      if (reloc_state != RELOC_IDLE) amb("lock lost during a relocation");
+      locked = 0;
+      window_start = j + 1;
+      have_previous = 0;
+      field_seen = 0;
+      field_start_pending = -1;
+      aligned = 0;
+      centre_tap();
+      update_lock_pin(index, index + STATUS_SLACK);
+    endfunction
+
+    function void new_field(int start);
+      int index = now();
+      if (near(index, datapath_reg_change)) amb("FIELD_THRESHOLD or another register written at a field sync");
+      if (index >= request_lo && index <= request_hi) amb("field sync detected while a coefficient save may run");
+      field_index = start;
+      field_seen = 1;
+      update_lock_pin(index, index + STATUS_SLACK);
+      if (reloc_state == RELOC_WAIT) begin
+        // move at the symbol whose read index becomes start + lag - 64
+        int move_write = start - 64 + read_delay;
+        if (move_write == index) amb("move point on the entry that detects the field sync");
+        if (move_write > index) begin
+          reloc_state = RELOC_ARMED;
+          wait_field = start;
+        end
+      end
+      if (profile_running) amb("field sync while a profile may run");
+      if (!profile_running && running) begin
+        profile_running = 1;
+        profile_field = start;
+        profile_known = 1;
+        set_status(ST_PROFILE_BUSY, 1, index, index + STATUS_SLACK);
+      end
+    endfunction
+
+    // EQUALIZER SYMBOL for the entry that has just been written
+    function void symbol(int w);
+      int r, c, y, total, decision, reference_level, err;
+      bit known_symbol;
+      int known_value;
+      bit ok;
+
+      // move point
+      if (reloc_state == RELOC_ARMED && w - read_delay == wait_field - 64) begin
+        apply_move(reloc_lag, 1);
+        reloc_state = RELOC_WATCH_WAIT;
+      end
+      if (restore_countdown > 0) begin
+        restore_countdown--;
+        if (restore_countdown == 0) begin
+          apply_move(-reloc_lag, 0);
+          foreach (coef_ffe[k]) if (coef_ffe[k] != saved_ffe[k]) amb("restore writes back coefficients that differ");
+          foreach (coef_dfe[k]) if (coef_dfe[k] != saved_dfe[k]) amb("restore writes back coefficients that differ");
+          foreach (coef_ffe[k]) coef_ffe[k] = saved_ffe[k];
+          foreach (coef_dfe[k]) coef_dfe[k] = saved_dfe[k];
+          restore_lo = w;
+          restore_hi = w + RESTORE_SPAN;
+          end_relocation(0);
+        end
+      end
+
+      r = w - read_delay;
+      for (int p = FFE_TAPS + 1; p > 0; p--) begin
+        history[p] = history[p - 1];
+        history_valid[p] = history_valid[p - 1];
+      end
+      history[0] = sample[r & RING_MASK];
+      history_valid[0] = valid[r & RING_MASK];
+      c = r - 32;
+
+      // position counter
+      symbol_count++;
+      if (symbol_count == 832) begin
+        symbol_count = 0;
+        segment_count = (segment_count + 1) % 313;
+      end
+      if (!aligned && seg_flag[r & RING_MASK]) symbol_count = 800;
+      if (field_seen && c == field_index) begin
+        segment_count = 0;
+        symbol_count = 0;
+        if (!aligned) begin
+          aligned = 1;
+          update_lock_pin(w, w + STATUS_SLACK);
+        end
+      end
+
+      known_symbol = 0;
+      known_value = 0;
+      if (aligned) begin
+        if (symbol_count < 4) begin
+          known_symbol = 1;
+          known_value = (symbol_count == 0 || symbol_count == 3) ? 5 : -5;
+        end else if (segment_count == 0 && symbol_count <= 514) begin
+          known_symbol = 1;
+          known_value = pn[symbol_count - 4] ? 5 : -5;
+        end
+      end
+
+      // filter
+      total = 0;
+      for (int lane = 0; lane < FFE_LANE_MAX; lane++) begin
+        if (ffe_enable[lane]) begin
+          int acc = 0;
+          for (int k = 11 * lane; k < 11 * lane + 11 && k < FFE_TAPS; k++)
+            acc += coef_ffe[k] * history[k];
+          total += acc >>> 10;
+        end
+      end
+      for (int lane = 0; lane < dfe_lanes; lane++) begin
+        if (dfe_enable[lane]) begin
+          int acc = 0;
+          for (int k = 11 * lane + 1; k <= 11 * lane + 11; k++)
+            acc += (coef_dfe[k] * ref_history[k - 1]) * 64;
+          total += acc >>> 10;
+        end
+      end
+      y = sat(total >>> 2, 14);
+
+      // slicer and error
+      decision = 2 * (y >>> 9) + 1;
+      if (decision > 7) decision = 7;
+      if (decision < -7) decision = -7;
+      reference_level = known_symbol ? known_value : decision;
+      err = sat(256 * reference_level - y, 12);
+      ok = adapt && history_valid[CENTRE_TAP] && (known_symbol || decision_directed)
+           && reloc_state != RELOC_WAIT && reloc_state != RELOC_ARMED;
+
+      // LMS with the error of two symbols back
+      if (error_ok_2) begin
+        int index = now();
+        if (error_2 != 0 && ((index >= request_lo && index <= request_hi) ||
+                             (index >= restore_lo && index <= restore_hi)))
+          amb("LMS update while a coefficient save or restore may run");
+        for (int lane = 0; lane < FFE_LANE_MAX; lane++) begin
+          if (ffe_enable[lane]) begin
+            for (int k = 11 * lane; k < 11 * lane + 11 && k < FFE_TAPS; k++)
+              coef_ffe[k] = sat(coef_ffe[k] + lms_delta(error_2 * history[k + 2], mu_ffe), 16);
+          end
+        end
+        for (int lane = 0; lane < dfe_lanes; lane++) begin
+          if (dfe_enable[lane]) begin
+            for (int k = 11 * lane + 1; k <= 11 * lane + 11; k++)
+              coef_dfe[k] = sat(coef_dfe[k] + lms_delta(error_2 * 64 * ref_history[k + 1], mu_dfe), 16);
+          end
+        end
+      end
+      if (reloc_state == RELOC_WAIT || reloc_state == RELOC_ARMED) begin
+        if (adapt && history_valid[CENTRE_TAP] && (known_symbol || decision_directed) && err != 0)
+          amb("symbol with a live error while LMS is held for a relocation");
+      end
+      error_2 = error_1;
+      error_ok_2 = error_ok_1;
+      error_1 = err;
+      error_ok_1 = ok;
+      for (int p = DFE_TAP_MAX + 1; p > 0; p--) ref_history[p] = ref_history[p - 1];
+      ref_history[0] = reference_level;
+
+      // decision into the output buffer
+      begin
+        bit seg_sync = aligned && symbol_count == 0;
+        bit field_sync = aligned && symbol_count == 0 && segment_count == 0;
+        int soft_value = sat(y >>> 4, 8);
+        out_entry[c & RING_MASK] = {history_valid[CENTRE_TAP], field_sync, seg_sync, soft_value[7:0]};
+        out_epoch[c & RING_MASK] = run_epoch;
+        out_delay[c & RING_MASK] = read_delay;
+        out_unsure[c & RING_MASK] = 0;
+        if (c <= w - (LATENCY - POP_START)) amb("decision written after its entry was pushed");
+      end
+
+      // relocation watch
+      if (reloc_state == RELOC_WATCH_WAIT && aligned && symbol_count == 0 && segment_count == 0) begin
+        reloc_state = RELOC_WATCH;
+        watch_sum = 0;
+        watch_segments = 0;
+      end
+      if (reloc_state == RELOC_WATCH) begin
+        watch_sum += err * err;
+        if (watch_sum > 64'hffffffff) watch_sum = 64'hffffffff;
+        if (symbol_count == 831) begin
+          int energy = watch_sum >>> 16;
+          if (near(w, conv_change)) amb("CONV_THRESHOLD written at a segment end of a watch");
+          segment_error_log.set(energy, w, w + STATUS_SLACK);
+          watch_sum = 0;
+          watch_segments++;
+          if (energy < conv_threshold) begin
+            end_relocation(1);
+          end else if (watch_segments == 8) begin
+            // the move back acts on the second symbol after this one, as LMS does
+            restore_countdown = 2;
+            reloc_state = RELOC_IDLE;
+          end
+        end
+      end
+
+      last_centre = c;
+      last_y = y;
+      last_decision = decision;
+      last_ref = reference_level;
+      last_error = err;
+      last_known = known_symbol;
+      last_centre_valid = history_valid[CENTRE_TAP];
+      symbol_done = 1;
+      symbols++;
+    endfunction
+
+    function int lms_delta(int u, int mu);
+      if (mu == 0) return u;
+      return (u + (1 << (mu - 1))) >>> mu;
+    endfunction
+
+    // ONE ENTRY from the input FIFO
+    function void push_entry(int raw, bit entry_valid);
+      int index = written;
+      bit run_now;
+      int value = raw;
+      if (value >= 512) value -= 1024;
+      sample[index & RING_MASK] = entry_valid ? value : 0;
+      valid[index & RING_MASK] = entry_valid;
+      written++;
+      symbol_done = 0;
+      pending_auto = 0;
+
+      tracker(index);
+      if (profile_running && index == profile_field + PROFILE_FIRST) run_profile(profile_field);
+
+      run_now = locked && written >= read_delay + 64;
+      if (run_now && !running) begin
+        run_epoch++;
+        if (near(index, datapath_reg_change)) amb("register written as the equalizer starts");
+      end
+      if (!run_now && running) begin
+        // the symbol of the entry that loses lock may or may not be served
+        out_unsure[(index - read_delay - 32) & RING_MASK] = 1;
+      end
+      running = run_now;
+      if (running) symbol(index);
+
+      // push towards the output FIFO
+      begin
+        int j = index - (LATENCY - POP_START);
+        if (j >= 0) begin
+          if (run_epoch > 0 && out_epoch[j & RING_MASK] == run_epoch)
+            pushed_entry[j & RING_MASK] = out_entry[j & RING_MASK];
+          else
+            pushed_entry[j & RING_MASK] = 0;
+          pushed_unsure[j & RING_MASK] = out_unsure[j & RING_MASK];
+        end
+      end
+    endfunction
+
+    // output entry launched on the in_clk edge that captures entry index + 2000
+    function int expected_output(int index);
+      if (index < 0) return 0;
+      return pushed_entry[index & RING_MASK];
+    endfunction
+
+    function bit output_unsure(int index);
+      if (index < 0) return 0;
+      return pushed_unsure[index & RING_MASK];
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,827 @@
+// Self-checking top-level testbench of karibib against the reference model.
+`timescale 1ns/1ps
+
+module karibib_tb;
+  import eq_model_pkg::*;
+  import vsb_stream_pkg::*;
+  import test_plan_pkg::*;
+
+  localparam int  DFE_LANE_COUNT = 18;
+  localparam real IN_CLK_NS      = 92.9;
+  localparam real SCLK_HALF_NS   = 100.0;
+  localparam int  HISTORY        = 1 << 17;
+  localparam int  MODEL_LAG      = 4;        // edges the model runs behind the pads
+  localparam int  OUT_SETTLE     = 6;        // edges for a datapath reset to reach the pads
+  localparam int  READ_LAG       = 6;        // entries between the pads and the state an SPI read sees
+  localparam int  BIST_CYCLES    = 5128;
+  localparam int  BIST_SLACK     = 6;        // edges
+  localparam int  ID_VALUE       = 16'h4b45;
+
+  // PADS
+  logic [9:0] in_sample = '0;
+  logic       in_valid = 1'b0;
+  logic       in_clk = 1'b0;
+  logic       clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       spi_sclk = 1'b0;
+  logic       spi_cs_n = 1'b1;
+  logic       spi_mosi = 1'b0;
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic [3:0] scan_in = '0;
+  wire  [7:0] out_symbol;
+  wire        out_seg_sync;
+  wire        out_field_sync;
+  wire        out_valid;
+  wire        out_clk;
+  wire        lock;
+  wire        spi_miso;
+  wire  [3:0] scan_out;
+
+  karibib dut (
+    .in_sample      (in_sample),
+    .in_valid       (in_valid),
+    .in_clk         (in_clk),
+    .out_symbol     (out_symbol),
+    .out_seg_sync   (out_seg_sync),
+    .out_field_sync (out_field_sync),
+    .out_valid      (out_valid),
+    .out_clk        (out_clk),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .lock           (lock),
+    .spi_sclk       (spi_sclk),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
+    .spi_miso       (spi_miso),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+  string     test_name;
+  test_plan  plan;
+  eq_model   model;
+  vsb_stream stream;
+  real       clk_period = 8.333;
+  real       in_period = IN_CLK_NS;
+  int unsigned seed = 1;
+
+  int  edge_count = 0;               // in_clk rising edges since time 0
+  int  epoch_id = 0;                 // datapath epochs (every reset starts one)
+  int  plan_epoch = -1;              // epoch of the plan whose stream is driven
+  int  origin = 1 << 30;             // edge that captures index 0 (estimate)
+  int  stream_origin = 0;
+  bit  datapath_active = 0;
+  bit  datapath_held = 0;            // soft reset or BIST holds the datapath
+  bit  soft_reset_bit = 0;
+  bit  bist_running = 0;
+  int  out_ignore_until = 2;
+  int  lock_ignore_until = 2;
+
+  int  in_data_at[HISTORY];
+  bit  in_valid_at[HISTORY];
+  int  epoch_at[HISTORY];
+  bit  lock_at[HISTORY];
+  bit  out_valid_at[HISTORY];
+  realtime out_edge_time[HISTORY];
+
+  // register file as written
+  int  reg_shadow[128];
+
+  // BIST status as the pads see it, by edge
+  value_log bist_busy_log;
+  value_log bist_done_log;
+  value_log bist_pass_log;
+  bit  bist_bits_unsure = 0;
+
+  // queued register effects on the model
+  int  effect_edge[$];
+  int  effect_address[$];
+  int  effect_data[$];
+
+  // deferred SPI read checks
+  int  check_address[$];
+  int  check_value[$];
+  int  check_lo[$];
+  int  check_hi[$];
+  int  check_epoch[$];
+  int  check_profile_address[$];
+
+  // counters
+  int  outputs_checked = 0;
+  int  valid_outputs = 0;
+  int  valid_outputs_epoch = 0;
+  int  reads_checked = 0;
+  int  latency_count = 0;
+  int  latency_by_delay[int];
+  int  in_gap_start[$];
+  int  in_gap_length[$];
+  int  out_gap_start = -1;
+  bit  bist_passed = 0;
+  bit  ever_locked = 0;
+  int  reset_count = 0;
+
+  // FAILURE
+  bit failed = 0;
+
+  function automatic void fail(string text);
+    if (failed) return;
+    failed = 1;
+    $display("BENCH FAIL: %s (time %.1f ns, in_clk edge %0d, test %s)", text, $realtime, edge_count, test_name);
+    $finish;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    #1.37;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #5.0;
+    if (plan.in_clk_cycles > 0) in_period = plan.in_clk_cycles * clk_period;
+    #13.1;
+    forever #(in_period / 2.0) in_clk = ~in_clk;
+  end
+
+  // INPUT SIDE
+  // Data for edge E are driven on the falling edge before it.
+  initial forever begin
+    @(negedge in_clk);
+    drive_input(edge_count + 1);
+  end
+
+  function automatic void drive_input(int edge_number);
+    int value = 0;
+    bit entry_valid = 0;
+    if (stream != null) begin
+      value = stream.sample_at(edge_number - stream_origin);
+      entry_valid = stream.valid_at(edge_number - stream_origin);
+    end
+    in_sample = value[9:0];
+    in_valid = entry_valid;
+    in_data_at[edge_number % HISTORY] = value & 10'h3ff;
+    in_valid_at[edge_number % HISTORY] = entry_valid;
+  endfunction
+
+  initial forever begin
+    @(posedge in_clk);
+    edge_count++;
+    epoch_at[edge_count % HISTORY] = epoch_id;
+    note_input_gap(edge_count);
+    run_model(edge_count - MODEL_LAG);
+  end
+
+  initial forever begin
+    @(negedge in_clk);
+    lock_at[edge_count % HISTORY] = lock;
+    if (scan_out !== 4'b0000) fail($sformatf("scan_out %b with test_mode low", scan_out));
+    if (spi_cs_n && spi_miso !== 1'b0) fail("spi_miso not 0 between frames");
+  end
+
+  function automatic void note_input_gap(int edge_number);
+    int length = 0;
+    if (!in_valid_at[edge_number % HISTORY]) return;
+    while (length < 8 && !in_valid_at[(edge_number - 1 - length) % HISTORY]) length++;
+    if (length >= 1 && length <= 5) begin
+      in_gap_start.push_back(edge_number - length);
+      in_gap_length.push_back(length);
+    end
+  endfunction
+
+  // MODEL
+  function automatic void apply_effects(int up_to_edge);
+    while (effect_edge.size() > 0 && effect_edge[0] <= up_to_edge) begin
+      int address = effect_address.pop_front();
+      int data = effect_data.pop_front();
+      void'(effect_edge.pop_front());
+      if (address == 8'h0a) begin
+        int lag = data & 10'h3ff;
+        int index = model.now();
+        if (lag >= 512) lag -= 1024;
+        model.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+      end else begin
+        model.write_register(address, data);
+      end
+    end
+  endfunction
+
+  function automatic void run_model(int edge_number);
+    if (edge_number < 1) return;
+    if (datapath_active && edge_number >= origin && epoch_at[edge_number % HISTORY] == epoch_id) begin
+      apply_effects(edge_number);
+      model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
+      if (model.locked) ever_locked = 1;
+      if (model.ambiguity.size() > 0)
+        fail($sformatf("the stimulus reached a case the specification leaves open: %s", model.ambiguity[0]));
+      check_reads(0);
+    end
+    check_lock(edge_number - 8);
+  endfunction
+
+  function automatic void check_lock(int edge_number);
+    bit value;
+    if (edge_number < 1 || edge_number <= lock_ignore_until) return;
+    value = lock_at[edge_number % HISTORY];
+    if (epoch_at[edge_number % HISTORY] != epoch_id) return;
+    if (!datapath_active || edge_number < origin) begin
+      if (value !== 1'b0) fail("lock high while the datapath is in reset or has not started");
+      return;
+    end
+    if (!model.lock_log.possible(value, edge_number - origin - 8, edge_number - origin + 2))
+      fail($sformatf("lock pin %0d, model expects%s", value,
+                     model.lock_log.choices(edge_number - origin - 8, edge_number - origin + 2)));
+  endfunction
+
+  // OUTPUT SIDE
+  initial forever begin
+    @(posedge out_clk);
+    out_edge_time[edge_count % HISTORY] = $realtime;
+  end
+
+  initial forever begin
+    @(negedge out_clk);
+    check_output(edge_count);
+  end
+
+  function automatic void check_output(int edge_number);
+    int index, expected;
+    int got = {out_valid, out_field_sync, out_seg_sync, out_symbol};
+    out_valid_at[edge_number % HISTORY] = out_valid;
+    if ($isunknown({out_valid, out_field_sync, out_seg_sync, out_symbol}) && edge_number > out_ignore_until)
+      fail("output pads unknown");
+    if (edge_number <= out_ignore_until) return;
+    outputs_checked++;
+    if (!rst_n || datapath_held || !datapath_active) begin
+      if (got != 0) fail($sformatf("outputs 0x%03h while the datapath is in reset", got));
+      return;
+    end
+    index = edge_number - LATENCY - origin;
+    if (index < 0) begin
+      if (out_valid) fail("out_valid high before any entry of this start could leave");
+      return;
+    end
+    if (model.output_unsure(index)) return;
+    expected = model.expected_output(index);
+    if (out_valid !== expected[10])
+      fail($sformatf("out_valid %0d, model %0d (entry %0d, D %0d)", out_valid, expected[10], index, model.read_delay));
+    if (expected[10]) begin
+      if (got != expected)
+        fail($sformatf("output entry %0d: symbol %0d seg %0d field %0d, model symbol %0d seg %0d field %0d",
+                       index, $signed(out_symbol), out_seg_sync, out_field_sync,
+                       $signed(expected[7:0]), expected[8], expected[9]));
+      valid_outputs++;
+      valid_outputs_epoch++;
+    end
+    note_output_gap(edge_number);
+  endfunction
+
+  // latency from the in_valid gaps: an output gap of the same length 2,000 edges on
+  function automatic void note_output_gap(int edge_number);
+    bit value = out_valid_at[edge_number % HISTORY];
+    if (!value && out_valid_at[(edge_number - 1) % HISTORY]) out_gap_start = edge_number;
+    if (value && out_gap_start > 0) begin
+      int length = edge_number - out_gap_start;
+      if (length <= 5) begin
+        for (int k = in_gap_start.size() - 1; k >= 0; k--) begin
+          int distance = out_gap_start - in_gap_start[k];
+          if (distance > 2100) break;
+          if (in_gap_length[k] == length && distance >= 1900) begin
+            if (distance != LATENCY)
+              fail($sformatf("pad-to-pad latency %0d in_clk cycles, not %0d", distance, LATENCY));
+            latency_count++;
+            latency_by_delay[model.out_delay[(out_gap_start - LATENCY - origin) & RING_MASK]]++;
+          end
+        end
+      end
+      out_gap_start = -1;
+    end
+  endfunction
+
+  // SPI
+  int frame_first_edge, frame_sample_edge, frame_end_edge;
+
+  task automatic spi_frame(input int bits, input logic [31:0] word, output logic [31:0] miso_word);
+    miso_word = '0;
+    spi_cs_n = 1'b0;
+    #(150.0);
+    for (int k = 0; k < bits; k++) begin
+      spi_mosi = (k < 32) ? word[31 - k] : 1'b0;
+      #(SCLK_HALF_NS);
+      spi_sclk = 1'b1;
+      if (k < 32) miso_word[31 - k] = spi_miso;
+      if (k == 7) frame_first_edge = edge_count;
+      if (k == 31) frame_end_edge = edge_count;
+      #(SCLK_HALF_NS);
+      spi_sclk = 1'b0;
+      if (k == 16) frame_sample_edge = edge_count;
+    end
+    #(SCLK_HALF_NS);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(SCLK_HALF_NS);
+  endtask
+
+  function automatic int register_mask(int address);
+    case (address)
+      8'h01: return 16'h000f;
+      8'h02: return 16'h00ff;
+      8'h03: return 16'h003f;
+      8'h04: return DFE_LANE_COUNT >= 16 ? 16'hffff : (1 << DFE_LANE_COUNT) - 1;
+      8'h05: return DFE_LANE_COUNT > 16 ? (1 << (DFE_LANE_COUNT - 16)) - 1 : 0;
+      8'h06, 8'h07, 8'h09: return 16'hffff;
+      8'h08: return 16'h000f;
+      8'h11: return 16'h01ff;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit read_write(int address);
+    return (address >= 8'h01 && address <= 8'h09) || address == 8'h11;
+  endfunction
+
+  function automatic void reset_shadow();
+    foreach (reg_shadow[a]) reg_shadow[a] = 0;
+    reg_shadow[8'h01] = 16'h000e;
+    reg_shadow[8'h02] = 16'h00dd;
+    reg_shadow[8'h03] = 16'h003f;
+    reg_shadow[8'h04] = 16'hffff & register_mask(8'h04);
+    reg_shadow[8'h05] = 16'h003f & register_mask(8'h05);
+    reg_shadow[8'h06] = 16'h0320;
+    reg_shadow[8'h07] = 16'h1770;
+    reg_shadow[8'h08] = 16'h0002;
+    reg_shadow[8'h09] = 16'h0100;
+    soft_reset_bit = 0;
+  endfunction
+
+  function automatic int index_of(int edge_number);
+    if (!datapath_active || edge_number < origin) return -(1 << 20);
+    return edge_number - origin;
+  endfunction
+
+  task automatic spi_write(int address, int data, int bits = 32);
+    logic [31:0] miso_word;
+    bit started_in_reset = !rst_n;
+    int resets_before = reset_count;
+    spi_frame(bits, {1'b0, address[6:0], 8'h00, data[15:0]}, miso_word);
+    if (miso_word !== 32'h0 && !started_in_reset) fail($sformatf("spi_miso 0x%08h during a write frame", miso_word));
+    if (bits < 32) return;
+    if (started_in_reset || !rst_n || resets_before != reset_count) return;
+    register_written(address, data & 16'hffff, frame_end_edge);
+  endtask
+
+  task automatic spi_read(int address, output int value);
+    logic [31:0] miso_word;
+    spi_frame(32, {1'b1, address[6:0], 24'h0}, miso_word);
+    if (miso_word[31:16] !== 16'h0) fail($sformatf("spi_miso 0x%04h before the data phase", miso_word[31:16]));
+    if ($isunknown(miso_word)) fail($sformatf("read of 0x%02h unknown", address));
+    value = miso_word[15:0];
+  endtask
+
+  // read one register and queue its comparison with the model
+  int last_read;
+
+  task automatic read_check(int address);
+    int value;
+    int lo, hi;
+    spi_read(address, value);
+    last_read = value;
+    lo = index_of(frame_first_edge) - READ_LAG;
+    hi = index_of(frame_sample_edge) + 1;
+    if (index_of(frame_first_edge) < 0) begin
+      lo = -(1 << 20);
+      hi = -(1 << 20);
+    end
+    check_address.push_back(address);
+    check_value.push_back(value);
+    check_lo.push_back(lo);
+    check_hi.push_back(hi);
+    check_epoch.push_back(epoch_id);
+    check_profile_address.push_back(reg_shadow[8'h11]);
+    // BIST bits are judged by edge
+    check_bist(address, value, frame_first_edge - 2, frame_sample_edge + 2);
+    check_reads(0);
+  endtask
+
+  function automatic void check_bist(int address, int value, int a, int b);
+    if (bist_bits_unsure) return;
+    if (address == 8'h13) begin
+      if (value[15:10] != 0) fail($sformatf("BIST_CONTROL 0x%04h has bits 15:10 set", value));
+      if (!bist_busy_log.possible(value[8], a, b)) fail($sformatf("BIST_CONTROL.BUSY %0d", value[8]));
+      if (!bist_done_log.possible(value[9], a, b)) fail($sformatf("BIST_CONTROL.DONE %0d", value[9]));
+    end
+    if (address == 8'h14) begin
+      if (value[15:8] != 0 || !bist_pass_log.possible(value[7:0], a, b))
+        fail($sformatf("BIST_RESULT 0x%04h, expected%s", value, bist_pass_log.choices(a, b)));
+    end
+    if (address == 8'h0c) begin
+      if (!bist_busy_log.possible(value[9], a, b)) fail($sformatf("STATUS.BIST_BUSY %0d", value[9]));
+      if (!bist_done_log.possible(value[10], a, b)) fail($sformatf("STATUS.BIST_DONE %0d", value[10]));
+      if (!bist_pass_log.possible(value[11] ? 255 : 0, a, b))
+        fail($sformatf("STATUS.BIST_PASS %0d", value[11]));
+    end
+  endfunction
+
+  // compare queued reads once the model has passed their window
+  function automatic void check_reads(bit all);
+    while (check_address.size() > 0) begin
+      int index = model.now();
+      if (!all && check_epoch[0] == epoch_id && datapath_active && check_hi[0] + 12 > index &&
+          check_hi[0] > -(1 << 20)) return;
+      judge_read(check_address[0], check_value[0], check_lo[0], check_hi[0], check_profile_address[0]);
+      void'(check_address.pop_front());
+      void'(check_value.pop_front());
+      void'(check_lo.pop_front());
+      void'(check_hi.pop_front());
+      void'(check_epoch.pop_front());
+      void'(check_profile_address.pop_front());
+    end
+  endfunction
+
+  function automatic void judge_read(int address, int value, int a, int b, int profile_address);
+    reads_checked++;
+    case (address)
+      8'h00: if (value != ID_VALUE) fail($sformatf("ID 0x%04h", value));
+      8'h0a: ;
+      8'h0b: if (!model.read_delay_log.possible(value, a, b))
+               fail($sformatf("READ_DELAY %0d, model%s", value, model.read_delay_log.choices(a, b)));
+      8'h0c: begin
+        if (value[15:12] != 0) fail($sformatf("STATUS 0x%04h has bits 15:12 set", value));
+        for (int bit_number = 0; bit_number <= ST_PROFILE_BUSY; bit_number++) begin
+          if (bit_number >= ST_REFUSED && bit_number <= ST_DONE && model.refused_during_run) continue;
+          if (bit_number == ST_PRE_ECHO && model.profile_result_unsure) continue;
+          if (!model.status_bit[bit_number].possible(value[bit_number], a, b))
+            fail($sformatf("STATUS bit %0d is %0d (STATUS 0x%04h, entries %0d to %0d)", bit_number,
+                           value[bit_number], value, a, b));
+        end
+      end
+      8'h0d: if (!model.profile_result_unsure && !model.peak_lag_log.possible(value, a, b))
+               fail($sformatf("PEAK_LAG 0x%04h, model%s", value, model.peak_lag_log.choices(a, b)));
+      8'h0e: if (!model.profile_result_unsure && !model.peak_mag_log.possible(value, a, b))
+               fail($sformatf("PEAK_MAGNITUDE %0d, model%s", value, model.peak_mag_log.choices(a, b)));
+      8'h0f: if (!model.profile_result_unsure && !model.main_mag_log.possible(value, a, b))
+               fail($sformatf("MAIN_MAGNITUDE %0d, model%s", value, model.main_mag_log.choices(a, b)));
+      8'h10: if (!model.segment_error_log.possible(value, a, b))
+               fail($sformatf("SEGMENT_ERROR %0d, model%s", value, model.segment_error_log.choices(a, b)));
+      8'h12: if (!model.profile_result_unsure && !model.profile_possible(profile_address, value, a, b))
+               fail($sformatf("PROFILE_DATA at %0d is %0d, model %0d", profile_address, value,
+                              model.profile_cur[profile_address]));
+      8'h13, 8'h14: ;
+      default: begin
+        if (read_write(address)) begin
+          if (value != reg_shadow[address])
+            fail($sformatf("register 0x%02h reads 0x%04h, written 0x%04h", address, value, reg_shadow[address]));
+        end else if (value != 0) begin
+          fail($sformatf("unused address 0x%02h reads 0x%04h", address, value));
+        end
+      end
+    endcase
+  endfunction
+
+  // REGISTER EFFECTS
+  function automatic void queue_effect(int address, int data, int edge_number);
+    effect_edge.push_back(edge_number);
+    effect_address.push_back(address);
+    effect_data.push_back(data);
+  endfunction
+
+  function automatic void register_written(int address, int data, int edge_number);
+    if (read_write(address)) begin
+      reg_shadow[address] = data & register_mask(address);
+      if (address != 8'h11) queue_effect(address, data, edge_number - 1);
+    end
+    if (address == 8'h01) begin
+      if (data[0] && !soft_reset_bit) begin
+        soft_reset_bit = 1;
+        hold_datapath(edge_number);
+      end else if (!data[0] && soft_reset_bit) begin
+        soft_reset_bit = 0;
+        if (!bist_running) release_datapath(edge_number + 4);
+      end
+    end
+    if (address == 8'h0a && datapath_active) queue_effect(address, data, edge_number - 1);
+    if (address == 8'h13 && data[0] && !bist_running) start_bist(edge_number);
+  endfunction
+
+  // DATAPATH RESETS
+  function automatic void hold_datapath(int edge_number);
+    apply_effects(1 << 30);
+    check_reads(1);
+    model.reset_datapath();
+    datapath_active = 0;
+    datapath_held = 1;
+    epoch_id++;
+    out_ignore_until = edge_number + OUT_SETTLE;
+    lock_ignore_until = edge_number + OUT_SETTLE;
+  endfunction
+
+  function automatic void release_datapath(int first_edge);
+    datapath_held = 0;
+    origin = first_edge;
+    new_stream(first_edge);
+    model.reset_datapath();
+    datapath_active = 1;
+    epoch_id++;
+    valid_outputs_epoch = 0;
+    out_ignore_until = first_edge - 2;
+    lock_ignore_until = first_edge + 2;
+  endfunction
+
+  function automatic void new_stream(int first_edge);
+    int last_position = plan.end_position + 200;
+    plan_epoch++;
+    foreach (plan.actions[k])
+      if (plan.actions[k].epoch == plan_epoch && plan.actions[k].position + 4000 > last_position)
+        last_position = plan.actions[k].position + 4000;
+    stream = plan.stream_for(plan_epoch, seed);
+    stream.build(-40, last_position);
+    stream_origin = first_edge;
+  endfunction
+
+  // rst_n pulse, released at a phase that differs from one reset to the next
+
+  task automatic pulse_reset(real low_ns);
+    int edge_number;
+    reset_count++;
+    #(7.9 * reset_count);
+    rst_n = 1'b0;
+    edge_number = edge_count;
+    check_reads(1);
+    effect_edge.delete();
+    effect_address.delete();
+    effect_data.delete();
+    model.reset_all();
+    reset_shadow();
+    bist_reset();
+    datapath_active = 0;
+    datapath_held = 0;
+    epoch_id++;
+    out_ignore_until = edge_number + 1;
+    lock_ignore_until = edge_number + 1;
+    #(low_ns);
+    @(posedge in_clk);
+    #(in_period * (0.15 + 0.17 * (reset_count % 5)));
+    rst_n = 1'b1;
+    release_datapath(edge_count + 3);
+  endtask
+
+  // BIST
+  function automatic void bist_reset();
+    bist_busy_log = new(0);
+    bist_done_log = new(0);
+    bist_pass_log = new(0);
+    bist_running = 0;
+    bist_bits_unsure = 0;
+  endfunction
+
+  function automatic void start_bist(int edge_number);
+    int end_edge = edge_number + int'($ceil(BIST_CYCLES * clk_period / in_period));
+    bist_running = 1;
+    bist_bits_unsure = 0;
+    bist_busy_log.set(1, edge_number - 1, edge_number + 2);
+    bist_done_log.set(0, edge_number - 1, edge_number + 2);
+    bist_pass_log.set(0, edge_number - 1, edge_number + 2);
+    bist_busy_log.set(0, end_edge - BIST_SLACK, end_edge + BIST_SLACK);
+    bist_done_log.set(1, end_edge - BIST_SLACK, end_edge + BIST_SLACK);
+    bist_pass_log.set(255, end_edge - BIST_SLACK, end_edge + BIST_SLACK);
+    if (!datapath_held) hold_datapath(edge_number);
+    fork
+      finish_bist(end_edge);
+    join_none
+  endfunction
+
+  task automatic finish_bist(int end_edge);
+    while (edge_count < end_edge) @(posedge in_clk);
+    bist_running = 0;
+    if (!soft_reset_bit) release_datapath(edge_count + 4);
+  endtask
+
+  task automatic wait_bist();
+    int value = 0;
+    int start = edge_count;
+    int second_start = 0;
+    while (!value[9]) begin
+      read_check(8'h13);
+      value = last_read;
+      if (!second_start && edge_count - start > 200) begin
+        // a start while BIST runs is ignored
+        spi_write(8'h13, 1);
+        second_start = 1;
+      end
+      if (edge_count - start > 2 * BIST_CYCLES * clk_period / in_period + 100) fail("BIST never done");
+    end
+    read_check(8'h14);
+    read_check(8'h0c);
+    check_reads(1);
+    bist_passed = 1;
+  endtask
+
+  // PLAN
+  function automatic int position();
+    if (edge_count < stream_origin || plan_epoch < 0) return -(1 << 20);
+    return edge_count - stream_origin;
+  endfunction
+
+  task automatic wait_position(int epoch, int at);
+    while (plan_epoch < epoch || (plan_epoch == epoch && position() < at)) @(posedge in_clk);
+  endtask
+
+  task automatic read_status();
+    read_check(8'h0b);
+    read_check(8'h0c);
+    read_check(8'h0d);
+    read_check(8'h0e);
+    read_check(8'h0f);
+    read_check(8'h10);
+  endtask
+
+  task automatic write_check(int address, int data);
+    spi_write(address, data);
+    if (read_write(address)) read_check(address);
+  endtask
+
+  task automatic execute(plan_action action);
+    case (action.kind)
+      ACT_WRITE: write_check(action.address, action.data);
+      ACT_READ: read_check(action.address);
+      ACT_STATUS: read_status();
+      ACT_PROFILE_READS: begin : profile_reads
+        int addresses[] = '{384, 384 - 12, 384 - 24, 0, 511};
+        foreach (addresses[k]) begin
+          write_check(8'h11, addresses[k]);
+          read_check(8'h12);
+        end
+      end
+      ACT_SOFT_RESET: write_check(8'h01, reg_shadow[8'h01] | 1);
+      ACT_SOFT_RELEASE: write_check(8'h01, reg_shadow[8'h01] & 16'hfffe);
+      ACT_RESET: pulse_reset(1000.0);
+      ACT_BIST: write_check(8'h13, 1);
+      ACT_BIST_WAIT: wait_bist();
+      ACT_CS_ABORT: spi_write(action.address, action.data, 20);
+      ACT_REGISTER_MAP: register_map();
+      default: ;
+    endcase
+  endtask
+
+  // REGISTER MAP
+  task automatic register_map();
+    int unused[] = '{8'h15, 8'h20, 8'h41, 8'h7f};
+    int patterns[] = '{16'hffff, 16'h0000, 16'ha5a5};
+    int read_only[] = '{8'h00, 8'h0b, 8'h0c, 8'h0d, 8'h0e, 8'h0f, 8'h10, 8'h14, 8'h15, 8'h7f};
+
+    // reset values and unused addresses
+    for (int address = 0; address <= 8'h14; address++)
+      if (address != 8'h0a && address != 8'h12) read_check(address);
+    foreach (unused[k]) read_check(unused[k]);
+
+    // every RW register written and read back, every bit both ways
+    foreach (patterns[p]) begin
+      for (int address = 8'h02; address <= 8'h09; address++) write_check(address, patterns[p]);
+      write_check(8'h11, patterns[p]);
+      write_check(8'h01, patterns[p] & 16'hfffe);
+    end
+
+    // read-only and unused addresses ignore writes
+    foreach (read_only[k]) begin
+      spi_write(read_only[k], 16'hffff);
+      read_check(read_only[k]);
+    end
+    for (int address = 1; address <= 8'h11; address++) if (read_write(address)) read_check(address);
+
+    // short frames write nothing, bits after the 32nd are ignored
+    write_check(8'h09, 16'h1234);
+    spi_write(8'h09, 16'h4321, 31);
+    read_check(8'h09);
+    spi_write(8'h09, 16'h4321, 16);
+    read_check(8'h09);
+    spi_write(8'h09, 16'h2468, 40);
+    read_check(8'h09);
+
+    // a read in the frame after a write sees the write
+    spi_write(8'h06, 16'h0077);
+    read_check(8'h06);
+
+    // a frame started while rst_n is low is ignored whole
+    fork
+      pulse_reset(3000.0);
+      begin
+        #(600.0);
+        spi_write(8'h07, 16'h0abc);
+      end
+    join
+    read_check(8'h07);
+
+    // relocation requests: refused for a zero or too large lag, and while one runs
+    read_delay_requests();
+
+    // BIST_CONTROL written without the start bit starts nothing
+    spi_write(8'h13, 16'h00fe);
+    read_check(8'h13);
+    read_check(8'h0c);
+    check_reads(1);
+  endtask
+
+  task automatic read_delay_requests();
+    // with the tracker unlocked an accepted request waits for a field sync
+    int lags[] = '{0, -512, 385, -100, -50};
+    foreach (lags[k]) begin
+      spi_write(8'h0a, lags[k] & 16'h3ff);
+      repeat (8) @(posedge in_clk);
+      read_check(8'h0c);
+      read_check(8'h0b);
+    end
+  endtask
+
+  // RUN
+  task automatic finish_run();
+    real rate;
+    check_reads(1);
+    $display("model: %0d entries, locked %0d, aligned %0d, D %0d, symbols %0d", model.written, model.locked,
+             model.aligned, model.read_delay, model.symbols);
+    case (test_name)
+      "full_load", "partial_load": begin
+        if (valid_outputs < 1000) fail($sformatf("only %0d valid outputs", valid_outputs));
+        if (!model.aligned) fail("model never aligned to a field sync");
+      end
+      "idle": begin
+        if (valid_outputs != 0 || ever_locked) fail("idle run locked or produced valid outputs");
+      end
+      "throughput": begin
+        int from = origin + 3000, to = origin + 4100, count = 0;
+        for (int e = from + 1; e <= to; e++) count += out_valid_at[e % HISTORY];
+        rate = count * 1000.0 / (out_edge_time[to % HISTORY] - out_edge_time[from % HISTORY]);
+        $display("FIGURE throughput_msps %.3f", rate);
+        if (count != to - from) fail($sformatf("%0d of %0d symbols valid in the throughput window", count, to - from));
+      end
+      "errors": begin
+        if (!ever_locked || model.locked) fail("the loss of signal did not lose lock");
+        for (int e = edge_count - 100; e <= edge_count - 2; e++)
+          if (out_valid_at[e % HISTORY]) fail("outputs still valid after lock was lost");
+      end
+      "resets", "bist_idle", "bist_traffic": begin
+        if (valid_outputs_epoch < 200) fail($sformatf("only %0d valid outputs after the last reset", valid_outputs_epoch));
+        if (test_name != "resets" && !bist_passed) fail("BIST result not read");
+      end
+      "latency": begin : latency_end
+        int delays[] = '{1000, 1144, 760};
+        foreach (delays[k])
+          if (!latency_by_delay.exists(delays[k]) || latency_by_delay[delays[k]] < 2)
+            fail($sformatf("fewer than two latency measurements at D = %0d", delays[k]));
+      end
+      "relocation": begin
+        if (model.auto_relocations < 1 || model.relocations_done < 4 || model.relocations_restored < 1 ||
+            model.requests_refused < 1)
+          fail($sformatf("relocations: %0d automatic, %0d done, %0d restored, %0d refused", model.auto_relocations,
+                         model.relocations_done, model.relocations_restored, model.requests_refused));
+      end
+      default: ;
+    endcase
+    $display("run %s: %0d outputs checked, %0d valid, %0d register reads, %0d latency measurements, %0d relocations done, %0d restored",
+             test_name, outputs_checked, valid_outputs, reads_checked, latency_count,
+             model.relocations_done, model.relocations_restored);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    int limit_edges;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test= given");
+      $finish;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    plan = new(test_name);
+    if (plan.end_position == 1000 && test_name != "spi") fail($sformatf("unknown test %s", test_name));
+    model = new(DFE_LANE_COUNT);
+    reset_shadow();
+    bist_reset();
+
+    // watchdog
+    limit_edges = 60000;
+    fork
+      begin
+        #(limit_edges * 100.0 * 1.0);
+        fail("watchdog: the run did not finish");
+      end
+    join_none
+
+    // power-on reset
+    #(300.0);
+    @(posedge in_clk);
+    #(in_period * 0.4);
+    rst_n = 1'b1;
+    release_datapath(edge_count + 3);
+
+    foreach (plan.actions[k]) begin
+      wait_position(plan.actions[k].epoch, plan.actions[k].position);
+      execute(plan.actions[k]);
+    end
+    wait_position(plan.epochs - 1, plan.end_position);
+    finish_run();
+  end
+
+endmodule
