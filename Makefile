@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean
+.PHONY: all lint bench early ci signoff clean power-synth
 
 all: lint bench
 
@@ -44,3 +44,26 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# POWER ESTIMATE
+# Activity of each workload from the RTL bench, annotated on the synthesized netlist. Names that
+# the netlist keeps (registers, ports) take their toggles; the rest is propagated, so the figures
+# are an estimate until the routed netlist is simulated.
+POWER_BUILD := build/power
+WORKLOADS := full_load partial_load idle
+
+$(POWER_BUILD)/obj_dir/power_harness: build/models/kit_cells.v $(RTL) $(wildcard tb/*.sv) scripts/power_harness.sv
+	mkdir -p $(POWER_BUILD)
+	verilator --binary --timing --trace-saif -j 4 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
+		--Mdir $(POWER_BUILD)/obj_dir -o power_harness --top-module power_harness \
+		tb/eq_model.sv tb/vsb_stream.sv tb/test_plan.sv tb/karibib_tb.sv scripts/power_harness.sv \
+		$(RTL) $(KIT_MODELS) > $(POWER_BUILD)/build.log 2>&1
+
+$(POWER_BUILD)/%.saif: $(POWER_BUILD)/obj_dir/power_harness
+	$(POWER_BUILD)/obj_dir/power_harness +test=$* +keep_going +saif=$@ +period_ns=8.333 > $(POWER_BUILD)/$*.log 2>&1 || true
+	test -s $@
+
+power-synth: $(foreach w,$(WORKLOADS),$(POWER_BUILD)/$(w).saif) build/flow/1_synth.v
+	NETLIST=build/flow/1_synth.v SAIF_DIR=$(POWER_BUILD) SCOPE=power_harness/bench/dut \
+		REPORT=$(POWER_BUILD)/ratios.txt sta -no_init -exit scripts/power_ratio.tcl > $(POWER_BUILD)/sta.log 2>&1; \
+		status=$$?; cat $(POWER_BUILD)/ratios.txt; exit $$status

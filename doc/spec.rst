@@ -319,14 +319,15 @@ the symbol that entry c held, so D becomes D - L.
    progress.
 #. Save: with LMS held, the 264 coefficient registers are copied into the save
    macro at address 16 * lane + tap (FFE lanes 0 to 5, then DFE lanes).
-#. Wait for a field-sync index W detected after the save. The move happens when
-   the read index reaches W - 64, and the jump puts it at W + L - 64, 64
-   entries ahead of the new path's field sync. If W - 64 has already passed,
+#. Wait for a field-sync index W detected after the save. The symbol that
+   reads W - 64 is the last on the old path, and the next one reads
+   W + L - 63, so the new path's field sync is 63 entries ahead of the read
+   point. If W - 64 has already passed,
    the next field sync is used. A field sync is found when entry W + 514 is
    written, so a request is refused while D < 600.
 #. Move: the read index jumps by L, the coefficients take the centre-tap
    setting, LMS runs, and the tracker's segment start and field-sync index
-   move by L. The centre reaches the field sync 96 symbols later and trains on
+   move by L. The centre reaches the field sync 95 symbols later and trains on
    its 515 known symbols.
 #. Watch: from the field sync on, the squared error of every valid symbol of a
    segment is summed (32 bits, saturating). At the end of each segment,
@@ -334,7 +335,7 @@ the symbol that entry c held, so D becomes D - L.
    within eight segments, the relocation is done (``STATUS.DONE``).
 #. Restore: otherwise, with the error strobe of the symbol that ends the
    eighth segment, the read index, the tracker and the field-sync index move
-   back by -L, taking effect at the second symbol after that one. LMS is then
+   back by -L, taking effect at the fourth symbol after that one. LMS is then
    held while the saved coefficients are written back (about 270 cycles), and
    ``STATUS.RESTORED`` is set when the copy ends.
 
@@ -346,7 +347,7 @@ What the outputs show: each entry carries the last decision written for its
 index. A move by L < 0 rewrites the |L| entries before it with decisions of
 the new path, so |L| symbols of the old path never leave the chip. A move by
 L > 0 skips L indices, and their entries leave with ``out_valid`` low. During
-the 96 symbols before the field sync, the decisions come from the centre-tap
+the 95 symbols before the field sync, the decisions come from the centre-tap
 setting.
 
 Fixed latency
@@ -500,6 +501,43 @@ handshake before the frame logic shifts it out.
    * - ``bist``
      - as ``func``, and the BIST enable register at 1
      - the SRAM BIST ports at 120 MHz
+
+Floorplan
+---------
+
+The outline follows from 53% utilization on the scan netlist of the trial
+run: 1.465 mm2 of cells and 0.569 mm2 of macros over 0.53 give a core of
+1,962 um square. From the core edge outwards come 70 um for the core ring and
+its pad straps, the 180 um pad ring, 70 um bond pads and 70 um to the die edge
+for the seal ring, so the die is 2,750 um square. This is larger than the
+plan's 2,400 um because the lanes came out at about twice their estimated size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west band
+     - the four input macros as two pairs, pins facing a 120 um channel in
+       each pair, and a 200 um middle channel on the west pads' row for
+       ``in_port``
+   * - north-west
+     - profile macro, pins down, over ``sync_prof``
+   * - centre-west and centre
+     - FFE lanes beside the input buffer's read port, ``combiner`` and the
+       first DFE lanes
+   * - south centre
+     - coefficient save macro, pins up
+   * - east band
+     - the two output macros facing a 160 um channel on the east pads' row,
+       ``outbuf`` and the later DFE lanes
+   * - north-east
+     - ``spi_regs`` and ``mbist``
+
+Macros are placed R0 or MX with a 40 um halo. Signals use Metal1 to Metal5.
+The grid has Metal1 rails, Metal5 straps over the SRAMs in macro grids,
+TopMetal1 and TopMetal2 straps at a 75.6 um pitch, and a core ring on the top
+metals fed from the ten core supply pads.
 
 Sizes and margins
 -----------------

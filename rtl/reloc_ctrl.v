@@ -72,6 +72,7 @@ module reloc_ctrl #(
     localparam [3:0] WATCH       = 4'd6;
     localparam [3:0] RESTORE     = 4'd7;
     localparam [3:0] MOVE_BACK   = 4'd8;
+    localparam [3:0] BACK_ARMED  = 4'd9;
 
     // CLOCKS
     wire unit_clk;
@@ -128,16 +129,21 @@ module reloc_ctrl #(
     // The index steps by one while the equalizer runs. It can only be found past the
     // target after a lost lock, and then the next field sync is used.
     reg  [15:0] target;
+    wire        back_target_load;
 
     wire        target_load;
     wire [15:0] target_distance;
     wire        target_reached;
     wire        target_passed;
 
-    assign target_load     = (state == FIELD_WAIT) & field_strobe & eq_running;
+    assign target_load     = ((state == FIELD_WAIT) & field_strobe & eq_running) | back_target_load;
     assign target_distance = read_index - target;
     assign target_reached  = ~target_distance[15];
     assign target_passed   = target_reached & (target_distance != 16'd0);
+
+    // A segment end of the watch also sets the move-back point: the read index one symbol on,
+    // so that the move back falls on a fixed entry whatever the length of the square-and-compare.
+    assign back_target_load = (state == WATCH) & segment_end;
 
     clock_gate u_target_gate (
         .clk         (unit_clk),
@@ -150,7 +156,7 @@ module reloc_ctrl #(
         if (!rst_n) begin
             target <= 16'd0;
         end else begin
-            target <= {field_index[15:6] - 10'd1, field_index[5:0]};
+            target <= back_target_load ? read_index + 16'd1 : {field_index[15:6] - 10'd1, field_index[5:0]};
         end
     end
 
@@ -456,6 +462,12 @@ module reloc_ctrl #(
                         reloc_busy <= 1'b0;
                         reloc_done <= 1'b1;
                     end else if (judge & (segment_count == 3'd7)) begin
+                        state <= BACK_ARMED;
+                    end
+                end
+
+                BACK_ARMED: begin
+                    if (target_reached) begin
                         state       <= MOVE_BACK;
                         lms_hold    <= 1'b1;
                         move_strobe <= 1'b1;

@@ -1,4 +1,4 @@
-// Bit-exact reference_level model of the equalizer as seen at the pads.
+// Bit-exact reference model of the equalizer as seen at the pads.
 `timescale 1ns/1ps
 package eq_model_pkg;
 
@@ -10,11 +10,16 @@ package eq_model_pkg;
   localparam int LATENCY       = 2000;
   localparam int POP_START     = 8;      // K
   localparam int RING          = 65536;
+  localparam int SEGMENT_LENGTH = 832;
   localparam int RING_MASK     = RING - 1;
   localparam int D_RESET       = 1000;
   localparam int D_MIN         = 100;
   localparam int D_MAX         = 1850;
   localparam int LAG_MAX       = 384;
+  localparam int D_RELOC_MIN   = 600;
+  localparam int SLOTS         = 16;
+  localparam int LOCK_HITS     = 4;
+  localparam int LOSS_MISSES   = 8;
 
   // index windows in which an event the pads cannot time exactly may fall
   localparam int REG_SLACK     = 8;      // SPI write to the entry it first acts on
@@ -110,6 +115,8 @@ package eq_model_pkg;
     int margin_change;
     int conv_change;
     int datapath_reg_change;
+    int sync_change;
+    int sync_threshold_before;
 
     // PN511
     bit pn[511];
@@ -122,11 +129,9 @@ package eq_model_pkg;
 
     // TRACKER
     bit  locked;
-    int  window_start;
-    int  best_s;
-    int  best_index;
-    bit  have_previous;
-    int  previous_candidate;
+    bit  slot_used[SLOTS];
+    int  slot_expect[SLOTS];
+    int  slot_hits[SLOTS];
     int  expected;
     int  misses;
     int  field_start_pending;
@@ -249,8 +254,9 @@ package eq_model_pkg;
       mu_dfe = 13;
       ffe_enable = 6'h3f;
       dfe_enable = 22'h3fffff;
-      sync_threshold = 16'h0320;
-      field_threshold = 16'h1770;
+      sync_threshold = 16'h0480;
+      sync_threshold_before = 16'h0480;
+      field_threshold = 16'h0fa0;
       reloc_margin = 2;
       conv_threshold = 16'h0100;
       control_change = -(1 << 30);
@@ -258,6 +264,7 @@ package eq_model_pkg;
       margin_change = -(1 << 30);
       conv_change = -(1 << 30);
       datapath_reg_change = -(1 << 30);
+      sync_change = -(1 << 30);
     endfunction
 
     function void centre_tap();
@@ -288,12 +295,9 @@ package eq_model_pkg;
         pushed_unsure[i] = 0;
       end
       locked = 0;
-      window_start = 0;
-      best_s = 0;
-      best_index = 0;
-      have_previous = 0;
-      previous_candidate = 0;
+      free_slots();
       expected = 0;
+      sync_change = -(1 << 30);
       misses = 0;
       field_start_pending = -1;
       lock_candidate = -1;
@@ -395,7 +399,10 @@ package eq_model_pkg;
           dfe_enable = (dfe_enable & 32'hffff) | (data[5:0] << 16);
         end
         8'h06: begin
-          if (data[15:0] != sync_threshold) datapath_reg_change = index;
+          if (data[15:0] != sync_threshold) begin
+            sync_change = index;
+            sync_threshold_before = sync_threshold;
+          end
           sync_threshold = data[15:0];
         end
         8'h07: begin
@@ -426,7 +433,7 @@ package eq_model_pkg;
       if (last_reloc_end >= lo - REG_SLACK)
         amb("relocation request next to the end of a relocation");
       refuse = (reloc_state != RELOC_IDLE) || lag == 0 || lag < -LAG_MAX || lag > LAG_MAX ||
-               read_delay - lag < D_MIN || read_delay - lag > D_MAX;
+               read_delay < D_RELOC_MIN || read_delay - lag < D_MIN || read_delay - lag > D_MAX;
       for (int b = ST_REFUSED; b <= ST_DONE; b++) set_status(b, 0, lo, hi + STATUS_SLACK);
       if (refuse) begin
         requests_refused++;
@@ -537,39 +544,84 @@ package eq_model_pkg;
     endfunction
 
     // TRACKER, on each written entry
+    function void free_slots();
+      foreach (slot_used[k]) begin
+        slot_used[k] = 0;
+        slot_expect[k] = 0;
+        slot_hits[k] = 0;
+      end
+    endfunction
+
+    // a threshold written next to this entry may act on either side of it
+    function bit threshold_unsure(int j, int s);
+      int low = sync_threshold < sync_threshold_before ? sync_threshold : sync_threshold_before;
+      int high = sync_threshold < sync_threshold_before ? sync_threshold_before : sync_threshold;
+      bit confirm_between = s >= (3 * low) >>> 2 && s < (3 * high) >>> 2;
+      bit candidate_between = s >= low && s < high;
+      if (!near(now(), sync_change)) return 0;
+      if (locked) return j == expected && confirm_between;
+      foreach (slot_used[k]) if (slot_used[k] && slot_expect[k] == j) return confirm_between;
+      foreach (slot_used[k]) if (!slot_used[k]) return candidate_between;
+      return 0;
+    endfunction
+
     function void tracker(int index);
+      int confirm = (3 * sync_threshold) >>> 2;
       seg_flag[index & RING_MASK] = locked && index == expected;
       if (index >= 3) begin
         int j = index - 3;
         int s = sample[j & RING_MASK] - sample[(j + 1) & RING_MASK]
                 - sample[(j + 2) & RING_MASK] + sample[(j + 3) & RING_MASK];
+        if (threshold_unsure(j, s)) amb("SYNC_THRESHOLD written next to an entry that it decides");
         if (!locked) begin
-          if (j >= window_start) begin
-            if (j == window_start || s > best_s) begin
-              best_s = s;
-              best_index = j;
-            end
-            if (j == window_start + 831) begin
-              if (best_s >= sync_threshold && have_previous && best_index == previous_candidate + 832) begin
-                locked = 1;
-                expected = best_index + 832;
-                misses = 0;
-                lock_candidate = best_index;
-                if (expected <= index) amb("lock with the next segment start already written");
-                update_lock_pin(index, index + STATUS_SLACK);
+          bit claimed = 0;
+          for (int k = 0; k < SLOTS; k++) begin
+            if (slot_used[k] && slot_expect[k] == j) begin
+              claimed = 1;
+              if (s >= confirm) begin
+                slot_hits[k]++;
+                slot_expect[k] = j + SEGMENT_LENGTH;
+                if (slot_hits[k] == LOCK_HITS) begin
+                  locked = 1;
+                  expected = j + SEGMENT_LENGTH;
+                  misses = 0;
+                  lock_candidate = j;
+                  free_slots();
+                  update_lock_pin(index, index + STATUS_SLACK);
+                end
               end else begin
-                previous_candidate = best_index;
-                have_previous = 1;
-                window_start = window_start + 832;
+                slot_used[k] = 0;
+              end
+              break;
+            end
+          end
+          if (!locked && !claimed && s >= sync_threshold) begin
+            for (int k = 0; k < SLOTS; k++) begin
+              if (!slot_used[k]) begin
+                slot_used[k] = 1;
+                slot_expect[k] = j + SEGMENT_LENGTH;
+                slot_hits[k] = 1;
+                break;
               end
             end
           end
         end else if (j == expected) begin
-          if (s >= sync_threshold) misses = 0;
+          if (s >= confirm) misses = 0;
           else misses++;
-          expected = expected + 832;
-          if (misses == 8) lose_lock(j);
-          else field_start_pending = j;
+          expected = expected + SEGMENT_LENGTH;
+          if (misses == LOSS_MISSES) begin
+            lose_lock(j);
+          end else begin
+            // after a move back the next start can come before the last correlation ends
+            if (field_start_pending >= 0) begin
+              int previous = field_start_pending;
+              if (correlate(previous) >= field_threshold ||
+                  (moved_during_field && correlate(previous + moved_lag) >= field_threshold))
+                amb("segment start before the field correlation of the last one ended");
+              moved_during_field = 0;
+            end
+            field_start_pending = j;
+          end
         end
       end
       if (locked && lock_candidate >= 0 && index == lock_candidate + 514) begin
@@ -604,8 +656,7 @@ package eq_model_pkg;
       int index = now();
       if (reloc_state != RELOC_IDLE) amb("lock lost during a relocation");
       locked = 0;
-      window_start = j + 1;
-      have_previous = 0;
+      free_slots();
       field_seen = 0;
       field_start_pending = -1;
       aligned = 0;
@@ -645,11 +696,6 @@ package eq_model_pkg;
       int known_value;
       bit ok;
 
-      // move point
-      if (reloc_state == RELOC_ARMED && w - read_delay == wait_field - 64) begin
-        apply_move(reloc_lag, 1);
-        reloc_state = RELOC_WATCH_WAIT;
-      end
       if (restore_countdown > 0) begin
         restore_countdown--;
         if (restore_countdown == 0) begin
@@ -727,8 +773,7 @@ package eq_model_pkg;
       if (decision < -7) decision = -7;
       reference_level = known_symbol ? known_value : decision;
       err = sat(256 * reference_level - y, 12);
-      ok = adapt && history_valid[CENTRE_TAP] && (known_symbol || decision_directed)
-           && reloc_state != RELOC_WAIT && reloc_state != RELOC_ARMED;
+      ok = adapt && history_valid[CENTRE_TAP] && (known_symbol || decision_directed);
 
       // LMS with the error of two symbols back
       if (error_ok_2) begin
@@ -748,10 +793,6 @@ package eq_model_pkg;
               coef_dfe[k] = sat(coef_dfe[k] + lms_delta(error_2 * 64 * ref_history[k + 1], mu_dfe), 16);
           end
         end
-      end
-      if (reloc_state == RELOC_WAIT || reloc_state == RELOC_ARMED) begin
-        if (adapt && history_valid[CENTRE_TAP] && (known_symbol || decision_directed) && err != 0)
-          amb("symbol with a live error while LMS is held for a relocation");
       end
       error_2 = error_1;
       error_ok_2 = error_ok_1;
@@ -779,7 +820,7 @@ package eq_model_pkg;
         watch_segments = 0;
       end
       if (reloc_state == RELOC_WATCH) begin
-        watch_sum += err * err;
+        if (history_valid[CENTRE_TAP]) watch_sum += err * err;
         if (watch_sum > 64'hffffffff) watch_sum = 64'hffffffff;
         if (symbol_count == 831) begin
           int energy = watch_sum >>> 16;
@@ -790,11 +831,18 @@ package eq_model_pkg;
           if (energy < conv_threshold) begin
             end_relocation(1);
           end else if (watch_segments == 8) begin
-            // the move back acts on the second symbol after this one, as LMS does
-            restore_countdown = 2;
+            // the move back acts on the fourth symbol after this one
+            restore_countdown = 4;
             reloc_state = RELOC_IDLE;
           end
         end
+      end
+
+      // The symbol that reads W - 64 is served on the old path, and the jump acts
+      // from the next symbol on, as the move strobe follows the latest read index.
+      if (reloc_state == RELOC_ARMED && r == wait_field - 64) begin
+        apply_move(reloc_lag, 1);
+        reloc_state = RELOC_WATCH_WAIT;
       end
 
       last_centre = c;

@@ -125,12 +125,26 @@ module karibib_tb;
   int  reset_count = 0;
 
   // FAILURE
-  bit failed = 0;
+  localparam int PRINTED_FAILURES = 40;
 
-  function automatic void fail(string text);
-    if (failed) return;
+  bit failed = 0;
+  bit keep_going = 0;
+  int failure_count = 0;
+
+  // With +keep_going a failed check is counted and the run goes on to its planned end.
+  function automatic void fail(string text, bit fatal = 0);
+    if (keep_going && !fatal) begin
+      failed = 1;
+      failure_count++;
+      if (failure_count <= PRINTED_FAILURES)
+        $display("CHECK FAILED: %s (time %.1f ns, in_clk edge %0d, test %s)", text, $realtime, edge_count, test_name);
+      return;
+    end
+    if (failed && !keep_going) return;
     failed = 1;
+    failure_count++;
     $display("BENCH FAIL: %s (time %.1f ns, in_clk edge %0d, test %s)", text, $realtime, edge_count, test_name);
+    if (keep_going) $display("BENCH FAIL: %0d checks failed", failure_count);
     $finish;
   endfunction
 
@@ -216,8 +230,10 @@ module karibib_tb;
       apply_effects(edge_number);
       model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
       if (model.locked) ever_locked = 1;
-      if (model.ambiguity.size() > 0)
+      if (model.ambiguity.size() > 0) begin
         fail($sformatf("the stimulus reached a case the specification leaves open: %s", model.ambiguity[0]));
+        model.ambiguity.delete();
+      end
       check_reads(0);
     end
     check_lock(edge_number - 8);
@@ -350,9 +366,9 @@ module karibib_tb;
     reg_shadow[8'h02] = 16'h00dd;
     reg_shadow[8'h03] = 16'h003f;
     reg_shadow[8'h04] = 16'hffff & register_mask(8'h04);
-    reg_shadow[8'h05] = 16'h003f & register_mask(8'h05);
-    reg_shadow[8'h06] = 16'h0320;
-    reg_shadow[8'h07] = 16'h1770;
+    reg_shadow[8'h05] = register_mask(8'h05);
+    reg_shadow[8'h06] = 16'h0480;
+    reg_shadow[8'h07] = 16'h0fa0;
     reg_shadow[8'h08] = 16'h0002;
     reg_shadow[8'h09] = 16'h0100;
     soft_reset_bit = 0;
@@ -410,7 +426,7 @@ module karibib_tb;
   function automatic void check_bist(int address, int value, int a, int b);
     if (bist_bits_unsure) return;
     if (address == 8'h13) begin
-      if (value[15:10] != 0) fail($sformatf("BIST_CONTROL 0x%04h has bits 15:10 set", value));
+      if ((value & ~16'h0300) != 0) fail($sformatf("BIST_CONTROL 0x%04h has bits other than BUSY and DONE set", value));
       if (!bist_busy_log.possible(value[8], a, b)) fail($sformatf("BIST_CONTROL.BUSY %0d", value[8]));
       if (!bist_done_log.possible(value[9], a, b)) fail($sformatf("BIST_CONTROL.DONE %0d", value[9]));
     end
@@ -612,7 +628,7 @@ module karibib_tb;
         spi_write(8'h13, 1);
         second_start = 1;
       end
-      if (edge_count - start > 2 * BIST_CYCLES * clk_period / in_period + 100) fail("BIST never done");
+      if (edge_count - start > 2 * BIST_CYCLES * clk_period / in_period + 100) fail("BIST never done", 1);
     end
     read_check(8'h14);
     read_check(8'h0c);
@@ -678,12 +694,17 @@ module karibib_tb;
       if (address != 8'h0a && address != 8'h12) read_check(address);
     foreach (unused[k]) read_check(unused[k]);
 
-    // every RW register written and read back, every bit both ways
+    // every RW register written and read back, every bit both ways. This runs
+    // under soft reset, since a threshold cannot be timed against the entries.
+    write_check(8'h01, reg_shadow[8'h01] | 1);
     foreach (patterns[p]) begin
       for (int address = 8'h02; address <= 8'h09; address++) write_check(address, patterns[p]);
       write_check(8'h11, patterns[p]);
-      write_check(8'h01, patterns[p] & 16'hfffe);
+      write_check(8'h01, patterns[p] | 1);
     end
+    write_check(8'h06, 16'h0480);
+    write_check(8'h07, 16'h0fa0);
+    write_check(8'h01, 16'h000e);
 
     // read-only and unused addresses ignore writes
     foreach (read_only[k]) begin
@@ -744,14 +765,14 @@ module karibib_tb;
              model.aligned, model.read_delay, model.symbols);
     case (test_name)
       "full_load", "partial_load": begin
-        if (valid_outputs < 1000) fail($sformatf("only %0d valid outputs", valid_outputs));
+        if (valid_outputs < 500) fail($sformatf("only %0d valid outputs", valid_outputs));
         if (!model.aligned) fail("model never aligned to a field sync");
       end
       "idle": begin
         if (valid_outputs != 0 || ever_locked) fail("idle run locked or produced valid outputs");
       end
       "throughput": begin
-        int from = origin + 3000, to = origin + 4100, count = 0;
+        int from = origin + 3900, to = origin + 4400, count = 0;
         for (int e = from + 1; e <= to; e++) count += out_valid_at[e % HISTORY];
         rate = count * 1000.0 / (out_edge_time[to % HISTORY] - out_edge_time[from % HISTORY]);
         $display("FIGURE throughput_msps %.3f", rate);
@@ -784,6 +805,7 @@ module karibib_tb;
              test_name, outputs_checked, valid_outputs, reads_checked, latency_count,
              model.relocations_done, model.relocations_restored);
     if (!failed) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d checks failed", failure_count);
     $finish;
   endtask
 
@@ -793,9 +815,10 @@ module karibib_tb;
       $display("BENCH FAIL: no +test= given");
       $finish;
     end
+    keep_going = $test$plusargs("keep_going");
     void'($value$plusargs("seed=%d", seed));
     plan = new(test_name);
-    if (plan.end_position == 1000 && test_name != "spi") fail($sformatf("unknown test %s", test_name));
+    if (plan.end_position == 1000 && test_name != "spi") fail($sformatf("unknown test %s", test_name), 1);
     model = new(DFE_LANE_COUNT);
     reset_shadow();
     bist_reset();
@@ -805,7 +828,7 @@ module karibib_tb;
     fork
       begin
         #(limit_edges * 100.0 * 1.0);
-        fail("watchdog: the run did not finish");
+        fail("watchdog: the run did not finish", 1);
       end
     join_none
 

@@ -18,18 +18,16 @@ package test_plan_pkg;
     ACT_END
   } action_kind_t;
 
-  // lock comes at the end of the second search window, so the equalizer
-  // starts reading near index LOCK_INDEX - 1000
-  localparam int LOCK_INDEX    = 1666;
-  localparam int ORIGIN_SLACK  = 16;     // uncertainty of index 0 against the bench's estimate
+  localparam int ORIGIN_SLACK  = 16;     // entries around the first symbol that may or may not be served
   localparam int START_SYMBOLS = 210;    // symbols that flush the histories
+  localparam int START_DELAY   = 1000;   // D after reset
 
   // relocation run: entries where its steps start
-  localparam int REL_AFTER_RESTORE = 16700;
-  localparam int REL_SECOND        = 20800;
-  localparam int REL_THIRD         = 24100;
-  localparam int REL_FOURTH        = 27400;
-  localparam int REL_END           = 30800;
+  localparam int REL_AFTER_RESTORE = 13100;
+  localparam int REL_SECOND        = 15500;
+  localparam int REL_THIRD         = 18800;
+  localparam int REL_FOURTH        = 22100;
+  localparam int REL_END           = 25900;
 
   class plan_action;
     int epoch;
@@ -74,19 +72,20 @@ package test_plan_pkg;
     // STREAMS
 
     // Invalid entries under the first symbols, so that the equalizer's state is
-    // the same whichever entry it starts on.
+    // the same whichever entry it starts on. The second sync falls inside and is
+    // kept at exact levels, because the tracker needs it and its symbols must
+    // leave an error of 0 while the oldest DFE regressor is still unsure.
     function void add_start_gap(vsb_stream stream);
-      stream.add_gap(LOCK_INDEX - 1000 - ORIGIN_SLACK, START_SYMBOLS + 2 * ORIGIN_SLACK, 1);
+      stream.add_gap(stream.lock_index() - START_DELAY - ORIGIN_SLACK, START_SYMBOLS + 2 * ORIGIN_SLACK, 1);
+      stream.clean_segment = 2;
     endfunction
 
     function vsb_stream stream_for(int epoch, int unsigned seed);
       vsb_stream stream = new(seed + 101 * epoch);
       stream.noise_sigma = 4 * 1024;
-      stream.first_field = 2;
-      stream.repair_segments = 2;
       case (name)
         "full_load", "throughput": begin
-          stream.add_phase(-100000, '{0, -12, 20, 60}, '{11469, 2867, 3440, 1720});
+          stream.add_phase(-100000, '{0, -12, 20, 60}, '{15565, 1966, 2458, 1229});
           add_start_gap(stream);
         end
         "partial_load": begin
@@ -100,9 +99,7 @@ package test_plan_pkg;
           if (name == "bist_idle" && epoch == 1) begin
             stream = new(seed + 7);
             stream.noise_sigma = 4 * 1024;
-            stream.first_field = 2;
-            stream.repair_segments = 2;
-            stream.add_phase(-100000, '{0, -12, 20}, '{11469, 2867, 3440});
+            stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
             add_start_gap(stream);
           end
         end
@@ -111,24 +108,36 @@ package test_plan_pkg;
             stream.with_sync = 0;
             stream.add_phase(-100000, '{0, 15}, '{13107, 3277});
           end else begin
-            stream.add_phase(-100000, '{0, 15}, '{13107, 3277});
-            stream.add_phase(2600, '{}, '{});
+            stream.add_phase(-100000, '{0, 15}, '{15565, 2458});
+            stream.add_phase(2700, '{}, '{});
             add_start_gap(stream);
           end
         end
         "resets", "bist_traffic": begin
-          stream.add_phase(-100000, '{0, -12, 20}, '{11469, 2867, 3440});
+          stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
           add_start_gap(stream);
-          add_signature_gaps(stream, 1000, 4);
+          add_signature_gaps(stream, 2, '{100, 250, 400, 550});
         end
         "latency": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
           stream.add_phase(-100000, '{0}, '{11469});
-          stream.add_phase(1800, '{0, -144, 240}, '{9011, 7373, 7373});
+          stream.add_phase(2700, '{0, -144, 240}, '{9011, 7373, 7373});
           add_start_gap(stream);
-          add_signature_gaps(stream, 1000, epoch == 2 ? 40 : 4);
+          add_signature_gaps(stream, 2, '{100, 250});
+          if (epoch == 2) begin
+            add_signature_gaps(stream, 4, '{600, 750});
+            add_signature_gaps(stream, 7, '{600, 750});
+          end
         end
         "relocation": begin
-          stream.field_period = 4;
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0280;
+          // Fields every second segment keep the restore, nine segments after
+          // its move, off the correlation of a field sync.
+          stream.field_period = 2;
           stream.add_phase(-100000, '{0}, '{11469});
           stream.add_phase(3000, '{0, -24}, '{8192, 11469});
           stream.add_phase(REL_AFTER_RESTORE, '{0, -100, -300}, '{8192, 7373, 7373});
@@ -143,18 +152,10 @@ package test_plan_pkg;
       return stream;
     endfunction
 
-    // gaps of 1 to 5 entries in the data part of segments, as a latency signature
-    function void add_signature_gaps(vsb_stream stream, int from, int count);
-      int position = from;
-      for (int k = 0; k < count; k++) begin
-        int segment_start;
-        position = position + 700 + 37 * (k % 5);
-        segment_start = stream.sync_position + ((position - stream.sync_position) / SEGMENT) * SEGMENT;
-        if (position - segment_start < 530) position = segment_start + 530 + 11 * k % 200;
-        if (position - segment_start > 790) position = segment_start + SEGMENT + 530;
-        if (!stream.is_field_start(segment_start + SEGMENT) && !stream.is_field_start(segment_start))
-          stream.add_gap(position, 1 + k % 5, 0);
-      end
+    // gaps of 1 to 5 entries in the data part of a segment, as a latency signature
+    function void add_signature_gaps(vsb_stream stream, int segment, int offsets[$]);
+      foreach (offsets[k])
+        stream.add_gap(stream.sync_position + segment * SEGMENT + offsets[k], 1 + (segment + k) % 5, 0);
     endfunction
 
     // ACTIONS
@@ -163,34 +164,33 @@ package test_plan_pkg;
       case (name)
         "full_load": begin
           add(0, 200, ACT_STATUS);
-          add(0, 3900, ACT_PROFILE_READS);
-          add(0, 4200, ACT_STATUS);
-          end_position = 4380;
+          add(0, 3950, ACT_STATUS);
+          end_position = 4460;
         end
         "partial_load": begin
           add(0, 20, ACT_WRITE, 8'h03, 16'h000c);
           add(0, 20, ACT_WRITE, 8'h04, 16'h003f);
           add(0, 20, ACT_WRITE, 8'h05, 16'h0000);
-          add(0, 4200, ACT_STATUS);
-          end_position = 4380;
+          add(0, 3950, ACT_STATUS);
+          end_position = 4460;
         end
         "idle": begin
           add(0, 2000, ACT_STATUS);
-          add(0, 4200, ACT_STATUS);
-          end_position = 4380;
+          add(0, 3950, ACT_STATUS);
+          end_position = 4460;
         end
         "throughput": begin
           in_clk_cycles = 11;
           add(0, 3000, ACT_STATUS);
-          end_position = 4150;
+          end_position = 4450;
         end
         "errors": begin
           add(0, 1700, ACT_STATUS);
-          add(0, 2300, ACT_SOFT_RESET);
-          add(0, 2400, ACT_SOFT_RELEASE);
+          add(0, 2600, ACT_SOFT_RESET);
+          add(0, 2700, ACT_SOFT_RELEASE);
           add(1, 3300, ACT_STATUS);
-          add(1, 8800, ACT_STATUS);
-          end_position = 9300;
+          add(1, 9500, ACT_STATUS);
+          end_position = 10350;
         end
         "resets": begin
           add(0, 3000, ACT_RESET);
@@ -201,8 +201,8 @@ package test_plan_pkg;
           add(2, -8, ACT_READ, 8'h09);
           add(2, 1500, ACT_CS_ABORT, 8'h02, 16'h0011);
           add(2, 1500, ACT_READ, 8'h02);
-          add(2, 3150, ACT_STATUS);
-          end_position = 3300;
+          add(2, 3500, ACT_STATUS);
+          end_position = 4100;
         end
         "spi": begin
           add(0, 0, ACT_REGISTER_MAP);
@@ -211,43 +211,49 @@ package test_plan_pkg;
         "bist_idle": begin
           add(0, 300, ACT_BIST);
           add(0, 300, ACT_BIST_WAIT);
-          add(1, 3300, ACT_STATUS);
-          end_position = 3400;
+          add(1, 3500, ACT_STATUS);
+          end_position = 4100;
         end
         "bist_traffic": begin
           add(0, 3200, ACT_BIST);
           add(0, 3200, ACT_SOFT_RESET);
           add(0, 3200, ACT_BIST_WAIT);
           add(0, 3200, ACT_SOFT_RELEASE);
-          add(1, 3300, ACT_STATUS);
-          end_position = 3400;
+          add(1, 3500, ACT_STATUS);
+          end_position = 4100;
         end
         "latency": begin
+          // LMS stays off, since a relocation holds it only while the copies run and
+          // those take a fixed number of cycles, not of entries. Adaptation across a
+          // move is therefore not checked.
           for (int epoch = 0; epoch < 3; epoch++) begin
-            add(epoch, 10, ACT_WRITE, 8'h01, 16'h0004);     // LMS off, no automatic relocation
-            add(epoch, 10, ACT_WRITE, 8'h06, 16'h0190);
-            add(epoch, 10, ACT_WRITE, 8'h07, 16'h09c4);
-            add(epoch, 10, ACT_WRITE, 8'h09, 16'hffff);
+            add(epoch, 0, ACT_WRITE, 8'h06, 16'h0300);
+            add(epoch, 0, ACT_WRITE, 8'h01, 16'h0004);
+            add(epoch, 0, ACT_WRITE, 8'h07, 16'h09c4);
+            add(epoch, 0, ACT_WRITE, 8'h09, 16'hffff);
           end
-          add(0, 3800, ACT_RESET);
-          add(1, 3800, ACT_RESET);
-          add(2, 3300, ACT_WRITE, 8'h0a, -144 & 16'h3ff);
-          add(2, 6300, ACT_STATUS);
-          add(2, 6800, ACT_WRITE, 8'h0a, 384);
-          add(2, 10000, ACT_STATUS);
-          end_position = 10900;
+          add(0, 4150, ACT_RESET);
+          add(1, 4150, ACT_RESET);
+          add(2, 2700, ACT_WRITE, 8'h0a, -144 & 16'h3ff);
+          add(2, 5050, ACT_STATUS);
+          add(2, 5550, ACT_WRITE, 8'h0a, 384);
+          add(2, 8050, ACT_STATUS);
+          end_position = 8800;
         end
         "relocation": begin
-          add(0, 10, ACT_WRITE, 8'h01, 16'h000c);            // LMS off, automatic relocation on
-          add(0, 10, ACT_WRITE, 8'h06, 16'h0190);
-          add(0, 10, ACT_WRITE, 8'h07, 16'h09c4);
-          add(0, 4300, ACT_STATUS);
-          add(0, 5200, ACT_PROFILE_READS);
-          add(0, 6000, ACT_PROFILE_READS);                    // while the next profile writes
-          add(0, 7300, ACT_STATUS);
-          add(0, 7500, ACT_WRITE, 8'h01, 16'h0004);           // automatic relocation off
-          add(0, 9000, ACT_WRITE, 8'h0a, -50 & 16'h3ff);      // refused while one runs
-          add(0, 9300, ACT_STATUS);
+          // LMS stays off, since a relocation holds it only while the copies run and
+          // those take a fixed number of cycles, not of entries. Adaptation across a
+          // move is therefore not checked.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);             // automatic relocation on
+          add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
+          add(0, 3300, ACT_STATUS);
+          add(0, 5200, ACT_WRITE, 8'h01, 16'h0004);           // automatic relocation off
+          add(0, 5250, ACT_PROFILE_READS);
+          add(0, 6850, ACT_PROFILE_READS);                    // while the next profile writes
+          add(0, 8000, ACT_STATUS);
+          add(0, 8500, ACT_WRITE, 8'h0a, -50 & 16'h3ff);      // refused while one runs
+          add(0, 8700, ACT_STATUS);
           add(0, REL_AFTER_RESTORE, ACT_STATUS);
           add(0, REL_AFTER_RESTORE, ACT_WRITE, 8'h09, 16'hffff);
           add(0, REL_AFTER_RESTORE + 300, ACT_WRITE, 8'h0a, -100 & 16'h3ff);
@@ -257,7 +263,7 @@ package test_plan_pkg;
           add(0, REL_THIRD, ACT_WRITE, 8'h0a, 384);
           add(0, REL_FOURTH, ACT_STATUS);
           add(0, REL_FOURTH, ACT_WRITE, 8'h0a, -384 & 16'h3ff);
-          add(0, REL_END - 600, ACT_STATUS);
+          add(0, REL_END - 500, ACT_STATUS);
           end_position = REL_END;
         end
         default: end_position = 1000;

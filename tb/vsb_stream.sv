@@ -7,11 +7,13 @@ package vsb_stream_pkg;
   localparam int MAX_PHASES = 8;
   localparam int MAX_GAPS = 64;
 
-  // Search windows see the sync only if no data position reaches its s, which
-  // random 8-VSB data does about 14 times a segment. Data near the syncs of the
-  // first segments is redrawn until every such s stays this far below.
+  // Random 8-VSB data passes the candidate threshold about 26 times a segment,
+  // more than the tracker has slots. Data up to the fourth sync is redrawn until
+  // no data position comes within this margin of the threshold, so that the
+  // tracker locks on the fourth sync whatever the channel.
   localparam int REPAIR_MARGIN = 64;
-  localparam int REPAIR_REACH  = 450;
+  localparam int SYNC_MARGIN   = 32;
+  localparam int LOCK_SYNCS    = 4;
 
   class vsb_stream;
 
@@ -22,6 +24,9 @@ package vsb_stream_pkg;
     bit  with_sync;
     int  noise_sigma;         // noise in 1/1024 of a sample LSB
     int  repair_segments;     // segments from the first sync on that are repaired
+    int  candidate_threshold; // SYNC_THRESHOLD of the run
+    int  quiet_end;           // positions before it are invalid zeros
+    int  clean_segment;       // segment whose sync symbols are exact levels, -1 for none
 
     int  phase_count;
     int  phase_start[MAX_PHASES];
@@ -49,7 +54,6 @@ package vsb_stream_pkg;
     int unsigned repair_state;
     int unsigned garbage_state;
     int  repairs;
-    int  sync_floor;          // least s the repaired syncs keep
 
     function new(int unsigned seed);
       level_state = seed ^ 32'h9e3779b9;
@@ -57,13 +61,15 @@ package vsb_stream_pkg;
       repair_state = seed ^ 32'hc2b2ae35;
       garbage_state = seed ^ 32'h27d4eb2f;
       if (level_state == 0) level_state = 1;
-      sync_floor = 800 + REPAIR_MARGIN;
-      sync_position = 400;
+      candidate_threshold = 16'h0480;
+      sync_position = 80;
       field_period = 3;
-      first_field = 3;
+      first_field = LOCK_SYNCS;
       with_sync = 1;
       noise_sigma = 0;
-      repair_segments = 3;
+      repair_segments = LOCK_SYNCS;
+      quiet_end = 40;
+      clean_segment = -1;
       phase_count = 0;
       gap_count = 0;
       span = 400;
@@ -135,6 +141,21 @@ package vsb_stream_pkg;
       return 0;
     endfunction
 
+    // index of the entry whose write locks the tracker
+    function int lock_index();
+      return sync_position + (LOCK_SYNCS - 1) * SEGMENT + 3;
+    endfunction
+
+    function bit is_sync_start(int position);
+      int offset = position - sync_position;
+      return with_sync && offset >= 0 && offset % SEGMENT == 0;
+    endfunction
+
+    function bit clean_at(int position);
+      int offset = position - sync_position - clean_segment * SEGMENT;
+      return with_sync && clean_segment >= 0 && offset >= 0 && offset < 4;
+    endfunction
+
     function bit is_field_start(int position);
       int offset = position - sync_position;
       if (!with_sync || offset < 0 || offset % SEGMENT != 0) return 0;
@@ -160,6 +181,7 @@ package vsb_stream_pkg;
       value = int'((acc + 8192) >>> 14);
       if (value > 511) value = 511;
       if (value < -512) value = -512;
+      if (clean_at(position)) value = 64 * level[at];
       sample[at] = value;
     endfunction
 
@@ -191,9 +213,11 @@ package vsb_stream_pkg;
         noise[at] = int'((longint'(gaussian()) * noise_sigma) >>> 12);
         valid[at] = 1;
       end
+      for (int position = first - span; position < quiet_end; position++) valid[position - first + span] = 0;
       for (int g = 0; g < gap_count; g++)
         for (int position = gap_start[g]; position < gap_start[g] + gap_length[g]; position++)
-          if (position >= first - span && position <= last + span) valid[position - first + span] = 0;
+          if (position >= first - span && position <= last + span && !clean_at(position))
+            valid[position - first + span] = 0;
       for (int position = first - span + 200; position <= last + span - 200; position++) compute(position);
       if (with_sync) repair();
       for (int at = 0; at < size; at++) begin
@@ -221,16 +245,15 @@ package vsb_stream_pkg;
 
     function void repair();
       int reach = max_delay();
+      int sync_floor = candidate_threshold + SYNC_MARGIN;
+      int last_position = sync_position + (repair_segments - 1) * SEGMENT + 3;
       for (int pass = 0; pass < 400; pass++) begin
         bit changed = 0;
+
+        // weak syncs: redraw the data that reach them through the echoes
         for (int segment = 0; segment < repair_segments; segment++) begin
           int sync = sync_position + segment * SEGMENT;
-          int lo = sync - REPAIR_REACH;
-          int hi = sync + REPAIR_REACH;
-          int sync_s = s_at(sync);
-          if (lo < first) lo = first;
-          // a weak sync: redraw the data that reach it through the echoes
-          if (sync_s < sync_floor) begin
+          if (s_at(sync) < sync_floor) begin
             int phase = phase_at(sync);
             for (int k = 0; k < path_count[phase]; k++) begin
               for (int j = 0; j < 4; j++) begin
@@ -239,21 +262,24 @@ package vsb_stream_pkg;
               end
             end
             for (int p = sync - 2 * reach - 1; p <= sync + 4 + 2 * reach; p++) compute(p);
-            sync_s = s_at(sync);
             changed = 1;
             repairs++;
           end
-          for (int position = lo; position <= hi; position++) begin
-            if (position != sync && s_at(position) >= sync_s - REPAIR_MARGIN) begin
+        end
+
+        // data near the candidate threshold
+        for (int position = first; position <= last_position; position++) begin
+          if (!is_sync_start(position) && s_at(position) >= candidate_threshold - REPAIR_MARGIN) begin
+            int phase = phase_at(position);
+            for (int path = 0; path < path_count[phase]; path++) begin
               for (int k = 0; k < 4; k++) begin
-                int at = position + k - first + span;
+                int at = position + k - path_delay[phase][path] - first + span;
                 if (kind[at] == 0) level[at] = random_level(repair_state);
               end
-              for (int p = position - reach - 1; p <= position + 4 + reach; p++) compute(p);
-              sync_s = s_at(sync);
-              changed = 1;
-              repairs++;
             end
+            for (int p = position - 2 * reach - 1; p <= position + 4 + 2 * reach; p++) compute(p);
+            changed = 1;
+            repairs++;
           end
         end
         if (!changed) return;
