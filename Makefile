@@ -46,24 +46,24 @@ clean:
 	rm -rf build/*
 
 # POWER ESTIMATE
-# Activity of each workload from the RTL bench, annotated on the synthesized netlist. Names that
-# the netlist keeps (registers, ports) take their toggles; the rest is propagated, so the figures
-# are an estimate until the routed netlist is simulated.
+# Each workload of the bench runs on the synthesized netlist, and its switching activity
+# gives the standard-cell power of that workload.
 POWER_BUILD := build/power
+POWER_NETLIST ?= build/flow/1_synth.v
 WORKLOADS := full_load partial_load idle
 
-$(POWER_BUILD)/obj_dir/power_harness: build/models/kit_cells.v $(RTL) $(wildcard tb/*.sv) scripts/power_harness.sv
+$(POWER_BUILD)/obj_dir/power_harness: build/models/kit_cells.v $(POWER_NETLIST) $(wildcard tb/*.sv) scripts/power_harness.sv
 	mkdir -p $(POWER_BUILD)
-	verilator --binary --timing --trace-saif -j 4 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
+	verilator --binary --timing --trace-saif -j 8 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
 		--Mdir $(POWER_BUILD)/obj_dir -o power_harness --top-module power_harness \
 		tb/eq_model.sv tb/vsb_stream.sv tb/test_plan.sv tb/karibib_tb.sv scripts/power_harness.sv \
-		$(RTL) $(KIT_MODELS) > $(POWER_BUILD)/build.log 2>&1
+		$(POWER_NETLIST) $(KIT_MODELS) > $(POWER_BUILD)/build.log 2>&1
 
 $(POWER_BUILD)/%.saif: $(POWER_BUILD)/obj_dir/power_harness
-	$(POWER_BUILD)/obj_dir/power_harness +test=$* +keep_going +saif=$@ +period_ns=8.333 > $(POWER_BUILD)/$*.log 2>&1 || true
-	test -s $@
+	$(POWER_BUILD)/obj_dir/power_harness +test=$* +keep_going +saif=$(POWER_BUILD)/$*.raw.saif +period_ns=8.333 > $(POWER_BUILD)/$*.log 2>&1
+	tclsh scripts/saif_scope.tcl $(POWER_BUILD)/$*.raw.saif $@ power_harness
 
-power-synth: $(foreach w,$(WORKLOADS),$(POWER_BUILD)/$(w).saif) build/flow/1_synth.v
-	NETLIST=build/flow/1_synth.v SAIF_DIR=$(POWER_BUILD) SCOPE=power_harness/bench/dut \
+power-synth: $(foreach w,$(WORKLOADS),$(POWER_BUILD)/$(w).saif)
+	NETLIST=$(POWER_NETLIST) SAIF_DIR=$(POWER_BUILD) SCOPE=power_harness/bench/dut \
 		REPORT=$(POWER_BUILD)/ratios.txt sta -no_init -exit scripts/power_ratio.tcl > $(POWER_BUILD)/sta.log 2>&1; \
 		status=$$?; cat $(POWER_BUILD)/ratios.txt; exit $$status

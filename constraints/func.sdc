@@ -33,14 +33,11 @@ set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 80.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# SCAN INPUT (clk)
-# scan_in keeps the tester's budget of a quarter period, for the flow, which times shift paths at this clock.
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay -clock clk -max 2.083 $scan_inputs
-set_input_delay -clock clk -min 0.0 $scan_inputs
-# With scan_en at 0 the scan data pins of the first flops are unused, so nothing that scan_in reaches is a
-# functional path. Shift mode times these paths.
-set_false_path -from $scan_inputs
+# SCAN
+# scan_in reaches only the scan data pin of the first flop of each chain, which scan_en at 0 deselects, so its
+# value never reaches a register in functional operation. It is held so that no path starts at it, and shift
+# mode times it.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # RESET AND STATUS
 # rst_n is asynchronous to every clock and reaches only reset pins: bound it to one clk period so that every

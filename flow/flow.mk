@@ -47,11 +47,13 @@ pdn: floorplan
 place: pdn
 	@$(FLOW_STAGE) 3_1_global_place $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_BUILD)/3_pdn.odb $(FLOW_COMMON) $(FLOW_SDC) \
 		flow/scripts/global_place.tcl -- $(FLOW_OPENROAD) flow/scripts/global_place.tcl
-	@$(FLOW_STAGE) 3_2_detail_place $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAGE) 3_2_scan $(FLOW_BUILD)/3_2_scan.odb $(FLOW_BUILD)/3_1_global_place.odb $(FLOW_COMMON) $(FLOW_SDC) \
+		flow/scripts/scan_chains.tcl -- $(FLOW_OPENROAD) flow/scripts/scan_chains.tcl
+	@$(FLOW_STAGE) 3_3_detail_place $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/3_2_scan.odb $(FLOW_COMMON) $(FLOW_SDC) \
 		flow/scripts/detail_place.tcl flow/scripts/regions.tcl -- $(FLOW_OPENROAD) flow/scripts/detail_place.tcl
-	@$(FLOW_STAGE) 3_3_report $(FLOW_BUILD)/reports/3_place/summary.txt $(FLOW_BUILD)/3_place.odb $(FLOW_COMMON) $(FLOW_SDC) \
+	@$(FLOW_STAGE) 3_4_report $(FLOW_BUILD)/reports/3_place/summary.txt $(FLOW_BUILD)/3_place.odb $(FLOW_COMMON) $(FLOW_SDC) \
 		flow/scripts/report_place.tcl flow/scripts/report_modes.tcl -- env FLOW_BUILD=$(FLOW_BUILD) tclsh flow/scripts/report_modes.tcl
-	@$(FLOW_STAGE) 3_4_image $(FLOW_BUILD)/reports/3_place/layout.png $(FLOW_BUILD)/3_place.odb flow/scripts/image.tcl -- \
+	@$(FLOW_STAGE) 3_5_image $(FLOW_BUILD)/reports/3_place/layout.png $(FLOW_BUILD)/3_place.odb flow/scripts/image.tcl -- \
 		env FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/scripts/image.tcl
 	@cat $(FLOW_BUILD)/reports/3_place/regions.rpt
 	@grep -E '^(func|flow) +slow' $(FLOW_BUILD)/reports/3_place/summary.txt

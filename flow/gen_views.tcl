@@ -65,9 +65,7 @@ set corners [lsort -index 0 $corners]
 lassign [read_table [file join $flow_dir modes.tsv]] mode_sum mode_rows
 set modes {}
 foreach row $mode_rows {
-    set released [expr {[dict get $row released] eq "-" ? {} : [dict get $row released]}]
-    set timed [expr {[dict get $row timed] eq "-" ? {} : [dict get $row timed]}]
-    lappend modes [list [dict get $row mode] [dict get $row sdc] $released $timed [dict get $row corners]]
+    lappend modes [list [dict get $row mode] [dict get $row sdc] [dict get $row corners]]
 }
 set modes [lsort -index 0 $modes]
 
@@ -95,8 +93,8 @@ foreach row [$dry eval {set view_corners}] {
     lappend known [lindex $row 0]
 }
 foreach row [$dry eval {set view_modes}] {
-    if {[llength $row] != 5} { error "gen_views: mode row '$row' has [llength $row] fields" }
-    foreach corner [lindex $row 4] {
+    if {[llength $row] != 3} { error "gen_views: mode row '$row' has [llength $row] fields" }
+    foreach corner [lindex $row 2] {
         if {$corner ni $known} { error "gen_views: mode [lindex $row 0] names the unknown corner $corner" }
     }
 }

@@ -70,3 +70,10 @@ set place_density 0.62
 set signal_layers {Metal1 Metal5}     ;# lowest and highest layer of signal wiring
 set route_layers {Metal2 Metal5}      ;# Metal1 carries only cell pins and rails
 set route_adjustment 0.3
+
+# SCAN
+set scan_chain_count 4
+set scan_gate_cell sg13g2_and2_1              ;# holds scan_out low while test_mode is 0
+set synchronizer_first_stage {*/stage1$_DFF*} ;# flop names that no chain may end on
+set scan_fanout 8                             ;# the library's fanout limit
+set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} ;# by tree level, from the flops up

@@ -189,7 +189,10 @@ verdict pin_sides [expr {![llength $wrong] && $checked}] [expr {[llength $wrong]
     "$checked ports and supply pads on their sides, 16 pads a side"}]
 
 # SCAN CHAINS
-# A chain runs from a scan_in pad through SCD pins, buffers and inverters to a scan_out pad.
+# A chain runs from a scan_in pad through SCD pins, buffers and inverters to a scan_out pad, which a gate on
+# test_mode holds low in functional mode. Every scan enable comes from the scan_en pad through buffers.
+set chain_spread 1                 ;# longest minus shortest chain, in flops
+
 proc is_scan_flop {inst} {
     return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
 }
@@ -227,37 +230,91 @@ proc next_link {net depth} {
     }
     return {}
 }
+# The name of the instance that drives a net, looking back through buffers and inverters.
+proc source_of {net} {
+    if {[dict exists $::sources $net]} { return [dict get $::sources $net] }
+    dict set ::sources $net ""
+    set source ""
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set source [$inst getName]
+        if {[is_repeater $inst]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { set source [source_of [$input getNet]] }
+            }
+        }
+    }
+    dict set ::sources $net $source
+    return $source
+}
+set sources {}
 
 set scan_flops 0
 set stitched 0
+set first_stages 0
 foreach inst $cells {
     if {![is_scan_flop $inst]} continue
     incr scan_flops
     if {[[$inst findITerm SCD] getNet] ne "NULL"} { incr stitched }
+    if {[string match $synchronizer_first_stage [$inst getName]]} { incr first_stages }
 }
 if {!$scan_flops} {
     verdict scan_chains 0 "no scan flops in the database"
 } elseif {!$stitched} {
     verdict scan_chains 0 "not stitched yet: none of $scan_flops scan flops has its SCD connected"
 } else {
-    set chains {}
-    set on_chain 0
-    foreach pad $pads {
-        if {![string match pad_scan_in_* [$pad getName]]} continue
+    set wrong {}
+    set lengths {}
+    set ends {}
+    set visited {}
+    foreach pad [lsort [lmap pad $pads { $pad getName }]] {
+        if {![string match pad_scan_in_* $pad]} continue
         set length 0
-        set link [next_link [output_net $pad] 0]
+        set last ""
+        set link [next_link [output_net [$block findInst $pad]] 0]
         while {[lindex $link 0] eq "flop" && $length <= $scan_flops} {
             incr length
-            set link [next_link [output_net [lindex $link 1]] 0]
+            set last [lindex $link 1]
+            dict incr visited $last
+            set link [next_link [output_net $last] 0]
         }
-        if {[lindex $link 0] eq "end"} {
-            lappend chains [list [$pad getName] [[lindex $link 1] getName] $length]
-            incr on_chain $length
+        if {[lindex $link 0] ne "end"} {
+            lappend wrong "$pad reaches no scan_out pad after $length flops"
+            continue
         }
+        lappend lengths $length
+        set end [lindex $link 1]
+        lappend ends [$end getName]
+        if {$last ne "" && [string match $synchronizer_first_stage [$last getName]]} {
+            lappend wrong "$pad ends on the synchronizer first stage [$last getName]"
+        }
+
+        # The cell that drives the pad must take test_mode too.
+        set gate [$block findInst [source_of [[$end findITerm c2p] getNet]]]
+        set gate_inputs [expr {$gate eq "NULL" ? {} : [lmap iterm [$gate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            source_of [$iterm getNet]
+        }]}]
+        if {"pad_test_mode" ni $gate_inputs} { lappend wrong "[$end getName] is not gated by test_mode" }
     }
-    set lengths [lmap chain $chains { lindex $chain 2 }]
-    verdict scan_chains [expr {[llength $chains] == 4 && $on_chain == $scan_flops}] \
-        "[llength $chains] complete chains of lengths {$lengths} hold $on_chain of $scan_flops scan flops"
+    if {[llength $lengths] != $scan_chain_count || [llength [lsort -unique $ends]] != [llength $ends]} {
+        lappend wrong "[llength $lengths] complete chains reach [llength [lsort -unique $ends]] scan_out pads, not $scan_chain_count"
+    }
+    if {[dict size $visited] != $scan_flops || [tcl::mathop::+ 0 {*}$lengths] != $scan_flops} {
+        lappend wrong "the chains hold [dict size $visited] of $scan_flops scan flops in [tcl::mathop::+ 0 {*}$lengths] places"
+    }
+    set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+    if {$spread > $chain_spread} { lappend wrong "chain lengths {$lengths} differ by $spread flops" }
+    if {!$first_stages} { lappend wrong "no flop matches the synchronizer first stage pattern $synchronizer_first_stage" }
+    set enables 0
+    foreach inst $cells {
+        if {[is_scan_flop $inst] && [source_of [[$inst findITerm SCE] getNet]] eq "pad_scan_en"} { incr enables }
+    }
+    if {$enables != $scan_flops} { lappend wrong "scan_en misses [expr {$scan_flops - $enables}] of $scan_flops scan enables" }
+    verdict scan_chains [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : \
+        "$scan_chain_count chains of {$lengths} flops from scan_in to gated scan_out pads, none ending on one of\
+        $first_stages synchronizer first stages, and scan_en at all $scan_flops scan enables"}]
 }
 
 # ROUTING LAYERS

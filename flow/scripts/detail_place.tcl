@@ -1,6 +1,6 @@
 source flow/scripts/common.tcl
 source flow/scripts/regions.tcl
-load_stage $build/3_1_global_place.odb flow
+load_stage $build/3_2_scan.odb flow
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $route_layers -]

@@ -27,7 +27,7 @@ foreach row $view_modes {
     }
     # The manifest, not the exit status, says which corners gave a report.
     if {![file exists $directory/$mode/manifest.txt]} {
-        incr failed [llength [lindex $row 4]]
+        incr failed [llength [lindex $row 2]]
         puts $summary [format "%-6s %-16s FAILED no manifest, see %s" $mode - $log]
         continue
     }

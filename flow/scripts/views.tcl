@@ -15,7 +15,7 @@ proc view_mode {name} {
 }
 
 proc mode_corners {mode} {
-    return [lindex [view_mode $mode] 4]
+    return [lindex [view_mode $mode] 2]
 }
 
 # Defines every corner that the mode asks for and reads its libraries. A corner whose libraries can't be read
@@ -41,17 +41,9 @@ proc load_corners {mode} {
     return $loaded
 }
 
-# Reads the mode's SDC from the project's root, then lets go of the case analysis that the mode releases and
-# of the false paths from the ports that it times.
+# Reads the mode's SDC, from the project's root.
 proc read_mode {mode} {
-    lassign [view_mode $mode] name sdc released timed
-    read_sdc $sdc
-    foreach port $released {
-        unset_case_analysis [get_ports $port]
-    }
-    foreach port $timed {
-        unset_path_exceptions -from [get_ports $port]
-    }
+    read_sdc [lindex [view_mode $mode] 1]
 }
 
 # Runs body once for each requested corner, with the variables corner and report set, and writes the report
