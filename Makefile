@@ -67,3 +67,7 @@ power-synth: $(foreach w,$(WORKLOADS),$(POWER_BUILD)/$(w).saif)
 	NETLIST=$(POWER_NETLIST) SAIF_DIR=$(POWER_BUILD) SCOPE=power_harness/bench/dut \
 		REPORT=$(POWER_BUILD)/ratios.txt sta -no_init -exit scripts/power_ratio.tcl > $(POWER_BUILD)/sta.log 2>&1; \
 		status=$$?; cat $(POWER_BUILD)/ratios.txt; exit $$status
+
+# LAYOUT PICTURE FOR THE README
+runs/placed.png: build/flow/reports/3_place/layout.png scripts/shrink_png.py
+	python3 scripts/shrink_png.py $< $@

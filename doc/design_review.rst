@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and each fault below was shown with a failing case.
-A second reading of the plan against the requirements added rows C1 to C3. The
+A second reading of the plan against the requirements added rows C1 to C3,
+and rows D1 to D3 were found while the units were written. The
 specification carries every fix, and the last column names the bench run or
 flow step that covers it. A run that has not passed yet is listed as open in
 the README.
@@ -110,3 +111,27 @@ the README.
      - A lane's history segment has its own gate, open while any later lane
        of the filter is enabled.
      - bench ``+test=partial_load``, bit for bit with the model
+   * - D1
+     - The first tracker took the largest segment-sync correlation of each
+       832-entry window. With random 8-level data about 14 data positions a
+       window score as high as the sync, so it almost never locked.
+     - high
+     - Sixteen candidate slots, each confirmed at three quarters of the
+       threshold over four segments.
+     - every bench run that locks; false locks on random data are still
+       possible (five in 600 segments in a model run), listed as open
+   * - D2
+     - The SRAM wrappers reset their BIST registers with the datapath reset,
+       which BIST holds low, so BIST never reached a macro and reported a pass.
+     - high
+     - The wrappers' reset is released while ``bist_active`` is high.
+     - bench ``+test=bist_traffic`` and ``+test=bist_idle``; a wrapper with a
+       stuck bit failed a unit run
+   * - D3
+     - A restore that moved back after the coefficient copy fell on an entry
+       that depended on the copy's length, so the outputs around it were not
+       fixed by the input.
+     - medium
+     - The move back arms on the read index at the segment end and acts on
+       the fourth symbol after it.
+     - bench ``+test=relocation``

@@ -59,6 +59,7 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty at the three corners, the final
-netlist, SPEF at the three corners and the SDC of each mode into
-``build/views``.
+The hand-off views (GDS, LEF, Liberty at the three corners, final netlist,
+SPEF at the three corners and the SDC of each mode) come from the routed
+database, which does not exist yet. Until then only the placed database and
+the synthesized netlist can be built (``make place``).

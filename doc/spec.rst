@@ -478,6 +478,12 @@ Clocking and modes
      - north pad, through a test-mode clock mux
      - SPI frame logic and its hand-over registers
 
+The flow optimizes in a mode of its own, ``func`` with ``scan_en`` and
+``scan_in`` released, so that the scan links get repaired too. Scan chains
+are stitched after global placement: four chains of equal length, ordered by
+location, each from a ``scan_in`` pad to a ``scan_out`` pad through an AND gate
+with ``test_mode``.
+
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
 through two-flop synchronizers (``spi_regs``) and reset synchronizers
@@ -491,7 +497,7 @@ handshake before the frame logic shifts it out.
      - held by case analysis
      - timed
    * - ``func``
-     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``scan_in`` = 0
      - every clock as above
    * - ``shift``
      - ``test_mode`` = 1
@@ -552,6 +558,12 @@ Sizes and margins
   when w = c + 2,000 - K. So D <= 2,000 - K - 34 - 96 (the margin of a move)
   = 1,862 for K = 8, and we use 1,850.
 * D starts at 1,000 after every reset.
+* ``DFE_LANES`` = 18. The first synthesis (yosys, typical library) gave about
+  56,500 cells at 18 lanes, with a feedback lane at about 1,440 cells and a
+  feedforward lane at about 1,850, twice the plan's estimates. No count from
+  12 to 22 comes near the first estimate of 31,000 (12 lanes give about
+  48,000), and 18 comes nearest the planned size of 62,000 in the sign-off
+  limits, so the plan's count stands.
 * K = 8. Entry i is captured into an input FIFO slot at ``in_clk`` edge i,
   reaches the ``clk`` side at most four ``clk`` cycles later, and its output
   entry is in the output FIFO six cycles after that, within 10 ``clk`` cycles

@@ -45,4 +45,15 @@ on estimated parasitics before the clock tree, so hold is not yet meaningful.
      - not run
      - 1.465 (scan netlist)
 
-Records: ``trial_placement.rst``.
+   * - placement with scan chains stitched
+     - 1a3fa1f
+     - detailed placement
+     - +0.067
+     - 0
+     - -0.436
+     - not routed
+     - not run
+     - 1.48 (scan netlist and chains)
+
+Records: ``trial_placement.rst``, ``scan_stitching.rst``, ``bench_and_mutants.rst``,
+``power_estimate.rst``.

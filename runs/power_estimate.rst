@@ -1,0 +1,23 @@
+Power estimate on the synthesized netlist
+=========================================
+
+Each workload of the bench ran on the synthesized netlist of the trial
+placement run (``make power-synth``: Verilator with cells from Liberty, SAIF of
+the chip, OpenSTA at the typical corner). All three runs printed BENCH PASS.
+
+A first attempt annotated RTL activity onto the netlist by name. Only 407 pins
+matched, the rest took default activity, and the ratios came out near 1
+(idle 0.950, partial 1.000), so the script failed them. Simulating the
+netlist itself annotated 51,135 pins.
+
+.. code-block:: text
+
+   full_load      standard_cell_mw 37.3537 total_mw 37.7559
+   partial_load   standard_cell_mw 15.7102 total_mw 16.1126
+   idle           standard_cell_mw 2.1063 total_mw 2.3995
+   ratio idle           0.056 limit 0.15 PASS
+   ratio partial_load   0.421 limit 0.60 PASS
+
+These are estimates: no clock tree, no extracted wires, and the SRAM power is
+the macros' Liberty figure. The gating share and the idle SRAM enable rule were
+not measured by a script yet.
