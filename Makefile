@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean power-synth
+.PHONY: all lint bench early ci signoff clean power-synth check-gating check-gating-case check-idle-enables
 
 all: lint bench
 
@@ -71,3 +71,22 @@ power-synth: $(foreach w,$(WORKLOADS),$(POWER_BUILD)/$(w).saif)
 # LAYOUT PICTURE FOR THE README
 runs/placed.png: build/flow/reports/3_place/layout.png scripts/shrink_png.py
 	python3 scripts/shrink_png.py $< $@
+
+# CLOCK GATING SHARE
+check-gating: place
+	CHECK_DB=build/flow/3_place.odb MIN_SHARE=0.90 $(FLOW_OPENROAD) scripts/gating_share.tcl
+
+# Every third gated flop moved onto the clock pad's net must fail the check.
+check-gating-case: place
+	CHECK_DB=build/flow/3_place.odb BAD_DB=build/flow/bad_gating.odb $(FLOW_OPENROAD) tests/cases/gating/ungate.tcl
+	@if CHECK_DB=build/flow/bad_gating.odb MIN_SHARE=0.90 $(FLOW_OPENROAD) scripts/gating_share.tcl; then \
+		echo "gating_share passed the bad case"; exit 1; fi
+	@echo "gating_share fails the bad case"
+
+# IDLE SRAM ENABLES
+# The full-load activity, which reads the input macros, must fail the same check.
+check-idle-enables: $(POWER_BUILD)/idle.saif $(POWER_BUILD)/full_load.saif
+	tclsh scripts/idle_enables.tcl $(POWER_BUILD)/idle.saif
+	@if tclsh scripts/idle_enables.tcl $(POWER_BUILD)/full_load.saif > $(POWER_BUILD)/idle_enables_case.log; then \
+		echo "idle_enables passed the full-load activity"; exit 1; fi
+	@echo "idle_enables fails the full-load activity"

@@ -19,5 +19,18 @@ netlist itself annotated 51,135 pins.
    ratio partial_load   0.421 limit 0.60 PASS
 
 These are estimates: no clock tree, no extracted wires, and the SRAM power is
-the macros' Liberty figure. The gating share and the idle SRAM enable rule were
-not measured by a script yet.
+the macros' Liberty figure.
+
+The idle activity also holds the enable rule (``make check-idle-enables``):
+the four input macros are enabled only while written, and the output,
+profile and save macros and every BIST port never. The full-load activity
+fails the same check, as it must. On the placed database 11,917 of 11,972
+flops (99.5%) take their clock through a gate (``make check-gating``); with
+every third gated flop moved onto the clock pad's net the check fails at
+66.5%.
+
+.. code-block:: text
+
+   u_inbuf/u_mem_0   A_MEN high 5783796 ps, A_WEN high 5783796 ps: PASS written only
+   u_outbuf/u_mem_0  A_MEN high       0 ps, A_WEN high       0 ps: PASS
+   PASS gating_share 0.995 (11917 of 11972 flops), target 0.90

@@ -30,8 +30,8 @@ listed below and in `signoff/pending`.
 | scan | four chains | four chains of 2,993 flops, stitched by location | `make check-floorplan` |
 | idle / full standard-cell power | at most 15% | 5.6% (estimate: synthesized netlist, no clock tree) | `make power-synth`, runs/power_estimate.rst |
 | partial / full standard-cell power | at most 60% | 42.1% (estimate, as above) | `make power-synth` |
-| flops behind clock gates | at least 90% | each unit reports 91 to 100% by its author's count; no script on the netlist yet | open |
-| idle SRAM enables | only the input macro being written | idle bench run passes; no script on the netlist yet | open |
+| flops behind clock gates | at least 90% | 99.5% (11,917 of 11,972 flops), placed database | `make check-gating`, commit of this README |
+| idle SRAM enables | only the input macro being written | met: input macros enabled only while written, the other four never, no BIST port (synthesized netlist) | `make check-idle-enables` |
 | static IR drop | 1.6% at full-load power | not run | open |
 | hold at slow and fast | met | not meaningful before the clock tree | open |
 
@@ -49,6 +49,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make place` | synthesis, floorplan, pad ring, macros, power grid and placement into `build/flow` |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 | `make power-synth` | the three workloads on the synthesized netlist, and the power ratios |
+| `make check-gating`, `make check-idle-enables` | share of flops behind clock gates; SRAM enables in the idle workload (each with a case that must fail) |
 | `make signoff` | the whole sign-off (not yet meaningful: no routed database) |
 
 `build/` holds every generated file and may be a link to a cache folder.
@@ -77,10 +78,10 @@ Work stops after placement in this state. What is not done or not met:
   survivors need directed runs (coefficient saturation, coefficient access,
   clock-gate enables, the test clock mux). Listed in `signoff/pending`.
   Coverage has not been run.
-- The power ratios are estimates on the synthesized netlist. The gating share
-  and the idle SRAM enable rule have no script yet, and the scan shift
-  simulation, the four-state reset simulation and BIST on the final netlist
-  are not written.
+- The power ratios and the idle enable rule are measured on the synthesized
+  netlist, not the routed one, and the gating share on the placed database.
+  The scan shift simulation, the four-state reset simulation and BIST on the
+  final netlist are not written.
 - The segment sync tracker can lock falsely on random data (five false locks
   in 600 segments in a model run), and at the default threshold full-scale
   random data offers more candidates than its 16 slots, so lock can be late
