@@ -55,5 +55,9 @@ on estimated parasitics before the clock tree, so hold is not yet meaningful.
      - not run
      - 1.48 (scan netlist and chains)
 
+A clean checkout running the continuous-integration script (``make ci``)
+reproduced the last row exactly (+0.067 ns) in 15 minutes, with the bench,
+mutants, early sign-off and floorplan check.
+
 Records: ``trial_placement.rst``, ``scan_stitching.rst``, ``bench_and_mutants.rst``,
 ``power_estimate.rst``.
