@@ -96,8 +96,10 @@ eco: route
 	@$(FLOW_STAGE) 5_4_spef $(FLOW_BUILD)/5_route.spef $(FLOW_BUILD)/5_route.odb flow/scripts/extract.tcl $(FLOW_LATE) -- \
 		env EXTRACT_STAGE=5_route $(FLOW_OPENROAD) flow/scripts/extract.tcl
 	@$(FLOW_STAGE) 5_5_eco $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_route.spef $(FLOW_LATE) \
-		flow/scripts/eco.tcl -- $(FLOW_OPENROAD) flow/scripts/eco.tcl
-	@$(FLOW_STAGE) 5_6_eco_antennas $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_BUILD)/5_4_eco.odb $(FLOW_LATE) \
+		flow/scripts/eco.tcl flow/scripts/eco_route.tcl -- $(FLOW_OPENROAD) flow/scripts/eco.tcl
+	@$(FLOW_STAGE) 5_5_eco_shift $(FLOW_BUILD)/5_5_eco_shift.odb $(FLOW_BUILD)/5_4_eco.odb $(FLOW_LATE) \
+		flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl -- $(FLOW_OPENROAD) flow/scripts/eco_shift.tcl
+	@$(FLOW_STAGE) 5_6_eco_antennas $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_BUILD)/5_5_eco_shift.odb $(FLOW_LATE) \
 		flow/scripts/eco_antennas.tcl -- $(FLOW_OPENROAD) flow/scripts/eco_antennas.tcl
 
 # FINAL DATABASE

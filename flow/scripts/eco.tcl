@@ -11,20 +11,36 @@ read_spef $build/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
+source flow/scripts/eco_route.tcl
+
+# The macros' Liberty allows 0.595 ns of slew at every input at the slow corner, and repair_design does not
+# hold the nets to it. Each input over 0.5 ns gets an sg13g2_buf_4 beside its pin, on the wires as timed at
+# that point (the SPEF before the edits, placement estimates after them).
+proc buffer_macro_inputs {} {
+    set buffered 0
+    foreach macro [macros] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] < 0.5} continue
+            lassign [$iterm getAvgXY] found x y
+            incr ::macro_buffers
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [dbu $x] [dbu $y]] \
+                -buffer_name eco_macro_input_$::macro_buffers -net_name eco_macro_input_net_$::macro_buffers
+            lappend ::touched $net
+            incr buffered
+        }
+    }
+    puts "eco: $buffered macro inputs over 0.5 ns of slew buffered beside their pins"
+}
+set macro_buffers 0
+
 remove_fillers
 global_route -start_incremental
 set touched {}
-
-# Where every cell stands and how many pins every net has before the edits, so that the wires of every net
-# that the edits or the legalizer change can be taken out before the router runs again.
-set placed_before [dict create]
-foreach inst [[block] getInsts] {
-    dict set placed_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [[block] getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
-}
+eco_snapshot
+buffer_macro_inputs
 
 # CLONED GATES
 # The placer's repair cloned the in_clk mux and left the clone's test input unconnected, so in test mode
@@ -43,9 +59,10 @@ foreach inst [[block] getInsts] {
 }
 
 # CLOCK FANOUT
-# The tree builder left a few buffers above the library's fanout limit of 8. Half of the loads of each
-# move to a new buffer of the same size beside it.
-set splits 0
+# The tree builder left a few buffers above the library's fanout limit of 8. Each gets copies of the same
+# size on its own input net, and its loads are shared out in groups of at most 8, so that no buffer in the
+# chain and no branch gets a stage more than the others.
+set copies 0
 foreach inst [[block] getInsts] {
     if {![string match clkbuf_* [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
@@ -54,32 +71,94 @@ foreach inst [[block] getInsts] {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     if {[llength $loads] <= 8} continue
-    incr splits
-    set half [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-    lassign [[lindex $half 0] getAvgXY] found x y
-    insert_buffer -buffer_cell [[$inst getMaster] getName] \
-        -load_pins [lmap iterm $half {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}] \
-        -buffer_name eco_clock_split_$splits -net_name eco_clock_split_net_$splits -location [list [dbu $x] [dbu $y]]
+    set input_net [[$inst findITerm A] getNet]
+    lappend touched $net $input_net
+    for {set first 8} {$first < [llength $loads]} {incr first 8} {
+        set group [lrange $loads $first [expr {$first + 7}]]
+        incr copies
+        set copy [odb::dbInst_create [block] [$inst getMaster] eco_clock_copy_$copies]
+        set copy_net [odb::dbNet_create [block] eco_clock_copy_net_$copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        lappend touched $copy_net
+    }
+    set fanout 0
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isInputSignal]} { incr fanout }
+    }
+    puts "eco: [$inst getName] drove [llength $loads] loads, shared with copies; its input net now drives $fanout"
+}
+
+# LONG CLOCK BRANCHES
+# A few leaf nets reach registers far from their buffer (two input FIFO registers on the in_clk tree sit
+# 1,000 um from it, at 188 ps of clock slew at the typical corner, 234 ps at the slow one). A buffer halfway
+# along takes every register clock pin over 180 ps at the slow corner, so the trunk and the balanced
+# launch registers are left alone.
+set branches 0
+foreach inst [[block] getInsts] {
+    if {![regexp {^(clkbuf_|clock_balance_)} [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$output getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+        if {[get_property $pin slew_max] < 0.18} continue
+        lappend far $pin
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $far]} continue
+    incr branches
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list [dbu $x] [dbu $y]] \
+        -buffer_name eco_clock_branch_$branches -net_name eco_clock_branch_net_$branches
     lappend touched $net
-    puts "eco: [$inst getName] drove [llength $loads] loads, [llength $half] moved to a new buffer"
+    puts "eco: [$inst getName] drove [llength $far] clock pins at over 180 ps, now through eco_clock_branch_$branches"
 }
 
 # MACRO READ REGISTERS
-# Some wrappers' read registers sat up to several hundred um from their macro, which put 170 fF on an output
-# that allows 64 fF and cost the read path its last 0.11 ns. Each register that a macro output drives moves
-# beside the macro's pin, with the diode that guards its input.
+# Some wrappers' read registers sat up to several hundred um from their macro, which put 170 fF on outputs
+# that allow 64 fF and cost the read path its last 0.11 ns. Each register that a macro output drives moves
+# beside the macro's pin, with the diode that guards its input. Where the output drives an enable mux
+# instead, the mux and its register stay: the input macros' pin channels hold no more cells (moving them
+# there left the global router congested for over 20 minutes), so the output gets a buffer beside its pin.
 set moved 0
+set output_buffers 0
 foreach macro [macros] {
     foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
         lassign [$iterm getAvgXY] found x y
-        foreach sink [[$iterm getNet] getITerms] {
+        set far_logic 0
+        foreach sink [$net getITerms] {
             set inst [$sink getInst]
             if {$inst eq $macro || ![$sink isInputSignal]} continue
-            set cell [[$inst getMaster] getName]
-            if {![string match sg13g2_sdf* $cell] && $cell ne $antenna_cell} continue
             lassign [$inst getLocation] sink_x sink_y
             if {abs($sink_x - $x) + abs($sink_y - $y) < [um 60]} continue
+            set cell [[$inst getMaster] getName]
+            if {![string match sg13g2_sdf* $cell] && $cell ne $antenna_cell} {
+                set far_logic 1
+                continue
+            }
             $inst setLocation $x $y
             incr moved
             foreach pin [$inst getITerms] {
@@ -88,52 +167,43 @@ foreach macro [macros] {
                 }
             }
         }
-        lappend touched [$iterm getNet]
+        lappend touched $net
+        if {!$far_logic} continue
+        set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+        incr output_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location [list [dbu $x] [dbu $y]] \
+            -buffer_name eco_macro_output_$output_buffers -net_name eco_macro_output_net_$output_buffers
     }
 }
-puts "eco: $moved read registers and diodes moved beside their macros"
+puts "eco: $moved read registers and diodes moved beside their macros, $output_buffers outputs buffered beside them"
 
-# TEST MODE NET
+# REPAIR
+# The edits are judged on placement estimates, as at the clock tree stage: with only the SPEF read, repair
+# sizes every new buffer against no wire at all (EST-0027) and put sg13g2_buf_1 cells on the dfe_tap
+# broadcast. The SDC's outputs lose their hold check here, as at the clock tree stage, because both corners
+# in one session time the forwarded clock wrongly.
+estimate_parasitics -placement
+set_false_path -hold -to [get_ports {out_symbol[*] out_seg_sync out_field_sync out_valid}]
+report_worst_slack -max
+report_worst_slack -min
+
 # test_mode is held by case analysis in every mode, so repair never buffered its pad net, which reaches
 # every clock gate's test enable with a 9.4 ns slew. With the case analysis lifted, repair_design sees it.
 unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 
-# HOLD
+# The sign-off's slow extraction reads about 0.1 ns worse than these estimates, so setup is repaired with
+# that much margin.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+buffer_macro_inputs
+detailed_placement
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ROUTING
-detailed_placement
-foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-set rerouted 0
-foreach net [[block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    set stale [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
-    foreach iterm [$net getITerms] {
-        if {$stale} break
-        set inst [$iterm getInst]
-        set place [list {*}[$inst getLocation] [$inst getOrient]]
-        set stale [expr {![dict exists $placed_before [$inst getName]] || [dict get $placed_before [$inst getName]] ne $place}]
-    }
-    if {$stale} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: wires of $rerouted more nets taken out for rerouting"
-global_route -end_incremental
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-
-set reports $build/reports/5_route
-detailed_route -output_drc $reports/drc_eco.rpt -droute_end_iter $detail_route_iterations -or_seed 1 -verbose 1
-check_antennas -report_file $reports/antennas_eco.rpt
+eco_route $touched eco
 save_stage $build/5_4_eco.odb
