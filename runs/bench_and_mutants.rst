@@ -73,3 +73,57 @@ stop at 4,460 entries to stay under 50,000 cycles; lines not reached are the
 313-segment wrap of the segment counter, a read index found past the move target
 after a lost lock, unused state codes of the relocation controller and a BIST
 compare failure, which a fault-free macro model never gives.
+
+Third look at the survivors
+---------------------------
+
+After the first served entry was specified and tested (22 of 30 caught, run
+``karibib``), each of the eight survivors was traced again from the RTL, with
+a probe copy of the bench that recorded the lanes' state at every centre-tap
+write and at lock loss, and the output FIFO fill at every pop. The probe was
+kept outside ``tb/``. No new check came of it, for two reasons.
+
+* The bench may not reach inside the design (the sign-off's design check
+  fails a bench that names a signal below ``dut``), and the mutant and
+  gate-level runs use flat netlists in which the RTL's nets do not exist. The
+  clock-gate enables can only be judged through the pads.
+* At the pads, no run within the specification can show any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why no run shows it
+   * - 16, ``booth_recoder.v:20``
+     - a zero Booth digit marked negative
+     - the all-ones row and the correction bit sum to zero; an exhaustive
+       check over every multiplier gave equal products
+   * - 17, ``booth_multiplier.v:39``
+     - one bit of the doubled row in a feedback lane's gradient
+     - that row needs a regressor with bits 1:0 at 10, and a feedback
+       regressor only ever holds an odd slicer level or zero
+   * - 1, ``eq_seq.v:504``
+     - a centre-tap write no longer opens the feedback lanes' gate
+     - every one of the 8 centre-tap writes in the 12 runs came with a symbol
+       in flight, so the lanes were clocked anyway
+   * - 19, 23, 26
+     - extra macro clocks in BIST, no gate forcing in reset, lane clocks
+       between symbols
+     - power only: the extra edges load registers that are reset or
+       reloaded before use, or macros with ``A_MEN`` low. The sign-off's proof
+       that would set them aside did not finish within its time on this
+       design, also with ``patience = 16`` (its 20 s CPU limit is fixed)
+   * - 21, 25
+     - an output FIFO synchronizer stage and a Gray read-pointer bit
+     - they show only at a fill of 0 or 1 (25 also at 3, 5 or 7); the fill
+       was 6 at every pop in every run, and is so for any ``in_clk`` period of
+       at least 11 ``clk`` cycles
+
+The control draw (17 of 20, bar 70%) passes. Its survivors are the 312-to-0
+wrap of the segment counter without a field-sync match, which needs about
+260,000 entries (70 s of simulation against the 40 s budget of all runs),
+and the snap to symbol 800 before field alignment, which feeds nothing that
+leaves the chip. The run of the bench alone (out folder ``tb5_final``, 16 min
+at ``-j 4``) gave the same scores, and the runs took 41 s together, just over
+the sign-off's 40 s budget. The mutant bar stays unmet and listed.
