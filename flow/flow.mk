@@ -99,7 +99,17 @@ eco: route
 		flow/scripts/eco.tcl flow/scripts/eco_route.tcl -- $(FLOW_OPENROAD) flow/scripts/eco.tcl
 	@$(FLOW_STAGE) 5_5_eco_shift $(FLOW_BUILD)/5_5_eco_shift.odb $(FLOW_BUILD)/5_4_eco.odb $(FLOW_LATE) \
 		flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl -- $(FLOW_OPENROAD) flow/scripts/eco_shift.tcl
-	@$(FLOW_STAGE) 5_6_eco_antennas $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_BUILD)/5_5_eco_shift.odb $(FLOW_LATE) \
+	@$(FLOW_STAGE) 5_6_spef_shift $(FLOW_BUILD)/5_5_eco_shift.spef $(FLOW_BUILD)/5_5_eco_shift.odb flow/scripts/extract.tcl \
+		$(FLOW_LATE) -- env EXTRACT_STAGE=5_5_eco_shift $(FLOW_OPENROAD) flow/scripts/extract.tcl
+	@$(FLOW_STAGE) 5_6_hold_shift $(FLOW_BUILD)/5_6_hold_shift.odb $(FLOW_BUILD)/5_5_eco_shift.spef $(FLOW_LATE) \
+		flow/scripts/eco_hold.tcl flow/scripts/eco_route.tcl -- \
+		env ECO_MODE=shift ECO_INPUT=5_5_eco_shift ECO_OUTPUT=5_6_hold_shift $(FLOW_OPENROAD) flow/scripts/eco_hold.tcl
+	@$(FLOW_STAGE) 5_6_spef_func $(FLOW_BUILD)/5_6_hold_shift.spef $(FLOW_BUILD)/5_6_hold_shift.odb flow/scripts/extract.tcl \
+		$(FLOW_LATE) -- env EXTRACT_STAGE=5_6_hold_shift $(FLOW_OPENROAD) flow/scripts/extract.tcl
+	@$(FLOW_STAGE) 5_6_hold_func $(FLOW_BUILD)/5_6_hold_func.odb $(FLOW_BUILD)/5_6_hold_shift.spef $(FLOW_LATE) \
+		flow/scripts/eco_hold.tcl flow/scripts/eco_route.tcl -- \
+		env ECO_MODE=flow ECO_INPUT=5_6_hold_shift ECO_OUTPUT=5_6_hold_func $(FLOW_OPENROAD) flow/scripts/eco_hold.tcl
+	@$(FLOW_STAGE) 5_6_eco_antennas $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_BUILD)/5_6_hold_func.odb $(FLOW_LATE) \
 		flow/scripts/eco_antennas.tcl -- $(FLOW_OPENROAD) flow/scripts/eco_antennas.tcl
 
 # FINAL DATABASE

@@ -1,6 +1,6 @@
 source flow/scripts/common.tcl
 source flow/settings_route.tcl
-load_stage $build/5_5_eco_shift.odb flow
+load_stage $build/5_6_hold_func.odb flow
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $route_layers -]
 set reports $build/reports/5_route
