@@ -63,3 +63,10 @@ What the balanced tree costs: every ``clk`` register sees its clock about
 5.4 ns after the pad, so a path between two branches carries 5% derate on up to
 4 ns of unshared tree, and the unit gates, which sit at the root, see their
 enables from registers 3.5 ns later in the cycle.
+
+Seven clock buffers came out of the tree builder above the fanout limit of 8
+(four of them at 16 on the output macros' register trees). The ECO gives each a
+copy of the same size on the same input net and shares the loads out in groups
+of 8, so that every register keeps the same number of stages. Its first round
+had put the new buffer in series, which left the original at fanout 9 and the
+moved registers one stage later.

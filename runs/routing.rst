@@ -134,3 +134,136 @@ the final database. Each check has a bad case that was seen to fail: the scan
 and reset-state cases on the placed netlist, the idle-enable case on the
 full-load activity and the gating case on the placed database with the
 current script.
+
+Second ECO round
+----------------
+
+The second round (commit 093353a, stages ``5_5_eco`` and ``5_5_eco_shift``)
+starts again from the routed database ``5_route.odb`` and keeps the edits of
+the first. What changed:
+
+* Repair runs on placement estimates, as at the clock tree stage. With only
+  the SPEF read, the first round had sized every new buffer against no wire
+  at all (``EST-0027``). ``repair_design`` (353 buffers, 80 fanout and 14 slew
+  repairs) is followed by a setup repair with a 0.15 ns margin and a hold
+  repair, and the estimates gave +0.18 ns setup after them.
+* Clock buffers over fanout 8 get copies of the same size on their own input
+  net, with the loads shared out in groups of 8, in place of a buffer in
+  series that left the original at fanout 9.
+* The one leaf net whose register clock pins exceeded 180 ps of slew at the
+  slow corner (two input FIFO registers 1,000 um from their buffer) gets a
+  buffer halfway.
+* Macro inputs over 0.5 ns of slew on the SPEF get an ``sg13g2_buf_4`` beside
+  the pin (208 of them), and 78 macro outputs whose logic sinks are over
+  60 um away get one as well. A first try that moved the enable muxes and
+  their read registers beside the input macros' pins filled those channels,
+  and the global router was still working on the congestion after 20 minutes,
+  so that run was stopped.
+* A stage of its own repairs hold in ``shift``, where the input FIFO
+  registers behind the mended clone are clocked for the first time.
+
+Both stages routed to zero markers (21 and 13 minutes), and two antenna
+rounds left no violation. The timing-only sign-off on that database
+(``signoff run --only parasitics,corners,slack,clocks,electrical``, out
+folder ``timing2``) showed what was left:
+
+.. code-block:: text
+
+   PASS  setup in every mode (the 1.78 ns miss is gone); clocks: every pin under 150 ps
+   fail hold/func/slow_1p08V_125C: -0.30548 ns, u_mem_0/bist_address_q[0] to
+        u_mem_1/data_q[15] SCD; 27 of 25463 endpoints miss
+   fail removal/func/fast_1p32V_m40C: -0.017895 ns, u_spi/soft_reset to
+        u_dp_reset/stage2 RESET_B
+   fail slew/func/slow_1p08V_125C: 110 pins over; worst u_inbuf/u_mem_1 A_BIST_DIN[10] 2.098 ns
+   fail capacitance/func/slow_1p08V_125C: 22 pins over; worst u_inbuf/u_mem_0 A_DOUT[15] 157.8 fF
+
+The hold misses were repaired on estimates that did not see two things the
+router did. The clock gate of ``u_inbuf/u_mem_1`` drives its tree root
+through a net that the router took round the crowded channel with its
+non-default rule dropped (``GRT-0273``), so that gate's registers are clocked
+0.66 ns late. In ``shift`` the input FIFO path into ``entry_flag`` missed by
+0.36 ns. The slew and load misses come from the grid stage's macro pin
+diodes: where an input macro's channel was full the legalizer placed them on
+the far side of the macro, up to 350 um from their pin, and
+``repair_design`` then grouped far diodes into its ``sg13g2_buf_1`` fanout
+trees.
+
+Hold stages on extracted wires
+------------------------------
+
+Two stages now follow (commit c325109), each on the SPEF of the database
+before it, extracted in a session of its own: ``5_6_hold_shift`` repairs hold
+in ``shift`` and ``5_6_hold_func`` in the flow's functional mode. The
+functional stage first takes out every macro pin diode that stands over
+100 um from every other pin of its net (328 of them) and makes the
+``sg13g2_buf_1``, ``_2`` and ``_4`` drivers of macro inputs over 0.5 ns of
+slew ``sg13g2_buf_8`` (32). The antenna stage after them put a diode back
+wherever a net needed one: two rounds, 67 and then 3 nets, and none left.
+
+.. code-block:: text
+
+   5_6_hold_shift   worst hold -0.38 ns on 156 endpoints before, +0.03 ns after (780 s)
+   5_6_hold_func    worst hold -0.02 ns on 13 endpoints before, +0.03 ns after (830 s)
+   final (nominal SPEF, flow report)   clk setup +0.076 ns, hold -0.017 ns on one endpoint
+
+Both hold repairs stopped short of their 0.05 ns margin (``RSZ-0064``).
+
+Whole sign-off after the hold stages
+------------------------------------
+
+``signoff run signoff/karibib.toml --record`` (out folder ``eco2``) on the
+database of the hold stages and its GDS passed every check but these:
+
+.. code-block:: text
+
+   fail hold/func/slow_1p08V_125C: -0.003602 ns, u_mem_0/data_q[19] to u_mem_0 A_DIN[19]; 1 of 25463 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.026536 ns, u_sync_prof/peak_lag[6] to u_reloc/lag[6]; 10 of 25463 endpoints miss
+   fail output_setup/shift/slow_1p08V_125C: -2.1333 ns at spi_miso
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout32812/X 306.2 fF (at most 300)
+   fail port_skew/shift/slow_1p08V_125C/clk: 1.2255 ns (at most 1.2), u_outbuf/out_symbol[0] at 5.802, mean 4.577
+   OPEN mutants: 22 of 30 caught
+
+drc passed (4,248 s), lvs passed 24 of 24 items (241,037 instances,
+105,318 nets), and ir read 0.51% against 1.6%. The run wrote ``runs/signoff.csv``.
+Its verdict line reads FAIL on slack and clocks only because ``signoff/pending``
+still held the rows of the first round; the pending list now holds the misses
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first ECO round (``karibib``)
+     - hold stages (``eco2``)
+   * - setup, ``func``
+     - -1.777 ns on 139 endpoints
+     - met
+   * - hold, worst
+     - -0.092 ns (fast), -0.57 ns (``shift``)
+     - -0.027 ns (fast), -0.004 ns (slow)
+   * - SRAM input slew
+     - up to 1.41 ns on 128 pins
+     - every pin within 0.595 ns
+   * - SRAM output load
+     - up to 144 fF on 34 pins
+     - every pin within 64 fF
+   * - clock fanout, clock slew
+     - fanout 9 on four buffers, 188 ps on two pins
+     - met
+   * - drc
+     - 5,268 off-grid fill shapes, 2,495 fill width markers
+     - none (the gridded fill also passed alone on the first round's GDS, run ``drc_fill``)
+
+The own checks ran on the routed netlist of the same database and passed:
+four chains of 2,993 flops shifted through, no control output unknown after
+reset, idle/full 6.7% and partial/full 47.8% of 44.99 mW at full load, the
+idle SRAM enables met, and 99.5% of flops behind clock gates. Each bad case
+failed as it should.
+
+The misses left have these causes and next steps. ``spi_miso`` needs the RTL
+change described in the README. The hold misses need a margin in the hold
+stages that covers the sign-off's minimum-RC extraction, and the one heavy
+fanout buffer a size up. The port skew in ``shift`` comes from the output
+launch registers, which stay balanced against ``out_clk`` in ``func``; one of
+the delay cells on their branch could become a shorter one, at the cost of
+about 0.15 ns of the 0.25 ns output hold margin at the fast corner.

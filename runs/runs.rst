@@ -102,6 +102,24 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - 0 (global route)
      - 0 router markers; deck results in runs/routing.rst
      - 60.9% utilization
+   * - second ECO round, timing only (``timing2``)
+     - 093353a flow
+     - routed, ECO on placement estimates, shift hold
+     - met (shift: ``spi_miso`` -2.134)
+     - 0 in ``func``
+     - -0.305 (slow), -0.087 (fast)
+     - 0 (global route)
+     - 0 router markers; drc not run
+     - 
+   * - hold stages on extracted wires, whole sign-off (``eco2``)
+     - c325109 flow
+     - routed, ECO, hold stages, GDS with seal ring and fill
+     - met (shift: ``spi_miso`` -2.133)
+     - 0 in ``func``
+     - -0.004 (slow), -0.027 (fast)
+     - 0 (global route)
+     - 0 router markers; drc passes
+     - 1.78 (cells), 61.1% utilization
 
 A clean checkout running the continuous-integration script (``make ci``,
 commit 039aeb9, empty HOME) reproduced the fenced placement exactly

@@ -10,42 +10,52 @@ it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design after the ECO stage, without its filler
+The picture is the routed design after the ECO stages, without its filler
 cells (`make runs/routed.png`; runs/routing.rst).
 
 **Status: not signed off.** The design is routed, filled and streamed to GDS,
-and the sign-off has run on it in all three modes. The misses it found are in
-`signoff/pending` and below.
+and the whole sign-off has run on it in all three modes. It fails on a few
+residual misses, each listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures from the sign-off name their run. `karibib` is the whole
-`signoff run signoff/karibib.toml --record` on the routed database after the
-ECO stage (flow of commit 92ac8c2, checks of commit 0b1a721 onward);
-`final_a` is the same run without drc and lvs on the database before the ECO
-(runs/routing.rst).
+Figures from the sign-off name their run. `eco2` is the whole
+`signoff run signoff/karibib.toml --record` on the database of the second ECO
+round and its hold stages (flow of commit c325109); `karibib` is the same run
+on the first ECO round (flow of commit 92ac8c2); `final_a` is the run without
+drc and lvs on the database before any ECO; `drc_fill` is the drc check
+alone on the whole chip with the gridded metal fill of commit 7d0e804.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | -1.777 ns on 139 endpoints after the ECO; -0.110 ns on one SRAM read path before it | `karibib`, `final_a` |
-| hold at slow, typical and fast | met, 0.05 ns uncertainty | func -0.008 / -0.053 / -0.092 ns on 2 to 14 endpoints; shift -0.57 ns at slow on 26 | `karibib` |
+| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in `func` and `bist` (the first ECO round missed by 1.777 ns) | `eco2` |
+| hold at slow, typical and fast | met, 0.05 ns uncertainty | -0.004 ns at slow on one macro input, -0.027 ns at fast on 10 endpoints, in every mode; typical met | `eco2` |
+| shift output budget | 10 ns from the tester's clock edge | `spi_miso` misses by 2.133 ns; every other port meets it | `eco2` |
 | throughput | at least 10.9 Msym/s | 10.909 Msym/s at the pads | bench `+test=throughput` |
-| bench | self-checking, bit-exact against the model | 12 of 12 runs pass on the RTL, and on the synthesized and routed netlists from four starts each (gatesim) | `karibib` |
-| mutants | 85% caught | 73% (22 of 30); control logic 85% (17 of 20) passes | `make bench`, open |
-| coverage | 90% of lines and branches | 99.46% lines, 99.12% branches | `karibib` |
-| cells | 62,000 planned, at most 1.5 times | 86,518 synthesized (size passes) | `karibib` |
-| utilization | 53% | 53.0% at floorplan on the frozen scan netlist; 60.8% routed with trees, repair and diodes | `final_a` |
-| die | square, seal ring and fill | 2,750 um square; seal ring, Activ, GatPoly and metal fill in the GDS; the kit's density deck passed on the GDS before the ECO | `make gds`, `make check-density` |
-| IR drop | 1.6% at full-load power | 0.48% | `final_a` |
-| idle / full standard-cell power | at most 15% | 6.7% on the routed netlist with its SPEF (44.96 mW full) | `make power-final` |
+| bench | self-checking, bit-exact against the model | 12 of 12 runs pass on the RTL, and on the synthesized and routed netlists from four starts each (gatesim) | `eco2` |
+| mutants | 85% caught | 73% (22 of 30); control logic 85% (17 of 20) passes | `eco2`, open |
+| coverage | 90% of lines and branches | 99.46% lines, 99.12% branches | `eco2` |
+| cells | 62,000 planned, at most 1.5 times | 86,518 synthesized (size passes) | `eco2` |
+| utilization | 53% | 53.0% at floorplan on the frozen scan netlist; 61.1% routed with trees, repair and diodes | `final_a`, `eco2` |
+| electrical | Liberty's and the SDC's slew, load and fanout | one fanout buffer at 306 fF against 300 fF at slow; every SRAM pin within its limits | `eco2` |
+| clock slew and port skew | 150 ps at typical; port registers within 3% of the period | slew met; in `shift` the output launch registers are 1.226 ns from the mean against 1.2 ns | `eco2` |
+| die | square, seal ring and fill | 2,750 um square; seal ring, Activ, GatPoly and metal fill in the GDS | `make gds` |
+| DRC | the kit's decks, no waiver | none: drc passes on the final GDS (the kit's 842 Pad.fR markers where a bond pad meets its I/O cell are inside the kit's pads, which the sign-off does not count) | `eco2` |
+| LVS | every pin and port on its database net | 24 of 24 items pass: 241,037 instances, 105,318 nets, no open or short | `eco2` |
+| IR drop | 1.6% at full-load power | 0.51% (6.1 mV) | `eco2` |
+| full-load power | reported, no limit | 45.92 mW at the typical corner (sign-off's own workload run) | `eco2` |
+| idle / full standard-cell power | at most 15% | 6.7% on the routed netlist with its SPEF (44.99 mW full) | `make power-final` |
 | partial / full standard-cell power | at most 60% | 47.8% on the routed netlist | `make power-final` |
-| flops behind clock gates | at least 90% | 99.5% (11,917 of 11,972) on the final database | `make check-gating` on `final.odb` |
+| flops behind clock gates | at least 90% | 99.5% (11,917 of 11,972) on the final database | `make power-final` |
 | idle SRAM enables | only the input macro being written | met on the routed netlist's idle activity | `make power-final` |
 | scan | four chains | four chains of 2,993 flops, each shifted through on the routed netlist | `make check-scan` |
 | reset states | no control output unknown after reset | none, on the RTL and the routed netlist (Icarus, four-state) | `make check-reset-states` |
-| BIST | passes on every macro on the final netlist | passes (bench runs `bist_traffic` and `bist_idle` in gatesim) | `karibib` |
-| crossings | every crossing has a scheme | 13 of 13 items pass | `karibib` |
-| LVS | every pin and port on its database net | 24 of 24 items pass | `karibib` |
+| BIST | passes on every macro on the final netlist | passes (bench runs `bist_traffic` and `bist_idle` in gatesim) | `eco2` |
+| crossings | every crossing has a scheme | 13 of 13 items pass | `eco2` |
+
+The own checks (`make check-scan`, `check-reset-states`, `power-final` and
+their `-case` targets) ran on the routed netlist of the same database as
+`eco2`.
 
 ## Using it
 
@@ -95,38 +105,32 @@ RTL change needs a reason from a report, a review row or a failing test.
 Nothing here is signed off. What is not done or not met (every sign-off miss
 also stands in `signoff/pending` with its figure):
 
-- Setup: the ECO's `repair_design`, run to buffer the `test_mode` net, also
-  put weak fanout buffers on the `u_seq/dfe_tap` broadcast to feedback lanes 15
-  and 16 and lost 1.78 ns there (runs/routing.rst). Before the ECO, one SRAM
-  read path missed by 0.11 ns. The next ECO round needs a setup repair after
-  `repair_design`, or `repair_design` on the `test_mode` net alone.
-- Hold misses by up to 0.09 ns on a few scan-input endpoints in func, and by
-  0.57 ns on in_port FIFO scan links in shift, where no shift-mode hold repair
-  followed the ECO.
-- `spi_miso` misses the tester's 10 ns output budget in `shift` by 2.1 ns: it
-  is launched on the falling edge behind 5.9 ns of balanced clock tree and a
-  5.4 ns pad into 10 pF.
-- Electrical: SRAM input slew up to 1.41 ns and output load up to 144 fF on
-  two input macros, four split clock buffers at fanout 9, and two in_port FIFO
-  clock pins at 188 ps of slew at the typical corner.
+- `spi_miso` misses the tester's 10 ns output budget in `shift` by 2.1 ns. In
+  test mode its falling-edge register launches half a period after the rising
+  edge, behind 5.5 ns of balanced clock tree, and then takes 1.1 ns to drive
+  the pad's 186 fF and 5.3 ns through the pad into 10 pF. Moving the register
+  beside its pad would save under 1 ns, and it must stay within the port skew
+  of the others. The fix is an RTL change that clocks that
+  register on the rising edge of `clk` in test mode, which needs a new
+  synthesis and layout.
+- Hold misses of 4 ps at slow (one SRAM data input) and up to 27 ps at fast
+  (10 endpoints) remain after the hold stages, which repair on the flow's
+  nominal SPEF and stopped short of their 0.05 ns margin.
+- One `repair_design` fanout buffer drives 306 fF against its 300 fF limit at
+  the slow corner's extraction.
+- In `shift` all 11,972 registers count as port registers, and the
+  output launch registers sit 1.226 ns after the mean clock arrival against
+  the 1.2 ns that the sign-off allows.
+- Mutants: 22 of 30 caught, against a bar of 26. No test at the pads reaches
+  the eight survivors, and the bench may not reach inside the design
+  (runs/bench_and_mutants.rst).
+- The first ECO round's macro input buffering in `flow/scripts/eco.tcl` is
+  superseded by the pass on extracted wires in `flow/scripts/eco_hold.tcl`;
+  the antenna rounds of `route_antennas.tcl` and `eco_antennas.tcl` are
+  written twice. Both stay until the ECO stages are rebuilt from the routed
+  database.
 - The balanced `clk` tree is about 5.4 ns deep (runs/clock_tree.rst), so
   every path between branches carries derate on up to 4 ns of unshared tree.
-- Mutants: 22 of 30 caught, against a bar of 26. Six survivors change no pad
-  in any cycle and two need an `in_clk` faster than the specification allows
-  (runs/bench_and_mutants.rst).
-- DRC: the `karibib` run's drc had not ended when this state was committed
-  (one extra-rule file was still running). The back-end deck found 6,110
-  markers: 5,268 off-grid fill shapes on Metal1, Metal3, Metal4 and Metal5
-  (the GDS stage's own metal tiles are not on the manufacturing grid) and 842
-  Pad.fR markers where the kit's bond pad meets its I/O cell, which the
-  sign-off notes and does not count. One extra-rule file found 2,495 fill
-  markers (M1Fil.a1 to M5Fil.a1) from the same tiles. Density, front end,
-  wells and four extra-rule files found none. A fix of
-  `flow/scripts/finish_gds.py` that snaps the metal fill to the grid and drops
-  pieces under the fill rules' width and spacing is committed after that run;
-  it was checked on clips of the layout only, and the whole chip has not been
-  streamed and checked with it. LVS passed (24 of 24 items). `runs/signoff.csv`, written at the end
-  of a `--record` run, does not exist yet, which fails the record check.
 - `make check-floorplan` cannot judge the routed database: it counts fillers
   into region density and does not follow scan chains through repair buffers.
 - The segment sync tracker can lock falsely on random data (five false locks
