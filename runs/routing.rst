@@ -227,7 +227,9 @@ drc passed (4,248 s), lvs passed 24 of 24 items (241,037 instances,
 105,318 nets), and ir read 0.51% against 1.6%. The run wrote ``runs/signoff.csv``.
 Its verdict line reads FAIL on slack and clocks only because ``signoff/pending``
 still held the rows of the first round; the pending list now holds the misses
-above.
+above. With it, the timing checks run again alone
+(``--only parasitics,corners,slack,clocks,electrical``, out folder
+``pending_check``) read OPEN on every miss and nothing else.
 
 .. list-table::
    :header-rows: 1
