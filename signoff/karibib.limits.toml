@@ -84,3 +84,7 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_throughput_msps"
 min = 10.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 7290000.0
