@@ -1,6 +1,6 @@
 // Combiner: adds the lane sums, slices the soft value and broadcasts reference and error back to the lanes.
 module combiner #(
-    parameter DFE_LANES = 18
+    parameter DFE_LANES = 12
 ) (
     input  wire                             clk,
     input  wire                             rst_n,

@@ -1,6 +1,6 @@
 // Equalizer core: every unit inside the pad ring.
 module eq_core #(
-    parameter DFE_LANES = 18
+    parameter DFE_LANES = 12
 ) (
     input  wire       clk,
     input  wire       rst_n,

@@ -1,6 +1,6 @@
 // Symbol sequencer: starts symbols, reads the input buffer, keeps the field position and steps the lanes.
 module eq_seq #(
-    parameter DFE_LANES = 18
+    parameter DFE_LANES = 12
 ) (
     input  wire                      clk,
     input  wire                      rst_n,

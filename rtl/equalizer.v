@@ -1,6 +1,6 @@
 // Equalizer: symbol sequencer, feedforward and decision-feedback lanes, and combiner.
 module equalizer #(
-    parameter DFE_LANES = 18
+    parameter DFE_LANES = 12
 ) (
     input  wire        clk,
     input  wire        rst_n,

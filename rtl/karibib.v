@@ -1,6 +1,6 @@
 // Karibib-EQ die with its pad ring around the equalizer core.
 module karibib #(
-    parameter DFE_LANES = 18
+    parameter DFE_LANES = 12
 ) (
     // WEST
     input  wire [9:0] in_sample,

@@ -1,6 +1,6 @@
 // Main-tap relocation: coefficient save, timed move, convergence watch and restore.
 module reloc_ctrl #(
-    parameter DFE_LANES = 18
+    parameter DFE_LANES = 12
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -1,6 +1,6 @@
 // SPI register port: mode 0 frame logic on the SPI clock and the register file on clk.
 module spi_regs #(
-    parameter DFE_LANES = 18
+    parameter DFE_LANES = 12
 ) (
     input  wire        spi_clk,
     input  wire        spi_rst_n,

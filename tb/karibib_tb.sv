@@ -6,7 +6,7 @@ module karibib_tb;
   import vsb_stream_pkg::*;
   import test_plan_pkg::*;
 
-  localparam int  DFE_LANE_COUNT = 18;
+  localparam int  DFE_LANE_COUNT = 12;
   localparam real IN_CLK_NS      = 92.9;
   localparam real SCLK_HALF_NS   = 100.0;
   localparam int  HISTORY        = 1 << 17;
