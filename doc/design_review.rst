@@ -5,7 +5,10 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and each fault below was shown with a failing case.
 A second reading of the plan against the requirements added rows C1 to C3.
 Rows D1 to D3 were found while the units were written, and D4 and D5 while the
-clock trees were built. The specification carries every fix, and the last
+clock trees were built. After the first full pass the revised plan (12 feedback
+lanes, trees balanced by construction, the ``spi_miso`` and tracker fixes) was
+read once more against the budgets and the first pass's records, which gave rows
+V1 to V5, and row L1 records the lane count. The specification carries every fix, and the last
 column names the bench run or flow step that covers it. A run that has not
 passed yet is listed as open in the README.
 
@@ -153,3 +156,57 @@ passed yet is listed as open in the README.
      - medium
      - The flow repairs in ``func`` and repairs scan hold in ``shift`` alone.
      - flow stage ``4_4_shift``; the sign-off's slack check in ``shift``
+   * - L1
+     - The first pass kept 18 feedback lanes, taking the sign-off's cell
+       ceiling (twice the first estimate) for the planned size. The rule is the
+       count within 12 to 22 nearest the estimate of 31,000 cells.
+     - medium
+     - ``DFE_LANES`` = 12 (132 feedback taps); the planned size is corrected
+       to the measured count of both trial syntheses.
+     - every bench run at 12 lanes; the sign-off's size check
+   * - V1
+     - A ``clk`` tree under 3.5 ns moves the shift-mode mean to about 3.5 ns,
+       while the ``in_clk`` registers stay behind the test mux and their own
+       4.4 to 4.6 ns tree, about 2.3 ns late against the 1.2 ns port skew
+       limit. Trimming only the launch branch is capped by output hold in
+       ``func``.
+     - high
+     - Trees balanced by construction; the ``in_clk`` and ``spi_sclk`` trees
+       are rebuilt with ``clk`` and the ``out_clk`` forwarding point moves with
+       the ``in_clk`` root, until their registers are within 1.0 ns of the
+       ``clk`` mean in ``shift``.
+     - the clock report of the tree stage in ``shift``; the sign-off's port
+       skew in ``shift``
+   * - V2
+     - Partial/full at 12 lanes comes to 57 to 59% on the routed figures, and
+       about 58% of each workload is spent before lock at equal power.
+     - medium
+     - Full and partial power are measured from lock to the end of the run;
+       at most 57% after the tree, otherwise the partial-load setting or the
+       gating changes at the cause.
+     - ``make power-synth`` at 12 lanes, power after the tree, ``make
+       power-final``
+   * - V3
+     - The sync pattern is a legal data sequence, so no tracker can promise
+       never to lock on random data, and each extra confirmation costs about
+       9,300 cycles of a 50,000-cycle workload.
+     - medium
+     - A false-lock rate at the reset thresholds, measured by the model, and
+       lock no later than the fourth segment sync.
+     - the model's random-data run; bench lock time on the clean and
+       multipath signals
+   * - V4
+     - Feedback taps reach 132 symbols, so after a move to a pre-echo at -150
+       the old path is an uncancelled post-echo at +150, the watch restores,
+       and every later field asks for the same move.
+     - medium
+     - Automatic requests only at lags of at most 11 x ``DFE_LANES``, and no
+       repeat of a request at a just-restored lag until the profile changes.
+     - bench run with a stronger pre-echo at -150
+   * - V5
+     - With 12 lanes the centre loses about 17% of its area, so all feedback
+       lanes there would reach about 70%.
+     - low
+     - Six feedback lanes stay in the east band; the floorplan is redone from
+       the 12-lane region densities, each at most 65%.
+     - ``make check-floorplan`` (region densities) in CI
