@@ -35,14 +35,14 @@ bench:
 early: place
 	signoff run $(CONFIG) --early build/flow/3_place.odb
 
-ci: bench place early check-floorplan
+ci: bench place early check-floorplan check-pinout check-pinout-case
 
 # Rebuilds the design to GDS, then runs the sign-off and the project's own checks on the final netlist and
 # database. Every step runs after a failure too, and the target fails if any step did. SIGNOFF OPEN also
 # ends with status 0, so the verdict line is what says whether the design is signed off.
 SIGNOFF_OUT := build/signoff/karibib
 OWN_CHECKS := check-floorplan check-floorplan-case check-scan check-scan-case check-reset-states \
-	check-reset-states-case power-final
+	check-reset-states-case power-final check-pinout check-pinout-case
 
 signoff:
 	@failed=""; \

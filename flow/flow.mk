@@ -10,7 +10,8 @@ FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl $(FLOW_BUILD)/views.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case flow-views
+.PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case flow-views \
+	check-pinout check-pinout-case
 
 # VIEWS
 flow-views:
@@ -125,21 +126,35 @@ final: eco
 		openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/scripts/image.tcl
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, a Liberty timing model for each corner, netlist, parasitics and the functional SDC.
+# Every view comes from the final database and GDS. HANDOFF_SOURCE may name another flow folder, whose final
+# database and GDS are then taken as they stand, without rebuilding them.
+HANDOFF_SOURCE ?= $(FLOW_BUILD)
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/environment.sdc
+HANDOFF_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_RUN := env HANDOFF_SOURCE=$(HANDOFF_SOURCE) $(FLOW_OPENROAD)
+HANDOFF_DB := $(HANDOFF_SOURCE)/final.odb flow/settings.tcl flow/settings_route.tcl
 
-views: final gds
-	@mkdir -p $(HANDOFF)
+views: $(if $(filter $(FLOW_BUILD),$(HANDOFF_SOURCE)),final gds,flow-views)
+	@mkdir -p $(HANDOFF)/constraints
+	@$(FLOW_STAGE) 7_spef $(HANDOFF)/karibib_nominal.spef $(HANDOFF_DB) $(HANDOFF_RULES) flow/scripts/handoff_extract.tcl -- \
+		$(HANDOFF_RUN) flow/scripts/handoff_extract.tcl
+	@$(FLOW_STAGE) 7_abstract $(HANDOFF)/karibib_pg.v $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl -- \
+		$(HANDOFF_RUN) flow/scripts/handoff_abstract.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
-		lef=$$( [ $$corner = typ_1p20V_25C ] && echo 1 || echo 0 ); \
-		$(FLOW_STAGE) 7_view_$$corner $(HANDOFF)/karibib_$$corner.lib $(FLOW_BUILD)/final.spef $(FLOW_LATE) \
-			flow/scripts/handoff.tcl -- env HANDOFF_CORNER=$$corner HANDOFF_LEF=$$lef \
-			$(FLOW_OPENROAD) flow/scripts/handoff.tcl || exit 1; \
+		$(FLOW_STAGE) 7_liberty_$$corner $(HANDOFF)/karibib_$$corner.lib $(HANDOFF)/karibib.v $(HANDOFF)/karibib_nominal.spef \
+			$(FLOW_BUILD)/views.tcl $(FLOW_SDC) flow/scripts/views.tcl flow/scripts/handoff_liberty.tcl -- \
+			env HANDOFF_CORNER=$$corner sta -no_init -threads $(FLOW_THREADS) -exit flow/scripts/handoff_liberty.tcl || exit 1; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/environment.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
+	@$(FLOW_STAGE) 7_pinout $(HANDOFF)/karibib_pinout.csv $(HANDOFF_DB) flow/scripts/pinout.tcl -- \
+		$(HANDOFF_RUN) flow/scripts/pinout.tcl
+	tclsh scripts/check_pinout.tcl $(HANDOFF)/karibib_pinout.csv
+	cp $(HANDOFF)/karibib_pinout.csv doc/pinout.csv
+	@$(FLOW_STAGE) 7_gds $(HANDOFF)/karibib.gds $(HANDOFF_SOURCE)/final.gds -- cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF)/karibib.gds
+	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
+	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
+	@du -b $(HANDOFF)/* $(HANDOFF)/constraints/*
 
 # CHECKS
 check-floorplan: place
@@ -153,5 +168,19 @@ check-floorplan-case:
 		echo "check_floorplan passed $(FLOOR_CASE).def"; exit 1; fi
 	@grep '^FAIL' $(FLOW_BUILD)/logs/check_floorplan_case.log | awk '{print $$2}' | diff - $(FLOOR_CASE).expect
 	@echo "check_floorplan fails $(FLOOR_CASE).def on: $$(tr '\n' ' ' < $(FLOOR_CASE).expect)"
+
+# The committed pinout table, or PINOUT_TABLE, against the pad list of the specification.
+PINOUT_TABLE ?= doc/pinout.csv
+check-pinout:
+	tclsh scripts/check_pinout.tcl $(PINOUT_TABLE)
+
+# The bad table must fail exactly the items that it breaks.
+PINOUT_CASE := tests/cases/pinout/bad_pinout
+check-pinout-case:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if tclsh scripts/check_pinout.tcl $(PINOUT_CASE).csv > $(FLOW_BUILD)/logs/check_pinout_case.log 2>&1; then \
+		echo "check_pinout passed $(PINOUT_CASE).csv"; exit 1; fi
+	@grep '^FAIL' $(FLOW_BUILD)/logs/check_pinout_case.log | awk '{print $$2}' | diff - $(PINOUT_CASE).expect
+	@echo "check_pinout fails $(PINOUT_CASE).csv on: $$(tr '\n' ' ' < $(PINOUT_CASE).expect)"
 
 -include flow/gds.mk
