@@ -48,7 +48,8 @@ alone on the whole chip with the gridded metal fill of commit 7d0e804.
 | partial / full standard-cell power | at most 60% | 47.8% on the routed netlist | `make power-final` |
 | flops behind clock gates | at least 90% | 99.5% (11,917 of 11,972) on the final database | `make power-final` |
 | idle SRAM enables | only the input macro being written | met on the routed netlist's idle activity | `make power-final` |
-| scan | four chains | four chains of 2,993 flops, each shifted through on the routed netlist | `make check-scan` |
+| scan | four chains | four chains of 2,993 flops, each shifted through on the routed netlist | `make check-pinout` | the pinout table against the pad list of the specification (sides, pads a side, core supply pads) |
+| `make check-scan` |
 | reset states | no control output unknown after reset | none, on the RTL and the routed netlist (Icarus, four-state) | `make check-reset-states` |
 | BIST | passes on every macro on the final netlist | passes (bench runs `bist_traffic` and `bist_idle` in gatesim) | `eco2` |
 | crossings | every crossing has a scheme | 13 of 13 items pass | `eco2` |
@@ -65,12 +66,12 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench on the RTL with coverage and mutants, flow through placement, early sign-off on the placed database, floorplan check |
+| `make ci` | the test command: bench on the RTL with coverage and mutants, flow through placement, early sign-off on the placed database, floorplan and pinout checks |
 | `make lint` | Verilator lint of the RTL with cell models from Liberty |
 | `make bench` | `signoff run signoff/karibib.toml --only lock,design,bench,coverage,mutants` |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow into `build/flow`, stage by stage: synthesis, floorplan, pads, macros, grid, placement with scan, clock trees with balancing, routing with antenna repair, the ECO stage, the final database, netlist and SPEF |
 | `make gds` | GDS with seal ring and fill; `make check-density` runs the kit's density deck on it |
-| `make views` | hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty for each corner, netlist, SPEF, SDC |
+| `make views` | hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty for each corner, logical and physical netlists, SPEF, the SDC of each mode, the pinout table (also written to `doc/pinout.csv`); doc/integration.rst describes them |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make check-floorplan` | the placed database against the floorplan and scan targets, region densities included (the routed database carries fillers, diodes and repair buffers, which the check does not model) |
 | `make check-scan` | shift through every scan chain of the final netlist (Verilator) |
