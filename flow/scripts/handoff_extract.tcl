@@ -1,4 +1,3 @@
-source flow/settings.tcl
 set source $::env(HANDOFF_SOURCE)
 set directory $::env(FLOW_BUILD)/handoff
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

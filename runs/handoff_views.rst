@@ -1,0 +1,68 @@
+Hand-off views
+==============
+
+``make views`` ran on the database and GDS of run ``eco2`` (18-lane pass),
+read from ``build/flow`` through ``HANDOFF_SOURCE`` into a separate flow
+folder, with three threads. Every stage passed, and the pinout table passed
+``check_pinout``.
+
+The first version timed its Liberty models on the database, and its logical
+netlist left out the antenna diodes along with the fillers. Reading the
+hand-off SPEF back showed two faults.
+
+On the database, the timer could not place four nets of a cloned ``in_clk``
+mux. The database keeps the slash in the clone's name escaped, and its own
+SPEF writes it plain:
+
+.. code-block:: text
+
+   [WARNING STA-1648] karibib_nominal.spef line 3464839, instance clone_1_u_core/u_clk_rst/u_in_clk_mux/u_cell:X not found.
+   [WARNING STA-1650] karibib_nominal.spef line 3464843, net clone_1_u_core/u_clk_rst/u_in_clk_mux/u_cell not found.
+
+On the logical netlist, the SPEF named the pins of 2,635 antenna diodes that
+the netlist no longer had:
+
+.. code-block:: text
+
+   Warning 1650: karibib_nominal.spef line 4240527, net ANTENNA_1628 not found.
+   Found 56 unannotated drivers.
+   Found 111 partially unannotated drivers.
+
+The logical netlist now keeps the diodes, whose pins load their nets, and the
+models are timed in the standalone timer on the hand-off netlist and SPEF, so
+the models, the netlist and the SPEF are read together as an integrator will
+read them. The Liberty stage stops if any driver is partly annotated or if the
+SDC names an object that the netlist lacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner, ``func``
+     - before
+     - after
+   * - SPEF warnings on the logical netlist
+     - 15,569
+     - 0
+   * - partly annotated drivers
+     - 111
+     - 0
+   * - drivers without parasitics
+     - 56
+     - 56 (23 input ports, 18 output pads, 15 nets without loads)
+   * - ``in_clk`` latest clock tree path, rise (ns)
+     - 4.201
+     - 4.250
+   * - ``in_valid`` setup to ``in_clk``, rise (ns)
+     - 2.657
+     - 2.610
+   * - ``out_symbol[7]`` from ``in_clk`` at 10 pF (ns)
+     - 11.606
+     - 11.606
+
+The output arcs did not move. In the sign-off report of ``eco2`` the output
+launch registers are clocked through the original mux, not the clone.
+
+Not checked: the physical netlist against the GDS (the LVS target of
+OpenROAD-flow-scripts fails as installed), the ``out_clk`` arcs of the models,
+which are not usable, and the arcs of ``spi_miso`` and ``lock`` against the
+sign-off, whose report gives no arrival for them.
