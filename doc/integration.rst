@@ -73,9 +73,10 @@ from one plane each.
 
 The die carries no decoupling capacitor cells. The flow fills the rows with
 plain filler cells because the kit's decap cells, placed as fill after
-routing, broke its Metal1 spacing rule (M1.b). At full load the core draws about 0.32 nC
-in each ``clk`` cycle (38 mA for 8.33 ns), and only the intrinsic capacitance
-of the cells and the grid holds the rail within a cycle. Decoupling for the
+routing, broke its Metal1 spacing rule (M1.b). At full load the core draws
+about 0.32 nC in each ``clk`` cycle (38 mA for 8.33 ns), and only the
+intrinsic capacitance of the cells and the grid holds the rail within a
+cycle. Decoupling for the
 core supply must therefore be placed in the package or as close as possible to
 each VDD and VSS pad pair on the board. The value is left to the package
 design, since no supply noise analysis was run on the die.
@@ -118,12 +119,13 @@ sign-off's derates (18-lane pass, run ``eco2``).
 Resets and bring-up
 -------------------
 
-``rst_n`` asserts asynchronously everywhere. Each clock side leaves reset
-through its own two-stage synchronizer, so the ``clk`` side is released two
-``clk`` cycles and the ``in_clk`` side two ``in_clk`` cycles after ``rst_n``
-rises. The register file follows the ``clk`` side. The SPI frame logic is
-held in reset while ``rst_n`` is low or ``spi_cs_n`` is high. No port takes a
-transfer while the logic behind it is in reset.
+``rst_n`` asserts asynchronously everywhere. The register file, the datapath
+on the ``clk`` side and the datapath on the ``in_clk`` side each leave reset
+through their own two-stage synchronizer, so the first two are released on
+the second ``clk`` edge and the third on the second ``in_clk`` edge after
+``rst_n`` rises. The SPI frame logic is held in reset while ``rst_n`` is low
+or ``spi_cs_n`` is high. No port takes a transfer while the logic behind it is
+in reset.
 
 #. Start ``clk`` and ``in_clk`` and hold ``rst_n`` low for at least three
    ``in_clk`` cycles. Keep ``test_mode`` and ``scan_en`` low.
@@ -178,8 +180,8 @@ sections *SPI frame* and *Registers*. At the board:
 
 * ``spi_sclk`` must be low while ``spi_cs_n`` is high.
 * ``spi_cs_n`` must fall at least 100 ns before the first rising edge of
-  ``spi_sclk``, because the frame logic leaves reset on that edge without a
-  synchronizer.
+  ``spi_sclk``. The frame logic leaves reset as ``spi_cs_n`` falls, without a
+  synchronizer, and this is its recovery time.
 * Every frame begins with a falling edge of ``spi_cs_n``, since only a high
   ``spi_cs_n`` clears the bit counter. A frame of fewer than 32 bits writes
   nothing, and bits after the 32nd are ignored.
@@ -199,9 +201,10 @@ Test
 
 Scan shift runs with ``test_mode`` = 1, which puts every register on ``clk``
 and takes every asynchronous reset straight from ``rst_n``. The tester runs
-``clk`` at 25 MHz (40 ns) and drives and strobes every pad 10 ns after the
-``clk`` edge at its pad, inputs and outputs alike. ``rst_n`` must be held high
-during shift and capture. The four chains run from ``scan_in[3:0]`` to
+``clk`` at 25 MHz (40 ns) with 10 ns each way: it changes every input at most
+10 ns after the ``clk`` edge at its pad, and every output must be settled
+10 ns before the next edge. ``rst_n`` must be held high during shift and
+capture. The four chains run from ``scan_in[3:0]`` to
 ``scan_out[3:0]``, 2,993 flops each in the 18-lane pass, and the scan outputs
 are 0 while ``test_mode`` is 0.
 
@@ -238,8 +241,8 @@ SHA-256 of every view.
      - 296 MB
    * - ``karibib.lef``
      - abstract of the 2,750 um die: every layer blocked inside the seal
-       ring, signal pins on Metal5 at the outer edge of each pad cell (under
-       its bond pad), supply pins on the TopMetal2 bond pads
+       ring, signal pins on Metal5 at the outer edge of each pad cell,
+       beside its bond pad, and supply pins on the TopMetal2 bond pads
      - ``write_abstract_lef -bloat_occupied_layers``
      - 8.5 kB
    * - ``karibib_slow_1p08V_125C.lib``, ``karibib_typ_1p20V_25C.lib``,
@@ -268,7 +271,8 @@ SHA-256 of every view.
    * - ``constraints/func.sdc``, ``shift.sdc``, ``bist.sdc``,
        ``environment.sdc``
      - the SDC of each mode and the environment they share
-     - copies of the committed files
+     - copies of the committed files, each made only once it reads onto
+       ``karibib.v`` without a warning
      - 6.6 kB
    * - ``karibib_pinout.csv``
      - the pad table above
@@ -294,10 +298,11 @@ What each view was checked against, on the 18-lane pass:
   the GDS, because the LVS target of OpenROAD-flow-scripts (``make lvs``)
   fails as installed and was not used.
 * ``karibib.v`` links against the kit's Liberty, and the SDC of every mode
-  reads onto it without a warning. The Liberty stage stops if ``func`` names a
-  missing object; ``shift`` and ``bist`` were read once by hand.
+  reads onto it without a warning. The SDC stage of each mode enforces this,
+  and it stopped without a copy on an SDC that named a missing port.
 * ``karibib_nominal.spef`` read onto ``karibib.v`` gives no warning and leaves
-  no driver partly annotated, which the Liberty stage enforces. The 56 drivers
+  no driver partly annotated. The Liberty stage enforces this, and it stopped
+  without a model on a netlist without the antenna diodes. The 56 drivers
   without parasitics are the 41 port and pad-to-port connections and 15 nets
   without loads.
 * The 45 pins of ``karibib.lef`` and the 41 pins of each Liberty model are the
@@ -308,12 +313,12 @@ What each view was checked against, on the 18-lane pass:
   timing, as below.
 
 The sign-off report of ``func`` at the slow corner gives a data required time
-of 58.008 ns for every ``out_clk`` output: the 92.9 ns edge, plus the
-arrival of ``out_clk`` at its pad and the reconvergence credit, less the
-42 ns budget and 0.25 ns of uncertainty. The arrival at each port is that time
-less its slack. The model's figure is the later of its
-rise and fall delays from ``in_clk``, interpolated at 10 pF by
-``tclsh scripts/port_arcs.tcl karibib_slow_1p08V_125C.lib 10``.
+of 58.008 ns for every ``out_clk`` output: the 92.9 ns edge, plus the arrival
+of ``out_clk`` at its pad and the reconvergence credit, less the 42 ns budget
+and 0.25 ns of uncertainty. The arrival at each port is that time less its
+slack. The model's figure is the later of its rise and fall delays from
+``in_clk``, interpolated at 10 pF by ``tclsh scripts/port_arcs.tcl
+karibib_slow_1p08V_125C.lib 10``.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +379,9 @@ for all of it. One with the derates set to 1.0 gave exactly the same arcs, so
 the SPEF with its capacitance unit set to 1.12 pF gave arcs that, times 1.05,
 equal the sign-off arrivals within 1 ps on all eleven ports. The models
 therefore carry neither on-chip variation nor the slow corner's RC, and the
-integrator must apply both at the top. ``spi_miso`` and ``lock`` were not compared,
-because the sign-off report prints their slack but not their arrival.
+integrator must apply both at the top. ``spi_miso`` and ``lock`` were not
+compared, because the sign-off report prints their slack but not their
+arrival.
 
 Known limits
 ------------
@@ -391,3 +397,6 @@ Known limits
   take the forwarding delay of ``out_clk`` from the sign-off report.
 * Hold missed by 0.027 ns at the fast corner on 10 internal endpoints and by
   0.004 ns at the slow corner on one macro input (run ``eco2``).
+* ``spi_miso`` missed the tester's 10 ns budget in ``shift`` by 2.133 ns on the
+  18-lane pass, and the output launch registers in ``shift`` sit 1.226 ns from
+  the mean clock arrival against the 1.2 ns limit (run ``eco2``).

@@ -131,7 +131,7 @@ final: eco
 HANDOFF_SOURCE ?= $(FLOW_BUILD)
 HANDOFF := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_SDC := constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/environment.sdc
+HANDOFF_MODES := func shift bist
 HANDOFF_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_RUN := env HANDOFF_SOURCE=$(HANDOFF_SOURCE) $(FLOW_OPENROAD)
 HANDOFF_DB := $(HANDOFF_SOURCE)/final.odb flow/settings.tcl flow/settings_route.tcl
@@ -152,7 +152,12 @@ views: $(if $(filter $(FLOW_BUILD),$(HANDOFF_SOURCE)),final gds,flow-views)
 	tclsh scripts/check_pinout.tcl $(HANDOFF)/karibib_pinout.csv
 	cp $(HANDOFF)/karibib_pinout.csv doc/pinout.csv
 	@$(FLOW_STAGE) 7_gds $(HANDOFF)/karibib.gds $(HANDOFF_SOURCE)/final.gds -- cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF)/karibib.gds
-	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
+	@for mode in $(HANDOFF_MODES); do \
+		$(FLOW_STAGE) 7_sdc_$$mode $(HANDOFF)/constraints/$$mode.sdc $(HANDOFF)/karibib.v $(FLOW_SDC) \
+			$(FLOW_BUILD)/views.tcl flow/scripts/views.tcl flow/scripts/handoff_sdc.tcl -- \
+			env HANDOFF_MODE=$$mode sta -no_init -threads $(FLOW_THREADS) -exit flow/scripts/handoff_sdc.tcl || exit 1; \
+	done
+	cp constraints/environment.sdc $(HANDOFF)/constraints/
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
 	@du -b $(HANDOFF)/* $(HANDOFF)/constraints/*
 

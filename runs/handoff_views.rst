@@ -31,8 +31,11 @@ the netlist no longer had:
 The logical netlist now keeps the diodes, whose pins load their nets, and the
 models are timed in the standalone timer on the hand-off netlist and SPEF, so
 the models, the netlist and the SPEF are read together as an integrator will
-read them. The Liberty stage stops if any driver is partly annotated or if the
-SDC names an object that the netlist lacks.
+read them. The Liberty stage stops if any driver is partly annotated, and the
+SDC of each mode is copied into the views only once it reads onto the netlist
+without a warning. Both stops were seen to work: the Liberty stage failed and
+wrote no model when given the netlist without diodes, and the SDC stage failed
+and wrote no copy on an SDC that names a missing port.
 
 .. list-table::
    :header-rows: 1
