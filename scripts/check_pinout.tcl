@@ -1,5 +1,3 @@
-# Holds a pinout table, as flow/scripts/pinout.tcl writes it, to the pad list of the specification.
-# Usage: tclsh scripts/check_pinout.tcl TABLE
 set failures 0
 
 proc verdict {item passed detail} {

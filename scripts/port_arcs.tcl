@@ -1,5 +1,3 @@
-# Prints the clock-to-output delay of every output of a timing model at one board load.
-# Usage: tclsh scripts/port_arcs.tcl LIBERTY [LOAD_PF]
 if {$argc < 1 || $argc > 2} {
     puts stderr "usage: tclsh scripts/port_arcs.tcl LIBERTY \[LOAD_PF\]"
     exit 2
