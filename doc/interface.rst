@@ -76,7 +76,7 @@ Ports
    * - ``spi_miso``
      - north
      - out
-     - ``spi_sclk`` falling
+     - ``spi_sclk`` falling (``clk`` rising in test mode)
      - read data; 0 outside the data phase of a read
    * - ``scan_en``, ``test_mode``
      - south

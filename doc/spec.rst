@@ -478,6 +478,12 @@ Clocking and modes
      - north pad, through a test-mode clock mux
      - SPI frame logic and its hand-over registers
 
+The ``spi_miso`` register launches on the falling edge of ``spi_sclk`` in
+``func`` (SPI mode 0). In test mode a clock mux puts it on the rising edge of
+``clk``, like every other register, so that its output meets the tester's
+10 ns budget. Launched on the falling edge behind the balanced tree, it missed
+that budget by 2.1 ns at the slow corner (run ``eco2``).
+
 The flow repairs timing in ``func`` and then repairs hold in ``shift``, where
 the scan paths and the test-mode clock muxes are live. Scan chains are stitched
 after global placement: four chains of equal length, ordered by location, each

@@ -162,8 +162,22 @@ module spi_regs #(
 
     assign data_phase = frame_header[7] & bit_count[4];
 
+    // MISO launches on the falling SPI edge in use. In test mode it launches on the rising edge of clk instead,
+    // because half a shift period behind the clock tree leaves too little of the tester's output budget.
+    wire spi_clk_inverted;
+    wire miso_clk;
+
+    assign spi_clk_inverted = ~spi_clk;
+
+    clock_mux u_miso_clk_mux (
+        .clk_function (spi_clk_inverted),
+        .clk_test     (spi_clk),
+        .select_test  (test_mode),
+        .clk_out      (miso_clk)
+    );
+
     // read_hold crosses from clk unsynchronized, because the handshake loads it over 1 us before bit 15 and then holds it.
-    always @(negedge spi_clk or negedge spi_rst_n) begin
+    always @(posedge miso_clk or negedge spi_rst_n) begin
         if (!spi_rst_n) begin
             spi_miso <= 1'b0;
         end else begin

@@ -15,7 +15,7 @@ if {![llength $flops]} { error "no scan flops to stitch" }
 
 # CLOCK DOMAINS
 # The chains have no lockup latches, so every scan flop must take clk once test_mode is 1. A flop on the falling
-# edge (the SPI output register) leads its chain, where it passes its bit on before the next rising edge.
+# edge of clk in test mode would lead its chain, where it passes its bit on before the next rising edge.
 # all_registers finds the edge but ignores case analysis, so the clock itself is read from each clock pin.
 proc flop_clocks {} {
     set clocks {}
