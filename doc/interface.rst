@@ -158,14 +158,15 @@ Registers
    * - 0x04
      - ``DFE_LANES_LO``
      - RW
-     - 0xFFFF
-     - DFE lane enables 15:0
+     - built lanes
+     - DFE lane enables 15:0; lanes that are not built read 0 (0x0FFF at
+       12 lanes)
    * - 0x05
      - ``DFE_LANES_HI``
      - RW
      - built lanes
-     - DFE lane enables 21:16; lanes that are not built read 0 (0x0003 at
-       18 lanes)
+     - DFE lane enables 21:16; lanes that are not built read 0 (0x0000 at
+       12 lanes)
    * - 0x06
      - ``SYNC_THRESHOLD``
      - RW
@@ -250,6 +251,13 @@ Registers
 ``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
 cleared by the next one. ``BIST_DONE`` and the pass bits stay until the next
 start or reset.
+
+With ``CONTROL.AUTO`` set, a flagged pre-echo makes a request only if its lag
+is at least -132 (-11 times the 12 built feedback lanes) and is not the lag of
+the last restored relocation. Otherwise no request is made, and ``STATUS``
+bits 5 to 7 keep their values. The specification says when that block is
+lifted. A request is served at any D from 100 to 1,850, as long as D - L stays
+in that range.
 
 Requests that meet
 ------------------

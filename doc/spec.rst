@@ -3,7 +3,7 @@ Karibib-EQ specification
 
 Karibib-EQ is an ATSC 8-VSB adaptive equalizer on one IHP SG13G2 die. It takes
 timing-recovered samples from a front end, removes multipath with a 64-tap
-feedforward filter (FFE) and a 198-tap decision-feedback filter (DFE), and hands
+feedforward filter (FFE) and a 132-tap decision-feedback filter (DFE), and hands
 soft symbols to a trellis and Reed-Solomon decoder. When a pre-echo grows
 stronger than the main path, the main tap is moved onto it, and the pad-to-pad
 latency stays at exactly 2,000 symbols.
@@ -238,10 +238,18 @@ entry holds the next symbol, not the symbol's place in the field.
 * Segment alignment: while not aligned, when the equalizer reads an entry whose
   segment sync flag is set, the symbol count is set to 800 (that entry becomes
   the centre 32 symbols later, at symbol 0).
-* Field alignment: when the centre index equals the latest field-sync index
-  from ``sync_prof``, the counter is set to segment 0, symbol 0, and the
-  equalizer is *aligned*. This is repeated at every field sync.
-* Losing segment lock clears both alignments.
+* Field alignment: each field-sync index W from ``sync_prof`` is used once.
+  When the centre index equals W, the counter is set to segment 0, symbol 0,
+  and the equalizer is *aligned*. When the centre index equals W + 832, the
+  counter is set to segment 1, symbol 0, the equalizer is aligned, and W is
+  used up. A newly found field sync replaces a W that is not used up.
+* Losing segment lock clears both alignments and drops W.
+
+The second point lets the counter align at every D in range. A field sync is
+found when entry W + 514 is written, so below D = 482 the centre has already
+passed W by then, while W + 832 is still ahead of it. At larger D both points
+match and agree. W is used only once because indices wrap every 65,536
+entries, which is a quarter of a 313-segment field.
 
 Known symbols, when aligned: symbols 0 to 3 of every segment are the segment
 sync (+5, -5, -5, +5), and symbols 4 to 514 of segment 0 are PN511 bits 0 to
@@ -303,7 +311,23 @@ It works 16 lags a pass, two entries a cycle, in cycles when the input macros
 are not written or read by the equalizer, and writes P(l) to the profile macro
 at address l + 384. The peak is the first largest P(l) over l = -384 to -1.
 A pre-echo is flagged when 16 * P(peak) > (16 + ``RELOC_MARGIN``) * P(0).
-A flag with ``CONTROL.AUTO`` set requests a relocation by the peak's lag.
+
+A flag with ``CONTROL.AUTO`` set requests a relocation by the peak's lag L,
+except in the two cases below. In these no request is made, and ``STATUS``
+bits 5 to 7 keep their values.
+
+* L < -11 * ``DFE_LANES`` (-132). After the move the old main path would be a
+  post-echo at -L, beyond the last feedback tap, so no setting could cancel it
+  and the watch would restore the move.
+* L is the blocked lag. Every restore blocks automatic requests at the lag of
+  the relocation it undoes, since the same profile would ask for the same move
+  in every later field. The block is lifted when a flagged profile gives a
+  different peak lag (the channel has changed), when the tracker loses lock
+  (a new lock may find a different channel), and by a reset or soft reset.
+  A flagged profile at the blocked lag leaves the block in place.
+
+``RELOC_REQUEST`` is not filtered in either way.
+
 The entries used must still be in the buffer: the last profile read comes
 before index W - 380 is overwritten (see *Sizes and margins*).
 
@@ -313,31 +337,45 @@ Relocation
 A relocation by lag L (negative for a pre-echo) makes entry c + L the centre for
 the symbol that entry c held, so D becomes D - L.
 
-#. Request: from the profiler (``CONTROL.AUTO``) or from ``RELOC_REQUEST``. It is
-   refused, and ``STATUS.REFUSED`` set, if D - L lies outside [100, 1850], if
-   D < 600, if L is 0 or outside [-384, 384], or if a relocation is already in
-   progress.
-#. Save: with LMS held, the 264 coefficient registers are copied into the save
+#. Request: from the profiler (``CONTROL.AUTO``, see *Channel profile*) or
+   from ``RELOC_REQUEST``. It is refused, and ``STATUS.REFUSED`` set, if
+   D - L lies outside [100, 1850], if L is 0 or outside [-384, 384], or if a
+   relocation is already in progress. Any D in [100, 1850] can serve a request.
+#. Save: with LMS held, the 196 coefficient registers are copied into the save
    macro at address 16 * lane + tap (FFE lanes 0 to 5, then DFE lanes).
-#. Wait for a field-sync index W detected after the save. The symbol that
-   reads W - 64 is the last on the old path, and the next one reads
-   W + L - 63, so the new path's field sync is 63 entries ahead of the read
-   point. If W - 64 has already passed,
-   the next field sync is used. A field sync is found when entry W + 514 is
-   written, so a request is refused while D < 600.
+#. Wait for a field-sync index W found after the save. The move point P is
+   W - 64 when D >= 600, and W + 768 when D < 600. The symbol that reads P is
+   the last on the old path, and the next one reads P + L + 1, so a segment
+   start of the new path is 63 entries ahead of the read point. At D >= 600
+   that segment start is the field sync W + L. A field sync is found when
+   entry W + 514 is written, so at D = 578 and below the read index has
+   already reached W - 64 by then. One segment later, W + 768 is ahead of it
+   at every D,
+   and the threshold of 600 leaves 21 entries for the latency from the found
+   field sync to the armed move. If P has passed when W is found (after a lost
+   lock), the next field sync is used.
 #. Move: the read index jumps by L, the coefficients take the centre-tap
    setting, LMS runs, and the tracker's segment start and field-sync index
-   move by L. The centre reaches the field sync 95 symbols later and trains on
-   its 515 known symbols.
-#. Watch: from the field sync on, the squared error of every valid symbol of a
-   segment is summed (32 bits, saturating). At the end of each segment,
-   ``SEGMENT_ERROR`` takes the sum >>> 16. If it is below ``CONV_THRESHOLD``
-   within eight segments, the relocation is done (``STATUS.DONE``).
+   move by L. The centre reaches the new path's segment start 95 symbols later.
+   At D >= 600 this is the field sync, and the centre trains on its 515 known
+   symbols.
+#. Watch: from the first segment start after the move (symbol 0 of the
+   position counter while aligned) on, the squared error of every valid
+   symbol of a segment is summed (32 bits, saturating). At the end of each
+   segment, ``SEGMENT_ERROR`` takes the sum >>> 16. If it is below
+   ``CONV_THRESHOLD`` within eight segments, the relocation is done
+   (``STATUS.DONE``).
 #. Restore: otherwise, with the error strobe of the symbol that ends the
    eighth segment, the read index, the tracker and the field-sync index move
-   back by -L, taking effect at the fourth symbol after that one. LMS is then
-   held while the saved coefficients are written back (about 270 cycles), and
+   back by -L, taking effect at the fourth symbol after that one. The lag L
+   becomes the blocked lag of automatic requests. LMS is then held while the
+   saved coefficients are written back (about 200 cycles), and
    ``STATUS.RESTORED`` is set when the copy ends.
+
+Below D = 600 the move comes one segment after a field sync, so the new path's
+first field sync can be up to a field later. Until then the new setting trains
+on the four known symbols of each segment sync, and on decisions when
+``CONTROL.DD`` is set, and the watch judges those segments.
 
 LMS is held only while the save and the restore copy run. Since these copies
 take a fixed number of cycles, not of entries, the symbols that see a
@@ -347,8 +385,8 @@ What the outputs show: each entry carries the last decision written for its
 index. A move by L < 0 rewrites the -L entries before it with decisions of
 the new path, so -L symbols of the old path never leave the chip. A move by
 L > 0 skips L indices, and their entries leave with ``out_valid`` low. During
-the 95 symbols before the field sync, the decisions come from the centre-tap
-setting.
+the 95 symbols before the new path's segment start, the decisions come from
+the centre-tap setting.
 
 Fixed latency
 -------------
@@ -556,14 +594,14 @@ plan's 2,400 um because the lanes came out at about twice their estimated size.
      - coefficient save macro, pins up
    * - east band
      - the two output macros facing a 160 um channel on the east pads' row
-       with ``outbuf``'s macro wrappers; below the macros DFE lanes 12 to 14
-       and the rest of ``outbuf``, above them DFE lanes 15 to 17,
+       with ``outbuf``'s macro wrappers; below the macros DFE lanes 6 to 8
+       and the rest of ``outbuf``, above them DFE lanes 9 to 11,
        ``spi_regs`` and ``mbist``
    * - north-east
      - the part of ``sync_prof`` that does not fit the north-west
 
 The east band's cells are held in two fences during global placement only.
-DFE lanes 12 to 17 are the six lanes behind the combiner's last error register,
+DFE lanes 6 to 11 are the six lanes behind the combiner's last error register,
 so the longest lane-to-combiner wires leave the loop's first lanes. Buffers
 added later by repair, scan and the clock trees belong to no fence. Every
 region must stay at or under 65% density, and the band must hold at least 95%
@@ -578,22 +616,45 @@ metals fed from the ten core supply pads.
 Sizes and margins
 -----------------
 
-* Input buffer: 4,096 entries. The equalizer's read index must stay behind the
-  write index with D >= 100, and the profile of a field sync at W reads entries
-  from W - 380 to W + 1,157. The profile takes about 10,200 cycles (915
-  entries at 11.15 cycles each) after W + 642, so its last read is before
-  W + 1,560, while W - 380 is overwritten at W + 3,716.
+D may take any value from 100 to 1,850, and a move may take it anywhere in
+that range. The two buffers set the ends.
+
+* Input buffer: 4,096 entries, written two to a word once the odd entry has
+  arrived. The symbol started by entry w reads entry w - D, so the read is
+  served once D >= 2. The lower limit of 100 leaves 98 entries over that, and
+  a move by L > 0 never takes D below it. At the upper end the read index is
+  at most 1,850 entries behind the write index, and the oldest entry is
+  overwritten 4,094 behind it, so 2,244 entries are left over. The profile of
+  a field sync at W reads entries from W - 380 to W + 1,157. It takes about
+  10,200 cycles (915 entries at 11.15 cycles each) after W + 642, so its last
+  read is before W + 1,560, while W - 380 is overwritten at W + 3,716. This
+  holds at every D.
 * Output buffer: 2,048 entries. The decision for centre index c is written
   about 33 entries after c is read, that is at w = c + 32 + D + 2, and pushed
   when w = c + 2,000 - K. So D <= 2,000 - K - 34 - 96 (the margin of a move)
-  = 1,862 for K = 8, and we use 1,850.
+  = 1,862 for K = 8, and we use 1,850. At the lower end a decision waits
+  1,958 - D entries for its push, 1,858 at D = 100, which leaves 190 of the
+  2,048 entries free.
+* Moves at the limits. From D = 100 a move by L = -384 gives D = 484, and its
+  move point W + 768 is 354 entries ahead of the read index when W is found.
+  The 384 entries before the new centre are rewritten long before they are
+  pushed, because they wait 1,958 - 484 entries. From D = 1,850 a move by
+  L = +384 gives D = 1,466, with the move point at W - 64 and 1,272 entries
+  ahead. The first of the 384 skipped entries is pushed 111 entries after the
+  move. The output macro port has one push read and one decision write in
+  the 11 cycles of an entry, so the fill of the skipped entries, one a free
+  cycle, ends within 43 entries.
 * D starts at 1,000 after every reset.
-* ``DFE_LANES`` = 18. The first synthesis (yosys, typical library) gave about
-  56,500 cells at 18 lanes, with a feedback lane at about 1,440 cells and a
-  feedforward lane at about 1,850, twice the plan's estimates. No count from
-  12 to 22 comes near the first estimate of 31,000 (12 lanes give about
-  48,000), and 18 comes nearest the planned size of 62,000 in the sign-off
-  limits, so the plan's count stands.
+* ``DFE_LANES`` = 12, giving 132 feedback taps, 18 lanes in all, and
+  196 coefficients (64 + 132). The rule is the count within 12 to 22 that
+  comes nearest the plan's estimate of 31,000 cells. The first synthesis
+  (yosys, typical library) gave about 56,500 cells at 18 lanes and 48,000 at
+  12, with a feedback lane at about 1,440 cells and a feedforward lane at
+  about 1,850, twice the plan's estimates. So no count comes near the
+  estimate, and 12 comes nearest. The flow's synthesis (slow corner, area
+  script, hierarchical) gives 86,518 cells at 18 lanes (whole sign-off of the
+  first full pass, run ``eco2``) and 71,406 at 12 (flow run ``flow12``, stage
+  ``1_synth``).
 * K = 8. Entry i is captured into an input FIFO slot at ``in_clk`` edge i,
   reaches the ``clk`` side at most four ``clk`` cycles later, and its output
   entry is in the output FIFO six cycles after that, within 10 ``clk`` cycles
@@ -683,10 +744,10 @@ unless the width says otherwise.
    * - ``error_strobe``, ``symbol_error[11:0]``, ``error_valid``
      - equalizer, ``reloc_ctrl``
      - the error of each symbol, with ``error_valid`` = valid centre entry
-   * - ``segment_end``, ``field_start``
+   * - ``segment_end``, ``segment_start``
      - equalizer, ``reloc_ctrl``
      - with the error strobe of symbol 831 of a segment, and of symbol 0 of
-       segment 0 (aligned only)
+       a segment (aligned only)
    * - ``dec_write``, ``dec_index``, ``dec_entry[10:0]``
      - equalizer, ``outbuf``
      - write the output entry {valid, field sync, segment sync, symbol} at the
