@@ -16,7 +16,8 @@ package eq_model_pkg;
   localparam int D_MIN         = 100;
   localparam int D_MAX         = 1850;
   localparam int LAG_MAX       = 384;
-  localparam int D_RELOC_MIN   = 600;
+  localparam int D_FIELD_MOVE  = 600;    // from this D on, a move comes before the field sync itself
+  localparam int FEEDBACK_REACH = 11;    // feedback taps per lane
   localparam int SLOTS         = 16;
   localparam int LOCK_HITS     = 4;
   localparam int LOSS_MISSES   = 8;
@@ -141,6 +142,7 @@ package eq_model_pkg;
     int  moved_lag;
     int  field_index;
     bit  field_seen;
+    bit  field_pending;     // field_index not yet used up by the position counter
 
     // EQUALIZER
     int  read_delay;
@@ -180,7 +182,9 @@ package eq_model_pkg;
     // RELOCATION
     reloc_state_t reloc_state;
     int  reloc_lag;
-    int  wait_field;
+    int  move_point;
+    bit  lag_blocked;
+    int  blocked_lag;
     int  saved_ffe[FFE_TAPS];
     int  saved_dfe[DFE_TAP_MAX + 1];
     longint watch_sum;
@@ -309,6 +313,7 @@ package eq_model_pkg;
       moved_lag = 0;
       field_index = 0;
       field_seen = 0;
+      field_pending = 0;
       read_delay = D_RESET;
       running = 0;
       run_epoch = 0;
@@ -329,7 +334,9 @@ package eq_model_pkg;
       symbol_done = 0;
       reloc_state = RELOC_IDLE;
       reloc_lag = 0;
-      wait_field = -1;
+      move_point = -1;
+      lag_blocked = 0;
+      blocked_lag = 0;
       watch_sum = 0;
       watch_segments = 0;
       restore_countdown = 0;
@@ -447,7 +454,7 @@ package eq_model_pkg;
       if (last_reloc_end >= lo - REG_SLACK)
         amb("relocation request next to the end of a relocation");
       refuse = (reloc_state != RELOC_IDLE) || lag == 0 || lag < -LAG_MAX || lag > LAG_MAX ||
-               read_delay < D_RELOC_MIN || read_delay - lag < D_MIN || read_delay - lag > D_MAX;
+               read_delay - lag < D_MIN || read_delay - lag > D_MAX;
       for (int b = ST_REFUSED; b <= ST_DONE; b++) set_status(b, 0, lo, hi + STATUS_SLACK);
       if (refuse) begin
         requests_refused++;
@@ -457,7 +464,7 @@ package eq_model_pkg;
       end
       reloc_state = RELOC_WAIT;
       reloc_lag = lag;
-      wait_field = -1;
+      move_point = -1;
       request_lo = lo;
       request_hi = hi + SAVE_SPAN;
       refused_during_run = 0;
@@ -476,6 +483,8 @@ package eq_model_pkg;
         set_status(ST_RELOC_BUSY, 0, index, index + STATUS_SLACK);
       end else begin
         relocations_restored++;
+        lag_blocked = 1;
+        blocked_lag = reloc_lag;
         set_status(ST_RESTORED, 1, index, index + RESTORE_SPAN);
         set_status(ST_RELOC_BUSY, 0, index, index + RESTORE_SPAN);
       end
@@ -539,7 +548,8 @@ package eq_model_pkg;
       if (flagged) begin
         if (auto_change >= profile_lo - REG_SLACK && auto_change <= profile_hi + REG_SLACK)
           amb("CONTROL.AUTO written while a flagged profile may finish");
-        if (auto_reloc) begin
+        if (lag_blocked && peak_lag != blocked_lag) lag_blocked = 0;
+        if (auto_reloc && peak_lag >= -FEEDBACK_REACH * dfe_lanes && !(lag_blocked && peak_lag == blocked_lag)) begin
           if (profile_unsure) amb("automatic request from a profile that a move overlapped");
           pending_auto = 1;
           pending_auto_lag = peak_lag;
@@ -672,6 +682,8 @@ package eq_model_pkg;
       locked = 0;
       free_slots();
       field_seen = 0;
+      field_pending = 0;
+      lag_blocked = 0;
       field_start_pending = -1;
       aligned = 0;
       centre_tap();
@@ -684,14 +696,16 @@ package eq_model_pkg;
       if (index >= request_lo && index <= request_hi) amb("field sync detected while a coefficient save may run");
       field_index = start;
       field_seen = 1;
+      field_pending = 1;
       update_lock_pin(index, index + STATUS_SLACK);
       if (reloc_state == RELOC_WAIT) begin
-        // move at the symbol whose read index becomes start + lag - 64
-        int move_write = start - 64 + read_delay;
+        // the symbol that reads the move point is the last on the old path
+        int point = (read_delay >= D_FIELD_MOVE) ? start - 64 : start + 768;
+        int move_write = point + read_delay;
         if (move_write == index) amb("move point on the entry that detects the field sync");
         if (move_write > index) begin
           reloc_state = RELOC_ARMED;
-          wait_field = start;
+          move_point = point;
         end
       end
       if (profile_running) amb("field sync while a profile may run");
@@ -738,9 +752,10 @@ package eq_model_pkg;
         segment_count = (segment_count + 1) % 313;
       end
       if (!aligned && seg_flag[r & RING_MASK]) symbol_count = 800;
-      if (field_seen && c == field_index) begin
-        segment_count = 0;
+      if (field_pending && (c == field_index || c == field_index + SEGMENT_LENGTH)) begin
+        segment_count = (c == field_index) ? 0 : 1;
         symbol_count = 0;
+        if (segment_count == 1) field_pending = 0;
         if (!aligned) begin
           aligned = 1;
           update_lock_pin(w, w + STATUS_SLACK);
@@ -834,7 +849,7 @@ package eq_model_pkg;
       end
 
       // relocation watch
-      if (reloc_state == RELOC_WATCH_WAIT && aligned && symbol_count == 0 && segment_count == 0) begin
+      if (reloc_state == RELOC_WATCH_WAIT && aligned && symbol_count == 0) begin
         reloc_state = RELOC_WATCH;
         watch_sum = 0;
         watch_segments = 0;
@@ -867,9 +882,9 @@ package eq_model_pkg;
         end
       end
 
-      // The symbol that reads W - 64 is served on the old path, and the jump acts
-      // from the next symbol on, as the move strobe follows the latest read index.
-      if (reloc_state == RELOC_ARMED && r == wait_field - 64) begin
+      // The symbol that reads the move point is served on the old path, and the jump
+      // acts from the next symbol on, as the move strobe follows the latest read index.
+      if (reloc_state == RELOC_ARMED && r == move_point) begin
         apply_move(reloc_lag, 1);
         reloc_state = RELOC_WATCH_WAIT;
       end
