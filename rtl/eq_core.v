@@ -230,7 +230,7 @@ module eq_core #(
     wire [11:0] symbol_error;
     wire        error_valid;
     wire        segment_end;
-    wire        field_start;
+    wire        segment_start;
     wire        lms_hold;
     wire        coef_reset;
     wire [4:0]  coef_lane;
@@ -280,7 +280,7 @@ module eq_core #(
         .symbol_error    (symbol_error),
         .error_valid     (error_valid),
         .segment_end     (segment_end),
-        .field_start     (field_start)
+        .segment_start   (segment_start)
     );
 
     // RELOCATION AND COEFFICIENT SAVE
@@ -311,7 +311,7 @@ module eq_core #(
         .symbol_error      (symbol_error),
         .error_valid       (error_valid),
         .segment_end       (segment_end),
-        .field_start       (field_start),
+        .segment_start     (segment_start),
         .move_strobe       (move_strobe),
         .move_lag          (move_lag),
         .lms_hold          (lms_hold),

@@ -47,7 +47,7 @@ module eq_seq #(
     output reg                       field_sync,
     output reg                       seg_sync,
     output reg                       segment_end,
-    output reg                       field_start,
+    output reg                       segment_start,
 
     // COMBINER
     output wire                      group_load,
@@ -134,7 +134,8 @@ module eq_seq #(
     reg  filled;
     reg  was_running;
     reg  centre_request;
-    reg  field_known;
+    reg  field_pending;     // the latest field-sync index is not used up yet
+    wire field_match_late;
     reg  aligned_state;
     reg  [10:0] delay;
     reg  hold_state;
@@ -218,7 +219,7 @@ module eq_seq #(
             centre_write   <= 1'b0;
             was_running    <= 1'b0;
             centre_request <= 1'b0;
-            field_known    <= 1'b0;
+            field_pending  <= 1'b0;
         end else begin
             symbol_token <= {symbol_token[23:1], start_symbol};
 
@@ -245,9 +246,11 @@ module eq_seq #(
             centre_write <= centre_due;
 
             if (lock_lost) begin
-                field_known <= 1'b0;
+                field_pending <= 1'b0;
             end else if (field_strobe) begin
-                field_known <= 1'b1;
+                field_pending <= 1'b1;
+            end else if (symbol_token[6] & field_match_late) begin
+                field_pending <= 1'b0;
             end
         end
     end
@@ -342,11 +345,17 @@ module eq_seq #(
     reg  [9:0]  symbol_next;
     reg  [8:0]  segment_next;
     wire [15:0] centre_index;
+    wire [15:0] field_next_segment;
     wire        field_match;
     wire        position_clk;
 
-    assign centre_index = read_index - 16'd32;
-    assign field_match  = field_known & (centre_index == field_index);
+    // A field sync is found 514 entries after its start, which the centre has passed below D = 482. The
+    // segment after it is still ahead at every D, so the counter aligns there too, and only then is the
+    // index used up. Indices wrap within a field, so a used index must not match again.
+    assign centre_index       = read_index - 16'd32;
+    assign field_next_segment = {field_index[15:6] + 10'd13, field_index[5:0]};
+    assign field_match        = field_pending & (centre_index == field_index);
+    assign field_match_late   = field_pending & (centre_index == field_next_segment);
 
     always @(*) begin
         symbol_next  = symbol_count + 10'd1;
@@ -354,6 +363,9 @@ module eq_seq #(
         if (field_match) begin
             symbol_next  = 10'd0;
             segment_next = 9'd0;
+        end else if (field_match_late) begin
+            symbol_next  = 10'd0;
+            segment_next = 9'd1;
         end else if (!aligned_state && sample_seg_flag) begin
             symbol_next = 10'd800;
         end else if (symbol_count == 10'd831) begin
@@ -384,7 +396,7 @@ module eq_seq #(
             aligned_state <= 1'b0;
         end else if (lock_lost) begin
             aligned_state <= 1'b0;
-        end else if (symbol_token[6] && field_match) begin
+        end else if (symbol_token[6] && (field_match || field_match_late)) begin
             aligned_state <= 1'b1;
         end
     end
@@ -437,11 +449,11 @@ module eq_seq #(
 
     always @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
-            segment_end <= 1'b0;
-            field_start <= 1'b0;
+            segment_end   <= 1'b0;
+            segment_start <= 1'b0;
         end else begin
-            segment_end <= symbol_token[23] & segment_last;
-            field_start <= symbol_token[23] & field_sync;
+            segment_end   <= symbol_token[23] & segment_last;
+            segment_start <= symbol_token[23] & seg_sync;
         end
     end
 

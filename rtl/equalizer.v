@@ -56,7 +56,7 @@ module equalizer #(
     output wire [11:0] symbol_error,
     output wire        error_valid,
     output wire        segment_end,
-    output wire        field_start
+    output wire        segment_start
 );
 
     // Gates are open in reset, so that the registers behind them reset on a running clock.
@@ -150,7 +150,7 @@ module equalizer #(
         .field_sync         (field_sync),
         .seg_sync           (seg_sync),
         .segment_end        (segment_end),
-        .field_start        (field_start),
+        .segment_start      (segment_start),
         .group_load         (group_load),
         .pair_load          (pair_load),
         .total_load         (total_load),

@@ -24,7 +24,7 @@ module reloc_ctrl #(
     input  wire [11:0] symbol_error,
     input  wire        error_valid,
     input  wire        segment_end,
-    input  wire        field_start,
+    input  wire        segment_start,
 
     // MOVE AND COEFFICIENT BUS
     output reg         move_strobe,
@@ -62,6 +62,7 @@ module reloc_ctrl #(
     assign gate_force = test_mode | ~rst_n;
 
     localparam [4:0] LAST_LANE = DFE_LANES + 5;
+    localparam [9:0] REACH_LAG = 10'd0 - 10'd11 * DFE_LANES;    // furthest pre-echo whose old path the feedback taps reach
 
     localparam [3:0] IDLE        = 4'd0;
     localparam [3:0] SAVE        = 4'd1;
@@ -87,6 +88,7 @@ module reloc_ctrl #(
     // REQUEST CHECK
     reg  [9:0]  lag;
 
+    wire        auto_request;
     wire        request_any;
     wire [9:0]  request_lag;
     wire [11:0] new_delay;
@@ -94,7 +96,7 @@ module reloc_ctrl #(
     wire        delay_in_range;
     wire        accept;
 
-    assign request_any = reloc_request | (pre_echo_strobe & auto_relocate);
+    assign request_any = reloc_request | auto_request;
     assign request_lag = reloc_request ? reloc_request_lag : peak_lag;
     assign new_delay   = {1'b0, read_delay} - {{2{request_lag[9]}}, request_lag};
 
@@ -102,11 +104,45 @@ module reloc_ctrl #(
                         & ($signed(request_lag) >= -10'sd384)
                         & ($signed(request_lag) <= 10'sd384);
 
-    // A field sync at W is found with entry W + 514, so below D = 600 the read index
-    // could already be past W - 64 when the move is armed. From D = 600 a lag of at
-    // most 384 leaves D - L at 216 or more, so only the upper limit is compared.
-    assign delay_in_range = (read_delay >= 11'd600) & (new_delay <= 12'd1850);
+    // D - L below zero wraps above 2,047, so both limits are unsigned compares.
+    assign delay_in_range = (new_delay >= 12'd100) & (new_delay <= 12'd1850);
     assign accept         = request_any & ~reloc_busy & lag_in_range & delay_in_range;
+
+    // AUTOMATIC REQUEST FILTER
+    reg         lag_blocked;
+    reg  [9:0]  blocked_lag;
+
+    wire        block_set;
+    wire        block_clear;
+    wire        block_clk;
+    wire        peak_in_reach;
+    wire        peak_blocked;
+
+    assign peak_in_reach = $signed(peak_lag) >= $signed(REACH_LAG);
+    assign peak_blocked  = lag_blocked & (peak_lag == blocked_lag);
+    assign auto_request  = pre_echo_strobe & auto_relocate & peak_in_reach & ~peak_blocked;
+
+    assign block_set   = (state == MOVE_BACK);
+    assign block_clear = (pre_echo_strobe & ~peak_blocked) | ~eq_running;
+
+    clock_gate u_block_gate (
+        .clk         (unit_clk),
+        .enable      (block_set | (lag_blocked & block_clear)),
+        .test_enable (gate_force),
+        .gated_clk   (block_clk)
+    );
+
+    always @(posedge block_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag_blocked <= 1'b0;
+            blocked_lag <= 10'd0;
+        end else if (block_set) begin
+            lag_blocked <= 1'b1;
+            blocked_lag <= lag;
+        end else begin
+            lag_blocked <= 1'b0;
+        end
+    end
 
     clock_gate u_lag_gate (
         .clk         (unit_clk),
@@ -126,17 +162,22 @@ module reloc_ctrl #(
     // MOVE TIMING
     // The move comes when the read index reaches W - 64, so that after the jump by L
     // it stands at W + L - 64 and the centre meets the moved field sync 96 symbols later.
-    // The index steps by one while the equalizer runs. It can only be found past the
-    // target after a lost lock, and then the next field sync is used.
+    // Below D = 600 the field sync is found too late for that, and the move comes one
+    // segment later. The index steps by one while the equalizer runs. It can only be
+    // found past the target after a lost lock, and then the next field sync is used.
     reg  [15:0] target;
     wire        back_target_load;
 
     wire        target_load;
+    wire        field_move;
+    wire [15:0] move_point;
     wire [15:0] target_distance;
     wire        target_reached;
     wire        target_passed;
 
     assign target_load     = ((state == FIELD_WAIT) & field_strobe & eq_running) | back_target_load;
+    assign field_move      = (read_delay >= 11'd600);
+    assign move_point      = field_move ? {field_index[15:6] - 10'd1, field_index[5:0]} : {field_index[15:8] + 8'd3, field_index[7:0]};
     assign target_distance = read_index - target;
     assign target_reached  = ~target_distance[15];
     assign target_passed   = target_reached & (target_distance != 16'd0);
@@ -156,7 +197,7 @@ module reloc_ctrl #(
         if (!rst_n) begin
             target <= 16'd0;
         end else begin
-            target <= back_target_load ? read_index + 16'd1 : {field_index[15:6] - 10'd1, field_index[5:0]};
+            target <= back_target_load ? read_index + 16'd1 : move_point;
         end
     end
 
@@ -261,7 +302,7 @@ module reloc_ctrl #(
     wire        watch_enable;
     wire        converged;
 
-    assign watch_first     = (state == WATCH_START) & field_start;
+    assign watch_first     = (state == WATCH_START) & segment_start;
     assign watch_load      = error_strobe & (watch_first | (state == WATCH));
     assign error_magnitude = ~error_valid     ? 12'd0 :
                              symbol_error[11] ? 12'd0 - symbol_error :
@@ -378,7 +419,7 @@ module reloc_ctrl #(
     // CONTROL
     wire unit_enable;
 
-    assign unit_enable = reloc_busy | request_any | bist_active;
+    assign unit_enable = reloc_busy | request_any | bist_active | (lag_blocked & block_clear);
 
     clock_gate u_unit_gate (
         .clk         (clk),
