@@ -356,7 +356,13 @@ the symbol that entry c held, so D becomes D - L.
    lock), the next field sync is used.
 #. Move: the read index jumps by L, the coefficients take the centre-tap
    setting, LMS runs, and the tracker's segment start and field-sync index
-   move by L. The centre reaches the new path's segment start 95 symbols later.
+   move by L. The tracker keeps its expected segment start as a position
+   within the 832-entry segment, so the next start it checks is the first one
+   of the new path after the last index it has scored (the entry being written
+   less three). A move that puts that start on one of the three entries
+   written but not yet scored is not defined, since its segment sync flag was
+   not written. The centre reaches the new path's segment start 95 symbols
+   later.
    At D >= 600 this is the field sync, and the centre trains on its 515 known
    symbols.
 #. Watch: from the first segment start after the move (symbol 0 of the
