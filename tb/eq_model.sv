@@ -496,9 +496,13 @@ package eq_model_pkg;
       int index = now();
       read_delay = read_delay - lag;
       read_delay_log.set(read_delay, index, index + STATUS_SLACK);
-      if (expected + lag + 3 <= index)
-        amb("move puts the tracker's expected segment start behind the write index");
+      // The tracker keeps the expected start as a position within the segment, so it
+      // becomes the first start of the new path after the last scored index.
       expected = expected + lag;
+      while (expected <= index - 3) expected += SEGMENT_LENGTH;
+      while (expected > index - 3 + SEGMENT_LENGTH) expected -= SEGMENT_LENGTH;
+      if (expected <= index)
+        amb("move puts the tracker's expected segment start on an entry already written");
       if (field_start_pending >= 0) begin
         moved_during_field = 1;
         moved_lag = lag;
