@@ -110,9 +110,8 @@ also stands in `signoff/pending` with its figure):
   edge, behind 5.5 ns of balanced clock tree, and then takes 1.1 ns to drive
   the pad's 186 fF and 5.3 ns through the pad into 10 pF. Moving the register
   beside its pad would save under 1 ns, and it must stay within the port skew
-  of the others. The fix is an RTL change that clocks that
-  register on the rising edge of `clk` in test mode, which needs a new
-  synthesis and layout.
+  of the others. The RTL now clocks that register on the rising edge of `clk`
+  in test mode, and the miss stands until a new synthesis and layout.
 - Hold misses of 4 ps at slow (one SRAM data input) and up to 27 ps at fast
   (10 endpoints) remain after the hold stages, which repair on the flow's
   nominal SPEF and stopped short of their 0.05 ns margin.
