@@ -170,6 +170,8 @@ module reloc_ctrl #(
 
     wire        target_load;
     wire        field_move;
+    wire [15:0] before_field;      // W - 64
+    wire [15:0] next_segment;      // W + 768
     wire [15:0] move_point;
     wire [15:0] target_distance;
     wire        target_reached;
@@ -177,7 +179,9 @@ module reloc_ctrl #(
 
     assign target_load     = ((state == FIELD_WAIT) & field_strobe & eq_running) | back_target_load;
     assign field_move      = (read_delay >= 11'd600);
-    assign move_point      = field_move ? {field_index[15:6] - 10'd1, field_index[5:0]} : {field_index[15:8] + 8'd3, field_index[7:0]};
+    assign before_field    = {field_index[15:6] - 10'd1, field_index[5:0]};
+    assign next_segment    = {field_index[15:8] + 8'd3, field_index[7:0]};
+    assign move_point      = field_move ? before_field : next_segment;
     assign target_distance = read_index - target;
     assign target_reached  = ~target_distance[15];
     assign target_passed   = target_reached & (target_distance != 16'd0);
