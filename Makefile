@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean power-synth check-gating check-gating-case check-idle-enables
+.PHONY: all lint bench early ci signoff clean power-synth check-gating check-gating-case check-idle-enables tracker-rate
 
 all: lint bench
 
@@ -27,6 +27,22 @@ build/models/kit_cells.v:
 # RTL CHECKS
 lint: build/models/kit_cells.v
 	verilator --lint-only -Wall -Wno-fatal -DFUNCTIONAL --top-module karibib $(RTL) $(KIT_MODELS)
+
+# TRACKER FIGURES
+# The model's segment sync tracker on random data and on acquisitions of the testbench's
+# clean and multipath signals. It runs for a few minutes, so CI leaves it out.
+TRACKER_BUILD ?= build/tracker
+TRACKER_SOURCES := tb/eq_model.sv tb/vsb_stream.sv scripts/tracker_rate.sv
+
+$(TRACKER_BUILD)/obj_dir/tracker_rate: $(TRACKER_SOURCES)
+	mkdir -p $(TRACKER_BUILD)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps --Mdir $(TRACKER_BUILD)/obj_dir \
+		-o tracker_rate --top-module tracker_rate $(TRACKER_SOURCES) > $(TRACKER_BUILD)/build.log 2>&1
+
+tracker-rate: $(TRACKER_BUILD)/obj_dir/tracker_rate
+	$< +mode=random +segments=200000 +seed=1
+	$< +mode=clean +runs=1000 +seed=1
+	$< +mode=multipath +runs=1000 +seed=1
 
 # SIGN-OFF GROUPS
 bench:

@@ -85,21 +85,45 @@ module sync_prof (
     reg  [9:0]  history_1;       // x[j] after entry j
     reg  [9:0]  history_2;
     reg  [9:0]  history_3;
+    reg  [9:0]  clipped_1;       // x[j] clipped to T/4
+    reg  [9:0]  clipped_2;
+    reg  [9:0]  clipped_3;
     reg  [11:0] sync_sum;        // s(j-3)
+    reg  [11:0] clipped_sum;     // s(j-3) from clipped samples
     reg         sync_sum_valid;
     reg  [1:0]  warmup;
     reg         entry_flagged;
     reg         entry_q;
 
     wire [9:0]  entry_x;
+    wire        clip_active;
+    wire [8:0]  clip_limit;
+    wire        clip_high;
+    wire        clip_low;
+    wire [9:0]  entry_clipped;
     wire [11:0] sync_sum_next;
+    wire [11:0] clipped_sum_next;
 
     assign entry_x = entry_flag ? entry_sample : 10'd0;
+
+    // From T = 2048 on the limit is 512 or more, which no sample exceeds.
+    assign clip_active   = (sync_threshold[15:11] == 5'd0);
+    assign clip_limit    = sync_threshold[10:2];
+    assign clip_high     = clip_active & ($signed({entry_x[9], entry_x}) > $signed({2'b00, clip_limit}));
+    assign clip_low      = clip_active & ($signed({entry_x[9], entry_x}) < -$signed({2'b00, clip_limit}));
+    assign entry_clipped = clip_high ? {1'b0, clip_limit} :
+                           clip_low  ? -{1'b0, clip_limit} :
+                           entry_x;
 
     assign sync_sum_next = {{2{history_3[9]}}, history_3}
                          - {{2{history_2[9]}}, history_2}
                          - {{2{history_1[9]}}, history_1}
                          + {{2{entry_x[9]}}, entry_x};
+
+    assign clipped_sum_next = {{2{clipped_3[9]}}, clipped_3}
+                            - {{2{clipped_2[9]}}, clipped_2}
+                            - {{2{clipped_1[9]}}, clipped_1}
+                            + {{2{entry_clipped[9]}}, entry_clipped};
 
     clock_gate u_entry_gate (
         .clk         (unit_clk),
@@ -113,7 +137,11 @@ module sync_prof (
             history_1      <= 10'd0;
             history_2      <= 10'd0;
             history_3      <= 10'd0;
+            clipped_1      <= 10'd0;
+            clipped_2      <= 10'd0;
+            clipped_3      <= 10'd0;
             sync_sum       <= 12'd0;
+            clipped_sum    <= 12'd0;
             sync_sum_valid <= 1'b0;
             warmup         <= 2'd0;
             entry_flagged  <= 1'b0;
@@ -121,7 +149,11 @@ module sync_prof (
             history_1      <= entry_x;
             history_2      <= history_1;
             history_3      <= history_2;
+            clipped_1      <= entry_clipped;
+            clipped_2      <= clipped_1;
+            clipped_3      <= clipped_2;
             sync_sum       <= sync_sum_next;
+            clipped_sum    <= clipped_sum_next;
             sync_sum_valid <= (warmup == 2'd3);
             entry_flagged  <= seg_flag;
             if (warmup != 2'd3) begin
@@ -134,8 +166,8 @@ module sync_prof (
     // sync_sum holds s(j-3) from entry j on, so the flags settle in the cycle after
     // the entry and are used one cycle later, keeping the T_c adder off the update path.
     reg         score_valid;
-    reg         candidate_pass;     // s >= T
-    reg         confirm_pass;       // s >= T_c
+    reg         search_pass;        // clipped s >= T_c
+    reg         track_pass;         // s >= T_c
 
     wire [15:0] confirm_threshold;
 
@@ -154,51 +186,77 @@ module sync_prof (
     end
 
     always @(posedge unit_clk) begin
-        candidate_pass <= $signed({{5{sync_sum[11]}}, sync_sum}) >= $signed({1'b0, sync_threshold});
-        confirm_pass   <= $signed({{5{sync_sum[11]}}, sync_sum}) >= $signed({1'b0, confirm_threshold});
+        search_pass <= $signed({{5{clipped_sum[11]}}, clipped_sum}) >= $signed({1'b0, confirm_threshold});
+        track_pass  <= $signed({{5{sync_sum[11]}}, sync_sum}) >= $signed({1'b0, confirm_threshold});
     end
 
     // SEGMENT SYNC TRACKER
     // phase is the offset of the scored index s(j-3) within 832 indices, and
     // ahead_phase runs three offsets ahead of it, at the entry being written. A slot
     // or the lock stores the offset of its expected start.
-    reg  [9:0]  phase;
-    reg  [9:0]  ahead_phase;
-    reg  [9:0]  expected_offset;
-    reg  [2:0]  misses;
+    reg  [9:0]   phase;
+    reg  [9:0]   ahead_phase;
+    reg  [9:0]   expected_offset;
+    reg  [2:0]   misses;
+    reg  [831:0] pass_map;          // passes while searching, oldest in bit 831
 
-    wire [15:0] slot_match;
-    wire [15:0] slot_free;
-    wire [15:0] slot_final;
-    wire [15:0] slot_take;
-    wire [15:0] first_free;
-    wire        search;
-    wire        any_match;
-    wire        lock_found;
-    wire        at_expected;
-    wire        lock_lost;
-    wire        phase_last;
-    wire        ahead_last;
-    wire [11:0] moved_offset;
-    wire [9:0]  moved_offset_wrapped;
-    wire        eval_enable;
+    wire [7:0]   slot_match;
+    wire [7:0]   slot_free;
+    wire [7:0]   slot_final;
+    wire [7:0]   slot_take;
+    wire [7:0]   first_free;
+    wire         search;
+    wire         map_in;
+    wire         map_seen;
+    wire         any_match;
+    wire         lock_found;
+    wire         at_expected;
+    wire         lock_lost;
+    wire         phase_last;
+    wire         ahead_last;
+    wire [11:0]  moved_offset;
+    wire [9:0]   moved_offset_wrapped;
+    wire         eval_enable;
+    wire         map_clk;
 
     assign search      = score_valid & ~seg_lock;
+    assign map_in      = search & search_pass;
+    assign map_seen    = pass_map[831];
     assign any_match   = |slot_match;
-    assign lock_found  = search & confirm_pass & (|(slot_match & slot_final));
-    assign first_free  = slot_free & (~slot_free + 16'd1);
-    assign slot_take   = {16{search & candidate_pass & ~any_match}} & first_free;
+    assign lock_found  = search & search_pass & (|(slot_match & slot_final));
+    assign first_free  = slot_free & (~slot_free + 8'd1);
+    assign slot_take   = {8{map_in & map_seen & ~any_match}} & first_free;
 
     assign at_expected = (phase == expected_offset);
-    assign lock_lost   = score_valid & seg_lock & at_expected & ~confirm_pass & (misses == 3'd7);
+    assign lock_lost   = score_valid & seg_lock & at_expected & ~track_pass & (misses == 3'd7);
     assign phase_last  = (phase == 10'd831);
     assign ahead_last  = (ahead_phase == 10'd831);
 
     assign seg_flag = entry_valid & seg_lock & (ahead_phase == expected_offset);
 
+    // PASS MAP
+    // The map shifts with every scored index, so its last bit is the same offset one
+    // segment earlier. It takes zeros while locked.
+    clock_gate u_map_gate (
+        .clk         (unit_clk),
+        .enable      (score_valid),
+        .test_enable (gate_force),
+        .gated_clk   (map_clk)
+    );
+
+    always @(posedge map_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pass_map <= 832'd0;
+        end else begin
+            pass_map <= {pass_map[830:0], map_in};
+        end
+    end
+
+    // CANDIDATE SLOTS
+    // A second pass in a row at one offset takes a slot with two hits.
     genvar slot;
     generate
-        for (slot = 0; slot < 16; slot = slot + 1) begin : g_slot
+        for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
             reg  [9:0] expected;
             reg  [1:0] hits;                // 0 for a free slot
             wire       slot_clk;
@@ -207,7 +265,7 @@ module sync_prof (
             assign slot_free[slot]  = (hits == 2'd0);
             assign slot_match[slot] = ~slot_free[slot] & (expected == phase);
             assign slot_final[slot] = (hits == 2'd3);
-            assign advance          = (slot_take[slot] | (slot_match[slot] & confirm_pass)) & ~lock_found;
+            assign advance          = slot_match[slot] & search_pass & ~lock_found;
 
             clock_gate u_slot_gate (
                 .clk         (unit_clk),
@@ -224,8 +282,12 @@ module sync_prof (
             always @(posedge slot_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     hits <= 2'd0;
+                end else if (slot_take[slot]) begin
+                    hits <= 2'd2;
+                end else if (advance) begin
+                    hits <= hits + 2'd1;
                 end else begin
-                    hits <= advance ? hits + 2'd1 : 2'd0;
+                    hits <= 2'd0;
                 end
             end
         end
@@ -263,7 +325,7 @@ module sync_prof (
             if (lock_found) begin
                 seg_lock <= 1'b1;
             end else if (score_valid & seg_lock & at_expected) begin
-                misses <= confirm_pass ? 3'd0 : misses + 3'd1;
+                misses <= track_pass ? 3'd0 : misses + 3'd1;
                 if (lock_lost) begin
                     seg_lock <= 1'b0;
                 end

@@ -17,7 +17,7 @@ package eq_model_pkg;
   localparam int D_MAX         = 1850;
   localparam int LAG_MAX       = 384;
   localparam int D_RELOC_MIN   = 600;
-  localparam int SLOTS         = 16;
+  localparam int SLOTS         = 8;
   localparam int LOCK_HITS     = 4;
   localparam int LOSS_MISSES   = 8;
 
@@ -130,9 +130,11 @@ package eq_model_pkg;
 
     // TRACKER
     bit  locked;
+    bit  pass_map[SEGMENT_LENGTH];     // pass while searching, by index modulo 832
     bit  slot_used[SLOTS];
     int  slot_expect[SLOTS];
     int  slot_hits[SLOTS];
+    int  slots_missed;                 // second passes that found no free slot
     int  expected;
     int  misses;
     int  field_start_pending;
@@ -300,6 +302,8 @@ package eq_model_pkg;
       end
       locked = 0;
       free_slots();
+      foreach (pass_map[p]) pass_map[p] = 0;
+      slots_missed = 0;
       expected = 0;
       sync_change = -(1 << 30);
       misses = 0;
@@ -566,17 +570,43 @@ package eq_model_pkg;
       end
     endfunction
 
-    // a threshold written next to this entry may act on either side of it
-    function bit threshold_unsure(int j, int s);
-      int low = sync_threshold < sync_threshold_before ? sync_threshold : sync_threshold_before;
-      int high = sync_threshold < sync_threshold_before ? sync_threshold_before : sync_threshold;
-      bit confirm_between = s >= (3 * low) >>> 2 && s < (3 * high) >>> 2;
-      bit candidate_between = s >= low && s < high;
+    function int clip(int value, int limit);
+      if (value > limit) return limit;
+      if (value < -limit) return -limit;
+      return value;
+    endfunction
+
+    // s(j) while locked, or from samples clipped to [-T/4, T/4] while searching
+    function int sync_score(int j, int threshold);
+      int limit = locked ? 1 << 30 : threshold >>> 2;
+      return clip(sample[j & RING_MASK], limit) - clip(sample[(j + 1) & RING_MASK], limit)
+             - clip(sample[(j + 2) & RING_MASK], limit) + clip(sample[(j + 3) & RING_MASK], limit);
+    endfunction
+
+    // A threshold written next to this entry may have clipped each of its samples and set
+    // the pass level either way. Every decision while searching enters the pass map.
+    function bit threshold_unsure(int j);
+      int low_limit = locked ? 1 << 30 : sync_threshold_before >>> 2;
+      int high_limit = locked ? 1 << 30 : sync_threshold >>> 2;
+      int low_pass = (3 * sync_threshold_before) >>> 2;
+      int high_pass = (3 * sync_threshold) >>> 2;
+      int score_low = 0;
+      int score_high = 0;
       if (!near(now(), sync_change)) return 0;
-      if (locked) return j == expected && confirm_between;
-      foreach (slot_used[k]) if (slot_used[k] && slot_expect[k] == j) return confirm_between;
-      foreach (slot_used[k]) if (!slot_used[k]) return candidate_between;
-      return 0;
+      if (locked && j != expected) return 0;
+      for (int k = 0; k < 4; k++) begin
+        int sign = (k == 0 || k == 3) ? 1 : -1;
+        int a = sign * clip(sample[(j + k) & RING_MASK], low_limit);
+        int b = sign * clip(sample[(j + k) & RING_MASK], high_limit);
+        score_low += (a < b) ? a : b;
+        score_high += (a < b) ? b : a;
+      end
+      if (low_pass > high_pass) begin
+        int swap = low_pass;
+        low_pass = high_pass;
+        high_pass = swap;
+      end
+      return score_low < high_pass && score_high >= low_pass;
     endfunction
 
     function void tracker(int index);
@@ -584,15 +614,17 @@ package eq_model_pkg;
       seg_flag[index & RING_MASK] = locked && index == expected;
       if (index >= 3) begin
         int j = index - 3;
-        int s = sample[j & RING_MASK] - sample[(j + 1) & RING_MASK]
-                - sample[(j + 2) & RING_MASK] + sample[(j + 3) & RING_MASK];
-        if (threshold_unsure(j, s)) amb("SYNC_THRESHOLD written next to an entry that it decides");
+        int s = sync_score(j, sync_threshold);
+        bit pass = s >= confirm;
+        if (threshold_unsure(j)) amb("SYNC_THRESHOLD written next to an entry that it decides");
         if (!locked) begin
           bit claimed = 0;
+          bit seen = pass_map[j % SEGMENT_LENGTH];
+          pass_map[j % SEGMENT_LENGTH] = pass;
           for (int k = 0; k < SLOTS; k++) begin
             if (slot_used[k] && slot_expect[k] == j) begin
               claimed = 1;
-              if (s >= confirm) begin
+              if (pass) begin
                 slot_hits[k]++;
                 slot_expect[k] = j + SEGMENT_LENGTH;
                 if (slot_hits[k] == LOCK_HITS) begin
@@ -609,32 +641,39 @@ package eq_model_pkg;
               break;
             end
           end
-          if (!locked && !claimed && s >= sync_threshold) begin
+          // a second pass in a row takes the lowest free slot with two hits
+          if (!locked && !claimed && pass && seen) begin
+            bit taken = 0;
             for (int k = 0; k < SLOTS; k++) begin
               if (!slot_used[k]) begin
                 slot_used[k] = 1;
                 slot_expect[k] = j + SEGMENT_LENGTH;
-                slot_hits[k] = 1;
+                slot_hits[k] = 2;
+                taken = 1;
                 break;
               end
             end
+            if (!taken) slots_missed++;
           end
-        end else if (j == expected) begin
-          if (s >= confirm) misses = 0;
-          else misses++;
-          expected = expected + SEGMENT_LENGTH;
-          if (misses == LOSS_MISSES) begin
-            lose_lock(j);
-          end else begin
-            // after a move back the next start can come before the last correlation ends
-            if (field_start_pending >= 0) begin
-              int previous = field_start_pending;
-              if (correlate(previous) >= field_threshold ||
-                  (moved_during_field && correlate(previous + moved_lag) >= field_threshold))
-                amb("segment start before the field correlation of the last one ended");
-              moved_during_field = 0;
+        end else begin
+          pass_map[j % SEGMENT_LENGTH] = 0;
+          if (j == expected) begin
+            if (pass) misses = 0;
+            else misses++;
+            expected = expected + SEGMENT_LENGTH;
+            if (misses == LOSS_MISSES) begin
+              lose_lock(j);
+            end else begin
+              // after a move back the next start can come before the last correlation ends
+              if (field_start_pending >= 0) begin
+                int previous = field_start_pending;
+                if (correlate(previous) >= field_threshold ||
+                    (moved_during_field && correlate(previous + moved_lag) >= field_threshold))
+                  amb("segment start before the field correlation of the last one ended");
+                moved_during_field = 0;
+              end
+              field_start_pending = j;
             end
-            field_start_pending = j;
           end
         end
       end
