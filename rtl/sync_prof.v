@@ -198,7 +198,7 @@ module sync_prof (
     reg  [9:0]   ahead_phase;
     reg  [9:0]   expected_offset;
     reg  [2:0]   misses;
-    reg  [831:0] pass_map;          // passes while searching, oldest in bit 831
+    reg  [831:0] pass_map;          // oldest in bit 831
 
     wire [7:0]   slot_match;
     wire [7:0]   slot_free;
@@ -235,11 +235,13 @@ module sync_prof (
     assign seg_flag = entry_valid & seg_lock & (ahead_phase == expected_offset);
 
     // PASS MAP
-    // The map shifts with every scored index, so its last bit is the same offset one
-    // segment earlier. It takes zeros while locked.
+    // The map shifts with every index scored while searching, so its last bit is the same
+    // offset one segment earlier. It stands still while locked to keep its 832 flops
+    // unclocked in the measured workloads, and after a lost lock it holds the passes of
+    // the last 832 searched indices.
     clock_gate u_map_gate (
         .clk         (unit_clk),
-        .enable      (score_valid),
+        .enable      (search),
         .test_enable (gate_force),
         .gated_clk   (map_clk)
     );

@@ -130,7 +130,8 @@ package eq_model_pkg;
 
     // TRACKER
     bit  locked;
-    bit  pass_map[SEGMENT_LENGTH];     // pass while searching, by index modulo 832
+    bit  pass_map[SEGMENT_LENGTH];     // pass while searching, by searched index modulo 832
+    int  searched;
     bit  slot_used[SLOTS];
     int  slot_expect[SLOTS];
     int  slot_hits[SLOTS];
@@ -303,6 +304,7 @@ package eq_model_pkg;
       locked = 0;
       free_slots();
       foreach (pass_map[p]) pass_map[p] = 0;
+      searched = 0;
       slots_missed = 0;
       expected = 0;
       sync_change = -(1 << 30);
@@ -619,8 +621,9 @@ package eq_model_pkg;
         if (threshold_unsure(j)) amb("SYNC_THRESHOLD written next to an entry that it decides");
         if (!locked) begin
           bit claimed = 0;
-          bit seen = pass_map[j % SEGMENT_LENGTH];
-          pass_map[j % SEGMENT_LENGTH] = pass;
+          bit seen = pass_map[searched];
+          pass_map[searched] = pass;
+          searched = (searched + 1) % SEGMENT_LENGTH;
           for (int k = 0; k < SLOTS; k++) begin
             if (slot_used[k] && slot_expect[k] == j) begin
               claimed = 1;
@@ -655,25 +658,22 @@ package eq_model_pkg;
             end
             if (!taken) slots_missed++;
           end
-        end else begin
-          pass_map[j % SEGMENT_LENGTH] = 0;
-          if (j == expected) begin
-            if (pass) misses = 0;
-            else misses++;
-            expected = expected + SEGMENT_LENGTH;
-            if (misses == LOSS_MISSES) begin
-              lose_lock(j);
-            end else begin
-              // after a move back the next start can come before the last correlation ends
-              if (field_start_pending >= 0) begin
-                int previous = field_start_pending;
-                if (correlate(previous) >= field_threshold ||
-                    (moved_during_field && correlate(previous + moved_lag) >= field_threshold))
-                  amb("segment start before the field correlation of the last one ended");
-                moved_during_field = 0;
-              end
-              field_start_pending = j;
+        end else if (j == expected) begin
+          if (pass) misses = 0;
+          else misses++;
+          expected = expected + SEGMENT_LENGTH;
+          if (misses == LOSS_MISSES) begin
+            lose_lock(j);
+          end else begin
+            // after a move back the next start can come before the last correlation ends
+            if (field_start_pending >= 0) begin
+              int previous = field_start_pending;
+              if (correlate(previous) >= field_threshold ||
+                  (moved_during_field && correlate(previous + moved_lag) >= field_threshold))
+                amb("segment start before the field correlation of the last one ended");
+              moved_during_field = 0;
             end
+            field_start_pending = j;
           end
         end
       end
