@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and each fault below was shown with a failing case.
 A second reading of the plan against the requirements added rows C1 to C3.
 Rows D1 to D3 were found while the units were written, and D4 and D5 while the
-clock trees were built. The specification carries every fix, and the last
+clock trees were built. Row V3 comes from the review of the revision after the
+first full pass. The specification carries every fix, and the last
 column names the bench run or flow step that covers it. A run that has not
 passed yet is listed as open in the README.
 
@@ -118,8 +119,7 @@ passed yet is listed as open in the README.
      - high
      - Sixteen candidate slots, each confirmed at three quarters of the
        threshold over four segments.
-     - every bench run that locks; false locks on random data are still
-       possible (five in 600 segments in a model run), listed as open
+     - every bench run that locks; the rate of false locks is row V3
    * - D2
      - The SRAM wrappers reset their BIST registers with the datapath reset,
        which BIST holds low, so BIST never reached a macro and reported a pass.
@@ -153,3 +153,14 @@ passed yet is listed as open in the README.
      - medium
      - The flow repairs in ``func`` and repairs scan hold in ``shift`` alone.
      - flow stage ``4_4_shift``; the sign-off's slack check in ``shift``
+   * - V3
+     - The sync pattern is a legal data sequence, so the tracker cannot be kept
+       from locking on random data, and each confirmation beyond the fourth
+       sync costs about 9,300 cycles of a 50,000-cycle workload. Full-scale
+       random data also filled the 16 slots, so lock came late.
+     - medium
+     - A false-lock rate and lock-time figures at the reset thresholds are
+       stated. Samples are clipped to T/4 while searching, and a slot is
+       taken only on the second pass in a row, from a one-segment pass map.
+     - ``make tracker-rate`` on the model (runs/tracker_rate.rst); every bench
+       run that locks

@@ -170,7 +170,8 @@ Registers
      - ``SYNC_THRESHOLD``
      - RW
      - 0x0480
-     - segment sync candidate threshold T, sample units
+     - segment sync threshold T in sample units, which sets the tracker's
+       clip level T/4 and pass level 3T/4
    * - 0x07
      - ``FIELD_THRESHOLD``
      - RW

@@ -262,23 +262,89 @@ Sync profiler
 Segment sync tracker
 ~~~~~~~~~~~~~~~~~~~~
 
-For an entry index i, s(i) = x[i] - x[i+1] - x[i+2] + x[i+3], computed when
-entry i + 3 is written (invalid entries count as 0).
+For an entry index i the tracker forms s(i) = x[i] - x[i+1] - x[i+2] + x[i+3]
+when entry i + 3 is written (invalid entries count as 0). T is
+``SYNC_THRESHOLD``, and s(i) passes when s(i) >= 3T >>> 2. While the tracker
+searches, each sample is clipped to [-(T >>> 2), T >>> 2] as its entry is
+written, and s is formed from the clipped samples. While it is locked, s is
+formed from the samples as they are.
 
-A single value of s does not tell the sync from random data (a data position
-passes 1,152 about 26 times a segment), so a start is confirmed over four
-segments before the tracker locks. T is ``SYNC_THRESHOLD`` and T_c = 3T >>> 2.
-
-* Search: 16 candidate slots each hold an expected start index and a hit count.
-  When s(i) is formed and a slot expects i, the slot counts a hit if
-  s(i) >= T_c, then expects i + 832, and is freed otherwise. At four hits the tracker locks with i as
-  a segment start, and every slot is freed. When no slot expects i,
-  s(i) >= T and a slot is free, the lowest free slot takes i + 832 with one
-  hit.
-* Locked: every 832 indices the expected start is hit if s >= T_c and missed
-  otherwise. Eight misses in a row lose the lock, and the search starts again
-  with every slot free.
+* Search: a pass map holds one bit for each of the last 832 indices scored
+  while searching, and stands still while locked. Eight candidate slots each
+  hold an expected start index and a hit count. When s(i) is formed and a slot
+  expects i, the slot counts a hit if s(i) passes and then expects i + 832, and
+  is freed otherwise. At four hits the tracker locks with i as a segment start,
+  and every slot is freed. When no slot expects i, s(i) passes and the map
+  shows a pass 832 searched indices earlier, the lowest free slot takes i + 832
+  with two hits. With no slot free the pass only enters the map.
+* Locked: every 832 indices the expected start is hit if the unclipped s
+  passes and missed otherwise. Eight misses in a row lose the lock, and the
+  search starts again with every slot free and the map as it was at the lock.
 * While locked, the segment sync flag is written with every expected start.
+
+The sync pattern (+5, -5, -5, +5) is also a legal data sequence, so no rule can
+keep the tracker from locking on random data. We state a false-lock rate
+instead, together with the lock time on a signal.
+
+* Clipping. At the reset T = 1,152 the limit is 288, between the 5 and 7
+  levels of a full-scale signal (320 and 448). The sync of such a signal keeps
+  its score, while a data position now needs samples at the 5 or 7 levels with
+  the sync's signs. Of the 4,096 level sequences, 112 pass (2.7%, about 23
+  positions a segment) against 330 (8.1%) unclipped. An echo that lowers a
+  sync sample still counts in full, so the multipath sync loses little.
+* Pass map. A slot is only taken on a second pass in a row, about
+  832 x 0.027^2 = 0.62 times a segment on random data, so eight slots do not
+  run out. A slot for every pass would need more than 23 slots, and a sync
+  that came after them would find none.
+* Tracking. A locked start is scored without clipping, because a weak sync
+  with strong echoes passes far more often unclipped. The bench's relocation
+  run (paths at gains 0.6 and 0.45) lost lock when the locked tracker scored
+  clipped samples.
+
+A data offset locks falsely when it passes in four segments in a row, which for
+full-scale random data is 832 x 0.027^4 = 0.47 false locks per 1,000 searched
+segments. The pass map is 832 flops. With the clipped history and the smaller
+slot set, ``sync_prof`` gains about 780 flops and 38,000 um2 of cells (yosys,
+slow library, the unit alone), which the die outline must absorb.
+
+Lock time and false-lock rate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lock on the fourth sync is decided when entry i + 3 of that sync is written,
+that is 3 x 832 + 3 entries (about 27,900 ``clk`` cycles) after the first whole
+sync. A sync that fails to pass restarts its count, and each further segment
+costs about 9,300 cycles of a 50,000-cycle workload. At the reset thresholds
+the tracker must meet the required figures below. ``make tracker-rate``
+measures them on the reference model with the testbench's stream generator,
+and fails when one is missed. The measured figures are those of run
+``tracker_rate`` (runs/tracker_rate.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - required
+     - measured
+   * - false locks on full-scale random data
+     - at most 1 per 1,000 searched segments
+     - 73 in 199,126 segments (0.37 per 1,000)
+   * - clean signal, locked by the fourth sync
+     - every acquisition
+     - 1,000 of 1,000
+   * - multipath signal, locked by the fourth sync
+     - at least 99% of acquisitions
+     - 993 of 1,000, the rest by the eighth sync
+
+* Random data: 200,000 segments of 8-level data on one path of gain 1.0 with
+  noise of 4 LSB r.m.s., drawn in blocks of 100 segments from seeds 1 to 2,000
+  and fed to one model. Every lock is false. The rate is counted per segment
+  of entries written while the tracker searched.
+* Signals: 1,000 acquisitions of each channel from seeds 1 to 1,000, noise of
+  4 LSB r.m.s., with no stream repair. The clean channel is one path of gain
+  1.0. The multipath channel is that of the full-load workload (paths at 0,
+  -12, +20 and +60 symbols with gains 0.95, 0.12, 0.15 and 0.075). The first
+  40 entries are invalid, and the first whole sync of run r comes at entry
+  40 + (521 r mod 829), so acquisitions start at every offset of a segment.
 
 Field sync detection
 ~~~~~~~~~~~~~~~~~~~~

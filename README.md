@@ -77,6 +77,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make check-reset-states` | four-state reset simulation of the RTL and the final netlist (Icarus) |
 | `make power-final` | the three workloads on the final netlist with its SPEF: power ratios, idle SRAM enables, gating share |
 | `make power-synth` | the same workloads on the synthesized netlist |
+| `make tracker-rate` | the model's segment sync tracker on 200,000 segments of random data and 2,000 acquisitions: false-lock rate and lock time against the specification (a few minutes, outside CI) |
 
 Each own check has a `-case` target that shows it failing on a bad input.
 `build/` holds every generated file and may be a link to a cache folder.
@@ -133,10 +134,10 @@ also stands in `signoff/pending` with its figure):
   every path between branches carries derate on up to 4 ns of unshared tree.
 - `make check-floorplan` cannot judge the routed database: it counts fillers
   into region density and does not follow scan chains through repair buffers.
-- The segment sync tracker can lock falsely on random data (five false locks
-  in 600 segments in a model run), and at the default threshold full-scale
-  random data offers more candidates than its 16 slots, so lock can be late on
-  real signals.
+- The segment sync tracker now meets its stated false-lock rate and lock time
+  on the model (runs/tracker_rate.rst), but its pass map adds about 780 flops
+  to `sync_prof`. The layout, timing and power figures above come from the RTL
+  before that change, and the outline must be derived again from a new netlist.
 - No run brings the read delay below 600.
 - The lanes came out at about twice their estimated size, so the die is
   2,750 um instead of the plan's 2,400 um.
