@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean power-synth check-gating check-gating-case check-idle-enables tracker-rate
+.PHONY: all lint bench early ci signoff clean power-synth check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case
 
 all: lint bench
 
@@ -30,7 +30,8 @@ lint: build/models/kit_cells.v
 
 # TRACKER FIGURES
 # The model's segment sync tracker on random data and on acquisitions of the testbench's
-# clean and multipath signals. It runs for a few minutes, so CI leaves it out.
+# clean and multipath signals. It takes about a minute and only moves with the tracker,
+# so CI leaves it out.
 TRACKER_BUILD ?= build/tracker
 TRACKER_SOURCES := tb/eq_model.sv tb/vsb_stream.sv scripts/tracker_rate.sv
 
@@ -43,6 +44,25 @@ tracker-rate: $(TRACKER_BUILD)/obj_dir/tracker_rate
 	$< +mode=random +segments=200000 +seed=1
 	$< +mode=clean +runs=1000 +seed=1
 	$< +mode=multipath +runs=1000 +seed=1
+
+# The RTL tracker beside the model through search, lock, loss and a second lock, which no
+# bench run reaches. The case inverts one sync sample for the model alone and must fail.
+TRACKER_UNIT_SOURCES := tb/eq_model.sv tb/vsb_stream.sv scripts/tracker_unit.sv rtl/sync_prof.v rtl/clock_gate.v \
+	rtl/profile_acc.v rtl/sram_wrapper.v
+
+$(TRACKER_BUILD)/unit_dir/tracker_unit: $(TRACKER_UNIT_SOURCES) $(KIT_MODELS)
+	mkdir -p $(TRACKER_BUILD)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --Mdir $(@D) \
+		-o tracker_unit --top-module tracker_unit $(TRACKER_UNIT_SOURCES) $(KIT_MODELS) > $(TRACKER_BUILD)/unit_build.log 2>&1
+
+tracker-unit: $(TRACKER_BUILD)/unit_dir/tracker_unit
+	$<
+
+tracker-unit-case: $(TRACKER_BUILD)/unit_dir/tracker_unit
+	@if $< +corrupt > $(TRACKER_BUILD)/unit_case.log 2>&1; then \
+		echo "tracker_unit passed a model that saw another stream"; exit 1; fi
+	@grep FAIL $(TRACKER_BUILD)/unit_case.log
+	@echo "tracker_unit fails a model that saw another stream"
 
 # SIGN-OFF GROUPS
 bench:

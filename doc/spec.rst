@@ -280,6 +280,9 @@ formed from the samples as they are.
 * Locked: every 832 indices the expected start is hit if the unclipped s
   passes and missed otherwise. Eight misses in a row lose the lock, and the
   search starts again with every slot free and the map as it was at the lock.
+  Unless a move came between, the map is then still aligned to the old
+  segment starts, so a sync that returns at its old offset one segment after
+  the loss locks on its third sighting.
 * While locked, the segment sync flag is written with every expected start.
 
 The sync pattern (+5, -5, -5, +5) is also a legal data sequence, so no rule can

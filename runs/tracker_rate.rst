@@ -106,12 +106,47 @@ same seven warnings as before, none in ``sync_prof``. The bench's streams
 still repair data near the threshold up to the fourth sync, which the new
 tracker no longer needs.
 
+Lock, loss and a second lock
+----------------------------
+
+No bench run loses lock and then locks again, so ``make tracker-unit`` runs
+``sync_prof`` beside the model on one stream: random data, a signal, no
+signal, random data, a second signal at another offset, and a gap of exactly
+the eight syncs that lose its lock, after which that signal returns. Every
+entry's segment flag and ``seg_lock`` are compared with the model.
+
+.. code-block:: text
+
+   entry 27759: lock
+   entry 43567: lock lost
+   entry 53030: lock
+   entry 66342: lock lost
+   entry 68838: lock
+   PASS tracker against the model
+
+The last lock comes on the third sighting of the returning sync, because the
+map still holds its pass from before the lock. With an earlier seed of the
+second signal, a data offset whose pass stood in the frozen map passed in the
+three segments after the return and locked first (entry 68416), in the RTL and
+the model alike. We kept the seed whose sync locks, so that the run shows the
+map's hold.
+
+``make tracker-unit-case`` inverts one sync sample for the model alone and
+fails as it must (``seg_lock 1, model 0`` from entry 53030). A hand edit that
+clocked the map while locked also failed it, with 833 mismatches.
+
 Not checked
 -----------
 
-* No bench run loses lock and then locks again, so the pass map's contents
-  after a lost lock are compared with the model only through this harness,
-  which does not run the RTL.
+* The tracker check runs the RTL at one threshold (the reset value) and
+  without moves, so a threshold written during search and a move while
+  locked are compared with the model only in the bench.
+* The mutant draw over all modules gives 23 of 30 (bar 26), and the control
+  draw passes with 16 of 20. One control survivor is in the new logic: slot 7
+  never taken (match stuck at 0). Slot 7 is only taken while the seven others
+  are busy, and all eight were busy once in the 200,000 random-data segments
+  from seed 5,001, so no bench stream comes near it. A bench stream with eight
+  offsets that pass in two segments in a row would reach it.
 * The layout, power and timing figures of the README come from the RTL before
   this change. The unit alone grows by about 780 flops and 38,000 um2 (yosys,
   slow library), and the outline and the power ratios must be derived again

@@ -77,7 +77,8 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make check-reset-states` | four-state reset simulation of the RTL and the final netlist (Icarus) |
 | `make power-final` | the three workloads on the final netlist with its SPEF: power ratios, idle SRAM enables, gating share |
 | `make power-synth` | the same workloads on the synthesized netlist |
-| `make tracker-rate` | the model's segment sync tracker on 200,000 segments of random data and 2,000 acquisitions: false-lock rate and lock time against the specification (a few minutes, outside CI) |
+| `make tracker-unit` | `sync_prof` beside the model through search, lock, loss and a second lock; `tracker-unit-case` must fail |
+| `make tracker-rate` | the model's segment sync tracker on 200,000 segments of random data and 2,000 acquisitions: false-lock rate and lock time against the specification (about a minute, outside CI) |
 
 Each own check has a `-case` target that shows it failing on a bad input.
 `build/` holds every generated file and may be a link to a cache folder.
@@ -90,7 +91,7 @@ Each own check has a `-case` target that shows it failing on a bad input.
 | `tb/` | the top-level bench `karibib_tb`, the reference model, and simulation models of the kit's two clock gates |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | synthesis settings and the own Tcl stages after synthesis |
-| `scripts/` | the project's own checks (floorplan, power ratios) |
+| `scripts/` | the project's own checks (floorplan, power ratios, tracker) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and records |
