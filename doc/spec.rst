@@ -307,7 +307,7 @@ instead, together with the lock time on a signal.
 A data offset locks falsely when it passes in four segments in a row, which for
 full-scale random data is 832 x 0.027^4 = 0.47 false locks per 1,000 searched
 segments. The pass map is 832 flops. With the clipped history and the smaller
-slot set, ``sync_prof`` gains about 780 flops and 38,000 um2 of cells (yosys,
+slot set, ``sync_prof`` gains about 780 flops and 37,000 um2 of cells (yosys,
 slow library, the unit alone), which the die outline must absorb.
 
 Lock time and false-lock rate

@@ -135,6 +135,34 @@ map's hold.
 fails as it must (``seg_lock 1, model 0`` from entry 53030). A hand edit that
 clocked the map while locked also failed it, with 833 mismatches.
 
+Area and timing
+---------------
+
+``sync_prof`` alone was synthesized before and after the change (yosys with
+the slow library, flattened, ABC at 8,333 ps) and timed with OpenSTA at the
+slow corner with ideal clocks, 0.25 ns uncertainty and 1 ns on its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 5ae73a2
+     - commit 1d7ee6e
+   * - flops
+     - 1,022
+     - 1,800
+   * - cell area without the profile macro
+     - 107,150 um2
+     - 144,079 um2
+
+The worst path into the new sums and pass flags runs from ``sync_threshold``
+through the clip compare and the four-input adder into ``clipped_sum``, with
+an arrival of 5.46 ns and 2.42 ns of slack. The unit's worst path overall
+starts at a flop that drives 480 loads without a buffer in this unrepaired
+netlist, so its 8 ns miss says nothing about the layout, where the flow's
+repair step buffers such nets. No flow or sign-off timing has run on the new
+RTL.
+
 Not checked
 -----------
 
@@ -148,6 +176,6 @@ Not checked
   from seed 5,001, so no bench stream comes near it. A bench stream with eight
   offsets that pass in two segments in a row would reach it.
 * The layout, power and timing figures of the README come from the RTL before
-  this change. The unit alone grows by about 780 flops and 38,000 um2 (yosys,
+  this change. The unit alone grows by about 780 flops and 37,000 um2 (yosys,
   slow library), and the outline and the power ratios must be derived again
   from a new netlist.
