@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean power-synth check-gating check-gating-case check-idle-enables
+.PHONY: all lint bench early ci signoff clean power-synth check-power-window check-gating check-gating-case check-idle-enables
 
 all: lint bench
 
@@ -64,23 +64,41 @@ clean:
 # gives the standard-cell power of that workload.
 POWER_BUILD := build/power
 POWER_NETLIST ?= build/flow/1_synth.v
+POWER_THREADS ?= 8
 WORKLOADS := full_load partial_load idle
 
 $(POWER_BUILD)/obj_dir/power_harness: build/models/kit_cells.v $(POWER_NETLIST) $(wildcard tb/*.sv) scripts/power_harness.sv
 	mkdir -p $(POWER_BUILD)
-	verilator --binary --timing --trace-saif --trace-underscore -j 8 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
+	verilator --binary --timing --trace-saif --trace-underscore -j $(POWER_THREADS) -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
 		--Mdir $(POWER_BUILD)/obj_dir -o power_harness --top-module power_harness \
 		tb/eq_model.sv tb/vsb_stream.sv tb/test_plan.sv tb/karibib_tb.sv scripts/power_harness.sv \
 		$(POWER_NETLIST) $(KIT_MODELS) > $(POWER_BUILD)/build.log 2>&1
 
-$(POWER_BUILD)/%.saif: $(POWER_BUILD)/obj_dir/power_harness
-	$(POWER_BUILD)/obj_dir/power_harness +test=$* +keep_going +saif=$(POWER_BUILD)/$*.raw.saif +period_ns=8.333 > $(POWER_BUILD)/$*.log 2>&1
-	tclsh scripts/saif_scope.tcl $(POWER_BUILD)/$*.raw.saif $@ power_harness
+# Full and partial load are measured from lock to the end of the run, idle over its whole run.
+POWER_FROM_LOCK := full_load partial_load
+
+$(POWER_BUILD)/%.saif: $(POWER_BUILD)/obj_dir/power_harness scripts/saif_scope.tcl
+	rm -f $(POWER_BUILD)/$*.raw.saif
+	$(POWER_BUILD)/obj_dir/power_harness +test=$* +keep_going +saif=$(POWER_BUILD)/$*.raw.saif +period_ns=8.333 \
+		$(if $(filter $*,$(POWER_FROM_LOCK)),+from_lock) > $(POWER_BUILD)/$*.log 2>&1
+	tclsh scripts/saif_scope.tcl $(POWER_BUILD)/$*.raw.saif $@ power_harness $(POWER_BUILD)/$*.log
 
 power-synth: $(foreach w,$(WORKLOADS),$(POWER_BUILD)/$(w).saif)
 	NETLIST=$(POWER_NETLIST) SAIF_DIR=$(POWER_BUILD) SCOPE=power_harness/bench/dut \
 		REPORT=$(POWER_BUILD)/ratios.txt sta -no_init -exit scripts/power_ratio.tcl > $(POWER_BUILD)/sta.log 2>&1; \
 		status=$$?; cat $(POWER_BUILD)/ratios.txt; exit $$status
+
+# Idle never locks, so idle measured from lock must fail, and so must a window that ends where it starts.
+check-power-window: $(POWER_BUILD)/obj_dir/power_harness $(POWER_BUILD)/idle.saif tests/cases/power/empty_window.log
+	rm -f $(POWER_BUILD)/no_lock.raw.saif
+	$(POWER_BUILD)/obj_dir/power_harness +test=idle +keep_going +from_lock +saif=$(POWER_BUILD)/no_lock.raw.saif \
+		+period_ns=8.333 > $(POWER_BUILD)/no_lock.log 2>&1
+	@if tclsh scripts/saif_scope.tcl $(POWER_BUILD)/no_lock.raw.saif $(POWER_BUILD)/no_lock.saif power_harness \
+		$(POWER_BUILD)/no_lock.log; then echo "saif_scope passed a run without lock"; exit 1; fi
+	@echo "saif_scope fails a run without lock"
+	@if tclsh scripts/saif_scope.tcl $(POWER_BUILD)/idle.raw.saif $(POWER_BUILD)/empty_window.saif power_harness \
+		tests/cases/power/empty_window.log; then echo "saif_scope passed an empty window"; exit 1; fi
+	@echo "saif_scope fails an empty window"
 
 # LAYOUT PICTURE FOR THE README
 runs/placed.png: build/flow/reports/3_place/layout.png scripts/shrink_png.py

@@ -445,6 +445,14 @@ every register behind it resets on a running clock.
    * - full load
      - everything
 
+The power of the full and partial loads is measured from the rise of
+``SEG_LOCK`` to the end of the run, because before it no lane runs and both
+loads draw the same power. Idle is measured over its whole run, and every run
+is shorter than 50,000 ``clk`` cycles. A run in which ``SEG_LOCK`` never rises,
+or whose window holds no ``clk`` cycle, gives no figure. The ``lock`` pin does
+not mark the window, since it also waits for field alignment, which these runs
+reach about 200 cycles before their end.
+
 SRAM enables
 ------------
 

@@ -99,10 +99,12 @@ $(NETCHECK_POWER)/obj_dir/power_harness: $(NETCHECK)/netlist.v $(wildcard tb/*.s
 		$(NETCHECK)/netlist.v $(KIT_MODELS) > $(NETCHECK_POWER)/build.log 2>&1
 
 $(NETCHECK_POWER)/%.saif: $(NETCHECK_POWER)/obj_dir/power_harness scripts/saif_scope.tcl
-	$< +test=$* +keep_going +saif=$(NETCHECK_POWER)/$*.raw.saif +period_ns=8.333 > $(NETCHECK_POWER)/$*.log 2>&1
+	rm -f $(NETCHECK_POWER)/$*.raw.saif
+	$< +test=$* +keep_going +saif=$(NETCHECK_POWER)/$*.raw.saif +period_ns=8.333 \
+		$(if $(filter $*,$(POWER_FROM_LOCK)),+from_lock) > $(NETCHECK_POWER)/$*.log 2>&1
 	@grep -q '^BENCH PASS' $(NETCHECK_POWER)/$*.log || { echo "workload $* failed on $(NETLIST)"; \
 		grep '^BENCH' $(NETCHECK_POWER)/$*.log; exit 1; }
-	tclsh scripts/saif_scope.tcl $(NETCHECK_POWER)/$*.raw.saif $@ power_harness
+	tclsh scripts/saif_scope.tcl $(NETCHECK_POWER)/$*.raw.saif $@ power_harness $(NETCHECK_POWER)/$*.log
 
 $(NETCHECK_POWER)_timer/%.saif: $(NETCHECK_POWER)/%.saif scripts/saif_names.tcl
 	mkdir -p $(@D)
