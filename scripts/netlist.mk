@@ -1,9 +1,11 @@
 # NETLIST CHECKS
 # Scan shift, reset states and workload power on a gate netlist of the whole chip, by default the routed one.
-# Before routing, NETLIST=build/netcheck/3_place.v writes one from the placed database.
+# Before routing, NETLIST=build/netcheck/3_place.v writes one from the placed database, and
+# SPEF=build/netcheck/3_place_placement.spef gives it the wires that the flow estimates from placement.
+NETLIST_FLOW ?= build/flow
 NETLIST ?= build/flow/final.v
 NETLIST_NAME := $(basename $(notdir $(NETLIST)))
-NETLIST_DB ?= build/flow/$(NETLIST_NAME).odb
+NETLIST_DB ?= $(NETLIST_FLOW)/$(NETLIST_NAME).odb
 SPEF ?= $(if $(filter build/flow/final.v,$(NETLIST)),build/flow/final.spef)
 
 NETCHECK_BUILD := build/netcheck
@@ -16,9 +18,13 @@ NETCHECK_OPENROAD := openroad -no_init -no_splash -threads $(NETCHECK_THREADS) -
 .PHONY: check-scan check-scan-case check-reset-states check-reset-states-case power-final
 
 # NETLISTS
-$(NETCHECK_BUILD)/%.v: build/flow/%.odb scripts/write_netlist.tcl
+$(NETCHECK_BUILD)/%.v: $(NETLIST_FLOW)/%.odb scripts/write_netlist.tcl
 	mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(NETCHECK_OPENROAD) scripts/write_netlist.tcl > $(@D)/$*.write.log 2>&1
+
+$(NETCHECK_BUILD)/%_placement.spef: $(NETLIST_FLOW)/%.odb scripts/placement_spef.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< SPEF_OUT=$@ $(NETCHECK_OPENROAD) scripts/placement_spef.tcl > $(@D)/$*_placement.log 2>&1
 
 $(NETCHECK)/netlist.v: $(NETLIST) scripts/sim_netlist.tcl
 	mkdir -p $(@D)
