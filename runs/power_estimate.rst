@@ -59,3 +59,191 @@ every third gated flop moved onto the clock pad's net the check fails at
    u_inbuf/u_mem_0   A_MEN high 5783796 ps, A_WEN high 5783796 ps: PASS written only
    u_outbuf/u_mem_0  A_MEN high       0 ps, A_WEN high       0 ps: PASS
    PASS gating_share 0.995 (11917 of 11972 flops), target 0.90
+
+Twelve feedback lanes
+---------------------
+
+With ``DFE_LANES`` at 12 the partial load keeps 8 of 18 lanes instead of 8
+of 24, so we measured the ratios again on the 12-lane synthesized netlist
+(``build/flow12/1_synth.v``) and after the clock tree, on a netlist written
+from ``build/flow12/4_cts.odb`` (MD5 ``45f9cfae4c1e3424f06df5f5a673fce5``).
+The tree netlist has no SPEF yet, so it was timed twice: with pin capacitance
+alone, and with the wires that the flow estimates from placement
+(``estimate_parasitics -placement`` with the platform's layer RC). Every
+workload printed BENCH PASS on both netlists.
+
+.. code-block:: text
+
+   make power-synth check-power-window POWER_BUILD=build/h_power/synth12 \
+       POWER_NETLIST=build/flow12/1_synth.v POWER_THREADS=3
+   make power-final NETLIST_FLOW=build/flow12 NETCHECK_BUILD=build/h_power/netcheck \
+       NETCHECK_THREADS=3 NETLIST=build/h_power/netcheck/4_cts.v \
+       SPEF=build/h_power/netcheck/4_cts_placement.spef
+
+The pin-only figures of the tree netlist come from the same ``power-final``
+without ``SPEF``, run before the placement wires were added.
+
+Measurement window
+~~~~~~~~~~~~~~~~~~
+
+The full and partial loads are now measured from segment lock to the end of
+the run. The harness opens the SAIF when the bench's model raises
+``SEG_LOCK``, and ``saif_scope.tcl`` takes the time before it out of the
+duration and out of every net's T0. The ``lock`` pin could not be used. It
+rises with field alignment at 413.2 us, 211 cycles before the runs end, while
+segment lock comes at 240.26 us (both seen in the RTL). The model's lock follows the
+chip's by 39 cycles, which is 0.2% of the window.
+
+.. code-block:: text
+
+   POWER WINDOW from 240583115 ps, 20924 of 49791 clk cycles from SEG_LOCK
+   POWER WINDOW from 0 ps, 49791 of 49791 clk cycles
+
+Every run is 49,791 cycles long. Idle measured from lock fails
+(``SEG_LOCK never rose``), and so does a window without a cycle in it
+(``make check-power-window``).
+
+Results
+~~~~~~~
+
+The "whole run" columns come from the same harness builds run without
+``+from_lock`` (by hand, not a make target), with the idle SAIF shared. Power
+is standard-cell power at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist, wires
+     - window
+     - full (mW)
+     - partial (mW)
+     - idle (mW)
+     - partial / full
+     - idle / full
+   * - 18 lanes, synthesized, pins only
+     - whole run
+     - 22.4
+     - 
+     - 
+     - 0.443
+     - 0.035
+   * - 18 lanes, routed, SPEF
+     - whole run
+     - 44.99
+     - 21.49
+     - 3.02
+     - 0.478
+     - 0.067
+   * - 12 lanes, synthesized, pins only
+     - whole run
+     - 19.38
+     - 10.10
+     - 0.758
+     - 0.521
+     - 0.039
+   * - 12 lanes, synthesized, pins only
+     - from lock
+     - 45.54
+     - 23.18
+     - 0.758
+     - 0.509
+     - 0.017
+   * - 12 lanes, clock tree, pins only
+     - whole run
+     - 30.62
+     - 16.44
+     - 2.085
+     - 0.537
+     - 0.068
+   * - 12 lanes, clock tree, pins only
+     - from lock
+     - 68.10
+     - 35.34
+     - 2.085
+     - 0.519
+     - 0.031
+   * - 12 lanes, clock tree, estimated wires
+     - whole run
+     - 35.77
+     - 19.68
+     - 2.609
+     - 0.550
+     - 0.073
+   * - 12 lanes, clock tree, estimated wires
+     - from lock
+     - 79.61
+     - 42.30
+     - 2.609
+     - 0.531
+     - 0.033
+
+All pins of the synthesized netlist were annotated (237,778). On the tree
+netlist 281,027 of 281,091 pins were (99.98%). The 64 others are the pins of
+the bond pads, which have no simulation model. The estimated wires leave out
+61 drivers: the chip's ports, ten tie cells and ten gates in the input
+buffer. The idle enable rule holds on the tree netlist's idle
+activity, and 9,877 of 9,932 flops (99.4%) sit behind a clock gate in the
+tree database.
+
+The window moves the ratio by less than two points, not by the amount that
+the plan expected. Both loads spend the 58% of the run before lock at the
+same power, but that power is only about 0.4 mW on the synthesized netlist,
+close to idle, so it weighs little against the locked part.
+
+Where partial load spends its power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_groups.tcl`` sums the instance power of each workload by
+hierarchy group (``DEPTH=3``). On the tree netlist with estimated wires, from
+lock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full (mW)
+     - partial (mW)
+   * - FFE lanes 2 and 3
+     - 7.51
+     - 7.12
+   * - FFE lanes 0, 1, 4 and 5
+     - 14.30
+     - 1.52
+   * - DFE lanes 0 to 5
+     - 13.06
+     - 13.08
+   * - DFE lanes 6 to 11
+     - 13.29
+     - 1.40
+   * - clock tree buffers below the root
+     - 24.25
+     - 12.62
+   * - other top-level cells (tree root, hold buffers)
+     - 1.90
+     - 1.48
+   * - shared units (sequencer, combiner, sync profiler, buffers)
+     - 5.29
+     - 5.08
+
+An FFE lane costs about 3.7 mW and a DFE lane about 2.2 mW when it runs. A
+disabled lane still draws 0.2 to 0.3 mW, and FFE lanes 0 and 1 about 0.5 mW,
+because their history segments shift for lanes 2 and 3. The clock tree and
+the other top-level cells take a third of full-load power, but they split
+between the loads much as the lanes that they drive do. Without them the ratio
+would be 52.7%, so the tree adds about half a point.
+
+Partial/full is 53.1% after the tree with estimated wires, against 57% for the
+margin to routing, so neither the partial-load setting nor the gating was
+changed.
+
+Not checked
+~~~~~~~~~~~
+
+* The routed 12-lane netlist does not exist yet, so ``make power-final`` on it
+  (the exit figure) has not run. From the 18-lane runs, routing added about
+  3.5 points to the synthesized ratio.
+* The tree database may be rebuilt with the balanced tree. The figures above
+  belong to the database named by its MD5.
+* A net that is high when the SAIF opens counts one transition more, as a net
+  high at time 0 did before.
+* SRAM power is the macros' Liberty figure and is left out of the ratios.
