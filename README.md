@@ -77,6 +77,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make check-reset-states` | four-state reset simulation of the RTL and the final netlist (Icarus) |
 | `make power-final` | the three workloads on the final netlist with its SPEF: power ratios, idle SRAM enables, gating share |
 | `make power-synth` | the same workloads on the synthesized netlist |
+| `make check-power-window` | the power window's bad cases: idle measured from segment lock, and a window without a cycle |
 
 Each own check has a `-case` target that shows it failing on a bad input.
 `build/` holds every generated file and may be a link to a cache folder.
