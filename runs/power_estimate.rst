@@ -91,8 +91,8 @@ the run. The harness opens the SAIF when the bench's model raises
 ``SEG_LOCK``, and ``saif_scope.tcl`` takes the time before it out of the
 duration and out of every net's T0. The ``lock`` pin could not be used. It
 rises with field alignment at 413.2 us, 211 cycles before the runs end, while
-segment lock comes at 240.26 us (both seen in the RTL). The model's lock follows the
-chip's by 39 cycles, which is 0.2% of the window.
+segment lock comes at 240.26 us (both seen in the RTL). The model's lock
+follows the chip's by 39 cycles, which is 0.2% of the window.
 
 .. code-block:: text
 
