@@ -78,6 +78,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make check-reset-states` | four-state reset simulation of the RTL and the final netlist (Icarus) |
 | `make power-final` | the three workloads on the final netlist with its SPEF: power ratios, idle SRAM enables, gating share |
 | `make power-synth` | the same workloads on the synthesized netlist |
+| `make check-power-window` | the power window's bad cases: idle measured from segment lock, and a window without a cycle |
 | `make tracker-unit` | `sync_prof` beside the model through search, lock, loss and a second lock; `tracker-unit-case` must fail |
 | `make tracker-rate` | the model's segment sync tracker on 200,000 segments of random data and 2,000 acquisitions: false-lock rate and lock time against the specification (about a minute, outside CI) |
 
