@@ -1,7 +1,8 @@
 # SETTINGS
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
-FLOW_THREADS := 8
+FLOW_THREADS ?= 8
+export FLOW_THREADS
 
 FLOW_ROOT := $(abspath .)
 FLOW_RESULTS := $(abspath $(FLOW_BUILD))
@@ -10,7 +11,8 @@ FLOW_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl $(FLOW_BUILD)/views.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case flow-views
+.PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case check-clock-offset-case \
+	flow-views
 
 # VIEWS
 flow-views:
@@ -60,15 +62,22 @@ place: pdn
 	@grep -E '^(func|flow) +slow' $(FLOW_BUILD)/reports/3_place/summary.txt
 
 # CLOCK TREE
-# Trees by the tree builder, then every branch delayed to the latest arrival of its clock, then repair in the
-# flow's mode and hold repair in shift mode.
+# Each gated subtree is built where its registers are, from the lowest gates up, and balanced against its
+# neighbours with their measured insertion. Branches that the tree report still shows apart get delay cells.
+# The clock report of each mode then holds the in_clk and spi_sclk registers to the clk mean in shift,
+# before repair in the flow's mode and hold repair in shift mode.
 FLOW_LATE := $(FLOW_COMMON) flow/settings_route.tcl $(FLOW_SDC)
+CLOCK_MODES := func bist shift
 
 cts: place
 	@$(FLOW_STAGE) 4_1_tree $(FLOW_BUILD)/4_1_tree.odb $(FLOW_BUILD)/3_place.odb $(FLOW_LATE) \
 		flow/scripts/cts.tcl -- $(FLOW_OPENROAD) flow/scripts/cts.tcl
 	@$(FLOW_STAGE) 4_2_balance $(FLOW_BUILD)/4_2_balance.odb $(FLOW_BUILD)/4_1_tree.odb $(FLOW_LATE) \
 		flow/scripts/clock_balance.tcl -- $(FLOW_OPENROAD) flow/scripts/clock_balance.tcl
+	@$(FLOW_STAGE) 4_2_clocks $(FLOW_BUILD)/reports/4_2_balance/clocks_shift.txt $(FLOW_BUILD)/4_2_balance.odb $(FLOW_LATE) \
+		flow/scripts/clock_check.tcl -- sh -c 'for mode in $(CLOCK_MODES); do \
+		CLOCK_MODE=$$mode CLOCK_STAGE=4_2_balance $(FLOW_OPENROAD) flow/scripts/clock_check.tcl || exit 1; done'
+	@grep -h -E '^(clk|in_clk|spi_sclk) +registers|^(PASS|FAIL)' $(FLOW_BUILD)/reports/4_2_balance/clocks_shift.txt
 	@$(FLOW_STAGE) 4_3_repair $(FLOW_BUILD)/4_3_repair.odb $(FLOW_BUILD)/4_2_balance.odb $(FLOW_LATE) \
 		flow/scripts/cts_repair.tcl -- $(FLOW_OPENROAD) flow/scripts/cts_repair.tcl
 	@$(FLOW_STAGE) 4_4_shift $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/4_3_repair.odb $(FLOW_LATE) \
@@ -153,5 +162,15 @@ check-floorplan-case:
 		echo "check_floorplan passed $(FLOOR_CASE).def"; exit 1; fi
 	@grep '^FAIL' $(FLOW_BUILD)/logs/check_floorplan_case.log | awk '{print $$2}' | diff - $(FLOOR_CASE).expect
 	@echo "check_floorplan fails $(FLOOR_CASE).def on: $$(tr '\n' ' ' < $(FLOOR_CASE).expect)"
+
+# With a limit of 0.1 ns the shift clock report must fail on the in_clk and spi_sclk registers.
+CLOCK_CASE_REPORT := $(FLOW_BUILD)/reports/clock_check_case.txt
+check-clock-offset-case:
+	@mkdir -p $(FLOW_BUILD)/logs
+	@if CLOCK_MODE=shift CLOCK_STAGE=4_2_balance CLOCK_OFFSET_LIMIT=0.1 CLOCK_REPORT=$(CLOCK_CASE_REPORT) \
+		$(FLOW_OPENROAD) flow/scripts/clock_check.tcl > $(FLOW_BUILD)/logs/clock_check_case.log 2>&1; then \
+		echo "clock_check passed a limit of 0.1 ns"; exit 1; fi
+	@grep -q '^FAIL in_clk' $(CLOCK_CASE_REPORT) && grep -q '^FAIL spi_sclk' $(CLOCK_CASE_REPORT)
+	@grep '^FAIL' $(CLOCK_CASE_REPORT)
 
 -include flow/gds.mk

@@ -1,6 +1,6 @@
 # GENERAL
 set design karibib
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set site CoreSite
 
 # FLOORPLAN

@@ -1,10 +1,18 @@
 # CLOCK TREE
-# The library's fanout limit of 8 binds the tree as well, so leaves cluster at most 8 sinks.
-set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
-set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# The library's fanout limit of 8 binds the tree as well. A clock gate, mux or pad drives one tree buffer,
+# placed beside it when the buffer would be further than cts_driver_distance microns away.
+# Nodes within the tolerance of the earliest on a net are grouped under one buffer, sized by the group's
+# span in microns. A lone early branch more than cts_delay_gap ahead of the rest takes a delay cell, chosen
+# by its expected gain in ns at the slow corner.
+set cts_fanout 8
+set cts_driver_distance 25.0
+set cts_tolerance 0.08
+set cts_nominal_slew 0.15           ;# ns, on the input of a node while it is measured
+set cts_buffer_spans {sg13g2_buf_4 80 sg13g2_buf_8 300 sg13g2_buf_16 1e9}
+set cts_delay_cells {sg13g2_dlygate4sd3_1 0.9 sg13g2_dlygate4sd2_1 0.6 sg13g2_dlygate4sd1_1 0.35}
+set cts_delay_gap 0.45
+set cts_round_limit 200
+set clock_offset_limit 1.0      ;# ns, in_clk and spi_sclk registers from the clk mean in shift
 set hold_margin 0.05           ;# beyond the SDC's 50 ps hold uncertainty
 
 # ROUTING
