@@ -12,7 +12,7 @@ FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl 
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case check-clock-offset-case \
-	flow-views
+	clock-tree-report flow-views
 
 # VIEWS
 flow-views:
@@ -162,6 +162,10 @@ check-floorplan-case:
 		echo "check_floorplan passed $(FLOOR_CASE).def"; exit 1; fi
 	@grep '^FAIL' $(FLOW_BUILD)/logs/check_floorplan_case.log | awk '{print $$2}' | diff - $(FLOOR_CASE).expect
 	@echo "check_floorplan fails $(FLOOR_CASE).def on: $$(tr '\n' ' ' < $(FLOOR_CASE).expect)"
+
+# Tree cells and their power at the typical corner, for the run records.
+clock-tree-report:
+	TREE_STAGE=4_2_balance $(FLOW_OPENROAD) flow/scripts/clock_power.tcl
 
 # With a limit of 0.1 ns the shift clock report must fail on the in_clk and spi_sclk registers.
 CLOCK_CASE_REPORT := $(FLOW_BUILD)/reports/clock_check_case.txt
