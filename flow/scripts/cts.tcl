@@ -82,6 +82,37 @@ set core_area [[block] getCoreArea]
 set core_box [lmap value [list [$core_area xMin] [$core_area yMin] [$core_area xMax] [$core_area yMax]] {dbu $value}]
 puts "clock network: [llength $tree_nets] nets below [$clk_root getName]"
 
+# LEGAL POINTS
+# A centroid can fall on a macro, and the legalizer then moves the cell by up to 170 um after its branch has
+# been measured. Every point is moved out of the macros and their halo first, to the nearest edge.
+set macro_boxes {}
+foreach inst [macros] {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[dbu [$box xMin]] - $macro_halo}] [expr {[dbu [$box yMin]] - $macro_halo}] \
+        [expr {[dbu [$box xMax]] + $macro_halo}] [expr {[dbu [$box yMax]] + $macro_halo}]]
+}
+
+proc legal_point {x y} {
+    lassign $::core_box left bottom right top
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+        set best ""
+        foreach move $moves {
+            lassign $move dx dy
+            set new_x [expr {$x + $dx}]
+            set new_y [expr {$y + $dy}]
+            if {$new_x < $left || $new_x > $right || $new_y < $bottom || $new_y > $top} continue
+            set length [expr {abs($dx) + abs($dy)}]
+            if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $new_x $new_y] }
+        }
+        if {$best ne ""} { lassign $best length x y }
+    }
+    return [list [expr {min(max($x, $left + 5.0), $right - 5.0)}] [expr {min(max($y, $bottom + 5.0), $top - 5.0)}]]
+}
+puts "clock network: [llength $tree_nets] nets below [$clk_root getName]"
+
 # GATE PLACEMENT
 # Each gate and mux goes to the centroid of its loads, from the lowest level up, so that a gated subtree is
 # built where its registers are and the level above sees one short branch.
@@ -108,8 +139,9 @@ foreach net $tree_nets {
     set loads [load_pins $net]
     if {![llength $loads]} continue
     lassign [centroid $loads] x y
+    lassign [legal_point [dbu $x] [dbu $y]] x y
     set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     incr moved
 }
@@ -198,8 +230,8 @@ proc buffer_group {ids} {
     foreach {cell limit} $::cts_buffer_spans {
         if {$span <= $limit} break
     }
-    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-    set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+    lassign [legal_point [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
+        [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]] x y
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap id $ids {sta_pin $::node_pin($id)}] \
         -location [list $x $y] -buffer_name clock_tree -net_name clock_tree_net]
     incr ::buffer_count
@@ -230,9 +262,7 @@ proc buffer_at_driver {net load_pin load_x load_y} {
     set pad [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]
     set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
     if {!$pad && $distance <= $::cts_driver_distance} return
-    lassign $::core_box left bottom right top
-    set x [expr {min(max($x, $left + 5.0), $right - 5.0)}]
-    set y [expr {min(max($y, $bottom + 5.0), $top - 5.0)}]
+    lassign [legal_point $x $y] x y
     foreach {cell limit} $::cts_buffer_spans {
         if {$distance <= $limit} break
     }
