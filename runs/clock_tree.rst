@@ -70,3 +70,150 @@ copy of the same size on the same input net and shares the loads out in groups
 of 8, so that every register keeps the same number of stages. Its first round
 had put the new buffer in series, which left the original at fanout 9 and the
 moved registers one stage later.
+
+Trees built from the gates up
+-----------------------------
+
+With the delay chains every ``clk`` register sat behind the deepest gated
+branch, and the chains toggled at 120 MHz in every workload. The tree stage
+(``4_1_tree``) now builds the trees itself. It works in shift mode, where the
+test-mode muxes put the ``in_clk`` and ``spi_sclk`` registers on ``clk``:
+
+- Every clock gate, test-mode mux and clock inverter is placed at the centroid
+  of its loads, from the lowest level up, and legalized.
+- Each gated net is built from its sinks up. In each round the nodes within
+  80 ps of the earliest one on a net are split by position into groups of at
+  most 8, each under one buffer. A new node is measured in the next round with
+  a nominal 150 ps slew on its input, so that the unbuilt net above it does
+  not distort the figure. A net is done when one node is left.
+- A gate's insertion is measured once its own net is done, so the level above
+  sees the gated subtree as one node with its real insertion. The ``in_clk``
+  and ``spi_sclk`` muxes are such nodes on the ``clk`` root, so their trees are
+  balanced with ``clk`` by construction.
+- The input of the ``out_clk`` pad is a sink of the ``in_clk`` tree and is
+  grouped with the launch registers beside it. The forwarding point therefore
+  moves with the ``in_clk`` tree instead of staying at the mux.
+- A delay cell is used only where a single early branch is more than 0.45 ns
+  ahead of the rest of its net. Cells are never placed on a macro or its
+  40 um halo, since the legalizer would then move them after their branch was
+  measured.
+
+``4_2_balance`` still delays whatever branch the timer shows more than 80 ps
+apart. The new stage ``4_2_clocks`` prints the register insertion of each tree
+in ``func``, ``bist`` and ``shift``. In ``shift`` it fails when an ``in_clk`` or
+``spi_sclk`` register is more than 1.0 ns from the ``clk`` register mean,
+either at the slow corner (late arrivals) or at the fast corner (early
+arrivals). ``make check-clock-offset-case`` runs it with a limit of 0.1 ns and
+passes only if it fails:
+
+.. code-block:: text
+
+   FAIL in_clk registers from the clk mean: slow +0.167 to +0.289, fast +0.150 to +0.502, worst 0.502 against 0.100
+   Error: clock_check.tcl, 138 1 register groups are further than 0.1 ns from the clk mean in shift
+
+Both runs start from the same 12-lane placed database. "Before" is the
+previous flow (tree builder, then delay chains), run on it in
+``build/h_cts/old``. "After" is commit 3009e8a in ``build/h_cts/run2``.
+Insertion runs from the ``clk`` port to the register clock pins in shift mode,
+with estimated parasitics, after ``4_2_balance``. Tree power is at the typical
+corner in ``func`` with every clock gate open and the clocks at their SDC
+frequencies, which is the tree's draw at full load (``make
+clock-tree-report``). Slack and CRPR are from the ``4_report`` of ``4_cts``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``clk`` register insertion, slow corner (min / mean / max)
+     - 4.37 / 4.59 / 4.83 ns
+     - 3.81 / 4.01 / 4.17 ns
+   * - ``clk`` register spread, slow / fast corner
+     - 0.46 / 0.23 ns
+     - 0.37 / 0.30 ns
+   * - ``in_clk`` registers from the ``clk`` mean in shift, worst
+     - 0.44 ns
+     - 0.50 ns
+   * - ``spi_sclk`` registers from the ``clk`` mean in shift, worst
+     - 0.13 ns
+     - 0.09 ns
+   * - tree cells (buffers, delay cells, inverter)
+     - 3,585 (3,245 ``buf_16``, 145 delay cells)
+     - 2,049 (157 ``buf_16``, 5 delay cells)
+   * - tree cell area
+     - 151,185 um2
+     - 44,839 um2
+   * - cells added by ``4_2_balance``
+     - 339
+     - 100
+   * - tree power, typical, all gates open
+     - 35.1 mW
+     - 14.5 mW
+   * - standard-cell area after ``4_4_shift``
+     - 1.448 mm2
+     - 1.343 mm2
+   * - worst ``clk`` setup path in ``func``, slack and CRPR
+     - +0.077 ns, 0.194 ns
+     - +0.186 ns, 0.431 ns
+
+On 12 lanes the previous flow already kept the ``in_clk`` registers within
+0.44 ns of the mean, where 18 lanes had put them 1.226 ns away. The new trees
+keep them within 0.50 ns without any chain on the ``clk`` root.
+
+The worst ``clk`` path now runs inside the sequencer (``u_seq/access_tap`` to
+``u_seq/coef_read_data``), where it used to be a BIST enable into the
+profiler's unit gate. Its launch and capture clocks share more of the tree, so
+the CRPR credit is larger and less of the 5% derate is charged.
+
+Stage times with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - before
+     - after
+   * - ``4_1_tree``
+     - 40 s
+     - 239 s
+   * - ``4_2_balance``
+     - 53 s
+     - 30 s
+   * - ``4_2_clocks`` (three modes)
+     - not run
+     - 34 s
+   * - ``4_3_repair``
+     - 56 s
+     - 55 s
+   * - ``4_4_shift``
+     - 39 s
+     - 35 s
+
+What is still open:
+
+- The aim of an insertion under 3.5 ns is missed by 0.5 to 0.7 ns. The path to
+  a feedback coefficient register passes 16 stages: the ``clk`` pad (0.47 ns),
+  a root buffer, a 1 mm wire into the core (0.80 ns with the buffer at its
+  end), three gates of 0.19 to 0.29 ns each, a buffer beside each gate and the
+  fanout trees between them.
+- Two further steps were tried and dropped, because the ``clk`` spread grew
+  and the ``in_clk`` registers fell outside the limit. At the tree stage, where
+  the committed steps give 3.72 to 4.13 ns, repeaters every 350 um together
+  with moving each gate beside its top buffer gave 3.13 to 4.30 ns and an
+  ``in_clk`` offset of 1.39 ns. Moving the gates alone gave 3.52 to 4.53 ns and
+  1.56 ns. The final legalization moves some cell by up to 166 um
+  in every variant, including the committed one, and that cell has not been
+  found yet.
+- The ``clk`` spread of 0.37 ns at the slow corner is over the 0.3 ns aim.
+- ``4_2_balance`` still adds 100 cells, most of them ``buf_2`` at the ends of
+  short chains.
+- In the flow's ``shift`` timing, setup at the slow corner misses by 0.994 ns
+  (before, 1.868 ns) at ``spi_miso``, which launches on the falling edge. Hold
+  at the fast corner misses by 4 ps (before, met by 37 ps).
+- ``func`` output hold at the fast corner reads -3.807 ns (before,
+  -4.197 ns). This is the two-corner effect on the forwarded clock described
+  above. The sign-off times one corner at a time and was not run on these
+  trees.
+- Extraction, routing and the sign-off's port skew were not run on these
+  trees.

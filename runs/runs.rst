@@ -120,6 +120,24 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - 0 (global route)
      - 0 router markers; drc passes
      - 1.78 (cells), 61.1% utilization
+   * - 12 lanes, tree builder and delay chains (``build/h_cts/old``)
+     - 5ae73a2 flow
+     - clock tree (``4_cts``)
+     - +0.077 (shift: ``spi_miso`` -1.868)
+     - 0 in ``func``
+     - +0.036 (slow), -4.197 (fast, output hold, two corners in one session)
+     - not routed
+     - not run
+     - 1.448 (cells)
+   * - 12 lanes, trees built from the gates up (``build/h_cts/run2``)
+     - 3009e8a flow
+     - clock tree (``4_cts``)
+     - +0.186 (shift: ``spi_miso`` -0.994)
+     - 0 in ``func``
+     - +0.128 (slow), -3.807 (fast, output hold, two corners in one session)
+     - not routed
+     - not run
+     - 1.343 (cells)
 
 A clean checkout running the continuous-integration script (``make ci``,
 commit 039aeb9, empty HOME) reproduced the fenced placement exactly

@@ -6,9 +6,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $route_layers -]
 estimate_parasitics -placement
 
-# The tree builder balances each gated net on its own, so a register below three levels of clock gates sees
-# its clock up to 3.5 ns after one on the root net. Every branch of a clock net is delayed here to the latest
-# arrival below that net, from the root down, so that all registers of a clock meet at its latest arrival.
+# The tree stage balances each net with the insertion that it measured below, but legalization and the final
+# wires leave some branches apart. Every branch of a clock net is delayed here to the latest arrival below
+# that net, from the root down, so that all registers of a clock meet at its latest arrival.
 
 # CLOCK NETWORK
 # A load passes the clock on through a buffer, an inverter, a clock gate or a multiplexer's functional
