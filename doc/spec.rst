@@ -614,16 +614,36 @@ from a ``scan_in`` pad to a ``scan_out`` pad through an AND gate with
 Clock trees
 -----------
 
-The tree builder buffers each clock net on its own, so a register below three
-levels of clock gates sees its clock up to 3.5 ns after one on the root net.
-After the trees are built, every branch of a clock net is delayed to the
-latest register or macro arrival below that net, from the root down, with
-delay cells and a buffer at the end of each chain. The trees of ``clk``,
-``in_clk`` and ``spi_sclk`` are balanced this way. ``scan_en`` has no tree of
-its own and reaches every scan flop, so it gets one delay chain behind its pad,
-sized in ``shift`` for hold at every flop. The unit gates sit at the root of
-the ``clk`` tree, so their enables have the period less the tree latency below
+The trees are built in ``shift``, where the test-mode muxes pass ``clk``, so
+the ``in_clk`` and ``spi_sclk`` registers hang on branches of the ``clk`` tree
+and are balanced with it. Below the muxes the trees are the same in every mode.
+We build them from the sinks up:
+
+* Every clock gate, test-mode mux and clock inverter is placed at the centroid
+  of its loads, lowest level first, away from the macros and their halo.
+* Each gated net is buffered from its sinks up, in groups of at most eight
+  under one buffer (the Liberty fanout limit), with the insertion of each
+  group measured by the timer.
+* A gate's subtree is measured when it is complete, and the level above
+  balances against that figure. A delay cell goes only on a branch that is
+  still more than 0.45 ns early.
+* The ``out_clk`` pad is a sink beside the output launch registers, so the
+  forwarding point moves with the ``in_clk`` tree.
+
+A balancing pass then delays any branch that the report still shows early to
+the latest arrival below its net. ``scan_en`` has no tree of its own and
+reaches every scan flop, so it gets one delay chain behind its pad, sized in
+``shift`` for hold at every flop. The unit gates sit near the root of the
+``clk`` tree, so their enables have the period less the tree latency below
 them.
+
+The tree stage reports the register insertion of each tree in every mode and
+fails if an ``in_clk`` or ``spi_sclk`` register is more than 1.0 ns from the
+``clk`` mean in ``shift``. The sign-off allows 3% of the 40 ns shift period
+(1.2 ns), so 0.2 ns is kept for routing. We aim at a ``clk`` insertion under
+3.5 ns and a spread under 0.3 ns at the slow corner. On the 12-lane placement
+the tree reached 3.81 to 4.17 ns (runs/clock_tree.rst), so neither aim is met
+yet.
 
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
@@ -653,11 +673,12 @@ Floorplan
 ---------
 
 The outline follows from 53% utilization on the frozen netlist after scan
-insertion (RTL of commit 5c9f503, flow stage ``2_1_floorplan``): 1.469 mm2 of
-cells and 0.569 mm2 of macros over 0.53 give a core of 1,962 um square. From the core edge outwards come 70 um for the core ring and
-its pad straps, the 180 um pad ring, 70 um bond pads and 70 um to the die edge
-for the seal ring, so the die is 2,750 um square. This is larger than the
-plan's 2,400 um because the lanes came out at about twice their estimated size.
+insertion (RTL of commit deef9b3, flow stage ``2_1_floorplan`` of run
+``flow12b``): 1.267 mm2 of cells and 0.569 mm2 of macros over 0.53 give a core
+of 1,864 um square. From the core edge outwards come 70 um for the core ring
+and its pad straps, the 180 um pad ring, 70 um bond pads and 70 um to the die
+edge for the seal ring, so the die is 2,650 um square, within the 2,700 um
+goal. At 18 lanes the same rule gave 2,750 um.
 
 .. list-table::
    :header-rows: 1
@@ -748,10 +769,13 @@ that range. The two buffers set the ends.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5c9f503. The clock tree, routing and sign-off runs
-after it called for no RTL change: their fixes were in the flow and the
-constraints. A later RTL change needs a reason from a report, a review row or a
-failing test, and the outline is derived again from its scan netlist.
+The RTL is frozen at commit deef9b3 (12 feedback lanes, the tracker with
+clipped search and a pass map, automatic requests limited to lags the feedback
+taps reach, moves at any D in range, and ``spi_miso`` launched on the rising
+edge of ``clk`` in test mode). The first freeze, at commit 5c9f503 with 18
+lanes, held until the first full pass. A later RTL change needs a reason from
+a report, a review row or a failing test, and the outline is derived again
+from its scan netlist.
 
 Unit interfaces
 ---------------
