@@ -1,5 +1,7 @@
 source flow/scripts/common.tcl
 source flow/settings_route.tcl
+source flow/settings_eco.tcl
+source flow/scripts/parasitics.tcl
 load_stage $build/5_6_eco_antennas.odb flow
 set_propagated_clock [all_clocks]
 
@@ -13,8 +15,5 @@ write_verilog $build/final.v -remove_cells [concat $filler_cells $antenna_cell]
 write_verilog $build/final_pg.v -include_pwr_gnd
 
 # EXTRACTION
-# One nominal extraction; the sign-off extracts its own corners.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/final.spef.partial
-file rename -force $build/final.spef.partial $build/final.spef
+# The nominal SPEF goes to the hand-off, and each corner's beside it.
+write_corner_parasitics final

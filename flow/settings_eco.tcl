@@ -1,0 +1,16 @@
+# GENERAL
+# ECO stages often run beside other work, so they take the thread count that make passes.
+set_thread_count $::env(FLOW_THREADS)
+
+# EXTRACTION
+# The kit's rules hold one nominal model, so the slow and fast corners take its capacitance, coupling
+# included, times these factors, as the sign-off does for maximum and minimum RC. Resistance stays nominal.
+set extraction_scale {slow 1.12 typical 1.0 fast 0.88}
+
+# REPAIR
+set eco_estimate_margin 20        ;# percent under Liberty's capacitance and slew limits, on placement estimates
+set eco_extracted_margin 10       ;# the same on the slow extraction
+
+# HOLD
+set eco_hold_margin 0.03          ;# beyond the SDC's 50 ps hold uncertainty, on each corner's extraction
+set eco_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
