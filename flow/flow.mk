@@ -88,34 +88,39 @@ route: grt
 	@$(FLOW_STAGE) 5_2_route $(FLOW_BUILD)/5_2_drt.odb $(FLOW_BUILD)/5_1_grt.odb $(FLOW_LATE) \
 		flow/scripts/detail_route.tcl -- $(FLOW_OPENROAD) flow/scripts/detail_route.tcl
 	@$(FLOW_STAGE) 5_3_antennas $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_2_drt.odb $(FLOW_LATE) \
-		flow/scripts/route_antennas.tcl -- $(FLOW_OPENROAD) flow/scripts/route_antennas.tcl
+		flow/scripts/antenna_rounds.tcl flow/scripts/route_antennas.tcl -- $(FLOW_OPENROAD) flow/scripts/route_antennas.tcl
 
 # ECO
-# Fixes that the routed sign-off called for, on the routed database with incremental routing.
+# Fixes that the routed sign-off called for, on the routed database with incremental routing. Every hold
+# stage repairs on the slow and fast extraction of the database before it. ECO stages take FLOW_THREADS from
+# the environment.
+FLOW_ECO := $(FLOW_LATE) flow/settings_eco.tcl flow/scripts/parasitics.tcl flow/scripts/extract.tcl \
+	flow/scripts/eco_route.tcl
+FLOW_ECO_STAGE := FLOW_THREADS=$(FLOW_THREADS) $(FLOW_STAGE)
+FLOW_SLOW_SPEF = $(FLOW_BUILD)/$(1)_slow_1p08V_125C.spef
+
 eco: route
-	@$(FLOW_STAGE) 5_4_spef $(FLOW_BUILD)/5_route.spef $(FLOW_BUILD)/5_route.odb flow/scripts/extract.tcl $(FLOW_LATE) -- \
+	@$(FLOW_ECO_STAGE) 5_4_spef $(call FLOW_SLOW_SPEF,5_route) $(FLOW_BUILD)/5_route.odb $(FLOW_ECO) -- \
 		env EXTRACT_STAGE=5_route $(FLOW_OPENROAD) flow/scripts/extract.tcl
-	@$(FLOW_STAGE) 5_5_eco $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_route.spef $(FLOW_LATE) \
-		flow/scripts/eco.tcl flow/scripts/eco_route.tcl -- $(FLOW_OPENROAD) flow/scripts/eco.tcl
-	@$(FLOW_STAGE) 5_5_eco_shift $(FLOW_BUILD)/5_5_eco_shift.odb $(FLOW_BUILD)/5_4_eco.odb $(FLOW_LATE) \
-		flow/scripts/eco_shift.tcl flow/scripts/eco_route.tcl -- $(FLOW_OPENROAD) flow/scripts/eco_shift.tcl
-	@$(FLOW_STAGE) 5_6_spef_shift $(FLOW_BUILD)/5_5_eco_shift.spef $(FLOW_BUILD)/5_5_eco_shift.odb flow/scripts/extract.tcl \
-		$(FLOW_LATE) -- env EXTRACT_STAGE=5_5_eco_shift $(FLOW_OPENROAD) flow/scripts/extract.tcl
-	@$(FLOW_STAGE) 5_6_hold_shift $(FLOW_BUILD)/5_6_hold_shift.odb $(FLOW_BUILD)/5_5_eco_shift.spef $(FLOW_LATE) \
-		flow/scripts/eco_hold.tcl flow/scripts/eco_route.tcl -- \
-		env ECO_MODE=shift ECO_INPUT=5_5_eco_shift ECO_OUTPUT=5_6_hold_shift $(FLOW_OPENROAD) flow/scripts/eco_hold.tcl
-	@$(FLOW_STAGE) 5_6_spef_func $(FLOW_BUILD)/5_6_hold_shift.spef $(FLOW_BUILD)/5_6_hold_shift.odb flow/scripts/extract.tcl \
-		$(FLOW_LATE) -- env EXTRACT_STAGE=5_6_hold_shift $(FLOW_OPENROAD) flow/scripts/extract.tcl
-	@$(FLOW_STAGE) 5_6_hold_func $(FLOW_BUILD)/5_6_hold_func.odb $(FLOW_BUILD)/5_6_hold_shift.spef $(FLOW_LATE) \
-		flow/scripts/eco_hold.tcl flow/scripts/eco_route.tcl -- \
+	@$(FLOW_ECO_STAGE) 5_5_eco $(FLOW_BUILD)/5_4_eco.odb $(call FLOW_SLOW_SPEF,5_route) $(FLOW_ECO) \
+		flow/scripts/eco.tcl -- $(FLOW_OPENROAD) flow/scripts/eco.tcl
+	@$(FLOW_ECO_STAGE) 5_6_spef_shift $(call FLOW_SLOW_SPEF,5_4_eco) $(FLOW_BUILD)/5_4_eco.odb $(FLOW_ECO) -- \
+		env EXTRACT_STAGE=5_4_eco $(FLOW_OPENROAD) flow/scripts/extract.tcl
+	@$(FLOW_ECO_STAGE) 5_6_hold_shift $(FLOW_BUILD)/5_6_hold_shift.odb $(call FLOW_SLOW_SPEF,5_4_eco) $(FLOW_ECO) \
+		flow/scripts/eco_hold.tcl -- \
+		env ECO_MODE=shift ECO_INPUT=5_4_eco ECO_OUTPUT=5_6_hold_shift $(FLOW_OPENROAD) flow/scripts/eco_hold.tcl
+	@$(FLOW_ECO_STAGE) 5_6_spef_func $(call FLOW_SLOW_SPEF,5_6_hold_shift) $(FLOW_BUILD)/5_6_hold_shift.odb $(FLOW_ECO) -- \
+		env EXTRACT_STAGE=5_6_hold_shift $(FLOW_OPENROAD) flow/scripts/extract.tcl
+	@$(FLOW_ECO_STAGE) 5_6_hold_func $(FLOW_BUILD)/5_6_hold_func.odb $(call FLOW_SLOW_SPEF,5_6_hold_shift) $(FLOW_ECO) \
+		flow/scripts/eco_hold.tcl -- \
 		env ECO_MODE=flow ECO_INPUT=5_6_hold_shift ECO_OUTPUT=5_6_hold_func $(FLOW_OPENROAD) flow/scripts/eco_hold.tcl
-	@$(FLOW_STAGE) 5_6_eco_antennas $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_BUILD)/5_6_hold_func.odb $(FLOW_LATE) \
-		flow/scripts/eco_antennas.tcl -- $(FLOW_OPENROAD) flow/scripts/eco_antennas.tcl
+	@$(FLOW_ECO_STAGE) 5_6_eco_antennas $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_BUILD)/5_6_hold_func.odb $(FLOW_ECO) \
+		flow/scripts/antenna_rounds.tcl flow/scripts/eco_antennas.tcl -- $(FLOW_OPENROAD) flow/scripts/eco_antennas.tcl
 
 # FINAL DATABASE
 # Database, DEF, netlists and parasitics of the routed design, and its timing in every mode.
 final: eco
-	@$(FLOW_STAGE) 6_final $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_LATE) \
+	@$(FLOW_ECO_STAGE) 6_final $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_ECO) \
 		flow/scripts/final.tcl -- $(FLOW_OPENROAD) flow/scripts/final.tcl
 	@$(FLOW_STAGE) 6_report $(FLOW_BUILD)/reports/final/summary.txt $(FLOW_BUILD)/final.spef $(FLOW_LATE) \
 		flow/scripts/report_stage.tcl flow/scripts/report_modes.tcl -- env FLOW_BUILD=$(FLOW_BUILD) tclsh flow/scripts/report_modes.tcl final

@@ -1,5 +1,8 @@
 source flow/scripts/common.tcl
 source flow/settings_route.tcl
+source flow/settings_eco.tcl
+source flow/scripts/parasitics.tcl
+source flow/scripts/eco_route.tcl
 load_stage $build/5_route.odb flow
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
@@ -7,40 +10,34 @@ set_routing_layers -signal [join $route_layers -]
 
 # Parasitics of the routed wires, extracted in a session of their own: extraction here would rewrite the
 # router's patches into wires that the router then refuses (DRT-1010).
-read_spef $build/5_route.spef
+read_corner_parasitics 5_route flow
 report_worst_slack -max
 report_worst_slack -min
-
-source flow/scripts/eco_route.tcl
-
-# The macros' Liberty allows 0.595 ns of slew at every input at the slow corner, and repair_design does not
-# hold the nets to it. Each input over 0.5 ns gets an sg13g2_buf_4 beside its pin, on the wires as timed at
-# that point (the SPEF before the edits, placement estimates after them).
-proc buffer_macro_inputs {} {
-    set buffered 0
-    foreach macro [macros] {
-        foreach iterm [$macro getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
-            if {[get_property $pin slew_max] < 0.5} continue
-            lassign [$iterm getAvgXY] found x y
-            incr ::macro_buffers
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [dbu $x] [dbu $y]] \
-                -buffer_name eco_macro_input_$::macro_buffers -net_name eco_macro_input_net_$::macro_buffers
-            lappend ::touched $net
-            incr buffered
-        }
-    }
-    puts "eco: $buffered macro inputs over 0.5 ns of slew buffered beside their pins"
-}
-set macro_buffers 0
 
 remove_fillers
 global_route -start_incremental
 set touched {}
 eco_snapshot
-buffer_macro_inputs
+
+# MACRO INPUTS
+# The macros' Liberty allows 0.595 ns of slew at every input at the slow corner, and repair_design does not
+# hold the nets to it. Each input over 0.5 ns on the extracted wires gets an sg13g2_buf_4 beside its pin.
+# Inputs that the later edits slow down are caught by the flow-mode hold stage, on its own extraction.
+set macro_buffers 0
+foreach macro [macros] {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] < 0.5} continue
+        lassign [$iterm getAvgXY] found x y
+        incr macro_buffers
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [dbu $x] [dbu $y]] \
+            -buffer_name eco_macro_input_$macro_buffers -net_name eco_macro_input_net_$macro_buffers
+        lappend touched $net
+    }
+}
+puts "eco: $macro_buffers macro inputs over 0.5 ns of slew buffered beside their pins"
 
 # CLONED GATES
 # The placer's repair cloned the in_clk mux and left the clone's test input unconnected, so in test mode
@@ -189,15 +186,15 @@ report_worst_slack -min
 
 # test_mode is held by case analysis in every mode, so repair never buffered its pad net, which reaches
 # every clock gate's test enable with a 9.4 ns slew. With the case analysis lifted, repair_design sees it.
+# The margin covers the slow extraction, which reads each net's capacitance above these estimates.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -cap_margin $eco_estimate_margin -slew_margin $eco_estimate_margin
 set_case_analysis 0 [get_ports test_mode]
 
 # The sign-off's slow extraction reads about 0.1 ns worse than these estimates, so setup is repaired with
 # that much margin.
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-buffer_macro_inputs
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

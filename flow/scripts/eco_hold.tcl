@@ -1,23 +1,25 @@
 source flow/scripts/common.tcl
 source flow/settings_route.tcl
+source flow/settings_eco.tcl
+source flow/scripts/parasitics.tcl
+source flow/scripts/eco_route.tcl
 set mode $::env(ECO_MODE)
 set input $::env(ECO_INPUT)
 load_stage $build/$input.odb $mode
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $route_layers -]
-source flow/scripts/eco_route.tcl
 
-# Hold on the routed wires of the ECO database, extracted in a session of their own. The repairs on
-# placement estimates left up to 0.23 ns in func, at a clock gate whose output the router took round the
-# crowded input macro channel, and 0.36 ns in shift at the input FIFO.
-read_spef $build/$input.spef
+# Hold on the routed wires of the database before, extracted in a session of their own, each corner from its
+# own SPEF as the sign-off times it. The nominal SPEF left func at -0.027 ns at the fast corner and
+# -0.004 ns at the slow one.
+read_corner_parasitics $input $mode
 if {$mode eq "flow"} {
     # Both corners in one session time the forwarded clock wrongly, as at the clock tree stage.
     set_false_path -hold -to [get_ports {out_symbol[*] out_seg_sync out_field_sync out_valid}]
 }
 report_worst_slack -max
-report_worst_slack -min
+report_corner_hold $mode "extracted"
 
 remove_fillers
 global_route -start_incremental
@@ -74,13 +76,21 @@ if {$mode eq "flow"} {
         }
     }
     puts "eco: $removed far macro pin diodes taken out, $resized macro input drivers made sg13g2_buf_8"
+
+    # CAPACITANCE AND SLEW
+    # Checked on the slow extraction itself. The margin covers the antenna diodes and reroutes that follow.
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    repair_design -cap_margin $eco_extracted_margin -slew_margin $eco_extracted_margin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 # HOLD
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+report_corner_hold $mode "repaired"
+mend_hold $mode $eco_hold_margin
 detailed_placement
 report_worst_slack -max
-report_worst_slack -min
+report_corner_hold $mode "mended"
 
 # ROUTING
 eco_route $touched hold_$mode

@@ -46,3 +46,64 @@ proc eco_route {touched report_name} {
         -verbose 1
     check_antennas -report_file $reports/antennas_$report_name.rpt
 }
+
+# Worst hold slack of the mode at each of its corners, in ns.
+proc report_corner_hold {mode label} {
+    foreach corner [mode_corners $mode] {
+        set worst [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -endpoint_path_count 1 \
+            -sort_by_slack]
+        set slack [expr {[llength $worst] ? [format %.4f [expr {[[lindex $worst 0] slack] * 1e9}]] : "none"}]
+        puts "eco: $label, worst hold slack at $corner $slack ns"
+    }
+}
+
+# repair_timing -hold can stop short of its margin (RSZ-0064). Each endpoint still under the margin at any
+# corner gets a delay cell beside its pin, the smallest in eco_delay_cells that brings it to the margin. A
+# larger cell is tried only while the pin keeps positive setup slack, and an endpoint that no cell brings to
+# the margin is listed, as is a port.
+proc mend_hold {mode margin} {
+    set pins {}
+    foreach corner [mode_corners $mode] {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+            lappend pins [$path pin]
+        }
+    }
+    set mended 0
+    set short 0
+    foreach pin [lsort -unique $pins] {
+        set hold [get_property $pin slack_min]
+        if {$hold >= $margin} continue
+        set name [get_full_name $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            incr short
+            puts [format "eco: port %s hold %.4f ns, not mended" $name $hold]
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr ::hold_cells
+        insert_buffer -buffer_cell [lindex $::eco_delay_cells 0] -load_pins $pin -location [list [dbu $x] [dbu $y]] \
+            -buffer_name eco_hold_$::hold_cells -net_name eco_hold_net_$::hold_cells
+        set net [get_nets -of_objects $pin]
+        set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        set kept [lindex $::eco_delay_cells 0]
+        foreach master [lrange $::eco_delay_cells 1 end] {
+            if {[get_property $pin slack_min] >= $margin} break
+            replace_cell $cell $master
+            set setup [get_property $pin slack_max]
+            if {[string is double -strict $setup] && $setup < 0} {
+                replace_cell $cell $kept
+                break
+            }
+            set kept $master
+        }
+        set after [get_property $pin slack_min]
+        if {$after < $margin} { incr short }
+        incr mended
+        puts [format "eco: %s hold %.4f to %.4f ns through %s, setup slack %s ns" $name $hold $after $kept \
+            [get_property $pin slack_max]]
+    }
+    puts "eco: $mended endpoints given a delay cell, $short of them still under $margin ns"
+}
+set hold_cells 0
