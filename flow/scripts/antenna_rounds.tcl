@@ -3,6 +3,7 @@
 # left. Each round reroutes only the nets that it touched.
 proc antenna_rounds {name} {
     set reports $::build/reports/5_route
+    file mkdir $reports
     set round 0
     while {[check_antennas -report_file $reports/antennas_${name}_$round.rpt] && $round < 3} {
         remove_fillers

@@ -42,6 +42,7 @@ proc eco_route {touched report_name} {
     global_connect
 
     set reports $::build/reports/5_route
+    file mkdir $reports
     detailed_route -output_drc $reports/drc_$report_name.rpt -droute_end_iter $::detail_route_iterations -or_seed 1 \
         -verbose 1
     check_antennas -report_file $reports/antennas_$report_name.rpt
