@@ -122,7 +122,7 @@ eco: route
 final: eco
 	@$(FLOW_ECO_STAGE) 6_final $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/5_6_eco_antennas.odb $(FLOW_ECO) \
 		flow/scripts/final.tcl -- $(FLOW_OPENROAD) flow/scripts/final.tcl
-	@$(FLOW_STAGE) 6_report $(FLOW_BUILD)/reports/final/summary.txt $(FLOW_BUILD)/final.spef $(FLOW_LATE) \
+	@$(FLOW_ECO_STAGE) 6_report $(FLOW_BUILD)/reports/final/summary.txt $(FLOW_BUILD)/final.spef $(FLOW_ECO) \
 		flow/scripts/report_stage.tcl flow/scripts/report_modes.tcl -- env FLOW_BUILD=$(FLOW_BUILD) tclsh flow/scripts/report_modes.tcl final
 	@grep -E '^(func|flow) +slow' $(FLOW_BUILD)/reports/final/summary.txt
 	@$(FLOW_STAGE) 6_image $(FLOW_BUILD)/reports/final/layout.png $(FLOW_BUILD)/final.odb flow/scripts/image.tcl -- \

@@ -7,9 +7,11 @@ load_stage $build/$stage.odb $mode 0
 
 # Placed stages estimate wires from placement; the routed database is read with its extracted parasitics.
 if {$stage eq "final"} {
+    source flow/settings_eco.tcl
+    source flow/scripts/parasitics.tcl
     set_propagated_clock [all_clocks]
-    read_spef $build/final.spef
-    set parasitics "extracted parasitics"
+    read_corner_parasitics final $mode
+    set parasitics "each corner's extracted parasitics"
 } elseif {$stage eq "3_place"} {
     estimate_parasitics -placement
     set parasitics "ideal clocks, estimated parasitics"
