@@ -81,7 +81,7 @@
    "+test=bist_traffic",
    "+test=bist_idle",
    "+test=errors",
-   "+test=saturation"
+   "+test=pre_echo"
   ],
   "timescale": "1ns/1ps"
  },

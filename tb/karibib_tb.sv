@@ -16,6 +16,7 @@ module karibib_tb;
   localparam int  BIST_CYCLES    = 5128;
   localparam int  BIST_SLACK     = 6;        // edges
   localparam int  ID_VALUE       = 16'h4b45;
+  localparam real RELEASE_PHASE_NS = 40.0;
 
   // PADS
   logic [9:0] in_sample = '0;
@@ -115,6 +116,8 @@ module karibib_tb;
   int  valid_outputs = 0;
   int  valid_outputs_epoch = 0;
   int  clamped_outputs = 0;
+  int  clamped_outputs_epoch = 0;
+  int  epoch_origin[$];
   int  reads_checked = 0;
   int  latency_count = 0;
   int  latency_by_delay[int];
@@ -123,6 +126,10 @@ module karibib_tb;
   int  out_gap_start = -1;
   bit  bist_passed = 0;
   bit  ever_locked = 0;
+  bit  model_was_locked = 0;
+  int  lock_losses = 0;
+  int  lock_loss_edge = 0;
+  int  valid_after_loss = 0;
   int  reset_count = 0;
 
   // FAILURE
@@ -152,6 +159,7 @@ module karibib_tb;
   // CLOCKS
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("release_phase_ns=%f", release_phase_ns));
     #1.37;
     forever #(clk_period / 2.0) clk = ~clk;
   end
@@ -160,7 +168,12 @@ module karibib_tb;
     #5.0;
     if (plan.in_clk_cycles > 0) in_period = plan.in_clk_cycles * clk_period;
     #13.1;
-    forever #(in_period / 2.0) in_clk = ~in_clk;
+    forever begin
+      if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to)
+        #(plan.slow_cycles * clk_period / 2.0) in_clk = ~in_clk;
+      else
+        #(in_period / 2.0) in_clk = ~in_clk;
+    end
   end
 
   // INPUT SIDE
@@ -231,6 +244,13 @@ module karibib_tb;
       apply_effects(edge_number);
       model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
       if (model.locked) ever_locked = 1;
+      if (model_was_locked && !model.locked) begin
+        lock_losses++;
+        lock_loss_edge = edge_number;
+      end
+      check_lock_time();
+      model_was_locked = model.locked;
+      note_relocation_events();
       if (model.ambiguity.size() > 0) begin
         fail($sformatf("the stimulus reached a case the specification leaves open: %s", model.ambiguity[0]));
         model.ambiguity.delete();
@@ -238,6 +258,48 @@ module karibib_tb;
       check_reads(0);
     end
     check_lock(edge_number - 8);
+  endfunction
+
+  // LOCK TIME
+  // The model's lock is held to the fourth segment sync of the stream, and the lock pad
+  // and STATUS reads are held to the model, so the chip's lock is held to it as well.
+  bit  lock_seen_epoch = 0;
+
+  function automatic void check_lock_time();
+    int deadline;
+    if (stream == null || !stream.lock_by_fourth || lock_seen_epoch) return;
+    deadline = stream.sync_position + 3 * SEGMENT + 3;
+    if (model.locked) begin
+      lock_seen_epoch = 1;
+      $display("entry %0d: segment lock, fourth sync decided at entry %0d", model.now(), deadline);
+    end else if (model.now() == deadline) begin
+      lock_seen_epoch = 1;
+      fail($sformatf("no segment lock by the fourth segment sync (entry %0d)", deadline));
+    end
+  endfunction
+
+  // relocation events of the model, printed for the run log
+  int  moves_seen = 0;
+  int  restores_seen = 0;
+  int  dones_seen = 0;
+  int  adapted_moves = 0;
+  int  adapted_restores = 0;
+
+  function automatic void note_relocation_events();
+    if (model.moves != moves_seen) begin
+      moves_seen = model.moves;
+      if (model.adapt) adapted_moves++;
+      $display("entry %0d: move, D %0d, ADAPT %0d", model.now(), model.read_delay, model.adapt);
+    end
+    if (model.relocations_restored != restores_seen) begin
+      restores_seen = model.relocations_restored;
+      if (model.adapt) adapted_restores++;
+      $display("entry %0d: restored, D %0d, ADAPT %0d", model.now(), model.read_delay, model.adapt);
+    end
+    if (model.relocations_done != dones_seen) begin
+      dones_seen = model.relocations_done;
+      $display("entry %0d: relocation done, D %0d", model.now(), model.read_delay);
+    end
   endfunction
 
   function automatic void check_lock(int edge_number);
@@ -295,7 +357,11 @@ module karibib_tb;
     if (expected[10]) begin
       valid_outputs++;
       valid_outputs_epoch++;
-      if (out_symbol == 8'h7f || out_symbol == 8'h80) clamped_outputs++;
+      if (lock_losses > 0 && edge_number > lock_loss_edge + 1100) valid_after_loss++;
+      if (out_symbol == 8'h7f || out_symbol == 8'h80) begin
+        clamped_outputs++;
+        clamped_outputs_epoch++;
+      end
     end
     note_output_gap(edge_number);
   endfunction
@@ -324,6 +390,7 @@ module karibib_tb;
 
   // SPI
   int frame_first_edge, frame_sample_edge, frame_end_edge;
+  bit frame_resets_datapath = 0;
 
   task automatic spi_frame(input int bits, input logic [31:0] word, output logic [31:0] miso_word);
     miso_word = '0;
@@ -336,6 +403,8 @@ module karibib_tb;
       if (k < 32) miso_word[31 - k] = spi_miso;
       if (k == 7) frame_first_edge = edge_count;
       if (k == 31) frame_end_edge = edge_count;
+      // the pads may leave a soft reset's outputs before the frame task returns
+      if (k == 31 && frame_resets_datapath) out_ignore_until = edge_count + OUT_SETTLE;
       #(SCLK_HALF_NS);
       spi_sclk = 1'b0;
       if (k == 16) frame_sample_edge = edge_count;
@@ -383,11 +452,29 @@ module karibib_tb;
     return edge_number - origin;
   endfunction
 
+  // The in_clk side leaves a soft reset through its own synchronizer, so the edge that
+  // captures index 0 shifts by one with the phase of the frame. The frame that clears
+  // SOFT_RESET is therefore started so that its 32nd rising edge comes RELEASE_PHASE_NS
+  // after an in_clk edge, which leaves the release well clear of both neighbouring edges.
+  real release_phase_ns = RELEASE_PHASE_NS;
+
+  task automatic align_release();
+    real frame_to_edge = 150.0 + 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
+    real wait_ns;
+    @(posedge in_clk);
+    wait_ns = release_phase_ns - frame_to_edge;
+    while (wait_ns < 0.0) wait_ns += in_period;
+    #(wait_ns);
+  endtask
+
   task automatic spi_write(int address, int data, int bits = 32);
     logic [31:0] miso_word;
     bit started_in_reset = !rst_n;
     int resets_before = reset_count;
+    frame_resets_datapath = address == 8'h01 && bits >= 32 && data[0] && !soft_reset_bit && rst_n;
+    if (address == 8'h01 && bits >= 32 && !data[0] && soft_reset_bit && rst_n) align_release();
     spi_frame(bits, {1'b0, address[6:0], 8'h00, data[15:0]}, miso_word);
+    frame_resets_datapath = 0;
     if (miso_word !== 32'h0 && !started_in_reset) fail($sformatf("spi_miso 0x%08h during a write frame", miso_word));
     if (bits < 32) return;
     if (started_in_reset || !rst_n || resets_before != reset_count) return;
@@ -532,6 +619,7 @@ module karibib_tb;
     apply_effects(1 << 30);
     check_reads(1);
     model.reset_datapath();
+    model_was_locked = 0;
     datapath_active = 0;
     datapath_held = 1;
     epoch_id++;
@@ -544,9 +632,13 @@ module karibib_tb;
     origin = first_edge;
     new_stream(first_edge);
     model.reset_datapath();
+    model_was_locked = 0;
+    lock_seen_epoch = 0;
     datapath_active = 1;
     epoch_id++;
     valid_outputs_epoch = 0;
+    clamped_outputs_epoch = 0;
+    epoch_origin.push_back(first_edge);
     out_ignore_until = first_edge - 2;
     lock_ignore_until = first_edge + 2;
   endfunction
@@ -575,6 +667,7 @@ module karibib_tb;
     effect_address.delete();
     effect_data.delete();
     model.reset_all();
+    model_was_locked = 0;
     reset_shadow();
     bist_reset();
     datapath_active = 0;
@@ -688,6 +781,12 @@ module karibib_tb;
       ACT_BIST_WAIT: wait_bist();
       ACT_CS_ABORT: spi_write(action.address, action.data, 20);
       ACT_REGISTER_MAP: register_map();
+      ACT_EXPECT: begin
+        read_check(action.address);
+        if ((last_read & action.mask) != (action.data & action.mask))
+          fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h under mask 0x%04h", action.note,
+                         action.address, last_read, action.data & action.mask, action.mask));
+      end
       default: ;
     endcase
   endtask
@@ -801,16 +900,24 @@ module karibib_tb;
         if (valid_outputs != 0 || ever_locked) fail("idle run locked or produced valid outputs");
       end
       "throughput": begin
-        int from = origin + 3900, to = origin + 4400, count = 0;
+        int from = epoch_origin[0] + 3900, to = epoch_origin[0] + 4400, count = 0;
         for (int e = from + 1; e <= to; e++) count += out_valid_at[e % HISTORY];
         rate = count * 1000.0 / (out_edge_time[to % HISTORY] - out_edge_time[from % HISTORY]);
         $display("FIGURE throughput_msps %.3f", rate);
         if (count != to - from) fail($sformatf("%0d of %0d symbols valid in the throughput window", count, to - from));
+        if (valid_outputs_epoch < 500) fail($sformatf("only %0d valid outputs at the coefficient limits", valid_outputs_epoch));
+        if (clamped_outputs_epoch == 0 || clamped_outputs_epoch == valid_outputs_epoch)
+          fail($sformatf("%0d of %0d valid outputs at the symbol limits", clamped_outputs_epoch, valid_outputs_epoch));
+      end
+      "pre_echo": begin
+        if (model.profiles_done < 3) fail($sformatf("only %0d channel profiles", model.profiles_done));
       end
       "errors": begin
-        if (!ever_locked || model.locked) fail("the loss of signal did not lose lock");
-        for (int e = edge_count - 100; e <= edge_count - 2; e++)
+        if (lock_losses != 1) fail($sformatf("the loss of signal lost lock %0d times", lock_losses));
+        for (int e = lock_loss_edge + 1000; e <= lock_loss_edge + 1100; e++)
           if (out_valid_at[e % HISTORY]) fail("outputs still valid after lock was lost");
+        if (!model.locked || valid_after_loss < 200)
+          fail($sformatf("%0d valid outputs after the signal returned", valid_after_loss));
       end
       "resets", "bist_idle", "bist_traffic": begin
         if (valid_outputs_epoch < 200) fail($sformatf("only %0d valid outputs after the last reset", valid_outputs_epoch));
@@ -823,16 +930,13 @@ module karibib_tb;
             fail($sformatf("fewer than two latency measurements at D = %0d", delays[k]));
       end
       "relocation": begin
-        if (model.auto_relocations < 1 || model.relocations_done < 4 || model.relocations_restored < 1 ||
-            model.requests_refused < 1 || model.restores_differing < 1)
+        if (model.auto_relocations < 1 || model.relocations_done < 3 || model.relocations_restored < 2 ||
+            model.requests_refused < 1 || model.restores_differing < 2)
           fail($sformatf("relocations: %0d automatic, %0d done, %0d restored (%0d of an adapted set), %0d refused",
                          model.auto_relocations, model.relocations_done, model.relocations_restored,
                          model.restores_differing, model.requests_refused));
-      end
-      "saturation": begin
-        if (valid_outputs < 500) fail($sformatf("only %0d valid outputs", valid_outputs));
-        if (clamped_outputs == 0 || clamped_outputs == valid_outputs)
-          fail($sformatf("%0d of %0d valid outputs at the symbol limits", clamped_outputs, valid_outputs));
+        if (adapted_moves < 4 || adapted_restores < 1)
+          fail($sformatf("%0d moves and %0d restores with LMS on", adapted_moves, adapted_restores));
       end
       default: ;
     endcase

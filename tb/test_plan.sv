@@ -15,19 +15,44 @@ package test_plan_pkg;
     ACT_BIST_WAIT,      // poll until BIST is done and check the result
     ACT_CS_ABORT,       // a write frame cut short by spi_cs_n
     ACT_REGISTER_MAP,   // the register map checks of the spi run
+    ACT_EXPECT,         // SPI read held to a value that the specification fixes
     ACT_END
   } action_kind_t;
 
   localparam int START_DELAY   = 1000;   // D after reset
   localparam int SPI_WRITE_ENTRIES = 73; // entries from the start of a write frame to its effect
+  localparam int THROUGHPUT_END    = 4450;
+
+  // pre_echo run: a pre-echo stronger than the main path, beyond the feedback taps
+  localparam int PRE_ECHO_START    = 2900;
+  localparam int PRE_ECHO_LAG      = -150;
+  localparam int PRE_ECHO_CHECKS[3] = '{5100, 6750, 8400};   // after the profiles of the fields at 3408, 5072, 6736
 
   // relocation run: entries where its steps start
   localparam int REL_ADAPT_OFF     = 3900;   // entry where the ADAPT write takes effect
   localparam int REL_AFTER_RESTORE = 13100;
   localparam int REL_SECOND        = 15500;
   localparam int REL_THIRD         = 18800;
-  localparam int REL_FOURTH        = 22100;
-  localparam int REL_END           = 25900;
+  localparam int REL_FOURTH        = 22000;
+  localparam int REL_END           = 30600;
+
+  // SPI requests made with LMS on, the read delay D at each, and the entries before
+  // each during which the centre entries must be invalid as well
+  localparam int REL_ADAPTED[4]       = '{REL_AFTER_RESTORE + 300, REL_SECOND + 450, REL_THIRD + 450, REL_FOURTH};
+  localparam int REL_ADAPTED_DELAY[4] = '{1000, 1100, 1300, 916};
+  localparam int REL_ADAPTED_LEAD[4]  = '{150, 0, 0, 0};
+
+  // The last of them fails and moves back at this entry, from D 1300 to 916.
+  localparam int REL_RESTORE       = 29473;
+
+  // errors run: LMS adapts until ADAPT goes off, the signal stops, lock is lost eight
+  // segments later, and the signal returns
+  localparam int ERR_ADAPT_OFF     = 3360;             // entry where the ADAPT write takes effect
+  localparam int ERR_SIGNAL_OFF    = 3400;
+  localparam int ERR_LOCK_LOST     = 80 + 11 * 832;    // eighth missed segment sync
+  localparam int ERR_SIGNAL_BACK   = 9400;
+  localparam int ERR_RELOCK        = 80 + 15 * 832;    // fourth sync after the return
+  localparam int ERR_END           = ERR_RELOCK + 1300;
 
   class plan_action;
     int epoch;
@@ -35,11 +60,17 @@ package test_plan_pkg;
     action_kind_t kind;
     int address;
     int data;
+    int mask;
+    string note;
   endclass
 
   class test_plan;
     string name;
     int    in_clk_cycles;      // in_clk period in clk cycles, 0 for 92.9 ns
+    int    slow_epoch;         // a window of positions in one epoch with a longer in_clk period
+    int    slow_from;
+    int    slow_to;
+    int    slow_cycles;
     int    end_position;       // position in the last epoch where the run ends
     int    epochs;
     plan_action actions[$];
@@ -47,17 +78,24 @@ package test_plan_pkg;
     function new(string test_name);
       name = test_name;
       in_clk_cycles = 0;
+      slow_epoch = -1;
+      slow_from = 0;
+      slow_to = 0;
+      slow_cycles = 0;
       epochs = 1;
       build_actions();
     endfunction
 
-    function void add(int epoch, int position, action_kind_t kind, int address = 0, int data = 0);
+    function void add(int epoch, int position, action_kind_t kind, int address = 0, int data = 0,
+                      int mask = 16'hffff, string note = "");
       plan_action item = new;
       item.epoch = epoch;
       item.position = position;
       item.kind = kind;
       item.address = address;
       item.data = data;
+      item.mask = mask;
+      item.note = note;
       // keep the list in epoch and position order, equal keys in insertion order
       for (int k = actions.size(); k >= 0; k--) begin
         if (k == 0 || actions[k - 1].epoch < epoch ||
@@ -69,6 +107,15 @@ package test_plan_pkg;
       if (epoch + 1 > epochs) epochs = epoch + 1;
     endfunction
 
+    // The tracker must lock on the fourth segment sync of a stream.
+    function void expect_lock(int epoch, int first_sync);
+      expect_bits(epoch, first_sync + 3 * SEGMENT + 12, 8'h0c, 16'h0001, 16'h0001, "SEG_LOCK by the fourth segment sync");
+    endfunction
+
+    function void expect_bits(int epoch, int position, int address, int mask, int value, string note);
+      add(epoch, position, ACT_EXPECT, address, value, mask, note);
+    endfunction
+
     // STREAMS
 
     // No stream has a gap where the equalizer starts, because the first entry it
@@ -77,11 +124,13 @@ package test_plan_pkg;
       vsb_stream stream = new(seed + 101 * epoch);
       stream.noise_sigma = 4 * 1024;
       case (name)
-        "full_load", "throughput", "saturation": begin
+        "full_load", "throughput": begin
           stream.add_phase(-100000, '{0, -12, 20, 60}, '{15565, 1966, 2458, 1229});
+          if (name == "full_load") without_repair(stream);
         end
         "partial_load": begin
           stream.add_phase(-100000, '{0}, '{16384});
+          without_repair(stream);
         end
         "idle", "spi", "bist_idle": begin
           stream.with_sync = 0;
@@ -99,12 +148,25 @@ package test_plan_pkg;
             stream.add_phase(-100000, '{0, 15}, '{13107, 3277});
           end else begin
             stream.add_phase(-100000, '{0, 15}, '{15565, 2458});
-            stream.add_phase(2700, '{}, '{});
+            stream.add_gap(ERR_ADAPT_OFF - START_DELAY - 32 - 60, 120, 1);
+            // The samples read last before the loss are invalid, so that the FFE history
+            // holds zeros whether or not the entry that loses lock is served.
+            stream.add_gap(ERR_LOCK_LOST - START_DELAY - 120, 150, 0);
+            stream.add_phase(ERR_SIGNAL_OFF, '{}, '{});
+            stream.add_phase(ERR_SIGNAL_BACK, '{0, 15}, '{15565, 2458});
+            stream.repair_windows.push_back((ERR_RELOCK - stream.sync_position) / SEGMENT - 3);
           end
         end
         "resets", "bist_traffic": begin
           stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
           add_signature_gaps(stream, 2, '{100, 250, 400, 550});
+          if (name == "resets") without_repair(stream);
+        end
+        "pre_echo": begin
+          stream.candidate_threshold = 16'h0280;
+          stream.field_period = 1;
+          stream.add_phase(-100000, '{0}, '{11469});
+          stream.add_phase(PRE_ECHO_START, '{0, PRE_ECHO_LAG}, '{8192, 11469});
         end
         "latency": begin
           stream.sync_position = 150;
@@ -127,16 +189,44 @@ package test_plan_pkg;
           // Fields every second segment keep the restore, nine segments after
           // its move, off the correlation of a field sync.
           stream.field_period = 2;
+          without_repair(stream);
           stream.add_phase(-100000, '{0}, '{11469});
           stream.add_phase(3000, '{0, -24}, '{8192, 11469});
           stream.add_phase(REL_AFTER_RESTORE, '{0, -100, -300}, '{8192, 7373, 7373});
           stream.add_phase(REL_THIRD, '{-300, 84}, '{9830, 7373});
+          // With LMS on, the symbols that may see a coefficient save have invalid centre
+          // entries, so that the updates they skip do not depend on the copy's cycles.
+          foreach (REL_ADAPTED[k])
+            add_save_gap(stream, REL_ADAPTED[k], REL_ADAPTED_DELAY[k], REL_ADAPTED_LEAD[k]);
+          add_restore_gap(stream, REL_RESTORE, 1300, 916);
         end
         default: begin
           stream.add_phase(-100000, '{0}, '{16384});
         end
       endcase
       return stream;
+    endfunction
+
+    // invalid centre entries for every symbol from lead entries before the write
+    // frame of an SPI request to the end of the widest save window after it
+    function void add_save_gap(vsb_stream stream, int request, int delay, int lead);
+      int first_centre = request - lead + SPI_WRITE_ENTRIES - 8 - delay - 34 - 20;
+      int last_centre = request + SPI_WRITE_ENTRIES + 8 + 90 - delay - 32 + 20;
+      stream.add_gap(first_centre, last_centre - first_centre + 1, 1);
+    endfunction
+
+    // The data before the fourth sync are left as drawn, and the tracker must lock on it.
+    function void without_repair(vsb_stream stream);
+      stream.repair_windows.delete();
+      stream.lock_by_fourth = 1;
+    endfunction
+
+    // A restore moves back on symbol restore and may overlap the updates of the symbols
+    // from three before it to 88 after it. Their centre flags follow the FFE history,
+    // so they come from the entries read 32 symbols earlier, on both sides of the move.
+    function void add_restore_gap(vsb_stream stream, int restore, int delay_before, int delay_after);
+      stream.add_gap(restore - 40 - delay_before, 43, 1);
+      stream.add_gap(restore - 3 - delay_after, 66, 1);
     endfunction
 
     // gaps of 1 to 5 entries in the data part of a segment, as a latency signature
@@ -169,17 +259,37 @@ package test_plan_pkg;
         "throughput": begin
           in_clk_cycles = 11;
           add(0, 3000, ACT_STATUS);
-          end_position = 4450;
+          // After the throughput window, the largest LMS step (STEP = 0) drives the
+          // coefficients of one FFE and one DFE lane into their limits. No other lane
+          // is on, so a clamped coefficient still moves the outputs.
+          add(0, THROUGHPUT_END, ACT_SOFT_RESET);
+          add(0, THROUGHPUT_END, ACT_WRITE, 8'h02, 16'h0000);
+          add(0, THROUGHPUT_END, ACT_WRITE, 8'h03, 16'h0008);
+          add(0, THROUGHPUT_END, ACT_WRITE, 8'h04, 16'h0080);
+          add(0, THROUGHPUT_END, ACT_WRITE, 8'h05, 16'h0000);
+          add(0, THROUGHPUT_END, ACT_SOFT_RELEASE);
+          add(1, 3950, ACT_STATUS);
+          end_position = 4460;
         end
         "errors": begin
           add(0, 1700, ACT_STATUS);
           add(0, 2600, ACT_SOFT_RESET);
           add(0, 2700, ACT_SOFT_RELEASE);
-          add(1, 3300, ACT_STATUS);
-          add(1, 9500, ACT_STATUS);
-          end_position = 10350;
+          add(1, ERR_ADAPT_OFF - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);
+          add(1, ERR_SIGNAL_OFF, ACT_STATUS);
+          add(1, ERR_SIGNAL_BACK + 100, ACT_STATUS);
+          add(1, ERR_END - 500, ACT_STATUS);
+          // In_clk slows down around the loss of lock, so that the centre-tap write
+          // after it falls between two symbols and must clock the lanes by itself.
+          slow_epoch = 1;
+          if ($test$plusargs("no_slow")) slow_epoch = -1;
+          slow_from = ERR_LOCK_LOST - 200;
+          slow_to = ERR_LOCK_LOST + 200;
+          slow_cycles = 24;
+          end_position = ERR_END;
         end
         "resets": begin
+          for (int epoch = 0; epoch < 3; epoch++) expect_lock(epoch, 80);
           add(0, 3000, ACT_RESET);
           add(1, -8, ACT_READ, 8'h00);
           add(1, -8, ACT_WRITE, 8'h09, 16'h0345);
@@ -191,16 +301,18 @@ package test_plan_pkg;
           add(2, 3500, ACT_STATUS);
           end_position = 4100;
         end
-        "saturation": begin
-          // The largest LMS step (STEP = 0) drives the coefficients of one FFE and one
-          // DFE lane into their limits. No other lane is on, so a clamped coefficient
-          // still moves the outputs.
-          add(0, 0, ACT_WRITE, 8'h02, 16'h0000);
-          add(0, 0, ACT_WRITE, 8'h03, 16'h0008);
-          add(0, 0, ACT_WRITE, 8'h04, 16'h0080);
-          add(0, 0, ACT_WRITE, 8'h05, 16'h0000);
-          add(0, 3950, ACT_STATUS);
-          end_position = 4460;
+        "pre_echo": begin
+          // Every flagged profile names a lag beyond the feedback taps, so none may
+          // request a move, and D stays at its reset value.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
+          foreach (PRE_ECHO_CHECKS[k]) begin
+            expect_bits(0, PRE_ECHO_CHECKS[k], 8'h0c, 16'h0018, 16'h0008, "pre-echo flagged, no relocation");
+            expect_bits(0, PRE_ECHO_CHECKS[k], 8'h0d, 16'h03ff, PRE_ECHO_LAG & 16'h03ff, "peak lag");
+            expect_bits(0, PRE_ECHO_CHECKS[k], 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          end
+          end_position = PRE_ECHO_CHECKS[2] + 200;
         end
         "spi": begin
           add(0, 0, ACT_REGISTER_MAP);
@@ -239,13 +351,13 @@ package test_plan_pkg;
           end_position = 8800;
         end
         "relocation": begin
-          // LMS adapts until shortly before the first relocation request and stays off
-          // from then on, since a relocation holds it only while the copies run and those
-          // take a fixed number of cycles, not of entries. The restore of the first
-          // relocation so writes back an adapted set that differs from the centre-tap
-          // setting.
+          // LMS adapts until shortly before the automatic request, whose save may fall
+          // anywhere in a window of about 1,000 entries, and is on again for the SPI
+          // requests. Their saves and the last restore hold LMS for a number of cycles,
+          // not of entries, so the symbols they may meet have invalid centre entries.
           add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
           add(0, 0, ACT_WRITE, 8'h01, 16'h000e);             // automatic relocation on
+          expect_lock(0, 150);
           add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
           add(0, REL_ADAPT_OFF - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);   // ADAPT off
           add(0, 3300, ACT_STATUS);
@@ -255,15 +367,17 @@ package test_plan_pkg;
           add(0, 8000, ACT_STATUS);
           add(0, 8500, ACT_WRITE, 8'h0a, -50 & 16'h3ff);      // refused while one runs
           add(0, 8700, ACT_STATUS);
-          add(0, REL_AFTER_RESTORE, ACT_STATUS);
           add(0, REL_AFTER_RESTORE, ACT_WRITE, 8'h09, 16'hffff);
-          add(0, REL_AFTER_RESTORE + 300, ACT_WRITE, 8'h0a, -100 & 16'h3ff);
+          add(0, REL_ADAPTED[0] - REL_ADAPTED_LEAD[0], ACT_WRITE, 8'h01, 16'h0006);   // ADAPT on
+          add(0, REL_ADAPTED[0], ACT_WRITE, 8'h0a, -100 & 16'h3ff);
+          add(0, REL_ADAPTED[0], ACT_STATUS);
           add(0, REL_SECOND, ACT_STATUS);
-          add(0, REL_SECOND, ACT_WRITE, 8'h0a, -200 & 16'h3ff);
+          add(0, REL_ADAPTED[1], ACT_WRITE, 8'h0a, -200 & 16'h3ff);
           add(0, REL_THIRD, ACT_STATUS);
-          add(0, REL_THIRD, ACT_WRITE, 8'h0a, 384);
-          add(0, REL_FOURTH, ACT_STATUS);
-          add(0, REL_FOURTH, ACT_WRITE, 8'h0a, -384 & 16'h3ff);
+          add(0, REL_ADAPTED[2], ACT_WRITE, 8'h0a, 384);
+          add(0, REL_ADAPTED[3], ACT_WRITE, 8'h0a, -384 & 16'h3ff);
+          add(0, REL_ADAPTED[3], ACT_WRITE, 8'h09, 16'h0000);      // the last one restores
+          add(0, REL_ADAPTED[3], ACT_STATUS);
           add(0, REL_END - 500, ACT_STATUS);
           end_position = REL_END;
         end

@@ -23,7 +23,8 @@ package vsb_stream_pkg;
     int  first_field;         // segment number of the first field sync
     bit  with_sync;
     int  noise_sigma;         // noise in 1/1024 of a sample LSB
-    int  repair_segments;     // segments from the first sync on that are repaired
+    int  repair_windows[$];   // segment numbers where a repaired run of LOCK_SYNCS segments begins
+    bit  lock_by_fourth;      // the tracker must lock on the fourth sync (no repair at the start)
     int  candidate_threshold; // SYNC_THRESHOLD of the run
     int  quiet_end;           // positions before it are invalid zeros
 
@@ -66,7 +67,8 @@ package vsb_stream_pkg;
       first_field = LOCK_SYNCS;
       with_sync = 1;
       noise_sigma = 0;
-      repair_segments = LOCK_SYNCS;
+      repair_windows = '{0};
+      lock_by_fourth = 0;
       quiet_end = 40;
       phase_count = 0;
       gap_count = 0;
@@ -231,15 +233,21 @@ package vsb_stream_pkg;
     endfunction
 
     function void repair();
+      foreach (repair_windows[w]) repair_window(sync_position + repair_windows[w] * SEGMENT);
+    endfunction
+
+    function void repair_window(int first_sync);
       int reach = max_delay();
       int sync_floor = candidate_threshold + SYNC_MARGIN;
-      int last_position = sync_position + (repair_segments - 1) * SEGMENT + 3;
+      int first_position = first_sync - SEGMENT;
+      int last_position = first_sync + (LOCK_SYNCS - 1) * SEGMENT + 3;
+      if (first_position < first) first_position = first;
       for (int pass = 0; pass < 400; pass++) begin
         bit changed = 0;
 
         // weak syncs: redraw the data that reach them through the echoes
-        for (int segment = 0; segment < repair_segments; segment++) begin
-          int sync = sync_position + segment * SEGMENT;
+        for (int segment = 0; segment < LOCK_SYNCS; segment++) begin
+          int sync = first_sync + segment * SEGMENT;
           if (s_at(sync) < sync_floor) begin
             int phase = phase_at(sync);
             for (int k = 0; k < path_count[phase]; k++) begin
@@ -254,19 +262,25 @@ package vsb_stream_pkg;
           end
         end
 
-        // data near the candidate threshold
-        for (int position = first; position <= last_position; position++) begin
+        // data near the candidate threshold; a field sync's own PN511 stretch is left as it is
+        for (int position = first_position; position <= last_position; position++) begin
           if (!is_sync_start(position) && s_at(position) >= candidate_threshold - REPAIR_MARGIN) begin
             int phase = phase_at(position);
+            bit redrawn = 0;
             for (int path = 0; path < path_count[phase]; path++) begin
               for (int k = 0; k < 4; k++) begin
                 int at = position + k - path_delay[phase][path] - first + span;
-                if (kind[at] == 0) level[at] = random_level(repair_state);
+                if (kind[at] == 0) begin
+                  level[at] = random_level(repair_state);
+                  redrawn = 1;
+                end
               end
             end
-            for (int p = position - 2 * reach - 1; p <= position + 4 + 2 * reach; p++) compute(p);
-            changed = 1;
-            repairs++;
+            if (redrawn) begin
+              for (int p = position - 2 * reach - 1; p <= position + 4 + 2 * reach; p++) compute(p);
+              changed = 1;
+              repairs++;
+            end
           end
         end
         if (!changed) return;
