@@ -910,7 +910,7 @@ module karibib_tb;
           fail($sformatf("%0d of %0d valid outputs at the symbol limits", clamped_outputs_epoch, valid_outputs_epoch));
       end
       "pre_echo": begin
-        if (model.profiles_done < 3) fail($sformatf("only %0d channel profiles", model.profiles_done));
+        if (model.profiles_done < 8) fail($sformatf("only %0d channel profiles", model.profiles_done));
       end
       "errors": begin
         if (lock_losses != 1) fail($sformatf("the loss of signal lost lock %0d times", lock_losses));

@@ -23,10 +23,13 @@ package test_plan_pkg;
   localparam int SPI_WRITE_ENTRIES = 73; // entries from the start of a write frame to its effect
   localparam int THROUGHPUT_END    = 4450;
 
-  // pre_echo run: a pre-echo stronger than the main path, beyond the feedback taps
-  localparam int PRE_ECHO_START    = 2900;
-  localparam int PRE_ECHO_LAG      = -150;
-  localparam int PRE_ECHO_CHECKS[3] = '{5100, 6750, 8400};   // after the profiles of the fields at 3408, 5072, 6736
+  // pre_echo run: pre-echoes stronger than the main path, first beyond the feedback
+  // taps, then within them at a lag that fails and is blocked, then at another lag
+  localparam int ECHO_FAR          = 2900;
+  localparam int ECHO_NEAR         = 7000;
+  localparam int ECHO_OTHER        = 19650;
+  localparam int ECHO_END          = 23100;
+  localparam int ECHO_FAR_CHECKS[2] = '{5200, 6850};
 
   // relocation run: entries where its steps start
   localparam int REL_ADAPT_OFF     = 3900;   // entry where the ADAPT write takes effect
@@ -163,10 +166,14 @@ package test_plan_pkg;
           if (name == "resets") without_repair(stream);
         end
         "pre_echo": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
           stream.candidate_threshold = 16'h0280;
-          stream.field_period = 1;
+          stream.field_period = 2;
           stream.add_phase(-100000, '{0}, '{11469});
-          stream.add_phase(PRE_ECHO_START, '{0, PRE_ECHO_LAG}, '{8192, 11469});
+          stream.add_phase(ECHO_FAR, '{0, -150}, '{8192, 11469});
+          stream.add_phase(ECHO_NEAR, '{0, -100}, '{8192, 11469});
+          stream.add_phase(ECHO_OTHER, '{0, -90}, '{8192, 11469});
         end
         "latency": begin
           stream.sync_position = 150;
@@ -302,17 +309,28 @@ package test_plan_pkg;
           end_position = 4100;
         end
         "pre_echo": begin
-          // Every flagged profile names a lag beyond the feedback taps, so none may
-          // request a move, and D stays at its reset value.
+          // The fields at 3478 and 5142 flag a pre-echo at -150, beyond the feedback taps,
+          // and request nothing. The field at 8470 flags -100 and moves at 11070; the watch
+          // fails and restores at about 17830, which blocks -100. The field at 18454 flags
+          // -100 again and requests nothing, and the field at 20118 flags -90 and moves.
+          // The profile of the field at 10134 overlaps the first move, and its request is
+          // refused while that relocation runs, so REFUSED is left out at 20100.
           add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
           add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
+          add(0, 0, ACT_WRITE, 8'h09, 16'h0000);
           add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
-          foreach (PRE_ECHO_CHECKS[k]) begin
-            expect_bits(0, PRE_ECHO_CHECKS[k], 8'h0c, 16'h0018, 16'h0008, "pre-echo flagged, no relocation");
-            expect_bits(0, PRE_ECHO_CHECKS[k], 8'h0d, 16'h03ff, PRE_ECHO_LAG & 16'h03ff, "peak lag");
-            expect_bits(0, PRE_ECHO_CHECKS[k], 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          foreach (ECHO_FAR_CHECKS[k]) begin
+            expect_bits(0, ECHO_FAR_CHECKS[k], 8'h0c, 16'h00f8, 16'h0008, "pre-echo at -150 flagged, no request");
+            expect_bits(0, ECHO_FAR_CHECKS[k], 8'h0d, 16'h03ff, -150 & 16'h03ff, "peak lag");
+            expect_bits(0, ECHO_FAR_CHECKS[k], 8'h0b, 16'h07ff, START_DELAY, "read delay");
           end
-          end_position = PRE_ECHO_CHECKS[2] + 200;
+          expect_bits(0, 10200, 8'h0c, 16'h00f0, 16'h0010, "pre-echo at -100 requested");
+          expect_bits(0, 11300, 8'h0b, 16'h07ff, START_DELAY + 100, "read delay after the move to -100");
+          expect_bits(0, 20100, 8'h0c, 16'h00d8, 16'h0048, "pre-echo at the restored lag, no request");
+          expect_bits(0, 20100, 8'h0d, 16'h03ff, -100 & 16'h03ff, "peak lag");
+          expect_bits(0, 20100, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
+          expect_bits(0, ECHO_END - 200, 8'h0b, 16'h07ff, START_DELAY + 90, "read delay after the move to -90");
+          end_position = ECHO_END;
         end
         "spi": begin
           add(0, 0, ACT_REGISTER_MAP);
