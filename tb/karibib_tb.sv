@@ -924,7 +924,7 @@ module karibib_tb;
         if (test_name != "resets" && !bist_passed) fail("BIST result not read");
       end
       "latency": begin : latency_end
-        int delays[] = '{1000, 1144, 760};
+        int delays[] = '{1000, 100, 484, 1850, 1466};
         foreach (delays[k])
           if (!latency_by_delay.exists(delays[k]) || latency_by_delay[delays[k]] < 2)
             fail($sformatf("fewer than two latency measurements at D = %0d", delays[k]));

@@ -23,6 +23,16 @@ package test_plan_pkg;
   localparam int SPI_WRITE_ENTRIES = 73; // entries from the start of a write frame to its effect
   localparam int THROUGHPUT_END    = 4450;
 
+  // latency run, epochs 2 and 3: four SPI moves each, down to D = 100 and up to 1,850.
+  // Each request follows the previous move's DONE, and its save ends before the field
+  // sync that its move is timed from is found.
+  localparam int TOUR_LAG[2][4]     = '{'{384, 384, 132, -384}, '{-384, -384, -82, 384}};
+  localparam int TOUR_DELAY[2][4]   = '{'{1000, 616, 232, 100}, '{1000, 1384, 1768, 1850}};
+  localparam int TOUR_REQUEST[2][4] = '{'{2700, 5400, 7050, 9550}, '{2700, 5400, 7900, 10400}};
+  localparam int TOUR_PHASE[2][4]   = '{'{2700, 4500, 6200, 8700}, '{2700, 4500, 7000, 9500}};
+  localparam int TOUR_GAPS[2][4]    = '{'{9000, 9150, 10400, 10550}, '{8000, 8150, 10700, 10850}};
+  localparam int TOUR_END[2]        = '{12700, 13100};
+
   // pre_echo run: pre-echoes stronger than the main path, first beyond the feedback
   // taps, then within them at a lag that fails and is blocked, then at another lag
   localparam int ECHO_FAR          = 2900;
@@ -180,12 +190,24 @@ package test_plan_pkg;
           stream.quiet_end = 100;
           stream.candidate_threshold = 16'h0300;
           stream.add_phase(-100000, '{0}, '{11469});
-          stream.add_phase(2700, '{0, -144, 240}, '{9011, 7373, 7373});
-          add_signature_gaps(stream, 2, '{100, 250});
-          if (epoch == 2) begin
-            add_signature_gaps(stream, 4, '{600, 750});
-            add_signature_gaps(stream, 7, '{600, 750});
+          if (epoch < 2) begin
+            stream.add_phase(2700, '{0, -144, 240}, '{9011, 7373, 7373});
+          end else begin
+            // Two paths at a time: the one the equalizer is on and the one it moves to
+            // next, so that the tracker always follows a real path.
+            int tour = epoch - 2;
+            int path = 0;
+            // From D = 1,731 up a move falls inside the correlation of the second segment
+            // after its field sync, so on the way up that segment must not carry one.
+            stream.field_period = (tour == 0) ? 2 : 3;
+            for (int step = 0; step < 4; step++) begin
+              int next = path + TOUR_LAG[tour][step];
+              stream.add_phase(TOUR_PHASE[tour][step], '{path, next}, '{8192, 8192});
+              path = next;
+            end
+            foreach (TOUR_GAPS[tour][k]) stream.add_gap(TOUR_GAPS[tour][k], 2 + k % 2, 0);
           end
+          add_signature_gaps(stream, 2, '{100, 250});
         end
         "relocation": begin
           stream.sync_position = 150;
@@ -352,9 +374,10 @@ package test_plan_pkg;
         end
         "latency": begin
           // LMS stays off, since a relocation holds it only while the copies run and
-          // those take a fixed number of cycles, not of entries. Adaptation across a
-          // move is therefore not checked.
-          for (int epoch = 0; epoch < 3; epoch++) begin
+          // those take a fixed number of cycles, not of entries. The first two epochs
+          // stay at D = 1,000. The third moves down to D = 100 and takes a move by -384
+          // from there, the fourth moves up to 1,850 and takes a move by +384.
+          for (int epoch = 0; epoch < 4; epoch++) begin
             add(epoch, 0, ACT_WRITE, 8'h06, 16'h0300);
             add(epoch, 0, ACT_WRITE, 8'h01, 16'h0004);
             add(epoch, 0, ACT_WRITE, 8'h07, 16'h09c4);
@@ -362,11 +385,16 @@ package test_plan_pkg;
           end
           add(0, 4150, ACT_RESET);
           add(1, 4150, ACT_RESET);
-          add(2, 2700, ACT_WRITE, 8'h0a, -144 & 16'h3ff);
-          add(2, 5050, ACT_STATUS);
-          add(2, 5550, ACT_WRITE, 8'h0a, 384);
-          add(2, 8050, ACT_STATUS);
-          end_position = 8800;
+          for (int tour = 0; tour < 2; tour++) begin
+            for (int step = 0; step < 4; step++) begin
+              add(2 + tour, TOUR_REQUEST[tour][step], ACT_WRITE, 8'h0a, TOUR_LAG[tour][step] & 16'h3ff);
+              expect_bits(2 + tour, TOUR_REQUEST[tour][step] - 150, 8'h0b, 16'h07ff, TOUR_DELAY[tour][step],
+                          "read delay before the next move");
+            end
+            add(2 + tour, TOUR_END[tour] - 700, ACT_STATUS);
+          end
+          add(2, TOUR_END[0], ACT_RESET);
+          end_position = TOUR_END[1];
         end
         "relocation": begin
           // LMS adapts until shortly before the automatic request, whose save may fall
