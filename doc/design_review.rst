@@ -121,8 +121,7 @@ passed yet is listed as open in the README.
      - high
      - Sixteen candidate slots, each confirmed at three quarters of the
        threshold over four segments.
-     - every bench run that locks; false locks on random data are still
-       possible (five in 600 segments in a model run), listed as open
+     - every bench run that locks; the rate of false locks is row V3
    * - D2
      - The SRAM wrappers reset their BIST registers with the datapath reset,
        which BIST holds low, so BIST never reached a macro and reported a pass.
@@ -187,14 +186,16 @@ passed yet is listed as open in the README.
      - ``make power-synth`` at 12 lanes, power after the tree, ``make
        power-final``
    * - V3
-     - The sync pattern is a legal data sequence, so no tracker can promise
-       never to lock on random data, and each extra confirmation costs about
-       9,300 cycles of a 50,000-cycle workload.
+     - The sync pattern is a legal data sequence, so the tracker cannot be kept
+       from locking on random data, and each confirmation beyond the fourth
+       sync costs about 9,300 cycles of a 50,000-cycle workload. Full-scale
+       random data also filled the 16 slots, so lock came late.
      - medium
-     - A false-lock rate at the reset thresholds, measured by the model, and
-       lock no later than the fourth segment sync.
-     - the model's random-data run; bench lock time on the clean and
-       multipath signals
+     - A false-lock rate and lock-time figures at the reset thresholds are
+       stated. Samples are clipped to T/4 while searching, and a slot is
+       taken only on the second pass in a row, from a one-segment pass map.
+     - ``make tracker-rate`` on the model (runs/tracker_rate.rst); every bench
+       run that locks
    * - V4
      - Feedback taps reach 132 symbols, so after a move to a pre-echo at -150
        the old path is an uncancelled post-echo at +150, the watch restores,

@@ -270,23 +270,92 @@ Sync profiler
 Segment sync tracker
 ~~~~~~~~~~~~~~~~~~~~
 
-For an entry index i, s(i) = x[i] - x[i+1] - x[i+2] + x[i+3], computed when
-entry i + 3 is written (invalid entries count as 0).
+For an entry index i the tracker forms s(i) = x[i] - x[i+1] - x[i+2] + x[i+3]
+when entry i + 3 is written (invalid entries count as 0). T is
+``SYNC_THRESHOLD``, and s(i) passes when s(i) >= 3T >>> 2. While the tracker
+searches, each sample is clipped to [-(T >>> 2), T >>> 2] as its entry is
+written, and s is formed from the clipped samples. While it is locked, s is
+formed from the samples as they are.
 
-A single value of s does not tell the sync from random data (a data position
-passes 1,152 about 26 times a segment), so a start is confirmed over four
-segments before the tracker locks. T is ``SYNC_THRESHOLD`` and T_c = 3T >>> 2.
-
-* Search: 16 candidate slots each hold an expected start index and a hit count.
-  When s(i) is formed and a slot expects i, the slot counts a hit if
-  s(i) >= T_c, then expects i + 832, and is freed otherwise. At four hits the tracker locks with i as
-  a segment start, and every slot is freed. When no slot expects i,
-  s(i) >= T and a slot is free, the lowest free slot takes i + 832 with one
-  hit.
-* Locked: every 832 indices the expected start is hit if s >= T_c and missed
-  otherwise. Eight misses in a row lose the lock, and the search starts again
-  with every slot free.
+* Search: a pass map holds one bit for each of the last 832 indices scored
+  while searching, and stands still while locked. Eight candidate slots each
+  hold an expected start index and a hit count. When s(i) is formed and a slot
+  expects i, the slot counts a hit if s(i) passes and then expects i + 832, and
+  is freed otherwise. At four hits the tracker locks with i as a segment start,
+  and every slot is freed. When no slot expects i, s(i) passes and the map
+  shows a pass 832 searched indices earlier, the lowest free slot takes i + 832
+  with two hits. With no slot free the pass only enters the map.
+* Locked: every 832 indices the expected start is hit if the unclipped s
+  passes and missed otherwise. Eight misses in a row lose the lock, and the
+  search starts again with every slot free and the map as it was at the lock.
+  Unless a move came between, the map is then still aligned to the old
+  segment starts, so a sync that returns at its old offset one segment after
+  the loss locks on its third sighting.
 * While locked, the segment sync flag is written with every expected start.
+
+The sync pattern (+5, -5, -5, +5) is also a legal data sequence, so no rule can
+keep the tracker from locking on random data. We state a false-lock rate
+instead, together with the lock time on a signal.
+
+* Clipping. At the reset T = 1,152 the limit is 288, between the 5 and 7
+  levels of a full-scale signal (320 and 448). The sync of such a signal keeps
+  its score, while a data position now needs samples at the 5 or 7 levels with
+  the sync's signs. Of the 4,096 level sequences, 112 pass (2.7%, about 23
+  positions a segment) against 330 (8.1%) unclipped. An echo that lowers a
+  sync sample still counts in full, so the multipath sync loses little.
+* Pass map. A slot is only taken on a second pass in a row, about
+  832 x 0.027^2 = 0.62 times a segment on random data, so eight slots do not
+  run out. A slot for every pass would need more than 23 slots, and a sync
+  that came after them would find none.
+* Tracking. A locked start is scored without clipping, because a weak sync
+  with strong echoes passes far more often unclipped. The bench's relocation
+  run (paths at gains 0.6 and 0.45) lost lock when the locked tracker scored
+  clipped samples.
+
+A data offset locks falsely when it passes in four segments in a row, which for
+full-scale random data is 832 x 0.027^4 = 0.47 false locks per 1,000 searched
+segments. The pass map is 832 flops. With the clipped history and the smaller
+slot set, ``sync_prof`` gains about 780 flops and 37,000 um2 of cells (yosys,
+slow library, the unit alone), which the die outline must absorb.
+
+Lock time and false-lock rate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lock on the fourth sync is decided when entry i + 3 of that sync is written,
+that is 3 x 832 + 3 entries (about 27,900 ``clk`` cycles) after the first whole
+sync. A sync that fails to pass restarts its count, and each further segment
+costs about 9,300 cycles of a 50,000-cycle workload. At the reset thresholds
+the tracker must meet the required figures below. ``make tracker-rate``
+measures them on the reference model with the testbench's stream generator,
+and fails when one is missed. The measured figures are those of run
+``tracker_rate`` (runs/tracker_rate.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - required
+     - measured
+   * - false locks on full-scale random data
+     - at most 1 per 1,000 searched segments
+     - 73 in 199,126 segments (0.37 per 1,000)
+   * - clean signal, locked by the fourth sync
+     - every acquisition
+     - 1,000 of 1,000
+   * - multipath signal, locked by the fourth sync
+     - at least 99% of acquisitions
+     - 993 of 1,000, the rest by the eighth sync
+
+* Random data: 200,000 segments of 8-level data on one path of gain 1.0 with
+  noise of 4 LSB r.m.s., drawn in blocks of 100 segments from seeds 1 to 2,000
+  and fed to one model. Every lock is false. The rate is counted per segment
+  of entries written while the tracker searched.
+* Signals: 1,000 acquisitions of each channel from seeds 1 to 1,000, noise of
+  4 LSB r.m.s., with no stream repair. The clean channel is one path of gain
+  1.0. The multipath channel is that of the full-load workload (paths at 0,
+  -12, +20 and +60 symbols with gains 0.95, 0.12, 0.15 and 0.075). The first
+  40 entries are invalid, and the first whole sync of run r comes at entry
+  40 + (521 r mod 829), so acquisitions start at every offset of a segment.
 
 Field sync detection
 ~~~~~~~~~~~~~~~~~~~~
@@ -489,6 +558,14 @@ every register behind it resets on a running clock.
    * - full load
      - everything
 
+The power of the full and partial loads is measured from the rise of
+``SEG_LOCK`` to the end of the run, because before it no lane runs and both
+loads draw the same power. Idle is measured over its whole run, and every run
+is shorter than 50,000 ``clk`` cycles. A run in which ``SEG_LOCK`` never rises,
+or whose window holds no ``clk`` cycle, gives no figure. The ``lock`` pin does
+not mark the window, since it also waits for field alignment, which these runs
+reach about 200 cycles before their end.
+
 SRAM enables
 ------------
 
@@ -537,16 +614,36 @@ from a ``scan_in`` pad to a ``scan_out`` pad through an AND gate with
 Clock trees
 -----------
 
-The tree builder buffers each clock net on its own, so a register below three
-levels of clock gates sees its clock up to 3.5 ns after one on the root net.
-After the trees are built, every branch of a clock net is delayed to the
-latest register or macro arrival below that net, from the root down, with
-delay cells and a buffer at the end of each chain. The trees of ``clk``,
-``in_clk`` and ``spi_sclk`` are balanced this way. ``scan_en`` has no tree of
-its own and reaches every scan flop, so it gets one delay chain behind its pad,
-sized in ``shift`` for hold at every flop. The unit gates sit at the root of
-the ``clk`` tree, so their enables have the period less the tree latency below
+The trees are built in ``shift``, where the test-mode muxes pass ``clk``, so
+the ``in_clk`` and ``spi_sclk`` registers hang on branches of the ``clk`` tree
+and are balanced with it. Below the muxes the trees are the same in every mode.
+We build them from the sinks up:
+
+* Every clock gate, test-mode mux and clock inverter is placed at the centroid
+  of its loads, lowest level first, away from the macros and their halo.
+* Each gated net is buffered from its sinks up, in groups of at most eight
+  under one buffer (the Liberty fanout limit), with the insertion of each
+  group measured by the timer.
+* A gate's subtree is measured when it is complete, and the level above
+  balances against that figure. A delay cell goes only on a branch that is
+  still more than 0.45 ns early.
+* The ``out_clk`` pad is a sink beside the output launch registers, so the
+  forwarding point moves with the ``in_clk`` tree.
+
+A balancing pass then delays any branch that the report still shows early to
+the latest arrival below its net. ``scan_en`` has no tree of its own and
+reaches every scan flop, so it gets one delay chain behind its pad, sized in
+``shift`` for hold at every flop. The unit gates sit near the root of the
+``clk`` tree, so their enables have the period less the tree latency below
 them.
+
+The tree stage reports the register insertion of each tree in every mode and
+fails if an ``in_clk`` or ``spi_sclk`` register is more than 1.0 ns from the
+``clk`` mean in ``shift``. The sign-off allows 3% of the 40 ns shift period
+(1.2 ns), so 0.2 ns is kept for routing. We aim at a ``clk`` insertion under
+3.5 ns and a spread under 0.3 ns at the slow corner. On the 12-lane placement
+the tree reached 3.81 to 4.17 ns (runs/clock_tree.rst), so neither aim is met
+yet.
 
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
@@ -576,11 +673,12 @@ Floorplan
 ---------
 
 The outline follows from 53% utilization on the frozen netlist after scan
-insertion (RTL of commit 5c9f503, flow stage ``2_1_floorplan``): 1.469 mm2 of
-cells and 0.569 mm2 of macros over 0.53 give a core of 1,962 um square. From the core edge outwards come 70 um for the core ring and
-its pad straps, the 180 um pad ring, 70 um bond pads and 70 um to the die edge
-for the seal ring, so the die is 2,750 um square. This is larger than the
-plan's 2,400 um because the lanes came out at about twice their estimated size.
+insertion (RTL of commit deef9b3, flow stage ``2_1_floorplan`` of run
+``flow12b``): 1.267 mm2 of cells and 0.569 mm2 of macros over 0.53 give a core
+of 1,864 um square. From the core edge outwards come 70 um for the core ring
+and its pad straps, the 180 um pad ring, 70 um bond pads and 70 um to the die
+edge for the seal ring, so the die is 2,650 um square, within the 2,700 um
+goal. At 18 lanes the same rule gave 2,750 um.
 
 .. list-table::
    :header-rows: 1
@@ -671,10 +769,13 @@ that range. The two buffers set the ends.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5c9f503. The clock tree, routing and sign-off runs
-after it called for no RTL change: their fixes were in the flow and the
-constraints. A later RTL change needs a reason from a report, a review row or a
-failing test, and the outline is derived again from its scan netlist.
+The RTL is frozen at commit deef9b3 (12 feedback lanes, the tracker with
+clipped search and a pass map, automatic requests limited to lags the feedback
+taps reach, moves at any D in range, and ``spi_miso`` launched on the rising
+edge of ``clk`` in test mode). The first freeze, at commit 5c9f503 with 18
+lanes, held until the first full pass. A later RTL change needs a reason from
+a report, a review row or a failing test, and the outline is derived again
+from its scan netlist.
 
 Unit interfaces
 ---------------
