@@ -75,7 +75,8 @@ passed yet is listed as open in the README.
        direction although the buffers have room.
      - medium
      - D anywhere in [100, 1850], starting at 1,000.
-     - bench ``+test=relocation``
+     - bench ``+test=relocation`` and ``+test=latency`` (moves at D = 100
+       and 1,850)
    * - R9
      - The centre region reaches 69 to 75% local density.
      - medium
@@ -195,7 +196,9 @@ passed yet is listed as open in the README.
        stated. Samples are clipped to T/4 while searching, and a slot is
        taken only on the second pass in a row, from a one-segment pass map.
      - ``make tracker-rate`` on the model (runs/tracker_rate.rst); every bench
-       run that locks
+       run that locks, and lock by the fourth sync on unrepaired streams in
+       ``+test=partial_load``, ``+test=full_load``, ``+test=resets`` and
+       ``+test=relocation``
    * - V4
      - Feedback taps reach 132 symbols, so after a move to a pre-echo at -150
        the old path is an uncancelled post-echo at +150, the watch restores,
@@ -203,7 +206,7 @@ passed yet is listed as open in the README.
      - medium
      - Automatic requests only at lags of at most 11 x ``DFE_LANES``, and no
        repeat of a request at a just-restored lag until the profile changes.
-     - bench run with a stronger pre-echo at -150
+     - bench ``+test=pre_echo``
    * - V5
      - With 12 lanes the centre loses about 17% of its area, so all feedback
        lanes there would reach about 70%.

@@ -127,3 +127,142 @@ and the snap to symbol 800 before field alignment, which feeds nothing that
 leaves the chip. The run of the bench alone (out folder ``tb5_final``, 16 min
 at ``-j 4``) gave the same scores, and the runs took 41 s together, just over
 the sign-off's 40 s budget. The mutant bar stays unmet and listed.
+
+Runs for the revised specification
+----------------------------------
+
+With 12 feedback lanes the twelve runs took 23 s together (run
+``h_bench_base``), which left room for new cases. The sign-off allows twelve
+runs, so ``+test=saturation`` became a second epoch of ``+test=throughput`` (at
+11 cycles per symbol, after the throughput window) and its slot went to the new
+``+test=pre_echo``. Every new check was first seen to fail, as listed at the
+end of this section.
+
+* ``latency`` keeps one epoch at D = 1,000 and then, each after an ``rst_n``
+  reset, two tours of four SPI moves. The first goes down by +384, +384 and +132 to D = 100 and then
+  takes -384 to 484. The second goes up by -384, -384 and -82 to D = 1,850 and
+  then takes +384 to 1,466. The pad latency is measured from ``in_valid`` gaps
+  at D = 1,000, 100, 484, 1,850 and 1,466, and ``READ_DELAY`` is read before
+  every request. The channel has two equal paths at a time, the one the
+  equalizer is on and the one it moves to next, so the tracker always follows
+  a real path. The moves below D = 600 come one segment after their field sync,
+  as specified.
+* ``relocation`` now runs its four SPI relocations with LMS on: three are done
+  and the last fails (``CONV_THRESHOLD`` = 0) and restores an adapted set. The
+  symbols that may meet a save or the restore copy have invalid centre entries,
+  because the copies take cycles, not entries. Around the restore these are two
+  stretches of input, because the centre flag follows the FFE history and the
+  32 symbols after the move back take it from entries read on the failed path.
+  The automatic relocation still runs with LMS off, since its save may fall
+  anywhere in about 1,000 entries.
+* Lock time. ``full_load`` and ``resets`` (multipath, three starts),
+  ``partial_load`` and ``relocation`` (clean) no longer redraw the stimulus
+  data before the fourth sync. The model's lock must come by entry
+  first sync + 2,499, and the lock pad and ``STATUS`` reads are held to the
+  model. ``resets`` and ``relocation`` also read ``STATUS.SEG_LOCK`` 12 entries
+  after the fourth sync. The specification asks this of every clean
+  acquisition and of 99% of multipath ones, so the multipath streams are single
+  acquisitions that must meet it.
+* ``pre_echo`` is new. Two profiles flag a pre-echo at -150 and request nothing,
+  so ``READ_DELAY`` stays at 1,000. A pre-echo at -100 then moves, fails its
+  watch and restores, and the next profile at -100 requests nothing. A profile
+  at -90 lifts the block and moves again (D = 1,090).
+* ``errors`` now lets the signal return after the lost lock and compares the
+  outputs after the new lock. ``in_clk`` runs at 24 ``clk`` cycles for the 400
+  entries around the loss, so that the centre-tap write could fall between
+  symbols.
+* The frame that clears ``SOFT_RESET`` now starts so that its 32nd rising edge
+  comes 40 ns after an ``in_clk`` edge. The saturation epoch at 11 cycles per
+  symbol showed every output one entry late, because the in_clk side's
+  synchronizer released one edge later than the bench assumed. A sweep of that
+  offset gave the same failure at 0 and 80 ns and passes at 20, 40 and 60 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``h_bench_base`` (before)
+     - ``h_bench`` (after)
+   * - runs
+     - 12, all pass
+     - 12, all pass
+   * - runs together
+     - 23 s
+     - 32.5 s
+   * - longest runs
+     - relocation 5.6 s, latency 3.4 s
+     - latency 7.0 s, relocation 6.4 s, pre_echo 4.9 s
+   * - lines, branches
+     - 99.46%, 99.13%
+     - 99.46%, 99.13%
+   * - mutants, all
+     - 23 of 30
+     - 23 of 30
+   * - mutants, control
+     - 17 of 20
+     - 17 of 20
+
+The run times are the sign-off's own wall times in ``h_bench``. The same four
+points stay uncovered: the 313-segment wrap of the segment counter, a read
+index found past the move target after a lost lock, the relocation
+controller's default state and a BIST compare failure.
+
+Where each new check failed first:
+
+.. code-block:: text
+
+   latency, RTL before the revision:  read delay before the next move: register 0x0b reads 0x00e8, expected 0x0064
+   pre_echo, RTL before the revision: pre-echo at -150 flagged, no request: register 0x0c reads 0x001f, expected 0x0008 under mask 0x00f8
+   full_load, tracker before the revision, seeds 2, 4, 5, 9 and 12 of 12:
+                                      BENCH FAIL: no segment lock by the fourth segment sync (entry 2579)
+   relocation, save and restore gaps misplaced:
+                                      the stimulus reached a case the specification leaves open: restore copy over a symbol whose error may adapt
+   throughput, soft reset cleared 0 or 80 ns after an in_clk edge:
+                                      out_valid 0, model 1 (entry 1579, D 1000)
+
+Open points:
+
+* With LMS on and valid entries up to the loss of lock, the outputs after the
+  new lock differed from the model for 279 entries. The specification does not
+  say whether the entry that loses lock is served, nor what the histories and
+  the two held errors do across the loss. ``errors`` therefore turns ``ADAPT``
+  off before the signal stops and makes the samples read last before the loss
+  invalid, so neither question decides an output. The question stays open.
+* The mutant bar of the draw over all modules stays unmet at 23 of 30.
+
+Fourth look at the survivors
+----------------------------
+
+After the revision the draw over all modules left the same seven survivors.
+Each was traced once more, and two runs aimed at mutant 1. Mutant numbers are
+those of run ``h_bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what it changes
+     - why no input within the specification shows it
+   * - 1, ``eq_seq.v:516``
+     - a centre-tap write no longer opens the feedback lanes' gate
+     - The entry that loses lock starts its own symbol one cycle after it
+       arrives, and ``seg_lock`` falls three cycles after it, so the centre-tap
+       write waits for that symbol and ``lane_busy`` still covers it. A move's
+       write follows the read index of a running symbol. ``errors`` with
+       ``in_clk`` at 24 cycles per symbol and a new lock did not show it.
+   * - 16, ``booth_recoder.v:20``
+     - a zero Booth digit marked negative
+     - the all-ones row and the correction bit sum to zero for every multiplier
+   * - 19, 23, 27
+     - extra macro clocks outside BIST, no gate forcing in reset, lane clocks
+       between symbols
+     - The extra edges load registers that are reset or reloaded before use,
+       or macros with ``A_MEN`` low. ``errors`` with idle cycles of 13 per
+       symbol did not show 27.
+   * - 21, 26
+     - an output FIFO synchronizer stage and a Gray read-pointer bit
+     - They show only at a fill of 0 or 1 (26 also at 3, 5 or 7). The fill is
+       K - 2 = 6 at every pop, because an entry is pushed within 10 ``clk``
+       cycles of its capture and popping starts at a fixed count. Every reset
+       that a pad can give (``rst_n``, ``SOFT_RESET``, BIST) reaches both clock
+       sides at once, so no input resets one side alone.

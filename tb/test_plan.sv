@@ -23,7 +23,7 @@ package test_plan_pkg;
   localparam int SPI_WRITE_ENTRIES = 73; // entries from the start of a write frame to its effect
   localparam int THROUGHPUT_END    = 4450;
 
-  // latency run, epochs 2 and 3: four SPI moves each, down to D = 100 and up to 1,850.
+  // latency run, epochs 1 and 2: four SPI moves each, down to D = 100 and up to 1,850.
   // Each request follows the previous move's DONE, and its save ends before the field
   // sync that its move is timed from is found.
   localparam int TOUR_LAG[2][4]     = '{'{384, 384, 132, -384}, '{-384, -384, -82, 384}};
@@ -36,9 +36,9 @@ package test_plan_pkg;
   // pre_echo run: pre-echoes stronger than the main path, first beyond the feedback
   // taps, then within them at a lag that fails and is blocked, then at another lag
   localparam int ECHO_FAR          = 2900;
-  localparam int ECHO_NEAR         = 7000;
-  localparam int ECHO_OTHER        = 19650;
-  localparam int ECHO_END          = 23100;
+  localparam int ECHO_NEAR         = 6350;
+  localparam int ECHO_OTHER        = 17990;
+  localparam int ECHO_END          = 21450;
   localparam int ECHO_FAR_CHECKS[2] = '{5200, 6850};
 
   // relocation run: entries where its steps start
@@ -190,12 +190,12 @@ package test_plan_pkg;
           stream.quiet_end = 100;
           stream.candidate_threshold = 16'h0300;
           stream.add_phase(-100000, '{0}, '{11469});
-          if (epoch < 2) begin
+          if (epoch == 0) begin
             stream.add_phase(2700, '{0, -144, 240}, '{9011, 7373, 7373});
           end else begin
             // Two paths at a time: the one the equalizer is on and the one it moves to
             // next, so that the tracker always follows a real path.
-            int tour = epoch - 2;
+            int tour = epoch - 1;
             int path = 0;
             // From D = 1,731 up a move falls inside the correlation of the second segment
             // after its field sync, so on the way up that segment must not carry one.
@@ -311,7 +311,6 @@ package test_plan_pkg;
           // In_clk slows down around the loss of lock, so that the centre-tap write
           // after it falls between two symbols and must clock the lanes by itself.
           slow_epoch = 1;
-          if ($test$plusargs("no_slow")) slow_epoch = -1;
           slow_from = ERR_LOCK_LOST - 200;
           slow_to = ERR_LOCK_LOST + 200;
           slow_cycles = 24;
@@ -332,11 +331,11 @@ package test_plan_pkg;
         end
         "pre_echo": begin
           // The fields at 3478 and 5142 flag a pre-echo at -150, beyond the feedback taps,
-          // and request nothing. The field at 8470 flags -100 and moves at 11070; the watch
-          // fails and restores at about 17830, which blocks -100. The field at 18454 flags
-          // -100 again and requests nothing, and the field at 20118 flags -90 and moves.
-          // The profile of the field at 10134 overlaps the first move, and its request is
-          // refused while that relocation runs, so REFUSED is left out at 20100.
+          // and request nothing. The field at 6806 flags -100 and moves at 9406; the watch
+          // fails and restores at about 16160, which blocks -100. The field at 16790 flags
+          // -100 again and requests nothing, and the field at 18454 flags -90 and moves.
+          // The profile of the field at 8470 overlaps the first move, and its request is
+          // refused while that relocation runs, so REFUSED is left out at 18436.
           add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
           add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
           add(0, 0, ACT_WRITE, 8'h09, 16'h0000);
@@ -346,11 +345,11 @@ package test_plan_pkg;
             expect_bits(0, ECHO_FAR_CHECKS[k], 8'h0d, 16'h03ff, -150 & 16'h03ff, "peak lag");
             expect_bits(0, ECHO_FAR_CHECKS[k], 8'h0b, 16'h07ff, START_DELAY, "read delay");
           end
-          expect_bits(0, 10200, 8'h0c, 16'h00f0, 16'h0010, "pre-echo at -100 requested");
-          expect_bits(0, 11300, 8'h0b, 16'h07ff, START_DELAY + 100, "read delay after the move to -100");
-          expect_bits(0, 20100, 8'h0c, 16'h00d8, 16'h0048, "pre-echo at the restored lag, no request");
-          expect_bits(0, 20100, 8'h0d, 16'h03ff, -100 & 16'h03ff, "peak lag");
-          expect_bits(0, 20100, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
+          expect_bits(0, 8536, 8'h0c, 16'h00f0, 16'h0010, "pre-echo at -100 requested");
+          expect_bits(0, 9636, 8'h0b, 16'h07ff, START_DELAY + 100, "read delay after the move to -100");
+          expect_bits(0, 18436, 8'h0c, 16'h00d8, 16'h0048, "pre-echo at the restored lag, no request");
+          expect_bits(0, 18436, 8'h0d, 16'h03ff, -100 & 16'h03ff, "peak lag");
+          expect_bits(0, 18436, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
           expect_bits(0, ECHO_END - 200, 8'h0b, 16'h07ff, START_DELAY + 90, "read delay after the move to -90");
           end_position = ECHO_END;
         end
@@ -374,26 +373,26 @@ package test_plan_pkg;
         end
         "latency": begin
           // LMS stays off, since a relocation holds it only while the copies run and
-          // those take a fixed number of cycles, not of entries. The first two epochs
-          // stay at D = 1,000. The third moves down to D = 100 and takes a move by -384
-          // from there, the fourth moves up to 1,850 and takes a move by +384.
-          for (int epoch = 0; epoch < 4; epoch++) begin
+          // those take a fixed number of cycles, not of entries. The first epoch stays
+          // at D = 1,000. The second moves down to D = 100 and takes a move by -384 from
+          // there, the third moves up to 1,850 and takes a move by +384. Each starts
+          // from rst_n, released at another phase of in_clk.
+          for (int epoch = 0; epoch < 3; epoch++) begin
             add(epoch, 0, ACT_WRITE, 8'h06, 16'h0300);
             add(epoch, 0, ACT_WRITE, 8'h01, 16'h0004);
             add(epoch, 0, ACT_WRITE, 8'h07, 16'h09c4);
             add(epoch, 0, ACT_WRITE, 8'h09, 16'hffff);
           end
           add(0, 4150, ACT_RESET);
-          add(1, 4150, ACT_RESET);
           for (int tour = 0; tour < 2; tour++) begin
             for (int step = 0; step < 4; step++) begin
-              add(2 + tour, TOUR_REQUEST[tour][step], ACT_WRITE, 8'h0a, TOUR_LAG[tour][step] & 16'h3ff);
-              expect_bits(2 + tour, TOUR_REQUEST[tour][step] - 150, 8'h0b, 16'h07ff, TOUR_DELAY[tour][step],
+              add(1 + tour, TOUR_REQUEST[tour][step], ACT_WRITE, 8'h0a, TOUR_LAG[tour][step] & 16'h3ff);
+              expect_bits(1 + tour, TOUR_REQUEST[tour][step] - 150, 8'h0b, 16'h07ff, TOUR_DELAY[tour][step],
                           "read delay before the next move");
             end
-            add(2 + tour, TOUR_END[tour] - 700, ACT_STATUS);
+            add(1 + tour, TOUR_END[tour] - 700, ACT_STATUS);
           end
-          add(2, TOUR_END[0], ACT_RESET);
+          add(1, TOUR_END[0], ACT_RESET);
           end_position = TOUR_END[1];
         end
         "relocation": begin
