@@ -182,27 +182,31 @@ end of this section.
 
    * - figure
      - ``h_bench_base`` (before)
-     - ``h_bench`` (after)
+     - ``h_bench_final`` (after)
    * - runs
      - 12, all pass
      - 12, all pass
    * - runs together
      - 23 s
-     - 32.5 s
+     - 35.3 s
    * - longest runs
      - relocation 5.6 s, latency 3.4 s
-     - latency 7.0 s, relocation 6.4 s, pre_echo 4.9 s
+     - relocation 7.5 s, latency 6.1 s, pre_echo 4.8 s
    * - lines, branches
      - 99.46%, 99.13%
-     - 99.46%, 99.13%
-   * - mutants, all
+     - 99.47%, 99.14%
+   * - mutants, all (bar 26)
      - 23 of 30
      - 23 of 30
-   * - mutants, control
+   * - mutants, control (bar 14)
      - 17 of 20
-     - 17 of 20
+     - 16 of 20
 
-The run times are the sign-off's own wall times in ``h_bench``. The same four
+The run times are the sign-off's own wall times. Run ``h_bench_final`` shared
+the machine at a load average of 19 on 15 cores; before the last trims of
+``latency`` and ``pre_echo`` the runs took 32.5 s together at a lighter load
+(run ``h_bench``) and 39.6 s at a heavier one, so the 40 s budget has little
+room left. The same four
 points stay uncovered: the 313-segment wrap of the segment counter, a read
 index found past the move target after a lost lock, the relocation
 controller's default state and a BIST compare failure.
@@ -229,13 +233,17 @@ Open points:
   off before the signal stops and makes the samples read last before the loss
   invalid, so neither question decides an output. The question stays open.
 * The mutant bar of the draw over all modules stays unmet at 23 of 30.
+* The control draw passes at 16 of 20. Its new survivor, 108
+  (``sync_prof.v:268``, the match of the last of the tracker's eight slots),
+  needs eight data offsets that each pass in two segments in a row while the
+  tracker searches. No run has such a stream yet.
 
 Fourth look at the survivors
 ----------------------------
 
 After the revision the draw over all modules left the same seven survivors.
 Each was traced once more, and two runs aimed at mutant 1. Mutant numbers are
-those of run ``h_bench``.
+those of run ``h_bench_final``.
 
 .. list-table::
    :header-rows: 1
