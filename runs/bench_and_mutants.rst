@@ -202,8 +202,8 @@ end of this section.
      - 17 of 20
      - 16 of 20
 
-The run times are the sign-off's own wall times. Run ``h_bench_final`` shared
-the machine at a load average of 19 on 15 cores; before the last trims of
+The run times are the sign-off's own wall times. Run ``h_bench_final`` ran at
+a load average of 19 on 15 cores; before the last trims of
 ``latency`` and ``pre_echo`` the runs took 32.5 s together at a lighter load
 (run ``h_bench``) and 39.6 s at a heavier one, so the 40 s budget has little
 room left. The same four
