@@ -7,10 +7,10 @@ A second reading of the plan against the requirements added rows C1 to C3.
 Rows D1 to D3 were found while the units were written, and D4 and D5 while the
 clock trees were built. After the first full pass the revised plan (12 feedback
 lanes, trees balanced by construction, the ``spi_miso`` and tracker fixes) was
-read once more against the budgets and the first pass's records, which gave rows
-V1 to V5, and row L1 records the lane count. The specification carries every fix, and the last
-column names the bench run or flow step that covers it. A run that has not
-passed yet is listed as open in the README.
+read once more against the budgets and the first pass's records, which gave
+rows V1 to V5, and row L1 records the lane count. The specification carries
+every fix, and the last column names the bench run or flow step that covers
+it. A run that has not passed yet is listed as open in the README.
 
 .. list-table::
    :header-rows: 1
@@ -26,44 +26,45 @@ passed yet is listed as open in the README.
        later symbol by one, and a FIFO primed on its level starts a cycle early
        or late with the clock phase at reset.
      - high
-     - One entry for every ``in_clk`` cycle with ``in_valid`` as a flag; push
-       index i - 2,000 + K with K derived; popping starts at a fixed count.
+     - One entry for every ``in_clk`` cycle, with ``in_valid`` as a flag.
+       The push index is i - 2,000 + K with K derived, and popping starts at
+       a fixed count.
      - bench ``+test=latency``
    * - R2
      - In idle the output side either reads an output macro every 22 cycles or
        drains its FIFO and loses the fixed latency.
      - high
-     - Written-range registers in ``outbuf``; entries outside the range are
+     - Written-range registers in ``outbuf``. Entries outside the range are
        pushed invalid with no macro access.
-     - bench ``+test=idle`` and ``+test=latency``; the enable-rule script on
-       the routed netlist
+     - bench ``+test=idle`` and ``+test=latency``, and the enable-rule
+       script on the routed netlist
    * - R3
      - The error reaches the lanes in slot 7 or 8, so a one-symbol LMS delay
        fails for most taps and depends on idle cycles.
      - medium
-     - Two-symbol LMS delay for every tap, error captured in slot 0; history
-       segments two positions longer.
-     - bench compares every run bit for bit with the model; the throughput run
-       has no idle cycles and the others have some
+     - Two-symbol LMS delay for every tap, with the error captured in slot 0
+       and history segments two positions longer.
+     - the bench, which compares every run bit for bit with the model (the
+       throughput run has no idle cycles and the others have some)
    * - R4
      - Partial load with all six FFE lanes active is 62 to 76% of full load.
      - high
-     - Partial load enables FFE lanes 2 and 3 only; ratio estimated on the
-       synthesized netlist.
+     - Partial load enables FFE lanes 2 and 3 only. The ratio is estimated
+       on the synthesized netlist.
      - power script on the synthesized and routed netlists
    * - R5
      - A reset synchronizer on the stopped ``spi_sclk`` loses the first two
        bits of the first frame.
      - high
-     - No synchronizer: the frame logic is reset by ``rst_n`` or ``spi_cs_n``,
-       with a timed recovery check.
+     - No synchronizer. The frame logic is reset by ``rst_n`` or
+       ``spi_cs_n``, with a timed recovery check.
      - bench ``+test=resets``
    * - R6
      - A BIST start on a random cycle can put an access next to an
        ``A_BIST_EN`` change, and gated unit clocks stop BIST in idle.
      - medium
-     - Datapath held in reset and ``A_MEN`` low around each change;
-       ``bist_active`` forces the macros' unit gates on.
+     - The datapath is held in reset and ``A_MEN`` low around each change,
+       and ``bist_active`` forces the macros' unit gates on.
      - bench ``+test=bist_traffic`` and ``+test=bist_idle``
    * - R7
      - A scan shift into the soft-reset bit or a synchronizer clears the chain.
@@ -80,8 +81,8 @@ passed yet is listed as open in the README.
    * - R9
      - The centre region reaches 69 to 75% local density.
      - medium
-     - Later DFE lanes and the register port move to the east band; region
-       densities reported.
+     - Later DFE lanes and the register port move to the east band, and
+       region densities are reported.
      - floorplan check in CI, placed congestion map
    * - R10
      - 8,600 scan flops give 0.81 mm2 of cells, so a 1,580 um core is at 55%.
@@ -103,8 +104,8 @@ passed yet is listed as open in the README.
        move, so the equalizer would train and flag 150 symbols off.
      - high
      - Training position and output flags come from a position counter at the
-       equalizer that runs on through moves; the tracker's segment start and
-       field-sync index move by the lag. Stored flags only align the counter
+       equalizer that runs on through moves, and the tracker's segment start
+       and field-sync index move by the lag. Stored flags only align the counter
        before the first field sync.
      - bench ``+test=relocation`` (flags and training compared with the
        model across moves)
@@ -122,14 +123,14 @@ passed yet is listed as open in the README.
      - high
      - Sixteen candidate slots, each confirmed at three quarters of the
        threshold over four segments.
-     - every bench run that locks; the rate of false locks is row V3
+     - every bench run that locks, with the rate of false locks under row V3
    * - D2
      - The SRAM wrappers reset their BIST registers with the datapath reset,
        which BIST holds low, so BIST never reached a macro and reported a pass.
      - high
      - The wrappers' reset is released while ``bist_active`` is high.
-     - bench ``+test=bist_traffic`` and ``+test=bist_idle``; a wrapper with a
-       stuck bit failed a unit run
+     - bench ``+test=bist_traffic`` and ``+test=bist_idle``. A wrapper with
+       a stuck bit failed a unit run
    * - D3
      - A restore that moved back after the coefficient copy fell on an entry
        that depended on the copy's length, so the outputs around it were not
@@ -155,15 +156,15 @@ passed yet is listed as open in the README.
        at 25 MHz.
      - medium
      - The flow repairs in ``func`` and repairs scan hold in ``shift`` alone.
-     - flow stage ``4_4_shift``; the sign-off's slack check in ``shift``
+     - flow stage ``4_4_shift`` and the sign-off's slack check in ``shift``
    * - L1
      - The first pass kept 18 feedback lanes, taking the sign-off's cell
        ceiling (twice the first estimate) for the planned size. The rule is the
        count within 12 to 22 nearest the estimate of 31,000 cells.
      - medium
-     - ``DFE_LANES`` = 12 (132 feedback taps); the planned size is corrected
+     - ``DFE_LANES`` = 12 (132 feedback taps). The planned size is corrected
        to the measured count of both trial syntheses.
-     - every bench run at 12 lanes; the sign-off's size check
+     - every bench run at 12 lanes and the sign-off's size check
    * - V1
      - A ``clk`` tree under 3.5 ns moves the shift-mode mean to about 3.5 ns,
        while the ``in_clk`` registers stay behind the test mux and their own
@@ -171,19 +172,19 @@ passed yet is listed as open in the README.
        limit. Trimming only the launch branch is capped by output hold in
        ``func``.
      - high
-     - Trees balanced by construction; the ``in_clk`` and ``spi_sclk`` trees
+     - Trees balanced by construction. The ``in_clk`` and ``spi_sclk`` trees
        are rebuilt with ``clk`` and the ``out_clk`` forwarding point moves with
        the ``in_clk`` root, until their registers are within 1.0 ns of the
        ``clk`` mean in ``shift``.
-     - the clock report of the tree stage in ``shift``; the sign-off's port
-       skew in ``shift``
+     - the clock report of the tree stage and the sign-off's port skew, both
+       in ``shift``
    * - V2
      - Partial/full at 12 lanes comes to 57 to 59% on the routed figures, and
        about 58% of each workload is spent before lock at equal power.
      - medium
-     - Full and partial power are measured from lock to the end of the run;
-       at most 57% after the tree, otherwise the partial-load setting or the
-       gating changes at the cause.
+     - Full and partial power are measured from lock to the end of the run.
+       The ratio must be at most 57% after the tree, or else the partial-load
+       setting or the gating changes at the cause.
      - ``make power-synth`` at 12 lanes, power after the tree, ``make
        power-final``
    * - V3
@@ -195,8 +196,8 @@ passed yet is listed as open in the README.
      - A false-lock rate and lock-time figures at the reset thresholds are
        stated. Samples are clipped to T/4 while searching, and a slot is
        taken only on the second pass in a row, from a one-segment pass map.
-     - ``make tracker-rate`` on the model (runs/tracker_rate.rst); every bench
-       run that locks, and lock by the fourth sync on unrepaired streams in
+     - ``make tracker-rate`` on the model (runs/tracker_rate.rst), every
+       bench run that locks, and lock by the fourth sync on unrepaired streams in
        ``+test=partial_load``, ``+test=full_load``, ``+test=resets`` and
        ``+test=relocation``
    * - V4
@@ -211,6 +212,6 @@ passed yet is listed as open in the README.
      - With 12 lanes the centre loses about 17% of its area, so all feedback
        lanes there would reach about 70%.
      - low
-     - Six feedback lanes stay in the east band; the floorplan is redone from
+     - Six feedback lanes stay in the east band. The floorplan is redone from
        the 12-lane region densities, each at most 65%.
      - ``make check-floorplan`` (region densities) in CI

@@ -2,10 +2,9 @@ Integration notes
 =================
 
 Karibib-EQ is a complete die with its own ring of 64 pads, so integration means
-the package, the board and the tester. These notes give what the board
-designer, the package designer and the test engineer need beyond the interface
-specification, and describe the hand-off views. Release 1.0 is not signed off:
-the README lists what the last sign-off run left open.
+the package, the board and the tester. What the pads and registers do is given
+in the Karibib-EQ interface specification and is not repeated here. Release 1.0
+is not signed off, and the README lists what the last sign-off run left open.
 
 Figures marked *18-lane pass* come from the database of 18 feedback lanes that
 sign-off run ``eco2`` checked. The design is being rebuilt at 12 lanes, which
@@ -76,10 +75,10 @@ plain filler cells because the kit's decap cells, placed as fill after
 routing, broke its Metal1 spacing rule (M1.b). At full load the core draws
 about 0.32 nC in each ``clk`` cycle (38 mA for 8.33 ns), and only the
 intrinsic capacitance of the cells and the grid holds the rail within a
-cycle. Decoupling for the
-core supply must therefore be placed in the package or as close as possible to
-each VDD and VSS pad pair on the board. The value is left to the package
-design, since no supply noise analysis was run on the die.
+cycle. Decoupling for the core supply must therefore be placed in the package
+or as close as possible to each VDD and VSS pad pair on the board. The value
+is left to the package design, since no supply noise analysis was run on the
+die.
 
 Clocks
 ------
@@ -201,21 +200,21 @@ Test
 
 Scan shift runs with ``test_mode`` = 1, which puts every register on ``clk``
 and takes every asynchronous reset straight from ``rst_n``. The tester runs
-``clk`` at 25 MHz (40 ns) with 10 ns each way: it changes every input at most
+``clk`` at 25 MHz (40 ns) with 10 ns each way. It changes every input at most
 10 ns after the ``clk`` edge at its pad, and every output must be settled
 10 ns before the next edge. ``rst_n`` must be held high during shift and
-capture. The four chains run from ``scan_in[3:0]`` to
-``scan_out[3:0]``, 2,993 flops each in the 18-lane pass, and the scan outputs
-are 0 while ``test_mode`` is 0.
+capture. The four chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, with
+2,993 flops each in the 18-lane pass, and the scan outputs are 0 while
+``test_mode`` is 0.
 
 In test mode ``spi_miso`` launches on the rising edge of ``clk``, like the
 scan outputs. The 18-lane pass still launched it on the falling edge and
 missed the strobe by 2.133 ns (run ``eco2``), so its shift timing has not yet
 been seen to pass.
 
-Memory BIST runs in normal operation: write 1 to ``BIST_CONTROL``, wait for
-``BIST_DONE`` (5,128 ``clk`` cycles), and read ``BIST_RESULT``, one pass bit
-for each macro. Traffic restarts as after a soft reset.
+Memory BIST runs in normal operation. To run it, write 1 to ``BIST_CONTROL``,
+wait for ``BIST_DONE`` (5,128 ``clk`` cycles), and read ``BIST_RESULT``, which
+has one pass bit for each macro. Traffic restarts as after a soft reset.
 
 Hand-off views
 --------------
@@ -240,8 +239,8 @@ SHA-256 of every view.
      - a copy of the flow's ``final.gds``
      - 296 MB
    * - ``karibib.lef``
-     - abstract of the 2,750 um die: every layer blocked inside the seal
-       ring, signal pins on Metal5 at the outer edge of each pad cell,
+     - abstract of the 2,750 um die, with every layer blocked inside the
+       seal ring, signal pins on Metal5 at the outer edge of each pad cell
        beside its bond pad, and supply pins on the TopMetal2 bond pads
      - ``write_abstract_lef -bloat_occupied_layers``
      - 8.5 kB
@@ -254,9 +253,9 @@ SHA-256 of every view.
        driving cell
      - 28 kB each
    * - ``karibib.v``
-     - logical netlist, 107,733 cells: no core fillers, pad fillers, pad
-       corners or bond pads, antenna diodes kept because the SPEF names their
-       pins
+     - logical netlist of 107,733 cells, without core fillers, pad fillers,
+       pad corners or bond pads. Antenna diodes are kept because the SPEF
+       names their pins
      - ``write_verilog -remove_cells``
      - 30 MB
    * - ``karibib_pg.v``
@@ -313,10 +312,10 @@ What each view was checked against, on the 18-lane pass:
   timing, as below.
 
 The sign-off report of ``func`` at the slow corner gives a data required time
-of 58.008 ns for every ``out_clk`` output: the 92.9 ns edge, plus the arrival
-of ``out_clk`` at its pad and the reconvergence credit, less the 42 ns budget
-and 0.25 ns of uncertainty. The arrival at each port is that time less its
-slack. The model's figure is the later of its rise and fall delays from
+of 58.008 ns for every ``out_clk`` output. This is the 92.9 ns edge, plus the
+arrival of ``out_clk`` at its pad and the reconvergence credit, less the 42 ns
+budget and 0.25 ns of uncertainty. The arrival at each port is that time less
+its slack. The model's figure is the later of its rise and fall delays from
 ``in_clk``, interpolated at 10 pF by ``tclsh scripts/port_arcs.tcl
 karibib_slow_1p08V_125C.lib 10``.
 
@@ -390,11 +389,12 @@ Known limits
   open miss with its figure.
 * The views and pad coordinates in the repository come from the 18-lane pass
   and must be rebuilt (``make views``) on the 12-lane database.
-* The timing models are nominal: no on-chip variation, and the nominal SPEF
-  rather than the sign-off's scaled parasitics.
+* The timing models are nominal. They carry no on-chip variation and use the
+  nominal SPEF rather than the sign-off's scaled parasitics.
 * The models' ``out_clk`` pin has arcs related to ``out_clk`` itself, one of
-  them negative. They are not usable; time the outputs from ``in_clk``, and
-  take the forwarding delay of ``out_clk`` from the sign-off report.
+  them negative. They are not usable, so the outputs must be timed from
+  ``in_clk`` with the forwarding delay of ``out_clk`` taken from the sign-off
+  report.
 * Hold missed by 0.027 ns at the fast corner on 10 internal endpoints and by
   0.004 ns at the slow corner on one macro input (run ``eco2``).
 * ``spi_miso`` missed the tester's 10 ns budget in ``shift`` by 2.133 ns on the

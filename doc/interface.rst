@@ -1,9 +1,10 @@
 Karibib-EQ interface
 ====================
 
-This is what the chip shows at its pads and through its SPI registers. The
-behaviour behind it is in the specification. All pads are 3.3 V I/O cells with
-1.2 V core logic.
+Karibib-EQ takes samples on its west pads, hands soft symbols out on its east
+pads and is set up and read through SPI registers on its north pads. All pads
+are 3.3 V I/O cells with 1.2 V core logic. The behaviour behind the ports is
+given in the Karibib-EQ specification.
 
 Ports
 -----
@@ -25,7 +26,7 @@ Ports
      - west
      - in
      - ``in_clk`` rising
-     - the sample is valid; an invalid entry still takes its place in the
+     - the sample is valid. An invalid entry still takes its place in the
        stream
    * - ``in_clk``
      - west
@@ -52,7 +53,7 @@ Ports
      - east
      - out
      - 
-     - ``in_clk`` forwarded; outputs change after its rising edge
+     - ``in_clk`` forwarded, with the outputs changing after its rising edge
    * - ``clk``
      - north
      - in
@@ -72,26 +73,37 @@ Ports
      - north
      - in
      - 
-     - SPI mode 0, up to 5 MHz; ``spi_sclk`` low while ``spi_cs_n`` is high
+     - SPI mode 0, up to 5 MHz, with ``spi_sclk`` low while ``spi_cs_n`` is
+       high
    * - ``spi_miso``
      - north
      - out
      - ``spi_sclk`` falling (``clk`` rising in test mode)
-     - read data; 0 outside the data phase of a read
+     - read data, 0 outside the data phase of a read
    * - ``scan_en``, ``test_mode``
      - south
      - in
      - 
-     - scan shift enable; test mode (0 in use)
+     - scan shift enable, and test mode (0 in use)
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - south
      - in, out
      - ``clk`` in test mode
-     - four scan chains; the outputs are 0 when ``test_mode`` is 0
+     - four scan chains, with the outputs at 0 when ``test_mode`` is 0
 
-Timing at the pads: ``in_*`` valid from 40 ns after the ``in_clk`` edge until
-the next edge; ``out_*`` valid 42 ns before the next ``out_clk`` edge into
-10 pF; SPI inputs and ``spi_miso`` 80 ns each way against ``spi_sclk``.
+The pads are timed to these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+   * - ``in_*``
+     - valid from 40 ns after the ``in_clk`` edge until the next edge
+   * - ``out_*``
+     - valid 42 ns before the next ``out_clk`` edge, into 10 pF
+   * - SPI inputs and ``spi_miso``
+     - 80 ns each way against ``spi_sclk``
 
 SPI frame
 ---------
@@ -159,13 +171,13 @@ Registers
      - ``DFE_LANES_LO``
      - RW
      - built lanes
-     - DFE lane enables 15:0; lanes that are not built read 0 (0x0FFF at
+     - DFE lane enables 15:0. Lanes that are not built read 0 (0x0FFF at
        12 lanes)
    * - 0x05
      - ``DFE_LANES_HI``
      - RW
      - built lanes
-     - DFE lane enables 21:16; lanes that are not built read 0 (0x0000 at
+     - DFE lane enables 21:16. Lanes that are not built read 0 (0x0000 at
        12 lanes)
    * - 0x06
      - ``SYNC_THRESHOLD``
@@ -193,7 +205,7 @@ Registers
      - ``RELOC_REQUEST``
      - W
      - 
-     - 9:0 signed lag; writing requests a relocation by it
+     - 9:0 signed lag. A write requests a relocation by this lag
    * - 0x0B
      - ``READ_DELAY``
      - R
@@ -240,8 +252,9 @@ Registers
      - ``BIST_CONTROL``
      - RW
      - 0
-     - write bit 0 to start; reads 8 ``BUSY``, 9 ``DONE``, other bits 0; the
-       pass bits are in ``BIST_RESULT``. A soft reset leaves them
+     - writing bit 0 starts a run. Bit 8 reads ``BUSY``, bit 9 ``DONE`` and
+       the other bits 0. The pass bits are in ``BIST_RESULT``. A soft reset
+       leaves them
    * - 0x14
      - ``BIST_RESULT``
      - R
@@ -255,10 +268,10 @@ start or reset.
 
 With ``CONTROL.AUTO`` set, a flagged pre-echo makes a request only if its lag
 is at least -132 (-11 times the 12 built feedback lanes) and is not the lag of
-the last restored relocation. Otherwise no request is made, and ``STATUS``
-bits 5 to 7 keep their values. The specification says when that block is
-lifted. A request is served at any D from 100 to 1,850, as long as D - L stays
-in that range.
+the last restored relocation. Otherwise no request is made, and ``STATUS`` bits
+5 to 7 keep their values. The Karibib-EQ specification gives under *Channel
+profile* when that block is lifted. A request is served at any D from 100 to
+1,850, as long as D - L stays in that range.
 
 Requests that meet
 ------------------
@@ -269,18 +282,18 @@ Requests that meet
    * - case
      - outcome
    * - ``RELOC_REQUEST`` written while a relocation is in progress
-     - refused (``REFUSED`` set); the running one goes on
+     - refused (``REFUSED`` set), and the running one goes on
    * - ``RELOC_REQUEST`` in the same cycle as an automatic request
      - the SPI request is taken, the automatic one is dropped
    * - ``BIST_CONTROL`` start while BIST runs
      - ignored
    * - ``CONTROL.SOFT_RESET`` written during BIST
-     - the datapath stays in reset until both end; BIST goes on
+     - the datapath stays in reset until both end, and BIST goes on
    * - a register write in the same cycle as a hardware status change
      - status bits are read-only, so the order is free
    * - ``PROFILE_DATA`` read while a profile writes the macro
      - the profile goes first, and the read waits for the first free cycle
-       (at most 16); the value may be from either profile
+       (at most 16). The value may be from either profile
    * - SPI frame while ``rst_n`` is low
-     - ignored; if ``rst_n`` rises inside the frame, only the bits after the
+     - ignored. If ``rst_n`` rises inside the frame, only the bits after the
        release are counted, so a 32-bit frame writes nothing

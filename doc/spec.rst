@@ -8,10 +8,8 @@ soft symbols to a trellis and Reed-Solomon decoder. When a pre-echo grows
 stronger than the main path, the main tap is moved onto it, and the pad-to-pad
 latency stays at exactly 2,000 symbols.
 
-The ports, the SPI frame and the register map are in the interface
-specification. This document gives the behaviour behind them, every number the
-reference model needs, and the structure of the core. Figures that come from a
-run name the run.
+The ports, the SPI frame and the register map are given in the Karibib-EQ
+interface specification. Figures that come from a run name the run.
 
 Data flow
 ---------
@@ -58,13 +56,13 @@ Stored input word
    * - 10, 26
      - ``in_valid`` of that entry
    * - 11, 27
-     - segment sync flag: the entry is the first symbol of a segment on the
-       tracked path (set by ``sync_prof`` at write time)
+     - segment sync flag, set by ``sync_prof`` at write time when the entry is
+       the first symbol of a segment on the tracked path
    * - 15:12, 31:28
      - zero
 
-Word address = index[11:1]; macro = index[11:10], row = index[9:1]. The word
-is written once, after its odd entry arrives.
+The word address is index[11:1], so index[11:10] selects the macro and
+index[9:1] the row. The word is written once, after its odd entry arrives.
 
 Symbol schedule
 ---------------
@@ -101,14 +99,14 @@ to 10, h[p] = ref(m - 1 - p).
 Lane l works on local tap j = 10 - t in slot t (oldest first), global tap
 k = 11l + 1 + j:
 
-* product operand: ref(m - k), which is h[k - 2] in slots 0 to 7 and h[k - 1]
-  in slots 8 to 10;
-* LMS regressor: ref(m - 2 - k), which is h[k] in slots 0 to 7 and h[k + 1]
-  in slots 8 to 10.
+* The product operand is ref(m - k), which is h[k - 2] in slots 0 to 7 and
+  h[k - 1] in slots 8 to 10.
+* The LMS regressor is ref(m - 2 - k), which is h[k] in slots 0 to 7 and
+  h[k + 1] in slots 8 to 10.
 
 So lane l reads history positions 11l to 11l + 12. Only the first DFE lane
-waits for the newest reference: its tap 1 product is the last product of the
-symbol.
+waits for the newest reference, because its tap 1 product is the last
+product of the symbol.
 
 The FFE lanes use the same order (local tap 10 - t in slot t) and one
 pipeline stage more, since nothing in the loop waits for them.
@@ -145,7 +143,7 @@ All numbers are two's complement. ``>>>`` is an arithmetic shift (floor).
      - sum of the sums of all enabled lanes (a disabled lane gives 0)
    * - y (soft value)
      - 14
-     - sat_14(total >>> 2); 4 units per sample LSB
+     - sat_14(total >>> 2), 4 units per sample LSB
    * - ``out_symbol``
      - 8
      - sat_8(y >>> 4)
@@ -160,8 +158,8 @@ Slicer and error
 * Decision: a(m) = clamp(2 * (y >>> 9) + 1, -7, 7).
 * Reference: ref(m) is the known symbol of the centre entry when the
   equalizer is aligned and the position is a known one (see *Position
-  counter*); otherwise ref(m) = a(m). The reference, not the decision, enters
-  the DFE history.
+  counter*), and otherwise ref(m) = a(m). The reference, not the decision,
+  enters the DFE history.
 * Error: e(m) = sat_12(256 * ref(m) - y), in y units.
 * The error may adapt (e_ok(m) = 1) when ``CONTROL.ADAPT`` is 1, the centre
   entry is valid, no relocation holds LMS, and either the reference is a known
@@ -176,7 +174,7 @@ m, with the regressor that the tap saw in symbol m - 2 (two-symbol delay):
 .. code-block:: text
 
    u      = e(m-2) * v              v = g[k+2] (FFE) or 64 * ref(m-2-k) (DFE)
-   delta  = (u + 2^(mu-1)) >>> mu   mu = STEP.MU_FFE or STEP.MU_DFE; no rounding term when mu = 0
+   delta  = (u + 2^(mu-1)) >>> mu   mu = STEP.MU_FFE or STEP.MU_DFE, no rounding term when mu = 0
    c_k    = sat_16(c_k + delta)     only if e_ok(m-2) = 1
 
 The delay is two symbols for every tap, whatever the idle cycles between
@@ -188,7 +186,7 @@ At reset and soft reset the histories, the held errors and the centre valid
 flags are 0, and the valid flag of the centre entry follows the FFE history,
 so it is 0 for the first 32 symbols after the equalizer starts.
 
-Centre-tap setting: c_32 = 16,384 and every other coefficient 0. The
+The centre-tap setting is c_32 = 16,384 with every other coefficient 0. The
 coefficients take it at reset, at a soft reset, when the tracker loses lock, and
 at a relocation move.
 
@@ -231,9 +229,10 @@ Position counter
 ----------------
 
 A counter at the equalizer gives the position of the centre entry in its
-field: segment 0 to 312 and symbol 0 to 831. It advances once a symbol and runs
-on unchanged through relocations and restores, because a move changes which
-entry holds the next symbol, not the symbol's place in the field.
+field as a segment (0 to 312) and a symbol (0 to 831). It advances once a
+symbol and runs on unchanged through relocations and restores, because a move
+changes which entry holds the next symbol, not the symbol's place in the
+field.
 
 * Segment alignment: while not aligned, when the equalizer reads an entry whose
   segment sync flag is set, the symbol count is set to 800 (that entry becomes
@@ -251,9 +250,9 @@ passed W by then, while W + 832 is still ahead of it. At larger D both points
 match and agree. W is used only once because indices wrap every 65,536
 entries, which is a quarter of a 313-segment field.
 
-Known symbols, when aligned: symbols 0 to 3 of every segment are the segment
-sync (+5, -5, -5, +5), and symbols 4 to 514 of segment 0 are PN511 bits 0 to
-510, bit 1 as +5 and bit 0 as -5.
+When the equalizer is aligned, the known symbols are symbols 0 to 3 of every
+segment, which are the segment sync (+5, -5, -5, +5), and symbols 4 to 514 of
+segment 0, which are PN511 bits 0 to 510 with bit 1 as +5 and bit 0 as -5.
 
 PN511 is the sequence with b[0..8] = 0, 0, 0, 0, 0, 0, 0, 1, 0 and
 b[n + 9] = b[n + 7] xor b[n + 6] xor b[n + 4] xor b[n + 3] xor b[n + 1] xor b[n]
@@ -397,7 +396,7 @@ bits 5 to 7 keep their values.
 
 ``RELOC_REQUEST`` is not filtered in either way.
 
-The entries used must still be in the buffer: the last profile read comes
+The entries used must still be in the buffer, so the last profile read comes
 before index W - 380 is overwritten (see *Sizes and margins*).
 
 Relocation
@@ -419,10 +418,9 @@ the symbol that entry c held, so D becomes D - L.
    that segment start is the field sync W + L. A field sync is found when
    entry W + 514 is written, so at D = 578 and below the read index has
    already reached W - 64 by then. One segment later, W + 768 is ahead of it
-   at every D,
-   and the threshold of 600 leaves 21 entries for the latency from the found
-   field sync to the armed move. If P has passed when W is found (after a lost
-   lock), the next field sync is used.
+   at every D, and the threshold of 600 leaves 21 entries for the latency from
+   the found field sync to the armed move. If P has passed when W is found
+   (after a lost lock), the next field sync is used.
 #. Move: the read index jumps by L, the coefficients take the centre-tap
    setting, LMS runs, and the tracker's segment start and field-sync index
    move by L. The tracker keeps its expected segment start as a position
@@ -431,9 +429,8 @@ the symbol that entry c held, so D becomes D - L.
    less three). A move that puts that start on one of the three entries
    written but not yet scored is not defined, since its segment sync flag was
    not written. The centre reaches the new path's segment start 95 symbols
-   later.
-   At D >= 600 this is the field sync, and the centre trains on its 515 known
-   symbols.
+   later. At D >= 600 this is the field sync, and the centre trains on its 515
+   known symbols.
 #. Watch: from the first segment start after the move (symbol 0 of the
    position counter while aligned) on, the squared error of every valid
    symbol of a segment is summed (32 bits, saturating). At the end of each
@@ -456,7 +453,7 @@ LMS is held only while the save and the restore copy run. Since these copies
 take a fixed number of cycles, not of entries, the symbols that see a
 partly copied set are not fixed by index when LMS is on.
 
-What the outputs show: each entry carries the last decision written for its
+At the outputs, each entry carries the last decision written for its
 index. A move by L < 0 rewrites the -L entries before it with decisions of
 the new path, so -L symbols of the old path never leave the chip. A move by
 L > 0 skips L indices, and their entries leave with ``out_valid`` low. During
@@ -483,8 +480,21 @@ the equalizer has not written it since it last started running, or wrote it
 with invalid entries in free cycles of the output macros. So in idle the push
 side runs, and the output macros stay disabled.
 
-Stored output entry: bits 7:0 the soft symbol, bit 8 segment sync, bit 9 field
-sync, bit 10 valid, two entries a word (index[0] selects the half).
+Each output word holds two entries, and index[0] selects the half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of an entry
+     - contents
+   * - 7:0
+     - soft symbol
+   * - 8
+     - segment sync
+   * - 9
+     - field sync
+   * - 10
+     - valid
 
 Resets
 ------
@@ -515,12 +525,11 @@ Resets
 No port accepts a transfer while the logic behind it is in reset. The input port
 ignores entries until the ``in_clk`` side leaves reset, and the output pads
 show ``out_valid`` = 0 and zero data until entry K is popped. An SPI frame
-started while ``rst_n`` is low counts only the bits after the release, so
-it writes nothing. ``spi_cs_n`` must fall at
-least 100 ns before the first rising edge of ``spi_sclk`` (a timed recovery
-check). With ``test_mode`` = 1 every asynchronous reset in the core comes
-straight from ``rst_n``, bypassing the synchronizers and the soft-reset bit,
-so a scan shift cannot clear a chain.
+started while ``rst_n`` is low counts only the bits after the release, so it
+writes nothing. ``spi_cs_n`` must fall at least 100 ns before the first rising
+edge of ``spi_sclk`` (a timed recovery check). With ``test_mode`` = 1 every
+asynchronous reset in the core comes straight from ``rst_n``, bypassing the
+synchronizers and the soft-reset bit, so a scan shift cannot clear a chain.
 
 Memory BIST
 -----------
@@ -606,10 +615,10 @@ The ``spi_miso`` register launches on the falling edge of ``spi_sclk`` in
 that budget by 2.1 ns at the slow corner (run ``eco2``).
 
 The flow repairs timing in ``func`` and then repairs hold in ``shift``, where
-the scan paths and the test-mode clock muxes are live. Scan chains are stitched
-after global placement: four chains of equal length, ordered by location, each
-from a ``scan_in`` pad to a ``scan_out`` pad through an AND gate with
-``test_mode``.
+the scan paths and the test-mode clock muxes are live. After global placement
+the scan flops are stitched into four chains of equal length, ordered by
+location. Each chain runs from a ``scan_in`` pad to a ``scan_out`` pad through
+an AND gate with ``test_mode``.
 
 Clock trees
 -----------
@@ -662,9 +671,9 @@ handshake before the frame logic shifts it out.
      - every clock as above
    * - ``shift``
      - ``test_mode`` = 1
-     - ``clk`` at 40 ns alone; the test muxes put the ``in_clk`` and
-       ``spi_sclk`` registers on it; ``scan_en`` free, so shift and capture
-       are both timed
+     - ``clk`` alone at 40 ns, with the ``in_clk`` and ``spi_sclk``
+       registers put on it by the test muxes. ``scan_en`` is free, so shift
+       and capture are both timed
    * - ``bist``
      - as ``func``, and the BIST enable register at 1
      - the SRAM BIST ports at 120 MHz
@@ -674,10 +683,10 @@ Floorplan
 
 The outline follows from 53% utilization on the frozen netlist after scan
 insertion (RTL of commit deef9b3, flow stage ``2_1_floorplan`` of run
-``flow12b``): 1.267 mm2 of cells and 0.569 mm2 of macros over 0.53 give a core
-of 1,864 um square. From the core edge outwards come 70 um for the core ring
-and its pad straps, the 180 um pad ring, 70 um bond pads and 70 um to the die
-edge for the seal ring, so the die is 2,650 um square, within the 2,700 um
+``flow12b``). The 1.267 mm2 of cells and 0.569 mm2 of macros over 0.53 give a
+core of 1,864 um square. From the core edge outwards come 70 um for the core
+ring and its pad straps, the 180 um pad ring, 70 um bond pads and 70 um to the
+die edge for the seal ring, so the die is 2,650 um square, within the 2,700 um
 goal. At 18 lanes the same rule gave 2,750 um.
 
 .. list-table::
@@ -698,9 +707,9 @@ goal. At 18 lanes the same rule gave 2,750 um.
      - coefficient save macro, pins up
    * - east band
      - the two output macros facing a 160 um channel on the east pads' row
-       with ``outbuf``'s macro wrappers; below the macros DFE lanes 6 to 8
-       and the rest of ``outbuf``, above them DFE lanes 9 to 11,
-       ``spi_regs`` and ``mbist``
+       with ``outbuf``'s macro wrappers. DFE lanes 6 to 8 and the rest of
+       ``outbuf`` are placed below the macros, and DFE lanes 9 to 11,
+       ``spi_regs`` and ``mbist`` above them
    * - north-east
      - the part of ``sync_prof`` that does not fit the north-west
 
@@ -796,15 +805,15 @@ unless the width says otherwise.
    * - ``entry_valid``, ``entry_sample``, ``entry_flag``, ``entry_index``
      - ``in_port``, all
      - strobe with the next entry from the input FIFO (sample, ``in_valid``,
-       index); at most one every 8 cycles
+       index), at most one every 8 cycles
    * - ``seg_flag``
      - ``sync_prof``, ``inbuf``
-     - combinational, in the cycle of ``entry_valid``: this entry is an
-       expected segment start of the locked tracker
+     - combinational, high in the cycle of ``entry_valid`` when the entry is
+       an expected segment start of the locked tracker
    * - ``eq_read_request``, ``eq_read_index[11:0]``
      - equalizer, ``inbuf``
-     - read the entry at buffer index; the equalizer never requests twice in
-       three cycles
+     - read the entry at a buffer index. The equalizer never requests twice
+       in three cycles
    * - ``eq_read_data[11:0]``, ``eq_read_ready``
      - ``inbuf``, equalizer
      - {seg flag, valid, sample}, with a strobe exactly three cycles after
@@ -825,8 +834,8 @@ unless the width says otherwise.
        found, and a field sync found since lock
    * - ``eq_running``
      - equalizer
-     - the equalizer runs: ``seg_lock`` is high and at least D + 64 entries
-       have been written since reset. It falls at once when lock is lost.
+     - the equalizer runs, which needs ``seg_lock`` high and at least D + 64
+       entries written since reset. It falls at once when lock is lost.
        The entry that makes it rise starts no symbol, and the first symbol is
        started by the next entry. This is entry D + 64 when the tracker is
        already locked, and otherwise entry i + 4 for the segment start i that
@@ -836,12 +845,13 @@ unless the width says otherwise.
      - D, and the read index of the latest symbol
    * - ``move_strobe``, ``move_lag[9:0]``
      - ``reloc_ctrl``, equalizer and ``sync_prof``
-     - move by the signed lag now: the read index jumps, D becomes D - lag, the
-       tracker's expected segment start and the field-sync index move by lag.
+     - move by the signed lag now. The read index jumps, D becomes D - lag,
+       and the tracker's expected segment start and the field-sync index move
+       by lag.
        ``coef_reset`` comes in the same cycle for a move and not for a restore
    * - ``lms_hold``, ``coef_reset``
      - ``reloc_ctrl``, equalizer
-     - hold every coefficient; take the centre-tap setting (strobe)
+     - hold every coefficient, and take the centre-tap setting (a strobe)
    * - ``coef_lane[4:0]``, ``coef_tap[3:0]``, ``coef_write``,
        ``coef_write_data``, ``coef_read_data``
      - ``reloc_ctrl``, equalizer
@@ -858,19 +868,20 @@ unless the width says otherwise.
    * - ``dec_write``, ``dec_index``, ``dec_entry[10:0]``
      - equalizer, ``outbuf``
      - write the output entry {valid, field sync, segment sync, symbol} at the
-       centre index; one every 8 cycles at most
+       centre index, at most once every 8 cycles
    * - ``aligned``
      - equalizer
      - the position counter is aligned to a field sync
    * - ``bist_*``
      - ``mbist``, every wrapper
-     - the shared BIST bus (see ``sram_wrapper``); ``bist_active`` forces on
-       the unit gates of macros; ``bist_fail`` comes back from each macro:
-       0 to 3 input, 4 profile, 5 save, 6 and 7 output
+     - the shared BIST bus (see ``sram_wrapper``). ``bist_active`` forces on
+       the unit gates of macros, and ``bist_fail`` comes back from each macro
+       (0 to 3 input, 4 profile, 5 save, 6 and 7 output)
    * - register fields
      - ``spi_regs``
-     - as the interface specification lists them; ``reloc_request`` and
-       ``bist_start`` are strobes
+     - as the interface specification lists them, with ``reloc_request``
+       and ``bist_start`` as strobes
    * - ``profile_read_*``
      - ``spi_regs``, ``sync_prof``
-     - read the profile macro at an address; ready strobe with the data
+     - read the profile macro at an address, answered by a ready strobe with
+       the data
