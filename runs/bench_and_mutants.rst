@@ -1,7 +1,7 @@
 Bench and mutants
 =================
 
-The first bench run against the RTL failed ten of eleven runs: the bench's
+The first bench run against the RTL failed ten of eleven runs. The bench's
 model had the window-maximum tracker, which the RTL no longer had, and one
 register reset value differed. With the bench brought to the revised
 specification, one run still failed:
@@ -34,7 +34,8 @@ The control-logic draw passed, the draw over all modules did not. The
 survivors fall in coefficient saturation (never reached by the runs),
 coefficient-bus access, clock-gate enables whose change the runs do not see,
 the ``in_clk`` test mux, the output FIFO read address and the BIST pass
-capture. Each needs a directed run; this stands in ``signoff/pending``.
+capture. Each needs a directed run, and the miss stands in
+``signoff/pending``.
 
 Second round of tests
 ---------------------
@@ -68,11 +69,14 @@ the slicer reference at start-up, shows only as which entry is served first
 after lock, which the bench has not pinned down yet. These stand in
 ``signoff/pending``.
 
-Limits of the bench as it stands: no run brings D below 600; the workload runs
-stop at 4,460 entries to stay under 50,000 cycles; lines not reached are the
-313-segment wrap of the segment counter, a read index found past the move target
-after a lost lock, unused state codes of the relocation controller and a BIST
-compare failure, which a fault-free macro model never gives.
+The bench as it stood had these limits:
+
+* No run brings D below 600.
+* The workload runs stop at 4,460 entries to stay under 50,000 cycles.
+* The lines not reached are the 313-segment wrap of the segment counter, a
+  read index found past the move target after a lost lock, unused state codes
+  of the relocation controller and a BIST compare failure, which a fault-free
+  macro model never gives.
 
 Third look at the survivors
 ---------------------------
@@ -97,8 +101,8 @@ kept outside ``tb/``. No new check came of it, for two reasons.
      - why no run shows it
    * - 16, ``booth_recoder.v:20``
      - a zero Booth digit marked negative
-     - the all-ones row and the correction bit sum to zero; an exhaustive
-       check over every multiplier gave equal products
+     - the all-ones row and the correction bit sum to zero, and an
+       exhaustive check over every multiplier gave equal products
    * - 17, ``booth_multiplier.v:39``
      - one bit of the doubled row in a feedback lane's gradient
      - that row needs a regressor with bits 1:0 at 10, and a feedback
@@ -110,13 +114,13 @@ kept outside ``tb/``. No new check came of it, for two reasons.
    * - 19, 23, 26
      - extra macro clocks in BIST, no gate forcing in reset, lane clocks
        between symbols
-     - power only: the extra edges load registers that are reset or
+     - Power only. The extra edges load registers that are reset or
        reloaded before use, or macros with ``A_MEN`` low. The sign-off's proof
        that would set them aside did not finish within its time on this
        design, also with ``patience = 16`` (its 20 s CPU limit is fixed)
    * - 21, 25
      - an output FIFO synchronizer stage and a Gray read-pointer bit
-     - they show only at a fill of 0 or 1 (25 also at 3, 5 or 7); the fill
+     - They show only at a fill of 0 or 1 (25 also at 3, 5 or 7). The fill
        was 6 at every pop in every run, and is so for any ``in_clk`` period of
        at least 11 ``clk`` cycles
 
@@ -139,15 +143,15 @@ runs, so ``+test=saturation`` became a second epoch of ``+test=throughput`` (at
 end of this section.
 
 * ``latency`` keeps one epoch at D = 1,000 and then, each after an ``rst_n``
-  reset, two tours of four SPI moves. The first goes down by +384, +384 and +132 to D = 100 and then
-  takes -384 to 484. The second goes up by -384, -384 and -82 to D = 1,850 and
-  then takes +384 to 1,466. The pad latency is measured from ``in_valid`` gaps
-  at D = 1,000, 100, 484, 1,850 and 1,466, and ``READ_DELAY`` is read before
-  every request. The channel has two equal paths at a time, the one the
-  equalizer is on and the one it moves to next, so the tracker always follows
-  a real path. The moves below D = 600 come one segment after their field sync,
-  as specified.
-* ``relocation`` now runs its four SPI relocations with LMS on: three are done
+  reset, two tours of four SPI moves. The first goes down by +384, +384 and
+  +132 to D = 100 and then takes -384 to 484. The second goes up by -384, -384
+  and -82 to D = 1,850 and then takes +384 to 1,466. The pad latency is
+  measured from ``in_valid`` gaps at D = 1,000, 100, 484, 1,850 and 1,466, and
+  ``READ_DELAY`` is read before every request. The channel has two equal paths
+  at a time, the one the equalizer is on and the one it moves to next, so the
+  tracker always follows a real path. The moves below D = 600 come one segment
+  after their field sync, as specified.
+* ``relocation`` now runs its four SPI relocations with LMS on. Three are done
   and the last fails (``CONV_THRESHOLD`` = 0) and restores an adapted set. The
   symbols that may meet a save or the restore copy have invalid centre entries,
   because the copies take cycles, not entries. Around the restore these are two
@@ -203,13 +207,16 @@ end of this section.
      - 16 of 20
 
 The run times are the sign-off's own wall times. Run ``h_bench_final`` ran at
-a load average of 19 on 15 cores; before the last trims of
-``latency`` and ``pre_echo`` the runs took 32.5 s together at a lighter load
-(run ``h_bench``) and 39.6 s at a heavier one, so the 40 s budget has little
-room left. The same four
-points stay uncovered: the 313-segment wrap of the segment counter, a read
-index found past the move target after a lost lock, the relocation
-controller's default state and a BIST compare failure.
+a load average of 19 on 15 cores. Before the last trims of ``latency`` and
+``pre_echo`` the runs took 32.5 s together at a lighter load (run ``h_bench``)
+and 39.6 s at a heavier one, so the 40 s budget has little room left.
+
+The same four points stay uncovered:
+
+* the 313-segment wrap of the segment counter,
+* a read index found past the move target after a lost lock,
+* the relocation controller's default state,
+* a BIST compare failure.
 
 Where each new check failed first:
 

@@ -23,10 +23,11 @@ misses, 11,649 were ``scan_en`` at the scan flops, 1,407 data pins and 628
 scan links, and the reset synchronizers' removal checks were 1.8 ns short.
 ``-balance_levels`` changed nothing.
 
-Fix (commit e59b758, stage ``4_2_balance``): after the tree is built, each
-branch of a clock net is delayed to the latest register or macro arrival below
-that net, from the root down, with ``sg13g2_dlygate4sd*`` cells and a buffer at
-the end of each chain. ``scan_en`` gets one delay chain behind its pad.
+The fix (commit e59b758, stage ``4_2_balance``) works after the tree is
+built. Each branch of a clock net is delayed to the latest register or macro
+arrival below that net, from the root down, with ``sg13g2_dlygate4sd*`` cells
+and a buffer at the end of each chain. ``scan_en`` gets one delay chain behind
+its pad.
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +57,10 @@ After repair, the flow's mode still released ``scan_en`` at the functional
 clock, and the hold buffers that shift mode needed then cost 0.82 ns of setup on
 scan paths that only ever run at 25 MHz. The flow now repairs in ``func`` and
 sizes the ``scan_en`` chain and the scan hold buffers in ``shift`` alone (commit
-408c1bc). In ``shift``, ``out_clk`` is declared as the forwarded clock it is;
-timed as data against the tester's strobe it missed by 2.9 ns.
+408c1bc). In ``shift``, ``out_clk`` is declared as the forwarded clock it is.
+Timed as data against the tester's strobe, it missed by 2.9 ns.
 
-What the balanced tree costs: every ``clk`` register sees its clock about
+The balanced tree has its cost. Every ``clk`` register sees its clock about
 5.4 ns after the pad, so a path between two branches carries 5% derate on up to
 4 ns of unshared tree, and the unit gates, which sit at the root, see their
 enables from registers 3.5 ns later in the cycle.
@@ -202,9 +203,8 @@ What is still open:
   the committed steps give 3.72 to 4.13 ns, repeaters every 350 um together
   with moving each gate beside its top buffer gave 3.13 to 4.30 ns and an
   ``in_clk`` offset of 1.39 ns. Moving the gates alone gave 3.52 to 4.53 ns and
-  1.56 ns. The final legalization moves some cell by up to 166 um
-  in every variant, including the committed one, and that cell has not been
-  found yet.
+  1.56 ns. The final legalization moves some cell by up to 166 um in every
+  variant, including the committed one, and that cell has not been found yet.
 - The ``clk`` spread of 0.37 ns at the slow corner is over the 0.3 ns aim.
 - ``4_2_balance`` still adds 100 cells, most of them ``buf_2`` at the ends of
   short chains.

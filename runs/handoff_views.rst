@@ -33,7 +33,7 @@ models are timed in the standalone timer on the hand-off netlist and SPEF, so
 the models, the netlist and the SPEF are read together as an integrator will
 read them. The Liberty stage stops if any driver is partly annotated, and the
 SDC of each mode is copied into the views only once it reads onto the netlist
-without a warning. Both stops were seen to work: the Liberty stage failed and
+without a warning. Both stops were seen to work. The Liberty stage failed and
 wrote no model when given the netlist without diodes, and the SDC stage failed
 and wrote no copy on an SDC that names a missing port.
 
@@ -65,7 +65,10 @@ and wrote no copy on an SDC that names a missing port.
 The output arcs did not move. In the sign-off report of ``eco2`` the output
 launch registers are clocked through the original mux, not the clone.
 
-Not checked: the physical netlist against the GDS (the LVS target of
-OpenROAD-flow-scripts fails as installed), the ``out_clk`` arcs of the models,
-which are not usable, and the arcs of ``spi_miso`` and ``lock`` against the
-sign-off, whose report gives no arrival for them.
+These were not checked:
+
+* the physical netlist against the GDS, because the LVS target of
+  OpenROAD-flow-scripts fails as installed,
+* the ``out_clk`` arcs of the models, which are not usable,
+* the arcs of ``spi_miso`` and ``lock`` against the sign-off, whose report
+  gives no arrival for them.

@@ -2,8 +2,9 @@ Power estimate on the synthesized netlist
 =========================================
 
 Each workload of the bench ran on the synthesized netlist of the trial
-placement run (``make power-synth``: Verilator with cells from Liberty, SAIF of
-the chip, OpenSTA at the typical corner). All three runs printed BENCH PASS.
+placement run (``make power-synth``, which uses Verilator with cells from
+Liberty, a SAIF of the chip and OpenSTA at the typical corner). All three runs
+printed BENCH PASS.
 
 A first attempt annotated RTL activity onto the netlist by name. Only 407 pins
 matched, the rest took default activity, and the ratios came out near 1
@@ -18,11 +19,11 @@ netlist itself annotated 51,135 pins.
    ratio idle           0.056 limit 0.15 PASS
    ratio partial_load   0.421 limit 0.60 PASS
 
-These are estimates: no clock tree, no extracted wires, and the SRAM power is
-the macros' Liberty figure.
+These are estimates. They have no clock tree and no extracted wires, and the
+SRAM power is the macros' Liberty figure.
 
-Correction (commit ce94bed): those 51,135 pins were only 17.7% of the
-netlist's 288,248. Verilator leaves out of the trace every name that begins
+A correction followed in commit ce94bed. Those 51,135 pins were only 17.7% of
+the netlist's 288,248. Verilator leaves out of the trace every name that begins
 with an underscore, which is most of the synthesized cells' nets, and OpenSTA
 gave the rest default activity. With ``--trace-underscore`` every pin is
 annotated, and the figures on the same netlist become:
@@ -46,13 +47,12 @@ annotated, and the figures on the same netlist become:
 The script now reports the annotated share, so a run with few pins annotated
 can be seen.
 
-The idle activity also holds the enable rule (``make check-idle-enables``):
-the four input macros are enabled only while written, and the output,
-profile and save macros and every BIST port never. The full-load activity
-fails the same check, as it must. On the placed database 11,917 of 11,972
-flops (99.5%) take their clock through a gate (``make check-gating``); with
-every third gated flop moved onto the clock pad's net the check fails at
-66.5%.
+The idle activity also holds the enable rule (``make check-idle-enables``).
+The four input macros are enabled only while written, and the output, profile
+and save macros and every BIST port never. The full-load activity fails the
+same check, as it must. On the placed database 11,917 of 11,972 flops (99.5%)
+take their clock through a gate (``make check-gating``). With every third
+gated flop moved onto the clock pad's net the check fails at 66.5%.
 
 .. code-block:: text
 
@@ -67,8 +67,8 @@ With ``DFE_LANES`` at 12 the partial load keeps 8 of 18 lanes instead of 8
 of 24, so we measured the ratios again on the 12-lane synthesized netlist
 (``build/flow12/1_synth.v``) and after the clock tree, on a netlist written
 from ``build/flow12/4_cts.odb`` (MD5 ``45f9cfae4c1e3424f06df5f5a673fce5``).
-The tree netlist has no SPEF yet, so it was timed twice: with pin capacitance
-alone, and with the wires that the flow estimates from placement
+The tree netlist has no SPEF yet, so it was timed twice, with pin capacitance
+alone and with the wires that the flow estimates from placement
 (``estimate_parasitics -placement`` with the platform's layer RC). Every
 workload printed BENCH PASS on both netlists.
 
@@ -86,13 +86,13 @@ without ``SPEF``, run before the placement wires were added.
 Measurement window
 ~~~~~~~~~~~~~~~~~~
 
-The full and partial loads are now measured from segment lock to the end of
-the run. The harness opens the SAIF when the bench's model raises
-``SEG_LOCK``, and ``saif_scope.tcl`` takes the time before it out of the
-duration and out of every net's T0. The ``lock`` pin could not be used. It
-rises with field alignment at 413.2 us, 211 cycles before the runs end, while
-segment lock comes at 240.26 us (both seen in the RTL). The model's lock
-follows the chip's by 39 cycles, which is 0.2% of the window.
+The full and partial loads are now measured from segment lock to the end of the
+run. The harness opens the SAIF when the bench's model raises ``SEG_LOCK``, and
+``saif_scope.tcl`` takes the time before it out of the duration and out of
+every net's T0. The ``lock`` pin could not be used, because it rises with field
+alignment at 413.2 us, 211 cycles before the runs end, while segment lock comes
+at 240.26 us (both seen in the RTL). The model's lock follows the chip's by 39
+cycles, which is 0.2% of the window.
 
 .. code-block:: text
 

@@ -16,13 +16,13 @@ first taking 8 minutes:
    [INFO DRT-0199]   Number of violations = 9.
    [INFO DRT-0199]   Number of violations = 0.
 
-The first attempt (commit 98dedb7) then lost its routed database: 36 nets
-broke the antenna rules after routing, and their diodes found no room in rows
-full of fillers (DPL-0036). The routed database is now saved first, and the
-antenna stage takes the fillers out, places the diodes, puts fillers back and
-reroutes. Two rounds (36 nets, then 4) left none.
+The first attempt (commit 98dedb7) then lost its routed database. After
+routing, 36 nets broke the antenna rules, and their diodes found no room in
+rows full of fillers (DPL-0036). The routed database is now saved first, and
+the antenna stage takes the fillers out, places the diodes, puts fillers back
+and reroutes. Two rounds (36 nets, then 4) left none.
 
-Repair at global route was dropped (commit 22f3f67): with global-route
+Repair at global route was dropped (commit 22f3f67). With global-route
 parasitics, ``repair_design`` rerouted after every batch and had repaired no
 net after 12 minutes.
 
@@ -30,7 +30,7 @@ First sign-off of the routed design
 -----------------------------------
 
 ``signoff run`` with every check but drc and lvs (commit e59b758 onward,
-database of commit 98dedb7 with the 5_3 antenna stage; out folder
+database of commit 98dedb7 with the 5_3 antenna stage, out folder
 ``final_a``) passed 20 checks, among them gatesim (every bench run, BIST
 included, on the synthesized and the routed netlist from four starts),
 routing, antenna, grid, ir (0.48% drop), power (45.8 mW at full load), equiv
@@ -45,37 +45,37 @@ and rtl. It failed these, each with its cause:
    * - structure, constrained (shift)
      - input A1 of ``clone_1_u_core/u_clk_rst/u_in_clk_mux/u_cell`` undriven;
        88 in_clk registers without a clock in ``shift``
-     - the placer's repair cloned the in_clk test mux and left the clone's
-       test input unconnected; the ECO joins it to the original's net
+     - The placer's repair cloned the in_clk test mux and left the clone's
+       test input unconnected. The ECO joins it to the original's net.
    * - electrical
      - 1,296 pins over the slew limit, worst 9.4 ns on the ``test_mode`` net
      - ``test_mode`` is held by case analysis in every mode, so no repair ever
-       buffered its pad net; the ECO lifts the case analysis for
-       ``repair_design``
+       buffered its pad net. The ECO lifts the case analysis for
+       ``repair_design``.
    * - electrical
-     - the output pads' pins over their 2.1 pF limit; SRAM outputs at up to
-       170 fF against 64 fF
-     - pad pins listed under ``[[timing.macro_pin]]`` with the board's 10 pF;
-       the ECO moves the read registers beside their macros
+     - the output pads' pins over their 2.1 pF limit, and SRAM outputs at up
+       to 170 fF against 64 fF
+     - The pad pins are listed under ``[[timing.macro_pin]]`` with the
+       board's 10 pF. The ECO moves the read registers beside their macros.
    * - electrical
      - clock buffers with fanout 16
-     - the ECO moves half of the loads to a new buffer
+     - The ECO moves half of the loads to a new buffer.
    * - slack
      - setup -0.110 ns (one SRAM read path), hold -0.199 ns (7 endpoints at
        slow, 65 at fast), removal -0.014 ns, ``spi_miso`` in ``shift``
        -2.18 ns
-     - the ECO repairs hold on extracted wires; ``spi_miso`` in ``shift`` is
+     - The ECO repairs hold on extracted wires. ``spi_miso`` in ``shift`` is
        a falling-edge register behind 5.9 ns of balanced tree and a 5.4 ns
-       pad, listed as open
+       pad, and is listed as open.
    * - clocks
      - two in_port FIFO clock pins at 189 ps slew (typical), limit 150
-     - open
+     - Open.
    * - crossings
      - 641 crossings unlisted in ``func``
-     - every scheme listed in ``signoff/karibib.toml`` with its reason
+     - Every scheme is listed in ``signoff/karibib.toml`` with its reason.
    * - record
      - no ``runs/signoff.csv`` yet
-     - written by the recorded run
+     - It is written by the recorded run.
 
 ECO stage
 ---------
@@ -104,7 +104,7 @@ other net, and put ``sg13g2_buf_1`` fanout buffers on the broadcast of
 ``u_seq/dfe_tap`` to the far feedback lanes (2.0 ns of slew), which lost
 1.19 ns on the coefficient updates of lanes 15 and 16. The fix is a setup
 repair after ``repair_design`` in the ECO, or ``repair_design`` on the
-``test_mode`` net alone; neither has been run yet.
+``test_mode`` net alone. Neither has been run yet.
 
 Whole sign-off after the ECO
 ----------------------------
@@ -125,7 +125,7 @@ with its figure, and mutants stayed open:
    fail hold/shift/slow_1p08V_125C: -0.56826 ns; 26 of 37222 endpoints miss
    fail output_setup/shift/slow_1p08V_125C: -2.1285 ns at spi_miso
 
-The own checks on the routed netlist with its SPEF (``make check-scan``,
+Our own checks on the routed netlist with its SPEF (``make check-scan``,
 ``make check-reset-states``, ``make power-final``) passed: four chains of
 2,993 flops shifted through, no control output unknown after reset, idle/full
 6.7% and partial/full 47.8% of 44.96 mW at full load with 99.98% of pins
@@ -198,7 +198,8 @@ functional stage first takes out every macro pin diode that stands over
 100 um from every other pin of its net (328 of them) and makes the
 ``sg13g2_buf_1``, ``_2`` and ``_4`` drivers of macro inputs over 0.5 ns of
 slew ``sg13g2_buf_8`` (32). The antenna stage after them put a diode back
-wherever a net needed one: two rounds, 67 and then 3 nets, and none left.
+wherever a net needed one, in two rounds of 67 and then 3 nets, and none were
+left.
 
 .. code-block:: text
 
@@ -223,10 +224,10 @@ database of the hold stages and its GDS passed every check but these:
    fail port_skew/shift/slow_1p08V_125C/clk: 1.2255 ns (at most 1.2), u_outbuf/out_symbol[0] at 5.802, mean 4.577
    OPEN mutants: 22 of 30 caught
 
-drc passed (4,248 s), lvs passed 24 of 24 items (241,037 instances,
-105,318 nets), and ir read 0.51% against 1.6%. The run wrote ``runs/signoff.csv``.
-Its verdict line reads FAIL on slack and clocks only because ``signoff/pending``
-still held the rows of the first round; the pending list now holds the misses
+drc passed (4,248 s), lvs passed 24 of 24 items (241,037 instances, 105,318
+nets), and ir read 0.51% against 1.6%. The run wrote ``runs/signoff.csv``. Its
+verdict line reads FAIL on slack and clocks only because ``signoff/pending``
+still held the rows of the first round. The pending list now holds the misses
 above. With it, the timing checks run again alone
 (``--only parasitics,corners,slack,clocks,electrical``, out folder
 ``pending_check``) read OPEN on every miss and nothing else.
@@ -256,16 +257,16 @@ above. With it, the timing checks run again alone
      - 5,268 off-grid fill shapes, 2,495 fill width markers
      - none (the gridded fill also passed alone on the first round's GDS, run ``drc_fill``)
 
-The own checks ran on the routed netlist of the same database and passed:
+Our own checks ran on the routed netlist of the same database and passed, with
 four chains of 2,993 flops shifted through, no control output unknown after
-reset, idle/full 6.7% and partial/full 47.8% of 44.99 mW at full load, the
-idle SRAM enables met, and 99.5% of flops behind clock gates. Each bad case
-failed as it should.
+reset, idle/full 6.7% and partial/full 47.8% of 44.99 mW at full load, the idle
+SRAM enables met, and 99.5% of flops behind clock gates. Each bad case failed
+as it should.
 
 The misses left have these causes and next steps. ``spi_miso`` needs the RTL
 change described in the README. The hold misses need a margin in the hold
 stages that covers the sign-off's minimum-RC extraction, and the one heavy
 fanout buffer a size up. The port skew in ``shift`` comes from the output
-launch registers, which stay balanced against ``out_clk`` in ``func``; one of
+launch registers, which stay balanced against ``out_clk`` in ``func``. One of
 the delay cells on their branch could become a shorter one, at the cost of
 about 0.15 ns of the 0.25 ns output hold margin at the fast corner.

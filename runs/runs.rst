@@ -1,11 +1,14 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner
-(1.08 V, 125 C) in mode ``func`` with 5% derates and 0.25 ns setup uncertainty.
-Placed rows use estimated parasitics and ideal clocks, so their hold is not
-meaningful; clock-tree rows use propagated clocks and estimated parasitics;
-the sign-off row uses the sign-off's own extraction at every corner.
+The table has one row for each run that decided something. Timing is at the
+slow corner (1.08 V, 125 C) in mode ``func`` with 5% derates and 0.25 ns setup
+uncertainty.
+
+* Placed rows use estimated parasitics and ideal clocks, so their hold is not
+  meaningful.
+* Clock-tree rows use propagated clocks and estimated parasitics.
+* The sign-off rows use the sign-off's own extraction at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +49,6 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - 0 (one-off global route)
      - not run
      - 1.465 (scan netlist)
-
    * - placement with scan chains stitched
      - 1a3fa1f
      - detailed placement
@@ -56,7 +58,6 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - not routed
      - not run
      - 1.48 (scan netlist and chains)
-
    * - placement with the east band fenced
      - 408c1bc
      - detailed placement
@@ -91,7 +92,7 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - -0.110
      - -0.199 (slow), -0.085 (fast)
      - 0 (global route)
-     - 0 router markers; drc not run
+     - 0 router markers, drc not run
      - 1.77 (cells), 60.8% utilization
    * - ECO, whole sign-off (``karibib``)
      - 92ac8c2 flow, 0b1a721 checks
@@ -100,7 +101,7 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - -76.47
      - -0.092 (fast), -0.57 (shift, slow)
      - 0 (global route)
-     - 0 router markers; deck results in runs/routing.rst
+     - 0 router markers, deck results in runs/routing.rst
      - 60.9% utilization
    * - second ECO round, timing only (``timing2``)
      - 093353a flow
@@ -109,7 +110,7 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - 0 in ``func``
      - -0.305 (slow), -0.087 (fast)
      - 0 (global route)
-     - 0 router markers; drc not run
+     - 0 router markers, drc not run
      - 
    * - hold stages on extracted wires, whole sign-off (``eco2``)
      - c325109 flow
@@ -118,7 +119,7 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - 0 in ``func``
      - -0.004 (slow), -0.027 (fast)
      - 0 (global route)
-     - 0 router markers; drc passes
+     - 0 router markers, drc passes
      - 1.78 (cells), 61.1% utilization
    * - 12 lanes, tree builder and delay chains (``build/h_cts/old``)
      - 5ae73a2 flow
@@ -144,5 +145,6 @@ commit 039aeb9, empty HOME) reproduced the fenced placement exactly
 (+0.033 ns) in 18 minutes, with the bench, coverage, mutants, early sign-off
 and floorplan check.
 
-Records: ``trial_placement.rst``, ``scan_stitching.rst``, ``bench_and_mutants.rst``,
-``power_estimate.rst``, ``clock_tree.rst``, ``routing.rst``, ``handoff_views.rst``.
+The records of these runs are ``trial_placement.rst``, ``scan_stitching.rst``,
+``bench_and_mutants.rst``, ``power_estimate.rst``, ``clock_tree.rst``,
+``routing.rst`` and ``handoff_views.rst``.

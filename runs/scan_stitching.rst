@@ -52,5 +52,5 @@ SIGNOFF PARTIAL with lock, sdc (31 of 31), constrained (26 of 26) and
 exceptions (3 of 3) passing. The floorplan check passes every item, and fails
 its bad case on exactly the expected items.
 
-Not done: hold on the scan links (needs the clock tree), and the scan shift
-simulation through every chain.
+Hold on the scan links, which needs the clock tree, and the scan shift
+simulation through every chain were not done.

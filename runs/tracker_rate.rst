@@ -170,11 +170,12 @@ Not checked
   without moves, so a threshold written during search and a move while
   locked are compared with the model only in the bench.
 * The mutant draw over all modules gives 23 of 30 (bar 26), and the control
-  draw passes with 16 of 20. One control survivor is in the new logic: slot 7
-  never taken (match stuck at 0). Slot 7 is only taken while the seven others
-  are busy, and all eight were busy once in the 200,000 random-data segments
-  from seed 5,001, so no bench stream comes near it. A bench stream with eight
-  offsets that pass in two segments in a row would reach it.
+  draw passes with 16 of 20. One control survivor is in the new logic, where
+  slot 7 is never taken (match stuck at 0). Slot 7 is only taken while the
+  seven others are busy, and all eight were busy once in the 200,000
+  random-data segments from seed 5,001, so no bench stream comes near it. A
+  bench stream with eight offsets that pass in two segments in a row would
+  reach it.
 * The layout, power and timing figures of the README come from the RTL before
   this change. The unit alone grows by about 780 flops and 37,000 um2 (yosys,
   slow library), and the outline and the power ratios must be derived again
