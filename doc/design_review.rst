@@ -92,7 +92,7 @@ it. A run that has not passed yet is listed as open in the README.
    * - C1
      - The profile finishes about 900 symbols after the field sync, so a move
        made at once leaves only about 35 PN511 and the PN63 symbols to train
-       262 coefficients from the centre-tap setting, and the eight-segment
+       every coefficient (262 at 18 lanes) from the centre-tap setting, and the eight-segment
        watch then undoes a correct move.
      - high
      - The lag is stored and the move is made 64 entries before a later field
@@ -196,7 +196,7 @@ it. A run that has not passed yet is listed as open in the README.
      - A false-lock rate and lock-time figures at the reset thresholds are
        stated. Samples are clipped to T/4 while searching, and a slot is
        taken only on the second pass in a row, from a one-segment pass map.
-     - ``make tracker-rate`` on the model (runs/tracker_rate.rst), every
+     - ``make tracker-rate`` on the model (run record *Segment sync tracker rates*), every
        bench run that locks, and lock by the fourth sync on unrepaired streams in
        ``+test=partial_load``, ``+test=full_load``, ``+test=resets`` and
        ``+test=relocation``

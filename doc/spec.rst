@@ -326,8 +326,8 @@ sync. A sync that fails to pass restarts its count, and each further segment
 costs about 9,300 cycles of a 50,000-cycle workload. At the reset thresholds
 the tracker must meet the required figures below. ``make tracker-rate``
 measures them on the reference model with the testbench's stream generator,
-and fails when one is missed. The measured figures are those of run
-``tracker_rate`` (runs/tracker_rate.rst).
+and fails when one is missed. The measured figures are those of ``make tracker-rate`` at commit dba6811
+(run record *Segment sync tracker rates*).
 
 .. list-table::
    :header-rows: 1
@@ -651,8 +651,8 @@ fails if an ``in_clk`` or ``spi_sclk`` register is more than 1.0 ns from the
 ``clk`` mean in ``shift``. The sign-off allows 3% of the 40 ns shift period
 (1.2 ns), so 0.2 ns is kept for routing. We aim at a ``clk`` insertion under
 3.5 ns and a spread under 0.3 ns at the slow corner. On the 12-lane placement
-the tree reached 3.81 to 4.17 ns (runs/clock_tree.rst), so neither aim is met
-yet.
+the tree reached 3.81 to 4.17 ns (run ``run2`` in the run record *Clock tree*,
+section *Trees built from the gates up*), so neither aim is met yet.
 
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
