@@ -269,3 +269,134 @@ fanout buffer a size up. The port skew in ``shift`` comes from the output
 launch registers, which stay balanced against ``out_clk`` in ``func``; one of
 the delay cells on their branch could become a shorter one, at the cost of
 about 0.15 ns of the 0.25 ns output hold margin at the fast corner.
+
+ECO stages on each corner's extraction
+--------------------------------------
+
+The hold stages of ``eco2`` repaired on one nominal SPEF, read for both
+corners in one session, while the sign-off extracts with the same nominal
+rules and then takes their capacitance times 1.12 for the slow corner and
+0.88 for the fast one. The slow corner's extra load showed up as the 4 ps miss
+at ``u_inbuf/u_mem_0`` ``A_DIN[19]`` and as 306 fF on the fanout buffer that
+``repair_design`` had sized on placement estimates. At the fast corner the
+stages stopped short of their 0.05 ns margin (``RSZ-0064``) and left 10
+endpoints from ``u_sync_prof/peak_lag`` to ``u_reloc/lag`` at -0.027 ns.
+
+The ECO stages were rebuilt as one sequence from ``5_route.odb`` (commits
+ade2257 to 4333526):
+
+* Every extraction writes one SPEF for each corner (``NAME_CORNER.spef``),
+  scaled by ``adjust_rc`` with the factors in ``flow/settings_eco.tcl``, and
+  each stage reads them with ``read_spef -corner``. On the ``eco2`` database
+  this gave the sign-off's own figures: -0.0036 ns at slow on ``A_DIN[19]`` and
+  0.31 pF on ``fanout32812/X``.
+* ``eco.tcl`` buffers macro inputs once, on the extracted wires. The second
+  pass on placement estimates is gone, and so is the shift-mode hold stage on
+  estimates (``5_5_eco_shift``): ``5_6_hold_shift`` repairs the same links on
+  extracted wires. ``repair_design`` works 20% under Liberty's capacitance
+  and slew limits on the estimates.
+* Both hold stages repair to 0.03 ns beyond the SDC's 0.05 ns uncertainty.
+  Every endpoint still short of that gets an ``sg13g2_dlygate4sd1_1`` beside
+  its pin by ``insert_buffer -load_pins``, made ``sd2`` or ``sd3`` where that is
+  not enough and the pin keeps positive setup slack. On the ``eco2`` database
+  this took all 34 endpoints under 0.03 ns (ports aside) to at least 0.031 ns.
+* The flow-mode stage checks capacitance and slew on the slow SPEF and
+  repairs 10% under the limits there.
+* The route and ECO antenna stages share one procedure
+  (``flow/scripts/antenna_rounds.tcl``).
+
+The sequence ran on a copy of the 18-lane ``5_route.odb`` in its own build
+folder, with four threads a stage (``make eco FLOW_BUILD=build/h_eco
+FLOW_THREADS=4`` with the route stage taken as made, then ``6_final``). A
+first attempt lost its 37-minute ECO route because the fresh folder had no
+report directory (``ODB-0269``), and the stages now create it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+     - what it did
+   * - ``5_4_spef``
+     - 38
+     - four SPEFs (nominal, slow, typical, fast)
+   * - ``5_5_eco``
+     - 2,021
+     - 334 macro input buffers, 369 repair buffers, 69 hold buffers, 2,657 nets rerouted to 0 markers
+   * - ``5_6_spef_shift``
+     - 42
+     -
+   * - ``5_6_hold_shift``
+     - 1,565
+     - hold -0.80 ns (slow) and -0.42 ns (fast) before, +0.034 and +0.030 after, with 137 buffers and no delay cell needed
+   * - ``5_6_spef_func``
+     - 42
+     -
+   * - ``5_6_hold_func``
+     - 1,715
+     - 357 far macro pin diodes out, 38 drivers made ``sg13g2_buf_8``, hold +0.031 ns (slow) and -0.017 ns (fast) before, +0.031 and +0.032 after, with 4 buffers and no delay cell needed
+
+``signoff run`` with ``--only timing`` (out folder ``h_eco``, with a copy of
+the configuration that points ``[files] odb`` at the database) judged the
+database of ``5_6_hold_func``, before its antenna round:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.62951 ns, u_inbuf/u_mem_0 A_DOUT[5] to u_mem_0/read_data[5]; 3 of 25673 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.004254 ns, u_mem_0/address_q[4] to u_mem_0 A_ADDR[4]; 2 of 25463 endpoints miss
+   fail hold/func/typ_1p20V_25C: -0.002026 ns, u_outbuf/u_mem_0/data_q[8] to u_mem_0 A_DIN[8]; 2 of 25463 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.004528 ns, u_outbuf/u_mem_0/data_q[8] to u_mem_0 A_DIN[8]; 1 of 25463 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_core/wire33519/X 377.2 fF (at most 300), u_mem_0 A_DOUT[5] 112.7 fF (at most 64)
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_core/u_inbuf/_469_/B 2.514 ns (at most 2.507)
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (``func``; ``bist`` and ``shift`` alike)
+     - ``eco2``
+     - ``h_eco``, hold-stage database
+   * - hold at slow
+     - -0.0036 ns, 1 endpoint
+     - -0.0043 ns, 2 endpoints
+   * - hold at typical
+     - +0.0016 ns
+     - -0.0020 ns, 2 endpoints
+   * - hold at fast
+     - -0.0265 ns, 10 endpoints
+     - -0.0045 ns, 1 endpoint
+   * - setup at slow
+     - +0.017 ns
+     - -0.630 ns, 3 endpoints
+   * - capacitance at slow
+     - 1 pin (306 fF)
+     - 4 pins (377 fF on a buffer, 113 fF on an SRAM output)
+   * - slew at slow
+     - met
+     - 3 pins, 7 ps over
+   * - port skew in ``shift``
+     - 1.226 ns
+     - met
+
+The fast corner improved, but the margin that the stages read was not met at
+the sign-off. The flow read at least +0.031 ns at both corners, and the
+sign-off found -0.004 ns, all on SRAM input pins. The new capacitance and
+setup misses are also on SRAM nets. We take these to be the causes, though no
+run has yet confirmed them:
+
+* ``5_6_hold_func`` reads its SPEF and then takes out 357 far macro pin
+  diodes and upsizes 38 drivers, so hold and ``repair_design`` are judged on
+  wires that the same stage then reroutes. ``wire33519`` is a buffer that this
+  ``repair_design`` added (it is in no earlier SPEF), and after rerouting it
+  drives 377 fF.
+* With the slow SPEF, ``5_5_eco`` buffered 334 macro inputs over 0.5 ns
+  instead of 208 on the nominal one. The legalizer then moved cells up to
+  315 um out of the input macros' pin channels. That left the read mux of
+  ``u_mem_0`` ``A_DOUT[5]`` (``_291_``) far from its pin, which ``eco2`` did not
+  have.
+
+The next round should make the macro pin edits in ``5_5_eco``, ahead of the
+extraction that the hold stages read, run ``repair_design`` on extracted
+wires only where no edit in the same stage changes them, and set the macro
+input threshold again for the slow SPEF, which reads every slew higher.
+Note that none of these has been run. The pending rows for hold and capacitance
+stay, and drc, lvs and the other checks were not run on this database.

@@ -120,6 +120,15 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - 0 (global route)
      - 0 router markers; drc passes
      - 1.78 (cells), 61.1% utilization
+   * - ECO stages on each corner's SPEF, timing only (``h_eco``)
+     - 4333526 flow
+     - routed, ECO and hold stages, before the antenna round
+     - -0.630 (``A_DOUT[5]``; shift: ``spi_miso`` -2.136)
+     - 3 endpoints in ``func``
+     - -0.004 (slow), -0.005 (fast)
+     - 0 (global route)
+     - 0 router markers; drc not run
+     - 
 
 A clean checkout running the continuous-integration script (``make ci``,
 commit 039aeb9, empty HOME) reproduced the fenced placement exactly

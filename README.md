@@ -118,17 +118,16 @@ also stands in `signoff/pending` with its figure):
   nominal SPEF and stopped short of their 0.05 ns margin.
 - One `repair_design` fanout buffer drives 306 fF against its 300 fF limit at
   the slow corner's extraction.
+- The ECO stages now repair on each corner's own SPEF. Run on a copy of this
+  database they brought fast-corner hold to -0.005 ns, but lost 0.63 ns of
+  setup and added capacitance misses on SRAM nets (runs/routing.rst). The
+  figures above are still those of `eco2`.
 - In `shift` all 11,972 registers count as port registers, and the
   output launch registers sit 1.226 ns after the mean clock arrival against
   the 1.2 ns that the sign-off allows.
 - Mutants: 22 of 30 caught, against a bar of 26. No test at the pads reaches
   the eight survivors, and the bench may not reach inside the design
   (runs/bench_and_mutants.rst).
-- The first ECO round's macro input buffering in `flow/scripts/eco.tcl` is
-  superseded by the pass on extracted wires in `flow/scripts/eco_hold.tcl`;
-  the antenna rounds of `route_antennas.tcl` and `eco_antennas.tcl` are
-  written twice. Both stay until the ECO stages are rebuilt from the routed
-  database.
 - The balanced `clk` tree is about 5.4 ns deep (runs/clock_tree.rst), so
   every path between branches carries derate on up to 4 ns of unshared tree.
 - `make check-floorplan` cannot judge the routed database: it counts fillers
