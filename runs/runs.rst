@@ -124,7 +124,7 @@ the sign-off row uses the sign-off's own extraction at every corner.
      - 4333526 flow
      - routed, ECO and hold stages, before the antenna round
      - -0.630 (``A_DOUT[5]``; shift: ``spi_miso`` -2.136)
-     - 3 endpoints in ``func``
+     - -1.042 (3 endpoints)
      - -0.004 (slow), -0.005 (fast)
      - 0 (global route)
      - 0 router markers; drc not run
