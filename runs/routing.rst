@@ -335,6 +335,9 @@ report directory (``ODB-0269``), and the stages now create it.
    * - ``5_6_hold_func``
      - 1,715
      - 357 far macro pin diodes out, 38 drivers made ``sg13g2_buf_8``, hold +0.031 ns (slow) and -0.017 ns (fast) before, +0.031 and +0.032 after, with 4 buffers and no delay cell needed
+   * - ``5_6_eco_antennas``
+     - over 2,700
+     - 78 nets and 149 diodes in the first round, 3 nets in the second; the stage had not ended when this record was written
 
 ``signoff run`` with ``--only timing`` (out folder ``h_eco``, with a copy of
 the configuration that points ``[files] odb`` at the database) judged the
@@ -398,5 +401,8 @@ The next round should make the macro pin edits in ``5_5_eco``, ahead of the
 extraction that the hold stages read, run ``repair_design`` on extracted
 wires only where no edit in the same stage changes them, and set the macro
 input threshold again for the slow SPEF, which reads every slew higher.
-Note that none of these has been run. The pending rows for hold and capacitance
-stay, and drc, lvs and the other checks were not run on this database.
+Note that none of these has been run. The delay-cell step found no endpoint
+to mend in either hold stage of this run, so it has only been exercised on the
+``eco2`` database. The final database after the antenna stage has not been
+judged by the sign-off, and drc, lvs and the other checks were not run. The
+pending rows for hold and capacitance stay.
