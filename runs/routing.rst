@@ -336,8 +336,11 @@ report directory (``ODB-0269``), and the stages now create it.
      - 1,715
      - 357 far macro pin diodes out, 38 drivers made ``sg13g2_buf_8``, hold +0.031 ns (slow) and -0.017 ns (fast) before, +0.031 and +0.032 after, with 4 buffers and no delay cell needed
    * - ``5_6_eco_antennas``
-     - over 2,700
-     - 78 nets and 149 diodes in the first round, 3 nets in the second; the stage had not ended when this record was written
+     - 2,850
+     - 78 nets and 149 diodes in the first round, 3 nets in the second, none left
+   * - ``6_final``
+     - 50
+     - database, netlists and the four SPEFs
 
 ``signoff run`` with ``--only timing`` (out folder ``h_eco``, with a copy of
 the configuration that points ``[files] odb`` at the database) judged the
@@ -358,26 +361,34 @@ database of ``5_6_hold_func``, before its antenna round:
    * - item (``func``; ``bist`` and ``shift`` alike)
      - ``eco2``
      - ``h_eco``, hold-stage database
+     - ``h_eco``, final database
    * - hold at slow
      - -0.0036 ns, 1 endpoint
      - -0.0043 ns, 2 endpoints
+     - -0.0064 ns, 2 endpoints
    * - hold at typical
      - +0.0016 ns
      - -0.0020 ns, 2 endpoints
+     - -0.0032 ns, 2 endpoints
    * - hold at fast
      - -0.0265 ns, 10 endpoints
      - -0.0045 ns, 1 endpoint
+     - -0.0052 ns, 1 endpoint
    * - setup at slow
      - +0.017 ns
      - -0.630 ns, 3 endpoints
+     - -0.556 ns, 5 endpoints
    * - capacitance at slow
      - 1 pin (306 fF)
      - 4 pins (377 fF on a buffer, 113 fF on an SRAM output)
+     - 3 pins (392 fF on ``wire33519/X``, 86 fF on ``A_DOUT[5]``)
    * - slew at slow
      - met
      - 3 pins, 7 ps over
+     - 3 pins, 7 ps over
    * - port skew in ``shift``
      - 1.226 ns
+     - met
      - met
 
 The fast corner improved, but the margin that the stages read was not met at
@@ -403,6 +414,7 @@ wires only where no edit in the same stage changes them, and set the macro
 input threshold again for the slow SPEF, which reads every slew higher.
 Note that none of these has been run. The delay-cell step found no endpoint
 to mend in either hold stage of this run, so it has only been exercised on the
-``eco2`` database. The final database after the antenna stage has not been
-judged by the sign-off, and drc, lvs and the other checks were not run. The
+``eco2`` database. The final database was judged by the same timing-only run
+afterwards (folder ``h_eco`` again), and drc, lvs and the other checks were
+not run on it. The
 pending rows for hold and capacitance stay.
