@@ -729,7 +729,6 @@ package eq_model_pkg;
       lag_blocked = 0;
       field_start_pending = -1;
       aligned = 0;
-      centre_tap();
       update_lock_pin(index, index + STATUS_SLACK);
     endfunction
 
@@ -952,6 +951,7 @@ package eq_model_pkg;
     function void push_entry(int raw, bit entry_valid);
       int index = written;
       bit run_now;
+      bit lock_before;
       int value = raw;
       if (value >= 512) value -= 1024;
       sample[index & RING_MASK] = entry_valid ? value : 0;
@@ -960,6 +960,7 @@ package eq_model_pkg;
       symbol_done = 0;
       pending_auto = 0;
 
+      lock_before = locked;
       tracker(index);
       if (profile_running && index == profile_field + PROFILE_FIRST) run_profile(profile_field);
 
@@ -968,12 +969,12 @@ package eq_model_pkg;
         run_epoch++;
         if (near(index, datapath_reg_change)) amb("register written as the equalizer starts");
       end
-      if (!run_now && running) begin
-        // the symbol of the entry that loses lock may or may not be served
-        out_unsure[(index - read_delay - 32) & RING_MASK] = 1;
-      end
-      // the entry that completes the start condition starts no symbol
-      if (run_now && running) symbol(index);
+
+      // The entry that completes the start condition starts no symbol. The entry that
+      // decides a lost lock is still served, unaligned, and the centre-tap setting then
+      // replaces whatever its LMS update wrote.
+      if (running) symbol(index);
+      if (lock_before && !locked) centre_tap();
       running = run_now;
 
       // push towards the output FIFO
