@@ -192,6 +192,28 @@ Centre-tap setting: c_32 = 16,384 and every other coefficient 0. The
 coefficients take it at reset, at a soft reset, when the tracker loses lock, and
 at a relocation move.
 
+A lost lock clears much less than a reset. The entry whose write decides the
+loss (see *Segment sync tracker*) still starts its symbol in the cycle after it
+arrives, and ``seg_lock`` falls only three cycles after that arrival. That
+symbol is the last one served before the new lock. This holds whenever entries
+arrive 10 or more cycles apart, so at every rate the sequencer keeps up with.
+Its products use the coefficients as they stand, and at the end of the symbol
+the centre-tap setting is written over its own LMS updates. Nothing else is
+cleared:
+
+* The FFE and DFE histories and the centre valid flags hold until the first
+  symbol after the new lock shifts them. That symbol and the ones after it
+  find the entries and references of the symbols served before the loss.
+* The held errors and their e_ok flags stay those of the last two symbols
+  served before the loss. They update the centre-tap setting in the first two
+  symbols after the new lock, with the regressors that those symbols find in
+  the histories.
+
+Symbols are counted in the order they are served, so the two-symbol delay and
+the history positions run on across the gap. In particular, the first 32
+symbols after the new lock take their centre valid flag from entries read
+before the loss.
+
 Lane enables
 ~~~~~~~~~~~~
 
@@ -243,7 +265,9 @@ entry holds the next symbol, not the symbol's place in the field.
   and the equalizer is *aligned*. When the centre index equals W + 832, the
   counter is set to segment 1, symbol 0, the equalizer is aligned, and W is
   used up. A newly found field sync replaces a W that is not used up.
-* Losing segment lock clears both alignments and drops W.
+* Losing segment lock clears both alignments and drops W. The symbol of the
+  entry that decides the loss (see *LMS update*) is already unaligned, so its
+  reference is its decision and no sync flag goes out with it.
 
 The second point lets the counter align at every D in range. A field sync is
 found when entry W + 514 is written, so below D = 482 the centre has already
@@ -286,7 +310,8 @@ formed from the samples as they are.
   shows a pass 832 searched indices earlier, the lowest free slot takes i + 832
   with two hits. With no slot free the pass only enters the map.
 * Locked: every 832 indices the expected start is hit if the unclipped s
-  passes and missed otherwise. Eight misses in a row lose the lock, and the
+  passes and missed otherwise. Eight misses in a row lose the lock, decided
+  when entry i + 3 of the eighth missed start i is written, and the
   search starts again with every slot free and the map as it was at the lock.
   Unless a move came between, the map is then still aligned to the old
   segment starts, so a sync that returns at its old offset one segment after
