@@ -145,4 +145,5 @@ commit 039aeb9, empty HOME) reproduced the fenced placement exactly
 and floorplan check.
 
 Records: ``trial_placement.rst``, ``scan_stitching.rst``, ``bench_and_mutants.rst``,
-``power_estimate.rst``, ``clock_tree.rst``, ``routing.rst``, ``handoff_views.rst``.
+``power_estimate.rst``, ``clock_tree.rst``, ``routing.rst``, ``handoff_views.rst``,
+``lock_loss.rst``.
