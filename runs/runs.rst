@@ -155,5 +155,6 @@ commit 039aeb9, empty HOME) reproduced the fenced placement exactly
 and floorplan check.
 
 The records of these runs are ``trial_placement.rst``, ``scan_stitching.rst``,
-``bench_and_mutants.rst``, ``power_estimate.rst``, ``clock_tree.rst``,
-``routing.rst`` and ``handoff_views.rst``.
+``bench_and_mutants.rst``, ``tracker_rate.rst``, ``lock_loss.rst``,
+``power_estimate.rst``, ``clock_tree.rst``, ``routing.rst`` and
+``handoff_views.rst``.
