@@ -79,7 +79,7 @@ module tracker_rate;
       // The first whole sync falls anywhere in a segment after the quiet start, with no
       // part of an earlier one valid, and no sync or data position is repaired.
       stream.sync_position = stream.quiet_end + (run * 521) % (SEGMENT - 3);
-      stream.repair_segments = 0;
+      stream.repair_windows.delete();
       last_position = stream.sync_position + RUN_SEGMENTS * SEGMENT;
       stream.noise_sigma = 4 * 1024;
       if (multipath)

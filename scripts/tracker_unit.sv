@@ -84,7 +84,7 @@ module tracker_unit;
     vsb_stream stream = new(seed);
     stream.with_sync = with_sync;
     stream.sync_position = sync_position;
-    stream.repair_segments = 0;
+    stream.repair_windows.delete();
     stream.quiet_end = -stream.span;
     stream.noise_sigma = 4 * 1024;
     stream.add_phase(-100000, '{0, -12, 20, 60}, '{15565, 1966, 2458, 1229});
