@@ -217,3 +217,25 @@ What is still open:
   trees.
 - Extraction, routing and the sign-off's port skew were not run on these
   trees.
+
+On the frozen RTL
+-----------------
+
+The same tree stages ran on the placement of the frozen RTL (run
+``flow12b``, flow of commit 28fb2be). The clock report of stage
+``4_2_clocks`` in ``shift``:
+
+.. code-block:: text
+
+   clk       registers  10569   3.767   3.934   4.075   1.746   1.835   2.000
+   in_clk    registers    120   3.981   4.042   4.168   1.930   2.044   2.303
+   spi_sclk  registers     33   3.830   3.859   3.880   1.728   1.739   1.747
+   PASS in_clk registers from the clk mean: slow +0.047 to +0.234, fast +0.095 to +0.468, worst 0.468 against 1.000
+   PASS spi_sclk registers from the clk mean: slow -0.105 to -0.054, fast -0.107 to -0.088, worst 0.107 against 1.000
+
+The columns are minimum, mean and maximum insertion in ns at slow (late) and
+fast (early). The whole sign-off of that layout (``l12``) passed port skew in
+every mode, against 1.226 ns in ``eco2``, and failed clock slew on two
+``in_clk`` leaf pins of the output FIFO's synchronizers (246 ps against 150 ps
+at typical), which is not traced yet. The insertion and spread aims (3.5 ns,
+0.3 ns) are still missed.

@@ -419,3 +419,68 @@ to mend in either hold stage of this run, so it has only been exercised on the
 afterwards (folder ``h_eco`` again), and drc, lvs and the other checks were
 not run on it. The
 pending rows for hold and capacitance stay.
+
+Twelve lanes from synthesis to GDS
+----------------------------------
+
+We rebuilt the design at 12 feedback lanes with the frozen RTL (commit
+deef9b3) in run ``flow12b``, flow of commit 28fb2be: trees built from the
+gates up, then routing, the ECO sequence on each corner's extraction and the
+GDS. Synthesis gave 72,218 cells, the floorplan a 1,864 um core in a
+2,650 um die, and every region stayed at or under 59.1%. Global routing had
+no overflow (17.1% of the Metal2 to Metal5 resources used) and detailed
+routing ended with no marker. The whole run took about 1.7 hours on 8 threads,
+18 minutes of it in detailed routing and 15 in the first antenna round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``clk`` setup WNS at slow
+     - worst hold
+     - read by
+   * - clock tree (``4_cts``)
+     - +0.060 ns
+     - met at slow, -3.7 ns of ``out_clk`` output hold at fast (two corners in one session)
+     - flow report
+   * - routed (``5_route``)
+     - -0.872 ns, 5 endpoints
+     - -0.482 ns in ``shift`` at slow on scan inputs
+     - sign-off timing only, ``route12b``
+   * - ECO stage on placement estimates (``5_5_eco``)
+     - +0.15 ns
+     - +0.05 ns
+     - flow, before rerouting
+   * - final (``6_final``)
+     - -1.399 ns
+     - met
+     - flow report
+   * - final GDS
+     - -0.634 ns, 5 endpoints
+     - -0.008 ns, one endpoint at fast in ``shift``
+     - whole sign-off, ``l12``
+
+Every setup miss is on the coefficient read, from ``u_seq/access_lane`` and
+``access_tap`` through DFE lane 9 in the east band back to
+``u_seq/coef_read_data`` in the centre. In the final report the lane's
+``a21oi_1`` drives 168 fF with a 2.15 ns slew, and a ``buf_1`` that repair
+added drives 274 fF:
+
+.. code-block:: text
+
+   11  0.274  1.404  1.103   5.803 v load_slew28526/X (sg13g2_buf_1)
+    1  0.168  2.147  1.720   9.958 ^ u_core/u_equalizer/g_dfe[9].u_lane/_1205_/Y (sg13g2_a21oi_1)
+                                   -1.399   slack (VIOLATED)
+
+The ECO stage repairs setup on placement estimates, where it read +0.15 ns
+after repair, and then routes the new buffers. The routed wires of this
+cross-die path came out about 1.4 ns slower than the estimate, and no later
+stage repairs setup. The next round needs a setup repair on the extracted
+wires of the ECO result, before the hold stages.
+
+The shift port budgets and port skew that the first pass missed are met:
+``spi_miso`` now launches on the rising edge of ``clk`` in test mode, and the
+``in_clk`` registers sit 0.05 to 0.47 ns from the ``clk`` mean in ``shift``
+at the tree stage. The other misses of ``l12`` (12 slew pins in ``u_inbuf``,
+one capacitance pin at 302 fF, two ``in_clk`` leaf pins at 246 ps of clock
+slew at typical, one hold endpoint at -0.008 ns) have not been traced yet.

@@ -148,6 +148,33 @@ uncertainty.
      - 0 (global route)
      - 0 router markers; drc not run
      - 
+   * - 12 lanes, first tree flow, routed (``flow12``)
+     - 5ae73a2
+     - routed with antenna repair, not timed after routing
+     - +0.077 at the tree stage
+     - 0
+     - +0.036 (slow, tree stage)
+     - 0
+     - 0 router markers; drc not run
+     - 
+   * - 12 lanes, frozen RTL, routed before ECO, timing only (``route12b``)
+     - 28fb2be flow, deef9b3 RTL
+     - routed with antenna repair (``5_route``)
+     - -0.872 (coefficient read)
+     - -1.699 (5 endpoints)
+     - -0.482 (slow, ``shift``, scan input of the output FIFO), -0.023 (fast, ``func``)
+     - 0
+     - 0 router markers; drc not run
+     - 
+   * - 12 lanes, whole sign-off on the final GDS (``l12``)
+     - 28fb2be flow, deef9b3 RTL
+     - final GDS of ``flow12b``
+     - -0.634 (coefficient read)
+     - -1.284 (5 endpoints)
+     - -0.008 (fast, ``shift``, one endpoint)
+     - 0
+     - L12DRC
+     - L12AREA
 
 A clean checkout running the continuous-integration script (``make ci``,
 commit 039aeb9, empty HOME) reproduced the fenced placement exactly

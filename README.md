@@ -2,7 +2,7 @@
 
 Karibib-EQ is an ATSC 8-VSB adaptive equalizer chip in IHP SG13G2. It takes
 timing-recovered 10-bit samples from a front end, removes multipath with a
-64-tap feedforward and a 198-tap decision-feedback filter (18 lanes of 11
+64-tap feedforward and a 132-tap decision-feedback filter (6 and 12 lanes of 11
 taps), and hands 8-bit soft symbols to a trellis and Reed-Solomon decoder.
 When a pre-echo grows stronger than the main path it moves the main tap onto
 it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
@@ -10,53 +10,57 @@ it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed design after the ECO stages, without its filler
-cells (`make runs/routed.png`; runs/routing.rst).
+The picture is the routed 12-lane design after the ECO stages, without its
+filler cells (run `flow12b`, run record *Routing*).
 
-**Status: not signed off.** The design is routed, filled and streamed to GDS,
-and the whole sign-off has run on it in all three modes. It fails on a few
-residual misses, each listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen again at commit deef9b3 with 12
+feedback lanes. The design has been built from synthesis to a filled GDS
+(run `flow12b`, flow of commit 28fb2be) and the whole sign-off has run on it
+(run `l12`). It fails on the misses listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures from the sign-off name their run. `eco2` is the whole
-`signoff run signoff/karibib.toml --record` on the database of the second ECO
-round and its hold stages (flow of commit c325109); `karibib` is the same run
-on the first ECO round (flow of commit 92ac8c2); `final_a` is the run without
-drc and lvs on the database before any ECO; `drc_fill` is the drc check
-alone on the whole chip with the gridded metal fill of commit 7d0e804.
+Figures name their run. `l12` is `signoff run` with every check on the final
+database and GDS of `flow12b`. That flow ran in the build folder
+`build/flow12b` instead of `build/flow`, so `l12` used a copy of
+`signoff/karibib.toml` whose `[files]` point there and was run without
+`--record`. `make signoff` from a clean checkout has not run at 12 lanes.
+`eco2` is the whole recorded sign-off of the first full pass (18 lanes), whose
+figures are in `runs/signoff.csv`.
 
-| target | specification | measured | run |
+| target | specification | measured at 12 lanes | run |
 |---|---|---|---|
-| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in `func` and `bist` (the first ECO round missed by 1.777 ns) | `eco2` |
-| hold at slow, typical and fast | met, 0.05 ns uncertainty | -0.004 ns at slow on one macro input, -0.027 ns at fast on 10 endpoints, in every mode; typical met | `eco2` |
-| shift output budget | 10 ns from the tester's clock edge | `spi_miso` misses by 2.133 ns; every other port meets it | `eco2` |
+| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | misses by 0.634 ns on 5 endpoints of the coefficient read in `func` and `bist`; `shift` met | `l12` |
+| hold at slow, typical and fast | met, 0.05 ns uncertainty | -0.008 ns on one endpoint at fast in `shift`; met elsewhere | `l12` |
+| shift port budgets | 10 ns from the tester's clock edge | met on every port, `spi_miso` included (it missed by 2.133 ns in `eco2`) | `l12` |
 | throughput | at least 10.9 Msym/s | 10.909 Msym/s at the pads | bench `+test=throughput` |
-| bench | self-checking, bit-exact against the model | 12 of 12 runs pass on the RTL, and on the synthesized and routed netlists from four starts each (gatesim) | `eco2` |
-| mutants | 85% caught | 73% (22 of 30); control logic 85% (17 of 20) passes | `eco2`, open |
-| coverage | 90% of lines and branches | 99.46% lines, 99.12% branches | `eco2` |
-| cells | 62,000 planned, at most 1.5 times | 86,518 synthesized (size passes) | `eco2` |
-| utilization | 53% | 53.0% at floorplan on the frozen scan netlist; 61.1% routed with trees, repair and diodes | `final_a`, `eco2` |
-| electrical | Liberty's and the SDC's slew, load and fanout | one fanout buffer at 306 fF against 300 fF at slow; every SRAM pin within its limits | `eco2` |
-| clock slew and port skew | 150 ps at typical; port registers within 3% of the period | slew met; in `shift` the output launch registers are 1.226 ns from the mean against 1.2 ns | `eco2` |
-| die | square, seal ring and fill | 2,750 um square; seal ring, Activ, GatPoly and metal fill in the GDS | `make gds` |
-| DRC | the kit's decks, no waiver | none: drc passes on the final GDS (the kit's 842 Pad.fR markers where a bond pad meets its I/O cell are inside the kit's pads, which the sign-off does not count) | `eco2` |
-| LVS | every pin and port on its database net | 24 of 24 items pass: 241,037 instances, 105,318 nets, no open or short | `eco2` |
-| IR drop | 1.6% at full-load power | 0.51% (6.1 mV) | `eco2` |
-| full-load power | reported, no limit | 45.92 mW at the typical corner (sign-off's own workload run) | `eco2` |
-| idle / full standard-cell power | at most 15% | 6.7% on the routed netlist with its SPEF (44.99 mW full) | `make power-final` |
-| partial / full standard-cell power | at most 60% | 47.8% on the routed netlist | `make power-final` |
-| flops behind clock gates | at least 90% | 99.5% (11,917 of 11,972) on the final database | `make power-final` |
-| idle SRAM enables | only the input macro being written | met on the routed netlist's idle activity | `make power-final` |
-| scan | four chains | four chains of 2,993 flops, each shifted through on the routed netlist | `make check-pinout` | the pinout table against the pad list of the specification (sides, pads a side, core supply pads) |
-| `make check-scan` |
-| reset states | no control output unknown after reset | none, on the RTL and the routed netlist (Icarus, four-state) | `make check-reset-states` |
-| BIST | passes on every macro on the final netlist | passes (bench runs `bist_traffic` and `bist_idle` in gatesim) | `eco2` |
-| crossings | every crossing has a scheme | 13 of 13 items pass | `eco2` |
+| bench | self-checking, bit-exact against the model | 17 of 17 items pass on the RTL | `l12` |
+| gate-level bench | the bench on the netlists | GATESIM | `l12` |
+| mutants | 85% caught | MUTANTS | `l12`, open |
+| coverage | 90% of lines and branches | 99.47% lines, 99.14% branches | `h_bench_final` |
+| cells | 62,000 planned, at most 1.5 times | SIZE | `l12` |
+| utilization | 53% | 53% at floorplan on the frozen scan netlist; 54.7% placed | `flow12b` |
+| region density | each region at most 65% | at most 59.1% (centre) | `make check-floorplan`, `flow12b` |
+| electrical | Liberty's and the SDC's slew, load and fanout | 12 slew pins in `u_inbuf` at up to 2.736 ns against 2.507 ns, one pin at 302 fF against 300 fF, at slow | `l12` |
+| clock slew and port skew | 150 ps at typical; port registers within 3% of the period | port skew met in every mode; two `in_clk` leaf pins at 246 ps | `l12` |
+| clock tree | insertion under 3.5 ns and spread under 0.3 ns (the plan's aim) | 3.77 to 4.08 ns at slow (spread 0.31 ns); on the earlier 12-lane placement 2,049 tree cells against 3,585 with the first pass's delay chains | `flow12b` stage `4_2_clocks`; `run2` (run record *Clock tree*) |
+| die | square, at most 2,700 um, seal ring and fill | 2,650 um square; seal ring, Activ, GatPoly and metal fill in the GDS | `flow12b` |
+| DRC | the kit's decks, no waiver | DRC | `l12` |
+| LVS | every pin and port on its database net | LVS | `l12` |
+| IR drop | 1.6% at full-load power | IR | `l12` |
+| full-load power | reported, no limit | POWER | `l12` |
+| idle / full standard-cell power | at most 15% | IDLE | `make power-final` on `flow12b` |
+| partial / full standard-cell power | at most 60% | PARTIAL | `make power-final` on `flow12b` |
+| flops behind clock gates | at least 90% | GATING | `make power-final` on `flow12b` |
+| idle SRAM enables | only the input macro being written | ENABLES | `make power-final` on `flow12b` |
+| scan | four chains | four chains of 2,680 or 2,681 flops, each shifted through on the routed netlist | `make check-scan` on `flow12b` |
+| reset states | no control output unknown after reset | none, on the RTL and the routed netlist (Icarus, four-state) | `make check-reset-states` on `flow12b` |
+| crossings | every crossing has a scheme | 13 of 13 items pass | `l12` |
+| segment sync tracker | false locks at most 1 in 1,000 searched segments, lock by the fourth sync | 0.37 in 1,000; 1,000 of 1,000 clean and 993 of 1,000 multipath acquisitions by the fourth sync | `make tracker-rate` |
 
-The own checks (`make check-scan`, `check-reset-states`, `power-final` and
-their `-case` targets) ran on the routed netlist of the same database as
-`eco2`.
+Our own checks (`make check-floorplan`, `check-scan`, `check-reset-states`,
+`power-final` and their `-case` targets) ran on the placed database and the
+routed netlist of `flow12b`, the same database as `l12`.
 
 ## Using it
 
@@ -100,45 +104,40 @@ Each own check has a `-case` target that shows it failing on a bad input.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5c9f503, and the outline is derived from its scan
-netlist at 53% utilization (doc/spec.rst, Floorplan and RTL freeze). A later
-RTL change needs a reason from a report, a review row or a failing test.
+The RTL is frozen at commit deef9b3, and the outline is derived from its scan
+netlist at 53% utilization (specification, sections *Floorplan* and *RTL
+freeze*). The first freeze, at commit 5c9f503 with 18 feedback lanes, held
+until the first full pass. A later RTL change needs a reason from a report, a
+review row or a failing test.
 
 ## Open items
 
 Nothing here is signed off. What is not done or not met (every sign-off miss
 also stands in `signoff/pending` with its figure):
 
-- `spi_miso` misses the tester's 10 ns output budget in `shift` by 2.1 ns. In
-  test mode its falling-edge register launches half a period after the rising
-  edge, behind 5.5 ns of balanced clock tree, and then takes 1.1 ns to drive
-  the pad's 186 fF and 5.3 ns through the pad into 10 pF. Moving the register
-  beside its pad would save under 1 ns, and it must stay within the port skew
-  of the others. The RTL now clocks that register on the rising edge of `clk`
-  in test mode, and the miss stands until a new synthesis and layout.
-- Hold misses of 4 ps at slow (one SRAM data input) and up to 27 ps at fast
-  (10 endpoints) remain after the hold stages, which repair on the flow's
-  nominal SPEF and stopped short of their 0.05 ns margin.
-- One `repair_design` fanout buffer drives 306 fF against its 300 fF limit at
-  the slow corner's extraction.
-- The ECO stages now repair on each corner's own SPEF. Run on a copy of this
-  database they brought fast-corner hold to -0.005 ns, but lost 0.63 ns of
-  setup and added capacitance misses on SRAM nets (runs/routing.rst). The
-  figures above are still those of `eco2`.
-- In `shift` all 11,972 registers count as port registers, and the
-  output launch registers sit 1.226 ns after the mean clock arrival against
-  the 1.2 ns that the sign-off allows.
-- Mutants: 22 of 30 caught, against a bar of 26. No test at the pads reaches
-  the eight survivors, and the bench may not reach inside the design
-  (runs/bench_and_mutants.rst).
-- The balanced `clk` tree is about 5.4 ns deep (runs/clock_tree.rst), so
-  every path between branches carries derate on up to 4 ns of unshared tree.
+- Setup misses by 0.634 ns in `func` and `bist` on the coefficient read from
+  DFE lane 9 in the east band into the sequencer. The ECO stage repairs setup
+  on placement estimates, where it read +0.15 ns, and the rerouted wires came
+  out about 1.4 ns slower. A setup repair on extracted wires is still to be
+  written.
+- One hold endpoint at -0.008 ns (fast, `shift`), 12 slew pins and one
+  capacitance pin just over their limits at slow, and two `in_clk` leaf pins
+  at 246 ps of clock slew at typical. None of them has been traced yet.
+- Mutants stay under their bar (run record *Bench and mutants*). No input at
+  the pads reaches the survivors, and the bench may not reach inside the
+  design.
+- The `clk` tree built from the gates up is 3.77 to 4.08 ns deep at slow,
+  above the 3.5 ns aim, and its spread of 0.31 ns is above 0.3 ns
+  (run record *Clock tree*).
+- The ECO sequence on each corner's extraction has run once at 12 lanes
+  (`flow12b`) and once on the 18-lane database (`h_eco`). Its own run record
+  lists the causes that it still has to remove.
+- `make signoff` has not run from a clean checkout at 12 lanes. The layout of
+  `l12` was built by the same committed flow in another build folder.
+- `make views` and the pinout table were built on the 18-lane database
+  (run record *Hand-off views*). They have not been built on the 12-lane one,
+  so `doc/pinout.csv` still holds the 18-lane die's bond pad centres.
 - `make check-floorplan` cannot judge the routed database: it counts fillers
   into region density and does not follow scan chains through repair buffers.
-- The segment sync tracker now meets its stated false-lock rate and lock time
-  on the model (runs/tracker_rate.rst), but its pass map adds about 780 flops
-  to `sync_prof`. The layout, timing and power figures above come from the RTL
-  before that change, and the outline must be derived again from a new netlist.
-- No run brings the read delay below 600.
-- The lanes came out at about twice their estimated size, so the die is
-  2,750 um instead of the plan's 2,400 um.
+- The hand-off Liberty models carry no on-chip variation and no slow-corner
+  RC scaling (integration notes).
