@@ -49,10 +49,10 @@ figures are in `runs/signoff.csv`.
 | LVS | every pin and port on its database net | LVS | `l12` |
 | IR drop | 1.6% at full-load power | IR | `l12` |
 | full-load power | reported, no limit | POWER | `l12` |
-| idle / full standard-cell power | at most 15% | IDLE | `make power-final` on `flow12b` |
-| partial / full standard-cell power | at most 60% | PARTIAL | `make power-final` on `flow12b` |
-| flops behind clock gates | at least 90% | GATING | `make power-final` on `flow12b` |
-| idle SRAM enables | only the input macro being written | ENABLES | `make power-final` on `flow12b` |
+| idle / full standard-cell power | at most 15% | 4.1% on the routed netlist with its SPEF (2.59 of 63.61 mW; full and partial measured from segment lock to the end of the run) | `make power-final` on `flow12b` |
+| partial / full standard-cell power | at most 60% | 53.1% on the routed netlist (33.75 mW) | `make power-final` on `flow12b` |
+| flops behind clock gates | at least 90% | 99.5% (10,666 of 10,721 flops) on the final database | `make power-final` on `flow12b` |
+| idle SRAM enables | only the input macro being written | met on the routed netlist's idle activity | `make power-final` on `flow12b` |
 | scan | four chains | four chains of 2,680 or 2,681 flops, each shifted through on the routed netlist | `make check-scan` on `flow12b` |
 | reset states | no control output unknown after reset | none, on the RTL and the routed netlist (Icarus, four-state) | `make check-reset-states` on `flow12b` |
 | crossings | every crossing has a scheme | 13 of 13 items pass | `l12` |
@@ -134,9 +134,11 @@ also stands in `signoff/pending` with its figure):
   lists the causes that it still has to remove.
 - `make signoff` has not run from a clean checkout at 12 lanes. The layout of
   `l12` was built by the same committed flow in another build folder.
-- `make views` and the pinout table were built on the 18-lane database
-  (run record *Hand-off views*). They have not been built on the 12-lane one,
-  so `doc/pinout.csv` still holds the 18-lane die's bond pad centres.
+- `make views` has been built on the 12-lane database of `flow12b`
+  (`HANDOFF_SOURCE=build/flow12b`), and `doc/pinout.csv` comes from it. The
+  checks of the views against the sign-off's port figures in the run record
+  *Hand-off views* were made on the 18-lane database and have not been
+  repeated.
 - `make check-floorplan` cannot judge the routed database: it counts fillers
   into region density and does not follow scan chains through repair buffers.
 - The hand-off Liberty models carry no on-chip variation and no slow-corner
