@@ -247,3 +247,27 @@ Not checked
 * A net that is high when the SAIF opens counts one transition more, as a net
   high at time 0 did before.
 * SRAM power is the macros' Liberty figure and is left out of the ratios.
+
+Routed at twelve lanes
+----------------------
+
+``make power-final`` ran on the routed netlist of run ``flow12b`` with its
+SPEF (trees built from the gates up, the ECO sequence on each corner's
+extraction), with full and partial load measured from segment lock to the end
+of each run and idle over its whole run. Every pin but the 64 of the bond pads
+was annotated.
+
+.. code-block:: text
+
+   full_load      standard_cell_mw 63.6070 total_mw 64.3496 annotated_pins 0.9998 (284675 of 284739)
+   partial_load   standard_cell_mw 33.7469 total_mw 34.4961 annotated_pins 0.9998 (284675 of 284739)
+   idle           standard_cell_mw 2.5930 total_mw 2.8600 annotated_pins 0.9998 (284675 of 284739)
+   ratio idle           0.041 limit 0.15 PASS
+   ratio partial_load   0.531 limit 0.60 PASS
+   PASS gating_share 0.995 (10666 of 10721 flops), target 0.90
+
+Partial/full came out at 53.1%, the same as the estimate after the first
+12-lane tree (53.1% with estimated wires), so routing did not add the 3.5
+points that it added at 18 lanes. The idle enable rule is met, and the
+full-load activity fails it as it must. SRAM power is the macros' Liberty
+figure and is left out of the ratios.
