@@ -7,9 +7,8 @@ in the Karibib-EQ interface specification and is not repeated here. Release 1.0
 is not signed off, and the README lists what the last sign-off run left open.
 
 Figures marked *18-lane pass* come from the database of 18 feedback lanes that
-sign-off run ``eco2`` checked. The design is being rebuilt at 12 lanes, which
-shrinks the die and moves every bond pad, so those figures and the pad
-coordinates below must be taken again from the new database.
+sign-off run ``eco2`` checked. The other figures and the pad table come from
+the 12-lane database of flow run ``flow12b`` and sign-off run ``l12``.
 
 Pads
 ----
@@ -25,10 +24,10 @@ The table below is generated from the final database by
 ``doc/pinout.csv``) and must not be edited by hand. The order runs from south
 to north on the west and east sides and from west to east on the north and
 south sides. Bond pad centres are in um from the lower left corner of the die,
-and every bond pad is 70 um square. The copy here is from the 18-lane pass
-(die 2,750 um square).
+and every bond pad is 70 um square. The copy here is from the 12-lane
+database of run ``flow12b`` (die 2,650 um square).
 
-.. csv-table:: Pads of the 18-lane pass
+.. csv-table:: Pads
    :file: pinout.csv
    :header-rows: 1
 

@@ -35,8 +35,8 @@ figures are in `runs/signoff.csv`.
 | shift port budgets | 10 ns from the tester's clock edge | met on every port, `spi_miso` included (it missed by 2.133 ns in `eco2`) | `l12` |
 | throughput | at least 10.9 Msym/s | 10.909 Msym/s at the pads | bench `+test=throughput` |
 | bench | self-checking, bit-exact against the model | 17 of 17 items pass on the RTL | `l12` |
-| gate-level bench | the bench on the netlists | GATESIM | `l12` |
-| mutants | 85% caught | MUTANTS | `l12`, open |
+| gate-level bench | the bench on the netlists | 24 of 24 items pass on the synthesized and routed netlists, the BIST runs included | `l12` |
+| mutants | 85% caught | 77% (23 of 30); the control draw passes | `l12`, open |
 | coverage | 90% of lines and branches | 99.47% lines, 99.14% branches | `h_bench_final` |
 | cells | 62,000 planned, at most 1.5 times | SIZE | `l12` |
 | utilization | 53% | 53% at floorplan on the frozen scan netlist; 54.7% placed | `flow12b` |
@@ -46,8 +46,8 @@ figures are in `runs/signoff.csv`.
 | clock tree | insertion under 3.5 ns and spread under 0.3 ns (the plan's aim) | 3.77 to 4.08 ns at slow (spread 0.31 ns); on the earlier 12-lane placement 2,049 tree cells against 3,585 with the first pass's delay chains | `flow12b` stage `4_2_clocks`; `run2` (run record *Clock tree*) |
 | die | square, at most 2,700 um, seal ring and fill | 2,650 um square; seal ring, Activ, GatPoly and metal fill in the GDS | `flow12b` |
 | DRC | the kit's decks, no waiver | DRC | `l12` |
-| LVS | every pin and port on its database net | LVS | `l12` |
-| IR drop | 1.6% at full-load power | IR | `l12` |
+| 23 of 23 items pass | every pin and port on its database net | 23 of 23 items pass | `l12` |
+| IR drop | 1.6% at full-load power | 0.39% (4.6 mV on VDD) at the sign-off's 28.3 mW | `l12` |
 | full-load power | reported, no limit | POWER | `l12` |
 | idle / full standard-cell power | at most 15% | 4.1% on the routed netlist with its SPEF (2.59 of 63.61 mW; full and partial measured from segment lock to the end of the run) | `make power-final` on `flow12b` |
 | partial / full standard-cell power | at most 60% | 53.1% on the routed netlist (33.75 mW) | `make power-final` on `flow12b` |
