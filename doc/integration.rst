@@ -56,23 +56,22 @@ from one plane each.
      - value
      - source
    * - full-load power at the typical corner
-     - 45.92 mW, of which 16.41 mW in the clock network and 1.88 mW in the
-       pads
-     - sign-off run ``eco2``, full-load workload, 18-lane pass
+     - 30.20 mW
+     - sign-off run ``l12``, full-load workload over its whole run
    * - core supply current at full load
-     - at most 38 mA (45.92 mW / 1.2 V), about 7.7 mA a VDD pad
+     - at most 25 mA (30.20 mW / 1.2 V), about 5 mA a VDD pad
      - derived from the line above
-   * - idle and partial-load standard-cell power
-     - 6.7% and 47.8% of full load (44.99 mW)
-     - ``make power-final`` on the routed netlist, 18-lane pass
+   * - standard-cell power from segment lock to the end of the run
+     - 63.61 mW at full load; idle 4.1% and partial load 53.1% of it
+     - ``make power-final`` on the routed netlist of ``flow12b``
    * - static IR drop of the core grid
-     - 0.51% (6.1 mV)
-     - sign-off run ``eco2``, 18-lane pass
+     - 0.39% (4.6 mV on VDD)
+     - sign-off run ``l12``
 
 The die carries no decoupling capacitor cells. The flow fills the rows with
 plain filler cells because the kit's decap cells, placed as fill after
 routing, broke its Metal1 spacing rule (M1.b). At full load the core draws
-about 0.32 nC in each ``clk`` cycle (38 mA for 8.33 ns), and only the
+about 0.21 nC in each ``clk`` cycle (25 mA for 8.33 ns), and only the
 intrinsic capacitance of the cells and the grid holds the rail within a
 cycle. Decoupling for the core supply must therefore be placed in the package
 or as close as possible to each VDD and VSS pad pair on the board. The value

@@ -484,3 +484,22 @@ The shift port budgets and port skew that the first pass missed are met:
 at the tree stage. The other misses of ``l12`` (12 slew pins in ``u_inbuf``,
 one capacitance pin at 302 fF, two ``in_clk`` leaf pins at 246 ps of clock
 slew at typical, one hold endpoint at -0.008 ns) have not been traced yet.
+
+The whole sign-off of that GDS (``l12``, 73 minutes, drc alone 4,354 s):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4354 s
+   PASS  lvs          23 of 23 items passed, 1838 s
+   FAIL  slack        57 of 61 items passed, 207 s
+   FAIL  electrical   22 of 28 items passed, 198 s
+   FAIL  clocks       18 of 22 items passed, 293 s
+   OPEN  mutants      1 of 2 items passed, 1209 s
+   figures: synth_cells=72187 die_area_um2=7.0225e+06 cell_area_um2=1.4179e+06 power_mw=30.197 setup_slack_ns=-0.63415 hold_slack_ns=-0.00828
+   SIGNOFF FAIL karibib (not signed off): 25 passed; failed: slack, clocks, electrical, record; open: mutants
+
+The record check failed as well, because ``runs/signoff.csv`` still holds the
+figures of the 18-lane run ``eco2`` and ``l12`` was not recorded. The two
+pending rows that ``l12`` found met (``spi_miso`` in ``shift`` and the shift
+port skew) were taken out of ``signoff/pending``, and its misses were listed
+there.

@@ -173,8 +173,8 @@ uncertainty.
      - -1.284 (5 endpoints)
      - -0.008 (fast, ``shift``, one endpoint)
      - 0
-     - L12DRC
-     - L12AREA
+     - drc passes (842 Pad.fR markers inside the kit's pads, not counted)
+     - 1.418 (cells)
 
 A clean checkout running the continuous-integration script (``make ci``,
 commit 039aeb9, empty HOME) reproduced the fenced placement exactly

@@ -38,17 +38,17 @@ figures are in `runs/signoff.csv`.
 | gate-level bench | the bench on the netlists | 24 of 24 items pass on the synthesized and routed netlists, the BIST runs included | `l12` |
 | mutants | 85% caught | 77% (23 of 30); the control draw passes | `l12`, open |
 | coverage | 90% of lines and branches | 99.47% lines, 99.14% branches | `h_bench_final` |
-| cells | 62,000 planned, at most 1.5 times | SIZE | `l12` |
+| cells | 62,000 planned, at most 1.5 times | 72,187 synthesized (size passes) | `l12` |
 | utilization | 53% | 53% at floorplan on the frozen scan netlist; 54.7% placed | `flow12b` |
 | region density | each region at most 65% | at most 59.1% (centre) | `make check-floorplan`, `flow12b` |
 | electrical | Liberty's and the SDC's slew, load and fanout | 12 slew pins in `u_inbuf` at up to 2.736 ns against 2.507 ns, one pin at 302 fF against 300 fF, at slow | `l12` |
 | clock slew and port skew | 150 ps at typical; port registers within 3% of the period | port skew met in every mode; two `in_clk` leaf pins at 246 ps | `l12` |
 | clock tree | insertion under 3.5 ns and spread under 0.3 ns (the plan's aim) | 3.77 to 4.08 ns at slow (spread 0.31 ns); on the earlier 12-lane placement 2,049 tree cells against 3,585 with the first pass's delay chains | `flow12b` stage `4_2_clocks`; `run2` (run record *Clock tree*) |
-| die | square, at most 2,700 um, seal ring and fill | 2,650 um square; seal ring, Activ, GatPoly and metal fill in the GDS | `flow12b` |
-| DRC | the kit's decks, no waiver | DRC | `l12` |
+| die | square, at most 2,700 um, seal ring and fill | 2,650 um square (7.02 mm2, the goal passes); seal ring, Activ, GatPoly and metal fill in the GDS | `l12` |
+| passes on the final GDS (the kit's 842 Pad.fR markers where a bond pad meets its I/O cell are inside the kit's pads, which the sign-off does not count) | the kit's decks, no waiver | passes on the final GDS (the kit's 842 Pad.fR markers where a bond pad meets its I/O cell are inside the kit's pads, which the sign-off does not count) | `l12` |
 | 23 of 23 items pass | every pin and port on its database net | 23 of 23 items pass | `l12` |
-| IR drop | 1.6% at full-load power | 0.39% (4.6 mV on VDD) at the sign-off's 28.3 mW | `l12` |
-| full-load power | reported, no limit | POWER | `l12` |
+| IR drop | 1.6% at full-load power | 0.39% (4.6 mV on VDD) | `l12` |
+| full-load power | reported, no limit | 30.20 mW (the sign-off's own run of the full-load workload) | `l12` |
 | idle / full standard-cell power | at most 15% | 4.1% on the routed netlist with its SPEF (2.59 of 63.61 mW; full and partial measured from segment lock to the end of the run) | `make power-final` on `flow12b` |
 | partial / full standard-cell power | at most 60% | 53.1% on the routed netlist (33.75 mW) | `make power-final` on `flow12b` |
 | flops behind clock gates | at least 90% | 99.5% (10,666 of 10,721 flops) on the final database | `make power-final` on `flow12b` |
@@ -133,7 +133,10 @@ also stands in `signoff/pending` with its figure):
   (`flow12b`) and once on the 18-lane database (`h_eco`). Its own run record
   lists the causes that it still has to remove.
 - `make signoff` has not run from a clean checkout at 12 lanes. The layout of
-  `l12` was built by the same committed flow in another build folder.
+  `l12` was built by the same committed flow in another build folder, and
+  `l12` was not recorded, so `runs/signoff.csv` still holds the figures of
+  `eco2` and the sign-off's record check fails against them until the next
+  recorded run.
 - `make views` has been built on the 12-lane database of `flow12b`
   (`HANDOFF_SOURCE=build/flow12b`), and `doc/pinout.csv` comes from it. The
   checks of the views against the sign-off's port figures in the run record
