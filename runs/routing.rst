@@ -503,3 +503,6 @@ figures of the 18-lane run ``eco2`` and ``l12`` was not recorded. The two
 pending rows that ``l12`` found met (``spi_miso`` in ``shift`` and the shift
 port skew) were taken out of ``signoff/pending``, and its misses were listed
 there.
+With the new pending list, the timing, clock, electrical and record checks
+rerun alone on the same database (``l12_pending``) read OPEN on every listed
+miss and fail nothing else.
