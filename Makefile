@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case
+.PHONY: all lint bench early ci signoff clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case
 
 all: lint bench
 
@@ -144,6 +144,21 @@ runs/placed.png: build/flow/reports/3_place/layout.png scripts/shrink_png.py
 
 runs/routed.png: build/flow/reports/final/layout.png scripts/shrink_png.py
 	python3 scripts/shrink_png.py $< $@
+
+runs/decaps.png: build/flow/reports/5_0_decap/layout.png scripts/shrink_png.py
+	python3 scripts/shrink_png.py $< $@
+
+# DECAP SHARES
+# The full-load power of each floorplan region, from the per-instance report of a sign-off power check on a
+# routed database, gives each region its share of the decap budget. The table is committed, since the decap
+# stage runs before there is a routed database of its own.
+REGION_DB ?= build/flow/final.odb
+INSTANCE_POWER ?= build/signoff/karibib/power/instances.tsv
+REGION_RUN ?= unnamed
+decap-regions:
+	REGION_DB=$(REGION_DB) INSTANCE_POWER=$(INSTANCE_POWER) REGION_POWER=flow/decap_regions.tsv REGION_RUN=$(REGION_RUN) \
+		$(FLOW_OPENROAD) scripts/region_power.tcl
+	cat flow/decap_regions.tsv
 
 # CLOCK GATING SHARE
 check-gating: place

@@ -87,10 +87,15 @@ cts: place
 	@grep -E '^(func|flow) +slow' $(FLOW_BUILD)/reports/4_cts/summary.txt
 
 # ROUTING
-# Antenna diodes beside the macros' pins, global route with repair, antenna repair and filler cells, then the
-# detailed route.
+# Decap cells in every region's free rows, antenna diodes beside the macros' pins, global route, antenna repair
+# and filler cells, then the detailed route.
 grt: cts
-	@$(FLOW_STAGE) 5_1_grt $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/4_cts.odb $(FLOW_LATE) \
+	@$(FLOW_STAGE) 5_0_decap $(FLOW_BUILD)/5_0_decap.odb $(FLOW_BUILD)/4_cts.odb $(FLOW_LATE) flow/scripts/regions.tcl \
+		flow/decap_regions.tsv flow/scripts/decap.tcl -- $(FLOW_OPENROAD) flow/scripts/decap.tcl
+	@$(FLOW_STAGE) 5_0_image $(FLOW_BUILD)/reports/5_0_decap/layout.png $(FLOW_BUILD)/5_0_decap.odb flow/scripts/decap_image.tcl -- \
+		env FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui flow/scripts/decap_image.tcl
+	@$(FLOW_STAGE) 5_1_grt $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/5_0_decap.odb $(FLOW_LATE) \
 		flow/scripts/global_route.tcl -- $(FLOW_OPENROAD) flow/scripts/global_route.tcl
 
 route: grt

@@ -21,3 +21,10 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b
 set detail_route_iterations 64
+
+# DECOUPLING
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance_ff {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}   ;# typical, 1.2 V
+set decap_budget_pf 1350.0
+set decap_free_share 0.10       ;# of each region's rows, left free for the ECO stages
+set decap_region_power flow/decap_regions.tsv

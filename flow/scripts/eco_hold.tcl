@@ -88,6 +88,7 @@ if {$mode eq "flow"} {
 repair_timing -hold -hold_margin $eco_hold_margin
 report_corner_hold $mode "repaired"
 mend_hold $mode $eco_hold_margin
+release_decaps
 detailed_placement
 report_worst_slack -max
 report_corner_hold $mode "mended"

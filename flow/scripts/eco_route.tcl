@@ -108,3 +108,33 @@ proc mend_hold {mode margin} {
     puts "eco: $mended endpoints given a delay cell, $short of them still under $margin ns"
 }
 set hold_cells 0
+
+# A decap carries no signal, so an ECO cell may take its place. Every decap that a new or resized cell
+# overlaps is taken out before legalization, which would otherwise push the cell away from where repair put it.
+proc release_decaps {} {
+    set bucket [um 20]
+    set decaps [dict create]
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::decap_cells} continue
+        set box [$inst getBBox]
+        for {set key [expr {[$box xMin] / $bucket}]} {$key <= [$box xMax] / $bucket} {incr key} {
+            dict lappend decaps "[$box yMin] $key" $inst
+        }
+    }
+    set released {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [$master getName] in $::decap_cells || [$master getName] in $::filler_cells} continue
+        set box [$inst getBBox]
+        for {set key [expr {[$box xMin] / $bucket}]} {$key <= [$box xMax] / $bucket} {incr key} {
+            if {![dict exists $decaps "[$box yMin] $key"]} continue
+            foreach decap [dict get $decaps "[$box yMin] $key"] {
+                set other [$decap getBBox]
+                if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]} { lappend released $decap }
+            }
+        }
+    }
+    set released [lsort -unique $released]
+    foreach decap $released { odb::dbInst_destroy $decap }
+    puts "eco: [llength $released] decap cells released under new or resized cells"
+}

@@ -67,6 +67,7 @@ if {$round eq "setup" && [sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     report_setup "buffered"
 }
+release_decaps
 detailed_placement
 report_setup "legalized"
 

@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 global_connect
 save_stage $build/final.odb
 write_def $build/final.def
-write_verilog $build/final.v -remove_cells [concat $filler_cells $antenna_cell]
+write_verilog $build/final.v -remove_cells [concat $filler_cells $decap_cells $antenna_cell]
 write_verilog $build/final_pg.v -include_pwr_gnd
 
 # EXTRACTION

@@ -1,6 +1,6 @@
 source flow/scripts/common.tcl
 source flow/settings_route.tcl
-load_stage $build/4_cts.odb flow
+load_stage $build/5_0_decap.odb flow
 set_propagated_clock [all_clocks]
 
 # The flow leaves output hold alone, as in clock tree repair: two corners in one session mix the forwarded
