@@ -15,7 +15,8 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case
+.PHONY: all lint bench early ci signoff clean power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
+	decap-cells
 
 all: lint bench
 
@@ -163,5 +164,10 @@ check-idle-enables: $(POWER_BUILD)/idle.saif $(POWER_BUILD)/full_load.saif
 	@if tclsh scripts/idle_enables.tcl $(POWER_BUILD)/full_load.saif > $(POWER_BUILD)/idle_enables_case.log; then \
 		echo "idle_enables passed the full-load activity"; exit 1; fi
 	@echo "idle_enables fails the full-load activity"
+
+# DECOUPLING
+# Capacitance, channel resistance and leakage of the kit's decap cells on its typical models, outside CI.
+decap-cells:
+	tclsh scripts/decap_cells.tcl scripts/decap_cells.sp build/decap
 
 -include scripts/netlist.mk
