@@ -16,7 +16,7 @@ KIT_MODELS := \
 RTL := $(sort $(wildcard rtl/*.v))
 
 .PHONY: all lint bench early ci signoff clean power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
-	decap-cells
+	decap-cells supply-figures
 
 all: lint bench
 
@@ -169,5 +169,19 @@ check-idle-enables: $(POWER_BUILD)/idle.saif $(POWER_BUILD)/full_load.saif
 # Capacitance, channel resistance and leakage of the kit's decap cells on its typical models, outside CI.
 decap-cells:
 	tclsh scripts/decap_cells.tcl scripts/decap_cells.sp build/decap
+
+# Net capacitance and full-load power by region on the routed netlist, with the full-load activity of make
+# power-final. SUPPLY_SOURCE may name another flow folder and SUPPLY_SAIF its activity.
+SUPPLY_SOURCE ?= build/flow
+SUPPLY_SAIF ?= build/netcheck/final/power_timer/full_load.saif
+
+supply-figures: $(SUPPLY_SAIF)
+	mkdir -p build/supply
+	NETLIST=$(SUPPLY_SOURCE)/final.v SPEF=$(SUPPLY_SOURCE)/final.spef SAIF=$(SUPPLY_SAIF) SCOPE=power_harness/bench/dut \
+		OUTPUT=build/supply sta -no_init -threads 4 -exit scripts/supply_load.tcl > build/supply/supply_load.log 2>&1 \
+		|| { grep FAIL build/supply/supply_load.log; exit 1; }
+	CHECK_DB=$(SUPPLY_SOURCE)/final.odb OUTPUT=build/supply openroad -no_init -no_splash -threads 4 -exit \
+		scripts/supply_regions.tcl > build/supply/supply_regions.log 2>&1 || { grep FAIL build/supply/supply_regions.log; exit 1; }
+	cat build/supply/supply_load.txt build/supply/supply_regions.txt
 
 -include scripts/netlist.mk
