@@ -15,6 +15,18 @@ set cts_round_limit 200
 set clock_offset_limit 1.0      ;# ns, in_clk and spi_sclk registers from the clk mean in shift
 set hold_margin 0.05           ;# beyond the SDC's 50 ps hold uncertainty
 
+# DECOUPLING
+# Decap cells are placed before global routing, in proportion to each region's full-load power, and every
+# region keeps decap_eco_room of its rows free for ECO cells. Capacitance per cell at 1.2 V, typical.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance_ff {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
+set decap_budget_pf 1350
+set decap_region_shares {
+    centre-west 0.354 centre 0.304 "east band" 0.259 "south centre" 0.051
+    "west band" 0.019 north-east 0.010 north-west 0.004
+}
+set decap_eco_room 0.10
+
 # ROUTING
 # Metal2 and Metal3 lose the most tracks to pin access, so the global router keeps them emptier.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

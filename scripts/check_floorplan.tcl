@@ -33,6 +33,7 @@ proc port_side {name} {
 
 if {[catch {
     source $settings
+    source flow/settings_route.tcl
     if {[file extension $database] eq ".def"} {
         set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
         set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -66,11 +67,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Filler and decap cells are physical, and no utilization or density counts them.
+proc is_physical {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_fill* $name] || $name in $::decap_cells}]
+}
+
 # UTILIZATION
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
-    if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+    if {[is_physical $inst]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set macro_area 0.0
@@ -130,7 +137,7 @@ foreach inst $macros {
     set x1 [expr {[$box xMax] + $halo}]
     set y1 [expr {[$box yMax] + $halo}]
     foreach cell $cells {
-        if {![$cell isPlaced]} continue
+        if {![$cell isPlaced] || [is_physical $cell]} continue
         set c [$cell getBBox]
         if {[$c xMax] > $x0 && [$c xMin] < $x1 && [$c yMax] > $y0 && [$c yMin] < $y1} {
             lappend intruders "[$cell getName] near [$inst getName]"
@@ -147,6 +154,7 @@ verdict halo [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
 # estimated for the centre without fences (69 to 75%). The regions are the flow's own, found from the placed
 # macros. The east band's lanes and units are fenced only in global placement, and legalization moves a few
 # of their cells out across the band's edge, hence 95% for the share that must stay in the band.
+# Density counts logic cells alone. Decap cells must leave decap_eco_room of the region's rows free of both.
 set region_density_bar 65.0
 set east_band_share_bar 95.0
 set wrong {}
@@ -157,16 +165,38 @@ if {[catch {
 } message]} {
     lappend wrong "densities not measured: $message"
 } else {
+    set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+    set logic [dict map {name region} $densities { expr {0.0} }]
+    set decap $logic
+    foreach inst $cells {
+        set name [[$inst getMaster] getName]
+        if {[string match sg13g2_fill* $name]} continue
+        set kind [expr {$name in $decap_cells ? "decap" : "logic"}]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict for {region content} $densities {
+            if {[inside $x $y [dict get $content box]]} {
+                dict set $kind $region [expr {[dict get [set $kind] $region] + [$box getDX] * [$box getDY] / $square}]
+                break
+            }
+        }
+    }
     dict for {name region} $densities {
         set free [dict get $region free]
-        set used [dict get $region used]
+        set used [dict get $logic $name]
+        set taken [expr {$used + [dict get $decap $name]}]
         if {$free <= 0.0} {
-            if {$used > 0.0} { lappend wrong [format "%s holds %.0f um2 of cells and no row" $name $used] }
+            if {$taken > 0.0} { lappend wrong [format "%s holds %.0f um2 of cells and no row" $name $taken] }
             continue
         }
         set density [format "%s %.1f%%" $name [expr {100.0 * $used / $free}]]
         lappend figures $density
         if {100.0 * $used / $free > $region_density_bar} { lappend wrong "$density over $region_density_bar%" }
+        if {$free - $taken < $decap_eco_room * $free} {
+            lappend wrong [format "%s keeps %.1f%% of its rows free, under %.0f%%" $name \
+                [expr {100.0 * ($free - $taken) / $free}] [expr {100.0 * $decap_eco_room}]]
+        }
     }
 }
 if {[catch { lassign [east_band_share] contents share } message]} {
@@ -177,7 +207,8 @@ if {[catch { lassign [east_band_share] contents share } message]} {
     lappend figures [format "east band holds %.1f%% of %s" $share $contents]
 }
 verdict regions [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong {, }] : \
-    "every region at most $region_density_bar%: [join $figures {, }]"}]
+    "every region at most $region_density_bar% in logic cells and [expr {round(100 * $decap_eco_room)}]% free:\
+    [join $figures {, }]"}]
 
 # PIN SIDES
 # A pad's side is the die edge nearest its centre.
