@@ -16,7 +16,7 @@ KIT_MODELS := \
 RTL := $(sort $(wildcard rtl/*.v))
 
 .PHONY: all lint bench early ci signoff clean power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
-	decap-cells supply-figures
+	decap-cells supply-figures check-decap check-decap-case
 
 all: lint bench
 
@@ -183,5 +183,20 @@ supply-figures: $(SUPPLY_SAIF)
 	CHECK_DB=$(SUPPLY_SOURCE)/final.odb OUTPUT=build/supply openroad -no_init -no_splash -threads 4 -exit \
 		scripts/supply_regions.tcl > build/supply/supply_regions.log 2>&1 || { grep FAIL build/supply/supply_regions.log; exit 1; }
 	cat build/supply/supply_load.txt build/supply/supply_regions.txt
+
+# Placed decap capacitance by region against the budget in flow/settings_route.tcl. The case reads the
+# database after the clock tree, which holds no decap cells, and every region and the total must fail.
+DECAP_DB ?= build/flow/final.odb
+DECAP_CASE_DB ?= build/flow/4_cts.odb
+
+check-decap:
+	CHECK_DB=$(DECAP_DB) REPORT=build/flow/reports/decap.rpt $(FLOW_OPENROAD) scripts/decap_report.tcl
+
+check-decap-case:
+	@mkdir -p build/flow/logs
+	@if CHECK_DB=$(DECAP_CASE_DB) REPORT=build/flow/reports/decap_case.rpt $(FLOW_OPENROAD) scripts/decap_report.tcl \
+		> build/flow/logs/decap_case.log 2>&1; then echo "decap_report passed $(DECAP_CASE_DB)"; exit 1; fi
+	@sed -n 's/^FAIL decap \([^:]*\):.*/\1/p' build/flow/logs/decap_case.log | diff - tests/cases/decap/no_decaps.expect
+	@echo "decap_report fails $(DECAP_CASE_DB) on: $$(paste -s -d ',' tests/cases/decap/no_decaps.expect)"
 
 -include scripts/netlist.mk
