@@ -745,14 +745,186 @@ The east band's cells are held in two fences during global placement only.
 DFE lanes 6 to 11 are the six lanes behind the combiner's last error register,
 so the longest lane-to-combiner wires leave the loop's first lanes. Buffers
 added later by repair, scan and the clock trees belong to no fence. Every
-region must stay at or under 65% density, and the band must hold at least 95%
-of its own cells' area (placement density 0.62 plus room for repair and
-legalization).
+region must stay at or under 65% density in logic cells, and the band must
+hold at least 95% of its own cells' area (placement density 0.62 plus room for
+repair and legalization).
 
 Macros are placed R0 or MX with a 40 um halo. Signals use Metal1 to Metal5.
 The grid has Metal1 rails, Metal5 straps over the SRAMs in macro grids,
 TopMetal1 and TopMetal2 straps at a 75.6 um pitch, and a core ring on the top
 metals fed from the ten core supply pads.
+
+Power grid and decoupling
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full load the core draws 64.38 mW at the typical corner, measured from
+segment lock (63.64 mW standard cells, 0.25 mW macros, 0.49 mW pads). That is
+53.7 mA at 1.2 V, or 0.447 nC in every ``clk`` cycle. Idle draws 2.86 mW. The
+unit clock gates open every lane at once on segment lock, so the current steps
+from idle to full load within one cycle, faster than the package can follow.
+On-die capacitance has to carry the rails through that step.
+
+Timing is signed off at 1.08 V, which leaves 120 mV below the 1.2 V nominal.
+We share it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - mV
+     - basis
+   * - supply at the package pins
+     - 36 (3%)
+     - assumed regulator and board tolerance, required of the board in the
+       integration notes
+   * - static IR drop, VDD and VSS together
+     - 48 (2% per rail)
+     - the static IR limit at 1.25 times full-load power
+   * - dynamic droop on the die
+     - 36 (3%)
+     - the remainder
+
+The budget for decap cells follows from the step and rests on these
+assumptions:
+
+* The step carries the same factor of 1.25 as the static limit. It runs from
+  2.4 mA (idle) to 67.1 mA, so the step is 64.7 mA.
+* The five VDD and VSS pairs together form a package loop of 0.6 nH, that is
+  3 nH for each pair (bond wires of about 1 mm and short package leads). The
+  board is ideal beyond the package pins.
+* The first droop of a current step into the die's capacitance C through the
+  loop inductance L is at most the step times the square root of L / C. The
+  grid's resistance and the load's own damping only lower it, and we take no
+  credit for them.
+* A quiet net is held to one rail by its driver, and about half of its
+  capacitance lies between the rails.
+
+Holding the first droop to 36 mV then needs C >= L (64.7 mA / 36 mV) squared
+= 1.94 nF on the die. Part of it is already there:
+
+* Cells, 585 pF. The core nets of the routed release 1.0 netlist carry
+  786 pF of Liberty pin capacitance and 660 pF of wire capacitance at the
+  typical extraction. Full load charges 137.5 pF of it in every cycle (its
+  23.75 mW of switching power over V squared times f), so 275 pF changes
+  state in a cycle and 1,171 pF stays quiet. Half of that counts. Nodes inside
+  the cells, output diffusions, the SRAM arrays and the n-well junction are
+  not in these figures, so the estimate is low.
+* Grid, under 2 pF. The TopMetal1 and TopMetal2 VDD straps (25 of each,
+  2.2 um wide) over the substrate give 0.9 pF with the tech LEF's area
+  capacitance, their crossings with the VSS straps 0.07 pF, and the facing
+  walls of the core ring about 0.65 pF. Each Metal1 rail lies over a well at
+  its own potential and adds nothing.
+
+The decap cells must therefore add at least 1,350 pF. The cells' figures come
+from ngspice on the kit's typical models at 25 C, between VDD and VSS (run
+``decap1``, ``make decap-cells``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - area (um2)
+     - C at 1.2 V (fF)
+     - C at 1.08 V (fF)
+     - series resistance (ohm)
+     - leakage at 1.2 V (nA)
+   * - ``sg13g2_decap_8``
+     - 12.70
+     - 35.47
+     - 35.40
+     - 284
+     - 0.67
+   * - ``sg13g2_decap_4``
+     - 6.35
+     - 17.92
+     - 17.88
+     - 567
+     - 0.33
+
+The series resistance is that of the inverted channels, fed from both ends
+(one twelfth of their DC resistance), so each cell delivers its charge within
+about 10 ps. At 2.79 fF/um2 the budget takes 0.48 mm2 of rows in
+``sg13g2_decap_8`` cells, and its leakage is about 30 uW, 1% of idle.
+
+Decap cells are placed before global routing, because the kit's decap cells
+placed as fill after routing broke the Metal1 spacing rule M1.b. They are
+physical cells and count in neither the 53% utilization nor the 65% region
+density. Each region gets a share of the budget in proportion to its
+full-load power (run ``supply1``, ``make supply-figures`` on the routed
+release 1.0 database). Each region must also keep at least 10% of its rows
+free of logic and decap cells for the ECO stages. In release 1.0 routing and
+the ECO stages added at most 2.8% of a region's rows (antenna diodes in the
+west band). The table gives the free rows of the release database after the
+clock tree and what a region keeps once its share is placed in
+``sg13g2_decap_8`` cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - power share
+     - decap (pF)
+     - free rows after the clock tree
+     - free rows with decap cells
+   * - centre-west
+     - 35.4%
+     - 477
+     - 39.4%
+     - 13.6%
+   * - centre
+     - 30.4%
+     - 410
+     - 38.6%
+     - 16.5%
+   * - east band
+     - 25.9%
+     - 349
+     - 43.3%
+     - 22.4%
+   * - south centre
+     - 5.1%
+     - 69
+     - 51.3%
+     - 34.5%
+   * - west band
+     - 1.9%
+     - 26
+     - 71.5%
+     - 68.8%
+   * - north-east
+     - 1.0%
+     - 14
+     - 47.7%
+     - 43.3%
+   * - north-west
+     - 0.4%
+     - 5
+     - 54.3%
+     - 49.1%
+
+Centre-west sets the limit. With 10% of its rows kept free, the regions can
+hold at most 1,540 pF in these proportions, and 2,060 pF with no room kept.
+``make check-floorplan`` holds each region to 65% in logic cells and to 10%
+free, and ``make check-decap`` holds the placed capacitance to the budget in
+total and each region to its share.
+
+Two effects are not covered by the budget:
+
+* At each ``clk`` edge the flops draw a burst within the tree's spread, which
+  only the die can supply. With half of their 26.60 mW internal power on each
+  edge and their 2.41 mW switching power on the rising one, the burst is
+  0.109 nC. On 1.94 nF it gives a dip of 56 mV, or 70 mV at 1.25 times full
+  load, above the 36 mV share. Holding it to 36 mV would need 3.0 nF, and
+  the regions hold at most 2.65 nF in these proportions with no room kept
+  (2,060 pF of decap cells and the cells' 585 pF). The routed release grid drops 4.6 mV on VDD and 3.6 mV on VSS
+  at full load, 10.3 mV at 1.25 times, so 38 mV of the static share is unused
+  and the burst fits within the two shares together. A dynamic IR analysis
+  with the workloads' activity has not been run.
+* The package loop and the die's 1.94 nF resonate at about 148 MHz, near
+  ``clk``. At 120 MHz they present about 1.3 ohm, against the 0.56 ohm that
+  the step assumes, so a current pattern that repeats every cycle can build
+  up a larger ripple than the step. The package or the board must damp this
+  resonance.
 
 Sizes and margins
 -----------------
