@@ -45,8 +45,11 @@ input, swaps two scan outputs and adds a short row.
 Supplies and decoupling
 -----------------------
 
-The core runs at 1.2 V (1.08 V to 1.32 V) from the five VDD and five VSS pads.
-The I/O cells run at 3.3 V (3.0 V to 3.6 V) from the IOVDD and IOVSS pads.
+The core runs at 1.2 V from the five VDD and five VSS pads. Timing is signed
+off from 1.08 V to 1.32 V at the cells. The static and dynamic drops on the
+die may take 84 mV of the lower margin, so the supply at the package pins
+must stay within 3% of 1.2 V (1.164 V to 1.236 V). The I/O cells run at
+3.3 V (3.0 V to 3.6 V) from the IOVDD and IOVSS pads.
 Every supply pad of a kind is joined on the die by the pad ring and, for the
 core, by the core ring on TopMetal1 and TopMetal2, so the board may feed them
 from one plane each.
@@ -71,16 +74,37 @@ from one plane each.
    * - static IR drop of the core grid
      - 0.38% (4.6 mV on VDD; 0.30% on VSS)
      - sign-off run ``rel2``
+   * - decap cells, required
+     - at least 1,350 pF, shared by region in proportion to full-load power
+     - Karibib-EQ specification, section *Power grid and decoupling*
+   * - decap cells, placed
+     - from the first layout with decap cells
+     - ``make check-decap`` on its final database
 
-The die carries no decoupling capacitor cells. The flow fills the rows with
-plain filler cells because the kit's decap cells, placed as fill after
-routing, broke its Metal1 spacing rule (M1.b). At full load the core draws
-about 0.45 nC in each ``clk`` cycle (54 mA for 8.33 ns), and only the
-intrinsic capacitance of the cells and the grid holds the rail within a
-cycle. Decoupling for the core supply must therefore be placed in the package
-or as close as possible to each VDD and VSS pad pair on the board. The value
-is left to the package design, since no supply noise analysis was run on the
-die.
+The die holds ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells between VDD and
+VSS (35.47 fF and 17.92 fF each at 1.2 V, typical), at least 1,350 pF in all.
+They are placed before global routing, because the kit's decap cells placed
+as fill after routing broke its Metal1 spacing rule (M1.b). The rows left
+after routing still take plain filler cells. With the 585 pF that the cells'
+own quiet nets give, the die carries about 1.94 nF between the rails.
+Release 1.0 was built before the decap stage and holds none.
+
+At full load the core draws about 0.45 nC in each ``clk`` cycle (54 mA for
+8.33 ns). On segment lock the unit clock gates open every lane at once, and
+the current steps from idle to full load within one cycle. The die's
+capacitance holds the first droop of that step (65 mA at 1.25 times full
+load) to 36 mV only if the package meets the requirements below. The
+derivation and its assumptions are in the Karibib-EQ specification, section
+*Power grid and decoupling*. The package and the board must provide:
+
+* the core supply within 3% of 1.2 V at the package pins;
+* a supply loop of at most 0.6 nH for the five VDD and VSS pairs together,
+  about 3 nH for each pair;
+* damping of the resonance between that loop and the die's capacitance,
+  which lies near 148 MHz, close to ``clk`` (lossy decoupling at the pins,
+  for example);
+* decoupling at every VDD and VSS pad pair for everything slower than the
+  package loop.
 
 Clocks
 ------
@@ -402,5 +426,8 @@ Known limits
   report.
 * The ``clk`` tree is 3.77 to 4.08 ns deep at the slow corner, above the
   plan's aim of 3.5 ns; it meets every timing and clock check.
-* No supply noise analysis was run, and the die holds no decoupling cells
-  (section *Supplies and decoupling*).
+* No dynamic supply noise analysis was run. The burst that the flops draw at
+  each ``clk`` edge is estimated at 56 to 70 mV on the die's capacitance,
+  above the 36 mV dynamic share and within it only together with the unused
+  part of the static share. Release 1.0 holds no decap cells (section
+  *Supplies and decoupling*).

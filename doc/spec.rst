@@ -835,7 +835,7 @@ from ngspice on the kit's typical models at 25 C, between VDD and VSS (run
      - 284
      - 0.67
    * - ``sg13g2_decap_4``
-     - 6.35
+     - 7.26
      - 17.92
      - 17.88
      - 567
