@@ -232,5 +232,5 @@ running the continuous-integration script with an empty HOME passed.
 
 The records of these runs are ``trial_placement.rst``, ``scan_stitching.rst``,
 ``bench_and_mutants.rst``, ``tracker_rate.rst``, ``lock_loss.rst``,
-``power_estimate.rst``, ``clock_tree.rst``, ``routing.rst`` and
-``handoff_views.rst``.
+``power_estimate.rst``, ``clock_tree.rst``, ``routing.rst``,
+``handoff_views.rst`` and ``decoupling.rst``.

@@ -1,0 +1,107 @@
+Decoupling budget
+=================
+
+These runs set the decap budget of the specification (section *Power grid
+and decoupling*) and tried its checks on release 1.0, which holds no decap
+cells. None of them is a flow run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - command
+     - input
+   * - ``decap1``
+     - de0a6a0
+     - ``make decap-cells``
+     - the kit's typical models and cell netlist
+   * - ``supply1``
+     - 3d77d60
+     - ``make supply-figures``
+     - routed database, netlist and SPEF of ``rel1``, full-load SAIF of its
+       ``make power-final``
+   * - ``decap_case1``
+     - f77c4a0
+     - ``make check-decap-case``
+     - ``4_cts.odb`` of ``rel1``
+   * - ``decap_fill``
+     - f77c4a0
+     - ``make check-decap`` and ``scripts/check_floorplan.tcl``
+     - ``4_cts.odb`` of ``rel1`` with every gap filled by decap cells in a
+       scratch session (not a flow stage)
+
+Cells
+-----
+
+The first deck put the cells' transistors in the models' RF mode, to get a
+distributed channel resistance from the non-quasi-static model. It gave
+60.7 fF for ``sg13g2_decap_8``. The RF parameter set widens the channel
+charge by 0.48 um, so it does not describe the cell. The capacitance now
+comes from the kit's cell netlist in the default mode, and the series
+resistance from the DC resistance of each inverted channel.
+
+.. code-block:: text
+
+   cell            supply_v  capacitance_ff  nmos_ff  pmos_ff  series_ohm    tau_ps  leakage_na
+   sg13g2_decap_8      1.20           35.47    10.97    24.50         284      10.1       0.669
+   sg13g2_decap_8      1.08           35.40    10.89    24.51         319      11.3       0.385
+   sg13g2_decap_4      1.20           17.92     5.57    12.35         567      10.2       0.330
+   sg13g2_decap_4      1.08           17.88     5.52    12.36         636      11.4       0.190
+
+Supply figures
+--------------
+
+The first sum by region ran in OpenROAD on the database and annotated 4,253
+of 285,097 pins from the SAIF, since the database's flat names hold the
+hierarchy separators. The timer now reads the netlist, as ``make
+power-final`` does, and writes the power of every instance, and OpenROAD
+sums that by region. All 86,566 instances with power were found in the
+database.
+
+.. code-block:: text
+
+   annotated_pins      285033 of 285097
+   pin_capacitance_pf  785.9
+   wire_capacitance_pf 659.7
+   switching_mw        23.754
+   sequential          29.021 mW (internal 26.604, switching 2.409)
+   switched_pf         137.5 (switching power over V^2 f)
+   centre            19.408   0.304
+   centre-west       22.597   0.354
+   east band         16.541   0.259
+
+Checks
+------
+
+``decap_case1`` failed every region and the total, as the case expects
+(``centre: 0.0 pF placed, under its 410.0 pF``). In ``decap_fill`` the
+regions could hold 2,921 pF with every gap filled, and ``make check-decap``
+passed. ``check_floorplan.tcl`` failed the same database on its regions item,
+because each region then kept only 1.9 to 5.3% of its rows free.
+
+Counting logic cells alone changed the regions item on the routed release
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``final.odb`` of ``rel1``
+     - before
+     - after
+   * - regions
+     - FAIL, every region at 99.7 to 100.8% (fillers counted)
+     - PASS, at most 62.0% (centre)
+
+Not checked
+-----------
+
+* No layout with decap cells exists yet, so the placed figures, the Metal1
+  spacing of decap cells placed before routing and the room that the ECO
+  stages leave are open.
+* No dynamic IR analysis was run. The package loop of 0.6 nH, the supply
+  tolerance of 3% and the half of a quiet net's capacitance that counts are
+  assumptions.
+* ``check_floorplan.tcl`` stops with a Tcl error in its route_layers item on
+  the routed database (``Invalid method`` on the wire of a net), so it still
+  runs on the placed database only.

@@ -102,7 +102,9 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make gds` | GDS with seal ring and fill; `make check-density` runs the kit's density deck on it |
 | `make views` | hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty for each corner, logical and physical netlists, the SPEF of each extraction corner and the nominal one, the SDC of each mode, the pinout table (also written to `doc/pinout.csv`); doc/integration.rst describes them |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
-| `make check-floorplan` | the placed database against the floorplan and scan targets, region densities included (the routed database carries fillers, diodes and repair buffers, which the check does not model) |
+| `make check-floorplan` | the placed database against the floorplan and scan targets, region densities of logic cells and the room left beside decap cells included |
+| `make check-decap` | placed decap capacitance by region and in total against the budget in `flow/settings_route.tcl` (`DECAP_DB`, by default the final database); `check-decap-case` must fail on the database after the clock tree |
+| `make decap-cells`, `make supply-figures` | the decap cells' capacitance from the kit's typical models (ngspice), and the routed design's net capacitance and full-load power by region, the figures behind the decap budget (outside CI) |
 | `make check-scan` | shift through every scan chain of the final netlist (Verilator) |
 | `make check-reset-states` | four-state reset simulation of the RTL and the final netlist (Icarus) |
 | `make power-final` | the three workloads on the final netlist with its SPEF: power ratios, idle SRAM enables, gating share |
@@ -157,11 +159,12 @@ Release 1.0 is not signed off. What is open, with its reason:
   that the new stages had emptied (run record *Routing*, section *Release
   run*). The whole sign-off `rel2` and the own checks then ran on that build
   folder.
-- `make check-floorplan` cannot judge the routed database: it counts fillers
-  into region density and does not follow scan chains through repair buffers,
-  so it runs on the placed database.
+- `make check-floorplan` cannot judge the routed database: its route-layer
+  item stops with a Tcl error on routed wires and it does not follow scan
+  chains through repair buffers, so it runs on the placed database.
 - The hand-off Liberty models carry no on-chip variation and no slow-corner
   RC scaling (integration notes). The LEF and Liberty pins were compared with
   the netlist's ports only on the 18-lane pass.
-- No supply noise analysis was run, and the die holds no decoupling cells
-  (integration notes).
+- Release 1.0 holds no decap cells. The budget of 1,350 pF rests on an
+  assumed package loop and supply tolerance, and no dynamic supply noise
+  analysis was run (specification, section *Power grid and decoupling*).
