@@ -15,7 +15,8 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case
+.PHONY: all lint bench early ci signoff clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
+	decap-cells supply-figures check-decap check-decap-case
 
 all: lint bench
 
@@ -178,5 +179,36 @@ check-idle-enables: $(POWER_BUILD)/idle.saif $(POWER_BUILD)/full_load.saif
 	@if tclsh scripts/idle_enables.tcl $(POWER_BUILD)/full_load.saif > $(POWER_BUILD)/idle_enables_case.log; then \
 		echo "idle_enables passed the full-load activity"; exit 1; fi
 	@echo "idle_enables fails the full-load activity"
+
+# DECOUPLING
+# Capacitance, channel resistance and leakage of the kit's decap cells on its typical models, outside CI.
+decap-cells:
+	tclsh scripts/decap_cells.tcl scripts/decap_cells.sp build/decap
+
+# Net capacitance on the routed netlist, switched and quiet, with the full-load activity of make power-final. SUPPLY_SOURCE may name another flow folder and SUPPLY_SAIF its activity.
+SUPPLY_SOURCE ?= build/flow
+SUPPLY_SAIF ?= build/netcheck/final/power_timer/full_load.saif
+
+supply-figures: $(SUPPLY_SAIF)
+	mkdir -p build/supply
+	NETLIST=$(SUPPLY_SOURCE)/final.v SPEF=$(SUPPLY_SOURCE)/final.spef SAIF=$(SUPPLY_SAIF) SCOPE=power_harness/bench/dut \
+		OUTPUT=build/supply sta -no_init -threads 4 -exit scripts/supply_load.tcl > build/supply/supply_load.log 2>&1 \
+		|| { grep FAIL build/supply/supply_load.log; exit 1; }
+	cat build/supply/supply_load.txt
+
+# Placed decap capacitance by region against the budget in flow/settings_route.tcl. The case reads the
+# database after the clock tree, which holds no decap cells, and every region and the total must fail.
+DECAP_DB ?= build/flow/final.odb
+DECAP_CASE_DB ?= build/flow/4_cts.odb
+
+check-decap:
+	CHECK_DB=$(DECAP_DB) REPORT=build/flow/reports/decap.rpt $(FLOW_OPENROAD) scripts/decap_report.tcl
+
+check-decap-case:
+	@mkdir -p build/flow/logs
+	@if CHECK_DB=$(DECAP_CASE_DB) REPORT=build/flow/reports/decap_case.rpt $(FLOW_OPENROAD) scripts/decap_report.tcl \
+		> build/flow/logs/decap_case.log 2>&1; then echo "decap_report passed $(DECAP_CASE_DB)"; exit 1; fi
+	@sed -n 's/^FAIL decap \([^:]*\):.*/\1/p' build/flow/logs/decap_case.log | diff - tests/cases/decap/no_decaps.expect
+	@echo "decap_report fails $(DECAP_CASE_DB) on: $$(paste -s -d ',' tests/cases/decap/no_decaps.expect)"
 
 -include scripts/netlist.mk

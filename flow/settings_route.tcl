@@ -15,16 +15,20 @@ set cts_round_limit 200
 set clock_offset_limit 1.0      ;# ns, in_clk and spi_sclk registers from the clk mean in shift
 set hold_margin 0.05           ;# beyond the SDC's 50 ps hold uncertainty
 
+# DECOUPLING
+# Decap cells are placed before global routing, in proportion to each region's full-load power, and every
+# region keeps decap_eco_room of its rows free for ECO cells. Capacitance per cell at 1.2 V, typical.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance_ff {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
+set decap_budget_pf 1350
+set decap_region_power flow/decap_regions.tsv
+set decap_eco_room 0.10
+set decap_margin 0.03          ;# placed over each share, for the decap cells that ECO cells replace
+
 # ROUTING
 # Metal2 and Metal3 lose the most tracks to pin access, so the global router keeps them emptier.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
-set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set detail_route_iterations 64
 
-# DECOUPLING
-set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
-set decap_capacitance_ff {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}   ;# typical, 1.2 V
-set decap_budget_pf 1350.0
-set decap_free_share 0.10       ;# of each region's rows, left free for the ECO stages
-set decap_region_power flow/decap_regions.tsv

@@ -5,18 +5,8 @@ read_db $build/4_cts.odb
 
 # REGION SHARES
 # Each region takes the share of the decap budget that it draws of the full-load power.
-set shares [dict create]
-set channel [open $decap_region_power]
-while {[gets $channel line] >= 0} {
-    if {[string match #* $line] || [string match region* $line]} continue
-    lassign [split $line \t] region power share
-    dict set shares $region $share
-}
-close $channel
+set shares [decap_shares]
 set regions [region_boxes]
-if {[lsort [dict keys $shares]] ne [lsort [dict keys $regions]]} {
-    error "$decap_region_power names regions [dict keys $shares], the floorplan [dict keys $regions]"
-}
 
 # FREE GAPS
 # Every placed cell and macro, and every placement blockage, closes its part of the rows. What is left of each
@@ -47,24 +37,29 @@ set gaps [dict create]
 dict for {region box} $regions { dict set gaps $region {} }
 foreach row [[block] getRows] {
     set box [$row getBBox]
+    set site [[$row getSite] getWidth]
     set index [expr {([$box yMin] - $core_bottom) / $row_height}]
     set spans [lsort -integer -index 0 [expr {[dict exists $closed $index] ? [dict get $closed $index] : {}}]]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [$box xMin]
     foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
         lassign $span x0 x1
         set x0 [expr {min($x0, [$box xMax])}]
-        if {$x0 > $x} {
-            set centre_x [expr {($x + $x0) / 2}]
-            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set found 0
-            dict for {region area} $regions {
-                if {[inside $centre_x $centre_y $area]} {
-                    dict lappend gaps $region [list $x $x0 [$box yMin] [$row getOrient]]
-                    set found 1
-                    break
-                }
+        set placed 0
+        dict for {region area} $regions {
+            lassign $area left bottom right top
+            if {$centre_y < $bottom || $centre_y >= $top} continue
+            # A gap across a region edge is cut there, on the row's sites, so that every cell stands in the
+            # region whose share it counts to.
+            set from [expr {[$box xMin] + ((max($x, $left) - [$box xMin] + $site - 1) / $site) * $site}]
+            set to [expr {[$box xMin] + ((min($x0, $right) - [$box xMin]) / $site) * $site}]
+            if {$to > $from} {
+                dict lappend gaps $region [list $from $to [$box yMin] [$row getOrient]]
+                incr placed [expr {$to - $from}]
             }
-            if {!$found} { error "a gap at ([dbu $x], [dbu [$box yMin]]) lies in no region" }
+        }
+        if {$x0 - $x > $placed + 2 * $site * [llength [dict keys $regions]]} {
+            error "a gap at ([dbu $x], [dbu [$box yMin]]) lies outside the regions"
         }
         set x [expr {max($x, $x1)}]
     }
@@ -74,7 +69,7 @@ foreach row [[block] getRows] {
 # Each region's cells are spread over its gaps in proportion to their width, with the remainder carried from
 # gap to gap, and stand at the right end of a gap so that its left part stays in one piece for the ECO
 # stages. Gaps narrower than a cell take none, so the fraction is raised until the region's share is met or
-# its rows would keep less than decap_free_share free. The cells are locked: remove_fillers then leaves them,
+# its rows would keep less than decap_eco_room free. The cells are locked: remove_fillers then leaves them,
 # and the legalizer moves nothing onto them.
 set masters [lmap name $decap_cells { [ord::get_db] findMaster $name }]
 set square [expr {double([[block] getDbUnitsPerMicron]) ** 2}]
@@ -113,8 +108,8 @@ dict for {region list} $gaps {
     set free 0
     foreach gap $list { incr free [expr {[lindex $gap 1] - [lindex $gap 0]}] }
     set rows [dict get $densities $region free]
-    set target [expr {$decap_budget_pf * 1e-12 * [dict get $shares $region]}]
-    set allowed [expr {$free - $decap_free_share * $rows * $square / $row_height}]
+    set target [expr {$decap_budget_pf * 1e-12 * [dict get $shares $region] * (1.0 + $decap_margin)}]
+    set allowed [expr {$free - $decap_eco_room * $rows * $square / $row_height}]
     set fraction [expr {$free > 0 ? $target / $large_farads * $large_width / $free : 0.0}]
     for {set round 0} {$round < 20} {incr round} {
         lassign [plan_decaps $list $fraction] planned farads used

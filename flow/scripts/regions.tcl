@@ -49,6 +49,27 @@ proc region_boxes {} {
         "south centre" [list $west $bottom $east $south]]
 }
 
+# Share of the full-load power of each region, from the table that make decap-regions writes.
+proc decap_shares {} {
+    set shares [dict create]
+    set channel [open $::decap_region_power]
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [string match region\t* $line]} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 2]]} {
+            close $channel
+            error "unparsed line in $::decap_region_power: $line"
+        }
+        dict set shares [lindex $fields 0] [lindex $fields 2]
+    }
+    close $channel
+    set regions [dict keys [region_boxes]]
+    if {[lsort [dict keys $shares]] ne [lsort $regions]} {
+        error "$::decap_region_power names the regions [dict keys $shares], the floorplan $regions"
+    }
+    return $shares
+}
+
 proc overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
