@@ -850,8 +850,10 @@ Decap cells are placed before global routing, because the kit's decap cells
 placed as fill after routing broke the Metal1 spacing rule M1.b. They are
 physical cells and count in neither the 53% utilization nor the 65% region
 density. Each region gets a share of the budget in proportion to its
-full-load power (run ``supply1``, ``make supply-figures`` on the routed
-release 1.0 database). Each region must also keep at least 10% of its rows
+full-load power, taken from the sign-off's per-instance power of the
+full-load workload from segment lock on the routed release 1.0 database (run
+``power_lock``, ``make decap-regions``). The stage places 3% over each share,
+for the decap cells that ECO cells replace. Each region must also keep at least 10% of its rows
 free of logic and decap cells for the ECO stages. In release 1.0 routing and
 the ECO stages added at most 2.8% of a region's rows (antenna diodes in the
 west band). The table gives the free rows of the release database after the
@@ -867,8 +869,8 @@ clock tree and what a region keeps once its share is placed in
      - free rows after the clock tree
      - free rows with decap cells
    * - centre-west
-     - 35.4%
-     - 477
+     - 35.2%
+     - 476
      - 39.4%
      - 13.6%
    * - centre
@@ -878,7 +880,7 @@ clock tree and what a region keeps once its share is placed in
      - 16.5%
    * - east band
      - 25.9%
-     - 349
+     - 350
      - 43.3%
      - 22.4%
    * - south centre
@@ -893,12 +895,12 @@ clock tree and what a region keeps once its share is placed in
      - 68.8%
    * - north-east
      - 1.0%
-     - 14
+     - 13
      - 47.7%
      - 43.3%
    * - north-west
      - 0.4%
-     - 5
+     - 6
      - 54.3%
      - 49.1%
 

@@ -71,6 +71,13 @@ database.
    centre-west       22.597   0.354
    east band         16.541   0.259
 
+The flow takes its shares from the sign-off's own per-instance power of the
+full-load workload from segment lock instead (``make decap-regions`` on run
+``power_lock`` of release 1.0, written to ``flow/decap_regions.tsv``). They
+agree with ``supply1`` within 0.2 points (centre-west 35.2%, centre 30.4%,
+east band 25.9%), and the region sum was then taken out of ``make
+supply-figures``.
+
 Checks
 ------
 

@@ -104,7 +104,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make check-floorplan` | the placed database against the floorplan and scan targets, region densities of logic cells and the room left beside decap cells included |
 | `make check-decap` | placed decap capacitance by region and in total against the budget in `flow/settings_route.tcl` (`DECAP_DB`, by default the final database); `check-decap-case` must fail on the database after the clock tree |
-| `make decap-cells`, `make supply-figures` | the decap cells' capacitance from the kit's typical models (ngspice), and the routed design's net capacitance and full-load power by region, the figures behind the decap budget (outside CI) |
+| `make decap-cells`, `make supply-figures`, `make decap-regions` | the decap cells' capacitance from the kit's typical models (ngspice), the routed design's switched and quiet net capacitance, and the full-load power of each region from the sign-off's per-instance report (the table that the decap stage reads): the figures behind the decap budget (outside CI) |
 | `make check-scan` | shift through every scan chain of the final netlist (Verilator) |
 | `make check-reset-states` | four-state reset simulation of the RTL and the final netlist (Icarus) |
 | `make power-final` | the three workloads on the final netlist with its SPEF: power ratios, idle SRAM enables, gating share |
