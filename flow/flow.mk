@@ -160,14 +160,16 @@ HANDOFF_MODES := func shift bist
 HANDOFF_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_RUN := env HANDOFF_SOURCE=$(HANDOFF_SOURCE) $(FLOW_OPENROAD)
 HANDOFF_DB := $(HANDOFF_SOURCE)/final.odb flow/settings.tcl flow/settings_route.tcl
+HANDOFF_EXTRACT := $(HANDOFF_DB) $(HANDOFF_RULES) flow/settings_eco.tcl $(FLOW_BUILD)/views.tcl flow/scripts/views.tcl \
+	flow/scripts/handoff_extract.tcl
 
 views: $(if $(filter $(FLOW_BUILD),$(HANDOFF_SOURCE)),final gds,flow-views)
 	@mkdir -p $(HANDOFF)/constraints
-	@$(FLOW_STAGE) 7_spef $(HANDOFF)/karibib_nominal.spef $(HANDOFF_DB) $(HANDOFF_RULES) flow/scripts/handoff_extract.tcl -- \
-		$(HANDOFF_RUN) flow/scripts/handoff_extract.tcl
+	@$(FLOW_STAGE) 7_spef $(HANDOFF)/karibib_nominal.spef $(HANDOFF_EXTRACT) -- \
+		env HANDOFF_CORNER=nominal $(HANDOFF_RUN) flow/scripts/handoff_extract.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
-		$(FLOW_STAGE) 7_spef_$$corner $(HANDOFF)/karibib_$$corner.spef $(HANDOFF_SOURCE)/final_$$corner.spef -- \
-			cp $(HANDOFF_SOURCE)/final_$$corner.spef $(HANDOFF)/karibib_$$corner.spef || exit 1; \
+		$(FLOW_STAGE) 7_spef_$$corner $(HANDOFF)/karibib_$$corner.spef $(HANDOFF)/karibib_nominal.spef $(HANDOFF_EXTRACT) -- \
+			env HANDOFF_CORNER=$$corner $(HANDOFF_RUN) flow/scripts/handoff_extract.tcl || exit 1; \
 	done
 	@$(FLOW_STAGE) 7_abstract $(HANDOFF)/karibib_pg.v $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl -- \
 		$(HANDOFF_RUN) flow/scripts/handoff_abstract.tcl
