@@ -174,8 +174,8 @@ views: $(if $(filter $(FLOW_BUILD),$(HANDOFF_SOURCE)),final gds,flow-views)
 	@$(FLOW_STAGE) 7_abstract $(HANDOFF)/karibib_pg.v $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl -- \
 		$(HANDOFF_RUN) flow/scripts/handoff_abstract.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
-		$(FLOW_STAGE) 7_liberty_$$corner $(HANDOFF)/karibib_$$corner.lib $(HANDOFF)/karibib.v $(HANDOFF)/karibib_nominal.spef \
-			$(FLOW_BUILD)/views.tcl $(FLOW_SDC) flow/scripts/views.tcl flow/scripts/handoff_liberty.tcl -- \
+		$(FLOW_STAGE) 7_liberty_$$corner $(HANDOFF)/karibib_$$corner.lib $(HANDOFF)/karibib.v $(HANDOFF)/karibib_$$corner.spef \
+			$(HANDOFF)/karibib.lef $(FLOW_BUILD)/views.tcl $(FLOW_SDC) flow/scripts/views.tcl flow/scripts/handoff_liberty.tcl -- \
 			env HANDOFF_CORNER=$$corner sta -no_init -threads $(FLOW_THREADS) -exit flow/scripts/handoff_liberty.tcl || exit 1; \
 	done
 	@$(FLOW_STAGE) 7_pinout $(HANDOFF)/karibib_pinout.csv $(HANDOFF_DB) flow/scripts/pinout.tcl -- \
