@@ -12,7 +12,7 @@ FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl 
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case check-clock-offset-case \
-	clock-tree-report flow-views check-pinout check-pinout-case
+	clock-tree-report flow-views check-pinout check-pinout-case check-views check-views-case
 
 # VIEWS
 flow-views:
@@ -191,6 +191,42 @@ views: $(if $(filter $(FLOW_BUILD),$(HANDOFF_SOURCE)),final gds,flow-views)
 	cp constraints/environment.sdc $(HANDOFF)/constraints/
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
 	@du -b $(HANDOFF)/* $(HANDOFF)/constraints/*
+
+# CHECKS OF THE VIEWS
+# Each corner's model, read back in the timer under the SDC of mode func, against the sign-off of the same
+# layout in VIEWS_SIGNOFF, where make signoff writes its own. The table of a passing run goes to VIEWS_TABLE.
+VIEWS_SIGNOFF ?= build/signoff/karibib
+VIEWS_CHECK := $(HANDOFF)/check
+VIEWS_TABLE ?= doc/views_timing.csv
+VIEWS_RUN = FLOW_BUILD=$(FLOW_BUILD) VIEWS_SOURCE=$(HANDOFF_SOURCE) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_CORNER=$$corner \
+	sta -no_init -exit scripts/check_views.tcl
+
+check-views: flow-views
+	@mkdir -p $(VIEWS_CHECK)
+	@failed=0; for corner in $(HANDOFF_CORNERS); do \
+		log=$(VIEWS_CHECK)/timing_$$corner.log; rm -f $(VIEWS_CHECK)/timing_$$corner.csv; \
+		VIEWS_DIR=$(HANDOFF) VIEWS_TABLE=$(VIEWS_CHECK)/timing_$$corner.csv $(VIEWS_RUN) > $$log 2>&1 || failed=1; \
+		grep -E '^FAIL' $$log; grep '^check_views' $$log || { echo "check_views $$corner: no verdict in $$log"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; \
+	{ echo "port,corner,check,liberty_ns,signoff_ns,margin_ns"; \
+		cat $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK)/timing_$(corner).csv) | LC_ALL=C sort -s -t, -k1,1; } > $(VIEWS_TABLE)
+	@echo "check_views: every model at or above the sign-off in $(VIEWS_SIGNOFF), table in $(VIEWS_TABLE)"
+
+# The models with the outputs' arcs 6.5% faster at slow, the input in_valid without checks at typical, and
+# no model at fast must fail exactly the items that they break.
+VIEWS_CASE := tests/cases/views/bad_models
+check-views-case: flow-views
+	@rm -rf $(VIEWS_CHECK)/case && mkdir -p $(VIEWS_CHECK)/case
+	tclsh $(VIEWS_CASE).tcl $(HANDOFF) $(VIEWS_CHECK)/case $(HANDOFF_CORNERS)
+	@for corner in $(HANDOFF_CORNERS); do \
+		log=$(VIEWS_CHECK)/case/timing_$$corner.log; \
+		if VIEWS_DIR=$(VIEWS_CHECK)/case VIEWS_TABLE=$(VIEWS_CHECK)/case/timing_$$corner.csv $(VIEWS_RUN) > $$log 2>&1; then \
+			echo "check_views passed the bad model of $$corner"; exit 1; fi; \
+	done
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK)/case/timing_$(corner).log) | grep '^FAIL' | awk '{print $$2, $$3}' \
+		| diff - $(VIEWS_CASE).expect
+	@echo "check_views fails the bad models on the $$(wc -l < $(VIEWS_CASE).expect) items of $(VIEWS_CASE).expect"
 
 # CHECKS
 check-floorplan: place
