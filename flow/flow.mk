@@ -12,7 +12,8 @@ FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl 
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case check-clock-offset-case \
-	clock-tree-report flow-views check-pinout check-pinout-case check-views check-views-case
+	clock-tree-report flow-views check-pinout check-pinout-case check-views check-views-case check-view-ports \
+	check-view-ports-case
 
 # VIEWS
 flow-views:
@@ -227,6 +228,21 @@ check-views-case: flow-views
 	@cat $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK)/case/timing_$(corner).log) | grep '^FAIL' | awk '{print $$2, $$3}' \
 		| diff - $(VIEWS_CASE).expect
 	@echo "check_views fails the bad models on the $$(wc -l < $(VIEWS_CASE).expect) items of $(VIEWS_CASE).expect"
+
+# The LEF and Liberty pins of the views against the netlist's ports.
+check-view-ports:
+	tclsh scripts/check_view_ports.tcl $(HANDOFF) $(HANDOFF_CORNERS)
+
+# Views with a renamed and a turned pin in the LEF, a supply pin dropped from it, and a pin missing from one
+# model must fail exactly the items that they break.
+PORTS_CASE := tests/cases/views/bad_ports
+check-view-ports-case:
+	@rm -rf $(VIEWS_CHECK)/ports_case && mkdir -p $(VIEWS_CHECK)/ports_case
+	tclsh $(PORTS_CASE).tcl $(HANDOFF) $(VIEWS_CHECK)/ports_case $(HANDOFF_CORNERS)
+	@if tclsh scripts/check_view_ports.tcl $(VIEWS_CHECK)/ports_case $(HANDOFF_CORNERS) > $(VIEWS_CHECK)/ports_case.log 2>&1; then \
+		echo "check_view_ports passed the bad views"; exit 1; fi
+	@grep '^FAIL' $(VIEWS_CHECK)/ports_case.log | awk '{print $$2}' | diff - $(PORTS_CASE).expect
+	@echo "check_view_ports fails the bad views on: $$(tr '\n' ' ' < $(PORTS_CASE).expect)"
 
 # CHECKS
 check-floorplan: place
