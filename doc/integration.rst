@@ -114,8 +114,9 @@ whenever the chip is out of reset. Below the ATSC symbol rate the output
 stream simply runs slower, with the same latency in ``in_clk`` cycles. The
 outputs change after the rising edge of ``out_clk``, and the decoder must
 sample them on that edge. At the slow corner ``out_clk`` leaves its pad
-6.22 ns after the ``in_clk`` edge at its pad, as the late arrival of the
-setup check with the sign-off's derates (run ``rel2``).
+6.22 ns (early) to 6.94 ns (late) after the ``in_clk`` edge, counted at the
+input of the SDC's board driver, which takes 0.22 ns to 0.30 ns of it (run
+``rel2``).
 
 Resets and bring-up
 -------------------
@@ -173,6 +174,42 @@ their tables instead.
 The SDC drives every input from an ``sg13g2_buf_4``. A board driver with a
 slower edge than that must be allowed for in the input budget.
 
+Symbol outputs against ``out_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outputs and ``out_clk`` leave the same branch of the ``in_clk`` tree, and
+the sign-off times the outputs against ``out_clk`` with the common part of
+that branch credited. Its slacks give the window in which the outputs change,
+counted from the ``out_clk`` edge at the pads. The latest change is the late
+data against the early edge, that is 92.9 ns less the 42 ns budget, the
+0.25 ns uncertainty and the worst setup slack. The earliest is the early data
+against the late edge, the worst hold slack plus the 0.05 ns uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - outputs change no earlier than
+     - outputs settled no later than
+   * - slow (1.08 V, 125 C)
+     - 1.62 ns
+     - 4.13 ns
+   * - typical (1.2 V, 25 C)
+     - 0.83 ns
+     - 2.53 ns
+   * - fast (1.32 V, -40 C)
+     - 0.44 ns
+     - 1.65 ns
+
+The figures are from run ``rel2`` (``out_symbol[2]`` sets the earliest
+change and ``out_seg_sync`` the latest at every corner). The decoder's hold
+and setup times and the board's skew between ``out_clk`` and the outputs
+must fit in this window. The board must time the outputs against ``out_clk``
+with the window, not through the Liberty models. A model has one delay for
+each arc and no common path to credit, so through the models the outputs'
+hold against ``out_clk`` reads more slack than the sign-off shows (section
+*Checks of the views*).
+
 SPI access
 ----------
 
@@ -223,10 +260,13 @@ Hand-off views
 ``make views`` builds the hand-off views from the final database and its GDS
 into ``$(FLOW_BUILD)/handoff``. Each step is a flow stage that reruns only
 when its inputs change. ``HANDOFF_SOURCE`` may name another flow folder, whose
-final database is then used as it stands. The release views were built with
-``make views FLOW_BUILD=build/hand HANDOFF_SOURCE=build/flow`` from the final
-database and GDS of run ``rel1``, the files that sign-off run ``rel2``
-checked, and ``manifest.txt`` in the folder lists the SHA-256 of every view.
+final database is then used as it stands. The views described here were built
+in run ``h1v`` (``make views FLOW_BUILD=build/hand FLOW_THREADS=4``, with
+``HANDOFF_SOURCE`` the flow folder of run ``rel1``) from the release 1.0
+database and GDS, the files that sign-off run ``rel2`` checked.
+``manifest.txt`` in the folder lists the SHA-256 of every view. The views
+handed off with release 1.0 had other models and corner SPEFs, and the run
+record *Hand-off views* lists how they differ.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +287,13 @@ checked, and ``manifest.txt`` in the folder lists the SHA-256 of every view.
      - 8.5 kB
    * - ``karibib_slow_1p08V_125C.lib``, ``karibib_typ_1p20V_25C.lib``,
        ``karibib_fast_1p32V_m40C.lib``
-     - timing models in ``func``: setup and hold of every input, clock to
-       output of every output over 1 pF to 15 pF, clock tree latencies
-     - ``write_timing_model`` in the timer, one corner per session, on the
-       logical netlist and the nominal SPEF, propagated clocks, without the
-       board's driving cell
-     - 28 kB each
+     - timing models of mode ``func``: setup, hold and recovery of every
+       input, clock to output of every output at 1 pF to 15 pF, ``out_clk``
+       as an arc from ``in_clk``
+     - ``flow/scripts/handoff_liberty.tcl`` from the timer, one corner per
+       session, on the logical netlist and that corner's SPEF with the SDC's
+       derates
+     - 24 kB each
    * - ``karibib.v``
      - logical netlist of 89,014 cells, without core fillers, pad fillers,
        pad corners or bond pads. Antenna diodes are kept because the SPEF
@@ -273,7 +314,8 @@ checked, and ``manifest.txt`` in the folder lists the SHA-256 of every view.
      - the same parasitics for each extraction corner: capacitance, coupling
        included, times 1.12 at slow, 1.0 at typical and 0.88 at fast,
        resistance nominal
-     - copies of the flow's final extraction (``final_CORNER.spef``)
+     - OpenRCX as for the nominal SPEF, scaled by ``adjust_rc`` in a session
+       of its own
      - 91 MB each
    * - ``constraints/func.sdc``, ``shift.sdc``, ``bist.sdc``,
        ``environment.sdc``
@@ -289,10 +331,43 @@ checked, and ``manifest.txt`` in the folder lists the SHA-256 of every view.
 The kit's extraction rules hold one process model, so the corner SPEFs are
 the nominal extraction scaled as the sign-off scales it for maximum and
 minimum RC (the ``C_UNIT`` of its SPEF files). The extraction stage stops if
-the rules ever hold more than one model. The SDC files read each other by
-paths from the folder above ``constraints/``, so they must be read from the
-hand-off folder. ``bist.sdc`` names the BIST enable registers by their
-netlist names.
+the rules ever hold more than one model, and a corner stage stops unless its
+total capacitance is the nominal one times its factor. The SDC files read
+each other by paths from the folder above ``constraints/``, so they must be
+read from the hand-off folder. ``bist.sdc`` names the BIST enable registers
+by their netlist names.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is the chip timed as the sign-off times it in ``func``: on the
+logical netlist with its corner's SPEF, propagated clocks, on-chip variation
+with the SDC's 5% derates, and recovery, removal and clock gating checks.
+
+* Every arc counts from the input pad's own pin. The SDC's board driver sets
+  the slew there, but its delay belongs to the board, whose timer adds it
+  from the pin's capacitance. Each input pin carries the least and most
+  capacitance of its net for both edges.
+* An output's arc is its late arrival from the launching edge, at 1, 3, 7,
+  9, 10, 12 and 15 pF. Its table holds the SDC's 10 pF as a point of its
+  own.
+* An input's setup and recovery constraints take the late data and the
+  early clock, its hold constraints the early data and the late clock, each
+  with the library's setup or hold time. The uncertainty is left to the
+  board.
+* ``out_clk`` is a positive unate arc from ``in_clk`` at its early arrival,
+  since on the board it captures the outputs, where the early arrival is the
+  pessimistic one for setup.
+* ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]`` are
+  constant in ``func`` and carry no arc.
+* Every value is rounded up to the next picosecond.
+
+The models therefore carry the on-chip variation and the corner's RC, and a
+board timer must not derate them again (a derate of 1.0 on the chip's
+instance). Each holds one delay for every arc, so they serve setup and the
+inputs' hold, not the outputs' hold (section *Symbol outputs against
+out_clk*). Shift and BIST modes have no model. The tester times them with the
+SDC of each mode.
 
 Checks of the views
 -------------------
@@ -306,87 +381,69 @@ What each view was checked against:
 * ``karibib.v`` links against the kit's Liberty, and the SDC of every mode
   reads onto it without a warning. The SDC stage of each mode enforces this,
   and it stopped without a copy on an SDC that named a missing port.
-* ``karibib_nominal.spef`` read onto ``karibib.v`` gives no warning and leaves
-  no driver partly annotated. The Liberty stage enforces this, and it stopped
-  without a model on a netlist without the antenna diodes.
-* The LEF pins and the Liberty pins were compared with the netlist's ports
-  once by script, outside the flow, on the 18-lane pass, and not again.
+* Each corner's SPEF read onto ``karibib.v`` leaves no driver partly
+  annotated, and the Liberty stage enforces this. The 61 drivers without
+  parasitics are the input ports, the output pads and nets without loads.
+  The corner SPEFs hold 741.7 pF (slow), 662.2 pF (typical) and 582.8 pF
+  (fast), the wire capacitance of the sign-off's own extraction in run
+  ``rel2``.
+* ``make check-view-ports`` compares the 41 signal pins and 4 supply pins of
+  ``karibib.lef`` and the 41 pins of each model with the ports of
+  ``karibib.v`` and ``karibib_pg.v``, names and directions. It passes on the
+  views of run ``h1v``. ``make check-view-ports-case`` shows it failing on a
+  renamed pin, a pin turned into an input and a supply pin dropped from the
+  abstract, and on a model without ``spi_miso``.
 * The pinout table passes ``make check-pinout``, and it is the same as the
   table of the 12-lane trial layout (``flow12b``).
-* The output arcs of the slow model were compared with the sign-off's output
-  timing, as below.
+* ``make check-views`` holds every arc of each model to the sign-off's timing
+  of the same layout, as below.
 
-The sign-off report of ``func`` at the slow corner (run ``rel2``) gives a data
-required time of 57.160 ns for every ``out_clk`` output. This is the 92.9 ns
-edge, plus the arrival of ``out_clk`` at its pad and the reconvergence
-credit, less the 42 ns budget and 0.25 ns of uncertainty. The arrival at each
-port is that time less its slack. The model's figure is the later of its rise
-and fall delays from ``in_clk``, interpolated at 10 pF by ``tclsh
-scripts/port_arcs.tcl karibib_slow_1p08V_125C.lib 10``.
+``make check-views`` takes the views and a sign-off out folder
+(``VIEWS_SIGNOFF``), whose ``report.json`` must list the database that the
+views come from and the committed ``func.sdc``. At each corner the model is
+read back into the timer as the only cell of a board with the chip's ports and
+timed under ``func.sdc``, as the sign-off timed the chip, with a derate of 1.0
+on the model, which carries the chip's own. For every port the model's worst
+slack on each side is set against the sign-off's, which lists every endpoint's
+worst path with its startpoint. The sign-off's figure in the table is the arc
+that would give its slack under the same constraints, so the margin is the
+sign-off's slack less the model's. The check fails on a negative margin and on
+a port or corner that it can't compare. Every output is compared on its late
+side, every input on both sides, ``out_clk`` by its early arrival at the pad
+against the one in the sign-off's report, and a constant port must have no
+arc. ``make check-views-case`` shows it failing on the 14 items of three bad
+models: the symbol outputs 6.5% fast at slow, ``in_valid`` without its checks
+at typical, and no model at fast.
 
-.. list-table::
+The table below is generated by ``make check-views`` into
+``doc/views_timing.csv`` and must not be edited by hand. It is from the
+views of run ``h1v`` against sign-off run ``rel2`` (run ``h1c``). The
+figures are arcs in ns. An output's arc counts from the launching clock edge
+at the model's pin into 10 pF, and an input's is its constraint against the
+clock at the model's pin.
+
+.. csv-table:: Models against the sign-off
+   :file: views_timing.csv
    :header-rows: 1
 
-   * - port
-     - model at 10 pF (ns)
-     - sign-off arrival (ns)
-     - sign-off later by
-   * - ``out_symbol[0]``
-     - 9.163
-     - 9.768
-     - 6.6%
-   * - ``out_symbol[1]``
-     - 9.062
-     - 9.648
-     - 6.5%
-   * - ``out_symbol[2]``
-     - 8.961
-     - 9.533
-     - 6.4%
-   * - ``out_symbol[3]``
-     - 8.971
-     - 9.544
-     - 6.4%
-   * - ``out_symbol[4]``
-     - 9.026
-     - 9.610
-     - 6.5%
-   * - ``out_symbol[5]``
-     - 9.801
-     - 10.491
-     - 7.0%
-   * - ``out_symbol[6]``
-     - 9.679
-     - 10.347
-     - 6.9%
-   * - ``out_symbol[7]``
-     - 9.562
-     - 10.218
-     - 6.9%
-   * - ``out_seg_sync``
-     - 9.943
-     - 10.642
-     - 7.0%
-   * - ``out_field_sync``
-     - 9.688
-     - 10.349
-     - 6.8%
-   * - ``out_valid``
-     - 9.756
-     - 10.424
-     - 6.8%
+Every arc is at or above the sign-off's figure at every corner. The hold
+constraints, the setup of ``lock`` and the arrival of ``out_clk`` match it
+within the rounding to the picosecond. The inputs' setup and recovery
+constraints and the arc of ``spi_miso`` lie up to 14 ps above it, because
+every input pin of a model carries its widest capacitance for both edges. The
+symbol outputs lie 0.19 to 0.21 ns above it at slow, 0.09 to 0.10 ns at fast,
+which is the common clock path that the sign-off credits and a board cannot
+take through two separate arcs.
 
-The ports rank nearly the same way in both, and the sign-off is 6.4% to 7.0%
-later. On the 18-lane pass two further models, written only to explain the
-difference and not handed off, accounted for all of it: one with the derates
-set to 1.0 gave exactly the same arcs, so ``write_timing_model`` leaves out the
-SDC's 5% late derate, and one on a copy of the SPEF with its capacitance unit
-set to 1.12 pF gave arcs that, times 1.05, equalled the sign-off arrivals
-within 1 ps on all eleven ports. Those two models were not made again for the
-release. The models therefore carry neither on-chip variation nor the slow
-corner's RC, and the integrator must apply both at the top. ``spi_miso`` and
-``lock`` were not compared, because the sign-off report prints their slack but
-not their arrival.
+Read back the same way, the models of release 1.0 fail 30, 30 and 29 of
+their 41 arcs at slow, typical and fast. Their symbol outputs pass only
+because their ``out_clk`` has no arc from ``in_clk``, so the timer drops its
+latency and captures the outputs 6.2 ns early at slow.
+
+The outputs' hold is not compared, since the models carry late delays only.
+The check prints it as a note: at fast ``out_symbol[2]`` reads a hold slack
+of 0.95 ns against ``out_clk`` through the models and 0.39 ns in the
+sign-off.
 
 Known limits
 ------------
@@ -394,12 +451,15 @@ Known limits
 * The design is not signed off: the mutant score of the bench stays under
   its bar (README, ``signoff/pending``). Every other sign-off check passes on
   the release layout.
-* The timing models are nominal. They carry no on-chip variation and use the
-  nominal SPEF rather than the sign-off's scaled parasitics.
-* The models' ``out_clk`` pin has arcs related to ``out_clk`` itself, one of
-  them negative. They are not usable, so the outputs must be timed from
-  ``in_clk`` with the forwarding delay of ``out_clk`` taken from the sign-off
-  report.
+* The timing models hold one delay for every arc, the late one, and
+  ``out_clk`` has its early arrival. They are safe for setup and for the
+  inputs' hold, but the outputs' hold against ``out_clk`` must be taken from
+  the window in section *Symbol outputs against out_clk*.
+* A model cannot be checked tighter than the sign-off reports. Its figure
+  for an input is the worst path that the port starts among the endpoints'
+  worst paths, so a path hidden behind a worse one at the same endpoint is
+  not compared.
+* There is no model of modes ``shift`` and ``bist``.
 * The ``clk`` tree is 3.77 to 4.08 ns deep at the slow corner, above the
   plan's aim of 3.5 ns; it meets every timing and clock check.
 * No supply noise analysis was run, and the die holds no decoupling cells

@@ -101,6 +101,8 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow into `build/flow`, stage by stage: synthesis, floorplan, pads, macros, grid, placement with scan, clock trees with balancing, routing with antenna repair, the ECO stage, the final database, netlist and SPEF |
 | `make gds` | GDS with seal ring and fill; `make check-density` runs the kit's density deck on it |
 | `make views` | hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty for each corner, logical and physical netlists, the SPEF of each extraction corner and the nominal one, the SDC of each mode, the pinout table (also written to `doc/pinout.csv`); doc/integration.rst describes them |
+| `make check-views` | each corner's Liberty model read back in the timer against the sign-off in `VIEWS_SIGNOFF` (default `build/signoff/karibib`): no arc under the sign-off's figure; the table goes to `doc/views_timing.csv` |
+| `make check-view-ports` | the LEF and Liberty pins of the views against the netlists' ports |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make check-floorplan` | the placed database against the floorplan and scan targets, region densities included (the routed database carries fillers, diodes and repair buffers, which the check does not model) |
 | `make check-scan` | shift through every scan chain of the final netlist (Verilator) |
@@ -160,8 +162,13 @@ Release 1.0 is not signed off. What is open, with its reason:
 - `make check-floorplan` cannot judge the routed database: it counts fillers
   into region density and does not follow scan chains through repair buffers,
   so it runs on the placed database.
-- The hand-off Liberty models carry no on-chip variation and no slow-corner
-  RC scaling (integration notes). The LEF and Liberty pins were compared with
-  the netlist's ports only on the 18-lane pass.
+- The hand-off views of release 1.0 hold Liberty models faster than the
+  sign-off and slow and typical SPEFs scaled wrongly. The views built again
+  from the same layout (run `h1v`) are held to sign-off run `rel2` by
+  `make check-views`. Their models carry late delays only, so the outputs'
+  hold against `out_clk` comes from the window in the integration notes.
+- The flow's own corner SPEFs, on which the ECO stages repair, carry 1.27
+  times the nominal capacitance at slow and 0.89 times at typical instead of
+  1.12 and 1.0 (run record *Hand-off views*).
 - No supply noise analysis was run, and the die holds no decoupling cells
   (integration notes).
