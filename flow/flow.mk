@@ -12,7 +12,8 @@ FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl 
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case check-clock-offset-case \
-	clock-tree-report flow-views check-pinout check-pinout-case
+	clock-tree-report flow-views check-pinout check-pinout-case check-views check-views-case check-view-ports \
+	check-view-ports-case
 
 # VIEWS
 flow-views:
@@ -165,20 +166,22 @@ HANDOFF_MODES := func shift bist
 HANDOFF_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 HANDOFF_RUN := env HANDOFF_SOURCE=$(HANDOFF_SOURCE) $(FLOW_OPENROAD)
 HANDOFF_DB := $(HANDOFF_SOURCE)/final.odb flow/settings.tcl flow/settings_route.tcl
+HANDOFF_EXTRACT := $(HANDOFF_DB) $(HANDOFF_RULES) flow/settings_eco.tcl $(FLOW_BUILD)/views.tcl flow/scripts/views.tcl \
+	flow/scripts/handoff_extract.tcl
 
 views: $(if $(filter $(FLOW_BUILD),$(HANDOFF_SOURCE)),final gds,flow-views)
 	@mkdir -p $(HANDOFF)/constraints
-	@$(FLOW_STAGE) 7_spef $(HANDOFF)/karibib_nominal.spef $(HANDOFF_DB) $(HANDOFF_RULES) flow/scripts/handoff_extract.tcl -- \
-		$(HANDOFF_RUN) flow/scripts/handoff_extract.tcl
+	@$(FLOW_STAGE) 7_spef $(HANDOFF)/karibib_nominal.spef $(HANDOFF_EXTRACT) -- \
+		env HANDOFF_CORNER=nominal $(HANDOFF_RUN) flow/scripts/handoff_extract.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
-		$(FLOW_STAGE) 7_spef_$$corner $(HANDOFF)/karibib_$$corner.spef $(HANDOFF_SOURCE)/final_$$corner.spef -- \
-			cp $(HANDOFF_SOURCE)/final_$$corner.spef $(HANDOFF)/karibib_$$corner.spef || exit 1; \
+		$(FLOW_STAGE) 7_spef_$$corner $(HANDOFF)/karibib_$$corner.spef $(HANDOFF)/karibib_nominal.spef $(HANDOFF_EXTRACT) -- \
+			env HANDOFF_CORNER=$$corner $(HANDOFF_RUN) flow/scripts/handoff_extract.tcl || exit 1; \
 	done
 	@$(FLOW_STAGE) 7_abstract $(HANDOFF)/karibib_pg.v $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl -- \
 		$(HANDOFF_RUN) flow/scripts/handoff_abstract.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
-		$(FLOW_STAGE) 7_liberty_$$corner $(HANDOFF)/karibib_$$corner.lib $(HANDOFF)/karibib.v $(HANDOFF)/karibib_nominal.spef \
-			$(FLOW_BUILD)/views.tcl $(FLOW_SDC) flow/scripts/views.tcl flow/scripts/handoff_liberty.tcl -- \
+		$(FLOW_STAGE) 7_liberty_$$corner $(HANDOFF)/karibib_$$corner.lib $(HANDOFF)/karibib.v $(HANDOFF)/karibib_$$corner.spef \
+			$(HANDOFF)/karibib.lef $(FLOW_BUILD)/views.tcl $(FLOW_SDC) flow/scripts/views.tcl flow/scripts/handoff_liberty.tcl -- \
 			env HANDOFF_CORNER=$$corner sta -no_init -threads $(FLOW_THREADS) -exit flow/scripts/handoff_liberty.tcl || exit 1; \
 	done
 	@$(FLOW_STAGE) 7_pinout $(HANDOFF)/karibib_pinout.csv $(HANDOFF_DB) flow/scripts/pinout.tcl -- \
@@ -194,6 +197,57 @@ views: $(if $(filter $(FLOW_BUILD),$(HANDOFF_SOURCE)),final gds,flow-views)
 	cp constraints/environment.sdc $(HANDOFF)/constraints/
 	cd $(HANDOFF) && find . -type f ! -name manifest.txt | sort | xargs sha256sum > manifest.txt
 	@du -b $(HANDOFF)/* $(HANDOFF)/constraints/*
+
+# CHECKS OF THE VIEWS
+# Each corner's model, read back in the timer under the SDC of mode func, against the sign-off of the same
+# layout in VIEWS_SIGNOFF, where make signoff writes its own. The table of a passing run goes to VIEWS_TABLE.
+VIEWS_SIGNOFF ?= build/signoff/karibib
+VIEWS_CHECK := $(HANDOFF)/check
+VIEWS_TABLE ?= doc/views_timing.csv
+VIEWS_RUN = FLOW_BUILD=$(FLOW_BUILD) VIEWS_SOURCE=$(HANDOFF_SOURCE) VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) VIEWS_CORNER=$$corner \
+	sta -no_init -exit scripts/check_views.tcl
+
+check-views: flow-views
+	@mkdir -p $(VIEWS_CHECK)
+	@failed=0; for corner in $(HANDOFF_CORNERS); do \
+		log=$(VIEWS_CHECK)/timing_$$corner.log; rm -f $(VIEWS_CHECK)/timing_$$corner.csv; \
+		VIEWS_DIR=$(HANDOFF) VIEWS_TABLE=$(VIEWS_CHECK)/timing_$$corner.csv $(VIEWS_RUN) > $$log 2>&1 || failed=1; \
+		grep -E '^FAIL' $$log; grep '^check_views' $$log || { echo "check_views $$corner: no verdict in $$log"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; \
+	{ echo "port,corner,check,liberty_ns,signoff_ns,margin_ns"; \
+		cat $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK)/timing_$(corner).csv) | LC_ALL=C sort -s -t, -k1,1; } > $(VIEWS_TABLE)
+	@echo "check_views: every model at or above the sign-off in $(VIEWS_SIGNOFF), table in $(VIEWS_TABLE)"
+
+# The models with the outputs' arcs 6.5% faster at slow, the input in_valid without checks at typical, and
+# no model at fast must fail exactly the items that they break.
+VIEWS_CASE := tests/cases/views/bad_models
+check-views-case: flow-views
+	@rm -rf $(VIEWS_CHECK)/case && mkdir -p $(VIEWS_CHECK)/case
+	tclsh $(VIEWS_CASE).tcl $(HANDOFF) $(VIEWS_CHECK)/case $(HANDOFF_CORNERS)
+	@for corner in $(HANDOFF_CORNERS); do \
+		log=$(VIEWS_CHECK)/case/timing_$$corner.log; \
+		if VIEWS_DIR=$(VIEWS_CHECK)/case VIEWS_TABLE=$(VIEWS_CHECK)/case/timing_$$corner.csv $(VIEWS_RUN) > $$log 2>&1; then \
+			echo "check_views passed the bad model of $$corner"; exit 1; fi; \
+	done
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_CHECK)/case/timing_$(corner).log) | grep '^FAIL' | awk '{print $$2, $$3}' \
+		| diff - $(VIEWS_CASE).expect
+	@echo "check_views fails the bad models on the $$(wc -l < $(VIEWS_CASE).expect) items of $(VIEWS_CASE).expect"
+
+# The LEF and Liberty pins of the views against the netlist's ports.
+check-view-ports:
+	tclsh scripts/check_view_ports.tcl $(HANDOFF) $(HANDOFF_CORNERS)
+
+# Views with a renamed and a turned pin in the LEF, a supply pin dropped from it, and a pin missing from one
+# model must fail exactly the items that they break.
+PORTS_CASE := tests/cases/views/bad_ports
+check-view-ports-case:
+	@rm -rf $(VIEWS_CHECK)/ports_case && mkdir -p $(VIEWS_CHECK)/ports_case
+	tclsh $(PORTS_CASE).tcl $(HANDOFF) $(VIEWS_CHECK)/ports_case $(HANDOFF_CORNERS)
+	@if tclsh scripts/check_view_ports.tcl $(VIEWS_CHECK)/ports_case $(HANDOFF_CORNERS) > $(VIEWS_CHECK)/ports_case.log 2>&1; then \
+		echo "check_view_ports passed the bad views"; exit 1; fi
+	@grep '^FAIL' $(VIEWS_CHECK)/ports_case.log | awk '{print $$2}' | diff - $(PORTS_CASE).expect
+	@echo "check_view_ports fails the bad views on: $$(tr '\n' ' ' < $(PORTS_CASE).expect)"
 
 # CHECKS
 check-floorplan: place
