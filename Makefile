@@ -80,7 +80,7 @@ ci: bench place early check-floorplan check-pinout check-pinout-case
 SIGNOFF_OUT := build/signoff/karibib
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-case check-scan check-scan-case check-reset-states \
-	check-reset-states-case power-final check-pinout check-pinout-case
+	check-reset-states-case power-final check-pinout-db check-pinout-db-case check-pinout-case
 
 signoff:
 	@failed=""; \

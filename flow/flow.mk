@@ -12,7 +12,7 @@ FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl flow/scripts/views.tcl 
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: synth floorplan pdn place cts grt route eco final views check-floorplan check-floorplan-case check-clock-offset-case \
-	clock-tree-report flow-views check-pinout check-pinout-case
+	clock-tree-report flow-views check-pinout check-pinout-case check-pinout-db check-pinout-db-case
 
 # VIEWS
 flow-views:
@@ -216,6 +216,35 @@ check-pinout-case:
 		echo "check_pinout passed $(PINOUT_CASE).csv"; exit 1; fi
 	@grep '^FAIL' $(FLOW_BUILD)/logs/check_pinout_case.log | awk '{print $$2}' | diff - $(PINOUT_CASE).expect
 	@echo "check_pinout fails $(PINOUT_CASE).csv on: $$(tr '\n' ' ' < $(PINOUT_CASE).expect)"
+
+# The table written again from the final database must pass the same check and equal the committed table,
+# which only make views replaces. The comparison prints the rows that differ.
+PINOUT_BUILT := $(FLOW_BUILD)/reports/final/pinout.csv
+PINOUT_COMPARE = diff -u doc/pinout.csv $(1) > $(2); status=$$?; \
+	if [ $$status -eq 1 ]; then grep '^[-+][a-z]' $(2); echo "pinout: $(1) differs from doc/pinout.csv"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then cat $(2); echo "pinout: $(1) was not compared with doc/pinout.csv"; exit 1; fi; \
+	echo "pinout: $(1) equals doc/pinout.csv"
+
+check-pinout-db:
+	@mkdir -p $(dir $(PINOUT_BUILT))
+	@$(FLOW_STAGE) 6_pinout $(PINOUT_BUILT) $(FLOW_BUILD)/final.odb flow/settings.tcl flow/scripts/pinout.tcl -- \
+		env HANDOFF_SOURCE=$(FLOW_BUILD) PINOUT_OUT=$(abspath $(PINOUT_BUILT)) $(FLOW_OPENROAD) flow/scripts/pinout.tcl
+	tclsh scripts/check_pinout.tcl $(PINOUT_BUILT)
+	@$(call PINOUT_COMPARE,$(PINOUT_BUILT),$(PINOUT_BUILT:.csv=.diff))
+
+# Two input pads that exchange their signals still pass check_pinout, so only the comparison can fail them,
+# on exactly those two rows.
+PINOUT_SWAPPED := $(FLOW_BUILD)/logs/pinout_swapped.csv
+check-pinout-db-case:
+	@mkdir -p $(FLOW_BUILD)/logs
+	tclsh tests/cases/pinout/swap_signals.tcl doc/pinout.csv $(PINOUT_SWAPPED) 'in_sample[3]' 'in_sample[4]'
+	tclsh scripts/check_pinout.tcl $(PINOUT_SWAPPED) > $(PINOUT_SWAPPED:.csv=_check.log)
+	@if ( $(call PINOUT_COMPARE,$(PINOUT_SWAPPED),$(PINOUT_SWAPPED:.csv=.diff)) ) > $(PINOUT_SWAPPED:.csv=.log) 2>&1; then \
+		echo "the pinout comparison passed $(PINOUT_SWAPPED)"; exit 1; fi
+	@test "$$(grep -c '^[-+][a-z]' $(PINOUT_SWAPPED:.csv=.log))" -eq 4 || { cat $(PINOUT_SWAPPED:.csv=.log); \
+		echo "the pinout comparison did not fail on exactly the two swapped rows"; exit 1; }
+	@cat $(PINOUT_SWAPPED:.csv=.log)
+	@echo "the pinout comparison fails a table with in_sample[3] and in_sample[4] swapped"
 
 # Tree cells and their power at the typical corner, for the run records.
 clock-tree-report:

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set source $::env(HANDOFF_SOURCE)
 set output $::env(FLOW_BUILD)/handoff/karibib_pinout.csv
+if {[info exists ::env(PINOUT_OUT)]} { set output $::env(PINOUT_OUT) }
 read_db $source/final.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
