@@ -278,6 +278,13 @@ module karibib_tb;
     end
   endfunction
 
+  // The loads' power window starts here, on the clk edge where the power harness opens its SAIF with
+  // +from_lock, so that the sign-off's power window can name this figure.
+  initial begin
+    do @(posedge clk); while (model == null || !model.locked);
+    if (test_name == "full_load" || test_name == "partial_load") $display("FIGURE seg_lock_ns %.3f", $realtime);
+  end
+
   // relocation events of the model, printed for the run log
   int  moves_seen = 0;
   int  restores_seen = 0;
