@@ -69,8 +69,10 @@ from one plane each.
      - at most 54 mA (64.38 mW / 1.2 V), about 11 mA a VDD pad
      - derived from the line above
    * - static IR drop of the core grid
-     - 0.38% (4.6 mV on VDD; 0.30% on VSS)
-     - sign-off run ``rel2``
+     - 0.77% on VDD (9.26 mV) and 0.62% on VSS (7.44 mV), judged at the
+       full-load draw from segment lock to the end of the run, 64.78 mW
+       (62.2 mW of it on VDD)
+     - sign-off run ``power_lock`` on the release database of ``rel1``
 
 The die carries no decoupling capacitor cells. The flow fills the rows with
 plain filler cells because the kit's decap cells, placed as fill after

@@ -271,3 +271,166 @@ Partial/full came out at 53.1%, the same as the estimate after the first
 points that it added at 18 lanes. The idle enable rule is met, and the
 full-load activity fails it as it must. SRAM power is the macros' Liberty
 figure and is left out of the ratios.
+
+Sign-off power from segment lock
+--------------------------------
+
+The sign-off's power check ran the full-load workload over its whole run, and
+58% of that run is the lock search, which draws about 5 mW (the energy of
+``rel2`` less that of the window below). Run ``rel2`` therefore read
+30.21 mW, less than half of the 64.38 mW that ``make power-final`` gives from
+lock, and the IR drop was judged at that lower power.
+The limit of 1.6% stands for the specification's 2% at 1.25 times full-load
+power, so it only holds if the power under it is the full-load draw.
+
+The bench now prints ``FIGURE seg_lock_ns`` in the full and partial loads, on
+the same ``clk`` edge where the power harness opens its SAIF with
+``+from_lock``, and ``[power]`` in ``signoff/karibib.toml`` names it as
+``from_ns``. Both tools print the same instant:
+
+.. code-block:: text
+
+   FIGURE seg_lock_ns 240583.115
+   POWER WINDOW from 240583115 ps, 20924 of 49791 clk cycles from SEG_LOCK
+   note: activity is counted from 240583 to 414956 ns of the run's 414956
+
+Run ``power_lock`` is ``signoff run --only power,ir`` on a copy of the
+release database of ``rel1`` (the files that ``rel2`` checked). Its
+``workload_ns`` of 174,372.835 is the run's 414,955.950 ns less the lock time,
+so the window runs from lock to the end and nothing else. The bench and
+coverage pass as before with the new line (run ``bench_h2``, 17 of 17 bench
+items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - ``rel2``, whole run
+     - ``power_lock``, from lock
+   * - ``workload_ns``
+     - 414,955.95
+     - 174,372.835
+   * - ``power_mw``
+     - 30.21
+     - 64.78
+   * - ``macro_power_mw``
+     - 0.04
+     - 0.25
+   * - ``pad_power_mw``
+     - 1.88
+     - 2.61
+   * - power on VDD in the IR report
+     - 28.3
+     - 62.2
+   * - ``ir_drop_pct``, VDD
+     - 0.38 (4.60 mV)
+     - 0.77 (9.26 mV)
+   * - drop on VSS
+     - 0.30% (3.55 mV)
+     - 0.62% (7.44 mV)
+
+The drop on VDD is still under half of the 1.6% limit. The worst point is the
+clock tree buffer ``u_core/clock_tree26512`` at (1793.52, 1560.63) um.
+
+Why the sign-off and power-final still differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the same window and corner the totals are close (64.78 against
+64.38 mW), but the parts are not. The sign-off has 1.72 mW less in the
+standard cells and 2.12 mW more in the pads. We ran ``make power-final`` again
+on the same copy (run ``pf_lock``, which gave 63.6402, 0.2522 and 0.4904 mW,
+the figures of ``rel1`` to the last digit), and then timed the full-load
+activity in scratch sessions, changing one setting at a time from the
+sign-off's power session towards ``scripts/power_ratio.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session (each adds one change to the row above)
+     - standard cells (mW)
+     - macros (mW)
+     - pads (mW)
+     - total (mW)
+   * - sign-off, run ``power_lock``
+     - 61.92
+     - 0.25
+     - 2.61
+     - 64.78
+   * - the same session by hand, on ``final.v`` with the flow's ``final.spef``
+     - 61.90
+     - 0.25
+     - 2.61
+     - 64.76
+   * - activity from the power harness's SAIF instead of the sign-off's count
+     - 61.90
+     - 0.25
+     - 2.61
+     - 64.76
+   * - the kit's cell Liberty in place of the platform's
+     - 63.36
+     - 0.25
+     - 2.61
+     - 66.21
+   * - clocks created as ideal clocks
+     - 63.64
+     - 0.25
+     - 2.61
+     - 66.50
+   * - no load on the outputs and no driving cell on the inputs
+       (``power_ratio.tcl`` as it stands)
+     - 63.64
+     - 0.25
+     - 0.49
+     - 64.38
+
+The last row equals ``pf_lock`` (64.3829 mW) to the last digit that it prints. What each step shows:
+
+* Activity and annotation agree. The sign-off counts transitions on every net
+  of its own simulation of the routed netlist, and the harness writes a SAIF
+  from Verilator. Both run without cell delays, so neither counts glitches,
+  and the two gave the same power to 3 uW. The sign-off annotated all 287,748
+  pins it read, and power-final all but the 64 bond pad pins.
+* The parasitics agree. The sign-off's own extraction at the typical corner
+  and the flow's ``final.spef`` gave the same power, and so did the database
+  and the written netlist to 13 uW.
+* The cell Liberty is the largest cause in the core (+1.45 mW, of which
+  1.44 mW is switching power). The flow and the sign-off read the platform's
+  ``sg13g2_stdcell_typ_1p20V_25C.lib`` (revision 0.1.3), while
+  ``power_ratio.tcl`` reads the kit's file of the same name (revision 0.1.4).
+  The nominal pin capacitances are equal, but 0.1.4 gives each pin a rise and
+  fall capacitance range (2.07 to 2.45 fF on the A pin of ``sg13g2_buf_1``,
+  where 0.1.3 gives 2.29 fF at both ends), and the nets then switch more
+  charge. We did not trace which end of the range the timer takes.
+* Ideal clocks add 0.29 mW of internal power, two thirds of it in the scan
+  flops. ``power_ratio.tcl`` creates the clocks without propagating them, so
+  every pin of the clock network gets the ideal transition of the clock
+  instead of the slew of its tree. The sign-off's power session creates no
+  clock at all, and propagated clocks give the same power as that. The case
+  analysis on ``test_mode`` and ``scan_en`` changes nothing.
+* The pads differ by the board load. The sign-off applies the SDC's 10 pF on
+  every output, and ``power_ratio.tcl`` applies none. ``out_clk`` alone then
+  switches 1.17 mW, which is 0.5 x 10 pF x (3.3 V)\ :sup:`2` x 21.5 million
+  transitions a second, and the eight ``out_symbol`` pads about 0.15 mW
+  each. This power is drawn from IOVDD, so the IR check leaves it out.
+* The macros agree at 0.25 mW, and the window edges agree, as above.
+
+We take the sign-off's figure as the die's full-load power, because its pads
+carry the board's load and its cells use the Liberty that timing was closed
+with. The
+ratios do not depend on the choice of Liberty. With the platform's file in the
+same sessions, partial/full stays 0.531 and idle/full 0.041 (62.18, 33.02 and
+2.57 mW).
+
+Not checked or left open
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``power_ratio.tcl`` and ``power_groups.tcl`` still read the kit's cell
+  Liberty, a revision apart from the one that the flow and the sign-off use,
+  and they still declare ideal clocks. Their absolute figures are therefore
+  2.8% above the sign-off's in the standard cells. The ratios are not
+  affected, as above, so we left the scripts as they are.
+* Glitch power is in neither figure.
+* The IR drop is static. No dynamic drop and no current density was judged
+  (``ir/VDD.current.csv`` of ``power_lock`` holds the currents).
+* The scratch sessions of the table are not a make target. Only
+  ``power_lock`` and ``pf_lock`` can be repeated from the repository.
