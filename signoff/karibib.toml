@@ -39,8 +39,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
-# Full load is judged from segment lock to the end of the run, the window of the project's own power figures.
-# The 58% of the run before lock draws about idle power and would halve the figure that the IR drop is judged at.
+# Full load is judged from segment lock to the end of the run, as the project's own power figures are. The lock
+# search before it is 58% of the run at about 5 mW, and would halve the power that the IR drop is judged at.
 [power]
 workload = "test=full_load"
 from_ns = "seg_lock_ns"
