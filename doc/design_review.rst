@@ -9,7 +9,10 @@ Rows D1 to D3 were found while the units were written, and D4 and D5 while the
 clock trees were built. After the first full pass the revised plan (12 feedback
 lanes, trees balanced by construction, the ``spi_miso`` and tracker fixes) was
 read once more against the budgets and the first pass's records, which gave
-rows V1 to V5, and row L1 records the lane count. The specification carries
+rows V1 to V5, and row L1 records the lane count. The power grid and
+decoupling part added for release 1.1 was read against the requirements with
+only the requirements and that part at hand, which gave rows P1 to P5. Its
+fixes that change the RTL wait for the next RTL freeze. The specification carries
 every fix, and the last column names the bench run or flow step that covers
 it. A run that has not passed yet is listed as open in the README.
 
@@ -216,3 +219,58 @@ it. A run that has not passed yet is listed as open in the README.
      - Six feedback lanes stay in the east band. The floorplan is redone from
        the 12-lane region densities, each at most 65%.
      - ``make check-floorplan`` (region densities) in CI
+   * - P1
+     - The lock step and the clock-edge burst are both fitted into the same
+       36 mV dynamic share. In the undamped model the step's droop rings with
+       a 6.78 ns period and is still 35.7 mV one ``clk`` cycle after lock,
+       when the burst of that edge adds 0.136 nC / 1.94 nF = 70.2 mV at 1.25
+       times full load. With 10.3 mV of static drop the cells see 1.048 V,
+       under the signed-off 1.08 V, and no decap that fits the regions
+       closes it.
+     - high
+     - Open the unit and lane gates in groups after segment lock, each
+       group's step under about 10 mA, and budget step and burst as one sum.
+       This is an RTL change, so release 1.1 keeps the single opening and
+       lists the fault as open.
+     - open: a transient of a lumped die and package model driven by the
+       full-load workload's current per cycle across lock has not been run
+   * - P2
+     - The static drops that the budget used (4.6 mV on VDD, 3.6 mV on VSS)
+       were judged at the whole-run power of 30 mW. Judged from lock
+       (64.78 mW, run ``power_lock``) they are 9.26 and 7.44 mV, 20.9 mV at
+       1.25 times, which leaves 27.1 mV of the static share instead of 38 mV,
+       less than the burst needs.
+     - medium
+     - The specification takes its grid figures from the sign-off's power
+       window from lock. Denser top-metal straps over centre-west and centre
+       would lower the drop, and are not made in release 1.1.
+     - the sign-off's IR check at the full-load power from lock (release
+       run); the transient of P1
+   * - P3
+     - Holding the burst to 36 mV at 1.25 times full load takes
+       0.136 nC / 36 mV = 3.78 nF, not 3.0 nF. With a 0.6 nH loop the
+       resonance reaches 120 MHz at 2.93 nF, so adding decap to chase the
+       burst moves the resonance onto ``clk`` (4.7 ohm at 120 MHz with
+       2.65 nF). A loop of 0.91 nH puts it on ``clk`` with the present
+       1.94 nF.
+     - medium
+     - The specification states 3.78 nF and keeps the die's capacitance at
+       about 2.5 nF at most, so that the resonance stays above 130 MHz.
+     - open: ``make check-decap`` checks the lower bound only
+   * - P4
+     - Damping at the package pins cannot act on the resonance when the board
+       is ideal beyond the pins, and the decap cells damp nothing
+       (284 ohm over 38,000 cells is 7.5 mohm, a Q of about 74).
+     - low
+     - The integration notes ask for the package's loop resistance and
+       inductance per pair as a model, instead of damping at the pins.
+     - open: the transient of P1 with and without the grid's resistance
+   * - P5
+     - The free-row table left out the 3% placed over each share. With
+       490 pF centre-west keeps 12.8% of its rows, and routing that adds
+       2.8% there, as it did in the west band of release 1.0, leaves it at
+       the 10% rule with no margin.
+     - low
+     - The table is taken from the decap stage of the release run, and the
+       rule is held on the routed database as well.
+     - the decap stage's table and ``make check-decap`` on the release run

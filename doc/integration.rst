@@ -102,9 +102,9 @@ derivation and its assumptions are in the Karibib-EQ specification, section
 * the core supply within 3% of 1.2 V at the package pins;
 * a supply loop of at most 0.6 nH for the five VDD and VSS pairs together,
   about 3 nH for each pair;
-* damping of the resonance between that loop and the die's capacitance,
-  which lies near 148 MHz, close to ``clk`` (lossy decoupling at the pins,
-  for example);
+* a model of the package's loop resistance and inductance for each pair,
+  because the loop and the die's capacitance resonate near 148 MHz, close to
+  ``clk``, and only the package's own resistance damps that resonance;
 * decoupling at every VDD and VSS pad pair for everything slower than the
   package loop.
 

@@ -910,23 +910,31 @@ hold at most 1,540 pF in these proportions, and 2,060 pF with no room kept.
 free, and ``make check-decap`` holds the placed capacitance to the budget in
 total and each region to its share.
 
-Two effects are not covered by the budget:
+Three effects are not covered by the budget (design review rows P1 to P4):
 
 * At each ``clk`` edge the flops draw a burst within the tree's spread, which
   only the die can supply. With half of their 26.60 mW internal power on each
   edge and their 2.41 mW switching power on the rising one, the burst is
-  0.109 nC. On 1.94 nF it gives a dip of 56 mV, or 70 mV at 1.25 times full
-  load, above the 36 mV share. Holding it to 36 mV would need 3.0 nF, and
-  the regions hold at most 2.65 nF in these proportions with no room kept
-  (2,060 pF of decap cells and the cells' 585 pF). The routed release grid drops 4.6 mV on VDD and 3.6 mV on VSS
-  at full load, 10.3 mV at 1.25 times, so 38 mV of the static share is unused
-  and the burst fits within the two shares together. A dynamic IR analysis
-  with the workloads' activity has not been run.
+  0.109 nC, or 0.136 nC at 1.25 times full load. On 1.94 nF that is a dip of
+  56 mV, or 70 mV, above the 36 mV share. Holding it to 36 mV at 1.25 times
+  would need 3.78 nF. The grid's static drop, judged from segment lock at
+  64.78 mW (run ``power_lock``), is 9.26 mV on VDD and 7.44 mV on VSS, so
+  20.9 mV at 1.25 times, and the 27.1 mV of the static share left over does
+  not take the burst either.
+* The step's droop rings at the loop's resonance and is still about 36 mV one
+  cycle after lock, when the first full-load burst comes. In this lumped
+  model the cells can see about 1.05 V at that edge. Opening the unit gates in
+  groups after lock would remove the coincidence, and it is an RTL change
+  left for the next RTL freeze. No transient of the die and package has been
+  run.
 * The package loop and the die's 1.94 nF resonate at about 148 MHz, near
   ``clk``. At 120 MHz they present about 1.3 ohm, against the 0.56 ohm that
-  the step assumes, so a current pattern that repeats every cycle can build
-  up a larger ripple than the step. The package or the board must damp this
-  resonance.
+  the step assumes. More capacitance moves the resonance towards ``clk``
+  (120 MHz at 2.93 nF with 0.6 nH), so the die's capacitance is kept at
+  about 2.5 nF at most, and a loop of 0.91 nH would put it on ``clk`` with
+  the present 1.94 nF. The decap cells damp nothing (a Q of about 74), and
+  damping at the package pins cannot act on the loop when the board is ideal
+  beyond them. The package's own loop resistance is the only damping.
 
 Sizes and margins
 -----------------
