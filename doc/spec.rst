@@ -856,58 +856,59 @@ full-load workload from segment lock on the routed release 1.0 database (run
 for the decap cells that ECO cells replace. Each region must also keep at least 10% of its rows
 free of logic and decap cells for the ECO stages. In release 1.0 routing and
 the ECO stages added at most 2.8% of a region's rows (antenna diodes in the
-west band). The table gives the free rows of the release database after the
-clock tree and what a region keeps once its share is placed in
-``sg13g2_decap_8`` cells:
+west band). The table gives the decap stage of the release 1.1 layout
+(stage ``5_0_decap`` of run ``rel11``): the free rows after the clock tree,
+the decap capacitance placed, and what each region keeps.
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - power share
-     - decap (pF)
+     - decap placed (pF)
      - free rows after the clock tree
      - free rows with decap cells
    * - centre-west
      - 35.2%
-     - 476
+     - 490.0
      - 39.4%
-     - 13.6%
+     - 12.5%
    * - centre
      - 30.4%
-     - 410
-     - 38.6%
-     - 16.5%
+     - 422.8
+     - 38.5%
+     - 15.4%
    * - east band
      - 25.9%
-     - 350
-     - 43.3%
-     - 22.4%
+     - 360.7
+     - 43.2%
+     - 21.4%
    * - south centre
      - 5.1%
-     - 69
-     - 51.3%
-     - 34.5%
+     - 71.1
+     - 51.0%
+     - 33.4%
    * - west band
      - 1.9%
-     - 26
-     - 71.5%
-     - 68.8%
+     - 26.3
+     - 71.4%
+     - 68.6%
    * - north-east
      - 1.0%
-     - 13
-     - 47.7%
-     - 43.3%
+     - 13.6
+     - 48.3%
+     - 43.7%
    * - north-west
      - 0.4%
-     - 6
-     - 54.3%
-     - 49.1%
+     - 6.1
+     - 54.8%
+     - 48.6%
 
 Centre-west sets the limit. With 10% of its rows kept free, the regions can
-hold at most 1,540 pF in these proportions, and 2,060 pF with no room kept.
+hold at most about 1,500 pF in these proportions with the 3% included, and
+2,000 pF with no room kept.
 ``make check-floorplan`` holds each region to 65% in logic cells and to 10%
-free, and ``make check-decap`` holds the placed capacitance to the budget in
+free (on the placed database, and by hand on the decap stage's), and ``make check-decap`` holds the placed capacitance to the budget in
 total and each region to its share.
 
 Three effects are not covered by the budget (design review rows P1 to P4):
