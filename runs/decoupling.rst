@@ -100,12 +100,79 @@ database:
      - FAIL, every region at 99.7 to 100.8% (fillers counted)
      - PASS, at most 62.0% (centre)
 
+Decap stage in the flow
+-----------------------
+
+Stage ``5_0_decap`` places the cells in the free rows of the database after
+the clock tree, before the macro diodes and global routing. Each region's
+gaps are cut at the region's edges on the row's sites, and the cells stand at
+the right end of each gap, in proportion to its width, so that the left part
+stays in one piece for the ECO stages. The cells are locked, which
+``remove_fillers`` respects, and an ECO cell that lands on a decap takes its
+place (``release_decaps``).
+
+Run ``dcap1`` ran the new stages on a copy of the database of ``rel1`` after
+the clock tree (the flow up to there is unchanged, and the logs of
+``5_0_decap`` and ``5_1_grt`` came out identical in ``rel11``). A first try
+gave each gap to the region of its centre, and ``make check-decap`` then
+failed five regions by up to 3.3 pF, because cells at the end of a gap that
+crosses an edge counted to the next region. With the gaps cut at the edges
+and 3% placed over each share, the stage placed:
+
+.. code-block:: text
+
+   region         share  rows_um2  free_um2 target_pf placed_pf   cells free_left
+   centre        0.3040    664126    255981     422.7     422.8   13378     15.4%
+   centre-west   0.3524    663446    261094     490.0     490.0   15471     12.5%
+   east band     0.2594    598956    258886     360.7     360.7   11189     21.4%
+   west band     0.0189    346908    247778      26.3      26.3     893     68.6%
+   north-west    0.0044     36761     20162       6.1       6.1     226     48.6%
+   north-east    0.0098    110580     53458      13.6      13.6     552     43.7%
+   south centre  0.0511    146392     74661      71.1      71.1    2185     33.4%
+   decap cells: 43894, 1390.8 pF against a budget of 1350.0 pF
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0 (``rel1``)
+     - with decap cells (``dcap1``)
+   * - global route overflow
+     - 0
+     - 0
+   * - global route setup WNS (ns)
+     - -0.00
+     - -0.11
+   * - detailed route markers, time
+     - 0 in 1,055 s
+     - 0 in 1,336 s
+   * - first antenna stage
+     - 1,051 s
+     - 1,796 s, three rounds
+   * - worst setup after the second setup stage (ns)
+     - +0.123
+     - +0.116
+   * - worst hold after the shift hold stage, fast (ns)
+     - +0.060
+     - +0.060
+
+The ECO stages released 17 decap cells (0.6 pF) under new or resized cells,
+against the 40 pF placed over the shares.
+
+The ECO antenna stage of ``dcap1`` crashed in ``repair_antennas`` (signal 11
+in ``RepairAntennas::setDiodeLoc``) on all four variants tried: as in the
+flow, with the fillers destroyed one by one, without removing fillers, and
+with every decap and filler cell removed. The flow-mode hold stage had taken
+out the router's diode ``ANTENNA_1097`` among the far macro pin diodes, so
+1,255 diodes were left, numbered 1 to 1,256. ``repair_antennas`` names its
+next diode ``ANTENNA_<count + 1>``, which was taken, and used the instance
+that was never created. The stage now numbers the diodes again from 1 before
+its rounds (commit 8e8be11), and on the same database it inserted 103 and
+then 1 diodes and left no net over the ratio.
+
 Not checked
 -----------
 
-* No layout with decap cells exists yet, so the placed figures, the Metal1
-  spacing of decap cells placed before routing and the room that the ECO
-  stages leave are open.
 * No dynamic IR analysis was run. The package loop of 0.6 nH, the supply
   tolerance of 3% and the half of a quiet net's capacitance that counts are
   assumptions.

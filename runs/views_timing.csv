@@ -1,124 +1,124 @@
 port,corner,check,liberty_ns,signoff_ns,margin_ns
-in_sample[0],slow_1p08V_125C,setup,5.080,5.068,0.012
-in_sample[0],slow_1p08V_125C,hold,-3.225,-3.226,0.001
-in_sample[0],typ_1p20V_25C,setup,2.955,2.949,0.006
-in_sample[0],typ_1p20V_25C,hold,-1.863,-1.864,0.001
-in_sample[0],fast_1p32V_m40C,setup,1.847,1.843,0.004
-in_sample[0],fast_1p32V_m40C,hold,-1.128,-1.128,0.000
-in_sample[1],slow_1p08V_125C,setup,4.944,4.932,0.012
-in_sample[1],slow_1p08V_125C,hold,-3.072,-3.073,0.001
-in_sample[1],typ_1p20V_25C,setup,2.880,2.874,0.006
-in_sample[1],typ_1p20V_25C,hold,-1.779,-1.779,0.000
-in_sample[1],fast_1p32V_m40C,setup,1.796,1.792,0.004
-in_sample[1],fast_1p32V_m40C,hold,-1.074,-1.074,0.000
-in_sample[2],slow_1p08V_125C,setup,5.887,5.875,0.012
-in_sample[2],slow_1p08V_125C,hold,-3.142,-3.143,0.001
-in_sample[2],typ_1p20V_25C,setup,3.444,3.438,0.006
-in_sample[2],typ_1p20V_25C,hold,-1.810,-1.810,0.000
-in_sample[2],fast_1p32V_m40C,setup,2.168,2.164,0.004
-in_sample[2],fast_1p32V_m40C,hold,-1.104,-1.105,0.001
-in_sample[3],slow_1p08V_125C,setup,6.395,6.383,0.012
-in_sample[3],slow_1p08V_125C,hold,-3.542,-3.542,0.000
-in_sample[3],typ_1p20V_25C,setup,3.768,3.762,0.006
-in_sample[3],typ_1p20V_25C,hold,-2.054,-2.055,0.001
-in_sample[3],fast_1p32V_m40C,setup,2.392,2.388,0.004
-in_sample[3],fast_1p32V_m40C,hold,-1.260,-1.260,0.000
-in_sample[4],slow_1p08V_125C,setup,5.262,5.250,0.012
-in_sample[4],slow_1p08V_125C,hold,-3.320,-3.321,0.001
-in_sample[4],typ_1p20V_25C,setup,3.100,3.094,0.006
-in_sample[4],typ_1p20V_25C,hold,-1.940,-1.941,0.001
-in_sample[4],fast_1p32V_m40C,setup,1.947,1.943,0.004
-in_sample[4],fast_1p32V_m40C,hold,-1.206,-1.206,0.000
-in_sample[5],slow_1p08V_125C,setup,5.229,5.218,0.011
-in_sample[5],slow_1p08V_125C,hold,-3.168,-3.169,0.001
-in_sample[5],typ_1p20V_25C,setup,3.118,3.111,0.007
-in_sample[5],typ_1p20V_25C,hold,-1.872,-1.873,0.001
-in_sample[5],fast_1p32V_m40C,setup,1.993,1.989,0.004
-in_sample[5],fast_1p32V_m40C,hold,-1.207,-1.207,0.000
-in_sample[6],slow_1p08V_125C,setup,5.287,5.276,0.011
-in_sample[6],slow_1p08V_125C,hold,-3.232,-3.233,0.001
-in_sample[6],typ_1p20V_25C,setup,3.149,3.143,0.006
-in_sample[6],typ_1p20V_25C,hold,-1.908,-1.909,0.001
-in_sample[6],fast_1p32V_m40C,setup,2.011,2.007,0.004
-in_sample[6],fast_1p32V_m40C,hold,-1.226,-1.226,0.000
-in_sample[7],slow_1p08V_125C,setup,5.040,5.028,0.012
-in_sample[7],slow_1p08V_125C,hold,-2.989,-2.989,0.000
-in_sample[7],typ_1p20V_25C,setup,3.014,3.008,0.006
-in_sample[7],typ_1p20V_25C,hold,-1.770,-1.770,0.000
-in_sample[7],fast_1p32V_m40C,setup,1.932,1.928,0.004
-in_sample[7],fast_1p32V_m40C,hold,-1.147,-1.148,0.001
-in_sample[8],slow_1p08V_125C,setup,5.213,5.201,0.012
-in_sample[8],slow_1p08V_125C,hold,-3.087,-3.087,0.000
-in_sample[8],typ_1p20V_25C,setup,3.156,3.150,0.006
-in_sample[8],typ_1p20V_25C,hold,-1.863,-1.863,0.000
-in_sample[8],fast_1p32V_m40C,setup,2.043,2.039,0.004
-in_sample[8],fast_1p32V_m40C,hold,-1.242,-1.242,0.000
-in_sample[9],slow_1p08V_125C,setup,4.957,4.946,0.011
-in_sample[9],slow_1p08V_125C,hold,-2.847,-2.847,0.000
-in_sample[9],typ_1p20V_25C,setup,3.013,3.007,0.006
-in_sample[9],typ_1p20V_25C,hold,-1.727,-1.728,0.001
-in_sample[9],fast_1p32V_m40C,setup,1.959,1.955,0.004
-in_sample[9],fast_1p32V_m40C,hold,-1.168,-1.168,0.000
-in_valid,slow_1p08V_125C,setup,4.387,4.375,0.012
-in_valid,slow_1p08V_125C,hold,-2.373,-2.373,0.000
-in_valid,typ_1p20V_25C,setup,2.653,2.647,0.006
-in_valid,typ_1p20V_25C,hold,-1.424,-1.425,0.001
-in_valid,fast_1p32V_m40C,setup,1.715,1.711,0.004
-in_valid,fast_1p32V_m40C,hold,-0.955,-0.956,0.001
-lock,slow_1p08V_125C,setup,8.609,8.609,0.000
-lock,typ_1p20V_25C,setup,5.331,5.331,0.000
-lock,fast_1p32V_m40C,setup,3.641,3.641,0.000
-out_clk,slow_1p08V_125C,early arrival,6.224,6.223,0.001
-out_clk,typ_1p20V_25C,early arrival,3.920,3.919,0.001
+in_sample[0],slow_1p08V_125C,setup,5.627,5.616,0.011
+in_sample[0],slow_1p08V_125C,hold,-3.773,-3.773,0.000
+in_sample[0],typ_1p20V_25C,setup,3.277,3.271,0.006
+in_sample[0],typ_1p20V_25C,hold,-2.179,-2.180,0.001
+in_sample[0],fast_1p32V_m40C,setup,2.046,2.043,0.003
+in_sample[0],fast_1p32V_m40C,hold,-1.314,-1.314,0.000
+in_sample[1],slow_1p08V_125C,setup,5.061,5.050,0.011
+in_sample[1],slow_1p08V_125C,hold,-3.202,-3.202,0.000
+in_sample[1],typ_1p20V_25C,setup,2.966,2.960,0.006
+in_sample[1],typ_1p20V_25C,hold,-1.858,-1.859,0.001
+in_sample[1],fast_1p32V_m40C,setup,1.858,1.854,0.004
+in_sample[1],fast_1p32V_m40C,hold,-1.125,-1.126,0.001
+in_sample[2],slow_1p08V_125C,setup,5.834,5.822,0.012
+in_sample[2],slow_1p08V_125C,hold,-3.115,-3.116,0.001
+in_sample[2],typ_1p20V_25C,setup,3.439,3.433,0.006
+in_sample[2],typ_1p20V_25C,hold,-1.802,-1.802,0.000
+in_sample[2],fast_1p32V_m40C,setup,2.178,2.174,0.004
+in_sample[2],fast_1p32V_m40C,hold,-1.106,-1.107,0.001
+in_sample[3],slow_1p08V_125C,setup,6.600,6.589,0.011
+in_sample[3],slow_1p08V_125C,hold,-3.731,-3.731,0.000
+in_sample[3],typ_1p20V_25C,setup,3.897,3.891,0.006
+in_sample[3],typ_1p20V_25C,hold,-2.173,-2.174,0.001
+in_sample[3],fast_1p32V_m40C,setup,2.479,2.475,0.004
+in_sample[3],fast_1p32V_m40C,hold,-1.330,-1.331,0.001
+in_sample[4],slow_1p08V_125C,setup,5.294,5.283,0.011
+in_sample[4],slow_1p08V_125C,hold,-3.358,-3.359,0.001
+in_sample[4],typ_1p20V_25C,setup,3.136,3.130,0.006
+in_sample[4],typ_1p20V_25C,hold,-1.971,-1.972,0.001
+in_sample[4],fast_1p32V_m40C,setup,1.982,1.978,0.004
+in_sample[4],fast_1p32V_m40C,hold,-1.228,-1.228,0.000
+in_sample[5],slow_1p08V_125C,setup,5.288,5.276,0.012
+in_sample[5],slow_1p08V_125C,hold,-3.241,-3.242,0.001
+in_sample[5],typ_1p20V_25C,setup,3.169,3.163,0.006
+in_sample[5],typ_1p20V_25C,hold,-1.921,-1.921,0.000
+in_sample[5],fast_1p32V_m40C,setup,2.037,2.033,0.004
+in_sample[5],fast_1p32V_m40C,hold,-1.242,-1.242,0.000
+in_sample[6],slow_1p08V_125C,setup,5.342,5.331,0.011
+in_sample[6],slow_1p08V_125C,hold,-3.300,-3.301,0.001
+in_sample[6],typ_1p20V_25C,setup,3.199,3.193,0.006
+in_sample[6],typ_1p20V_25C,hold,-1.954,-1.955,0.001
+in_sample[6],fast_1p32V_m40C,setup,2.053,2.049,0.004
+in_sample[6],fast_1p32V_m40C,hold,-1.260,-1.260,0.000
+in_sample[7],slow_1p08V_125C,setup,5.088,5.077,0.011
+in_sample[7],slow_1p08V_125C,hold,-3.052,-3.052,0.000
+in_sample[7],typ_1p20V_25C,setup,3.062,3.056,0.006
+in_sample[7],typ_1p20V_25C,hold,-1.812,-1.812,0.000
+in_sample[7],fast_1p32V_m40C,setup,1.973,1.969,0.004
+in_sample[7],fast_1p32V_m40C,hold,-1.177,-1.177,0.000
+in_sample[8],slow_1p08V_125C,setup,5.173,5.162,0.011
+in_sample[8],slow_1p08V_125C,hold,-3.068,-3.069,0.001
+in_sample[8],typ_1p20V_25C,setup,3.155,3.149,0.006
+in_sample[8],typ_1p20V_25C,hold,-1.858,-1.859,0.001
+in_sample[8],fast_1p32V_m40C,setup,2.056,2.052,0.004
+in_sample[8],fast_1p32V_m40C,hold,-1.247,-1.247,0.000
+in_sample[9],slow_1p08V_125C,setup,4.943,4.932,0.011
+in_sample[9],slow_1p08V_125C,hold,-2.851,-2.851,0.000
+in_sample[9],typ_1p20V_25C,setup,3.027,3.021,0.006
+in_sample[9],typ_1p20V_25C,hold,-1.739,-1.740,0.001
+in_sample[9],fast_1p32V_m40C,setup,1.981,1.977,0.004
+in_sample[9],fast_1p32V_m40C,hold,-1.184,-1.184,0.000
+in_valid,slow_1p08V_125C,setup,4.387,4.376,0.011
+in_valid,slow_1p08V_125C,hold,-2.387,-2.388,0.001
+in_valid,typ_1p20V_25C,setup,2.675,2.669,0.006
+in_valid,typ_1p20V_25C,hold,-1.440,-1.441,0.001
+in_valid,fast_1p32V_m40C,setup,1.741,1.737,0.004
+in_valid,fast_1p32V_m40C,hold,-0.973,-0.973,0.000
+lock,slow_1p08V_125C,setup,8.557,8.557,0.000
+lock,typ_1p20V_25C,setup,5.280,5.279,0.001
+lock,fast_1p32V_m40C,setup,3.593,3.593,0.000
+out_clk,slow_1p08V_125C,early arrival,6.237,6.237,0.000
+out_clk,typ_1p20V_25C,early arrival,3.923,3.922,0.001
 out_clk,fast_1p32V_m40C,early arrival,2.750,2.750,0.000
-out_field_sync,slow_1p08V_125C,output setup,10.052,9.845,0.207
-out_field_sync,typ_1p20V_25C,output setup,6.282,6.142,0.140
-out_field_sync,fast_1p32V_m40C,output setup,4.311,4.212,0.099
-out_seg_sync,slow_1p08V_125C,output setup,10.345,10.138,0.207
-out_seg_sync,typ_1p20V_25C,output setup,6.449,6.309,0.140
-out_seg_sync,fast_1p32V_m40C,output setup,4.407,4.308,0.099
-out_symbol[0],slow_1p08V_125C,output setup,9.455,9.264,0.191
-out_symbol[0],typ_1p20V_25C,output setup,5.932,5.802,0.130
-out_symbol[0],fast_1p32V_m40C,output setup,4.101,4.009,0.092
-out_symbol[1],slow_1p08V_125C,output setup,9.335,9.144,0.191
-out_symbol[1],typ_1p20V_25C,output setup,5.866,5.736,0.130
-out_symbol[1],fast_1p32V_m40C,output setup,4.064,3.972,0.092
-out_symbol[2],slow_1p08V_125C,output setup,9.220,9.029,0.191
-out_symbol[2],typ_1p20V_25C,output setup,5.799,5.668,0.131
-out_symbol[2],fast_1p32V_m40C,output setup,4.024,3.932,0.092
-out_symbol[3],slow_1p08V_125C,output setup,9.230,9.039,0.191
-out_symbol[3],typ_1p20V_25C,output setup,5.806,5.675,0.131
-out_symbol[3],fast_1p32V_m40C,output setup,4.029,3.936,0.093
-out_symbol[4],slow_1p08V_125C,output setup,9.297,9.106,0.191
-out_symbol[4],typ_1p20V_25C,output setup,5.843,5.712,0.131
-out_symbol[4],fast_1p32V_m40C,output setup,4.048,3.956,0.092
-out_symbol[5],slow_1p08V_125C,output setup,10.194,9.987,0.207
-out_symbol[5],typ_1p20V_25C,output setup,6.355,6.215,0.140
-out_symbol[5],fast_1p32V_m40C,output setup,4.342,4.243,0.099
-out_symbol[6],slow_1p08V_125C,output setup,10.050,9.843,0.207
-out_symbol[6],typ_1p20V_25C,output setup,6.273,6.133,0.140
-out_symbol[6],fast_1p32V_m40C,output setup,4.298,4.199,0.099
-out_symbol[7],slow_1p08V_125C,output setup,9.905,9.714,0.191
-out_symbol[7],typ_1p20V_25C,output setup,6.195,6.065,0.130
-out_symbol[7],fast_1p32V_m40C,output setup,4.258,4.166,0.092
-out_valid,slow_1p08V_125C,output setup,10.127,9.920,0.207
-out_valid,typ_1p20V_25C,output setup,6.326,6.186,0.140
-out_valid,fast_1p32V_m40C,output setup,4.338,4.240,0.098
-rst_n,slow_1p08V_125C,setup,1.342,1.330,0.012
-rst_n,typ_1p20V_25C,setup,0.803,0.797,0.006
-rst_n,fast_1p32V_m40C,setup,0.508,0.504,0.004
-spi_cs_n,slow_1p08V_125C,recovery,0.877,0.863,0.014
-spi_cs_n,slow_1p08V_125C,hold,-0.783,-0.783,0.000
-spi_cs_n,typ_1p20V_25C,recovery,0.499,0.491,0.008
-spi_cs_n,typ_1p20V_25C,hold,-0.443,-0.444,0.001
-spi_cs_n,fast_1p32V_m40C,recovery,0.306,0.302,0.004
-spi_cs_n,fast_1p32V_m40C,hold,-0.275,-0.275,0.000
-spi_miso,slow_1p08V_125C,output setup,8.415,8.403,0.012
-spi_miso,typ_1p20V_25C,output setup,5.126,5.120,0.006
-spi_miso,fast_1p32V_m40C,output setup,3.382,3.379,0.003
-spi_mosi,slow_1p08V_125C,setup,4.907,4.895,0.012
-spi_mosi,slow_1p08V_125C,hold,-3.273,-3.274,0.001
-spi_mosi,typ_1p20V_25C,setup,3.042,3.035,0.007
-spi_mosi,typ_1p20V_25C,hold,-2.033,-2.034,0.001
-spi_mosi,fast_1p32V_m40C,setup,2.004,2.000,0.004
-spi_mosi,fast_1p32V_m40C,hold,-1.381,-1.381,0.000
+out_field_sync,slow_1p08V_125C,output setup,10.021,9.812,0.209
+out_field_sync,typ_1p20V_25C,output setup,6.257,6.117,0.140
+out_field_sync,fast_1p32V_m40C,output setup,4.294,4.196,0.098
+out_seg_sync,slow_1p08V_125C,output setup,10.285,10.076,0.209
+out_seg_sync,typ_1p20V_25C,output setup,6.411,6.271,0.140
+out_seg_sync,fast_1p32V_m40C,output setup,4.385,4.286,0.099
+out_symbol[0],slow_1p08V_125C,output setup,9.401,9.209,0.192
+out_symbol[0],typ_1p20V_25C,output setup,5.898,5.768,0.130
+out_symbol[0],fast_1p32V_m40C,output setup,4.081,3.989,0.092
+out_symbol[1],slow_1p08V_125C,output setup,9.334,9.142,0.192
+out_symbol[1],typ_1p20V_25C,output setup,5.861,5.731,0.130
+out_symbol[1],fast_1p32V_m40C,output setup,4.060,3.967,0.093
+out_symbol[2],slow_1p08V_125C,output setup,9.262,9.069,0.193
+out_symbol[2],typ_1p20V_25C,output setup,5.818,5.688,0.130
+out_symbol[2],fast_1p32V_m40C,output setup,4.033,3.941,0.092
+out_symbol[3],slow_1p08V_125C,output setup,9.244,9.051,0.193
+out_symbol[3],typ_1p20V_25C,output setup,5.807,5.677,0.130
+out_symbol[3],fast_1p32V_m40C,output setup,4.027,3.935,0.092
+out_symbol[4],slow_1p08V_125C,output setup,9.320,9.127,0.193
+out_symbol[4],typ_1p20V_25C,output setup,5.851,5.721,0.130
+out_symbol[4],fast_1p32V_m40C,output setup,4.051,3.958,0.093
+out_symbol[5],slow_1p08V_125C,output setup,10.522,10.313,0.209
+out_symbol[5],typ_1p20V_25C,output setup,6.539,6.398,0.141
+out_symbol[5],fast_1p32V_m40C,output setup,4.440,4.341,0.099
+out_symbol[6],slow_1p08V_125C,output setup,9.893,9.685,0.208
+out_symbol[6],typ_1p20V_25C,output setup,6.177,6.037,0.140
+out_symbol[6],fast_1p32V_m40C,output setup,4.241,4.142,0.099
+out_symbol[7],slow_1p08V_125C,output setup,10.060,9.868,0.192
+out_symbol[7],typ_1p20V_25C,output setup,6.279,6.148,0.131
+out_symbol[7],fast_1p32V_m40C,output setup,4.304,4.212,0.092
+out_valid,slow_1p08V_125C,output setup,10.306,10.097,0.209
+out_valid,typ_1p20V_25C,output setup,6.426,6.285,0.141
+out_valid,fast_1p32V_m40C,output setup,4.394,4.295,0.099
+rst_n,slow_1p08V_125C,setup,1.364,1.352,0.012
+rst_n,typ_1p20V_25C,setup,0.816,0.810,0.006
+rst_n,fast_1p32V_m40C,setup,0.515,0.512,0.003
+spi_cs_n,slow_1p08V_125C,recovery,0.864,0.851,0.013
+spi_cs_n,slow_1p08V_125C,hold,-0.771,-0.771,0.000
+spi_cs_n,typ_1p20V_25C,recovery,0.493,0.486,0.007
+spi_cs_n,typ_1p20V_25C,hold,-0.436,-0.437,0.001
+spi_cs_n,fast_1p32V_m40C,recovery,0.303,0.298,0.005
+spi_cs_n,fast_1p32V_m40C,hold,-0.271,-0.271,0.000
+spi_miso,slow_1p08V_125C,output setup,8.301,8.289,0.012
+spi_miso,typ_1p20V_25C,output setup,5.063,5.057,0.006
+spi_miso,fast_1p32V_m40C,output setup,3.351,3.347,0.004
+spi_mosi,slow_1p08V_125C,setup,4.897,4.886,0.011
+spi_mosi,slow_1p08V_125C,hold,-3.259,-3.260,0.001
+spi_mosi,typ_1p20V_25C,setup,3.037,3.031,0.006
+spi_mosi,typ_1p20V_25C,hold,-2.025,-2.026,0.001
+spi_mosi,fast_1p32V_m40C,setup,2.001,1.997,0.004
+spi_mosi,fast_1p32V_m40C,hold,-1.376,-1.377,0.001

@@ -10,67 +10,62 @@ it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed release layout without its filler cells (run
-`rel1`, run record *Routing*).
+The picture is the routed layout of release 1.1 without its filler and decap
+cells (run `rel11b`, run record *Decoupling budget*; the decap cells alone
+are in `runs/decaps.png`).
 
-**Release 1.0: the layout of commit 0750f58 with the records of its release
-run, not signed off (SIGNOFF OPEN).** Every sign-off check passes on the
-release layout except the mutant score, which stays under its bar and is
-listed in `signoff/pending`. The RTL is frozen at commit deef9b3 with 12
-feedback lanes.
+**Release 1.1 candidate: the layout of commit 8e8be11, not signed off
+(SIGNOFF OPEN), and not yet the release run.** Release 1.1 adds about
+1.39 nF of decap cells, placed before global routing in proportion to each
+region's full-load power. The sign-off now judges power and static IR drop
+at the full-load draw from segment lock. The hand-off Liberty models are
+timed with the sign-off's derates and each corner's extraction, and they are
+checked never to be faster than the sign-off. `make signoff` checks the pinout
+table written from its own database. The RTL (frozen at commit deef9b3 with
+12 feedback lanes), the testbench's checks and the constraints are those of
+release 1.0, whose layout stays buildable from commit 0750f58 (records at
+048694e).
 
-The release layout comes from `make signoff` in a clean clone with an empty
-build folder (run `rel1`, flow of commit 0750f58). The sign-off that it
-started still listed the misses that its new stages had removed, and failed
-only on those rows, so it was stopped, the rows were taken out (commit
-2208252), and the whole sign-off ran again on the same build folder with
-`--record` (run `rel2`), which wrote `runs/signoff.csv`. The project's own
-checks ran on the same database. `signoff run signoff/karibib.toml --release`
-ran once on it at commit 2208252 (run `rel_release`) and reads `SIGNOFF FAIL
-karibib (not signed off): 29 passed; failed: mutants`: the release bars allow
-no open item, and the mutant score is the only check that does not pass; the
-record check passed on all 16 figures of `rel2`. Between 0750f58 and the
-release commit only the pending list, the macro and pad columns of the power
-report (`scripts/power_ratio.tcl`), the documents, the pictures and the run
-records changed; run record *Routing*, section *Release run*, says how the
-clone was moved between commits during the run.
+The candidate layout comes from `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone with an empty build folder at commit ddfec17 (run `rel11`). It ran
+without a stop until the ECO antenna stage crashed in `repair_antennas` (run
+record *Decoupling budget*, section *Decap stage in the flow*). The clone was
+then moved to commit 8e8be11, which changes only that stage's script, and
+`make signoff` ran again in the same build folder (run `rel11b`). Every stage
+before the ECO antenna stage had the same inputs and was skipped by its
+content hash, and the rest ran through GDS, the whole sign-off and the own
+checks. The one uninterrupted `make signoff` at one commit that the release
+needs, and `signoff run --release` on its database, have not been run yet.
+After 8e8be11 only the documents, the pictures, `runs/signoff.csv`,
+`runs/views_timing.csv` and the other run records changed.
 
 ## Targets and results
 
-Every figure comes from the release layout: `rel2` is the whole sign-off of
-it, and the `make` targets are the project's own checks on its final
-database and netlist.
+Every figure comes from the candidate layout: `rel11b` is its whole sign-off,
+and the `make` targets are the project's own checks that `make signoff` ran on
+its final database and netlist.
 
-| target | specification | release 1.0 | run |
+| target | specification | release 1.1 candidate | run |
 |---|---|---|---|
-| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.289 ns (`func`, SRAM read into `u_inbuf/u_mem_1/read_data`) | `rel2` |
-| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.054 ns at fast | `rel2` |
-| shift port budgets | 10 ns from the tester's clock edge | met on every port | `rel2` |
-| board port budgets | the interface specification's budgets | met; `out_*` setup slack at least 46.52 ns, `out_*` hold at least 0.39 ns at fast, `spi_miso` 11.09 ns | `rel2` |
-| throughput | at least 10.9 Msym/s | 10.909 Msym/s at the pads | bench `+test=throughput` |
-| bench | self-checking, bit-exact against the model | 17 of 17 items pass on the RTL | `rel2` |
-| gate-level bench | the bench on the netlists | 24 of 24 items pass on the synthesized and routed netlists, the memory BIST of all eight macros included | `rel2` |
-| mutants | 85% caught | 77% (23 of 30); the control draw passes | `rel2`, open |
-| coverage | 90% of lines and branches | 99.47% of lines, 99.14% of branches | `rel2` |
-| cells | 62,000 planned, at most 1.5 times | 72,187 synthesized (size passes) | `rel2` |
-| utilization | 53% | 53% at floorplan on the frozen scan netlist; 54.7% placed | `make check-floorplan` |
-| region density | each region at most 65% | at most 59.1% (centre) | `make check-floorplan` |
-| electrical | Liberty's and the SDC's slew, load and fanout | met | `rel2` |
-| clock slew and port skew | 150 ps at typical; port registers within 3% of the period | met in every mode | `rel2` |
-| clock tree | insertion under 3.5 ns and spread under 0.3 ns (the plan's aim) | 3.77 to 4.08 ns at slow (spread 0.31 ns): aim missed | stage `4_2_clocks` of `rel1` and `flow12b` |
-| die | square, at most 2,700 um, seal ring and fill | 2,650 um square (7.02 mm2, the goal passes); seal ring, Activ, GatPoly and metal fill in the GDS | `rel2` |
-| DRC | the kit's decks, no waiver | passes on the final GDS: 863 rules and density, no marker (the kit's 842 Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's pads, which the sign-off does not count) | `rel2` |
-| LVS | every pin and port on its database net | 23 of 23 items pass: 215,444 instances, 86,478 nets and 45 ports compared, no open or short | `rel2` |
-| IR drop | 1.6% at full-load power | 0.38% (4.6 mV on VDD; 0.30% on VSS) | `rel2` |
-| full-load power | reported, no limit | 30.21 mW (the sign-off's own run of the full-load workload) | `rel2` |
-| idle / full standard-cell power | at most 15% | 4.1% (2.59 of 63.64 mW) | `make power-final` |
-| partial / full standard-cell power | at most 60% | 53.1% (33.77 of 63.64 mW) | `make power-final` |
-| flops behind clock gates | at least 90% | 99.5% (10,666 of 10,721 flops) | `make power-final` |
-| idle SRAM enables | only the input macro being written | met: the four input macros are enabled only while written, the other four never | `make power-final` |
-| scan | four chains | four chains of 2,680 or 2,681 flops, each shifted through on the routed netlist | `make check-scan` |
-| reset states | no control output unknown after reset | none in 8,394 checks, on the RTL and the routed netlist (Icarus, four-state) | `make check-reset-states` |
-| crossings | every crossing has a scheme | 13 of 13 items pass | `rel2` |
-| segment sync tracker | false locks at most 1 in 1,000 searched segments, lock by the fourth sync | 0.37 in 1,000; 1,000 of 1,000 clean and 993 of 1,000 multipath acquisitions by the fourth sync | `make tracker-rate` |
+| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.330 ns | `rel11b` |
+| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.052 ns | `rel11b` |
+| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL, 24 of 24 on the netlists; coverage passes | `rel11b` |
+| mutants | 85% caught | 77% (23 of 30), open as in release 1.0 | `rel11b`, open |
+| cells | 62,000 planned, at most 1.5 times | 72,187 synthesized | `rel11b` |
+| region density and ECO room | each region at most 65% in logic cells, 10% of rows free | passes on the placed database and by hand on the decap stage's (12.5% free in centre-west) | `make check-floorplan` |
+| decap capacitance | at least 1,350 pF, each region its share | 1,390.3 pF in 43,877 cells; every region over its share | `make check-decap` |
+| electrical, clocks, crossings | the sign-off's items | 28 of 28, 21 of 21, 13 of 13 | `rel11b` |
+| die | square, at most 2,700 um | 2,650 um square (7.02 mm2) | `rel11b` |
+| DRC | the kit's decks, no waiver | passes (the kit's 842 Pad.fR markers inside its pads are not counted) | `rel11b` |
+| LVS | every pin and port on its database net | 23 of 23 items pass | `rel11b` |
+| IR drop | 1.6% at full-load power | 0.79% on VDD (9.48 mV), 0.61% on VSS, judged at 64.89 mW, the full-load draw from segment lock | `rel11b` |
+| full-load power | reported, no limit | 64.89 mW from segment lock (sign-off) | `rel11b` |
+| idle / full, partial / full | at most 15% and 60% | 4.1% and 53.1% | `make power-final` |
+| flops behind clock gates | at least 90% | 99.5% | `make power-final` |
+| scan | four chains | 2,680 or 2,681 flops each, shifted through on the routed netlist | `make check-scan` |
+| reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
+| hand-off Liberty | never faster than the sign-off | every arc at or above it at every corner (`runs/views_timing.csv`) | `make check-views` |
+| view pins and pinout | LEF, Liberty and netlist ports agree; pinout from the database equals `doc/pinout.csv` | pass | `make check-view-ports`, `make check-pinout-db` |
 
 Power of the three workloads on the routed netlist with its SPEF at the
 typical corner (`make power-final`; full and partial load from segment lock
@@ -78,14 +73,13 @@ to the end of the run, idle over its whole run):
 
 | workload | standard cells (mW) | SRAM macros (mW) | I/O pads (mW) | total (mW) |
 |---|---|---|---|---|
-| full load | 63.64 | 0.25 | 0.49 | 64.38 |
-| partial load | 33.77 | 0.25 | 0.50 | 34.52 |
+| full load | 63.72 | 0.25 | 0.49 | 64.46 |
+| partial load | 33.81 | 0.25 | 0.50 | 34.56 |
 | idle | 2.59 | 0.01 | 0.26 | 2.86 |
 
-The macro and pad columns come from the same timer session as the ratios
-(`scripts/power_ratio.tcl`, run on the `power-final` activity of `rel1`).
-The sign-off's power check runs its own full-load workload over the whole run,
-lock search included, and reads 30.21 mW.
+The sign-off's full-load figure (64.89 mW) differs mainly by the 10 pF board
+loads on the outputs and the Liberty revision that each reads (run record
+*Power estimate*, section *Sign-off power from segment lock*).
 
 ## Using it
 
@@ -145,7 +139,15 @@ review row or a failing test.
 
 ## Open items
 
-Release 1.0 is not signed off. What is open, with its reason:
+Release 1.1 is not finished and not signed off. What is open, with its reason:
+
+- The release run itself: one uninterrupted `make signoff` at one commit from
+  an empty build folder, then `signoff run --release` on its database. The
+  candidate `rel11b` continued `rel11` after the ECO antenna crash.
+- Design review row P1 (high): the lock step and the first clock-edge burst
+  can take the cells under 1.08 V in the lumped model; the fix (opening the
+  unit gates in groups) is an RTL change. Rows P2 to P4 are open too, and no
+  transient of die and package was run.
 
 - Mutants stay under their bar: 77% (23 of 30) against 85% (run `rel2`; run record
   *Bench and mutants*). The seven survivors have had three rounds of tests
@@ -155,12 +157,6 @@ Release 1.0 is not signed off. What is open, with its reason:
 - The `clk` tree built from the gates up is 3.77 to 4.08 ns deep at slow,
   above the 3.5 ns aim, and its spread of 0.31 ns is above 0.3 ns (run
   record *Clock tree*). Timing, clock slew and port skew pass with it.
-- The release run was not one uninterrupted `make signoff`: the clean clone
-  was stopped and moved on twice between commits while the flow ran, and its
-  own sign-off run was stopped once its only failures were the pending rows
-  that the new stages had emptied (run record *Routing*, section *Release
-  run*). The whole sign-off `rel2` and the own checks then ran on that build
-  folder.
 - `make check-floorplan` cannot judge the routed database: its route-layer
   item stops with a Tcl error on routed wires and it does not follow scan
   chains through repair buffers, so it runs on the placed database.
@@ -172,6 +168,5 @@ Release 1.0 is not signed off. What is open, with its reason:
 - The flow's own corner SPEFs, on which the ECO stages repair, carry 1.27
   times the nominal capacitance at slow and 0.89 times at typical instead of
   1.12 and 1.0 (run record *Hand-off views*).
-- Release 1.0 holds no decap cells. The budget of 1,350 pF rests on an
-  assumed package loop and supply tolerance, and no dynamic supply noise
-  analysis was run (specification, section *Power grid and decoupling*).
+- The decap budget of 1,350 pF rests on an assumed package loop and supply
+  tolerance (specification, section *Power grid and decoupling*).
