@@ -220,15 +220,80 @@ uncertainty.
      - 0
      - drc passes; verdict FAIL on the mutant score alone
      - 1.421 (cells)
+   * - decap stage on a copy of the database of ``rel1`` after the tree (``dcap1``)
+     - stage scripts of ddfec17, then the antenna fix of 8e8be11
+     - routed with decap cells; the ECO antenna stage crashed (``repair_antennas``, signal 11), then passed with the fix
+     - -0.11 at global route, +0.116 after the second setup stage
+     - 
+     - +0.060 (fast, after the shift hold stage)
+     - 0
+     - 0 router markers; drc not run
+     - 
+   * - release 1.1 candidate, ``make signoff --record`` in a clean clone (``rel11``)
+     - ddfec17
+     - ECO antenna stage, crashed as in ``dcap1``
+     - 
+     - 
+     - 
+     - 0
+     - 0 router markers
+     - 
+   * - the same build folder moved to the antenna fix, ``make signoff --record`` (``rel11b``)
+     - 8e8be11
+     - final GDS, whole sign-off (OPEN, mutants only) and every own check
+     - +0.330
+     - 0
+     - +0.052
+     - 0
+     - drc passes (842 Pad.fR markers inside the kit's pads, not counted)
+     - 1.419 (cells)
+   * - release 1.1, ``make signoff --record`` in a clean clone, first try
+     - bc41888
+     - ECO antenna stage, when the machine was shut down; every stage log up to global route equal to ``rel11``'s
+     - 
+     - 
+     - 
+     - 0
+     - not reached
+     - 
+   * - release 1.1, ``make signoff --record`` in a clean clone with an empty build folder, uninterrupted (``rel12``)
+     - bc41888
+     - final GDS, whole sign-off (OPEN, mutants only) and every own check
+     - +0.330
+     - 0
+     - +0.052
+     - 0
+     - drc passes (842 Pad.fR markers inside the kit's pads, not counted)
+     - 1.419 (cells)
+   * - release bars, ``signoff run --release`` on the database of ``rel12`` (``rel12r``)
+     - bc41888
+     - final GDS of ``rel12``
+     - +0.330
+     - 0
+     - +0.052
+     - 0
+     - drc passes; verdict FAIL on the mutant score alone
+     - 1.419 (cells)
+
+Run ``rel12`` took 3 hours 53 minutes at 8 threads (13:29 to 17:22 UTC): the
+flow to GDS in 2 hours 20 minutes, the sign-off in 1 hour 8 minutes, the own
+checks in 25 minutes. Its ``runs/signoff.csv``,
+``runs/views_timing.csv`` and the three pictures came out byte for byte equal
+to those of ``rel11b``, and every figure of its own checks (power of the three
+workloads, decap table, scan chains, reset states, gating share, pinout) is
+the one that ``rel11b`` printed, so the layout of ``rel11b`` and ``rel12`` is
+the same. Run ``rel12r`` ran ``signoff run --release`` once on that database
+(16:51 to 17:24 UTC, 8 jobs, beside the end of ``rel12``): 29 passed, failed: mutants (23 of 30
+caught against 85%), not applicable: frozen, rebuilt, levels, faults.
 
 A clean checkout running the continuous-integration script (``make ci``,
 commit 039aeb9, empty HOME) reproduced the fenced placement exactly
 (+0.033 ns) in 18 minutes, with the bench, coverage, mutants, early sign-off
 and floorplan check.
 
-``signoff.csv`` holds the figures that run ``rel2`` (commit 2208252)
-recorded on the release layout of ``rel1``. A clean clone of commit 2208252
-running the continuous-integration script with an empty HOME passed.
+``signoff.csv`` holds the figures that run ``rel12`` (commit bc41888)
+recorded on the release 1.1 layout. At release 1.0 it held those of run
+``rel2`` (commit 2208252) on the layout of ``rel1``.
 
 The records of these runs are ``trial_placement.rst``, ``scan_stitching.rst``,
 ``bench_and_mutants.rst``, ``tracker_rate.rst``, ``lock_loss.rst``,

@@ -11,55 +11,49 @@ it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
 ![routed layout](runs/routed.png)
 
 The picture is the routed layout of release 1.1 without its filler and decap
-cells (run `rel11b`, run record *Decoupling budget*; the decap cells alone
+cells (run `rel12`, run record *Decoupling budget*; the decap cells alone
 are in `runs/decaps.png`).
 
-**Release 1.1 candidate: the layout of commit 8e8be11, not signed off
-(SIGNOFF OPEN), and not yet the release run.** Release 1.1 adds about
-1.39 nF of decap cells, placed before global routing in proportion to each
-region's full-load power. The sign-off now judges power and static IR drop
-at the full-load draw from segment lock. The hand-off Liberty models are
-timed with the sign-off's derates and each corner's extraction, and they are
-checked never to be faster than the sign-off. `make signoff` checks the pinout
-table written from its own database. The RTL (frozen at commit deef9b3 with
-12 feedback lanes), the testbench's checks and the constraints are those of
-release 1.0, whose layout stays buildable from commit 0750f58 (records at
-048694e).
+**Release 1.1: the layout of commit bc41888, not signed off (SIGNOFF OPEN on
+the mutant score alone).** Release 1.1 adds about 1.39 nF of decap cells,
+placed before global routing in proportion to each region's full-load power.
+The sign-off now judges power and static IR drop at the full-load draw from
+segment lock. The hand-off Liberty models are timed with the sign-off's
+derates and each corner's extraction, and they are checked never to be
+faster than the sign-off. `make signoff` checks the pinout table written from
+its own database. The RTL (frozen at commit deef9b3 with 12 feedback lanes),
+the testbench's checks and the constraints are those of release 1.0, whose
+layout stays buildable from commit 0750f58 (records at 048694e).
 
-The candidate layout comes from `make signoff SIGNOFF_FLAGS=--record` in a
-clean clone with an empty build folder at commit ddfec17 (run `rel11`). It ran
-without a stop until the ECO antenna stage crashed in `repair_antennas` (run
-record *Decoupling budget*, section *Decap stage in the flow*). The clone was
-then moved to commit 8e8be11, which changes only that stage's script, and
-`make signoff` ran again in the same build folder (run `rel11b`). Every stage
-before the ECO antenna stage had the same inputs and was skipped by its
-content hash, and the rest ran through GDS, the whole sign-off and the own
-checks. The one uninterrupted `make signoff` at one commit that the release
-needs, and `signoff run --release` on its database, have not been run yet.
-After 8e8be11 only the documents, the pictures, `runs/signoff.csv`,
-`runs/views_timing.csv` and the other run records changed.
+The release layout comes from one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit bc41888 with
+an empty build folder (run `rel12`, 8 threads): flow to GDS, the whole
+sign-off and every own check on the same database. `signoff run --release`
+then ran once on that database (run `rel12r`). After bc41888 only
+`runs/signoff.csv`, `runs/views_timing.csv`, the other run records (`runs/`)
+and this README changed.
 
 ## Targets and results
 
-Every figure comes from the candidate layout: `rel11b` is its whole sign-off,
+Every figure comes from the release layout: `rel12` is its whole sign-off,
 and the `make` targets are the project's own checks that `make signoff` ran on
 its final database and netlist.
 
-| target | specification | release 1.1 candidate | run |
+| target | specification | release 1.1 | run |
 |---|---|---|---|
-| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.330 ns | `rel11b` |
-| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.052 ns | `rel11b` |
-| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL, 24 of 24 on the netlists; coverage passes | `rel11b` |
-| mutants | 85% caught | 77% (23 of 30), open as in release 1.0 | `rel11b`, open |
-| cells | 62,000 planned, at most 1.5 times | 72,187 synthesized | `rel11b` |
+| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.330 ns | `rel12` |
+| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.052 ns | `rel12` |
+| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL, 24 of 24 on the netlists; coverage passes | `rel12` |
+| mutants | 85% caught | 77% (23 of 30), open as in release 1.0 | `rel12`, open |
+| cells | 62,000 planned, at most 1.5 times | 72,187 synthesized | `rel12` |
 | region density and ECO room | each region at most 65% in logic cells, 10% of rows free | passes on the placed database and by hand on the decap stage's (12.5% free in centre-west) | `make check-floorplan` |
 | decap capacitance | at least 1,350 pF, each region its share | 1,390.3 pF in 43,877 cells; every region over its share | `make check-decap` |
-| electrical, clocks, crossings | the sign-off's items | 28 of 28, 21 of 21, 13 of 13 | `rel11b` |
-| die | square, at most 2,700 um | 2,650 um square (7.02 mm2) | `rel11b` |
-| DRC | the kit's decks, no waiver | passes (the kit's 842 Pad.fR markers inside its pads are not counted) | `rel11b` |
-| LVS | every pin and port on its database net | 23 of 23 items pass | `rel11b` |
-| IR drop | 1.6% at full-load power | 0.79% on VDD (9.48 mV), 0.61% on VSS, judged at 64.89 mW, the full-load draw from segment lock | `rel11b` |
-| full-load power | reported, no limit | 64.89 mW from segment lock (sign-off) | `rel11b` |
+| electrical, clocks, crossings | the sign-off's items | 28 of 28, 21 of 21, 13 of 13 | `rel12` |
+| die | square, at most 2,700 um | 2,650 um square (7.02 mm2) | `rel12` |
+| DRC | the kit's decks, no waiver | passes (the kit's 842 Pad.fR markers inside its pads are not counted) | `rel12` |
+| LVS | every pin and port on its database net | 23 of 23 items pass | `rel12` |
+| IR drop | 1.6% at full-load power | 0.79% on VDD (9.48 mV), 0.61% on VSS, judged at 64.89 mW, the full-load draw from segment lock | `rel12` |
+| full-load power | reported, no limit | 64.89 mW from segment lock (sign-off) | `rel12` |
 | idle / full, partial / full | at most 15% and 60% | 4.1% and 53.1% | `make power-final` |
 | flops behind clock gates | at least 90% | 99.5% | `make power-final` |
 | scan | four chains | 2,680 or 2,681 flops each, shifted through on the routed netlist | `make check-scan` |
@@ -139,11 +133,10 @@ review row or a failing test.
 
 ## Open items
 
-Release 1.1 is not finished and not signed off. What is open, with its reason:
+Release 1.1 is not signed off: `make signoff` ends SIGNOFF OPEN and
+`signoff run --release` fails, both on the mutant score alone (runs `rel12`
+and `rel12r`). What is open, with its reason:
 
-- The release run itself: one uninterrupted `make signoff` at one commit from
-  an empty build folder, then `signoff run --release` on its database. The
-  candidate `rel11b` continued `rel11` after the ECO antenna crash.
 - Design review row P1 (high): the lock step and the first clock-edge burst
   can take the cells under 1.08 V in the lumped model; the fix (opening the
   unit gates in groups) is an RTL change. Rows P2 to P4 are open too, and no
