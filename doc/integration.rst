@@ -87,13 +87,16 @@ The die holds ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells between VDD and
 VSS (35.47 fF and 17.92 fF each at 1.2 V, typical), at least 1,350 pF in all.
 They are placed before global routing, because the kit's decap cells placed
 as fill after routing broke its Metal1 spacing rule (M1.b). The rows left
-after routing still take plain filler cells. With the 585 pF that the cells'
-own quiet nets give, the die carries about 1.94 nF between the rails.
+after routing still take plain filler cells. With the cells' own quiet nets
+the die carries about 1.98 nF between the rails (1,390 pF of decap cells and
+589 pF of quiet nets in release 1.1, run ``tran1``).
 Release 1.0 was built before the decap stage and holds none.
 
 At full load the core draws about 0.45 nC in each ``clk`` cycle (54 mA for
-8.33 ns). On segment lock the unit clock gates open every lane at once, and
-the current steps from idle to full load within one cycle. The die's
+8.33 ns). In release 1.1 the unit clock gates open every lane at once on
+segment lock, and the current steps from idle towards full load within one
+cycle. From release 1.2 the lanes join in groups of at most three, four
+symbols apart (Karibib-EQ specification, section *Soft start*). The die's
 capacitance holds the first droop of that step (65 mA at 1.25 times full
 load) to 36 mV only if the package meets the requirements below. The
 derivation and its assumptions are in the Karibib-EQ specification, section
@@ -107,6 +110,16 @@ derivation and its assumptions are in the Karibib-EQ specification, section
   ``clk``, and only the package's own resistance damps that resonance;
 * decoupling at every VDD and VSS pad pair for everything slower than the
   package loop.
+
+The supply transient of the Karibib-EQ specification (section *Supply
+transient*) assumes 0.6 nH and 50 mohm for the loop of the five pad pairs
+together, and an ideal board beyond the package pins. Its lowest cell supply
+and its resonance rest on both figures. On release 1.1 it gives 1.012 V at
+the worst region over steady full load, under the 1.08 V at which timing is
+signed off, because of the burst that the flops and the clock tree draw at
+every rising edge. We ask the package team for the real
+inductance and resistance of each VDD and VSS pair, at DC and near 150 MHz,
+so that the transient can be run again with them.
 
 Clocks
 ------
