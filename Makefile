@@ -72,7 +72,7 @@ bench:
 early: place
 	signoff run $(CONFIG) --early build/flow/3_place.odb
 
-ci: bench place early check-floorplan check-pinout check-pinout-case
+ci: bench place early check-floorplan check-pinout check-pinout-case softstart-bench
 
 # Rebuilds the design to GDS, then runs the sign-off and the project's own checks on the final netlist and
 # database. Every step runs after a failure too, and the target fails if any step did. SIGNOFF OPEN also
@@ -95,6 +95,10 @@ signoff:
 	echo "make signoff: every step ran and passed"
 
 -include flow/flow.mk
+-include eco/softstart/softstart.mk
+-include eco/softstart/eco.mk
+-include scripts/transient.mk
+-include scripts/low_supply.mk
 
 clean:
 	rm -rf build/*

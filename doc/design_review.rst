@@ -12,7 +12,10 @@ read once more against the budgets and the first pass's records, which gave
 rows V1 to V5, and row L1 records the lane count. The power grid and
 decoupling part added for release 1.1 was read against the requirements with
 only the requirements and that part at hand, which gave rows P1 to P5. Its
-fixes that change the RTL wait for the next RTL freeze. The specification carries
+fixes that change the RTL wait for the next RTL freeze. The revision for
+release 1.2 (the supply transient, and the soft start as an ECO on the
+release 1.1 layout) was read once against the requirements, which gave rows
+S1 to S5. The specification carries
 every fix, and the last column names the bench run or flow step that covers
 it. A run that has not passed yet is listed as open in the README.
 
@@ -232,8 +235,10 @@ it. A run that has not passed yet is listed as open in the README.
        group's step under about 10 mA, and budget step and burst as one sum.
        This is an RTL change, so release 1.1 keeps the single opening and
        lists the fault as open.
-     - open: a transient of a lumped die and package model driven by the
-       full-load workload's current per cycle across lock has not been run
+     - ``make supply-transient`` on release 1.1 (run ``tran1``): the step is
+       28.3 mA with a 10.5 mV droop, and the lowest supply across lock is
+       1.049 V, set by the edge bursts (row S1); the soft start (rows S3 to
+       S5) is the fix, open until the transient runs on the ECO layout
    * - P2
      - The static drops that the budget used (4.6 mV on VDD, 3.6 mV on VSS)
        were judged at the whole-run power of 30 mW. Judged from lock
@@ -256,7 +261,8 @@ it. A run that has not passed yet is listed as open in the README.
      - medium
      - The specification states 3.78 nF and keeps the die's capacitance at
        about 2.5 nF at most, so that the resonance stays above 130 MHz.
-     - open: ``make check-decap`` checks the lower bound only
+     - ``make supply-transient`` (run ``tran1``): resonance 148.8 MHz with
+       the present 1.98 nF; ``make check-decap`` checks the lower bound only
    * - P4
      - Damping at the package pins cannot act on the resonance when the board
        is ideal beyond the pins, and the decap cells damp nothing
@@ -264,7 +270,8 @@ it. A run that has not passed yet is listed as open in the README.
      - low
      - The integration notes ask for the package's loop resistance and
        inductance per pair as a model, instead of damping at the pins.
-     - open: the transient of P1 with and without the grid's resistance
+     - ``make supply-transient`` (run ``tran1``): Q of 1.71 with the grid's
+       resistance, a decay of 24 ns from the package loop alone
    * - P5
      - The free-row table left out the 3% placed over each share. With
        490 pF centre-west keeps 12.8% of its rows, and routing that adds
@@ -274,3 +281,53 @@ it. A run that has not passed yet is listed as open in the README.
      - The table is taken from the decap stage of the release run, and the
        rule is held on the routed database as well.
      - the decap stage's table and ``make check-decap`` on the release run
+   * - S1
+     - At steady full load every clock edge draws its burst, so the supply
+       falls under 1.08 V with no step at all, and decap alone cannot close
+       it (3.78 nF would be needed, and the loop resonates at 120 MHz at
+       2.93 nF).
+     - high
+     - The transient runs on release 1.1 first. A burst fix is carried only
+       where the transient shows one reaching 1.08 V, and otherwise the
+       shortfall is listed with the setup timed at the lowest supply.
+     - ``make supply-transient`` (run ``tran1``): 1.012 V at the worst
+       region, 1.031 V in the large regions. Damped decap lowers it (0.99 V
+       at 0.1 ohm) and clock offsets gain 9 to 12 mV, so neither is made. The
+       shortfall is listed in ``signoff/pending``; ``make supply-setup`` gives
+       setup at that supply
+   * - S2
+     - Drawing each cycle's whole charge within the tree's spread reads about
+       four times the burst and buries the step that the soft start removes.
+     - high
+     - The charge of each cycle is split by class and timed from the
+       timer's clock arrivals and arrival windows; the model's first edge is
+       checked against the lumped burst as well as its step.
+     - the transient's trust checks (run ``tran1``) and
+       ``make supply-transient-case``
+   * - S3
+     - A host write of all ones to the lane enables in partial load opens ten
+       lanes in one cycle, and a lane enabled during a start would bypass
+       the schedule or wait for the next lock.
+     - medium
+     - Every 0 to 1 change of an enable joins through the join sequencer, at
+       most three lanes a slot, S symbols apart.
+     - bench ``+test=enable_writes`` and ``+test=join_relock`` against the
+       release 1.2 model
+   * - S4
+     - Outputs are said to differ from release 1.1 only during the start, but
+       the late lanes miss their first LMS updates and the error couples every
+       lane.
+     - medium
+     - Release 1.2 matches its own model bit for bit. Against release 1.1
+       the latency, ``out_valid`` and the sync flags are unchanged, and the
+       error energy at the end of each run is held to 9/8 of release 1.1's.
+     - every bench run of the soft-start configuration (convergence check
+       against a release 1.1 model in the same run)
+   * - S5
+     - Power windows from lock hold the ramp of the start, so full load reads
+       low and partial/full rises.
+     - medium
+     - The windows, the static IR draw and the transient's steady part start
+       at ``FIGURE join_done_ns``.
+     - open: ``make power-final`` and the sign-off's power and IR on the ECO
+       layout

@@ -273,6 +273,22 @@ the last restored relocation. Otherwise no request is made, and ``STATUS`` bits
 profile* when that block is lifted. A request is served at any D from 100 to
 1,850, as long as D - L stays in that range.
 
+Lane enables
+------------
+
+From release 1.2 an enabled lane joins the filter through the join
+sequencer of the Karibib-EQ specification (section *Soft start*). A run
+starts at every rise of ``STATUS.SEG_LOCK`` together with the filled input
+buffer, that is at the first lock, at a lock after a loss of lock, and after
+a soft reset or BIST once lock returns. Counting the symbols that the
+equalizer serves in a run from 0, the lanes join at symbols 4, 8, 12 and so
+on, at most three at each, in the order FFE 2, 3, 1, 4, 0, 5, then DFE 0 to
+11. A lane enabled or disabled by a write while the equalizer runs joins or
+leaves at the next of these symbols, and a write to ``FFE_LANES``,
+``DFE_LANES_LO`` or ``DFE_LANES_HI`` is taken in the core within 8 ``clk``
+cycles after the 32nd rising edge of ``spi_sclk`` of its frame. The
+registers read back what was written, whether or not the lanes have joined.
+
 Requests that meet
 ------------------
 
@@ -289,6 +305,10 @@ Requests that meet
      - ignored
    * - ``CONTROL.SOFT_RESET`` written during BIST
      - the datapath stays in reset until both end, and BIST goes on
+   * - a lane enable write taken within one symbol of symbol 0 or of a join
+       symbol
+     - taken at that symbol or at the next join symbol, and the order is
+       free
    * - a register write in the same cycle as a hardware status change
      - status bits are read-only, so the order is free
    * - ``PROFILE_DATA`` read while a profile writes the macro

@@ -221,6 +221,89 @@ any later lane of its filter is enabled, because the later lanes take their
 samples through it. Otherwise it holds. The partial-load setting is FFE lanes 2
 and 3 (taps 22 to 43, around the centre tap 32) and DFE lanes 0 to 5.
 
+Soft start
+~~~~~~~~~~
+
+From release 1.2 the lanes join the filter in groups after the equalizer
+starts to run, so that the core current does not step from idle to full load
+in one cycle (see *Supply transient*). Release 1.1, built from the frozen RTL,
+has no soft start: every enabled lane takes part from the first symbol. The
+change is the patch in ``eco/softstart/``.
+
+A *run* starts when the equalizer starts to run (``eq_running`` rises). That
+happens at the first lock, at a lock after a loss of lock, when a soft reset
+ends and when BIST ends, since each of them holds the equalizer stopped. A
+relocation and a restore do not stop it, so they do not start a run. The
+symbols served in a run are numbered n = 0, 1, 2 and so on.
+
+The join sequencer keeps two sets of lanes:
+
+* The *requested* set is the lane enables (``FFE_LANES``, ``DFE_LANES_LO``
+  and ``DFE_LANES_HI``) as they stand at the start of symbol 0 and of every
+  join slot.
+* The *active* set holds the lanes that take part in the filter. It is empty
+  in symbols 0 to S - 1 of a run, while the sequencer, the combiner, the
+  slicer and the error broadcast run alone.
+
+Symbols S, 2S, 3S and so on are the join slots, with S = 4. Four symbols
+(367 ns) are about 15 decay times of the package loop's ring (24 ns in run
+``tran1``, see *Supply transient*), so the current steps of two groups do not
+add at the loop's resonance. At each slot the
+requested set is taken again, the lanes that are no longer requested leave
+the active set, and up to three requested lanes that are not active join it,
+the first ones in the order FFE 2, 3, 1, 4, 0, 5, then DFE 0 to 11. The
+change takes effect for the whole slot symbol: a lane that joins at slot
+symbol n adds its products to y(n) and makes its LMS update in symbol n, and
+a lane that leaves does neither from symbol n on.
+
+A lane that is not active behaves as a disabled lane: it adds 0 to the
+total, and its coefficients hold except for the centre-tap setting and the
+write-back of a restore. A history segment shifts in a symbol when its own lane or
+a later lane of its filter is in the requested set. So in a start with every
+lane enabled all segments shift from symbol 0, and a lane joins with a full
+history. A lane that is enabled during a run may join with a segment that
+has not yet shifted 12 times since it was held, and then its first products
+use the older samples still in the segment.
+
+With all 18 lanes enabled the start takes six slots, and the last group
+joins at symbol 6S = 24, about 2.2 us after the run starts. A lane enabled
+later joins at the first slot that has room for it, so a write of all ones to
+``FFE_LANES`` in partial load adds its four lanes in two slots (FFE 1, 4 and 0,
+then FFE 5). The run ends,
+and the active set is emptied, when the equalizer stops. The symbol whose
+entry decides a loss of lock is the last symbol of its run and is served
+with the active set as it stands. A test mode and BIST
+force the lane clocks on as before.
+
+A write to a lane enable register takes effect in the core within 8 ``clk``
+cycles of the 32nd rising edge of ``spi_sclk`` of its frame, at a cycle that is
+not tied to the symbol schedule. A write that takes effect within one symbol
+of the start of symbol 0 or of a slot symbol is taken at that point or at the
+next slot, and the order is free. Otherwise it is taken at the next slot.
+
+The latency, ``out_valid``, the sync flags and the lock pin are the same as in
+release 1.1, since the soft start changes only which lanes add to y(n). A run
+that starts from a reset, a soft reset or the end of BIST finds the histories
+at 0 and no valid centre entry before symbol 32, after the last group has
+joined, so its outputs equal those of release 1.1. After a lock that follows
+a loss of lock, and when lanes join during a run, the soft symbols and
+coefficients differ from release 1.1, because the late lanes miss their first
+LMS updates and the error couples every lane.
+
+The full-load and partial-load power windows, the sign-off's static IR drop
+and the steady part of the supply transient start when the last lane of the
+start has joined. The testbench prints that time as ``FIGURE join_done_ns``
+on those two workloads.
+
+Convergence is held to release 1.1 on the same stream. At the end of every
+testbench run that locks, the error energy of the last 832 symbols served
+(the sum of e(m)^2 over those with a valid centre entry) must be at most 9/8
+of the energy that the release 1.1 equalizer gives on the same entries and
+register writes, plus 65,536 (one step of ``SEGMENT_ERROR``). In run
+``softstart_bench`` the ratio was 1.000 in the 11 runs whose starts all find
+an FFE history of zeros, 1.001 in ``enable_writes`` and 0.694 in
+``join_relock``, whose relock starts with LMS running on the held histories.
+
 One-symbol loop
 ~~~~~~~~~~~~~~~
 
@@ -924,10 +1007,8 @@ Three effects are not covered by the budget (design review rows P1 to P4):
   not take the burst either.
 * The step's droop rings at the loop's resonance and is still about 36 mV one
   cycle after lock, when the first full-load burst comes. In this lumped
-  model the cells can see about 1.05 V at that edge. Opening the unit gates in
-  groups after lock would remove the coincidence, and it is an RTL change
-  left for the next RTL freeze. No transient of the die and package has been
-  run.
+  model the cells can see about 1.05 V at that edge. The soft start removes
+  the coincidence, and the supply transient measures both effects.
 * The package loop and the die's 1.94 nF resonate at about 148 MHz, near
   ``clk``. At 120 MHz they present about 1.3 ohm, against the 0.56 ohm that
   the step assumes. More capacitance moves the resonance towards ``clk``
@@ -936,6 +1017,101 @@ Three effects are not covered by the budget (design review rows P1 to P4):
   the present 1.94 nF. The decap cells damp nothing (a Q of about 74), and
   damping at the package pins cannot act on the loop when the board is ideal
   beyond them. The package's own loop resistance is the only damping.
+
+Supply transient
+~~~~~~~~~~~~~~~~
+
+The lumped figures above are checked by a transient of die and package in
+ngspice, which ``make supply-transient`` writes and runs on the final
+database of a layout. The model has these parts:
+
+* The package loop of the five VDD and five VSS pads, 0.6 nH (as above) in
+  series with 50 mohm. The resistance is an assumption: five pairs of bond
+  wires of about 1 mm (25 um gold, about 50 mohm each) and short package
+  leads, in parallel, with some allowance for skin effect near the
+  resonance. The supply behind the loop is ideal at 1.164 V, the lower end
+  of its tolerance.
+* One node pair per floorplan region. Each carries the region's decap cells
+  (``make check-decap``) behind their channel resistance, half of the quiet
+  net capacitance of the cells that the region drives (as ``make
+  supply-figures`` counts it), the region's leakage and its load current.
+* A resistance from the package to each region on VDD and on VSS, the
+  region's mean static drop over its current in the sign-off's static IR run.
+  Every region's cells sit a further (worst - mean) static drop lower, which
+  is added to the figures.
+
+The load current comes from the full-load workload on the routed netlist,
+cycle by cycle over 3,000 cycles from before segment lock, scaled by 1.25.
+The model runs over the lock step, from 50 cycles before the lock edge to 300
+after it, and over the last 500 cycles of the window, where the full-load
+draw has reached its level:
+
+* A gate-level run dumps every cell pin. The timer's power of each cell with
+  the extracted parasitics and the workload's activity, divided by the
+  cell's toggles in the same activity, gives its energy per toggle. A flop's
+  and a macro's internal energy goes with their clock pin, a clock cell's
+  with its output, and switching energy with the outputs.
+* The charge of every cycle is split by region, by class (clock cells,
+  flops, macros, logic) and by the clock edge that caused it.
+* Clock cells, flops and macros draw within 0.1 ns (0.3 ns for a flop)
+  after their clock arrival at the typical corner, which puts the flops'
+  charge in the tree's spread of about 0.35 ns. Logic draws evenly over its
+  output's arrival window. Drawing the whole cycle's charge within the
+  tree's spread would read about four times the burst.
+
+The script fails on a run without a lock edge, an unparsed line of any input
+or waveform and a missing input. Before a figure is used, two trust checks
+must pass:
+
+* The model driven by the lumped step of 64.7 mA must droop within 20% of
+  the step times the square root of L over the model's own die capacitance.
+  The lumped figure leaves out the loop's and the grid's resistance, and
+  20% still catches an inductance or a capacitance off by a factor of 1.5.
+* At the first edge of steady full load, the flops' charge must be within
+  25% of the lumped burst (0.136 nC at 1.25 times), and the dip of the
+  supply within 25% of that edge's charge over the die's capacitance. This
+  catches an energy per toggle or a timing split off by 30% or more.
+
+The figures are the lowest cell supply (VDD minus VSS at the worst region)
+across the lock step and over steady full load, against the 1.08 V at which
+timing is signed off, and the loop's resonance and decay time, from which
+the soft start's group spacing S is chosen. The run on the release 1.1
+layout (run ``tran1``) gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``tran1``)
+   * - lowest cell supply across the lock step
+     - 1.049 V (north-east), 1.089 V in the three large regions
+   * - lowest cell supply over steady full load
+     - 1.012 V (south centre), 1.031 V in the three large regions
+   * - lock step and its first droop
+     - 28.3 mA, 10.5 mV
+   * - loop resonance, Q and decay time
+     - 148.8 MHz, 1.71, 24 ns for the package loop alone
+
+Steady full load is under 1.08 V. The cause is the burst at each rising
+edge, 0.181 nC within the tree's spread, of which the clock tree draws about
+0.05 nC that the lumped figure above leaves out. Neither candidate fix is
+well founded in this model. Decap behind a series resistance that lowers the
+loop's Q also makes the burst draw through that resistance, and steady full
+load falls to 0.99 V at 0.1 ohm. Offsetting the clock arrival of the large
+regions gains 9 to 12 mV, and paths run both ways between them, so any
+offset costs the same setup margin in one direction. The shortfall is listed
+in ``signoff/pending``, beside the setup at the lowest supply.
+
+``make supply-setup`` times setup at the slow corner with every cell delay
+scaled by the kit's delay ratio from 1.08 V (the largest of four cells on the
+slow transistor models at 125 C, the flop's clock to output). The timer first
+reproduces the sign-off's +0.330 ns at 1.08 V. Worst setup is then -0.190 ns
+at 1.049 V, -0.528 ns at 1.031 V and -0.917 ns at 1.012 V (ratios 1.070,
+1.116 and 1.169, run ``lowv1``). The worst path is the input buffer's SRAM
+read, whose access time is scaled by the standard-cell ratio because the kit
+gives no SRAM model below 1.08 V. The figures hold every cell at the lowest
+supply for the whole cycle, while the dip lasts a fraction of it, so they
+bound the loss from above.
 
 Sizes and margins
 -----------------
