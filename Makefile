@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
+.PHONY: all lint bench early ci signoff signoff-1.1 clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
 	decap-cells supply-figures check-decap check-decap-case
 
 all: lint bench
@@ -74,25 +74,41 @@ early: place
 
 ci: bench place early check-floorplan check-pinout check-pinout-case softstart-bench
 
-# Rebuilds the design to GDS, then runs the sign-off and the project's own checks on the final netlist and
-# database. Every step runs after a failure too, and the target fails if any step did. SIGNOFF OPEN also
-# ends with status 0, so the verdict line is what says whether the design is signed off. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/karibib
+# Rebuilds release 1.1 to GDS and the soft-start ECO on its database, then runs the sign-off of the ECO layout
+# and the project's own checks on its final netlist and database. Every step runs after a failure too, and the
+# target fails if any step did. SIGNOFF OPEN also ends with status 0, so the verdict line is what says whether
+# the design is signed off. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Release 1.1's
+# own sign-off is signoff-1.1.
 SIGNOFF_FLAGS ?=
+SOFTSTART_SIGNOFF := build/signoff/karibib_softstart
+
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory final gds || failed="$$failed flow"; \
+	$(MAKE) --no-print-directory softstart-gds || failed="$$failed eco"; \
+	mkdir -p build/signoff; \
+	signoff run $(SOFTSTART_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SOFTSTART_SIGNOFF) > $(SOFTSTART_SIGNOFF).log 2>&1 \
+		|| failed="$$failed signoff"; \
+	for check in check-floorplan check-floorplan-case $(SOFTSTART_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	grep '^SIGNOFF' $(SOFTSTART_SIGNOFF).log || echo "no verdict in $(SOFTSTART_SIGNOFF).log"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step ran and passed"
+
+SIGNOFF_OUT := build/signoff/karibib
 OWN_CHECKS := check-floorplan check-floorplan-case check-scan check-scan-case check-reset-states \
 	check-reset-states-case power-final check-pinout-db check-pinout-db-case check-pinout-case check-decap check-decap-case \
 	views check-views check-views-case check-view-ports check-view-ports-case
 
-signoff:
+signoff-1.1:
 	@failed=""; \
 	$(MAKE) --no-print-directory final gds || failed="$$failed flow"; \
 	mkdir -p build/signoff; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	grep '^SIGNOFF' $(SIGNOFF_OUT).log || echo "no verdict in $(SIGNOFF_OUT).log"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step ran and passed"
+	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1.1: every step ran and passed"
 
 -include flow/flow.mk
 -include eco/softstart/softstart.mk

@@ -96,18 +96,23 @@ check-reset-states-case: $(NETCHECK_BUILD)/reset_case/rtl.vvp $(NETCHECK)/reset_
 # WORKLOAD POWER
 # The bench's workloads run on the netlist, and must pass there for their activity to count. The timer reads
 # the original netlist, whose names the parasitics use.
+# NETCHECK_TB and NETCHECK_HARNESS may name a patched copy of the bench and harness, and NETCHECK_WINDOW the
+# harness option that opens the full-load and partial-load windows.
 NETCHECK_POWER := $(NETCHECK)/power
+NETCHECK_TB ?= tb
+NETCHECK_HARNESS ?= scripts/power_harness.sv
+NETCHECK_WINDOW ?= +from_lock
 
-$(NETCHECK_POWER)/obj_dir/power_harness: $(NETCHECK)/netlist.v $(wildcard tb/*.sv) scripts/power_harness.sv $(KIT_MODELS)
+$(NETCHECK_POWER)/obj_dir/power_harness: $(NETCHECK)/netlist.v $(wildcard $(NETCHECK_TB)/*.sv) $(NETCHECK_HARNESS) $(KIT_MODELS)
 	mkdir -p $(NETCHECK_POWER)
 	$(NETCHECK_VERILATOR) --trace-saif --Mdir $(@D) -o power_harness --top-module power_harness \
-		tb/eq_model.sv tb/vsb_stream.sv tb/test_plan.sv tb/karibib_tb.sv scripts/power_harness.sv \
+		$(addprefix $(NETCHECK_TB)/,eq_model.sv vsb_stream.sv test_plan.sv karibib_tb.sv) $(NETCHECK_HARNESS) \
 		$(NETCHECK)/netlist.v $(KIT_MODELS) > $(NETCHECK_POWER)/build.log 2>&1
 
 $(NETCHECK_POWER)/%.saif: $(NETCHECK_POWER)/obj_dir/power_harness scripts/saif_scope.tcl
 	rm -f $(NETCHECK_POWER)/$*.raw.saif
 	$< +test=$* +keep_going +saif=$(NETCHECK_POWER)/$*.raw.saif +period_ns=8.333 \
-		$(if $(filter $*,$(POWER_FROM_LOCK)),+from_lock) > $(NETCHECK_POWER)/$*.log 2>&1
+		$(if $(filter $*,$(POWER_FROM_LOCK)),$(NETCHECK_WINDOW)) > $(NETCHECK_POWER)/$*.log 2>&1
 	@grep -q '^BENCH PASS' $(NETCHECK_POWER)/$*.log || { echo "workload $* failed on $(NETLIST)"; \
 		grep '^BENCH' $(NETCHECK_POWER)/$*.log; exit 1; }
 	tclsh scripts/saif_scope.tcl $(NETCHECK_POWER)/$*.raw.saif $@ power_harness $(NETCHECK_POWER)/$*.log

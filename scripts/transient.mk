@@ -1,8 +1,8 @@
 # SUPPLY TRANSIENT
 # Die and package in ngspice, driven cycle by cycle by the full-load workload's current from before the window
 # start into steady full load. TRANSIENT_FLOW, TRANSIENT_NETLIST, TRANSIENT_SPEF, TRANSIENT_SIGNOFF and
-# TRANSIENT_ACTIVITY point the same run at another layout, and TRANSIENT_START names the bench's FIGURE line
-# at which the window starts. The activity folder must hold the workload's run log and the timer's SAIF of
+# TRANSIENT_ACTIVITY point the same run at another layout, TRANSIENT_TB at another copy of the bench, and
+# TRANSIENT_START names the bench's FIGURE line at which the window starts. The activity folder must hold the workload's run log and the timer's SAIF of
 # the same netlist (make power-final), which this target does not rebuild.
 TRANSIENT_FLOW ?= build/flow
 TRANSIENT_NETLIST ?= $(TRANSIENT_FLOW)/final.v
@@ -13,6 +13,7 @@ TRANSIENT_ACTIVITY ?= build/netcheck/final/power
 TRANSIENT_SAIF ?= $(TRANSIENT_ACTIVITY)_timer/full_load.saif
 TRANSIENT_BUILD ?= build/transient
 TRANSIENT_START ?= seg_lock_ns
+TRANSIENT_TB ?= tb
 TRANSIENT_RUN ?= tran1
 TRANSIENT_BEFORE := 500
 TRANSIENT_AFTER := 2500
@@ -28,11 +29,12 @@ $(TRANSIENT_BUILD)/netlist.v: $(TRANSIENT_NETLIST) scripts/sim_netlist.tcl
 	mkdir -p $(@D)
 	tclsh scripts/sim_netlist.tcl $< $@
 
-$(TRANSIENT_BUILD)/obj_dir/transient_harness: $(TRANSIENT_BUILD)/netlist.v $(wildcard tb/*.sv) scripts/transient_harness.sv $(KIT_MODELS)
+$(TRANSIENT_BUILD)/obj_dir/transient_harness: $(TRANSIENT_BUILD)/netlist.v $(wildcard $(TRANSIENT_TB)/*.sv) scripts/transient_harness.sv \
+		$(KIT_MODELS)
 	mkdir -p $(@D)
 	verilator --binary --timing -j $(TRANSIENT_THREADS) -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --trace \
 		--Mdir $(@D) -o transient_harness --top-module transient_harness \
-		tb/eq_model.sv tb/vsb_stream.sv tb/test_plan.sv tb/karibib_tb.sv scripts/transient_harness.sv \
+		$(addprefix $(TRANSIENT_TB)/,eq_model.sv vsb_stream.sv test_plan.sv karibib_tb.sv) scripts/transient_harness.sv \
 		$(TRANSIENT_BUILD)/netlist.v $(KIT_MODELS) > $(TRANSIENT_BUILD)/build.log 2>&1
 
 # ACTIVITY

@@ -8,6 +8,17 @@ synth = "build/softstart/flow/1_synth.v"
 odb = "build/softstart/flow/final.odb"
 gds = "build/softstart/flow/final.gds"
 
+# ECO ON RELEASE 1.1
+# The soft start is copied into the final database of release 1.1, so its pads, their order and the outline
+# must stay as they were.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 1500
+
 # CORNERS: pad Liberty beside the kit's cells and macros
 [[corner]]
 name = "slow_1p08V_125C"

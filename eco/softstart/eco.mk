@@ -84,3 +84,34 @@ softstart-final: softstart-eco
 # The flow's GDS stages on the soft-start folder, whose final database is not the flow's own (-o final).
 softstart-gds: softstart-final
 	@$(MAKE) --no-print-directory -o final gds FLOW_BUILD=$(SOFTSTART_FLOW)
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The netlist checks, power and transient run the patched bench on the soft-start netlist, with the full-load and
+# partial-load windows from the last join. The views and their checks are built from the soft-start database.
+SOFTSTART_NETCHECK := NETLIST_FLOW=$(SOFTSTART_FLOW) NETLIST=$(SOFTSTART_FLOW)/final.v SPEF=$(SOFTSTART_FLOW)/final.spef \
+	NETCHECK_BUILD=$(SOFTSTART_BUILD)/netcheck NETCHECK_TB=$(SOFTSTART_SRC)/tb \
+	NETCHECK_HARNESS=$(SOFTSTART_SRC)/scripts/power_harness.sv NETCHECK_WINDOW=+from_join RTL="$(SOFTSTART_RTL)"
+SOFTSTART_VIEWS := -o final -o gds FLOW_BUILD=$(SOFTSTART_FLOW) VIEWS_SIGNOFF=$(SOFTSTART_SIGNOFF)
+SOFTSTART_TRANSIENT := TRANSIENT_FLOW=$(SOFTSTART_FLOW) TRANSIENT_SIGNOFF=$(SOFTSTART_SIGNOFF) \
+	TRANSIENT_ACTIVITY=$(SOFTSTART_BUILD)/netcheck/final/power TRANSIENT_BUILD=$(SOFTSTART_BUILD)/transient \
+	TRANSIENT_TB=$(SOFTSTART_SRC)/tb TRANSIENT_START=join_done_ns TRANSIENT_RUN=$(SOFTSTART_TRANSIENT_RUN)
+SOFTSTART_TRANSIENT_RUN ?= softstart
+SOFTSTART_CHECKS := softstart-netchecks softstart-decap softstart-views softstart-transient
+
+.PHONY: softstart-checks softstart-netchecks softstart-decap softstart-views softstart-transient
+
+softstart-checks: $(SOFTSTART_CHECKS)
+
+softstart-netchecks: softstart-src
+	$(MAKE) --no-print-directory check-scan check-scan-case check-reset-states check-reset-states-case power-final \
+		$(SOFTSTART_NETCHECK)
+
+softstart-decap:
+	$(MAKE) --no-print-directory check-decap check-decap-case DECAP_DB=$(SOFTSTART_FLOW)/final.odb
+
+softstart-views:
+	$(MAKE) --no-print-directory views check-views check-views-case check-view-ports check-view-ports-case \
+		check-pinout-db check-pinout-db-case check-pinout-case $(SOFTSTART_VIEWS)
+
+softstart-transient: softstart-src
+	$(MAKE) --no-print-directory supply-transient supply-transient-case $(SOFTSTART_TRANSIENT)

@@ -3,16 +3,17 @@
 # every soft-start target reads that copy.
 SOFTSTART_BUILD ?= build/softstart
 SOFTSTART_SRC := $(SOFTSTART_BUILD)/src
-SOFTSTART_PATCHES := eco/softstart/rtl.patch eco/softstart/tb.patch
+SOFTSTART_PATCHES := eco/softstart/rtl.patch eco/softstart/tb.patch eco/softstart/scripts.patch
 SOFTSTART_CONFIG := signoff/karibib_softstart.toml
 
 .PHONY: softstart-src softstart-bench
 
 # Patches apply exactly or not at all: fuzz or offset means the frozen files moved under them.
-$(SOFTSTART_SRC)/.applied: $(RTL) $(wildcard tb/*.sv tb/models/*.v) $(SOFTSTART_PATCHES)
+$(SOFTSTART_SRC)/.applied: $(RTL) $(wildcard tb/*.sv tb/models/*.v) scripts/power_harness.sv $(SOFTSTART_PATCHES)
 	rm -rf $(SOFTSTART_SRC)
-	mkdir -p $(SOFTSTART_SRC)
+	mkdir -p $(SOFTSTART_SRC)/scripts
 	cp -r rtl tb $(SOFTSTART_SRC)/
+	cp scripts/power_harness.sv $(SOFTSTART_SRC)/scripts/
 	for patch_file in $(SOFTSTART_PATCHES); do \
 		[ -s $$patch_file ] || continue; \
 		patch -d $(SOFTSTART_SRC) -p1 -F0 -N --no-backup-if-mismatch < $$patch_file > $(SOFTSTART_SRC)/patch.log 2>&1 \

@@ -33,6 +33,24 @@ then ran once on that database (run `rel12r`). After bc41888 only
 `runs/signoff.csv`, `runs/views_timing.csv`, the other run records (`runs/`)
 and this README changed.
 
+**Release 1.2, in progress: a soft start as an ECO on the release 1.1
+layout.** A transient of die and package (run `tran1`) shows the cells of
+release 1.1 at 1.049 V across segment lock and 1.012 V over steady full load,
+under the 1.08 V at which timing is signed off, because of the charge that
+the flops and the clock tree draw at every rising edge. With every cell at
+1.012 V, setup at the slow corner would be -0.917 ns (run `lowv1`). No fix of
+that burst is well founded, so the shortfall is listed in `signoff/pending`.
+The soft start lets the lanes join three at a time, four symbols apart,
+after the equalizer starts (specification, section *Soft start*). It is a
+patch in `eco/softstart/` over a copy of the frozen RTL and bench, whose 15
+bench runs pass (`softstart_bench`), and a script that copies the changed
+modules into the release 1.1 database and repairs, routes and finishes it.
+`make signoff` now builds that ECO layout and signs it off with
+`signoff/karibib_softstart.toml`; release 1.1's own sign-off is
+`make signoff-1.1`. No release run of the ECO layout has been made yet
+(run records *Supply transient*, *Setup at the lowest supply of release 1.1*
+and *Soft start*).
+
 ## Targets and results
 
 Every figure comes from the release layout: `rel12` is its whole sign-off,
@@ -91,7 +109,13 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make views` | hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty for each corner, logical and physical netlists, the SPEF of each extraction corner and the nominal one, the SDC of each mode, the pinout table (also written to `doc/pinout.csv`); doc/integration.rst describes them |
 | `make check-views` | each corner's Liberty model read back in the timer against the sign-off in `VIEWS_SIGNOFF` (default `build/signoff/karibib`): no arc under the sign-off's figure; the table goes to `runs/views_timing.csv` |
 | `make check-view-ports` | the LEF and Liberty pins of the views against the netlists' ports |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | release 1.1 from a clean checkout to GDS, the soft-start ECO on its database, then `signoff run signoff/karibib_softstart.toml` and the project's own checks on the ECO layout; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff-1.1` | release 1.1 alone: flow to GDS, `signoff run signoff/karibib.toml` and the own checks on its layout |
+| `make softstart-bench` | the patched copy of RTL and bench (`make softstart-src`) through the sign-off's lock, design and bench checks (in CI) |
+| `make softstart-gds` | the soft-start ECO: synthesis of the patched copy, its changed modules merged into the release netlist and copied into the release 1.1 final database, then the flow's setup, hold and antenna rounds, final database and GDS in `build/softstart/flow` |
+| `make softstart-checks` | the own checks on the ECO layout: scan, reset states, power with windows from the last join, decap, views and pinout, and the supply transient |
+| `make supply-transient` | the transient of die and package on a layout's final database (`-case` fails a run without lock and one with a missing input) |
+| `make supply-setup` | setup at the slow corner with every cell delay scaled to the transient's lowest supplies, from the kit's slow transistor models |
 | `make check-floorplan` | the placed database against the floorplan and scan targets, region densities of logic cells and the room left beside decap cells included |
 | `make check-decap` | placed decap capacitance by region and in total against the budget in `flow/settings_route.tcl` (`DECAP_DB`, by default the final database); `check-decap-case` must fail on the database after the clock tree |
 | `make decap-cells`, `make supply-figures`, `make decap-regions` | the decap cells' capacitance from the kit's typical models (ngspice), the routed design's switched and quiet net capacitance, and the full-load power of each region from the sign-off's per-instance report (the table that the decap stage reads): the figures behind the decap budget (outside CI) |
@@ -118,8 +142,9 @@ views into another folder with `HANDOFF_SOURCE`.
 | `tb/` | the top-level bench `karibib_tb`, the reference model, and simulation models of the kit's two clock gates |
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | synthesis settings and the own Tcl stages after synthesis |
-| `scripts/` | the project's own checks (floorplan, power ratios, tracker) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks (floorplan, power ratios, tracker, supply transient) |
+| `eco/softstart/` | the soft-start ECO: patches to RTL, bench and power harness, and the scripts that put it on the release 1.1 database |
+| `signoff/` | the sign-off configurations of release 1.1 and of the ECO layout, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and records |
 
@@ -137,10 +162,20 @@ Release 1.1 is not signed off: `make signoff` ends SIGNOFF OPEN and
 `signoff run --release` fails, both on the mutant score alone (runs `rel12`
 and `rel12r`). What is open, with its reason:
 
-- Design review row P1 (high): the lock step and the first clock-edge burst
-  can take the cells under 1.08 V in the lumped model; the fix (opening the
-  unit gates in groups) is an RTL change. Rows P2 to P4 are open too, and no
-  transient of die and package was run.
+- The lowest cell supply of release 1.1 is under 1.08 V: 1.049 V across
+  segment lock and 1.012 V over steady full load (run `tran1`; 1.031 V in the
+  three large regions), at 1.25 times full load with the supply at its
+  tolerance. The cause is the burst at each rising clock edge. Damped decap
+  lowers the figure and clock offsets between regions gain 9 to 12 mV, so
+  no fix is made, and setup with every cell at 1.012 V is -0.917 ns (run
+  `lowv1`, a bound, since the dip lasts a fraction of a cycle). The rows
+  stand in `signoff/pending` (review rows P1 and S1).
+- The soft start (review rows S3 to S5) is built and its bench passes, but
+  the ECO layout has not had a release run: its sign-off, own checks and
+  transient are still to be made by one uninterrupted `make signoff`.
+- The sign-off's design check allows twelve bench runs and the soft start
+  needs fifteen; the item is a tool row in `signoff/pending`, and the bench
+  check runs and passes all fifteen.
 
 - Mutants stay under their bar: 77% (23 of 30) against 85% (run `rel2`; run record
   *Bench and mutants*). The seven survivors have had three rounds of tests
