@@ -222,8 +222,10 @@ supply-figures: $(SUPPLY_SAIF)
 DECAP_DB ?= build/flow/final.odb
 DECAP_CASE_DB ?= build/flow/4_cts.odb
 
+DECAP_REPORT ?= build/flow/reports/decap.rpt
+
 check-decap:
-	CHECK_DB=$(DECAP_DB) REPORT=build/flow/reports/decap.rpt $(FLOW_OPENROAD) scripts/decap_report.tcl
+	CHECK_DB=$(DECAP_DB) REPORT=$(DECAP_REPORT) $(FLOW_OPENROAD) scripts/decap_report.tcl
 
 check-decap-case:
 	@mkdir -p build/flow/logs

@@ -274,6 +274,42 @@ uncertainty.
      - 0
      - drc passes; verdict FAIL on the mutant score alone
      - 1.419 (cells)
+   * - supply transient of die and package on the layout of ``rel12`` (``tran1``)
+     - 1874eb3 scripts, bc41888 layout
+     - transient only: lowest cell supply 1.049 V across lock, 1.012 V over steady full load
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - setup at the transient's lowest supplies, layout of ``rel12`` (``lowv1``)
+     - 1874eb3 scripts, bc41888 layout
+     - timing only, slow corner with scaled cell delays
+     - +0.330 at 1.08 V, -0.917 at 1.012 V
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - soft-start bench, patched RTL and bench (``softstart_bench``)
+     - c04da31
+     - lock, design and bench checks: 15 of 15 runs pass; the design check's twelve-run limit open as a tool row
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - first soft-start ECO on the database of ``rel12`` (``eco1``), and its sign-off without DRC, LVS and mutants (``softstart_eco1``)
+     - c04da31 scripts, bc41888 layout
+     - final database; the ECO's clock gates had no test enable
+     - -5.428 (lane enable register through the join choice)
+     - 72 endpoints
+     - -0.746 (slow, scan input of a new flop)
+     - 0
+     - 0 router markers; drc not run
+     - 
 
 Run ``rel12`` took 3 hours 53 minutes at 8 threads (13:29 to 17:22 UTC): the
 flow to GDS in 2 hours 20 minutes, the sign-off in 1 hour 8 minutes, the own
@@ -294,6 +330,10 @@ and floorplan check.
 ``signoff.csv`` holds the figures that run ``rel12`` (commit bc41888)
 recorded on the release 1.1 layout. At release 1.0 it held those of run
 ``rel2`` (commit 2208252) on the layout of ``rel1``.
+
+Runs ``tran1`` and ``lowv1`` are recorded in ``supply_transient.rst`` and
+``low_supply_setup.rst``, and ``softstart_bench`` and ``eco1`` in
+``soft_start.rst``.
 
 The records of these runs are ``trial_placement.rst``, ``scan_stitching.rst``,
 ``bench_and_mutants.rst``, ``tracker_rate.rst``, ``lock_loss.rst``,

@@ -70,3 +70,73 @@ stage ``8_0_merge``). Against release 1.1 it adds 1,075 cells after ABC's
 buffers are taken out, 89 of them flops and 8 clock gates, and rewires 1,125
 input pins of kept cells (the 18 lanes, the combiner's sum inputs and the
 sequencer's history enables). 720 of the new cells are the sum masks.
+
+First ECO run on the release 1.1 database (``eco1``)
+-----------------------------------------------------
+
+Run ``eco1`` (``make -o final -o synth softstart-final`` at 8 threads on the
+database of ``rel12``, 21:20 to 22:59 UTC) took the merged netlist into the
+final database of release 1.1 and through the flow's setup, hold and antenna
+rounds:
+
+.. code-block:: text
+
+   eco: 1075 cells added, 0 removed, 1125 pins of kept cells rewired
+   eco: 54 buffers without loads swept
+   eco: 300 decap cells released for wide new cells
+   eco: new cells legalized, largest move 920.5 um
+   eco: scan chains of 2703 2703 2702 2702 flops
+   eco: decap removed 10.6 pF
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: extracted, worst setup slack -0.6586 ns, 5 endpoints under 0
+   eco: legalized, worst setup slack 0.1249 ns, 0 endpoints under 0
+   eco: repaired, worst hold slack at fast_1p32V_m40C 0.0603 ns
+
+The new flops found no free sites beside the lanes of the centre and the east
+band, so each wide new cell takes the place of a run of abutting decap cells
+in one row. ``make check-decap`` passes on the result: 1,379.6 pF in all, and
+centre 414.4 pF against its 410.4 pF share.
+
+A sign-off of the ECO layout without DRC, LVS, mutants and the record
+(``softstart_eco1``, ``--only``) passed size, placement, grid, crossings,
+parasitics, corners, macros, exceptions, sdc, frozen (pins, pin order and
+outline), power, antenna, routing and IR (9.65 mV on VDD and 7.46 mV on VSS,
+judged from the last join). It failed on these, with their causes:
+
+.. code-block:: text
+
+   fail undriven: 8 undriven nets and pins ...: u_core.u_equalizer.u_join.u_active_gate.u_cell.SCE, ...
+   fail setup/func/slow_1p08V_125C: -5.4279 ns (at least 0), u_core/u_spi/ffe_lanes[3]$_DFF_PN1_/Q to
+       u_core/u_equalizer/u_join/dfe_active[7]$_DFF_PN0_/D; 72 of 23173 endpoints miss
+   fail slew/func/typ_1p20V_25C: 1248.8 ps (at most 150), u_core/u_equalizer/u_join/ffe_write[0]$_DFF_P_/CLK
+   fail fanout/func/slow_1p08V_125C: 5 pins over; worst eco_setup_clock_branch_128667/X 18 (at most 8)
+   fail registers: 87 of 10822 registers' next states differ from the synthesised netlist: u_core.u_equalizer.u_join...
+   fail final/test=full_load: fails from seed1, seed3: BENCH FAIL: output entry 1580 ...
+
+* The ECO script left the test enable (``SCE``) of the eight new clock gates
+  unconnected: it held back the scan pins of every new cell for stitching,
+  where only the flops' pins wait for it. That is the unconstrained-endpoint
+  and undriven failure. The 87 registers that equivalence finds different
+  are all behind those eight gates, and the gate-level runs fail from random
+  starts only, so the undriven pins are the likely cause of both. The scan
+  shift of ``make softstart-netchecks`` also failed on all four chains
+  ("the marker never came out"). None of these has been run again with the
+  fix, so the causes are not confirmed. Fixed: only new flops keep their scan
+  pins for stitching.
+* Each new clock gate drove its 12 to 18 registers directly, so the clock
+  slew and fanout limits failed and the registers' clock arrived late.
+  Fixed: the loads of a new gate are shared out behind buffers of at most
+  eight loads at their centre.
+* Some new flops legalized up to 920 um from their logic, for want of decap
+  runs within 300 um. The reach is now 500 um; on placement estimates the
+  largest move falls to 87 um, with 16.6 pF of decap released (1,373.7 pF
+  left, every region over its share).
+* The worst setup path remains after these fixes: from the lane enable
+  registers through the priority chain that picks up to three of 18 lanes
+  at a slot, -2.99 ns on placement estimates. It is a fault of the RTL
+  patch: the chain is computed combinationally in the cycle in which the
+  enables are taken. The fix is to take the choice from the registered
+  requested set one cycle later, which the lanes allow (a joining lane's
+  first needed clock edge is in cycle 4 of its symbol).
+
+Run ``eco2`` starts again from the netlist stage with both script fixes.

@@ -107,7 +107,8 @@ softstart-netchecks: softstart-src
 		$(SOFTSTART_NETCHECK)
 
 softstart-decap:
-	$(MAKE) --no-print-directory check-decap check-decap-case DECAP_DB=$(SOFTSTART_FLOW)/final.odb
+	$(MAKE) --no-print-directory check-decap check-decap-case DECAP_DB=$(SOFTSTART_FLOW)/final.odb \
+		DECAP_REPORT=$(SOFTSTART_FLOW)/reports/decap.rpt
 
 softstart-views:
 	$(MAKE) --no-print-directory views check-views check-views-case check-view-ports check-view-ports-case \

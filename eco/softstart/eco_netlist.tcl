@@ -186,7 +186,7 @@ foreach name $added {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         set key [list $name $pin]
-        if {$pin in {SCD SCE}} continue
+        if {$pin in {SCD SCE} && $name in $new_flops} continue
         if {![dict exists $new_pins $key]} { error "$name/$pin has no driver in the new netlist" }
         set driver [dict get $new_pins $key]
         if {$pin eq "CLK" && [lindex [split $driver " "] 0] ni $added} {
@@ -361,6 +361,53 @@ foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $decap_capacitance_ff $master]} { dict incr decaps_before $master }
 }
+
+# CLOCK GATE OUTPUTS
+# A new clock gate drives up to 18 registers of the new module, over the library's fanout limit. Its loads,
+# taken in order across the die, are shared out in groups of at most cts_fanout, each behind a buffer at the
+# group's centre, as the tree stage would build them.
+set gate_buffers 0
+set buffer_master [[ord::get_db] findMaster [lindex $cts_buffer_spans 0]]
+foreach name $new_clock_gates {
+    set net [[[find_inst $name] findITerm GCLK] getNet]
+    if {$net eq "NULL"} { error "$name drives no clock net" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        lassign [expr {[dict exists $position $cell] ? [dict get $position $cell] : [$cell getLocation]}] x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $cts_fanout} continue
+    $net setSigType CLOCK
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $cts_fanout} {
+        set group [lrange $loads $first [expr {$first + $cts_fanout - 1}]]
+        incr gate_buffers
+        set buffer [odb::dbInst_create [block] $buffer_master eco_gate_buffer_$gate_buffers]
+        set buffer_net [odb::dbNet_create [block] eco_gate_net_$gate_buffers]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        dict set position $buffer $place
+        lappend new_cells $buffer
+        lappend touched $buffer_net
+    }
+    lappend touched $net
+}
+puts "eco: $gate_buffers buffers under new clock gates"
 
 # LEGALIZATION
 # Small cells fit the free sites between placed cells. Wide ones (flops, clock gates) find none in the lanes'

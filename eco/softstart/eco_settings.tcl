@@ -6,5 +6,5 @@ set scan_input_drivers {{pad_scan_in_0 p2c} {pad_scan_in_1 p2c} {pad_scan_in_2 p
 
 # PLACEMENT
 set eco_wide_cell 8.0             ;# um; wider new cells take the place of decap cells
-set eco_decap_reach 300.0         ;# um from a wide cell's starting place to the decap it replaces
+set eco_decap_reach 500.0         ;# um from a wide cell's starting place to the decap it replaces
 set eco_max_displacement {800 200}  ;# um; a wide cell with no decap run in reach goes to the nearest free sites

@@ -172,7 +172,14 @@ and `rel12r`). What is open, with its reason:
   stand in `signoff/pending` (review rows P1 and S1).
 - The soft start (review rows S3 to S5) is built and its bench passes, but
   the ECO layout has not had a release run: its sign-off, own checks and
-  transient are still to be made by one uninterrupted `make signoff`.
+  transient are still to be made by one uninterrupted `make signoff`. The
+  first ECO run (`eco1`, run record *Soft start*) reached a routed final
+  database with no router marker and passed frozen, power, IR and routing,
+  but failed setup by 5.43 ns, clock slew and fanout, equivalence and the
+  gate-level runs. Two faults of the ECO script (the new clock gates' test
+  enables left open, their registers unbuffered) are fixed and not yet run
+  again. The worst path, through the patch's choice of up to three lanes at
+  a slot (-2.99 ns on placement estimates), needs a change to the RTL patch.
 - The sign-off's design check allows twelve bench runs and the soft start
   needs fifteen; the item is a tool row in `signoff/pending`, and the bench
   check runs and passes all fifteen.
