@@ -133,10 +133,13 @@ judged from the last join). It failed on these, with their causes:
   left, every region over its share).
 * The worst setup path remains after these fixes: from the lane enable
   registers through the priority chain that picks up to three of 18 lanes
-  at a slot, -2.99 ns on placement estimates. It is a fault of the RTL
-  patch: the chain is computed combinationally in the cycle in which the
-  enables are taken. The fix is to take the choice from the registered
-  requested set one cycle later, which the lanes allow (a joining lane's
-  first needed clock edge is in cycle 4 of its symbol).
+  at a slot, -2.99 ns on placement estimates. It was a fault of the RTL
+  patch: the chain ran from the SPI enable registers across the die in the
+  cycle in which the enables are taken. The patch now takes the active set
+  in cycle 2 from the registered requested set of the slot, which gives the
+  same lanes at the same symbol, and a joining lane still gets its clock
+  from cycle 3, ahead of its first regressor load in cycle 4. The bench
+  passes all 15 runs again, bit for bit, on the changed patch.
 
-Run ``eco2`` starts again from the netlist stage with both script fixes.
+Run ``eco3`` starts again from synthesis with the changed patch and both
+script fixes; it has not finished.

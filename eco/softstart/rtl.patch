@@ -110,7 +110,7 @@
                  .access_tap       (access_tap),
 --- a/rtl/lane_join.v
 +++ b/rtl/lane_join.v
-@@ -0,0 +1,278 @@
+@@ -0,0 +1,282 @@
 +// Lane join: enabled lanes enter the filter a few at a time after the equalizer starts to run.
 +module lane_join #(
 +    parameter DFE_LANES = 12
@@ -167,6 +167,7 @@
 +    // RUN START
 +    reg  was_running;
 +    reg  dfe_flag_load;    // cycle 7
++    reg  active_load;      // cycle 2 of a slot symbol
 +    wire run_start;
 +    wire edge_clk;
 +
@@ -174,7 +175,7 @@
 +
 +    clock_gate u_edge_gate (
 +        .clk         (clk),
-+        .enable      ((eq_running ^ was_running) | ffe_flag_load | dfe_flag_load),
++        .enable      ((eq_running ^ was_running) | ffe_flag_load | dfe_flag_load | request_load | active_load),
 +        .test_enable (gate_force),
 +        .gated_clk   (edge_clk)
 +    );
@@ -183,9 +184,11 @@
 +        if (!rst_n) begin
 +            was_running   <= 1'b0;
 +            dfe_flag_load <= 1'b0;
++            active_load   <= 1'b0;
 +        end else begin
 +            was_running   <= eq_running;
 +            dfe_flag_load <= ffe_flag_load;
++            active_load   <= request_load & slot;
 +        end
 +    end
 +
@@ -267,8 +270,8 @@
 +    wire [DFE_LANES-1:0]  dfe_join;
 +    integer               position;
 +
-+    assign ffe_candidate = ffe_lanes & ~ffe_active;
-+    assign dfe_candidate = dfe_lanes & ~dfe_active;
++    assign ffe_candidate = ffe_requested & ~ffe_active;
++    assign dfe_candidate = dfe_requested & ~dfe_active;
 +    assign candidate     = {dfe_candidate, ffe_candidate[5], ffe_candidate[0], ffe_candidate[4], ffe_candidate[1], ffe_candidate[3], ffe_candidate[2]};
 +
 +    always @(*) begin
@@ -286,13 +289,15 @@
 +    assign dfe_join = join_order[LANES-1:6];
 +
 +    // ACTIVE SET
-+    // Taken at the end of cycle 1 from the same enable values as the requested set, so that every active
-+    // lane is a requested one.
++    // Taken at the end of cycle 2 from the requested set of the slot, so that every active lane is a requested
++    // one. The choice of up to three lanes is a chain through all 18, which a cycle from the enable registers
++    // across the die does not leave room for. A joining lane still gets its clock from cycle 3, ahead of its
++    // first regressor load in cycle 4 (FFE) or 5 (DFE).
 +    wire active_clk;
 +
 +    clock_gate u_active_gate (
 +        .clk         (clk),
-+        .enable      (run_start | (request_load & slot)),
++        .enable      (run_start | active_load),
 +        .test_enable (gate_force),
 +        .gated_clk   (active_clk)
 +    );
@@ -305,8 +310,8 @@
 +            ffe_active <= 6'd0;
 +            dfe_active <= {DFE_LANES{1'b0}};
 +        end else begin
-+            ffe_active <= (ffe_active & ffe_lanes) | ffe_join;
-+            dfe_active <= (dfe_active & dfe_lanes) | dfe_join;
++            ffe_active <= (ffe_active & ffe_requested) | ffe_join;
++            dfe_active <= (dfe_active & dfe_requested) | dfe_join;
 +        end
 +    end
 +
@@ -383,8 +388,7 @@
 +    endgenerate
 +
 +    // LANE CLOCKS
-+    // A joining lane gets its clock from cycle 2, ahead of its first regressor load in cycle 4 (FFE) or 5
-+    // (DFE). A leaving lane keeps it until its mask drops, after the combiner has taken its last sum.
++    // A leaving lane keeps its clock until its mask drops, after the combiner has taken its last sum.
 +    assign ffe_lane_enable = ffe_active | ffe_mask;
 +    assign dfe_lane_enable = dfe_active | dfe_mask;
 +

@@ -177,9 +177,10 @@ and `rel12r`). What is open, with its reason:
   database with no router marker and passed frozen, power, IR and routing,
   but failed setup by 5.43 ns, clock slew and fanout, equivalence and the
   gate-level runs. Two faults of the ECO script (the new clock gates' test
-  enables left open, their registers unbuffered) are fixed and not yet run
-  again. The worst path, through the patch's choice of up to three lanes at
-  a slot (-2.99 ns on placement estimates), needs a change to the RTL patch.
+  enables left open, their registers unbuffered) are fixed, and the RTL
+  patch now takes its choice of up to three lanes from a register a cycle
+  later (that path was -2.99 ns on placement estimates). The ECO has not
+  been run to a final database with these changes.
 - The sign-off's design check allows twelve bench runs and the soft start
   needs fifteen; the item is a tool row in `signoff/pending`, and the bench
   check runs and passes all fifteen.
