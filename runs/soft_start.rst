@@ -101,7 +101,9 @@ A sign-off of the ECO layout without DRC, LVS, mutants and the record
 (``softstart_eco1``, ``--only``) passed size, placement, grid, crossings,
 parasitics, corners, macros, exceptions, sdc, frozen (pins, pin order and
 outline), power, antenna, routing and IR (9.65 mV on VDD and 7.46 mV on VSS,
-judged from the last join). It failed on these, with their causes:
+judged from the last join). Its rtl and goals checks had not finished after
+35 minutes and the run was stopped, so they have no verdict. It failed on
+these, with their causes:
 
 .. code-block:: text
 
