@@ -144,4 +144,10 @@ these, with their causes:
   passes all 15 runs again, bit for bit, on the changed patch.
 
 Run ``eco3`` starts again from synthesis with the changed patch and both
-script fixes; it has not finished.
+script fixes. Its netlist stage placed 90 new flops (the patch's cycle-2 load
+is one more) and 13 buffers under the new clock gates, released 16.8 pF of
+decap and moved no new cell more than 54 um in legalization. On placement
+estimates, before routing and before the setup round, worst setup is
+-1.82 ns (-2.99 ns in the same place of ``eco1`` before the patch change).
+The run was still routing when this record was written, so its extracted
+timing and sign-off are not known.
