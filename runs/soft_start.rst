@@ -115,6 +115,24 @@ these, with their causes:
    fail registers: 87 of 10822 registers' next states differ from the synthesised netlist: u_core.u_equalizer.u_join...
    fail final/test=full_load: fails from seed1, seed3: BENCH FAIL: output entry 1580 ...
 
+The own checks of the ECO layout were tried on the same database. The reset
+states pass on the patched RTL and on the netlist (8,394 checks each), and
+``make power-final`` with the patched bench and windows from the last join
+ran on ``eco1``'s netlist:
+
+.. code-block:: text
+
+   POWER WINDOW from 242908301 ps, 20645 of 49791 clk cycles from the last join
+   full_load      standard_cell_mw 64.6179 macro_mw 0.2566 pad_mw 0.4936 total_mw 65.3681
+   partial_load   standard_cell_mw 34.0505 macro_mw 0.2545 pad_mw 0.4987 total_mw 34.8037
+   idle           standard_cell_mw 2.6491 macro_mw 0.0066 pad_mw 0.2605 total_mw 2.9161
+   ratio idle           0.041 limit 0.15 PASS
+   ratio partial_load   0.527 limit 0.60 PASS
+   PASS gating_share 0.995 (10755 of 10810 flops), target 0.90
+
+Idle enables passed as well. These are figures of a database that is not the
+release's, and the scan shift failed on it (below).
+
 * The ECO script left the test enable (``SCE``) of the eight new clock gates
   unconnected: it held back the scan pins of every new cell for stitching,
   where only the flops' pins wait for it. That is the unconstrained-endpoint
