@@ -311,7 +311,8 @@ it. A run that has not passed yet is listed as open in the README.
      - medium
      - Every 0 to 1 change of an enable joins through the join sequencer, at
        most three lanes a slot, S symbols apart.
-     - bench ``+test=enable_writes`` and ``+test=join_relock`` against the
+     - the ``enable_writes`` and ``join_relock`` parts of bench run
+       ``+test=enable_writes,join_relock,start_stops,spi`` against the
        release 1.2 model
    * - S4
      - Outputs are said to differ from release 1.1 only during the start, but

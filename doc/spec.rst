@@ -300,9 +300,10 @@ testbench run that locks, the error energy of the last 832 symbols served
 (the sum of e(m)^2 over those with a valid centre entry) must be at most 9/8
 of the energy that the release 1.1 equalizer gives on the same entries and
 register writes, plus 65,536 (one step of ``SEGMENT_ERROR``). In run
-``softstart_bench`` the ratio was 1.000 in the 11 runs whose starts all find
-an FFE history of zeros, 1.001 in ``enable_writes`` and 0.694 in
-``join_relock``, whose relock starts with LMS running on the held histories.
+``softstart_bench2`` the ratio was 1.000 in every run and part whose starts
+all find an FFE history of zeros, 1.001 in the ``enable_writes`` part and
+0.694 in the ``join_relock`` part, whose relock starts with LMS running on the
+held histories.
 
 One-symbol loop
 ~~~~~~~~~~~~~~~

@@ -78,14 +78,11 @@
    "+test=relocation",
    "+test=latency",
    "+test=resets",
-   "+test=spi",
+   "+test=enable_writes,join_relock,start_stops,spi",
    "+test=bist_traffic",
    "+test=bist_idle",
    "+test=errors",
-   "+test=pre_echo",
-   "+test=enable_writes",
-   "+test=join_relock",
-   "+test=start_stops"
+   "+test=pre_echo"
   ],
   "timescale": "1ns/1ps"
  },

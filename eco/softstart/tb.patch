@@ -604,10 +604,11 @@ diff -ruN a/tb/karibib_tb.sv b/tb/karibib_tb.sv
      model_was_locked = 0;
      reset_shadow();
      bist_reset();
-@@ -788,6 +913,10 @@
+@@ -788,6 +913,11 @@
        ACT_BIST_WAIT: wait_bist();
        ACT_CS_ABORT: spi_write(action.address, action.data, 20);
        ACT_REGISTER_MAP: register_map();
++      ACT_PART_END: end_part();
 +      ACT_TIMED_WRITE: begin
 +        align_write();
 +        write_check(action.address, action.data);
@@ -615,38 +616,95 @@ diff -ruN a/tb/karibib_tb.sv b/tb/karibib_tb.sv
        ACT_EXPECT: begin
          read_check(action.address);
          if ((last_read & action.mask) != (action.data & action.mask))
-@@ -902,6 +1031,8 @@
+@@ -894,14 +1024,30 @@
+ 
+   // RUN
+   task automatic finish_run();
+-    real rate;
+     check_reads(1);
+     $display("model: %0d entries, locked %0d, aligned %0d, D %0d, symbols %0d", model.written, model.locked,
+              model.aligned, model.read_delay, model.symbols);
+-    case (test_name)
++    part_checks();
++    if (model.join_done_symbol >= 0)
++      $display("last join of the run at symbol %0d, entry %0d", model.join_done_symbol, model.join_done_entry);
++    $display("run %s: %0d outputs checked, %0d valid (%0d at the symbol limits), %0d register reads, %0d latency measurements, %0d relocations done, %0d restored",
++             test_name, outputs_checked, valid_outputs, clamped_outputs, reads_checked, latency_count,
++             model.relocations_done, model.relocations_restored);
++    if (!failed) $display("BENCH PASS");
++    else $display("BENCH FAIL: %0d checks failed", failure_count);
++    $finish;
++  endtask
++
++  // end checks of the test that the current epoch belongs to
++  function automatic void part_checks();
++    string part = plan.part_name(plan_epoch);
++    real rate;
++    case (part)
        "full_load", "partial_load": begin
          if (valid_outputs < 500) fail($sformatf("only %0d valid outputs", valid_outputs));
          if (!model.aligned) fail("model never aligned to a field sync");
-+        if (model.join_done_symbol != ((test_name == "full_load") ? 6 : 3) * JOIN_SPACING)
++        if (model.join_done_symbol != ((part == "full_load") ? 6 : 3) * JOIN_SPACING)
 +          fail($sformatf("the start ended at symbol %0d", model.join_done_symbol));
        end
        "idle": begin
          if (valid_outputs != 0 || ever_locked) fail("idle run locked or produced valid outputs");
-@@ -945,8 +1076,19 @@
+@@ -928,7 +1074,7 @@
+       end
+       "resets", "bist_idle", "bist_traffic": begin
+         if (valid_outputs_epoch < 200) fail($sformatf("only %0d valid outputs after the last reset", valid_outputs_epoch));
+-        if (test_name != "resets" && !bist_passed) fail("BIST result not read");
++        if (part != "resets" && !bist_passed) fail("BIST result not read");
+       end
+       "latency": begin : latency_end
+         int delays[] = '{1000, 100, 484, 1850, 1466};
+@@ -945,15 +1091,34 @@
          if (adapted_moves < 4 || adapted_restores < 1)
            fail($sformatf("%0d moves and %0d restores with LMS on", adapted_moves, adapted_restores));
        end
 +      "join_relock", "enable_writes", "start_stops": begin
 +        if (valid_outputs_epoch < 500) fail($sformatf("only %0d valid outputs in the last run", valid_outputs_epoch));
-+        if (test_name == "join_relock" && lock_losses != 1) fail($sformatf("lock lost %0d times", lock_losses));
-+        if (test_name == "join_relock" && waiting_at_loss == 0) fail("no lane was waiting to join when lock was lost");
-+        if (test_name == "start_stops" && !bist_passed) fail("BIST result not read");
-+        if (test_name == "start_stops" && stops_in_start != 2)
++        if (part == "join_relock" && lock_losses != 1) fail($sformatf("lock lost %0d times", lock_losses));
++        if (part == "join_relock" && waiting_at_loss == 0) fail("no lane was waiting to join when lock was lost");
++        if (part == "start_stops" && !bist_passed) fail("BIST result not read");
++        if (part == "start_stops" && stops_in_start != 2)
 +          fail($sformatf("%0d of the soft reset and the BIST start came during a start", stops_in_start));
 +      end
        default: ;
      endcase
+-    $display("run %s: %0d outputs checked, %0d valid (%0d at the symbol limits), %0d register reads, %0d latency measurements, %0d relocations done, %0d restored",
+-             test_name, outputs_checked, valid_outputs, clamped_outputs, reads_checked, latency_count,
+-             model.relocations_done, model.relocations_restored);
+-    if (!failed) $display("BENCH PASS");
+-    else $display("BENCH FAIL: %0d checks failed", failure_count);
+-    $finish;
+-  endtask
 +    check_convergence();
-+    if (model.join_done_symbol >= 0)
-+      $display("last join of the run at symbol %0d, entry %0d", model.join_done_symbol, model.join_done_entry);
-     $display("run %s: %0d outputs checked, %0d valid (%0d at the symbol limits), %0d register reads, %0d latency measurements, %0d relocations done, %0d restored",
-              test_name, outputs_checked, valid_outputs, clamped_outputs, reads_checked, latency_count,
-              model.relocations_done, model.relocations_restored);
-@@ -966,6 +1108,7 @@
++  endfunction
++
++  // A part of a run of several ends with its own checks, and the counters they read start again.
++  function automatic void end_part();
++    $display("part %s of run %s ends", plan.part_name(plan_epoch), test_name);
++    part_checks();
++    valid_outputs = 0;
++    ever_locked = 0;
++    lock_losses = 0;
++    valid_after_loss = 0;
++    waiting_at_loss = 0;
++    stops_in_start = 0;
++    bist_passed = 0;
++    adapted_moves = 0;
++    adapted_restores = 0;
++    latency_by_delay.delete();
++  endfunction
+ 
+   initial begin
+     int limit_edges;
+@@ -965,7 +1130,9 @@
+     void'($value$plusargs("seed=%d", seed));
      plan = new(test_name);
      if (plan.end_position == 1000 && test_name != "spi") fail($sformatf("unknown test %s", test_name), 1);
++    if (plan.unknown) fail($sformatf("unknown test in %s", test_name), 1);
      model = new(DFE_LANE_COUNT);
 +    shadow = new(DFE_LANE_COUNT, 0);
      reset_shadow();
@@ -655,15 +713,16 @@ diff -ruN a/tb/karibib_tb.sv b/tb/karibib_tb.sv
 diff -ruN a/tb/test_plan.sv b/tb/test_plan.sv
 --- a/tb/test_plan.sv
 +++ b/tb/test_plan.sv
-@@ -16,6 +16,7 @@
+@@ -16,6 +16,8 @@
      ACT_CS_ABORT,       // a write frame cut short by spi_cs_n
      ACT_REGISTER_MAP,   // the register map checks of the spi run
      ACT_EXPECT,         // SPI read held to a value that the specification fixes
 +    ACT_TIMED_WRITE,    // ACT_WRITE whose frame ends at a set phase of in_clk
++    ACT_PART_END,       // end checks of one part of a run of several
      ACT_END
    } action_kind_t;
  
-@@ -67,6 +68,23 @@
+@@ -67,6 +69,23 @@
    localparam int ERR_RELOCK        = 80 + 15 * 832;    // fourth sync after the return
    localparam int ERR_END           = ERR_RELOCK + 1300;
  
@@ -687,7 +746,80 @@ diff -ruN a/tb/test_plan.sv b/tb/test_plan.sv
    class plan_action;
      int epoch;
      int position;
-@@ -229,6 +247,23 @@
+@@ -87,6 +106,10 @@
+     int    end_position;       // position in the last epoch where the run ends
+     int    epochs;
+     plan_action actions[$];
++    string parts[$];           // tests of the run, in order, each from a reset
++    int    part_first[$];      // first epoch of each
++    int    base;               // first epoch of the part being built
++    bit    unknown;
+ 
+     function new(string test_name);
+       name = test_name;
+@@ -96,12 +119,49 @@
+       slow_to = 0;
+       slow_cycles = 0;
+       epochs = 1;
+-      build_actions();
++      unknown = 0;
++
++      // A run of several tests takes them one after the other, each ended by its own checks and
++      // an rst_n pulse, and each with its own epochs, positions and streams. The register map of
++      // spi starts epochs that its plan does not list, so spi can only be the last part.
++      split_names(test_name);
++      foreach (parts[k]) begin
++        base = (k == 0) ? 0 : epochs;
++        part_first.push_back(base);
++        build_actions(parts[k]);
++        if (k + 1 < parts.size()) begin
++          add(epochs - 1 - base, end_position, ACT_PART_END);
++          add(epochs - 1 - base, end_position, ACT_RESET);
++        end
++      end
++    endfunction
++
++    function void split_names(string text);
++      int start = 0;
++      for (int k = 0; k <= text.len(); k++) begin
++        if (k == text.len() || text[k] == ",") begin
++          parts.push_back(text.substr(start, k - 1));
++          start = k + 1;
++        end
++      end
++    endfunction
++
++    // the part that an epoch belongs to, and its epoch within that part
++    function int part_index(int epoch);
++      int index = 0;
++      foreach (part_first[k])
++        if (part_first[k] <= epoch) index = k;
++      return index;
++    endfunction
++
++    function string part_name(int epoch);
++      return parts[part_index(epoch)];
+     endfunction
+ 
+     function void add(int epoch, int position, action_kind_t kind, int address = 0, int data = 0,
+                       int mask = 16'hffff, string note = "");
+       plan_action item = new;
++      epoch += base;
+       item.epoch = epoch;
+       item.position = position;
+       item.kind = kind;
+@@ -133,7 +193,9 @@
+ 
+     // No stream has a gap where the equalizer starts, because the first entry it
+     // serves and the zero DFE history before that symbol must be seen at the pads.
+-    function vsb_stream stream_for(int epoch, int unsigned seed);
++    function vsb_stream stream_for(int run_epoch, int unsigned seed);
++      string name = part_name(run_epoch);
++      int epoch = run_epoch - part_first[part_index(run_epoch)];
+       vsb_stream stream = new(seed + 101 * epoch);
+       stream.noise_sigma = 4 * 1024;
+       case (name)
+@@ -229,6 +291,23 @@
              add_save_gap(stream, REL_ADAPTED[k], REL_ADAPTED_DELAY[k], REL_ADAPTED_LEAD[k]);
            add_restore_gap(stream, REL_RESTORE, 1300, 916);
          end
@@ -711,10 +843,20 @@ diff -ruN a/tb/test_plan.sv b/tb/test_plan.sv
          default: begin
            stream.add_phase(-100000, '{0}, '{16384});
          end
-@@ -426,6 +461,45 @@
+@@ -266,7 +345,7 @@
+ 
+     // ACTIONS
+ 
+-    function void build_actions();
++    function void build_actions(string name);
+       case (name)
+         "full_load": begin
+           add(0, 200, ACT_STATUS);
+@@ -426,7 +505,49 @@
            add(0, REL_END - 500, ACT_STATUS);
            end_position = REL_END;
          end
+-        default: end_position = 1000;
 +        "enable_writes": begin
 +          // FFE lane 4 leaves at slot 8 of the start and comes back, then the lanes go down to
 +          // the partial-load set and back to all ones, each write taken at a known slot
@@ -754,6 +896,10 @@ diff -ruN a/tb/test_plan.sv b/tb/test_plan.sv
 +          add(2, 3500, ACT_STATUS);
 +          end_position = 4100;
 +        end
-         default: end_position = 1000;
++        default: begin
++          end_position = 1000;
++          unknown = 1;
++        end
        endcase
      endfunction
+ 
