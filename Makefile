@@ -75,22 +75,33 @@ early: place
 ci: bench place early check-floorplan check-pinout check-pinout-case softstart-bench
 
 # Rebuilds release 1.1 to GDS and the soft-start ECO on its database, then runs the sign-off of the ECO layout
-# and the project's own checks on its final netlist and database. Every step runs after a failure too, and the
-# target fails if any step did. SIGNOFF OPEN also ends with status 0, so the verdict line is what says whether
-# the design is signed off. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Release 1.1's
-# own sign-off is signoff-1.1.
+# and the project's own checks on its final netlist and database. Release 1.1's GDS streams beside the ECO,
+# which starts from its final database, and the own checks run beside the sign-off, each into its own log.
+# Every step runs after a failure too, and the target fails if any step did. SIGNOFF OPEN also ends with
+# status 0, so the verdict line is what says whether the design is signed off. SIGNOFF_FLAGS=--record writes
+# the run's figures to runs/signoff.csv. Release 1.1's own sign-off is signoff-1.1. The recipe runs the
+# sign-off even under make -n, as every line that calls make does.
 SIGNOFF_FLAGS ?=
 SOFTSTART_SIGNOFF := build/signoff/karibib_softstart
+OWN_LOGS := build/signoff/own
 
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory final gds || failed="$$failed flow"; \
+	rm -rf $(OWN_LOGS); mkdir -p $(OWN_LOGS); \
+	$(MAKE) --no-print-directory final || failed="$$failed flow"; \
+	$(MAKE) --no-print-directory -o final gds > $(OWN_LOGS)/release_1.1_gds.log 2>&1 & gds_job=$$!; \
 	$(MAKE) --no-print-directory softstart-gds || failed="$$failed eco"; \
-	mkdir -p build/signoff; \
+	wait $$gds_job || failed="$$failed gds-1.1"; \
+	cat $(OWN_LOGS)/release_1.1_gds.log; \
+	for check in check-floorplan check-floorplan-case $(SOFTSTART_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1 || echo $$check >> $(OWN_LOGS)/failed; \
+	done & own_job=$$!; \
 	signoff run $(SOFTSTART_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SOFTSTART_SIGNOFF) > $(SOFTSTART_SIGNOFF).log 2>&1 \
 		|| failed="$$failed signoff"; \
+	wait $$own_job; \
 	for check in check-floorplan check-floorplan-case $(SOFTSTART_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+		echo "== $$check"; cat $(OWN_LOGS)/$$check.log; done; \
+	if [ -s $(OWN_LOGS)/failed ]; then failed="$$failed $$(cat $(OWN_LOGS)/failed | tr '\n' ' ')"; fi; \
 	grep '^SIGNOFF' $(SOFTSTART_SIGNOFF).log || echo "no verdict in $(SOFTSTART_SIGNOFF).log"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran and passed"

@@ -301,6 +301,15 @@ uncertainty.
      - 
      - 
      - 
+   * - soft-start bench with the new tests as parts of one run (``softstart_bench2``)
+     - a69ecfa
+     - lock, design and bench checks pass: 12 runs, the design check's limit met
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - first soft-start ECO on the database of ``rel12`` (``eco1``), and its sign-off without DRC, LVS and mutants (``softstart_eco1``)
      - c04da31 scripts, bc41888 layout
      - final database; the ECO's clock gates had no test enable

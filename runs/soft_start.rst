@@ -185,5 +185,58 @@ is one more) and 13 buffers under the new clock gates, released 16.8 pF of
 decap and moved no new cell more than 54 um in legalization. On placement
 estimates, before routing and before the setup round, worst setup is
 -1.82 ns (-2.99 ns in the same place of ``eco1`` before the patch change).
-The run was still routing when this record was written, so its extracted
-timing and sign-off are not known.
+It was stopped by the end of a session after its netlist stage, and its
+later stages ran in the next session from the saved netlist database (each
+stage is skipped when its inputs' content is unchanged).
+
+Its setup round read -0.815 ns on the extracted wires (a new clock gate's
+test enable) and +0.154 ns after sizing; its hold round read -0.971 ns at
+slow before repair and +0.156 / +0.060 ns after. The sign-off's timing,
+frozen and electrical checks on its final database (``softstart_eco3_timing``,
+``--only``) passed frozen, parasitics and corners and failed the rest:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -6.1713 ns (at least 0), u_core/u_equalizer/u_join/ffe_requested[2]$_DFF_P_/Q
+       to u_core/u_equalizer/u_join/dfe_active[11]$_DFF_PN0_/D; 76 of 23183 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.3253 ns (at least 0), u_core/u_equalizer/g_dfe[2].u_lane/accumulator[1]$_DFF_P_/Q
+       to u_core/u_equalizer/u_join/dfe_mask[5]$_DFF_PN0_/SCD; 11 of 22987 endpoints miss
+   fail recovery/func/slow_1p08V_125C: -0.067843 ns (at least 0), u_core/u_clk_rst/u_dp_reset/stage2$_DFF_PN0_/Q
+       to u_core/u_equalizer/g_dfe[2].u_lane/g_tap[7].value[9]$_DFF_PN0_/RESET_B; 6 of 6702 endpoints miss
+   fail slew/func/typ_1p20V_25C: 679.22 ps (at most 150), u_core/u_equalizer/u_join/phase[1]$_DFF_PN0_/CLK; 43 of 10811 pins over
+   fail fanout/shift/slow_1p08V_125C: 36 pins over; worst scan_enable_buffer_0_488/X 30 (at most 8)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core/u_equalizer/u_join/ffe_requested[2]$_DFF_P_/Q 314.9 fF
+
+The worst setup path holds seven delay cells of the hold round (about 5 ns at
+slow), and one of them stands 400 um from its loads, which puts 315 fF on
+the launching register. The hold round added them because the new
+registers' clocks arrived between 2.6 and 4.0 ns (the lanes' registers
+about 3.1 ns): each new clock gate drove registers that had been placed
+beside their lanes across the die, through buffers on nets up to a
+millimetre long, and two gates had joined the tree at a net 0.6 ns earlier
+than the others. The same spread gives the clock slew and, with the scan
+inputs stitched from lane registers, the hold misses at ``SCD``. The new
+registers' reset and scan-enable pins had joined the nearest nets of the
+kept trees one by one, which filled daisy-chained reset leaves and
+scan-enable buffers (fanout 30 on one).
+
+The netlist stage was changed for ``eco4``:
+
+* the registers behind one new clock gate are placed at their group's
+  centre, gate included, so each gate's clock nets stay short;
+* a new clock gate joins the tree at the net whose arrival on placement
+  estimates, plus 0.3 ns for the gate (0.5 ns with a buffer below it), best
+  matches the median register clock arrival, the nearest of those within
+  0.15 ns, among nets with room under the fanout limit;
+* the new registers' reset and scan-enable pins get buffer trees of their
+  own (at most eight loads a buffer), whose top buffer joins the kept tree
+  where it has room.
+
+The mutant check of the patched RTL (``softstart_mutants``, ``--only``
+lock, design, bench, coverage and mutants) passed coverage and caught 23 of
+30 drawn mutants, as release 1.1 did; the control-logic draw passed. The
+survivors are of the classes listed for release 1.1: extra clock enables
+that load nothing read (``lane_busy`` stuck at 1, ``centre_write`` stuck at
+0 in the DFE clock enable, the gates forced open in reset, the input
+buffer's macro clock enable), a Booth digit that cancels, and two output
+FIFO crossing mutants. They stand in ``signoff/pending``.

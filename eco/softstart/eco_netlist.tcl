@@ -267,9 +267,21 @@ puts "eco: $swept buffers without loads swept"
 # PLACEMENT
 # Each new cell starts at the centre of the placed cells it connects to, over nets of at most
 # eco_centroid_pins pins, in a few rounds so that chains of new cells settle between their ends.
+# The registers behind one new clock gate are drawn to the centre of their group, gate included: spread out
+# to their lanes in eco3, each gate's clock net crossed the die (679 ps of clock slew, arrivals 2.6 to 4.0 ns
+# against about 3.1 at the lanes' registers, and hold repair on the join logic that cost 6 ns of setup).
 set new_cells {}
 foreach name $added { lappend new_cells [find_inst $name] }
 foreach pair $placed_with { lappend new_cells [lindex $pair 0] }
+set gate_groups [dict create]
+foreach name $new_clock_gates {
+    set gate [find_inst $name]
+    set group [list $gate]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend group [$iterm getInst] }
+    }
+    dict set gate_groups $name $group
+}
 set position [dict create]
 for {set round 0} {$round < 6} {incr round} {
     foreach inst $new_cells {
@@ -296,6 +308,21 @@ for {set round 0} {$round < 6} {incr round} {
         }
         if {$count} { dict set position $inst [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]] }
     }
+    dict for {name group} $gate_groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst $group {
+            if {![dict exists $position $inst]} continue
+            lassign [dict get $position $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {!$count} continue
+        set centre [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+        foreach inst $group { dict set position $inst $centre }
+    }
 }
 foreach inst $new_cells {
     if {![dict exists $position $inst]} { error "[$inst getName] connects to no placed cell" }
@@ -304,62 +331,103 @@ foreach inst $new_cells {
 }
 
 # CLOCK PINS
-# A new clock sink joins the leaf net of its tree whose buffer is nearest, among leaves with room under the
-# library's fanout limit, so that it sees the same insertion as the registers around it.
-proc tree_leaves {net} {
-    set leaves {}
+# A new clock sink joins the net of its tree, below the driver and through buffers only, whose arrival on
+# placement estimates best matches the registers around it, among nets with room under the library's fanout
+# limit, the nearest of those within 0.15 ns of the best. A new clock gate's registers are one gate and at
+# most one buffer below it.
+estimate_parasitics -placement
+proc arrival {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} { return "" }
+    if {[catch {get_property $pin arrival_max_rise} value] || $value eq ""} { return "" }
+    return $value
+}
+set arrivals {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni [dict values $eco_scan_masters] || $inst in $new_cells} continue
+    set value [arrival [$inst findITerm CLK]]
+    if {$value ne ""} { lappend arrivals $value }
+}
+set register_arrival [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+puts [format "eco: median register clock arrival %.3f ns on placement estimates" $register_arrival]
+
+proc tree_nets_below {net} {
+    set nets {}
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue net]
-        set has_sink 0
+        lappend nets $net
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_buffer [$inst getMaster]]} {
-                lappend queue [[$inst findITerm X] getNet]
-            } else {
-                set has_sink 1
+            if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} {
+                lappend queue [[[$iterm getInst] findITerm X] getNet]
             }
         }
-        if {$has_sink} { lappend leaves $net }
     }
-    return $leaves
+    return $nets
 }
 
 foreach entry $clock_pins {
     lassign $entry iterm driver
     set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf [tree_leaves [driver_net $driver]] {
-        set fanout 0
-        foreach load [$leaf getITerms] {
-            if {[$load isInputSignal]} { incr fanout }
-        }
-        if {$fanout >= $cts_fanout} continue
-        set source ""
-        foreach load [$leaf getITerms] {
-            if {[$load isOutputSignal]} { set source [$load getInst] }
-        }
-        if {$source eq ""} continue
-        lassign [$source getLocation] source_x source_y
-        set distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
+    lassign [dict get $position $inst] x y
+    set offset 0.0
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        set offset 0.3
+        set loads [expr {[llength [dict get $gate_groups [$inst getName]]] - 1}]
+        if {$loads > $cts_fanout} { set offset 0.5 }
     }
-    if {$best eq ""} { error "no leaf of the tree of $driver has room for [$inst getName]" }
-    $iterm connect $best
-    lappend touched $best
-    puts [format "eco: %s/CLK on leaf %s, %.1f um from its buffer" [$inst getName] [$best getName] [dbu $best_distance]]
+    set candidates {}
+    foreach net [tree_nets_below [driver_net $driver]] {
+        set fanout 0
+        set source ""
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { incr fanout }
+            if {[$load isOutputSignal]} { set source $load }
+        }
+        if {$fanout >= $cts_fanout || $source eq ""} continue
+        set value [arrival $source]
+        if {$value eq ""} continue
+        lassign [[$source getInst] getLocation] source_x source_y
+        lappend candidates [list $net [expr {abs($value + $offset - $register_arrival)}] \
+            [expr {abs($source_x - $x) + abs($source_y - $y)}] $value]
+    }
+    if {![llength $candidates]} { error "no net of the tree of $driver has room for [$inst getName]" }
+    set least [lindex [lsort -real -index 1 $candidates] 0 1]
+    set best ""
+    foreach candidate [lsort -real -index 2 $candidates] {
+        if {[lindex $candidate 1] <= $least + 0.15} { set best $candidate; break }
+    }
+    lassign $best net error distance value
+    $iterm connect $net
+    lappend touched $net
+    puts [format "eco: %s/CLK on %s, arrival %.3f ns, %.1f um from its buffer" [$inst getName] [$net getName] \
+        $value [dbu $distance]]
 }
 
 set decaps_before [dict create]
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $decap_capacitance_ff $master]} { dict incr decaps_before $master }
+}
+
+# Loads of one group, each {x y pin}, move onto a new buffer's net, and the buffer goes to their centre.
+proc place_buffer {buffer net group} {
+    global new_cells position touched
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+        lassign $load x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    dict set position $buffer $place
+    lappend new_cells $buffer
+    lappend touched $net
 }
 
 # CLOCK GATE OUTPUTS
@@ -389,25 +457,73 @@ foreach name $new_clock_gates {
         $buffer_net setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $buffer_net
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            lassign $load x y iterm
-            incr sum_x $x
-            incr sum_y $y
-            $iterm disconnect
-            $iterm connect $buffer_net
-        }
-        set place [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        $buffer setLocation {*}$place
-        $buffer setPlacementStatus PLACED
-        dict set position $buffer $place
-        lappend new_cells $buffer
-        lappend touched $buffer_net
+        place_buffer $buffer $buffer_net $group
     }
     lappend touched $net
 }
 puts "eco: $gate_buffers buffers under new clock gates"
+
+# RESET AND SCAN ENABLE
+# The new registers' reset and scan-enable pins get a buffer tree of their own, cts_fanout loads a buffer,
+# whose top buffer is then moved onto the kept tree like any other new load. Joined one by one in eco3, they
+# filled a reset tree's daisy-chained leaves (recovery -0.068 ns) and scan-enable buffers (fanout 30).
+set tree_inner {}
+set tree_count 0
+proc load_tree {iterms prefix} {
+    global position cts_fanout cts_buffer_spans tree_inner tree_count
+    set master [[ord::get_db] findMaster [lindex $cts_buffer_spans 0]]
+    set buffers {}
+    while {[llength $iterms] > 1} {
+        set points {}
+        foreach iterm $iterms {
+            lassign [dict get $position [$iterm getInst]] x y
+            lappend points [list $x $y $iterm]
+        }
+        set points [lsort -integer -index 0 $points]
+        set next {}
+        for {set first 0} {$first < [llength $points]} {incr first $cts_fanout} {
+            set group [lrange $points $first [expr {$first + $cts_fanout - 1}]]
+            incr tree_count
+            set buffer [odb::dbInst_create [block] $master ${prefix}_$tree_count]
+            set net [odb::dbNet_create [block] ${prefix}_net_$tree_count]
+            [$buffer findITerm X] connect $net
+            place_buffer $buffer $net $group
+            lappend buffers $buffer
+            lappend next [$buffer findITerm A]
+        }
+        set iterms $next
+    }
+    set top [lindex $iterms 0]
+    foreach buffer $buffers {
+        if {$buffer ne [$top getInst]} { lappend tree_inner $buffer }
+    }
+    return $top
+}
+
+set reset_pins [dict create]
+foreach name $new_flops {
+    set iterm [[find_inst $name] findITerm RESET_B]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [string match eco_tie_net_* [$net getName]]} continue
+    dict lappend reset_pins [$net getName] $iterm
+}
+dict for {net_name iterms} $reset_pins {
+    set top [load_tree $iterms eco_reset_tree]
+    $top disconnect
+    $top connect [[block] findNet $net_name]
+}
+set scan_enable_iterms {}
+foreach name $new_flops { lappend scan_enable_iterms [[find_inst $name] findITerm SCE] }
+set scan_enable_root ""
+foreach inst [[block] getInsts] {
+    set scan_enable [$inst findITerm SCE]
+    if {$scan_enable eq "NULL" || $inst in $new_cells || [[$inst getMaster] getName] ni [dict values $eco_scan_masters]} continue
+    set scan_enable_root [driver_net [logical_driver [$scan_enable getNet]]]
+    break
+}
+set top [load_tree $scan_enable_iterms eco_scan_enable_tree]
+$top connect $scan_enable_root
+puts "eco: $tree_count buffers in the new registers' reset and scan-enable trees"
 
 # LEGALIZATION
 # Small cells fit the free sites between placed cells. Wide ones (flops, clock gates) find none in the lanes'
@@ -514,6 +630,7 @@ proc net_fanout {net} {
 
 set moved_loads 0
 foreach inst $new_cells {
+    if {$inst in $tree_inner} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -595,8 +712,7 @@ foreach flop $new_flops {
     $after_input disconnect
     [$inst findITerm SCD] connect $link_net
     $after_input connect [[$inst findITerm Q] getNet]
-    [$inst findITerm SCE] connect [[$before findITerm SCE] getNet]
-    lappend touched $link_net [[$inst findITerm Q] getNet] [[$before findITerm SCE] getNet]
+    lappend touched $link_net [[$inst findITerm Q] getNet]
     lset chains $shortest [linsert $chain [expr {$best + 1}] $inst]
     puts [format "eco: %s joins scan chain %d after %s, %.1f um away" $flop $shortest [$before getName] [dbu $best_distance]]
 }

@@ -181,9 +181,6 @@ and `rel12r`). What is open, with its reason:
   patch now takes its choice of up to three lanes from a register a cycle
   later (that path was -2.99 ns on placement estimates). The ECO has not
   been run to a final database with these changes.
-- The sign-off's design check allows twelve bench runs and the soft start
-  needs fifteen; the item is a tool row in `signoff/pending`, and the bench
-  check runs and passes all fifteen.
 
 - Mutants stay under their bar: 77% (23 of 30) against 85% (run `rel2`; run record
   *Bench and mutants*). The seven survivors have had three rounds of tests
