@@ -76,7 +76,8 @@ ci: bench place early check-floorplan check-pinout check-pinout-case softstart-b
 
 # Rebuilds release 1.1 to GDS and the soft-start ECO on its database, then runs the sign-off of the ECO layout
 # and the project's own checks on its final netlist and database. Release 1.1's GDS streams beside the ECO,
-# which starts from its final database, and the own checks run beside the sign-off, each into its own log.
+# which starts from its final database. The own checks that read no sign-off output run beside the sign-off,
+# each into its own log; the views and the transient read its timing, IR and power, and run after it.
 # Every step runs after a failure too, and the target fails if any step did. SIGNOFF OPEN also ends with
 # status 0, so the verdict line is what says whether the design is signed off. SIGNOFF_FLAGS=--record writes
 # the run's figures to runs/signoff.csv. Release 1.1's own sign-off is signoff-1.1. The recipe runs the
@@ -84,6 +85,8 @@ ci: bench place early check-floorplan check-pinout check-pinout-case softstart-b
 SIGNOFF_FLAGS ?=
 SOFTSTART_SIGNOFF := build/signoff/karibib_softstart
 OWN_LOGS := build/signoff/own
+BESIDE_SIGNOFF := check-floorplan check-floorplan-case softstart-netchecks softstart-decap
+AFTER_SIGNOFF := softstart-views softstart-transient
 
 signoff:
 	@failed=""; \
@@ -93,13 +96,16 @@ signoff:
 	$(MAKE) --no-print-directory softstart-gds || failed="$$failed eco"; \
 	wait $$gds_job || failed="$$failed gds-1.1"; \
 	cat $(OWN_LOGS)/release_1.1_gds.log; \
-	for check in check-floorplan check-floorplan-case $(SOFTSTART_CHECKS); do \
+	for check in $(BESIDE_SIGNOFF); do \
 		$(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1 || echo $$check >> $(OWN_LOGS)/failed; \
 	done & own_job=$$!; \
 	signoff run $(SOFTSTART_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SOFTSTART_SIGNOFF) > $(SOFTSTART_SIGNOFF).log 2>&1 \
 		|| failed="$$failed signoff"; \
 	wait $$own_job; \
-	for check in check-floorplan check-floorplan-case $(SOFTSTART_CHECKS); do \
+	for check in $(AFTER_SIGNOFF); do \
+		$(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1 || echo $$check >> $(OWN_LOGS)/failed; \
+	done; \
+	for check in $(BESIDE_SIGNOFF) $(AFTER_SIGNOFF); do \
 		echo "== $$check"; cat $(OWN_LOGS)/$$check.log; done; \
 	if [ -s $(OWN_LOGS)/failed ]; then failed="$$failed $$(cat $(OWN_LOGS)/failed | tr '\n' ' ')"; fi; \
 	grep '^SIGNOFF' $(SOFTSTART_SIGNOFF).log || echo "no verdict in $(SOFTSTART_SIGNOFF).log"; \

@@ -319,6 +319,24 @@ uncertainty.
      - 0
      - 0 router markers; drc not run
      - 
+   * - soft-start ECO with the join choice in cycle 2 and the gate test enables (``eco3``), sign-off timing subset (``softstart_eco3_timing``)
+     - be0fa55 scripts, bc41888 layout
+     - final database; new registers spread to their lanes behind long clock nets
+     - -6.171 (join choice through seven hold delay cells)
+     - 76 endpoints
+     - -0.325 (slow, scan input of a new flop)
+     - 0
+     - drc not run; the antenna round's router log was overwritten by ``eco4``'s
+     - 
+   * - patched RTL's mutants (``softstart_mutants``)
+     - a69ecfa
+     - lock, design, bench, coverage pass; mutants 23 of 30 (bar 26), control draw passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Run ``rel12`` took 3 hours 53 minutes at 8 threads (13:29 to 17:22 UTC): the
 flow to GDS in 2 hours 20 minutes, the sign-off in 1 hour 8 minutes, the own
