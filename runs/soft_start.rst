@@ -232,6 +232,49 @@ The netlist stage was changed for ``eco4``:
   own (at most eight loads a buffer), whose top buffer joins the kept tree
   where it has room.
 
+Run ``eco4`` (02:00 to 03:05 UTC) placed the new registers in groups and
+joined the eight new gates at nets of 3.30 to 3.59 ns on placement estimates
+(median register arrival 3.94 ns on the same estimates). The flow's rounds
+read -0.155 ns of setup on the extracted wires, +0.167 ns after sizing, and
+-0.128 ns of hold at slow before repair (eco3: -0.971 ns). A full sign-off
+run (``softstart_eco4``, started 03:10 UTC) gave:
+
+.. code-block:: text
+
+   FAIL  structure    fail loop: 2 combinational loops not listed under [[allow]] what = "loop": (eco_reset_tree_7), (eco_scan_enable_tree_22)
+   FAIL  equiv        fail registers: 90 of 10823 registers' next states differ from the synthesised netlist
+   ERROR power        error run: the bench does not build: ... Wire inputs its own output, creating circular logic
+   FAIL  slack        fail setup/func/slow_1p08V_125C: -3.7069 ns (at least 0), u_core/u_equalizer/u_join/ffe_requested[1]$_DFF_P_/Q
+                          to u_core/u_equalizer/u_join/dfe_active[8]$_DFF_PN0_/D; 84 of 23183 endpoints miss
+                      fail hold/func/slow_1p08V_125C: -0.82212 ns ... to u_core/u_equalizer/u_join/ffe_write[3]$_DFF_P_/SCD
+                      fail recovery/func/slow_1p08V_125C: -0.37012 ns ... to .../g_tap[7].value[14]$_DFF_PN0_/RESET_B
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 780.18 ps (at most 150), u_core/u_equalizer/u_join/ffe_write[4]$_DFF_P_/CLK
+   PASS  electrical, frozen, placement, antenna, grid, crossings, macros, sdc, exceptions, corners, parasitics, bench, design, size
+
+Two faults of the netlist stage and one of the extraction that the flow's
+rounds read:
+
+* The top buffer of each new reset and scan-enable tree was moved, like any
+  new load, onto the nearest net of the root's buffer tree with room, and
+  the new trees hang below that root too, so it joined its own tree: a loop
+  on the reset and on the scan enable. That is the structure, equivalence,
+  power, IR and gate-level failure, the 90 unconstrained scan enables and
+  the recovery miss. Fixed: nets driven by new cells are not candidates.
+* The release database keeps the module hierarchy of synthesis, and the new
+  cells were left in the top module under names such as
+  ``u_core/u_equalizer/u_join/_0635_``. The timer looks such a name up
+  through module instances, and the release has no ``u_join``, so reading
+  back the extraction gave more than 2,000 warnings (``STA-1648`` instance
+  pin not found, ``STA-1650`` net not found) and every new net was timed
+  without wires in the flow's setup and hold rounds: the ``ffe_requested``
+  register's 275 fF and its 1.6 ns were not seen, so nothing repaired them.
+  With the new cells put into module instances made for their paths, the
+  same extraction reads with no warning and shows the path at -3.38 ns,
+  as the sign-off does (-3.71 ns). Fixed in the netlist stage.
+* A new gate with at most eight registers drove them itself, and one gave
+  780 ps of clock slew. Every new gate now drives its registers through
+  buffers, and joins the tree 0.5 ns ahead of the median register arrival.
+
 The mutant check of the patched RTL (``softstart_mutants``, ``--only``
 lock, design, bench, coverage and mutants) passed coverage and caught 23 of
 30 drawn mutants, as release 1.1 did; the control-logic draw passed. The

@@ -135,6 +135,29 @@ foreach name $added {
     odb::dbInst_create [block] $master $name
 }
 
+# HIERARCHY
+# The release database keeps the module hierarchy of synthesis, and the timer finds the cells and nets of an
+# extraction by their paths through module instances. A new cell joins the module instance of its path, made
+# where the release has none: left in the top module in eco4, about 1,000 new nets and their pins were not
+# found when the flow's rounds read their extraction, so those rounds timed them without wires.
+proc child_module {module name} {
+    foreach child [$module getChildren] {
+        if {[$child getName] eq $name} { return [$child getMaster] }
+    }
+    set parent [$module getModInst]
+    set path [expr {$parent eq "NULL" ? "top" : [$parent getHierarchicalName]}]
+    set master [odb::dbModule_create [block] "eco_[string map {/ _} $path]_$name"]
+    odb::dbModInst_create $module $master $name
+    puts "eco: module instance $name made under [$module getName]"
+    return $master
+}
+
+foreach name $added {
+    set module [[block] getTopModule]
+    foreach part [lrange [split $name /] 0 end-1] { set module [child_module $module $part] }
+    if {$module ne [[block] getTopModule]} { $module addInst [find_inst $name] }
+}
+
 # Nets of drivers: a kept driver's own output net, a new driver's net named as in the new netlist.
 set net_count 0
 proc driver_net {driver} {
@@ -333,8 +356,8 @@ foreach inst $new_cells {
 # CLOCK PINS
 # A new clock sink joins the net of its tree, below the driver and through buffers only, whose arrival on
 # placement estimates best matches the registers around it, among nets with room under the library's fanout
-# limit, the nearest of those within 0.15 ns of the best. A new clock gate's registers are one gate and at
-# most one buffer below it.
+# limit, the nearest of those within 0.15 ns of the best. A new clock gate's registers are one gate and one
+# buffer below it.
 estimate_parasitics -placement
 proc arrival {iterm} {
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -371,11 +394,7 @@ foreach entry $clock_pins {
     set inst [$iterm getInst]
     lassign [dict get $position $inst] x y
     set offset 0.0
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-        set offset 0.3
-        set loads [expr {[llength [dict get $gate_groups [$inst getName]]] - 1}]
-        if {$loads > $cts_fanout} { set offset 0.5 }
-    }
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { set offset 0.5 }
     set candidates {}
     foreach net [tree_nets_below [driver_net $driver]] {
         set fanout 0
@@ -433,7 +452,8 @@ proc place_buffer {buffer net group} {
 # CLOCK GATE OUTPUTS
 # A new clock gate drives up to 18 registers of the new module, over the library's fanout limit. Its loads,
 # taken in order across the die, are shared out in groups of at most cts_fanout, each behind a buffer at the
-# group's centre, as the tree stage would build them.
+# group's centre, as the tree stage would build them. A gate with fewer loads gets one buffer too: driving its
+# six registers itself, one gate gave 780 ps of clock slew in eco4.
 set gate_buffers 0
 set buffer_master [[ord::get_db] findMaster [lindex $cts_buffer_spans 0]]
 foreach name $new_clock_gates {
@@ -446,7 +466,6 @@ foreach name $new_clock_gates {
         lassign [expr {[dict exists $position $cell] ? [dict get $position $cell] : [$cell getLocation]}] x y
         lappend loads [list $x $y $iterm]
     }
-    if {[llength $loads] <= $cts_fanout} continue
     $net setSigType CLOCK
     set loads [lsort -integer -index 0 $loads]
     for {set first 0} {$first < [llength $loads]} {incr first $cts_fanout} {
@@ -644,6 +663,8 @@ foreach inst $new_cells {
             if {[net_fanout $tree_net] >= $cts_fanout} continue
             foreach driver [$tree_net getITerms] {
                 if {![$driver isOutputSignal]} continue
+                # the new cells' own trees hang below the root too, and a load moved there made a loop in eco4
+                if {[$driver getInst] in $new_cells} continue
                 lassign [[$driver getInst] getLocation] driver_x driver_y
                 set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
                 if {$distance < $best_distance} {
