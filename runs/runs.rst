@@ -337,6 +337,24 @@ uncertainty.
      - 
      - 
      - 
+   * - ECO with grouped new registers and gates joined by arrival (``eco4``), full sign-off without record (``softstart_eco4``)
+     - e04b5bd scripts, bc41888 layout
+     - final database and GDS; new cells outside the module hierarchy, reset and scan-enable loops
+     - -3.707 (join choice, new nets timed without wires in the flow's rounds)
+     - 84 endpoints
+     - -0.822 (slow, scan input of a new flop)
+     - 0
+     - drc passes, lvs 23 of 23
+     - 
+   * - ECO with new cells in module instances, loop-free new trees, a buffer under every new gate (``eco5``), sign-off without the long checks (``softstart_eco5``)
+     - 8104061 scripts, bc41888 layout
+     - final database and GDS; 18 checks pass (equiv, gatesim 24 of 24, power, IR 9.85 mV), slack and clocks fail
+     - -2.290 (join choice)
+     - 59 endpoints
+     - +0.057 (fast)
+     - 0
+     - drc and lvs not run
+     - 
 
 Run ``rel12`` took 3 hours 53 minutes at 8 threads (13:29 to 17:22 UTC): the
 flow to GDS in 2 hours 20 minutes, the sign-off in 1 hour 8 minutes, the own

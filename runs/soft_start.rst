@@ -275,6 +275,71 @@ rounds read:
   780 ps of clock slew. Every new gate now drives its registers through
   buffers, and joins the tree 0.5 ns ahead of the median register arrival.
 
+The rest of ``softstart_eco4`` ran to the end (03:10 to 04:42 UTC): drc
+(3 of 3), lvs (23 of 23), routing, macros, coverage and goals (3 of 3) pass
+on the ECO layout; rtl fails with the loops above; the record item errs,
+since the run was not made with ``--record``.
+
+Run ``eco5`` (03:24 to 04:43 UTC, 8 threads) has the three fixes. The
+extraction now reads back with no warning, and the flow's setup round saw
+the join choice: -3.398 ns extracted, -0.855 ns after sizing and
+buffering. Hold read -0.220 ns at slow before repair and +0.132 ns after.
+A sign-off of its database without the long checks (``softstart_eco5``,
+``--only``: no bench, coverage, mutants, rtl, crossings, macros, routing,
+drc, lvs, goals or record) passed 18 checks, structure, equivalence,
+gate-level runs (24 of 24), power, IR, electrical, constrained and frozen
+among them, and failed two:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  power        5 of 5 items passed, 383 s
+           note: activity is counted from 242908 to 414956 ns of the run's 414956
+   PASS  gatesim      24 of 24 items passed, 436 s
+   PASS  ir           2 of 2 items passed, 576 s
+   FAIL  slack        56 of 60 items passed, 162 s
+           fail setup/func/slow_1p08V_125C: -2.2896 ns (at least 0), u_core/u_equalizer/u_join/ffe_requested[0]$_DFF_P_/Q
+               to u_core/u_equalizer/u_join/dfe_active[8]$_DFF_PN0_/D; 59 of 23183 endpoints miss, by 34.69 ns in all
+           fail recovery/func/slow_1p08V_125C: -0.33098 ns (at least 0), u_core/u_clk_rst/u_dp_reset/stage2$_DFF_PN0_/Q
+               to u_core/u_equalizer/g_dfe[7].u_lane/g_tap[7].value[14]$_DFF_PN0_/RESET_B; 16 of 6702 endpoints miss
+   FAIL  clocks       18 of 21 items passed, 320 s
+           fail slew/func/typ_1p20V_25C: 201.34 ps (at most 150), u_core/u_equalizer/u_join/dfe_write[4]$_DFF_P_/CLK; 15 of 10811 pins over
+
+Figures of ``softstart_eco5``: 1,367 cells added, 54 removed, 86 resized,
+power 65.88 mW from the last join (242,908 ns), IR drop 9.85 mV (0.82%),
+hold +0.057 ns (fast), setup -2.290 ns (slow). The scan shift passes
+through all four chains on its netlist (2,703, 2,703, 2,703 and 2,702
+flops) and fails its two bad cases, as it must.
+
+What is left, and why:
+
+* Setup: the join choice (up to three of 18 requested lanes, in the
+  specified order) is about 25 gate levels from the registered requested
+  set to the active set, and its cells spread over the lanes' part of the
+  die, so nets of 60 to 270 fF add up. One setup round of sizing and
+  buffering gains 2.5 ns and leaves -0.86 ns on the flow's extraction and
+  -2.29 ns at the sign-off's. The next step is in the RTL patch: split the
+  choice over two cycles of the slot symbol (the join has cycles to spare
+  before the first regressor load), and check the bench bit for bit again.
+* Recovery: the setup round's repair buffered the datapath reset's root
+  with two ``sg13g2_buf_1`` cells (137 and 144 fF, 0.87 ns of slew), ahead
+  of the release's buffer chain to the lanes. The new reset tree's top
+  buffer should join a leaf of the kept tree rather than its root.
+* Clock slew: 15 new registers' clock pins at 150 to 201 ps at typical,
+  behind the gate buffers and the setup round's far-sink branches.
+
+``runs/softstart_eco5.png`` is the flow's final picture of ``eco5``
+(``flow/scripts/image.tcl``), made smaller with
+``convert -resize 640x640 -colors 96``.
+
+The reset-state check on the patched RTL (``make check-reset-states`` with
+the soft-start files) stopped in Icarus: the patch's ``lane_join`` used the
+wire ``slot`` before its declaration, which Verilator accepts. The
+declaration moved up in the patch (logic unchanged), the soft-start bench
+passes again (lock, design, bench), and the check then passes on the RTL
+and on ``eco5``'s netlist (8,394 checks each). ``eco5`` itself was built
+from the patch before that move.
+
 The mutant check of the patched RTL (``softstart_mutants``, ``--only``
 lock, design, bench, coverage and mutants) passed coverage and caught 23 of
 30 drawn mutants, as release 1.1 did; the control-logic draw passed. The

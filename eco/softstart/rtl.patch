@@ -170,6 +170,7 @@
 +    reg  active_load;      // cycle 2 of a slot symbol
 +    wire run_start;
 +    wire edge_clk;
++    wire slot;             // a join slot symbol, from the slot count below
 +
 +    assign run_start = eq_running & ~was_running;
 +
@@ -197,7 +198,6 @@
 +    // because the symbol whose entry decides a lost lock is still served in the run.
 +    reg                  first_symbol;
 +    reg [PHASE_BITS-1:0] phase;    // symbol number in the run, modulo SLOT_SYMBOLS
-+    wire                 slot;
 +    wire                 phase_clk;
 +
 +    assign slot = ~first_symbol & (phase == {PHASE_BITS{1'b0}});

@@ -42,14 +42,15 @@ the flops and the clock tree draw at every rising edge. With every cell at
 that burst is well founded, so the shortfall is listed in `signoff/pending`.
 The soft start lets the lanes join three at a time, four symbols apart,
 after the equalizer starts (specification, section *Soft start*). It is a
-patch in `eco/softstart/` over a copy of the frozen RTL and bench, whose 15
-bench runs pass (`softstart_bench`), and a script that copies the changed
+patch in `eco/softstart/` over a copy of the frozen RTL and bench, whose 12
+bench runs pass (`softstart_bench2`), and a script that copies the changed
 modules into the release 1.1 database and repairs, routes and finishes it.
 `make signoff` now builds that ECO layout and signs it off with
 `signoff/karibib_softstart.toml`; release 1.1's own sign-off is
-`make signoff-1.1`. No release run of the ECO layout has been made yet
-(run records *Supply transient*, *Setup at the lowest supply of release 1.1*
-and *Soft start*).
+`make signoff-1.1`. The ECO layout still misses setup, reset recovery and
+clock slew (run `softstart_eco5`, below), and no release run of it has been
+made (run records *Supply transient*, *Setup at the lowest supply of
+release 1.1* and *Soft start*).
 
 ## Targets and results
 
@@ -170,17 +171,18 @@ and `rel12r`). What is open, with its reason:
   no fix is made, and setup with every cell at 1.012 V is -0.917 ns (run
   `lowv1`, a bound, since the dip lasts a fraction of a cycle). The rows
   stand in `signoff/pending` (review rows P1 and S1).
-- The soft start (review rows S3 to S5) is built and its bench passes, but
-  the ECO layout has not had a release run: its sign-off, own checks and
-  transient are still to be made by one uninterrupted `make signoff`. The
-  first ECO run (`eco1`, run record *Soft start*) reached a routed final
-  database with no router marker and passed frozen, power, IR and routing,
-  but failed setup by 5.43 ns, clock slew and fanout, equivalence and the
-  gate-level runs. Two faults of the ECO script (the new clock gates' test
-  enables left open, their registers unbuffered) are fixed, and the RTL
-  patch now takes its choice of up to three lanes from a register a cycle
-  later (that path was -2.99 ns on placement estimates). The ECO has not
-  been run to a final database with these changes.
+- The soft start (review rows S3 to S5) is built and its bench passes (12
+  runs, `softstart_bench2`), but the ECO layout is not closed and has had no
+  release run. The latest ECO run (`eco5`, run record *Soft start*) passes
+  equivalence, the gate-level runs, power, IR (9.85 mV), structure,
+  electrical and frozen at the sign-off, and the scan shift; the run before
+  it (`eco4`) passed DRC and LVS. It misses setup by 2.29 ns in the join
+  choice (the fix is to split it over two cycles in the RTL patch), reset
+  recovery by 0.33 ns (the ECO's repair put two weak buffers at the reset
+  root) and clock slew on 15 new registers (201 ps against 150 ps). These
+  stand in `signoff/pending`. Mutants on the patched RTL catch 23 of 30, as
+  in release 1.1. The transient on the ECO layout, the views and power from
+  `make power-final` on it have not been run.
 
 - Mutants stay under their bar: 77% (23 of 30) against 85% (run `rel2`; run record
   *Bench and mutants*). The seven survivors have had three rounds of tests
