@@ -15,7 +15,7 @@ KIT_MODELS := \
 
 RTL := $(sort $(wildcard rtl/*.v))
 
-.PHONY: all lint bench early ci signoff signoff-1.1 clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
+.PHONY: all lint bench early ci signoff clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
 	decap-cells supply-figures check-decap check-decap-case
 
 all: lint bench
@@ -72,34 +72,30 @@ bench:
 early: place
 	signoff run $(CONFIG) --early build/flow/3_place.odb
 
-ci: bench place early check-floorplan check-pinout check-pinout-case softstart-bench
+ci: bench place early check-floorplan check-pinout check-pinout-case
 
-# Rebuilds release 1.1 to GDS and the soft-start ECO on its database, then runs the sign-off of the ECO layout
-# and the project's own checks on its final netlist and database. Release 1.1's GDS streams beside the ECO,
-# which starts from its final database. The own checks that read no sign-off output run beside the sign-off,
-# each into its own log; the views and the transient read its timing, IR and power, and run after it.
-# Every step runs after a failure too, and the target fails if any step did. SIGNOFF OPEN also ends with
-# status 0, so the verdict line is what says whether the design is signed off. SIGNOFF_FLAGS=--record writes
-# the run's figures to runs/signoff.csv. Release 1.1's own sign-off is signoff-1.1. The recipe runs the
-# sign-off even under make -n, as every line that calls make does.
+# Rebuilds the chip from a clean checkout to GDS, then runs the sign-off and the project's own checks on its
+# final netlist and database. The own checks that read no sign-off output run beside the sign-off, each into
+# its own log; the views and the transient read its timing, IR and power, and run after it. Every step runs
+# after a failure too, and the target fails if any step did. SIGNOFF OPEN also ends with status 0, so the
+# verdict line is what says whether the design is signed off. SIGNOFF_FLAGS=--record writes the run's figures
+# to runs/signoff.csv. The recipe runs the sign-off even under make -n, as every line that calls make does.
 SIGNOFF_FLAGS ?=
-SOFTSTART_SIGNOFF := build/signoff/karibib_softstart
+SIGNOFF_OUT := build/signoff/karibib
 OWN_LOGS := build/signoff/own
-BESIDE_SIGNOFF := check-floorplan check-floorplan-case softstart-netchecks softstart-decap
-AFTER_SIGNOFF := softstart-views softstart-transient
+BESIDE_SIGNOFF := check-floorplan check-floorplan-case check-scan check-scan-case check-reset-states \
+	check-reset-states-case power-final check-decap check-decap-case
+AFTER_SIGNOFF := views check-views check-views-case check-view-ports check-view-ports-case check-pinout-db \
+	check-pinout-db-case check-pinout-case supply-transient supply-transient-case
 
 signoff:
 	@failed=""; \
 	rm -rf $(OWN_LOGS); mkdir -p $(OWN_LOGS); \
-	$(MAKE) --no-print-directory final || failed="$$failed flow"; \
-	$(MAKE) --no-print-directory -o final gds > $(OWN_LOGS)/release_1.1_gds.log 2>&1 & gds_job=$$!; \
-	$(MAKE) --no-print-directory softstart-gds || failed="$$failed eco"; \
-	wait $$gds_job || failed="$$failed gds-1.1"; \
-	cat $(OWN_LOGS)/release_1.1_gds.log; \
+	$(MAKE) --no-print-directory final gds || failed="$$failed flow"; \
 	for check in $(BESIDE_SIGNOFF); do \
 		$(MAKE) --no-print-directory $$check > $(OWN_LOGS)/$$check.log 2>&1 || echo $$check >> $(OWN_LOGS)/failed; \
 	done & own_job=$$!; \
-	signoff run $(SOFTSTART_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SOFTSTART_SIGNOFF) > $(SOFTSTART_SIGNOFF).log 2>&1 \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 \
 		|| failed="$$failed signoff"; \
 	wait $$own_job; \
 	for check in $(AFTER_SIGNOFF); do \
@@ -108,28 +104,11 @@ signoff:
 	for check in $(BESIDE_SIGNOFF) $(AFTER_SIGNOFF); do \
 		echo "== $$check"; cat $(OWN_LOGS)/$$check.log; done; \
 	if [ -s $(OWN_LOGS)/failed ]; then failed="$$failed $$(cat $(OWN_LOGS)/failed | tr '\n' ' ')"; fi; \
-	grep '^SIGNOFF' $(SOFTSTART_SIGNOFF).log || echo "no verdict in $(SOFTSTART_SIGNOFF).log"; \
+	grep '^SIGNOFF' $(SIGNOFF_OUT).log || echo "no verdict in $(SIGNOFF_OUT).log"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran and passed"
 
-SIGNOFF_OUT := build/signoff/karibib
-OWN_CHECKS := check-floorplan check-floorplan-case check-scan check-scan-case check-reset-states \
-	check-reset-states-case power-final check-pinout-db check-pinout-db-case check-pinout-case check-decap check-decap-case \
-	views check-views check-views-case check-view-ports check-view-ports-case
-
-signoff-1.1:
-	@failed=""; \
-	$(MAKE) --no-print-directory final gds || failed="$$failed flow"; \
-	mkdir -p build/signoff; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed signoff"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	grep '^SIGNOFF' $(SIGNOFF_OUT).log || echo "no verdict in $(SIGNOFF_OUT).log"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.1: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-1.1: every step ran and passed"
-
 -include flow/flow.mk
--include eco/softstart/softstart.mk
--include eco/softstart/eco.mk
 -include scripts/transient.mk
 -include scripts/low_supply.mk
 
@@ -151,13 +130,13 @@ $(POWER_BUILD)/obj_dir/power_harness: build/models/kit_cells.v $(POWER_NETLIST) 
 		tb/eq_model.sv tb/vsb_stream.sv tb/test_plan.sv tb/karibib_tb.sv scripts/power_harness.sv \
 		$(POWER_NETLIST) $(KIT_MODELS) > $(POWER_BUILD)/build.log 2>&1
 
-# Full and partial load are measured from lock to the end of the run, idle over its whole run.
-POWER_FROM_LOCK := full_load partial_load
+# Full and partial load are measured from the last lane's join to the end of the run, idle over its whole run.
+POWER_FROM_JOIN := full_load partial_load
 
 $(POWER_BUILD)/%.saif: $(POWER_BUILD)/obj_dir/power_harness scripts/saif_scope.tcl
 	rm -f $(POWER_BUILD)/$*.raw.saif
 	$(POWER_BUILD)/obj_dir/power_harness +test=$* +keep_going +saif=$(POWER_BUILD)/$*.raw.saif +period_ns=8.333 \
-		$(if $(filter $*,$(POWER_FROM_LOCK)),+from_lock) > $(POWER_BUILD)/$*.log 2>&1
+		$(if $(filter $*,$(POWER_FROM_JOIN)),+from_join) > $(POWER_BUILD)/$*.log 2>&1
 	tclsh scripts/saif_scope.tcl $(POWER_BUILD)/$*.raw.saif $@ power_harness $(POWER_BUILD)/$*.log
 
 power-synth: $(foreach w,$(WORKLOADS),$(POWER_BUILD)/$(w).saif)

@@ -16,6 +16,7 @@
   "rtl/in_port.v",
   "rtl/inbuf.v",
   "rtl/karibib.v",
+  "rtl/lane_join.v",
   "rtl/mbist.v",
   "rtl/outbuf.v",
   "rtl/profile_acc.v",
@@ -77,7 +78,7 @@
    "+test=relocation",
    "+test=latency",
    "+test=resets",
-   "+test=spi",
+   "+test=enable_writes,join_relock,start_stops,spi",
    "+test=bist_traffic",
    "+test=bist_idle",
    "+test=errors",

@@ -90,6 +90,8 @@ module equalizer #(
     wire                     sum_load;
     wire [5:0]               ffe_segment_enable;
     wire [DFE_LANES-1:0]     dfe_segment_enable;
+    wire [5:0]               ffe_history_lanes;
+    wire [DFE_LANES-1:0]     dfe_history_lanes;
     wire [9:0]               sample;
     wire                     ffe_history_shift;
     wire                     ffe_regressor_far;
@@ -131,8 +133,8 @@ module equalizer #(
         .eq_read_ready      (eq_read_ready),
         .adapt              (adapt),
         .dd_enable          (dd_enable),
-        .ffe_lanes          (ffe_lanes),
-        .dfe_lanes          (dfe_lanes[DFE_LANES-1:0]),
+        .ffe_lanes          (ffe_history_lanes),
+        .dfe_lanes          (dfe_history_lanes),
         .move_strobe        (move_strobe),
         .move_lag           (move_lag),
         .lms_hold           (lms_hold),
@@ -235,6 +237,41 @@ module equalizer #(
         .dfe_reference   (dfe_reference)
     );
 
+    // LANE JOIN
+    wire [5:0]              ffe_lane_enable;
+    wire [DFE_LANES-1:0]    dfe_lane_enable;
+    wire [5:0]              ffe_lane_write;
+    wire [DFE_LANES-1:0]    dfe_lane_write;
+    wire [6*20-1:0]         ffe_lane_sums;
+    wire [DFE_LANES*20-1:0] dfe_lane_sums;
+
+    lane_join #(
+        .DFE_LANES (DFE_LANES)
+    ) u_join (
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .test_mode         (test_mode),
+        .eq_running        (eq_running),
+        .request_load      (eq_read_request),
+        .shift_load        (ffe_regressor_far),
+        .ffe_flag_load     (dfe_regressor_near),
+        .mask_load         (broadcast_load),
+        .ffe_lms_write     (ffe_lms_write),
+        .dfe_lms_write     (dfe_lms_write),
+        .ffe_lanes         (ffe_lanes),
+        .dfe_lanes         (dfe_lanes[DFE_LANES-1:0]),
+        .ffe_history_lanes (ffe_history_lanes),
+        .dfe_history_lanes (dfe_history_lanes),
+        .ffe_lane_enable   (ffe_lane_enable),
+        .dfe_lane_enable   (dfe_lane_enable),
+        .ffe_lane_write    (ffe_lane_write),
+        .dfe_lane_write    (dfe_lane_write),
+        .ffe_lane_sums     (ffe_lane_sums),
+        .dfe_lane_sums     (dfe_lane_sums),
+        .ffe_sums          (ffe_sums),
+        .dfe_sums          (dfe_sums)
+    );
+
     // FEEDFORWARD LANES
     wire         ffe_clk;
     wire [7*10-1:0] ffe_history;      // slice 0 is the new sample, slice l + 1 leaves lane l
@@ -257,7 +294,7 @@ module equalizer #(
                 .clk              (ffe_clk),
                 .rst_n            (rst_n),
                 .test_mode        (test_mode),
-                .lane_enable      (ffe_lanes[lane]),
+                .lane_enable      (ffe_lane_enable[lane]),
                 .segment_enable   (ffe_segment_enable[lane]),
                 .busy             (lane_busy),
                 .history_shift    (ffe_history_shift),
@@ -268,11 +305,11 @@ module equalizer #(
                 .regressor_near   (ffe_regressor_near),
                 .accumulate_first (accumulate_first),
                 .sum_load         (sum_load),
-                .lane_sum         (ffe_sums[lane*20 +: 20]),
+                .lane_sum         (ffe_lane_sums[lane*20 +: 20]),
                 .error            (ffe_error),
                 .mu               (mu_ffe),
                 .write_tap        (ffe_write_tap),
-                .lms_write        (ffe_lms_write),
+                .lms_write        (ffe_lane_write[lane]),
                 .centre_write     (centre_write),
                 .access_lane      (access_lane),
                 .access_tap       (access_tap),
@@ -304,7 +341,7 @@ module equalizer #(
                 .clk              (dfe_clk),
                 .rst_n            (rst_n),
                 .test_mode        (test_mode),
-                .lane_enable      (dfe_lanes[lane]),
+                .lane_enable      (dfe_lane_enable[lane]),
                 .segment_enable   (dfe_segment_enable[lane]),
                 .busy             (lane_busy),
                 .history_shift    (dfe_history_shift),
@@ -316,11 +353,11 @@ module equalizer #(
                 .regressor_near   (dfe_regressor_near),
                 .accumulate_first (accumulate_first),
                 .sum_load         (sum_load),
-                .lane_sum         (dfe_sums[lane*20 +: 20]),
+                .lane_sum         (dfe_lane_sums[lane*20 +: 20]),
                 .error            (dfe_errors[(lane/6)*12 +: 12]),
                 .mu               (mu_dfe),
                 .write_tap        (dfe_write_tap),
-                .lms_write        (dfe_lms_write),
+                .lms_write        (dfe_lane_write[lane]),
                 .centre_write     (centre_write),
                 .access_lane      (access_lane),
                 .access_tap       (access_tap),

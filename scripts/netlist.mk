@@ -96,12 +96,9 @@ check-reset-states-case: $(NETCHECK_BUILD)/reset_case/rtl.vvp $(NETCHECK)/reset_
 # WORKLOAD POWER
 # The bench's workloads run on the netlist, and must pass there for their activity to count. The timer reads
 # the original netlist, whose names the parasitics use.
-# NETCHECK_TB and NETCHECK_HARNESS may name a patched copy of the bench and harness, and NETCHECK_WINDOW the
-# harness option that opens the full-load and partial-load windows.
 NETCHECK_POWER := $(NETCHECK)/power
 NETCHECK_TB ?= tb
 NETCHECK_HARNESS ?= scripts/power_harness.sv
-NETCHECK_WINDOW ?= +from_lock
 
 $(NETCHECK_POWER)/obj_dir/power_harness: $(NETCHECK)/netlist.v $(wildcard $(NETCHECK_TB)/*.sv) $(NETCHECK_HARNESS) $(KIT_MODELS)
 	mkdir -p $(NETCHECK_POWER)
@@ -112,7 +109,7 @@ $(NETCHECK_POWER)/obj_dir/power_harness: $(NETCHECK)/netlist.v $(wildcard $(NETC
 $(NETCHECK_POWER)/%.saif: $(NETCHECK_POWER)/obj_dir/power_harness scripts/saif_scope.tcl
 	rm -f $(NETCHECK_POWER)/$*.raw.saif
 	$< +test=$* +keep_going +saif=$(NETCHECK_POWER)/$*.raw.saif +period_ns=8.333 \
-		$(if $(filter $*,$(POWER_FROM_LOCK)),$(NETCHECK_WINDOW)) > $(NETCHECK_POWER)/$*.log 2>&1
+		$(if $(filter $*,$(POWER_FROM_JOIN)),+from_join) > $(NETCHECK_POWER)/$*.log 2>&1
 	@grep -q '^BENCH PASS' $(NETCHECK_POWER)/$*.log || { echo "workload $* failed on $(NETLIST)"; \
 		grep '^BENCH' $(NETCHECK_POWER)/$*.log; exit 1; }
 	tclsh scripts/saif_scope.tcl $(NETCHECK_POWER)/$*.raw.saif $@ power_harness $(NETCHECK_POWER)/$*.log

@@ -39,11 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
-# Full load is judged from segment lock to the end of the run, as the project's own power figures are. The lock
-# search before it is 58% of the run at about 5 mW, and would halve the power that the IR drop is judged at.
+# Full load is judged from the last lane's join to the end of the run, as the project's own power figures are.
+# The lock search and the soft start before it would lower the power that the IR drop is judged at.
 [power]
 workload = "test=full_load"
-from_ns = "seg_lock_ns"
+from_ns = "join_done_ns"
 
 # OUTPUT PADS
 [[timing.macro_pin]]

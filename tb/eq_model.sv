@@ -31,6 +31,12 @@ package eq_model_pkg;
   localparam int RESTORE_SYMBOLS = 32;   // symbols whose products may see a partly restored set
   localparam int STATUS_SLACK  = 4;      // entry to a status bit or the lock pin
 
+  // soft start
+  localparam int JOIN_SPACING  = 4;      // S, symbols from one join slot to the next
+  localparam int JOIN_GROUP    = 3;      // lanes that may join at one slot
+  localparam int SEGMENT_SPAN  = 13;     // history positions a lane holds
+  localparam int FFE_JOIN_ORDER[FFE_LANE_MAX] = '{2, 3, 1, 4, 0, 5};
+
   // STATUS bits
   localparam int ST_SEG_LOCK     = 0;
   localparam int ST_FIELD_SEEN   = 1;
@@ -106,6 +112,7 @@ package eq_model_pkg;
     int mu_dfe;
     int ffe_enable;
     int dfe_enable;
+    bit soft_start;         // release 1.2 join sequencer; 0 gives the release 1.1 equalizer
     int sync_threshold;
     int field_threshold;
     int reloc_margin;
@@ -153,15 +160,34 @@ package eq_model_pkg;
     int  run_epoch;
     int  coef_ffe[FFE_TAPS];
     int  coef_dfe[DFE_TAP_MAX + 1];
-    int  history[FFE_TAPS + 2];
+    int  ffe_segment[FFE_LANE_MAX][SEGMENT_SPAN];   // FFE history positions 11 l to 11 l + 12
     bit  history_valid[FFE_TAPS + 2];
-    int  ref_history[DFE_TAP_MAX + 2];
+    int  dfe_segment[DFE_LANE_MAX][SEGMENT_SPAN];   // DFE history, one symbol behind its slot 8 shift
+    int  last_reference;                            // enters the DFE history with the next symbol
     int  error_1, error_2;
     bit  error_ok_1, error_ok_2;
     int  symbol_count;
     int  segment_count;
     bit  aligned;
     longint symbols;
+
+    // JOIN SEQUENCER
+    int  core_ffe_enable;          // lane enables as the core sees them
+    int  core_dfe_enable;
+    int  pending_value[$];         // enable writes not yet past their window, {DFE, FFE}
+    int  pending_lo[$];
+    int  pending_hi[$];
+    int  recent_lo[$];             // windows of enable writes that already act on the core
+    int  recent_hi[$];
+    int  window_lo, window_hi;     // entries that may start the first symbol after the next enable write
+    bit  window_given;
+    int  run_symbol;               // n, symbols served in this run
+    int  requested_ffe, requested_dfe;
+    int  active_ffe, active_dfe;
+    int  join_log[$];              // {n, lane} of every join; FFE lanes 0 to 5, DFE lanes from 6
+    bit  join_done;                // every requested lane of this run is active
+    int  join_done_entry;
+    int  join_done_symbol;
 
     // last symbol, for the model-only runs
     int  last_centre;
@@ -229,8 +255,9 @@ package eq_model_pkg;
 
     string ambiguity[$];
 
-    function new(int lanes);
+    function new(int lanes, bit with_soft_start = 1);
       dfe_lanes = lanes;
+      soft_start = with_soft_start;
       dfe_taps = 11 * lanes;
       make_pn();
       relocations_done = 0;
@@ -265,6 +292,14 @@ package eq_model_pkg;
       mu_dfe = 13;
       ffe_enable = 6'h3f;
       dfe_enable = 22'h3fffff;
+      core_ffe_enable = ffe_enable;
+      core_dfe_enable = dfe_enable;
+      pending_value.delete();
+      pending_lo.delete();
+      pending_hi.delete();
+      recent_lo.delete();
+      recent_hi.delete();
+      window_given = 0;
       sync_threshold = 16'h0480;
       sync_threshold_before = 16'h0480;
       field_threshold = 16'h0fa0;
@@ -324,11 +359,15 @@ package eq_model_pkg;
       running = 0;
       run_epoch = 0;
       centre_tap();
-      foreach (history[p]) begin
-        history[p] = 0;
-        history_valid[p] = 0;
-      end
-      foreach (ref_history[p]) ref_history[p] = 0;
+      foreach (history_valid[p]) history_valid[p] = 0;
+      foreach (ffe_segment[l, p]) ffe_segment[l][p] = 0;
+      foreach (dfe_segment[l, p]) dfe_segment[l][p] = 0;
+      last_reference = 0;
+      commit_enables(1 << 30);
+      recent_lo.delete();
+      recent_hi.delete();
+      end_run();
+      join_log.delete();
       error_1 = 0;
       error_2 = 0;
       error_ok_1 = 0;
@@ -406,15 +445,15 @@ package eq_model_pkg;
           mu_dfe = data[7:4];
         end
         8'h03: begin
-          if (running && data[5:0] != ffe_enable) datapath_reg_change = index;
+          if (running && !soft_start && data[5:0] != ffe_enable) datapath_reg_change = index;
           ffe_enable = data[5:0];
         end
         8'h04: begin
-          if (running && data[15:0] != dfe_enable[15:0]) datapath_reg_change = index;
+          if (running && !soft_start && data[15:0] != dfe_enable[15:0]) datapath_reg_change = index;
           dfe_enable = (dfe_enable & 32'h3f0000) | data[15:0];
         end
         8'h05: begin
-          if (running && data[5:0] != dfe_enable[21:16]) datapath_reg_change = index;
+          if (running && !soft_start && data[5:0] != dfe_enable[21:16]) datapath_reg_change = index;
           dfe_enable = (dfe_enable & 32'hffff) | (data[5:0] << 16);
         end
         8'h06: begin
@@ -438,6 +477,7 @@ package eq_model_pkg;
         end
         default: ;
       endcase
+      if (address >= 8'h03 && address <= 8'h05) enable_written(index);
       if (datapath_reg_change == index && running)
         amb($sformatf("register 0x%02h changed while the equalizer runs", address));
     endfunction
@@ -759,6 +799,131 @@ package eq_model_pkg;
       end
     endfunction
 
+    // LANE ENABLE WRITES
+    // The bench gives the entries that may start the first symbol after the write reaches
+    // the core. Without it the register slack applies.
+    function void lane_enable_window(int lo, int hi);
+      window_lo = lo;
+      window_hi = hi;
+      window_given = 1;
+    endfunction
+
+    function void enable_written(int index);
+      int lo = window_given ? window_lo : index - REG_SLACK;
+      int hi = window_given ? window_hi : index + REG_SLACK;
+      window_given = 0;
+      if (!soft_start) begin
+        core_ffe_enable = ffe_enable;
+        core_dfe_enable = dfe_enable;
+        return;
+      end
+      pending_value.push_back((dfe_enable << 6) | ffe_enable);
+      pending_lo.push_back(lo);
+      pending_hi.push_back(hi);
+    endfunction
+
+    // A write acts on the core from the first entry of its window. The join sequencer takes the
+    // enables only at symbol 0 and at the slots, and a slot is exact unless the write may come
+    // within one symbol of the start of a slot symbol.
+    function void commit_enables(int index);
+      while (pending_value.size() > 0 && pending_lo[0] <= index) begin
+        int value = pending_value.pop_front();
+        int lo = pending_lo.pop_front();
+        int hi = pending_hi.pop_front();
+        core_ffe_enable = value & 6'h3f;
+        core_dfe_enable = value >> 6;
+        recent_lo.push_back(lo);
+        recent_hi.push_back(hi);
+      end
+    endfunction
+
+    function void check_enable_windows(int w);
+      while (recent_hi.size() > 0 && recent_hi[0] < w) begin
+        void'(recent_lo.pop_front());
+        void'(recent_hi.pop_front());
+      end
+      foreach (recent_hi[k])
+        if (recent_lo[k] <= w && run_symbol % JOIN_SPACING <= 1)
+          amb($sformatf("lane enable write may reach the core within one symbol of symbol %0d of the run", run_symbol));
+    endfunction
+
+    function void end_run();
+      run_symbol = 0;
+      requested_ffe = 0;
+      requested_dfe = 0;
+      active_ffe = 0;
+      active_dfe = 0;
+      join_done = 0;
+      join_done_entry = -1;
+      join_done_symbol = -1;
+    endfunction
+
+    // requested and active sets of symbol run_symbol, started by entry w
+    function void join_step(int w);
+      int room = JOIN_GROUP;
+      int built_dfe = (1 << dfe_lanes) - 1;
+      if (!soft_start) begin
+        requested_ffe = core_ffe_enable;
+        requested_dfe = core_dfe_enable & built_dfe;
+        active_ffe = requested_ffe;
+        active_dfe = requested_dfe;
+        return;
+      end
+      if (run_symbol == 0) begin
+        requested_ffe = core_ffe_enable;
+        requested_dfe = core_dfe_enable & built_dfe;
+        active_ffe = 0;
+        active_dfe = 0;
+        return;
+      end
+      if (run_symbol % JOIN_SPACING != 0) return;
+      requested_ffe = core_ffe_enable;
+      requested_dfe = core_dfe_enable & built_dfe;
+      active_ffe &= requested_ffe;
+      active_dfe &= requested_dfe;
+      for (int k = 0; k < FFE_LANE_MAX && room > 0; k++) begin
+        int lane = FFE_JOIN_ORDER[k];
+        if (requested_ffe[lane] && !active_ffe[lane]) begin
+          active_ffe[lane] = 1;
+          join_log.push_back((run_symbol << 8) | lane);
+          room--;
+        end
+      end
+      for (int lane = 0; lane < dfe_lanes && room > 0; lane++) begin
+        if (requested_dfe[lane] && !active_dfe[lane]) begin
+          active_dfe[lane] = 1;
+          join_log.push_back((run_symbol << 8) | (FFE_LANE_MAX + lane));
+          room--;
+        end
+      end
+      if (!join_done && active_ffe == requested_ffe && active_dfe == requested_dfe) begin
+        join_done = 1;
+        join_done_entry = w;
+        join_done_symbol = run_symbol;
+      end
+    endfunction
+
+    // highest lane in a set, -1 for none
+    function int last_lane(int lanes);
+      for (int lane = DFE_LANE_MAX - 1; lane >= 0; lane--) if (lanes[lane]) return lane;
+      return -1;
+    endfunction
+
+    // A segment shifts while its own lane or a later lane of its filter is requested. The
+    // shifting segments are always a prefix, so lane l - 1 still holds its old position 11 l - 1.
+    function void shift_histories(int ffe_sample);
+      int ffe_reach = last_lane(requested_ffe);
+      int dfe_reach = last_lane(requested_dfe);
+      for (int lane = ffe_reach; lane >= 0; lane--) begin
+        for (int p = SEGMENT_SPAN - 1; p > 0; p--) ffe_segment[lane][p] = ffe_segment[lane][p - 1];
+        ffe_segment[lane][0] = (lane == 0) ? ffe_sample : ffe_segment[lane - 1][10];
+      end
+      for (int lane = dfe_reach; lane >= 0; lane--) begin
+        for (int p = SEGMENT_SPAN - 1; p > 0; p--) dfe_segment[lane][p] = dfe_segment[lane][p - 1];
+        dfe_segment[lane][0] = (lane == 0) ? last_reference : dfe_segment[lane - 1][10];
+      end
+    endfunction
+
     // EQUALIZER SYMBOL for the entry that has just been written
     function void symbol(int w);
       int r, c, y, total, decision, reference_level, err;
@@ -779,11 +944,10 @@ package eq_model_pkg;
       end
 
       r = w - read_delay;
-      for (int p = FFE_TAPS + 1; p > 0; p--) begin
-        history[p] = history[p - 1];
-        history_valid[p] = history_valid[p - 1];
-      end
-      history[0] = sample[r & RING_MASK];
+      if (soft_start) check_enable_windows(w);
+      join_step(w);
+      shift_histories(sample[r & RING_MASK]);
+      for (int p = FFE_TAPS + 1; p > 0; p--) history_valid[p] = history_valid[p - 1];
       history_valid[0] = valid[r & RING_MASK];
       c = r - 32;
 
@@ -819,18 +983,18 @@ package eq_model_pkg;
       // filter
       total = 0;
       for (int lane = 0; lane < FFE_LANE_MAX; lane++) begin
-        if (ffe_enable[lane]) begin
+        if (active_ffe[lane]) begin
           int acc = 0;
           for (int k = 11 * lane; k < 11 * lane + 11 && k < FFE_TAPS; k++)
-            acc += coef_ffe[k] * history[k];
+            acc += coef_ffe[k] * ffe_segment[lane][k - 11 * lane];
           total += acc >>> 10;
         end
       end
       for (int lane = 0; lane < dfe_lanes; lane++) begin
-        if (dfe_enable[lane]) begin
+        if (active_dfe[lane]) begin
           int acc = 0;
           for (int k = 11 * lane + 1; k <= 11 * lane + 11; k++)
-            acc += (coef_dfe[k] * ref_history[k - 1]) * 64;
+            acc += (coef_dfe[k] * dfe_segment[lane][k - 1 - 11 * lane]) * 64;
           total += acc >>> 10;
         end
       end
@@ -851,15 +1015,15 @@ package eq_model_pkg;
                              (index >= restore_lo && index <= restore_hi)))
           amb("LMS update while a coefficient save or restore may run");
         for (int lane = 0; lane < FFE_LANE_MAX; lane++) begin
-          if (ffe_enable[lane]) begin
+          if (active_ffe[lane]) begin
             for (int k = 11 * lane; k < 11 * lane + 11 && k < FFE_TAPS; k++)
-              coef_ffe[k] = sat(coef_ffe[k] + lms_delta(error_2 * history[k + 2], mu_ffe), 16);
+              coef_ffe[k] = sat(coef_ffe[k] + lms_delta(error_2 * ffe_segment[lane][k + 2 - 11 * lane], mu_ffe), 16);
           end
         end
         for (int lane = 0; lane < dfe_lanes; lane++) begin
-          if (dfe_enable[lane]) begin
+          if (active_dfe[lane]) begin
             for (int k = 11 * lane + 1; k <= 11 * lane + 11; k++)
-              coef_dfe[k] = sat(coef_dfe[k] + lms_delta(error_2 * 64 * ref_history[k + 1], mu_dfe), 16);
+              coef_dfe[k] = sat(coef_dfe[k] + lms_delta(error_2 * 64 * dfe_segment[lane][k + 1 - 11 * lane], mu_dfe), 16);
           end
         end
       end
@@ -867,8 +1031,8 @@ package eq_model_pkg;
       error_ok_2 = error_ok_1;
       error_1 = err;
       error_ok_1 = ok;
-      for (int p = DFE_TAP_MAX + 1; p > 0; p--) ref_history[p] = ref_history[p - 1];
-      ref_history[0] = reference_level;
+      last_reference = reference_level;
+      run_symbol++;
 
       // decision into the output buffer
       begin
@@ -964,9 +1128,11 @@ package eq_model_pkg;
       tracker(index);
       if (profile_running && index == profile_field + PROFILE_FIRST) run_profile(profile_field);
 
+      commit_enables(index);
       run_now = locked && written >= read_delay + 64;
       if (run_now && !running) begin
         run_epoch++;
+        end_run();
         if (near(index, datapath_reg_change)) amb("register written as the equalizer starts");
       end
 
@@ -975,6 +1141,7 @@ package eq_model_pkg;
       // replaces whatever its LMS update wrote.
       if (running) symbol(index);
       if (lock_before && !locked) centre_tap();
+      if (running && !run_now) end_run();
       running = run_now;
 
       // push towards the output FIFO

@@ -17,6 +17,12 @@ module karibib_tb;
   localparam int  BIST_SLACK     = 6;        // edges
   localparam int  ID_VALUE       = 16'h4b45;
   localparam real RELEASE_PHASE_NS = 40.0;
+  localparam real WRITE_PHASE_NS = 70.0;     // 32nd spi_sclk rise of a timed write after its in_clk edge
+  localparam int  WRITE_CYCLES_MIN  = 1;     // clk cycles from the 32nd spi_sclk rise to the register
+  localparam int  WRITE_CYCLES_MAX  = 8;
+  localparam int  SYMBOL_CYCLES_MIN = 1;     // clk cycles from the in_clk edge of an entry to its symbol
+  localparam int  SYMBOL_CYCLES_MAX = 7;
+  localparam int  ERROR_WINDOW   = 832;      // symbols of the convergence window
 
   // PADS
   logic [9:0] in_sample = '0;
@@ -65,6 +71,7 @@ module karibib_tb;
   string     test_name;
   test_plan  plan;
   eq_model   model;
+  eq_model   shadow;                   // the same equalizer without soft start
   vsb_stream stream;
   real       clk_period = 8.333;
   real       in_period = IN_CLK_NS;
@@ -88,6 +95,7 @@ module karibib_tb;
   bit  lock_at[HISTORY];
   bit  out_valid_at[HISTORY];
   realtime out_edge_time[HISTORY];
+  realtime in_edge_time[HISTORY];
 
   // register file as written
   int  reg_shadow[128];
@@ -102,6 +110,7 @@ module karibib_tb;
   int  effect_edge[$];
   int  effect_address[$];
   int  effect_data[$];
+  realtime effect_time[$];
 
   // deferred SPI read checks
   int  check_address[$];
@@ -199,6 +208,7 @@ module karibib_tb;
   initial forever begin
     @(posedge in_clk);
     edge_count++;
+    in_edge_time[edge_count % HISTORY] = $realtime;
     epoch_at[edge_count % HISTORY] = epoch_id;
     note_input_gap(edge_count);
     run_model(edge_count - MODEL_LAG);
@@ -226,14 +236,18 @@ module karibib_tb;
     while (effect_edge.size() > 0 && effect_edge[0] <= up_to_edge) begin
       int address = effect_address.pop_front();
       int data = effect_data.pop_front();
+      realtime write_time = effect_time.pop_front();
       void'(effect_edge.pop_front());
+      if (address >= 8'h03 && address <= 8'h05) enable_window(write_time);
       if (address == 8'h0a) begin
         int lag = data & 10'h3ff;
         int index = model.now();
         if (lag >= 512) lag -= 1024;
         model.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+        shadow.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
       end else begin
         model.write_register(address, data);
+        shadow.write_register(address, data);
       end
     end
   endfunction
@@ -242,11 +256,18 @@ module karibib_tb;
     if (edge_number < 1) return;
     if (datapath_active && edge_number >= origin && epoch_at[edge_number % HISTORY] == epoch_id) begin
       apply_effects(edge_number);
+      waiting_before = $countones({model.requested_ffe ^ model.active_ffe, model.requested_dfe ^ model.active_dfe});
       model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
+      shadow.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
+      shadow.ambiguity.delete();
+      note_errors();
+      note_joins();
       if (model.locked) ever_locked = 1;
       if (model_was_locked && !model.locked) begin
         lock_losses++;
         lock_loss_edge = edge_number;
+        waiting_at_loss = waiting_before;
+        $display("entry %0d: segment lock lost with %0d lanes waiting to join", model.now(), waiting_at_loss);
       end
       check_lock_time();
       model_was_locked = model.locked;
@@ -284,6 +305,90 @@ module karibib_tb;
     do @(posedge clk); while (model == null || !model.locked);
     if (test_name == "full_load" || test_name == "partial_load") $display("FIGURE seg_lock_ns %.3f", $realtime);
   end
+
+  // SOFT START
+  // The last lane of the first start has joined, seen on the same clk edge rule as the lock.
+  initial begin
+    do @(posedge clk); while (model == null || !model.join_done);
+    if (test_name == "full_load" || test_name == "partial_load") $display("FIGURE join_done_ns %.3f", $realtime);
+  end
+
+  // The entries that may start the first symbol after an enable write reaches the core, from the
+  // register's delay behind the 32nd spi_sclk rise and a symbol's start behind its in_clk edge.
+  function automatic realtime edge_time(int edge_number);
+    if (edge_number <= edge_count) return in_edge_time[edge_number % HISTORY];
+    return in_edge_time[edge_count % HISTORY] + (edge_number - edge_count) * in_period;
+  endfunction
+
+  function automatic void enable_window(realtime write_time);
+    int first = -1;
+    int last = -1;
+    int edge_number = edge_count - 8;
+    while (edge_number > 1 && edge_time(edge_number) > write_time - 2 * in_period) edge_number--;
+    for (int e = edge_number; last < 0; e++) begin
+      if (first < 0 && edge_time(e) + SYMBOL_CYCLES_MAX * clk_period > write_time + WRITE_CYCLES_MIN * clk_period)
+        first = e;
+      if (edge_time(e) + SYMBOL_CYCLES_MIN * clk_period > write_time + WRITE_CYCLES_MAX * clk_period) last = e;
+    end
+    model.lane_enable_window(first - origin, last - origin);
+    shadow.lane_enable_window(first - origin, last - origin);
+  endfunction
+
+  // joins of the model, printed for the run log
+  int  joins_printed = 0;
+  int  waiting_before = 0;
+  int  waiting_at_loss = 0;
+  int  stops_in_start = 0;             // soft resets and BIST starts that ended a start
+
+  function automatic void note_joins();
+    string text = "";
+    int symbol_number = 0;
+    if (joins_printed > model.join_log.size()) joins_printed = 0;
+    while (joins_printed < model.join_log.size()) begin
+      int item = model.join_log[joins_printed];
+      int lane = item & 8'hff;
+      symbol_number = item >> 8;
+      text = {text, (lane < FFE_LANE_MAX) ? $sformatf(" FFE %0d", lane) : $sformatf(" DFE %0d", lane - FFE_LANE_MAX)};
+      joins_printed++;
+    end
+    if (text != "") $display("entry %0d: symbol %0d of the run, joined%s", model.now(), symbol_number, text);
+  endfunction
+
+  // CONVERGENCE
+  // Squared errors of the last symbols served, by both models on the same entries.
+  int  error_power[ERROR_WINDOW];
+  int  error_power_shadow[ERROR_WINDOW];
+  bit  error_counted[ERROR_WINDOW];
+  int  errors_noted = 0;
+
+  function automatic void note_errors();
+    int slot = errors_noted % ERROR_WINDOW;
+    if (!model.symbol_done) return;
+    error_counted[slot] = model.last_centre_valid;
+    error_power[slot] = model.last_error * model.last_error;
+    error_power_shadow[slot] = shadow.last_error * shadow.last_error;
+    errors_noted++;
+  endfunction
+
+  // Every run that locks ends converged: over its last 832 symbols the error energy with soft
+  // start is at most 1/8 above the energy of the same equalizer without it.
+  function automatic void check_convergence();
+    longint energy = 0;
+    longint energy_shadow = 0;
+    int counted = 0;
+    if (!model.locked || errors_noted < ERROR_WINDOW) return;
+    for (int k = 0; k < ERROR_WINDOW; k++) begin
+      if (!error_counted[k]) continue;
+      energy += error_power[k];
+      energy_shadow += error_power_shadow[k];
+      counted++;
+    end
+    $display("convergence: error energy %0d with soft start, %0d without (ratio %.4f), over %0d valid symbols of the last %0d",
+             energy >>> 16, energy_shadow >>> 16, real'(energy) / real'(energy_shadow + 1), counted, ERROR_WINDOW);
+    if (counted == 0) fail("no valid symbol in the convergence window");
+    else if (8 * energy > 9 * energy_shadow + 8 * 65536)
+      fail($sformatf("error energy %0d with soft start against %0d without", energy >>> 16, energy_shadow >>> 16));
+  endfunction
 
   // relocation events of the model, printed for the run log
   int  moves_seen = 0;
@@ -397,6 +502,7 @@ module karibib_tb;
 
   // SPI
   int frame_first_edge, frame_sample_edge, frame_end_edge;
+  realtime frame_end_time;
   bit frame_resets_datapath = 0;
 
   task automatic spi_frame(input int bits, input logic [31:0] word, output logic [31:0] miso_word);
@@ -410,6 +516,7 @@ module karibib_tb;
       if (k < 32) miso_word[31 - k] = spi_miso;
       if (k == 7) frame_first_edge = edge_count;
       if (k == 31) frame_end_edge = edge_count;
+      if (k == 31) frame_end_time = $realtime;
       // the pads may leave a soft reset's outputs before the frame task returns
       if (k == 31 && frame_resets_datapath) out_ignore_until = edge_count + OUT_SETTLE;
       #(SCLK_HALF_NS);
@@ -470,6 +577,17 @@ module karibib_tb;
     real wait_ns;
     @(posedge in_clk);
     wait_ns = release_phase_ns - frame_to_edge;
+    while (wait_ns < 0.0) wait_ns += in_period;
+    #(wait_ns);
+  endtask
+
+  // A timed write ends WRITE_PHASE_NS after an in_clk edge, so that the entries whose symbols may
+  // come first after it are the second and third after that edge.
+  task automatic align_write();
+    real frame_to_edge = 150.0 + 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
+    real wait_ns;
+    @(posedge in_clk);
+    wait_ns = WRITE_PHASE_NS - frame_to_edge;
     while (wait_ns < 0.0) wait_ns += in_period;
     #(wait_ns);
   endtask
@@ -601,6 +719,7 @@ module karibib_tb;
     effect_edge.push_back(edge_number);
     effect_address.push_back(address);
     effect_data.push_back(data);
+    effect_time.push_back(frame_end_time);
   endfunction
 
   function automatic void register_written(int address, int data, int edge_number);
@@ -625,7 +744,9 @@ module karibib_tb;
   function automatic void hold_datapath(int edge_number);
     apply_effects(1 << 30);
     check_reads(1);
+    if (model.running && !model.join_done) stops_in_start++;
     model.reset_datapath();
+    shadow.reset_datapath();
     model_was_locked = 0;
     datapath_active = 0;
     datapath_held = 1;
@@ -639,6 +760,8 @@ module karibib_tb;
     origin = first_edge;
     new_stream(first_edge);
     model.reset_datapath();
+    shadow.reset_datapath();
+    errors_noted = 0;
     model_was_locked = 0;
     lock_seen_epoch = 0;
     datapath_active = 1;
@@ -673,7 +796,9 @@ module karibib_tb;
     effect_edge.delete();
     effect_address.delete();
     effect_data.delete();
+    effect_time.delete();
     model.reset_all();
+    shadow.reset_all();
     model_was_locked = 0;
     reset_shadow();
     bist_reset();
@@ -788,6 +913,11 @@ module karibib_tb;
       ACT_BIST_WAIT: wait_bist();
       ACT_CS_ABORT: spi_write(action.address, action.data, 20);
       ACT_REGISTER_MAP: register_map();
+      ACT_PART_END: end_part();
+      ACT_TIMED_WRITE: begin
+        align_write();
+        write_check(action.address, action.data);
+      end
       ACT_EXPECT: begin
         read_check(action.address);
         if ((last_read & action.mask) != (action.data & action.mask))
@@ -894,14 +1024,30 @@ module karibib_tb;
 
   // RUN
   task automatic finish_run();
-    real rate;
     check_reads(1);
     $display("model: %0d entries, locked %0d, aligned %0d, D %0d, symbols %0d", model.written, model.locked,
              model.aligned, model.read_delay, model.symbols);
-    case (test_name)
+    part_checks();
+    if (model.join_done_symbol >= 0)
+      $display("last join of the run at symbol %0d, entry %0d", model.join_done_symbol, model.join_done_entry);
+    $display("run %s: %0d outputs checked, %0d valid (%0d at the symbol limits), %0d register reads, %0d latency measurements, %0d relocations done, %0d restored",
+             test_name, outputs_checked, valid_outputs, clamped_outputs, reads_checked, latency_count,
+             model.relocations_done, model.relocations_restored);
+    if (!failed) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d checks failed", failure_count);
+    $finish;
+  endtask
+
+  // end checks of the test that the current epoch belongs to
+  function automatic void part_checks();
+    string part = plan.part_name(plan_epoch);
+    real rate;
+    case (part)
       "full_load", "partial_load": begin
         if (valid_outputs < 500) fail($sformatf("only %0d valid outputs", valid_outputs));
         if (!model.aligned) fail("model never aligned to a field sync");
+        if (model.join_done_symbol != ((part == "full_load") ? 6 : 3) * JOIN_SPACING)
+          fail($sformatf("the start ended at symbol %0d", model.join_done_symbol));
       end
       "idle": begin
         if (valid_outputs != 0 || ever_locked) fail("idle run locked or produced valid outputs");
@@ -928,7 +1074,7 @@ module karibib_tb;
       end
       "resets", "bist_idle", "bist_traffic": begin
         if (valid_outputs_epoch < 200) fail($sformatf("only %0d valid outputs after the last reset", valid_outputs_epoch));
-        if (test_name != "resets" && !bist_passed) fail("BIST result not read");
+        if (part != "resets" && !bist_passed) fail("BIST result not read");
       end
       "latency": begin : latency_end
         int delays[] = '{1000, 100, 484, 1850, 1466};
@@ -945,15 +1091,34 @@ module karibib_tb;
         if (adapted_moves < 4 || adapted_restores < 1)
           fail($sformatf("%0d moves and %0d restores with LMS on", adapted_moves, adapted_restores));
       end
+      "join_relock", "enable_writes", "start_stops": begin
+        if (valid_outputs_epoch < 500) fail($sformatf("only %0d valid outputs in the last run", valid_outputs_epoch));
+        if (part == "join_relock" && lock_losses != 1) fail($sformatf("lock lost %0d times", lock_losses));
+        if (part == "join_relock" && waiting_at_loss == 0) fail("no lane was waiting to join when lock was lost");
+        if (part == "start_stops" && !bist_passed) fail("BIST result not read");
+        if (part == "start_stops" && stops_in_start != 2)
+          fail($sformatf("%0d of the soft reset and the BIST start came during a start", stops_in_start));
+      end
       default: ;
     endcase
-    $display("run %s: %0d outputs checked, %0d valid (%0d at the symbol limits), %0d register reads, %0d latency measurements, %0d relocations done, %0d restored",
-             test_name, outputs_checked, valid_outputs, clamped_outputs, reads_checked, latency_count,
-             model.relocations_done, model.relocations_restored);
-    if (!failed) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d checks failed", failure_count);
-    $finish;
-  endtask
+    check_convergence();
+  endfunction
+
+  // A part of a run of several ends with its own checks, and the counters they read start again.
+  function automatic void end_part();
+    $display("part %s of run %s ends", plan.part_name(plan_epoch), test_name);
+    part_checks();
+    valid_outputs = 0;
+    ever_locked = 0;
+    lock_losses = 0;
+    valid_after_loss = 0;
+    waiting_at_loss = 0;
+    stops_in_start = 0;
+    bist_passed = 0;
+    adapted_moves = 0;
+    adapted_restores = 0;
+    latency_by_delay.delete();
+  endfunction
 
   initial begin
     int limit_edges;
@@ -965,7 +1130,9 @@ module karibib_tb;
     void'($value$plusargs("seed=%d", seed));
     plan = new(test_name);
     if (plan.end_position == 1000 && test_name != "spi") fail($sformatf("unknown test %s", test_name), 1);
+    if (plan.unknown) fail($sformatf("unknown test in %s", test_name), 1);
     model = new(DFE_LANE_COUNT);
+    shadow = new(DFE_LANE_COUNT, 0);
     reset_shadow();
     bist_reset();
 

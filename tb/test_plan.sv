@@ -16,6 +16,8 @@ package test_plan_pkg;
     ACT_CS_ABORT,       // a write frame cut short by spi_cs_n
     ACT_REGISTER_MAP,   // the register map checks of the spi run
     ACT_EXPECT,         // SPI read held to a value that the specification fixes
+    ACT_TIMED_WRITE,    // ACT_WRITE whose frame ends at a set phase of in_clk
+    ACT_PART_END,       // end checks of one part of a run of several
     ACT_END
   } action_kind_t;
 
@@ -67,6 +69,23 @@ package test_plan_pkg;
   localparam int ERR_RELOCK        = 80 + 15 * 832;    // fourth sync after the return
   localparam int ERR_END           = ERR_RELOCK + 1300;
 
+  // soft start runs: the lock on the fourth sync at 80 starts a run whose symbol 0 is
+  // entry 2580, and a timed write at position p is first seen by the symbol of entry
+  // p + 71 or p + 72, run symbols 2 and 3 of a group of four when p is 3 modulo 4
+  localparam int FIRST_SYMBOL      = 80 + 3 * SEGMENT + 4;
+  localparam int TIMED_WRITE_ENTRIES = 71;
+  localparam int JOIN_START_WRITE  = FIRST_SYMBOL + 6 - TIMED_WRITE_ENTRIES;    // taken at slot 8
+  localparam int JOIN_PARTIAL[4]   = '{3999, 4199, 4499, 4699};
+  localparam int JOIN_END          = 6000;
+  localparam int RELOCK_PARTIAL[2] = '{3199, 3399};
+  localparam int RELOCK_LOST       = 80 + 11 * SEGMENT + 3;                   // entry that decides the loss
+  localparam int RELOCK_JOIN_WRITE = RELOCK_LOST - 5 - TIMED_WRITE_ENTRIES;     // taken at the last slot before it
+  localparam int RELOCK_LOCK       = 80 + 14 * SEGMENT + 3;                   // third sync after the return
+  localparam int RELOCK_FIRST      = RELOCK_LOCK + 1;
+  localparam int RELOCK_END        = RELOCK_LOCK + 1300;
+  localparam int RELOCK_START_WRITE = RELOCK_FIRST + 10 - TIMED_WRITE_ENTRIES;  // taken at slot 12
+  localparam int STOP_IN_START     = FIRST_SYMBOL + 10 - 72;                   // a frame that acts near symbol 10
+
   class plan_action;
     int epoch;
     int position;
@@ -87,6 +106,10 @@ package test_plan_pkg;
     int    end_position;       // position in the last epoch where the run ends
     int    epochs;
     plan_action actions[$];
+    string parts[$];           // tests of the run, in order, each from a reset
+    int    part_first[$];      // first epoch of each
+    int    base;               // first epoch of the part being built
+    bit    unknown;
 
     function new(string test_name);
       name = test_name;
@@ -96,12 +119,49 @@ package test_plan_pkg;
       slow_to = 0;
       slow_cycles = 0;
       epochs = 1;
-      build_actions();
+      unknown = 0;
+
+      // A run of several tests takes them one after the other, each ended by its own checks and
+      // an rst_n pulse, and each with its own epochs, positions and streams. The register map of
+      // spi starts epochs that its plan does not list, so spi can only be the last part.
+      split_names(test_name);
+      foreach (parts[k]) begin
+        base = (k == 0) ? 0 : epochs;
+        part_first.push_back(base);
+        build_actions(parts[k]);
+        if (k + 1 < parts.size()) begin
+          add(epochs - 1 - base, end_position, ACT_PART_END);
+          add(epochs - 1 - base, end_position, ACT_RESET);
+        end
+      end
+    endfunction
+
+    function void split_names(string text);
+      int start = 0;
+      for (int k = 0; k <= text.len(); k++) begin
+        if (k == text.len() || text[k] == ",") begin
+          parts.push_back(text.substr(start, k - 1));
+          start = k + 1;
+        end
+      end
+    endfunction
+
+    // the part that an epoch belongs to, and its epoch within that part
+    function int part_index(int epoch);
+      int index = 0;
+      foreach (part_first[k])
+        if (part_first[k] <= epoch) index = k;
+      return index;
+    endfunction
+
+    function string part_name(int epoch);
+      return parts[part_index(epoch)];
     endfunction
 
     function void add(int epoch, int position, action_kind_t kind, int address = 0, int data = 0,
                       int mask = 16'hffff, string note = "");
       plan_action item = new;
+      epoch += base;
       item.epoch = epoch;
       item.position = position;
       item.kind = kind;
@@ -133,7 +193,9 @@ package test_plan_pkg;
 
     // No stream has a gap where the equalizer starts, because the first entry it
     // serves and the zero DFE history before that symbol must be seen at the pads.
-    function vsb_stream stream_for(int epoch, int unsigned seed);
+    function vsb_stream stream_for(int run_epoch, int unsigned seed);
+      string name = part_name(run_epoch);
+      int epoch = run_epoch - part_first[part_index(run_epoch)];
       vsb_stream stream = new(seed + 101 * epoch);
       stream.noise_sigma = 4 * 1024;
       case (name)
@@ -229,6 +291,23 @@ package test_plan_pkg;
             add_save_gap(stream, REL_ADAPTED[k], REL_ADAPTED_DELAY[k], REL_ADAPTED_LEAD[k]);
           add_restore_gap(stream, REL_RESTORE, 1300, 916);
         end
+        "enable_writes", "join_relock": begin
+          // echoes in most lanes, so that a lane that joins late or leaves shows at the pads
+          stream.add_phase(-100000, '{0, -12, -25, 20, 45, 70, 95, 120}, '{15565, 1311, 655, 1311, 819, 655, 655, 492});
+          stream.lock_by_fourth = 1;
+          if (name == "join_relock") begin
+            // no field sync in the segments of the relock, whose repair cannot move a PN511 stretch
+            stream.field_period = 6;
+            stream.add_phase(ERR_SIGNAL_OFF, '{}, '{});
+            stream.add_phase(ERR_SIGNAL_BACK, '{0, -12, -25, 20, 45, 70, 95, 120},
+                             '{15565, 1311, 655, 1311, 819, 655, 655, 492});
+            stream.repair_windows.push_back((RELOCK_LOCK - stream.sync_position) / SEGMENT - 2);
+          end
+        end
+        "start_stops": begin
+          stream.add_phase(-100000, '{0, -12, 20, 60}, '{15565, 1966, 2458, 1229});
+          stream.lock_by_fourth = 1;
+        end
         default: begin
           stream.add_phase(-100000, '{0}, '{16384});
         end
@@ -266,7 +345,7 @@ package test_plan_pkg;
 
     // ACTIONS
 
-    function void build_actions();
+    function void build_actions(string name);
       case (name)
         "full_load": begin
           add(0, 200, ACT_STATUS);
@@ -426,7 +505,49 @@ package test_plan_pkg;
           add(0, REL_END - 500, ACT_STATUS);
           end_position = REL_END;
         end
-        default: end_position = 1000;
+        "enable_writes": begin
+          // FFE lane 4 leaves at slot 8 of the start and comes back, then the lanes go down to
+          // the partial-load set and back to all ones, each write taken at a known slot
+          add(0, JOIN_START_WRITE, ACT_TIMED_WRITE, 8'h03, 16'h002f);
+          add(0, 2799, ACT_TIMED_WRITE, 8'h03, 16'h003f);
+          add(0, JOIN_PARTIAL[0], ACT_TIMED_WRITE, 8'h03, 16'h000c);
+          add(0, JOIN_PARTIAL[1], ACT_TIMED_WRITE, 8'h04, 16'h003f);
+          add(0, JOIN_PARTIAL[2], ACT_TIMED_WRITE, 8'h03, 16'h003f);
+          add(0, JOIN_PARTIAL[3], ACT_TIMED_WRITE, 8'h04, 16'h0fff);
+          add(0, JOIN_END - 500, ACT_STATUS);
+          end_position = JOIN_END;
+        end
+        "join_relock": begin
+          // Partial load before the signal stops. FFE lanes 1, 4 and 0 join at the last slot
+          // before the loss and lane 5 never does. The relock starts with LMS on, since the
+          // histories hold valid entries, and a write in that start adds DFE lanes 6 to 11.
+          add(0, RELOCK_PARTIAL[0], ACT_TIMED_WRITE, 8'h03, 16'h000c);
+          add(0, RELOCK_PARTIAL[1], ACT_TIMED_WRITE, 8'h04, 16'h003f);
+          add(0, RELOCK_JOIN_WRITE, ACT_TIMED_WRITE, 8'h03, 16'h003f);
+          add(0, RELOCK_START_WRITE, ACT_TIMED_WRITE, 8'h04, 16'h0fff);
+          add(0, ERR_SIGNAL_BACK + 100, ACT_STATUS);
+          add(0, RELOCK_END - 500, ACT_STATUS);
+          end_position = RELOCK_END;
+        end
+        "start_stops": begin
+          // A soft reset and a BIST start inside the start, and a lane enable write as the
+          // first access after each. DFE lane 5 stays off in the last run, so that a write
+          // lost after BIST leaves the echo at 60 uncancelled.
+          add(0, STOP_IN_START, ACT_SOFT_RESET);
+          add(0, STOP_IN_START, ACT_SOFT_RELEASE);
+          add(1, -8, ACT_WRITE, 8'h03, 16'h001e);
+          add(1, -8, ACT_WRITE, 8'h04, 16'h00f0);
+          add(1, STOP_IN_START, ACT_BIST);
+          add(1, STOP_IN_START, ACT_BIST_WAIT);
+          add(2, -8, ACT_WRITE, 8'h04, 16'h0fdf);
+          add(2, -8, ACT_WRITE, 8'h03, 16'h003f);
+          add(2, 3500, ACT_STATUS);
+          end_position = 4100;
+        end
+        default: begin
+          end_position = 1000;
+          unknown = 1;
+        end
       endcase
     endfunction
 
