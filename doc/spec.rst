@@ -448,7 +448,7 @@ and fails when one is missed. The measured figures are those of ``make tracker-r
      - at most 1 per 1,000 searched segments
      - 73 in 199,126 segments (0.37 per 1,000)
    * - clean signal, locked by the fourth sync
-     - every acquisition
+     - every acquisition in which no false lock on data comes first
      - 1,000 of 1,000
    * - multipath signal, locked by the fourth sync
      - at least 99% of acquisitions
