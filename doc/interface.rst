@@ -262,6 +262,14 @@ Registers
      - 7:0 pass bit of each macro (0 to 3 input, 4 profile, 5 save, 6 and 7
        output)
 
+``SYNC_THRESHOLD``, ``FIELD_THRESHOLD`` and ``CONV_THRESHOLD`` hold 16 bits
+and are compared as unsigned numbers. Bits outside a register's listed fields
+read 0 and are not stored, and ``RELOC_REQUEST`` reads 0.
+
+``FIELD_SEEN`` means a field sync found since the last lock, ``PRE_ECHO`` is
+the flag of the last profile, and ``BIST_PASS`` means that all eight pass bits
+are set.
+
 ``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
 cleared by the next one. ``BIST_DONE`` and the pass bits stay until the next
 start or reset.
@@ -300,11 +308,15 @@ Requests that meet
    * - ``RELOC_REQUEST`` written while a relocation is in progress
      - refused (``REFUSED`` set), and the running one goes on
    * - ``RELOC_REQUEST`` in the same cycle as an automatic request
-     - the SPI request is taken, the automatic one is dropped
+     - the SPI request is taken, the automatic one is dropped and does not
+       set ``REFUSED``
    * - ``BIST_CONTROL`` start while BIST runs
      - ignored
    * - ``CONTROL.SOFT_RESET`` written during BIST
      - the datapath stays in reset until both end, and BIST goes on
+   * - ``RELOC_REQUEST`` written while a soft reset or BIST holds the
+       datapath
+     - dropped, and ``STATUS`` is unchanged
    * - a lane enable write taken within one symbol of symbol 0 or of a join
        symbol
      - taken at that symbol or at the next join symbol, and the order is

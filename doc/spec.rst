@@ -379,10 +379,11 @@ Segment sync tracker
 
 For an entry index i the tracker forms s(i) = x[i] - x[i+1] - x[i+2] + x[i+3]
 when entry i + 3 is written (invalid entries count as 0). T is
-``SYNC_THRESHOLD``, and s(i) passes when s(i) >= 3T >>> 2. While the tracker
-searches, each sample is clipped to [-(T >>> 2), T >>> 2] as its entry is
-written, and s is formed from the clipped samples. While it is locked, s is
-formed from the samples as they are.
+``SYNC_THRESHOLD``, and s(i) passes when s(i) >= 3T >>> 2. Every sample is
+clipped to [-(T >>> 2), T >>> 2] as its entry is written. While the tracker
+searches, s is formed from the clipped samples, so the first scores of a
+search after a loss of lock use clipped samples written while locked. While
+it is locked, s is formed from the samples as they are.
 
 * Search: a pass map holds one bit for each of the last 832 indices scored
   while searching, and stands still while locked. Eight candidate slots each
@@ -469,7 +470,8 @@ Field sync detection
 ~~~~~~~~~~~~~~~~~~~~
 
 While locked, F = sum over n = 0..510 of (2 b[n] - 1) * x[i + 4 + n] is formed
-for each segment start i. If F >>> 4 >= ``FIELD_THRESHOLD`` when entry
+for each expected segment start i, from the first one after the start on
+which the tracker locked. If F >>> 4 >= ``FIELD_THRESHOLD`` when entry
 i + 514 is written, i is the new field-sync index. Any segment can carry a
 field sync, and no field length is assumed.
 
@@ -520,6 +522,8 @@ the symbol that entry c held, so D becomes D - L.
    relocation is already in progress. Any D in [100, 1850] can serve a request.
 #. Save: with LMS held, the 196 coefficient registers are copied into the save
    macro at address 16 * lane + tap (FFE lanes 0 to 5, then DFE lanes).
+   The copy takes one register a cycle and ends about 200 cycles after the
+   request. A field sync found before it ends is not used.
 #. Wait for a field-sync index W found after the save. The move point P is
    W - 64 when D >= 600, and W + 768 when D < 600. The symbol that reads P is
    the last on the old path, and the next one reads P + L + 1, so a segment
@@ -540,6 +544,9 @@ the symbol that entry c held, so D becomes D - L.
    not written. The centre reaches the new path's segment start 95 symbols
    later. At D >= 600 this is the field sync, and the centre trains on its 515
    known symbols.
+   A field-sync correlation under way is dropped.
+   The errors held from the last two symbols before the move update the
+   centre-tap setting in the first two symbols after it, as after a lost lock.
 #. Watch: from the first segment start after the move (symbol 0 of the
    position counter while aligned) on, the squared error of every valid
    symbol of a segment is summed (32 bits, saturating). At the end of each
@@ -621,7 +628,10 @@ Resets
    * - ``CONTROL.SOFT_RESET`` = 1
      - the datapath on both clock sides: FIFOs, buffers' pointers, tracker,
        profiler, equalizer (centre-tap setting), relocation, output side. The
-       index restarts at 0 when it is cleared
+       index restarts at 0 when it is cleared. ``STATUS`` bits 0 to 8,
+       ``READ_DELAY``, ``PEAK_LAG``, ``PEAK_MAGNITUDE``, ``MAIN_MAGNITUDE``
+       and ``SEGMENT_ERROR`` belong to the datapath and return to their reset
+       values
      - the register file and the SPI port
    * - ``spi_cs_n`` high
      - the SPI frame logic (bit counter, shift register)
