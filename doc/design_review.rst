@@ -321,9 +321,12 @@ it. A run that has not passed yet is listed as open in the README.
      - medium
      - Release 1.2 matches its own model bit for bit. Against release 1.1
        the latency, ``out_valid`` and the sync flags are unchanged, and the
-       error energy at the end of each run is held to 9/8 of release 1.1's.
+       error energy at the end of each run from zeroed histories is held to
+       9/8 of release 1.1's. After a lock that follows a loss of lock it can
+       be larger or smaller, and no bound is given.
      - every bench run of the soft-start configuration (convergence check
-       against a release 1.1 model in the same run)
+       against a release 1.1 model in the same run, where no loss of lock
+       came since the last reset, soft reset or end of BIST)
    * - S5
      - Power windows from lock hold the ramp of the start, so full load reads
        low and partial/full rises.

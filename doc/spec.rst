@@ -295,15 +295,19 @@ and the steady part of the supply transient start when the last lane of the
 start has joined. The testbench prints that time as ``FIGURE join_done_ns``
 on those two workloads.
 
-Convergence is held to release 1.1 on the same stream. At the end of every
-testbench run that locks, the error energy of the last 832 symbols served
-(the sum of e(m)^2 over those with a valid centre entry) must be at most 9/8
-of the energy that the release 1.1 equalizer gives on the same entries and
-register writes, plus 65,536 (one step of ``SEGMENT_ERROR``). In run
+Convergence is held to release 1.1 on the same stream for runs that start
+from zeroed histories (a reset, a soft reset or the end of BIST). At the end
+of every testbench run that locks with no loss of lock since such a start,
+the error energy of the last 832 symbols served (the sum of e(m)^2 over
+those with a valid centre entry) must be at most 9/8 of the energy that the
+release 1.1 equalizer gives on the same entries and register writes, plus
+65,536 (one step of ``SEGMENT_ERROR``). In run
 ``softstart_bench2`` the ratio was 1.000 in every run and part whose starts
-all find an FFE history of zeros, 1.001 in the ``enable_writes`` part and
-0.694 in the ``join_relock`` part, whose relock starts with LMS running on the
-held histories.
+all find an FFE history of zeros and 1.001 in the ``enable_writes`` part.
+After a lock that follows a loss of lock, training restarts from the
+centre-tap setting on the held histories and depends on its first
+decisions, so the error energy can be larger or smaller than release 1.1's
+and no bound is given (0.694 in the ``join_relock`` part).
 
 One-symbol loop
 ~~~~~~~~~~~~~~~

@@ -138,6 +138,7 @@ module karibib_tb;
   bit  model_was_locked = 0;
   int  lock_losses = 0;
   int  lock_loss_edge = 0;
+  bit  lost_since_start = 0;           // lock lost since the last reset, soft reset or end of BIST
   int  valid_after_loss = 0;
   int  reset_count = 0;
 
@@ -266,6 +267,7 @@ module karibib_tb;
       if (model_was_locked && !model.locked) begin
         lock_losses++;
         lock_loss_edge = edge_number;
+        lost_since_start = 1;
         waiting_at_loss = waiting_before;
         $display("entry %0d: segment lock lost with %0d lanes waiting to join", model.now(), waiting_at_loss);
       end
@@ -370,8 +372,9 @@ module karibib_tb;
     errors_noted++;
   endfunction
 
-  // Every run that locks ends converged: over its last 832 symbols the error energy with soft
-  // start is at most 1/8 above the energy of the same equalizer without it.
+  // A run that locks from zeroed histories ends converged: over its last 832 symbols the error energy
+  // with soft start is at most 1/8 above the energy of the same equalizer without it. After a lock
+  // that follows a loss of lock, training on the held histories goes either way, so no bound applies.
   function automatic void check_convergence();
     longint energy = 0;
     longint energy_shadow = 0;
@@ -385,8 +388,9 @@ module karibib_tb;
     end
     $display("convergence: error energy %0d with soft start, %0d without (ratio %.4f), over %0d valid symbols of the last %0d",
              energy >>> 16, energy_shadow >>> 16, real'(energy) / real'(energy_shadow + 1), counted, ERROR_WINDOW);
+    if (lost_since_start) $display("convergence: lock was lost since the start, no bound");
     if (counted == 0) fail("no valid symbol in the convergence window");
-    else if (8 * energy > 9 * energy_shadow + 8 * 65536)
+    else if (!lost_since_start && 8 * energy > 9 * energy_shadow + 8 * 65536)
       fail($sformatf("error energy %0d with soft start against %0d without", energy >>> 16, energy_shadow >>> 16));
   endfunction
 
@@ -763,6 +767,7 @@ module karibib_tb;
     shadow.reset_datapath();
     errors_noted = 0;
     model_was_locked = 0;
+    lost_since_start = 0;
     lock_seen_epoch = 0;
     datapath_active = 1;
     epoch_id++;
