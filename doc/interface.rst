@@ -273,6 +273,12 @@ the last restored relocation. Otherwise no request is made, and ``STATUS`` bits
 profile* when that block is lifted. A request is served at any D from 100 to
 1,850, as long as D - L stays in that range.
 
+A request by ``PEAK_LAG`` from -132 to -1, automatic or written, starts the new
+setting from ``PEAK_MAGNITUDE`` and ``MAIN_MAGNITUDE`` as they stand at the
+request: the centre tap at the inverse gain of the pre-echo, and the feedback
+tap at the lag's distance cancelling the old main path (specification,
+*Relocation*). Any other request starts from the centre-tap setting.
+
 Lane enables
 ------------
 

@@ -187,8 +187,8 @@ flags are 0, and the valid flag of the centre entry follows the FFE history,
 so it is 0 for the first 32 symbols after the equalizer starts.
 
 The centre-tap setting is c_32 = 16,384 with every other coefficient 0. The
-coefficients take it at reset, at a soft reset, when the tracker loses lock, and
-at a relocation move.
+coefficients take it at reset, at a soft reset and when the tracker loses lock.
+A relocation move writes its move setting (see *Relocation*) in the same way.
 
 A lost lock clears much less than a reset. The entry whose write decides the
 loss (see *Segment sync tracker*) still starts its symbol in the cycle after it
@@ -257,8 +257,8 @@ symbol n adds its products to y(n) and makes its LMS update in symbol n, and
 a lane that leaves does neither from symbol n on.
 
 A lane that is not active behaves as a disabled lane: it adds 0 to the
-total, and its coefficients hold except for the centre-tap setting and the
-write-back of a restore. A history segment shifts in a symbol when its own lane or
+total, and its coefficients hold except for the centre-tap setting, the move
+setting and the write-back of a restore. A history segment shifts in a symbol when its own lane or
 a later lane of its filter is in the requested set. So in a start with every
 lane enabled all segments shift from symbol 0, and a lane joins with a full
 history. A lane that is enabled during a run may join with a segment that
@@ -530,8 +530,8 @@ the symbol that entry c held, so D becomes D - L.
    at every D, and the threshold of 600 leaves 21 entries for the latency from
    the found field sync to the armed move. If P has passed when W is found
    (after a lost lock), the next field sync is used.
-#. Move: the read index jumps by L, the coefficients take the centre-tap
-   setting, LMS runs, and the tracker's segment start and field-sync index
+#. Move: the read index jumps by L, the coefficients take the move setting
+   (below), LMS runs, and the tracker's segment start and field-sync index
    move by L. The tracker keeps its expected segment start as a position
    within the 832-entry segment, so the next start it checks is the first one
    of the new path after the last index it has scored (the entry being written
@@ -553,6 +553,36 @@ the symbol that entry c held, so D becomes D - L.
    saved coefficients are written back (about 200 cycles), and
    ``STATUS.RESTORED`` is set when the copy ends.
 
+A move starts the new main path from the last profile when L is that
+profile's peak lag (``PEAK_LAG``) and the old main path falls within the
+feedback taps, that is -11 * ``DFE_LANES`` <= L <= -1. Its move setting is then
+
+.. code-block:: text
+
+   FFE tap 32:   c_32 = min(floor(669,777,920 / P(peak)), 32,767)
+   DFE tap -L:   c_-L = -min(floor(16,384 * P(0) / P(peak)), 32,767)
+
+with every other coefficient 0, where P(peak) and P(0) are ``PEAK_MAGNITUDE``
+and ``MAIN_MAGNITUDE`` as the request finds them. P(peak) = 0 gives 32,767 in
+both quotients. Any other move takes the centre-tap setting as its move
+setting.
+
+A path of gain g that carries the field sync gives P = 40,880 g (511 symbols
+at 320, >>> 2). So c_32 is the inverse gain of the new path (669,777,920 =
+16,384 * 40,880), and the feedback tap cancels the old main path, which the
+move turns into a post-echo of relative gain P(0) / P(peak) at lag -L. In a
+channel of these two paths the eye is open from the first symbol after the
+move, and LMS trains from there on the known symbols and on decisions. Note
+that:
+
+* The profile keeps magnitudes only, so the setting takes both paths to be
+  positive. The tracker needs positive segment syncs to lock on either path.
+* The coefficient range ends at 2.0, so a new path below gain 0.5 cannot be
+  brought to unit gain, and c_32 is clamped.
+* The errors held from the last two symbols before the move update the move
+  setting in the first two symbols after it, with the regressors that those
+  symbols find in the histories.
+
 Below D = 600 the move comes one segment after a field sync, so the new path's
 first field sync can be up to a field later. Until then the new setting trains
 on the four known symbols of each segment sync, and on decisions when
@@ -567,7 +597,7 @@ index. A move by L < 0 rewrites the -L entries before it with decisions of
 the new path, so -L symbols of the old path never leave the chip. A move by
 L > 0 skips L indices, and their entries leave with ``out_valid`` low. During
 the 95 symbols before the new path's segment start, the decisions come from
-the centre-tap setting.
+the move setting.
 
 Fixed latency
 -------------
@@ -1239,7 +1269,18 @@ unless the width says otherwise.
        ``coef_reset`` comes in the same cycle for a move and not for a restore
    * - ``lms_hold``, ``coef_reset``
      - ``reloc_ctrl``, equalizer
-     - hold every coefficient, and take the centre-tap setting (a strobe)
+     - hold every coefficient, and take the move setting (a strobe)
+   * - ``setting_centre``, ``setting_feedback``, ``setting_lane[4:0]``,
+       ``setting_tap[3:0]``
+     - ``reloc_ctrl``, equalizer
+     - the move setting of the accepted request: c_32, and the value of the
+       feedback tap at its lane (6 on) and tap, 0 when there is none. Set
+       within 40 cycles of the request
+   * - ``peak_lag``, ``peak_magnitude``, ``main_magnitude``,
+       ``pre_echo_strobe``
+     - ``sync_prof``, ``reloc_ctrl`` and ``spi_regs``
+     - the last profile's results, and a strobe in the cycle after them when
+       the profile flags a pre-echo
    * - ``coef_lane[4:0]``, ``coef_tap[3:0]``, ``coef_write``,
        ``coef_write_data``, ``coef_read_data``
      - ``reloc_ctrl``, equalizer

@@ -233,6 +233,10 @@ module eq_core #(
     wire        segment_start;
     wire        lms_hold;
     wire        coef_reset;
+    wire [15:0] setting_centre;
+    wire [15:0] setting_feedback;
+    wire [4:0]  setting_lane;
+    wire [3:0]  setting_tap;
     wire [4:0]  coef_lane;
     wire [3:0]  coef_tap;
     wire        coef_write;
@@ -264,6 +268,10 @@ module eq_core #(
         .move_lag        (move_lag),
         .lms_hold        (lms_hold),
         .coef_reset      (coef_reset),
+        .setting_centre  (setting_centre),
+        .setting_feedback (setting_feedback),
+        .setting_lane    (setting_lane),
+        .setting_tap     (setting_tap),
         .coef_lane       (coef_lane),
         .coef_tap        (coef_tap),
         .coef_write      (coef_write),
@@ -299,6 +307,8 @@ module eq_core #(
         .auto_relocate     (auto_relocate),
         .pre_echo_strobe   (pre_echo_strobe),
         .peak_lag          (peak_lag),
+        .peak_magnitude    (peak_magnitude),
+        .main_magnitude    (main_magnitude),
         .reloc_request     (reloc_request),
         .reloc_request_lag (reloc_request_lag),
         .conv_threshold    (conv_threshold),
@@ -316,6 +326,10 @@ module eq_core #(
         .move_lag          (move_lag),
         .lms_hold          (lms_hold),
         .coef_reset        (coef_reset),
+        .setting_centre    (setting_centre),
+        .setting_feedback  (setting_feedback),
+        .setting_lane      (setting_lane),
+        .setting_tap       (setting_tap),
         .coef_lane         (coef_lane),
         .coef_tap          (coef_tap),
         .coef_write        (coef_write),

@@ -32,6 +32,10 @@ module eq_seq #(
     input  wire [9:0]                move_lag,
     input  wire                      lms_hold,
     input  wire                      coef_reset,
+    input  wire [15:0]               setting_centre,
+    input  wire [15:0]               setting_feedback,
+    input  wire [4:0]                setting_lane,
+    input  wire [3:0]                setting_tap,
     input  wire [4:0]                coef_lane,
     input  wire [3:0]                coef_tap,
     input  wire                      coef_write,
@@ -86,6 +90,7 @@ module eq_seq #(
     output reg  [3:0]                dfe_write_tap,
     output reg                       dfe_lms_write,
     output reg                       centre_write,
+    output wire [15:0]               centre_value,
 
     // COEFFICIENT ACCESS
     output reg  [4:0]                access_lane,
@@ -134,6 +139,8 @@ module eq_seq #(
     reg  filled;
     reg  was_running;
     reg  centre_request;
+    reg  move_request;      // the pending centre-tap write takes the move setting
+    reg  centre_move;
     reg  field_pending;     // the latest field-sync index is not used up yet
     wire field_match_late;
     reg  aligned_state;
@@ -173,7 +180,7 @@ module eq_seq #(
 
     clock_gate u_access_gate (
         .clk         (clk),
-        .enable      (lms_hold | hold_state),
+        .enable      (lms_hold | hold_state | centre_move | access_write),
         .test_enable (gate_force),
         .gated_clk   (access_clk)
     );
@@ -219,6 +226,8 @@ module eq_seq #(
             centre_write   <= 1'b0;
             was_running    <= 1'b0;
             centre_request <= 1'b0;
+            move_request   <= 1'b0;
+            centre_move    <= 1'b0;
             field_pending  <= 1'b0;
         end else begin
             symbol_token <= {symbol_token[23:1], start_symbol};
@@ -243,7 +252,16 @@ module eq_seq #(
                 after_request <= 1'b1;
             end
 
+            if (lock_lost) begin
+                move_request <= 1'b0;
+            end else if (coef_reset) begin
+                move_request <= 1'b1;
+            end else if (centre_due) begin
+                move_request <= 1'b0;
+            end
+
             centre_write <= centre_due;
+            centre_move  <= centre_due & move_request & ~lock_lost;
 
             if (lock_lost) begin
                 field_pending <= 1'b0;
@@ -525,6 +543,12 @@ module eq_seq #(
         end
     endgenerate
 
+    // MOVE SETTING
+    // A move's centre-tap write loads the centre tap with the setting's value, and the feedback tap
+    // follows in the next cycle over the access bus. The first DFE coefficient read of the next symbol
+    // comes at least two cycles after the centre-tap write, and its first LMS write three.
+    assign centre_value = centre_move ? setting_centre : 16'h4000;
+
     // COEFFICIENT ACCESS
     // The address is registered here and read through every lane in the next cycle, two cycles in all.
     reg  [15:0] lane_read;
@@ -546,14 +570,14 @@ module eq_seq #(
             access_write <= 1'b0;
         end else begin
             hold_state   <= lms_hold;
-            access_write <= coef_write;
+            access_write <= centre_move | coef_write;
         end
     end
 
     always @(posedge access_clk) begin
-        access_lane    <= coef_lane;
-        access_tap     <= coef_tap;
-        access_data    <= coef_write_data;
+        access_lane    <= centre_move ? setting_lane : coef_lane;
+        access_tap     <= centre_move ? setting_tap : coef_tap;
+        access_data    <= centre_move ? setting_feedback : coef_write_data;
         coef_read_data <= lane_read;
     end
 

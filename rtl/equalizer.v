@@ -34,6 +34,10 @@ module equalizer #(
     input  wire [9:0]  move_lag,
     input  wire        lms_hold,
     input  wire        coef_reset,
+    input  wire [15:0] setting_centre,
+    input  wire [15:0] setting_feedback,
+    input  wire [4:0]  setting_lane,
+    input  wire [3:0]  setting_tap,
     input  wire [4:0]  coef_lane,
     input  wire [3:0]  coef_tap,
     input  wire        coef_write,
@@ -107,6 +111,7 @@ module equalizer #(
     wire [3:0]               dfe_write_tap;
     wire                     dfe_lms_write;
     wire                     centre_write;
+    wire [15:0]              centre_value;
     wire [4:0]               access_lane;
     wire [3:0]               access_tap;
     wire                     access_write;
@@ -139,6 +144,10 @@ module equalizer #(
         .move_lag           (move_lag),
         .lms_hold           (lms_hold),
         .coef_reset         (coef_reset),
+        .setting_centre     (setting_centre),
+        .setting_feedback   (setting_feedback),
+        .setting_lane       (setting_lane),
+        .setting_tap        (setting_tap),
         .coef_lane          (coef_lane),
         .coef_tap           (coef_tap),
         .coef_write         (coef_write),
@@ -187,6 +196,7 @@ module equalizer #(
         .dfe_write_tap      (dfe_write_tap),
         .dfe_lms_write      (dfe_lms_write),
         .centre_write       (centre_write),
+        .centre_value       (centre_value),
         .access_lane        (access_lane),
         .access_tap         (access_tap),
         .access_write       (access_write),
@@ -311,6 +321,7 @@ module equalizer #(
                 .write_tap        (ffe_write_tap),
                 .lms_write        (ffe_lane_write[lane]),
                 .centre_write     (centre_write),
+                .centre_value     (centre_value),
                 .access_lane      (access_lane),
                 .access_tap       (access_tap),
                 .access_write     (access_write),

@@ -28,6 +28,9 @@ module ffe_lane #(
     input  wire [3:0]  write_tap,
     input  wire        lms_write,
     input  wire        centre_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [15:0] centre_value,      // used by the lane that holds tap 32
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // COEFFICIENT ACCESS
     input  wire [4:0]  access_lane,
@@ -120,7 +123,7 @@ module ffe_lane #(
                         if (!rst_n) begin
                             value <= 16'h4000;
                         end else begin
-                            value <= write_value | {1'b0, centre_write, 14'd0};
+                            value <= centre_write ? centre_value : write_value;
                         end
                     end
                 end else begin : g_side

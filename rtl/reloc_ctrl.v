@@ -10,6 +10,8 @@ module reloc_ctrl #(
     input  wire        auto_relocate,
     input  wire        pre_echo_strobe,
     input  wire [9:0]  peak_lag,
+    input  wire [15:0] peak_magnitude,
+    input  wire [15:0] main_magnitude,
     input  wire        reloc_request,
     input  wire [9:0]  reloc_request_lag,
     input  wire [15:0] conv_threshold,
@@ -31,6 +33,10 @@ module reloc_ctrl #(
     output reg  [9:0]  move_lag,
     output reg         lms_hold,
     output reg         coef_reset,
+    output reg  [15:0] setting_centre,
+    output reg  [15:0] setting_feedback,
+    output reg  [4:0]  setting_lane,
+    output reg  [3:0]  setting_tap,
     output reg  [4:0]  coef_lane,
     output reg  [3:0]  coef_tap,
     output reg         coef_write,
@@ -82,6 +88,7 @@ module reloc_ctrl #(
     wire copy_clk;
     wire watch_clk;
     wire mem_clk;
+    wire setting_clk;
 
     reg  [3:0] state;
 
@@ -156,6 +163,99 @@ module reloc_ctrl #(
             lag <= 10'd0;
         end else begin
             lag <= request_lag;
+        end
+    end
+
+    // MOVE SETTING
+    // A move onto the last profile's peak within the feedback taps starts from two restoring
+    // divisions by P(peak) during the save: 16,384 * 40,880 / P(peak) for the centre tap, then
+    // 16,384 * P(0) / P(peak) for the feedback tap at -L. Both saturate at 32,767.
+    localparam [14:0] PATH_HIGH = 15'd20440;    // 16,384 * 40,880 >> 15, whose low 15 bits are zero
+
+    reg  [1:0]  divide_phase;      // 0 idle, 1 centre tap, 2 feedback tap
+    reg  [3:0]  divide_step;
+    reg  [15:0] remainder;
+    reg  [13:0] quotient;
+
+    wire        profile_move;
+    wire [7:0]  feedback_index;    // -L - 1, the tap's place among the feedback taps
+    wire [16:0] shifted;
+    wire        shifted_fits;
+    wire        divide_last;
+    wire [14:0] quotient_out;
+    wire        setting_enable;
+
+    assign profile_move   = (request_lag == peak_lag) & peak_in_reach;
+    assign feedback_index = ~request_lag[7:0];
+    assign shifted        = {remainder, (divide_phase == 2'd2) & (divide_step == 4'd1) & main_magnitude[0]};
+    assign shifted_fits   = (shifted >= {1'b0, peak_magnitude});
+    assign divide_last    = (divide_step == 4'd15) | ((divide_step == 4'd0) & (remainder >= peak_magnitude));
+    assign quotient_out   = (divide_step == 4'd0) ? 15'h7fff : {quotient[13:0], shifted_fits};
+    assign setting_enable = accept | (divide_phase != 2'd0);
+
+    // DFE lane l holds the feedback taps 11 l + 1 to 11 l + 11.
+    function [8:0] feedback_address;
+        input [7:0] index;
+        reg   [4:0] lane;
+        reg   [7:0] first;
+        /* verilator lint_off UNUSEDSIGNAL */
+        reg   [7:0] rest;        // below 11
+        /* verilator lint_on UNUSEDSIGNAL */
+        integer     count;
+        begin
+            lane  = 5'd6;
+            first = 8'd0;
+            rest  = index;
+            for (count = 1; count < DFE_LANES; count = count + 1) begin
+                first = first + 8'd11;
+                if (index >= first) begin
+                    lane = lane + 5'd1;
+                    rest = index - first;
+                end
+            end
+            feedback_address = {lane, rest[3:0]};
+        end
+    endfunction
+
+    clock_gate u_setting_gate (
+        .clk         (unit_clk),
+        .enable      (setting_enable),
+        .test_enable (gate_force),
+        .gated_clk   (setting_clk)
+    );
+
+    always @(posedge setting_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_phase     <= 2'd0;
+            divide_step      <= 4'd0;
+            remainder        <= 16'd0;
+            quotient         <= 14'd0;
+            setting_centre   <= 16'h4000;
+            setting_feedback <= 16'd0;
+            setting_lane     <= 5'd0;
+            setting_tap      <= 4'd0;
+        end else if (accept) begin
+            divide_phase     <= profile_move ? 2'd1 : 2'd0;
+            divide_step      <= 4'd0;
+            remainder        <= {1'b0, PATH_HIGH};
+            setting_centre   <= 16'h4000;
+            setting_feedback <= 16'd0;
+            {setting_lane, setting_tap} <= feedback_address(feedback_index);
+        end else if (divide_phase != 2'd0) begin
+            divide_step <= divide_last ? 4'd0 : divide_step + 4'd1;
+            quotient    <= quotient_out[13:0];
+            if (divide_step != 4'd0) begin
+                remainder <= shifted_fits ? shifted[15:0] - peak_magnitude : shifted[15:0];
+            end
+            if (divide_last) begin
+                divide_phase <= (divide_phase == 2'd1) ? 2'd2 : 2'd0;
+                remainder    <= {1'b0, main_magnitude[15:1]};
+                if (divide_phase == 2'd1) begin
+                    setting_centre <= {1'b0, quotient_out};
+                end else begin
+                    setting_feedback <= 16'd0 - {1'b0, quotient_out};
+                end
+            end
         end
     end
 

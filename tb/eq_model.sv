@@ -18,6 +18,8 @@ package eq_model_pkg;
   localparam int LAG_MAX       = 384;
   localparam int D_FIELD_MOVE  = 600;    // from this D on, a move comes before the field sync itself
   localparam int FEEDBACK_REACH = 11;    // feedback taps per lane
+  localparam int PATH_UNIT     = 40880;  // P of a path of gain 1.0 (511 field-sync symbols at 320, >>> 2)
+  localparam int COEF_MAX      = 32767;
   localparam int SLOTS         = 8;
   localparam int LOCK_HITS     = 4;
   localparam int LOSS_MISSES   = 8;
@@ -211,6 +213,9 @@ package eq_model_pkg;
     // RELOCATION
     reloc_state_t reloc_state;
     int  reloc_lag;
+    int  setting_centre;                // move setting: centre tap, and the feedback tap at -L
+    int  setting_feedback;
+    int  setting_tap;                   // 0 for none
     int  move_point;
     bit  lag_blocked;
     int  blocked_lag;
@@ -240,6 +245,10 @@ package eq_model_pkg;
     int  profile_lo, profile_hi;
     bit  profile_unsure;
     bit  profile_result_unsure;
+    int  shown_lag, shown_peak, shown_main;        // profile results as the registers hold them
+    bit  shown_unsure;
+    int  earlier_lag, earlier_peak, earlier_main;  // the results before the last profile
+    bit  earlier_unsure;
     int  profiles_done;
     bit  pending_auto;
     int  pending_auto_lag;
@@ -397,6 +406,17 @@ package eq_model_pkg;
       profile_hi = -(1 << 30);
       profile_unsure = 0;
       profile_result_unsure = 0;
+      shown_lag = 0;
+      shown_peak = 0;
+      shown_main = 0;
+      shown_unsure = 0;
+      earlier_lag = 0;
+      earlier_peak = 0;
+      earlier_main = 0;
+      earlier_unsure = 0;
+      setting_centre = 16384;
+      setting_feedback = 0;
+      setting_tap = 0;
       pending_auto = 0;
       pushed_index_valid_from = 0;
       // readable state restarts with the datapath
@@ -495,7 +515,7 @@ package eq_model_pkg;
     endfunction
 
     // RELOCATION REQUEST (SPI or profile), known to fall within [lo, hi]
-    function void request_relocation(int lag, int lo, int hi);
+    function void request_relocation(int lag, int lo, int hi, bit from_profile = 0);
       bit refuse;
       if (last_reloc_end >= lo - REG_SLACK)
         amb("relocation request next to the end of a relocation");
@@ -510,6 +530,7 @@ package eq_model_pkg;
       end
       reloc_state = RELOC_WAIT;
       reloc_lag = lag;
+      take_setting(lag, lo, hi, from_profile);
       move_point = -1;
       request_lo = lo;
       request_hi = hi + SAVE_SPAN;
@@ -517,6 +538,37 @@ package eq_model_pkg;
       foreach (coef_ffe[k]) saved_ffe[k] = coef_ffe[k];
       foreach (coef_dfe[k]) saved_dfe[k] = coef_dfe[k];
       set_status(ST_RELOC_BUSY, 1, lo, hi + STATUS_SLACK);
+    endfunction
+
+    // The setting of a move comes from the profile results that the request finds. An SPI request
+    // next to the end of a profile may find either result.
+    function void take_setting(int lag, int lo, int hi, bit from_profile);
+      int centre, feedback, tap;
+      move_setting(lag, shown_lag, shown_peak, shown_main, setting_centre, setting_feedback, setting_tap);
+      if (lag == shown_lag && shown_unsure) amb("move setting from a profile that a move overlapped");
+      if (from_profile || hi + REG_SLACK < profile_lo || lo > profile_hi) return;
+      move_setting(lag, earlier_lag, earlier_peak, earlier_main, centre, feedback, tap);
+      if (centre != setting_centre || feedback != setting_feedback || tap != setting_tap ||
+          (lag == earlier_lag && earlier_unsure))
+        amb("relocation request while a profile may finish");
+    endfunction
+
+    // A move onto the peak lag within the feedback taps starts with the centre tap at the peak
+    // path's inverse gain and the feedback tap at -L cancelling the old main path.
+    function void move_setting(int lag, int peak_lag, int peak, int main_value,
+                               output int centre, output int feedback, output int tap);
+      centre = 16384;
+      feedback = 0;
+      tap = 0;
+      if (lag != peak_lag || lag >= 0 || lag < -FEEDBACK_REACH * dfe_lanes) return;
+      centre = quotient(longint'(PATH_UNIT) * 16384, peak);
+      feedback = -quotient(longint'(main_value) * 16384, peak);
+      tap = -lag;
+    endfunction
+
+    function int quotient(longint dividend, int divisor);
+      if (divisor == 0 || dividend / divisor > COEF_MAX) return COEF_MAX;
+      return int'(dividend / divisor);
     endfunction
 
     function void end_relocation(bit done);
@@ -555,7 +607,11 @@ package eq_model_pkg;
       end
       field_index = field_index + lag;
       if (profile_running) profile_unsure = 1;
-      if (fresh_coefficients) centre_tap();
+      if (fresh_coefficients) begin
+        centre_tap();
+        coef_ffe[CENTRE_TAP] = setting_centre;
+        if (setting_tap > 0) coef_dfe[setting_tap] = setting_feedback;
+      end
       moves++;
     endfunction
 
@@ -588,6 +644,14 @@ package eq_model_pkg;
       profile_hi = field + PROFILE_LAST;
       if (margin_change >= field + PROFILE_FIRST - REG_SLACK && margin_change <= field + PROFILE_LAST + REG_SLACK)
         amb("RELOC_MARGIN written while a profile may finish");
+      earlier_lag = shown_lag;
+      earlier_peak = shown_peak;
+      earlier_main = shown_main;
+      earlier_unsure = shown_unsure;
+      shown_lag = peak_lag;
+      shown_peak = peak;
+      shown_main = main_value;
+      shown_unsure = profile_unsure;
       peak_lag_log.set(peak_lag & 16'h03ff, profile_lo, profile_hi);
       peak_mag_log.set(peak, profile_lo, profile_hi);
       main_mag_log.set(main_value, profile_lo, profile_hi);
@@ -603,7 +667,7 @@ package eq_model_pkg;
           if (profile_unsure) amb("automatic request from a profile that a move overlapped");
           pending_auto = 1;
           pending_auto_lag = peak_lag;
-          request_relocation(peak_lag, profile_lo, profile_hi);
+          request_relocation(peak_lag, profile_lo, profile_hi, 1);
           if (reloc_state == RELOC_WAIT) auto_relocations++;
         end
       end

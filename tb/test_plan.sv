@@ -483,6 +483,7 @@ package test_plan_pkg;
           add(0, 0, ACT_WRITE, 8'h01, 16'h000e);             // automatic relocation on
           expect_lock(0, 150);
           add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
+          add(0, 0, ACT_WRITE, 8'h09, 16'h0000);             // the automatic move starts from the profile and is restored all the same
           add(0, REL_ADAPT_OFF - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);   // ADAPT off
           add(0, 3300, ACT_STATUS);
           add(0, 5200, ACT_WRITE, 8'h01, 16'h0004);           // automatic relocation off
