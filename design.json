@@ -74,12 +74,12 @@
    "+test=full_load",
    "+test=partial_load",
    "+test=idle",
-   "+test=throughput",
+   "+test=throughput,move_relock",
    "+test=relocation",
    "+test=latency",
    "+test=resets",
    "+test=enable_writes,join_relock,start_stops,spi",
-   "+test=bist_traffic",
+   "+test=bist_traffic,launch_phase",
    "+test=bist_idle",
    "+test=errors",
    "+test=pre_echo"

@@ -23,6 +23,7 @@ module karibib_tb;
   localparam int  SYMBOL_CYCLES_MIN = 1;     // clk cycles from the in_clk edge of an entry to its symbol
   localparam int  SYMBOL_CYCLES_MAX = 7;
   localparam int  ERROR_WINDOW   = 832;      // symbols of the convergence window
+  localparam real OUT_VALID_NS   = 42.0;     // outputs valid before the next out_clk edge
 
   // PADS
   logic [9:0] in_sample = '0;
@@ -138,6 +139,8 @@ module karibib_tb;
   bit  model_was_locked = 0;
   int  lock_losses = 0;
   int  lock_loss_edge = 0;
+  int  loss_delay = 0;
+  int  relock_edge = 0;
   int  valid_after_loss = 0;
   int  reset_count = 0;
 
@@ -263,9 +266,14 @@ module karibib_tb;
       note_errors();
       note_joins();
       if (model.locked) ever_locked = 1;
+      if (!model_was_locked && model.locked && lock_losses > 0) begin
+        relock_edge = edge_number;
+        $display("entry %0d: segment lock again", model.now());
+      end
       if (model_was_locked && !model.locked) begin
         lock_losses++;
         lock_loss_edge = edge_number;
+        loss_delay = model.read_delay;
         waiting_at_loss = waiting_before;
         $display("entry %0d: segment lock lost with %0d lanes waiting to join", model.now(), waiting_at_loss);
       end
@@ -428,6 +436,30 @@ module karibib_tb;
                      model.lock_log.choices(edge_number - origin - 8, edge_number - origin + 2)));
   endfunction
 
+  // LAUNCH TIMING
+  // In the parts that check it, every change of the symbol outputs must follow a rising edge of
+  // out_clk within the period less the 42 ns of the output budget. Only rst_n clears them at once.
+  realtime out_rise_time = -1.0;
+  int      launch_changes = 0;
+
+  initial forever begin
+    @(posedge out_clk);
+    out_rise_time = $realtime;
+  end
+
+  initial forever begin
+    realtime after;
+    @(out_valid or out_symbol or out_seg_sync or out_field_sync);
+    if (plan != null && plan_epoch >= 0 && plan.part_name(plan_epoch) == "launch_phase" && rst_n && !test_mode &&
+        out_rise_time >= 0.0) begin
+      after = $realtime - out_rise_time;
+      launch_changes++;
+      if (after > in_period - OUT_VALID_NS)
+        fail($sformatf("output pads changed %.1f ns after the out_clk edge, within %.0f ns of the next one",
+                       after, OUT_VALID_NS));
+    end
+  end
+
   // OUTPUT SIDE
   // out_clk runs on clk in test mode, where test_mode_clocks checks the pads
   initial forever begin
@@ -583,11 +615,11 @@ module karibib_tb;
 
   // A timed write ends WRITE_PHASE_NS after an in_clk edge, so that the entries whose symbols may
   // come first after it are the second and third after that edge.
-  task automatic align_write();
+  task automatic align_write(real phase_ns = WRITE_PHASE_NS);
     real frame_to_edge = 150.0 + 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
     real wait_ns;
     @(posedge in_clk);
-    wait_ns = WRITE_PHASE_NS - frame_to_edge;
+    wait_ns = phase_ns - frame_to_edge;
     while (wait_ns < 0.0) wait_ns += in_period;
     #(wait_ns);
   endtask
@@ -596,7 +628,8 @@ module karibib_tb;
     logic [31:0] miso_word;
     bit started_in_reset = !rst_n;
     int resets_before = reset_count;
-    frame_resets_datapath = address == 8'h01 && bits >= 32 && data[0] && !soft_reset_bit && rst_n;
+    frame_resets_datapath = bits >= 32 && data[0] && rst_n &&
+                            ((address == 8'h01 && !soft_reset_bit) || (address == 8'h13 && !bist_running));
     if (address == 8'h01 && bits >= 32 && !data[0] && soft_reset_bit && rst_n) align_release();
     spi_frame(bits, {1'b0, address[6:0], 8'h00, data[15:0]}, miso_word);
     frame_resets_datapath = 0;
@@ -918,6 +951,14 @@ module karibib_tb;
         align_write();
         write_check(action.address, action.data);
       end
+      ACT_PHASED_SOFT_RESET: begin
+        align_write(action.data);
+        write_check(8'h01, reg_shadow[8'h01] | 1);
+      end
+      ACT_PHASED_BIST: begin
+        align_write(action.data);
+        write_check(8'h13, 1);
+      end
       ACT_EXPECT: begin
         read_check(action.address);
         if ((last_read & action.mask) != (action.data & action.mask))
@@ -1091,6 +1132,29 @@ module karibib_tb;
         if (adapted_moves < 4 || adapted_restores < 1)
           fail($sformatf("%0d moves and %0d restores with LMS on", adapted_moves, adapted_restores));
       end
+      "move_relock": begin : move_relock_end
+        // The entry that decides the loss still starts its symbol, and from the first symbol after
+        // the relock on every entry starts one, so each of their centres leaves with its in_valid.
+        int loss_centre = lock_loss_edge - origin - loss_delay - 32;
+        int relock_centre = relock_edge + 1 - origin - model.read_delay - 32;
+        int missing = 0;
+        if (model.relocations_done != 1 || lock_losses != 1 || relock_edge <= lock_loss_edge || !model.locked)
+          fail($sformatf("%0d moves kept, %0d losses of lock, relocked %0d", model.relocations_done, lock_losses,
+                         relock_edge > lock_loss_edge));
+        if (!in_valid_at[(origin + loss_centre) % HISTORY] || !out_valid_at[(origin + loss_centre + LATENCY) % HISTORY])
+          fail($sformatf("the centre %0d of the entry that decided the loss left without its symbol", loss_centre));
+        for (int i = loss_centre - 1000; i <= loss_centre; i++)
+          if (out_valid_at[(origin + i + LATENCY) % HISTORY] != in_valid_at[(origin + i) % HISTORY]) missing++;
+        for (int i = relock_centre; i < relock_centre + 300; i++)
+          if (out_valid_at[(origin + i + LATENCY) % HISTORY] != in_valid_at[(origin + i) % HISTORY]) missing++;
+        if (missing != 0)
+          fail($sformatf("%0d entries before the loss (centre %0d) or after the relock (centre %0d) left without their symbol",
+                         missing, loss_centre, relock_centre));
+      end
+      "launch_phase": begin
+        if (launch_changes < 200) fail($sformatf("only %0d output changes timed", launch_changes));
+        if (!bist_passed) fail("BIST result not read");
+      end
       "join_relock", "enable_writes", "start_stops": begin
         if (valid_outputs_epoch < 500) fail($sformatf("only %0d valid outputs in the last run", valid_outputs_epoch));
         if (part == "join_relock" && lock_losses != 1) fail($sformatf("lock lost %0d times", lock_losses));
@@ -1112,6 +1176,8 @@ module karibib_tb;
     ever_locked = 0;
     lock_losses = 0;
     valid_after_loss = 0;
+    relock_edge = 0;
+    launch_changes = 0;
     waiting_at_loss = 0;
     stops_in_start = 0;
     bist_passed = 0;

@@ -17,6 +17,8 @@ package test_plan_pkg;
     ACT_REGISTER_MAP,   // the register map checks of the spi run
     ACT_EXPECT,         // SPI read held to a value that the specification fixes
     ACT_TIMED_WRITE,    // ACT_WRITE whose frame ends at a set phase of in_clk
+    ACT_PHASED_SOFT_RESET, // ACT_SOFT_RESET whose frame ends data ns after an in_clk edge
+    ACT_PHASED_BIST,    // ACT_BIST whose frame ends data ns after an in_clk edge
     ACT_PART_END,       // end checks of one part of a run of several
     ACT_END
   } action_kind_t;
@@ -85,6 +87,21 @@ package test_plan_pkg;
   localparam int RELOCK_END        = RELOCK_LOCK + 1300;
   localparam int RELOCK_START_WRITE = RELOCK_FIRST + 10 - TIMED_WRITE_ENTRIES;  // taken at slot 12
   localparam int STOP_IN_START     = FIRST_SYMBOL + 10 - 72;                   // a frame that acts near symbol 10
+
+  // move_relock part, at one entry every 11 cycles: a move by +MR_LAG onto a post-echo, which
+  // then fades, so that the tracker loses the moved path and locks again on the main path
+  localparam int MR_LAG            = 130;
+  localparam int MR_ECHO           = 3000;
+  localparam int MR_REQUEST        = 3300;
+  localparam int MR_FADE           = 6900;
+  localparam int MR_FADE_SEGMENT   = 8;       // first segment of the moved path after the fade
+  localparam int MR_RELOCK_SEGMENT = 13;      // first of the repaired syncs of the relock
+  localparam int MR_END            = 15400;
+
+  // launch_phase part: a soft reset and a BIST start in traffic, each from a frame that ends at
+  // this phase of in_clk, so that a clear that is not timed by in_clk falls late in its cycle
+  localparam int LAUNCH_STOP       = 3800;
+  localparam int LAUNCH_PHASE_NS   = 40;
 
   class plan_action;
     int epoch;
@@ -307,6 +324,24 @@ package test_plan_pkg;
         "start_stops": begin
           stream.add_phase(-100000, '{0, -12, 20, 60}, '{15565, 1966, 2458, 1229});
           stream.lock_by_fourth = 1;
+        end
+        "move_relock": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0200;
+          // no field sync in the segments where the tracker locks again
+          stream.first_field = 5;
+          stream.field_period = 4;
+          stream.add_phase(-100000, '{0}, '{11469});
+          stream.add_phase(MR_ECHO, '{0, MR_LAG}, '{9011, 5734});
+          stream.add_phase(MR_FADE, '{0}, '{9011});
+          // The eight starts of the moved path after the fade miss for certain.
+          for (int k = 0; k < 8; k++)
+            stream.add_gap(stream.sync_position + MR_LAG + (MR_FADE_SEGMENT + k) * SEGMENT, 4, 0);
+          stream.repair_windows.push_back(MR_RELOCK_SEGMENT);
+        end
+        "launch_phase": begin
+          stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
         end
         default: begin
           stream.add_phase(-100000, '{0}, '{16384});
@@ -544,6 +579,28 @@ package test_plan_pkg;
           add(2, -8, ACT_WRITE, 8'h03, 16'h003f);
           add(2, 3500, ACT_STATUS);
           end_position = 4100;
+        end
+        "move_relock": begin
+          // The move is kept, and the loss comes about eight segments after the fade.
+          in_clk_cycles = 11;
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0500);
+          add(0, 0, ACT_WRITE, 8'h09, 16'hffff);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(0, MR_REQUEST, ACT_WRITE, 8'h0a, MR_LAG);
+          add(0, MR_FADE, ACT_WRITE, 8'h06, 16'h0300);      // fewer data passes in the search before the relock
+          expect_bits(0, MR_FADE, 8'h0c, 16'h00f0, 16'h0080, "move by +130 done");
+          expect_bits(0, MR_FADE, 8'h0b, 16'h07ff, START_DELAY - MR_LAG, "read delay after the move");
+          add(0, MR_END - 400, ACT_STATUS);
+          end_position = MR_END;
+        end
+        "launch_phase": begin
+          add(0, LAUNCH_STOP, ACT_PHASED_SOFT_RESET, 0, LAUNCH_PHASE_NS);
+          add(0, LAUNCH_STOP, ACT_SOFT_RELEASE);
+          add(1, LAUNCH_STOP, ACT_PHASED_BIST, 0, LAUNCH_PHASE_NS);
+          add(1, LAUNCH_STOP, ACT_BIST_WAIT);
+          add(2, 2000, ACT_STATUS);
+          end_position = 2400;
         end
         default: begin
           end_position = 1000;
