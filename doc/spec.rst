@@ -73,6 +73,14 @@ arrived that it has not yet served. A symbol takes exactly 11 cycles, slots 0 to
 up with entries that arrive every 11 cycles or slower. The cycles between two
 symbols are idle cycles, and the results below do not depend on their number.
 
+Nothing else holds a start back, the centre-tap setting included (see *LMS
+update*). A symbol therefore starts in the cycle after its entry arrives,
+unless the symbol before it is still in its slots. With ``in_clk`` at most
+``clk`` / 11, the input FIFO's synchronizer can bring an entry in 10 cycles
+after the one before, but never two such entries without a longer gap between
+them, so every symbol starts in the first or second cycle after its entry
+arrives.
+
 Symbol m reads the entry at the read index r(m) = w(m) - D, where w(m) is the
 index of the entry that started it. The symbol decided in symbol m is the
 *centre entry* c(m) = r(m) - 32.
@@ -188,12 +196,15 @@ so it is 0 for the first 32 symbols after the equalizer starts.
 
 The centre-tap setting is c_32 = 16,384 with every other coefficient 0. The
 coefficients take it at reset, at a soft reset, when the tracker loses lock, and
-at a relocation move.
+at a relocation move. At a loss of lock or a move it takes the place of the LMS
+updates of the last symbol served before, and the next symbol, even one that
+starts in the cycle after that symbol's slot 10, uses it for every product.
 
 A lost lock clears much less than a reset. The entry whose write decides the
-loss (see *Segment sync tracker*) still starts its symbol in the cycle after it
-arrives, and ``seg_lock`` falls only three cycles after that arrival. That
-symbol is the last one served before the new lock. This holds whenever entries
+loss (see *Segment sync tracker*) still starts its symbol in the first or
+second cycle after it arrives (see *Symbol schedule*), and ``seg_lock`` falls
+only three cycles after that arrival. That symbol is the last one served
+before the new lock. This holds whenever entries
 arrive 10 or more cycles apart, so at every rate the sequencer keeps up with.
 Its products use the coefficients as they stand, and at the end of the symbol
 the centre-tap setting is written over its own LMS updates. Nothing else is

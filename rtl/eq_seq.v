@@ -85,7 +85,8 @@ module eq_seq #(
     output reg  [3:0]                dfe_position,
     output reg  [3:0]                dfe_write_tap,
     output reg                       dfe_lms_write,
-    output reg                       centre_write,
+    output reg                       ffe_centre_write,
+    output reg                       dfe_centre_write,
 
     // COEFFICIENT ACCESS
     output reg  [4:0]                access_lane,
@@ -133,7 +134,7 @@ module eq_seq #(
     // UNIT GATES
     reg  filled;
     reg  was_running;
-    reg  centre_request;
+    wire centre_request;
     reg  field_pending;     // the latest field-sync index is not used up yet
     wire field_match_late;
     reg  aligned_state;
@@ -152,7 +153,7 @@ module eq_seq #(
 
     clock_gate u_unit_gate (
         .clk         (clk),
-        .enable      (eq_running | was_running | centre_request | centre_write | coef_reset | field_strobe | (|symbol_token)),
+        .enable      (eq_running | was_running | centre_request | ffe_centre_write | dfe_centre_write | coef_reset | field_strobe | (|symbol_token)),
         .test_enable (gate_force),
         .gated_clk   (unit_clk)
     );
@@ -197,29 +198,36 @@ module eq_seq #(
     end
 
     // START OF A SYMBOL
-    // The centre-tap setting is written to all taps at once, in the cycle of the last LMS write of the
-    // last symbol that started before the request, and the centre value wins that cycle. A symbol that
-    // starts after the request must leave 13 cycles to the one before, so that its first coefficient
-    // read comes after that write.
+    // The centre-tap setting replaces the LMS updates of the last symbol that started before the
+    // request. Each filter takes it at once in the cycle of that symbol's last coefficient read, and
+    // its last LMS write is dropped. A symbol may start right behind it and still reads the setting,
+    // so a request never delays a start.
     reg  [1:0] pending;
+    reg        ffe_centre_request;
+    reg        dfe_centre_request;
     reg        after_request;      // a symbol has started since the centre-tap request
     wire       arrival;
     wire       start_symbol;
-    wire       centre_due;
+    wire       ffe_centre_due;
+    wire       dfe_centre_due;
 
-    assign arrival      = entry_valid & eq_running;
-    assign start_symbol = eq_running & (pending != 2'd0) & slot_free & ~(centre_request & (|symbol_token[12:11]));
-    assign centre_due   = centre_request & ~(|symbol_token[16:5]) & (after_request | ~(|symbol_token[4:1]));
+    assign arrival        = entry_valid & eq_running;
+    assign start_symbol   = eq_running & (pending != 2'd0) & slot_free;
+    assign ffe_centre_due = ffe_centre_request & ~(|symbol_token[14:12]) & (after_request | ~(|symbol_token[11:1]));
+    assign dfe_centre_due = dfe_centre_request & ~(|symbol_token[15:12]) & (after_request | ~(|symbol_token[11:1]));
+    assign centre_request = ffe_centre_request | dfe_centre_request;
 
     always @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
-            symbol_token   <= 24'd0;
-            pending        <= 2'd0;
-            after_request  <= 1'b0;
-            centre_write   <= 1'b0;
-            was_running    <= 1'b0;
-            centre_request <= 1'b0;
-            field_pending  <= 1'b0;
+            symbol_token       <= 24'd0;
+            pending            <= 2'd0;
+            after_request      <= 1'b0;
+            ffe_centre_write   <= 1'b0;
+            dfe_centre_write   <= 1'b0;
+            was_running        <= 1'b0;
+            ffe_centre_request <= 1'b0;
+            dfe_centre_request <= 1'b0;
+            field_pending      <= 1'b0;
         end else begin
             symbol_token <= {symbol_token[23:1], start_symbol};
 
@@ -232,18 +240,25 @@ module eq_seq #(
             was_running <= eq_running;
 
             if (coef_reset | lock_lost) begin
-                centre_request <= 1'b1;
-            end else if (centre_due) begin
-                centre_request <= 1'b0;
+                ffe_centre_request <= 1'b1;
+                dfe_centre_request <= 1'b1;
+            end else begin
+                if (ffe_centre_due) begin
+                    ffe_centre_request <= 1'b0;
+                end
+                if (dfe_centre_due) begin
+                    dfe_centre_request <= 1'b0;
+                end
             end
 
-            if (centre_due) begin
+            if (dfe_centre_due) begin
                 after_request <= 1'b0;
             end else if (centre_request & start_symbol) begin
                 after_request <= 1'b1;
             end
 
-            centre_write <= centre_due;
+            ffe_centre_write <= ffe_centre_due;
+            dfe_centre_write <= dfe_centre_due;
 
             if (lock_lost) begin
                 field_pending <= 1'b0;
@@ -506,14 +521,14 @@ module eq_seq #(
             if (symbol_token[6]) begin
                 dfe_update <= broadcast_adapt;
             end
-            ffe_lms_write    <= (|symbol_token[16:6]) & ffe_update & ~lms_hold;
-            dfe_lms_write    <= (|symbol_token[17:7]) & dfe_update & ~lms_hold;
+            ffe_lms_write    <= (|symbol_token[16:6]) & ffe_update & ~lms_hold & ~ffe_centre_write;
+            dfe_lms_write    <= (|symbol_token[17:7]) & dfe_update & ~lms_hold & ~dfe_centre_write;
             lane_busy        <= |symbol_token[18:3];
         end
     end
 
-    assign ffe_clock_enable = lane_busy | centre_write | access_write;
-    assign dfe_clock_enable = lane_busy | centre_write | access_write;
+    assign ffe_clock_enable = lane_busy | ffe_centre_write | access_write;
+    assign dfe_clock_enable = lane_busy | dfe_centre_write | access_write;
 
     genvar lane;
     generate

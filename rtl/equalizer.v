@@ -106,7 +106,8 @@ module equalizer #(
     wire [3:0]               dfe_position;
     wire [3:0]               dfe_write_tap;
     wire                     dfe_lms_write;
-    wire                     centre_write;
+    wire                     ffe_centre_write;
+    wire                     dfe_centre_write;
     wire [4:0]               access_lane;
     wire [3:0]               access_tap;
     wire                     access_write;
@@ -186,7 +187,8 @@ module equalizer #(
         .dfe_position       (dfe_position),
         .dfe_write_tap      (dfe_write_tap),
         .dfe_lms_write      (dfe_lms_write),
-        .centre_write       (centre_write),
+        .ffe_centre_write   (ffe_centre_write),
+        .dfe_centre_write   (dfe_centre_write),
         .access_lane        (access_lane),
         .access_tap         (access_tap),
         .access_write       (access_write),
@@ -310,7 +312,7 @@ module equalizer #(
                 .mu               (mu_ffe),
                 .write_tap        (ffe_write_tap),
                 .lms_write        (ffe_lane_write[lane]),
-                .centre_write     (centre_write),
+                .centre_write     (ffe_centre_write),
                 .access_lane      (access_lane),
                 .access_tap       (access_tap),
                 .access_write     (access_write),
@@ -358,7 +360,7 @@ module equalizer #(
                 .mu               (mu_dfe),
                 .write_tap        (dfe_write_tap),
                 .lms_write        (dfe_lane_write[lane]),
-                .centre_write     (centre_write),
+                .centre_write     (dfe_centre_write),
                 .access_lane      (access_lane),
                 .access_tap       (access_tap),
                 .access_write     (access_write),
