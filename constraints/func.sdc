@@ -56,7 +56,8 @@ set_false_path -hold -to [get_ports lock]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks in_clk] -to [get_clocks clk]
 # The synchronizers resolve the crossing, so there is no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks in_clk] -to [get_clocks clk]
-# The output FIFO hands entries to in_clk in the same way: one clk period across.
+# The output FIFO hands entries to in_clk in the same way, and the soft reset and BIST hold reach the in_clk reset
+# through two-flop synchronizers: one clk period across.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks in_clk]
 # The synchronizers resolve the crossing, so there is no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks in_clk]

@@ -105,6 +105,13 @@ The pads are timed to these budgets.
    * - SPI inputs and ``spi_miso``
      - 80 ns each way against ``spi_sclk``
 
+The outputs change only after a rising edge of ``out_clk``, also at a soft
+reset and at a BIST start. The ``in_clk`` side takes either through a
+synchronizer, so the outputs fall to 0 after the second, third or fourth
+rising edge of ``out_clk`` that follows the 32nd rising edge of ``spi_sclk`` of
+the frame that sets ``CONTROL.SOFT_RESET`` or starts BIST. Only ``rst_n``
+clears them at any time.
+
 SPI frame
 ---------
 

@@ -642,6 +642,15 @@ Resets
        to one cycle after it falls
      - the register file and the SPI port
 
+A soft reset or a BIST hold puts the ``clk`` side into reset at once. The
+``in_clk`` side takes each of them through a two-flop synchronizer of its own,
+so it enters reset on the second ``in_clk`` edge after the bit is set (the
+third if the first edge meets the change), and the output pads change only
+after a rising edge of ``out_clk``, as in operation. Until then the input port's
+entries go nowhere, since the ``clk`` side behind them is already in reset. Each
+side leaves the reset on the second edge of its own clock after the bit clears.
+Only ``rst_n`` resets the ``in_clk`` side asynchronously.
+
 No port accepts a transfer while the logic behind it is in reset. The input port
 ignores entries until the ``in_clk`` side leaves reset, and the output pads
 show ``out_valid`` = 0 and zero data until entry K is popped. An SPI frame
@@ -779,8 +788,8 @@ section *Trees built from the gates up*), so neither aim is met yet.
 
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
-through two-flop synchronizers (``spi_regs``) and reset synchronizers
-(``clk_rst``). The SPI read data is held for over a microsecond by the
+through two-flop synchronizers (``spi_regs``), and reset synchronizers and the
+two-flop synchronizers of the soft reset and the BIST hold (``clk_rst``). The SPI read data is held for over a microsecond by the
 handshake before the frame logic shifts it out.
 
 .. list-table::

@@ -53,13 +53,35 @@ module clk_rst (
         .rst_out_n (dp_rst_n)
     );
 
+    // The soft reset and the BIST hold are clk registers. Each reaches the in_clk side through its
+    // own synchronizer, so that side's reset asserts on an in_clk edge, and only rst_n acts at once.
+    wire in_pad_rst_n;
+    wire in_soft_reset;
+    wire in_bist_hold;
+
     reset_sync u_in_reset (
         .clk       (in_clk_root),
-        .rst_in_n  (dp_hold_n),
+        .rst_in_n  (rst_n),
         .rst_pad_n (rst_n),
         .test_mode (test_mode),
-        .rst_out_n (in_rst_n)
+        .rst_out_n (in_pad_rst_n)
     );
+
+    sync_bit u_in_soft_reset_sync (
+        .clk   (in_clk_root),
+        .rst_n (in_pad_rst_n),
+        .d     (soft_reset),
+        .q     (in_soft_reset)
+    );
+
+    sync_bit u_in_bist_hold_sync (
+        .clk   (in_clk_root),
+        .rst_n (in_pad_rst_n),
+        .d     (bist_hold),
+        .q     (in_bist_hold)
+    );
+
+    assign in_rst_n = in_pad_rst_n & (test_mode | ~(in_soft_reset | in_bist_hold));
 
     // SPI FRAME RESET
     // No synchronizer: spi_sclk stops between frames, so the frame logic

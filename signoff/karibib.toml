@@ -65,9 +65,15 @@ to = ["u_core.u_spi.*"]
 reason = "spi_sclk is stopped between frames, so the SPI frame logic has no reset synchronizer: it is held in reset while rst_n is low or spi_cs_n is high, and spi_cs_n falls at least 100 ns before the first edge (review row R5)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.soft_reset", "u_core.u_mbist.hold_window"]
+to = ["u_core.u_clk_rst.u_in_soft_reset_sync.stage1", "u_core.u_clk_rst.u_in_bist_hold_sync.stage1"]
+reason = "the SPI soft reset and the BIST hold reach the in_clk side through a two-flop synchronizer each, whose outputs assert and release the in_clk reset on in_clk edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.u_spi.soft_reset", "u_core.u_mbist.hold_window"]
-reason = "the chip reset, the SPI soft reset and the BIST hold reach each clock domain through its own two-stage reset synchronizer"
+reason = "the chip reset reaches each clock domain through its own two-stage reset synchronizer, while the SPI soft reset and the BIST hold, both clk registers, reset the clk datapath through its reset synchronizer and reach the in_clk side only through their two-flop synchronizers, so that the in_clk reset asserts on an in_clk edge for them"
 
 [[crossing]]
 scheme = "synchroniser"
