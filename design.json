@@ -79,10 +79,10 @@
    "+test=latency",
    "+test=resets",
    "+test=enable_writes,join_relock,start_stops,spi",
-   "+test=bist_traffic",
-   "+test=bist_idle",
-   "+test=errors",
-   "+test=pre_echo"
+   "+test=bist_traffic,loss_wait",
+   "+test=bist_idle,loss_watch",
+   "+test=errors,move_field,restore_flags",
+   "+test=pre_echo,move_low"
   ],
   "timescale": "1ns/1ps"
  },

@@ -142,7 +142,7 @@ module karibib_tb;
   int  reset_count = 0;
 
   // FAILURE
-  localparam int PRINTED_FAILURES = 40;
+  int printed_failures = 40;            // +printed_failures=N
 
   bit failed = 0;
   bit keep_going = 0;
@@ -153,7 +153,7 @@ module karibib_tb;
     if (keep_going && !fatal) begin
       failed = 1;
       failure_count++;
-      if (failure_count <= PRINTED_FAILURES)
+      if (failure_count <= printed_failures)
         $display("CHECK FAILED: %s (time %.1f ns, in_clk edge %0d, test %s)", text, $realtime, edge_count, test_name);
       return;
     end
@@ -217,6 +217,7 @@ module karibib_tb;
   initial forever begin
     @(negedge in_clk);
     lock_at[edge_count % HISTORY] = lock;
+    note_lock_edge(edge_count);
     if (!test_mode && scan_out !== 4'b0000) fail($sformatf("scan_out %b with test_mode low", scan_out));
     if (spi_cs_n && spi_miso !== 1'b0) fail("spi_miso not 0 between frames");
   end
@@ -457,6 +458,7 @@ module karibib_tb;
       if (out_valid) fail("out_valid high before any entry of this start could leave");
       return;
     end
+    pad_entry[index] = got;
     if (model.output_unsure(index)) return;
     expected = model.expected_output(index);
     if (out_valid !== expected[10])
@@ -498,6 +500,139 @@ module karibib_tb;
       end
       out_gap_start = -1;
     end
+  endfunction
+
+  // SYNC FLAGS AGAINST THE STREAM
+  // The pads' entries and the lock pin's edges of the current epoch, for end checks that hold the
+  // sync flags to the segment starts that the stream generator put in.
+  int  pad_entry[int];
+  int  lock_rises[$];
+  int  lock_falls[$];
+  bit  lock_pin = 0;
+
+  function automatic void note_lock_edge(int edge_number);
+    if (epoch_at[edge_number % HISTORY] != epoch_id || !datapath_active || lock === lock_pin) return;
+    if (lock === 1'b1) lock_rises.push_back(edge_number);
+    else lock_falls.push_back(edge_number);
+    lock_pin = lock;
+  endfunction
+
+  function automatic void clear_flag_records();
+    pad_entry.delete();
+    lock_rises.delete();
+    lock_falls.delete();
+    lock_pin = 0;
+  endfunction
+
+  function automatic int last_output_index();
+    return edge_count - LATENCY - origin;
+  endfunction
+
+  // Every flag on entries first to last must mark a segment start (a field start) of the path
+  // at lag; returns the number of segment flags found there.
+  function automatic int audit_flags(int first, int last, int lag, string what);
+    int segments = 0;
+    int wrong_segment = 0;
+    int wrong_field = 0;
+    int first_wrong = -1;
+    if (last > last_output_index()) fail($sformatf("%s: entries up to %0d have not left the chip", what, last));
+    for (int index = first; index <= last; index++) begin
+      int bits;
+      if (!pad_entry.exists(index)) continue;
+      bits = pad_entry[index];
+      if (bits[8]) segments++;
+      if (bits[8] && !stream.is_sync_start(index - lag)) begin
+        wrong_segment++;
+        if (first_wrong < 0) first_wrong = index;
+      end
+      if (bits[9] && !stream.is_field_start(index - lag)) begin
+        wrong_field++;
+        if (first_wrong < 0) first_wrong = index;
+      end
+    end
+    if (wrong_segment + wrong_field > 0)
+      fail($sformatf("%s: %0d of %0d segment flags and %0d field flags on entries %0d to %0d start no segment (field) of the path at lag %0d, the first on entry %0d",
+                     what, wrong_segment, segments, wrong_field, first, last, lag, first_wrong));
+    return segments;
+  endfunction
+
+  function automatic void expect_pad_flags(int index, int flags, string what);
+    if (!pad_entry.exists(index)) fail($sformatf("%s: entry %0d never left the chip", what, index));
+    else if (pad_entry[index][10:8] != flags)
+      fail($sformatf("%s: entry %0d leaves with valid, segment and field flags %03b, %03b due", what, index,
+                     pad_entry[index][10:8], flags));
+  endfunction
+
+  // A loss of lock that comes during a relocation, or while a request waits, is followed by a
+  // lock on the main path, whose flags must hold from the loss on, with no second loss.
+  function automatic void check_relock_flags();
+    int loss, relock = -1;
+    int segments;
+    if (lock_falls.size() == 0) begin
+      fail("the lock pin never fell");
+      return;
+    end
+    loss = lock_falls[0];
+    foreach (lock_rises[k]) if (relock < 0 && lock_rises[k] > loss) relock = lock_rises[k];
+    if (relock < 0) begin
+      fail("no lock after the loss of lock");
+      return;
+    end
+    if (lock_falls.size() > 1)
+      fail($sformatf("lock lost again at entry %0d, after the lock at entry %0d that followed the loss at entry %0d",
+                     lock_falls[1] - origin, relock - origin, loss - origin));
+    segments = audit_flags(loss - origin, last_output_index(), 0, "after the relock");
+    $display("after the loss at entry %0d and the lock at entry %0d: %0d segment flags up to entry %0d",
+             loss - origin, relock - origin, segments, last_output_index());
+    if (segments < 2) fail($sformatf("only %0d segment flags after the relock", segments));
+  endfunction
+
+  // The field sync W that a move is timed from is the first one of the tracked path that is found
+  // (entry W + 514 written) after the request's save.
+  function automatic int move_field_sync(int request, int tracked_lag);
+    int start = request + 100 - 514;
+    while (!stream.is_field_start(start - tracked_lag)) start++;
+    return start;
+  endfunction
+
+  // Flags around a move by lag from read delay delay. The first symbol on the new path has its centre
+  // on entry first_new, and the new path's segment start comes 95 entries on.
+  function automatic void check_move_flags(int request, int tracked_lag, int lag, int delay, string what,
+                                           bit first_alignment = 0);
+    int w = move_field_sync(request, tracked_lag);
+    int first_new = (delay >= 600) ? w + lag - 95 : w + lag + 737;
+    int segments;
+    // When W is the first field sync, the counter first aligns as the centre reaches the new path's
+    // one, so the lock pin can only rise once that entry's symbol is served.
+    if (first_alignment) begin
+      int reached = first_new + 95 + 32 + delay - lag;
+      if (lock_rises.size() == 0) fail($sformatf("%s: the lock pin never rose", what));
+      else if (lock_rises[0] - origin < reached)
+        fail($sformatf("%s: the lock pin rose at entry %0d, before the symbol of entry %0d reached the new path's field sync %0d",
+                       what, lock_rises[0] - origin, reached, first_new + 95));
+    end
+    void'(audit_flags(first_new - 2 * SEGMENT, first_new - 1, tracked_lag, {what, ", old path"}));
+    segments = audit_flags(first_new, first_new + 2 * SEGMENT - 1, tracked_lag + lag, {what, ", new path"});
+    $display("%s: field sync %0d, first centre on the new path %0d, %0d segment flags on the new path", what, w,
+             first_new, segments);
+    expect_pad_flags(first_new + 95, stream.is_field_start(first_new + 95 - tracked_lag - lag) ? 3'b111 : 3'b101,
+                     {what, ", new path's segment start"});
+  endfunction
+
+  // A move by lag at D >= 600 that the watch restores: the eighth watch segment ends on the entry
+  // before the moved path's field sync W', and the symbol with its centre on W' - lag is the last
+  // one on the moved path.
+  function automatic void check_restore_flags(int request, int lag);
+    int w = move_field_sync(request, 0);
+    int first_new = w + lag - 95;
+    int moved_field = w + lag + 8 * SEGMENT;
+    int last_moved = moved_field - lag;
+    void'(audit_flags(first_new, last_moved, lag, "restore, moved path"));
+    void'(audit_flags(last_moved + 1, last_moved + 2 * SEGMENT, 0, "restore, restored path"));
+    $display("restore: moved field sync %0d, last centre on the moved path %0d", moved_field, last_moved);
+    expect_pad_flags(moved_field, 3'b111, "restore, moved path's field sync");
+    expect_pad_flags(last_moved, 3'b100, "restore, last symbol on the moved path");
+    expect_pad_flags(last_moved + SEGMENT, 3'b101, "restore, restored path's next segment start");
   endfunction
 
   // SPI
@@ -769,6 +904,7 @@ module karibib_tb;
     valid_outputs_epoch = 0;
     clamped_outputs_epoch = 0;
     epoch_origin.push_back(first_edge);
+    clear_flag_records();
     out_ignore_until = first_edge - 2;
     lock_ignore_until = first_edge + 2;
   endfunction
@@ -1091,6 +1227,10 @@ module karibib_tb;
         if (adapted_moves < 4 || adapted_restores < 1)
           fail($sformatf("%0d moves and %0d restores with LMS on", adapted_moves, adapted_restores));
       end
+      "loss_watch", "loss_wait": check_relock_flags();
+      "move_field": check_move_flags(FLAG_REQUEST, 0, FLAG_LAG, START_DELAY, "move by -96 at D = 1,000", 1);
+      "move_low": check_move_flags(LOW_REQUEST[2], LOW_LAG[0] + LOW_LAG[1], LOW_LAG[2], 232, "move by -96 at D = 232");
+      "restore_flags": check_restore_flags(FLAG_REQUEST, RESTORE_LAG);
       "join_relock", "enable_writes", "start_stops": begin
         if (valid_outputs_epoch < 500) fail($sformatf("only %0d valid outputs in the last run", valid_outputs_epoch));
         if (part == "join_relock" && lock_losses != 1) fail($sformatf("lock lost %0d times", lock_losses));
@@ -1127,6 +1267,7 @@ module karibib_tb;
       $finish;
     end
     keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("printed_failures=%d", printed_failures));
     void'($value$plusargs("seed=%d", seed));
     plan = new(test_name);
     if (plan.end_position == 1000 && test_name != "spi") fail($sformatf("unknown test %s", test_name), 1);

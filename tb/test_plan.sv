@@ -86,6 +86,33 @@ package test_plan_pkg;
   localparam int RELOCK_START_WRITE = RELOCK_FIRST + 10 - TIMED_WRITE_ENTRIES;  // taken at slot 12
   localparam int STOP_IN_START     = FIRST_SYMBOL + 10 - 72;                   // a frame that acts near symbol 10
 
+  // loss_watch and loss_wait: a main path and a pre-echo at -LOSS_LAG, a request for the pre-echo,
+  // and a stretch of invalid entries that loses the lock, in the watch of the move or while the
+  // request waits for its field sync. The signal comes back stronger on the main path, whose third
+  // and fourth syncs after the return carry no field sync, and the tracker locks on it again.
+  localparam int LOSS_LAG          = 100;
+  localparam int LOSS_WATCH_REQUEST = 3300;                        // before the field sync at 3478 is found
+  localparam int LOSS_WATCH_GAP[2] = '{4000, 12320};               // from after the move is armed
+  localparam int LOSS_WAIT_REQUEST = 4100;                         // after it is found
+  localparam int LOSS_WAIT_GAP[2]  = '{4300, 12000};
+  localparam int LOSS_WATCH_END    = 26000;
+  localparam int LOSS_WAIT_END     = 21500;
+
+  // move_field, move_low and restore_flags: moves by -96, whose last old symbol has its centre on
+  // the moved field-sync index, and a restore by +2, whose symbol m + 3 has its centre on the
+  // restored one
+  localparam int FLAG_REQUEST      = 3300;
+  localparam int FLAG_LAG          = -96;
+  localparam int FLAG_END          = 7200;
+  localparam int LOW_REQUEST[3]    = '{2700, 5400, 7050};
+  localparam int LOW_LAG[3]        = '{384, 384, -96};
+  localparam int LOW_PHASE[3]      = '{2700, 4500, 6200};
+  localparam int LOW_END           = 12200;
+  localparam int RESTORE_LAG       = -2;
+  localparam int RESTORE_PHASE     = 3400;
+  localparam int RESTORE_BACK      = 11300;                 // the moved path fades after the restore
+  localparam int RESTORE_END       = 14000;
+
   class plan_action;
     int epoch;
     int position;
@@ -308,6 +335,47 @@ package test_plan_pkg;
           stream.add_phase(-100000, '{0, -12, 20, 60}, '{15565, 1966, 2458, 1229});
           stream.lock_by_fourth = 1;
         end
+        "loss_watch", "loss_wait": begin
+          int gap_start = (name == "loss_watch") ? LOSS_WATCH_GAP[0] : LOSS_WAIT_GAP[0];
+          int gap_end = (name == "loss_watch") ? LOSS_WATCH_GAP[1] : LOSS_WAIT_GAP[1];
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0200;
+          stream.field_period = 9;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{11469});
+          stream.add_phase(3000, '{0, -LOSS_LAG}, '{9830, 5734});
+          stream.add_gap(gap_start, gap_end - gap_start, 0);
+          if (name == "loss_watch") stream.add_phase(gap_end, '{0, -LOSS_LAG}, '{12288, 4915});
+          else stream.add_phase(gap_end, '{0}, '{12288});
+        end
+        "move_field", "restore_flags": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0280;
+          stream.field_period = 2;
+          stream.add_phase(-100000, '{0}, '{11469});
+          if (name == "move_field") begin
+            stream.add_phase(3000, '{0, FLAG_LAG}, '{9830, 5734});
+          end else begin
+            // The moved path is the stronger one, so that the tracker holds it through the watch.
+            stream.add_phase(RESTORE_PHASE, '{0, RESTORE_LAG}, '{5734, 9830});
+            stream.add_phase(RESTORE_BACK, '{0}, '{11469});
+          end
+        end
+        "move_low": begin
+          int path = 0;
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.add_phase(-100000, '{0}, '{11469});
+          for (int step = 0; step < 3; step++) begin
+            int next = path + LOW_LAG[step];
+            stream.add_phase(LOW_PHASE[step], '{path, next}, '{8192, 8192});
+            path = next;
+          end
+        end
         default: begin
           stream.add_phase(-100000, '{0}, '{16384});
         end
@@ -528,6 +596,45 @@ package test_plan_pkg;
           add(0, ERR_SIGNAL_BACK + 100, ACT_STATUS);
           add(0, RELOCK_END - 500, ACT_STATUS);
           end_position = RELOCK_END;
+        end
+        "loss_watch", "loss_wait": begin
+          // The watch of loss_watch always ends in a restore, and the request of loss_wait is still
+          // waiting for its field sync when the lock is lost.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(0, 0, ACT_WRITE, 8'h09, (name == "loss_watch") ? 16'h0000 : 16'hffff);
+          add(0, (name == "loss_watch") ? LOSS_WATCH_REQUEST : LOSS_WAIT_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
+          add(0, 11000, ACT_WRITE, 8'h06, 16'h0300);     // after the loss
+          end_position = (name == "loss_watch") ? LOSS_WATCH_END : LOSS_WAIT_END;
+        end
+        "move_field", "restore_flags": begin
+          // move_field keeps its move, so SEGMENT_ERROR then holds the first watch segment's
+          // energy, and restore_flags always restores.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(0, 0, ACT_WRITE, 8'h09, (name == "move_field") ? 16'hffff : 16'h0000);
+          add(0, FLAG_REQUEST, ACT_WRITE, 8'h0a, ((name == "move_field") ? FLAG_LAG : RESTORE_LAG) & 16'h3ff);
+          if (name == "move_field") begin
+            add(0, 5800, ACT_STATUS);
+            end_position = FLAG_END;
+          end else begin
+            add(0, 12000, ACT_STATUS);
+            end_position = RESTORE_END;
+          end
+        end
+        "move_low": begin
+          // down to D = 232 as in the latency run, then a move by -96 below D = 600
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
+          add(0, 0, ACT_WRITE, 8'h09, 16'hffff);
+          for (int step = 0; step < 3; step++)
+            add(0, LOW_REQUEST[step], ACT_WRITE, 8'h0a, LOW_LAG[step] & 16'h3ff);
+          expect_bits(0, LOW_REQUEST[2] - 150, 8'h0b, 16'h07ff, 232, "read delay before the move by -96");
+          add(0, LOW_END - 700, ACT_STATUS);
+          end_position = LOW_END;
         end
         "start_stops": begin
           // A soft reset and a BIST start inside the start, and a lane enable write as the
