@@ -73,6 +73,14 @@ arrived that it has not yet served. A symbol takes exactly 11 cycles, slots 0 to
 up with entries that arrive every 11 cycles or slower. The cycles between two
 symbols are idle cycles, and the results below do not depend on their number.
 
+Nothing else holds a start back, the centre-tap setting included (see *LMS
+update*). A symbol therefore starts in the cycle after its entry arrives,
+unless the symbol before it is still in its slots. With ``in_clk`` at most
+``clk`` / 11, the input FIFO's synchronizer can bring an entry in 10 cycles
+after the one before, but never two such entries without a longer gap between
+them, so every symbol starts in the first or second cycle after its entry
+arrives.
+
 Symbol m reads the entry at the read index r(m) = w(m) - D, where w(m) is the
 index of the entry that started it. The symbol decided in symbol m is the
 *centre entry* c(m) = r(m) - 32.
@@ -187,13 +195,17 @@ flags are 0, and the valid flag of the centre entry follows the FFE history,
 so it is 0 for the first 32 symbols after the equalizer starts.
 
 The centre-tap setting is c_32 = 16,384 with every other coefficient 0. The
-coefficients take it at reset, at a soft reset and when the tracker loses lock.
-A relocation move writes its move setting (see *Relocation*) in the same way.
+coefficients take it at reset, at a soft reset and when the tracker loses lock,
+and a relocation move writes its move setting (see *Relocation*) in the same
+way. At a loss of lock or a move it takes the place of the LMS updates of the
+last symbol served before, and the next symbol, even one that starts in the
+cycle after that symbol's slot 10, uses it for every product.
 
 A lost lock clears much less than a reset. The entry whose write decides the
-loss (see *Segment sync tracker*) still starts its symbol in the cycle after it
-arrives, and ``seg_lock`` falls only three cycles after that arrival. That
-symbol is the last one served before the new lock. This holds whenever entries
+loss (see *Segment sync tracker*) still starts its symbol in the first or
+second cycle after it arrives (see *Symbol schedule*), and ``seg_lock`` falls
+only three cycles after that arrival. That symbol is the last one served
+before the new lock. This holds whenever entries
 arrive 10 or more cycles apart, so at every rate the sequencer keeps up with.
 Its products use the coefficients as they stand, and at the end of the symbol
 the centre-tap setting is written over its own LMS updates. Nothing else is
@@ -675,6 +687,15 @@ Resets
        to one cycle after it falls
      - the register file and the SPI port
 
+A soft reset or a BIST hold puts the ``clk`` side into reset at once. The
+``in_clk`` side takes each of them through a two-flop synchronizer of its own,
+so it enters reset on the second ``in_clk`` edge after the bit is set (the
+third if the first edge meets the change), and the output pads change only
+after a rising edge of ``out_clk``, as in operation. Until then the input port's
+entries go nowhere, since the ``clk`` side behind them is already in reset. Each
+side leaves the reset on the second edge of its own clock after the bit clears.
+Only ``rst_n`` resets the ``in_clk`` side asynchronously.
+
 No port accepts a transfer while the logic behind it is in reset. The input port
 ignores entries until the ``in_clk`` side leaves reset, and the output pads
 show ``out_valid`` = 0 and zero data until entry K is popped. An SPI frame
@@ -812,8 +833,8 @@ section *Trees built from the gates up*), so neither aim is met yet.
 
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
-through two-flop synchronizers (``spi_regs``) and reset synchronizers
-(``clk_rst``). The SPI read data is held for over a microsecond by the
+through two-flop synchronizers (``spi_regs``), and reset synchronizers and the
+two-flop synchronizers of the soft reset and the BIST hold (``clk_rst``). The SPI read data is held for over a microsecond by the
 handshake before the frame logic shifts it out.
 
 .. list-table::

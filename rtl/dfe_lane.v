@@ -99,11 +99,13 @@ module dfe_lane #(
         for (tap_index = 0; tap_index < 11; tap_index = tap_index + 1) begin : g_tap
             localparam [3:0] TAP_NUMBER = tap_index;
 
+            wire       access_hit;
             wire       load;
             wire       coefficient_clk;
             reg [15:0] value;
 
-            assign load = (lms_write & (write_tap == TAP_NUMBER)) | centre_write | (access_write & lane_match & (access_tap == TAP_NUMBER));
+            assign access_hit = access_write & lane_match & (access_tap == TAP_NUMBER);
+            assign load       = (lms_write & (write_tap == TAP_NUMBER)) | centre_write | access_hit;
 
             clock_gate u_coefficient_gate (
                 .clk         (lane_clk),
@@ -114,6 +116,8 @@ module dfe_lane #(
 
             always @(posedge coefficient_clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    value <= 16'h0000;
+                end else if (centre_write & ~access_hit) begin
                     value <= 16'h0000;
                 end else begin
                     value <= write_value;
@@ -229,7 +233,8 @@ module dfe_lane #(
     assign updated     = {{8{coefficient[15]}}, coefficient} + {{2{step[22]}}, step[22:1]} + {23'd0, step[0]};
     assign overflow    = (updated[23:15] != {9{updated[23]}});
     assign lms_value   = overflow ? {updated[23], {15{~updated[23]}}} : updated[15:0];
-    assign write_value = centre_write ? 16'h0000 : (access_write ? access_data : lms_value);
+    // A move's feedback tap is written over the access bus in the cycle of the centre-tap clear.
+    assign write_value = access_write ? access_data : lms_value;
 
     // COEFFICIENT READ
     always @(*) begin

@@ -110,7 +110,8 @@ module equalizer #(
     wire [3:0]               dfe_position;
     wire [3:0]               dfe_write_tap;
     wire                     dfe_lms_write;
-    wire                     centre_write;
+    wire                     ffe_centre_write;
+    wire                     dfe_centre_write;
     wire [15:0]              centre_value;
     wire [4:0]               access_lane;
     wire [3:0]               access_tap;
@@ -195,7 +196,8 @@ module equalizer #(
         .dfe_position       (dfe_position),
         .dfe_write_tap      (dfe_write_tap),
         .dfe_lms_write      (dfe_lms_write),
-        .centre_write       (centre_write),
+        .ffe_centre_write   (ffe_centre_write),
+        .dfe_centre_write   (dfe_centre_write),
         .centre_value       (centre_value),
         .access_lane        (access_lane),
         .access_tap         (access_tap),
@@ -320,7 +322,7 @@ module equalizer #(
                 .mu               (mu_ffe),
                 .write_tap        (ffe_write_tap),
                 .lms_write        (ffe_lane_write[lane]),
-                .centre_write     (centre_write),
+                .centre_write     (ffe_centre_write),
                 .centre_value     (centre_value),
                 .access_lane      (access_lane),
                 .access_tap       (access_tap),
@@ -369,7 +371,7 @@ module equalizer #(
                 .mu               (mu_dfe),
                 .write_tap        (dfe_write_tap),
                 .lms_write        (dfe_lane_write[lane]),
-                .centre_write     (centre_write),
+                .centre_write     (dfe_centre_write),
                 .access_lane      (access_lane),
                 .access_tap       (access_tap),
                 .access_write     (access_write),
