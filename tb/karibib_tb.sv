@@ -182,10 +182,15 @@ module karibib_tb;
     if (plan.in_clk_cycles > 0) in_period = plan.in_clk_cycles * clk_period;
     #13.1;
     forever begin
-      if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to)
+      if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to) begin
         #(plan.slow_cycles * clk_period / 2.0) in_clk = ~in_clk;
-      else
+      end else if (plan.in_clk_cycles > 0) begin
+        // Counted in clk edges: a period rounded to 1 ps would run slightly faster than clk / 11.
+        repeat (in_clk ? plan.in_clk_cycles / 2 : plan.in_clk_cycles - plan.in_clk_cycles / 2) @(posedge clk);
+        #(clk_period / 4.0) in_clk = ~in_clk;
+      end else begin
         #(in_period / 2.0) in_clk = ~in_clk;
+      end
     end
   end
 
