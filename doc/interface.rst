@@ -237,7 +237,8 @@ Registers
      - ``SEGMENT_ERROR``
      - R
      - 0
-     - the last segment's error energy >>> 16, during a relocation watch
+     - error energy >>> 16 of the last segment judged in a relocation watch,
+       held after the watch ends
    * - 0x11
      - ``PROFILE_ADDRESS``
      - RW
@@ -263,7 +264,8 @@ Registers
        output)
 
 ``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
-cleared by the next one. ``BIST_DONE`` and the pass bits stay until the next
+cleared by the next one. A relocation that a loss of segment lock ends has no
+outcome, so all three are clear when ``RELOC_BUSY`` falls. ``BIST_DONE`` and the pass bits stay until the next
 start or reset.
 
 With ``CONTROL.AUTO`` set, a flagged pre-echo makes a request only if its lag
@@ -301,6 +303,9 @@ Requests that meet
      - refused (``REFUSED`` set), and the running one goes on
    * - ``RELOC_REQUEST`` in the same cycle as an automatic request
      - the SPI request is taken, the automatic one is dropped
+   * - ``RELOC_REQUEST`` written as a loss of segment lock ends a relocation
+     - the order is free: refused while the relocation still runs, else taken
+       as a new request that waits for the next lock
    * - ``BIST_CONTROL`` start while BIST runs
      - ignored
    * - ``CONTROL.SOFT_RESET`` written during BIST

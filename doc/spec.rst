@@ -528,8 +528,7 @@ the symbol that entry c held, so D becomes D - L.
    entry W + 514 is written, so at D = 578 and below the read index has
    already reached W - 64 by then. One segment later, W + 768 is ahead of it
    at every D, and the threshold of 600 leaves 21 entries for the latency from
-   the found field sync to the armed move. If P has passed when W is found
-   (after a lost lock), the next field sync is used.
+   the found field sync to the armed move.
 #. Move: the read index jumps by L, the coefficients take the centre-tap
    setting, LMS runs, and the tracker's segment start and field-sync index
    move by L. The tracker keeps its expected segment start as a position
@@ -537,7 +536,9 @@ the symbol that entry c held, so D becomes D - L.
    of the new path after the last index it has scored (the entry being written
    less three). A move that puts that start on one of the three entries
    written but not yet scored is not defined, since its segment sync flag was
-   not written. The centre reaches the new path's segment start 95 symbols
+   not written. The moved field-sync index is first compared with a centre
+   index in the next symbol, so the symbol that reads P keeps its position on
+   the old path. The centre reaches the new path's segment start 95 symbols
    later. At D >= 600 this is the field sync, and the centre trains on its 515
    known symbols.
 #. Watch: from the first segment start after the move (symbol 0 of the
@@ -548,8 +549,9 @@ the symbol that entry c held, so D becomes D - L.
    (``STATUS.DONE``).
 #. Restore: otherwise, with the error strobe of the symbol that ends the
    eighth segment, the read index, the tracker and the field-sync index move
-   back by -L, taking effect at the fourth symbol after that one. The lag L
-   becomes the blocked lag of automatic requests. LMS is then held while the
+   back by -L, taking effect at the fourth symbol after that one. That symbol
+   is also the first whose centre is compared with the restored field-sync
+   index. The lag L becomes the blocked lag of automatic requests. LMS is then held while the
    saved coefficients are written back (about 200 cycles), and
    ``STATUS.RESTORED`` is set when the copy ends.
 
@@ -561,6 +563,31 @@ on the four known symbols of each segment sync, and on decisions when
 LMS is held only while the save and the restore copy run. Since these copies
 take a fixed number of cycles, not of entries, the symbols that see a
 partly copied set are not fixed by index when LMS is on.
+
+A loss of segment lock ends a relocation in progress at whatever step it has
+reached, because its lag was measured against the lock that is lost. A request
+taken while the equalizer has not yet run is not affected. Counting from the
+loss, which the symbol of the deciding entry already follows (see *LMS
+update*):
+
+* ``RELOC_BUSY`` falls with ``REFUSED``, ``RESTORED`` and ``DONE`` clear, and
+  no lag is blocked. After the new lock a move needs a new request.
+* A save or write-back copy that runs is stopped and LMS is released. The
+  coefficients take the centre-tap setting, as at every loss.
+* A move or move back comes only on a symbol served before the loss. One whose
+  point the symbol of the deciding entry reads never comes, nor does a restore
+  that the watch has decided but not yet moved back. A move that came earlier
+  stays, and D keeps its value.
+* The watch judges a segment two symbols after the symbol that ends it, so a
+  segment that ends on either of the last two symbols before the loss is not
+  judged. ``SEGMENT_ERROR`` keeps the value of the last segment judged. Since
+  alignment is only lost with the lock, the watch never sums unaligned
+  symbols.
+
+A loss decided by the entry after the one whose symbol reads the move-back
+point is not defined, because the tracker's start has moved back one entry
+before the read index does. A loss while the write-back may still run stops
+it before ``RESTORED`` is set, at an entry that the copy's cycles decide.
 
 At the outputs, each entry carries the last decision written for its
 index. A move by L < 0 rewrites the -L entries before it with decisions of

@@ -345,17 +345,34 @@ module eq_seq #(
     reg  [9:0]  symbol_next;
     reg  [8:0]  segment_next;
     wire [15:0] centre_index;
+    reg         moved_in_symbol;    // a move strobe came during this symbol
+    wire [15:0] position_index;
     wire [15:0] field_next_segment;
     wire        field_match;
     wire        position_clk;
+
+    // A move strobe comes in slot 2 of the last symbol on the old setting and moves the field-sync
+    // index at once. That symbol still compares its centre with the index as it stood, so its centre
+    // is moved by the same lag instead.
+    assign position_index = moved_in_symbol ? centre_index + {{6{move_lag[9]}}, move_lag} : centre_index;
+
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            moved_in_symbol <= 1'b0;
+        end else if (start_symbol) begin
+            moved_in_symbol <= 1'b0;
+        end else if (move_strobe) begin
+            moved_in_symbol <= 1'b1;
+        end
+    end
 
     // A field sync is found 514 entries after its start, which the centre has passed below D = 482. The
     // segment after it is still ahead at every D, so the counter aligns there too, and only then is the
     // index used up. Indices wrap within a field, so a used index must not match again.
     assign centre_index       = read_index - 16'd32;
     assign field_next_segment = {field_index[15:6] + 10'd13, field_index[5:0]};
-    assign field_match        = field_pending & (centre_index == field_index);
-    assign field_match_late   = field_pending & (centre_index == field_next_segment);
+    assign field_match        = field_pending & (position_index == field_index);
+    assign field_match_late   = field_pending & (position_index == field_next_segment);
 
     always @(*) begin
         symbol_next  = symbol_count + 10'd1;

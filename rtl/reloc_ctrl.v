@@ -27,7 +27,7 @@ module reloc_ctrl #(
     input  wire        segment_start,
 
     // MOVE AND COEFFICIENT BUS
-    output reg         move_strobe,
+    output wire        move_strobe,
     output reg  [9:0]  move_lag,
     output reg         lms_hold,
     output reg         coef_reset,
@@ -85,6 +85,19 @@ module reloc_ctrl #(
 
     reg  [3:0] state;
 
+    // LOSS OF LOCK
+    // Once the equalizer has run, only a loss of lock stops it. From ARMED on a relocation
+    // exists only while it runs, while a request taken before the lock may wait in SAVE and
+    // FIELD_WAIT, so those two states end on the falling edge alone.
+    reg  eq_was_running;
+    wire lock_lost;
+    wire on_lock;
+    wire lock_cut;
+
+    assign lock_lost = eq_was_running & ~eq_running;
+    assign on_lock   = (state != IDLE) & (state != SAVE) & (state != FIELD_WAIT);
+    assign lock_cut  = lock_lost | (on_lock & ~eq_running);
+
     // REQUEST CHECK
     reg  [9:0]  lag;
 
@@ -122,7 +135,7 @@ module reloc_ctrl #(
     assign peak_blocked  = lag_blocked & (peak_lag == blocked_lag);
     assign auto_request  = pre_echo_strobe & auto_relocate & peak_in_reach & ~peak_blocked;
 
-    assign block_set   = (state == MOVE_BACK);
+    assign block_set   = (state == MOVE_BACK) & eq_running;
     assign block_clear = (pre_echo_strobe & ~peak_blocked) | ~eq_running;
 
     clock_gate u_block_gate (
@@ -163,8 +176,8 @@ module reloc_ctrl #(
     // The move comes when the read index reaches W - 64, so that after the jump by L
     // it stands at W + L - 64 and the centre meets the moved field sync 96 symbols later.
     // Below D = 600 the field sync is found too late for that, and the move comes one
-    // segment later. The index steps by one while the equalizer runs. It can only be
-    // found past the target after a lost lock, and then the next field sync is used.
+    // segment later. The index steps by one while the equalizer runs, and a loss of lock
+    // ends the relocation, so the target is always reached on the index itself.
     reg  [15:0] target;
     wire        back_target_load;
 
@@ -175,7 +188,6 @@ module reloc_ctrl #(
     wire [15:0] move_point;
     wire [15:0] target_distance;
     wire        target_reached;
-    wire        target_passed;
 
     assign target_load     = ((state == FIELD_WAIT) & field_strobe & eq_running) | back_target_load;
     assign field_move      = (read_delay >= 11'd600);
@@ -184,7 +196,6 @@ module reloc_ctrl #(
     assign move_point      = field_move ? before_field : next_segment;
     assign target_distance = read_index - target;
     assign target_reached  = ~target_distance[15];
-    assign target_passed   = target_reached & (target_distance != 16'd0);
 
     // A segment end of the watch also sets the move-back point: the read index one symbol on,
     // so that the move back falls on a fixed entry whatever the length of the square-and-compare.
@@ -222,12 +233,14 @@ module reloc_ctrl #(
     wire       sequence_last;
     wire       copy_enable;
     wire       copy_end;
+    wire       copy_cut;
 
     assign saving        = (state == SAVE);
     assign restoring     = (state == RESTORE);
     assign sequence_last = (sequence_lane == LAST_LANE) & (sequence_tap == 4'd10);
     assign copy_enable   = saving | restoring;
     assign copy_end      = sequence_done & ~address_live & ~stage_1_valid & ~stage_2_valid & ~coef_write;
+    assign copy_cut      = copy_enable & lock_cut;
 
     clock_gate u_copy_gate (
         .clk         (unit_clk),
@@ -249,6 +262,14 @@ module reloc_ctrl #(
             coef_lane       <= 5'd0;
             coef_tap        <= 4'd0;
             coef_write      <= 1'b0;
+        end else if (copy_cut) begin
+            sequence_lane <= 5'd0;
+            sequence_tap  <= 4'd0;
+            sequence_done <= 1'b0;
+            address_live  <= 1'b0;
+            stage_1_valid <= 1'b0;
+            stage_2_valid <= 1'b0;
+            coef_write    <= 1'b0;
         end else begin
             if (copy_end) begin
                 sequence_done <= 1'b0;
@@ -304,8 +325,11 @@ module reloc_ctrl #(
     wire [12:0] step_two;
     wire [31:0] error_total;
     wire        watch_enable;
+    wire        watch_cut;
     wire        converged;
 
+    // A loss drops the squares in flight, so that no segment ends after the watch.
+    assign watch_cut       = ((state == WATCH_START) | (state == WATCH)) & ~eq_running;
     assign watch_first     = (state == WATCH_START) & segment_start;
     assign watch_load      = error_strobe & (watch_first | (state == WATCH));
     assign error_magnitude = ~error_valid     ? 12'd0 :
@@ -318,7 +342,7 @@ module reloc_ctrl #(
     assign step_two = {1'b0, high_one} + (low_one[0] ? {1'b0, multiplicand} : 13'd0);
 
     assign error_total  = error_sum + {8'd0, product_high, product_low};
-    assign watch_enable = watch_load | (multiply_step != 3'd0) | judge;
+    assign watch_enable = watch_load | (multiply_step != 3'd0) | judge | watch_cut;
     assign converged    = segment_error < conv_threshold;
 
     clock_gate u_watch_gate (
@@ -339,6 +363,10 @@ module reloc_ctrl #(
             segment_count   <= 3'd0;
             judge           <= 1'b0;
             segment_error   <= 16'd0;
+        end else if (watch_cut) begin
+            multiply_step   <= 3'd0;
+            segment_closing <= 1'b0;
+            judge           <= 1'b0;
         end else begin
             if (watch_load) begin
                 multiplicand    <= error_magnitude;
@@ -432,15 +460,22 @@ module reloc_ctrl #(
         .gated_clk   (unit_clk)
     );
 
+    // A move or move back comes out only while the equalizer runs, so that none falls on
+    // the symbol of the entry that decides a loss of lock.
+    reg move_pulse;
+
+    assign move_strobe = move_pulse & eq_running;
+
     always @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= IDLE;
+            eq_was_running <= 1'b0;
             reloc_busy     <= 1'b0;
             reloc_refused  <= 1'b0;
             reloc_restored <= 1'b0;
             reloc_done     <= 1'b0;
             lms_hold       <= 1'b0;
-            move_strobe    <= 1'b0;
+            move_pulse     <= 1'b0;
             move_lag       <= 10'd0;
             coef_reset     <= 1'b0;
             mem_tail_1     <= 1'b0;
@@ -448,6 +483,8 @@ module reloc_ctrl #(
         end else begin
             mem_tail_1 <= mem_access;
             mem_tail_2 <= mem_tail_1;
+
+            eq_was_running <= eq_running;
 
             // Every request clears the last outcome, and only an accepted one starts work.
             if (request_any) begin
@@ -479,11 +516,9 @@ module reloc_ctrl #(
                 end
 
                 ARMED: begin
-                    if (eq_running & target_passed) begin
-                        state <= FIELD_WAIT;
-                    end else if (eq_running & target_reached) begin
+                    if (eq_running & target_reached) begin
                         state       <= MOVE;
-                        move_strobe <= 1'b1;
+                        move_pulse  <= 1'b1;
                         move_lag    <= lag;
                         coef_reset  <= 1'b1;
                     end
@@ -491,7 +526,7 @@ module reloc_ctrl #(
 
                 MOVE: begin
                     state       <= WATCH_START;
-                    move_strobe <= 1'b0;
+                    move_pulse  <= 1'b0;
                     coef_reset  <= 1'b0;
                 end
 
@@ -515,7 +550,7 @@ module reloc_ctrl #(
                     if (target_reached) begin
                         state       <= MOVE_BACK;
                         lms_hold    <= 1'b1;
-                        move_strobe <= 1'b1;
+                        move_pulse  <= 1'b1;
                         move_lag    <= 10'd0 - lag;
                     end
                 end
@@ -524,7 +559,7 @@ module reloc_ctrl #(
                 // whatever the length of the copy.
                 MOVE_BACK: begin
                     state       <= RESTORE;
-                    move_strobe <= 1'b0;
+                    move_pulse  <= 1'b0;
                 end
 
                 RESTORE: begin
@@ -540,6 +575,16 @@ module reloc_ctrl #(
                     state <= IDLE;
                 end
             endcase
+
+            // A loss of lock ends the relocation at the step it has reached and sets no
+            // outcome. A segment judged in the same cycle still counts.
+            if (reloc_busy & lock_cut & ~(judge & (state == WATCH) & (converged | (segment_count == 3'd7)))) begin
+                state      <= IDLE;
+                reloc_busy <= 1'b0;
+                lms_hold   <= 1'b0;
+                move_pulse <= 1'b0;
+                coef_reset <= 1'b0;
+            end
         end
     end
 

@@ -218,13 +218,18 @@ package eq_model_pkg;
     int  saved_dfe[DFE_TAP_MAX + 1];
     longint watch_sum;
     int  watch_segments;
+    int  watch_judge_countdown;    // symbols until a segment end of the watch is judged
+    int  watch_energy;
+    int  watch_end_entry;
     int  restore_countdown;
     int  request_lo, request_hi;
+    int  request_window_lo, request_window_hi;
     int  last_reloc_end;
     int  restore_lo, restore_hi;
     bit  refused_during_run;
     int  relocations_done;
     int  relocations_restored;
+    int  relocations_cut;
     int  requests_refused;
     int  auto_relocations;
     int  moves;
@@ -262,6 +267,7 @@ package eq_model_pkg;
       make_pn();
       relocations_done = 0;
       relocations_restored = 0;
+      relocations_cut = 0;
       requests_refused = 0;
       auto_relocations = 0;
       moves = 0;
@@ -384,10 +390,15 @@ package eq_model_pkg;
       blocked_lag = 0;
       watch_sum = 0;
       watch_segments = 0;
+      watch_judge_countdown = 0;
+      watch_energy = 0;
+      watch_end_entry = 0;
       restore_countdown = 0;
       restore_unsure = 0;
       request_lo = -(1 << 30);
       request_hi = -(1 << 30);
+      request_window_lo = -(1 << 30);
+      request_window_hi = -(1 << 30);
       last_reloc_end = -(1 << 30);
       restore_lo = -(1 << 30);
       restore_hi = -(1 << 30);
@@ -499,6 +510,8 @@ package eq_model_pkg;
       bit refuse;
       if (last_reloc_end >= lo - REG_SLACK)
         amb("relocation request next to the end of a relocation");
+      request_window_lo = lo;
+      request_window_hi = hi;
       refuse = (reloc_state != RELOC_IDLE) || lag == 0 || lag < -LAG_MAX || lag > LAG_MAX ||
                read_delay - lag < D_MIN || read_delay - lag > D_MAX;
       for (int b = ST_REFUSED; b <= ST_DONE; b++) set_status(b, 0, lo, hi + STATUS_SLACK);
@@ -535,6 +548,18 @@ package eq_model_pkg;
         set_status(ST_RELOC_BUSY, 0, index, index + RESTORE_SPAN);
       end
       if (auto_reloc && pending_auto) amb("profile result during the end of a relocation");
+    endfunction
+
+    // A loss of lock ends the relocation at the step it has reached, with no outcome bit set.
+    function void cut_relocation();
+      int index = now();
+      reloc_state = RELOC_IDLE;
+      watch_judge_countdown = 0;
+      restore_countdown = 0;
+      restore_unsure = 0;
+      last_reloc_end = index;
+      relocations_cut++;
+      set_status(ST_RELOC_BUSY, 0, index, index + STATUS_SLACK);
     endfunction
 
     // move the read index, the tracker and the field-sync index by lag
@@ -761,7 +786,13 @@ package eq_model_pkg;
 
     function void lose_lock(int j);
       int index = now();
-      if (reloc_state != RELOC_IDLE) amb("lock lost during a relocation");
+      if (index >= request_window_lo && index <= request_window_hi + STATUS_SLACK)
+        amb("relocation request next to a loss of lock");
+      // The move back acts on the tracker from the entry after the one whose symbol reads
+      // its point, one entry before the model moves it.
+      if (restore_countdown == 1) amb("lock lost on the entry after a move back");
+      if (running && (reloc_state != RELOC_IDLE || restore_countdown > 0)) cut_relocation();
+      else if (index >= restore_lo && index <= restore_hi) amb("lock lost while a coefficient write-back may run");
       locked = 0;
       free_slots();
       field_seen = 0;
@@ -784,11 +815,9 @@ package eq_model_pkg;
         // the symbol that reads the move point is the last on the old path
         int point = (read_delay >= D_FIELD_MOVE) ? start - 64 : start + 768;
         int move_write = point + read_delay;
-        if (move_write == index) amb("move point on the entry that detects the field sync");
-        if (move_write > index) begin
-          reloc_state = RELOC_ARMED;
-          move_point = point;
-        end
+        if (move_write <= index) amb("move point reached before its field sync is found");
+        reloc_state = RELOC_ARMED;
+        move_point = point;
       end
       if (profile_running) amb("field sync while a profile may run");
       if (!profile_running && running) begin
@@ -1060,23 +1089,22 @@ package eq_model_pkg;
         watch_sum = 0;
         watch_segments = 0;
       end
-      if (reloc_state == RELOC_WATCH) begin
-        if (history_valid[CENTRE_TAP]) watch_sum += err * err;
-        if (watch_sum > 64'hffffffff) watch_sum = 64'hffffffff;
-        if (symbol_count == 831) begin
-          int energy = watch_sum >>> 16;
+      // A segment end is judged two symbols after the symbol that ends it, so that a loss
+      // of lock decided by the entry of either drops it.
+      if (reloc_state == RELOC_WATCH && watch_judge_countdown > 0) begin
+        watch_judge_countdown--;
+        if (watch_judge_countdown == 0) begin
           if (near(w, conv_change)) amb("CONV_THRESHOLD written at a segment end of a watch");
-          segment_error_log.set(energy, w, w + STATUS_SLACK);
-          watch_sum = 0;
+          segment_error_log.set(watch_energy, watch_end_entry, watch_end_entry + STATUS_SLACK);
           watch_segments++;
-          if (energy < conv_threshold) begin
+          if (watch_energy < conv_threshold) begin
             end_relocation(1);
           end else if (watch_segments == 8) begin
             bit differ = 0;
-            // the move back acts on the fourth symbol after this one
-            restore_countdown = 4;
+            // the move back acts on the fourth symbol after the segment end
+            restore_countdown = 2;
             reloc_state = RELOC_IDLE;
-            // The copy starts with the next symbol and takes cycles, not entries, so
+            // The copy starts in the next symbol and takes cycles, not entries, so
             // the products of the symbols that follow may see any mix of the two sets.
             foreach (coef_ffe[k]) if (coef_ffe[k] != saved_ffe[k]) differ = 1;
             foreach (coef_dfe[k]) if (coef_dfe[k] != saved_dfe[k]) differ = 1;
@@ -1085,6 +1113,16 @@ package eq_model_pkg;
               restores_differing++;
             end
           end
+        end
+      end
+      if (reloc_state == RELOC_WATCH) begin
+        if (history_valid[CENTRE_TAP]) watch_sum += err * err;
+        if (watch_sum > 64'hffffffff) watch_sum = 64'hffffffff;
+        if (symbol_count == 831) begin
+          watch_energy = watch_sum >>> 16;
+          watch_end_entry = w;
+          watch_judge_countdown = 2;
+          watch_sum = 0;
         end
       end
 
