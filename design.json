@@ -79,8 +79,8 @@
    "+test=latency",
    "+test=resets",
    "+test=enable_writes,join_relock,start_stops,spi",
-   "+test=bist_traffic",
-   "+test=bist_idle",
+   "+test=bist_traffic,pre_echo_kept_auto",
+   "+test=bist_idle,pre_echo_kept",
    "+test=errors",
    "+test=pre_echo"
   ],

@@ -457,6 +457,7 @@ module karibib_tb;
       if (out_valid) fail("out_valid high before any entry of this start could leave");
       return;
     end
+    if (out_valid) note_decision(index);
     if (model.output_unsure(index)) return;
     expected = model.expected_output(index);
     if (out_valid !== expected[10])
@@ -476,6 +477,28 @@ module karibib_tb;
       end
     end
     note_output_gap(edge_number);
+  endfunction
+
+  // DECISIONS AGAINST THE STREAM
+  // Decision 2 (y >>> 9) + 1 from the soft symbol y >>> 4, against the symbol that a path of
+  // the stream carries at this entry.
+  int  decisions_checked = 0;
+  int  decisions_wrong = 0;
+
+  function automatic void note_decision(int index);
+    int soft_symbol = $signed(out_symbol);
+    int decision = 2 * (soft_symbol >>> 5) + 1;
+    foreach (plan.decision_epoch[k]) begin
+      if (plan.decision_epoch[k] == plan_epoch && index >= plan.decision_from[k] && index <= plan.decision_to[k]) begin
+        int sent = stream.level_at(index - plan.decision_path[k]);
+        decisions_checked++;
+        if (decision != sent) begin
+          decisions_wrong++;
+          if (decisions_wrong <= 3)
+            $display("entry %0d: decision %0d, the path at %0d sent %0d", index, decision, plan.decision_path[k], sent);
+        end
+      end
+    end
   endfunction
 
   // latency from the in_valid gaps: an output gap of the same length 2,000 edges on
@@ -1091,6 +1114,15 @@ module karibib_tb;
         if (adapted_moves < 4 || adapted_restores < 1)
           fail($sformatf("%0d moves and %0d restores with LMS on", adapted_moves, adapted_restores));
       end
+      "pre_echo_kept", "pre_echo_kept_auto": begin
+        if (part == "pre_echo_kept_auto" && model.auto_relocations != 1)
+          fail($sformatf("%0d automatic relocation requests", model.auto_relocations));
+        if (decisions_checked < SEGMENT - 100)
+          fail($sformatf("only %0d decisions in the last segment", decisions_checked));
+        if (decisions_wrong != 0)
+          fail($sformatf("%0d of %0d decisions of the last segment differ from the pre-echo's symbols",
+                         decisions_wrong, decisions_checked));
+      end
       "join_relock", "enable_writes", "start_stops": begin
         if (valid_outputs_epoch < 500) fail($sformatf("only %0d valid outputs in the last run", valid_outputs_epoch));
         if (part == "join_relock" && lock_losses != 1) fail($sformatf("lock lost %0d times", lock_losses));
@@ -1117,6 +1149,8 @@ module karibib_tb;
     bist_passed = 0;
     adapted_moves = 0;
     adapted_restores = 0;
+    decisions_checked = 0;
+    decisions_wrong = 0;
     latency_by_delay.delete();
   endfunction
 

@@ -22,6 +22,7 @@ package test_plan_pkg;
   } action_kind_t;
 
   localparam int START_DELAY   = 1000;   // D after reset
+  localparam int LATENCY_ENTRIES = 2000;
   localparam int SPI_WRITE_ENTRIES = 73; // entries from the start of a write frame to its effect
   localparam int THROUGHPUT_END    = 4450;
 
@@ -86,6 +87,23 @@ package test_plan_pkg;
   localparam int RELOCK_START_WRITE = RELOCK_FIRST + 10 - TIMED_WRITE_ENTRIES;  // taken at slot 12
   localparam int STOP_IN_START     = FIRST_SYMBOL + 10 - 72;                   // a frame that acts near symbol 10
 
+  // pre_echo_kept runs: a pre-echo at -16 stronger than the main path. The SPI request
+  // follows the profile of the field at 3478, and the automatic one comes from the field
+  // at 10134, the first whose profile sees the pre-echo above the margin. Each move comes
+  // at the field sync after its request, and the decisions of the last segment are held
+  // to the pre-echo's symbols.
+  localparam int KEPT_LAG           = -16;
+  localparam int KEPT_REQUEST       = 5450;
+  localparam int KEPT_END           = 25000;
+  localparam int KEPT_AUTO_ADAPT_OFF = 10600;   // ADAPT off over the save window of the automatic request
+  localparam int KEPT_AUTO_ADAPT_ON  = 12100;
+  localparam int KEPT_AUTO_END      = 29000;
+
+  // A restore would move back at these entries. The symbols that may see its write-back have
+  // invalid centre entries, so that a run whose move is restored still reaches its end checks.
+  localparam int KEPT_RESTORE       = 17825;
+  localparam int KEPT_AUTO_RESTORE  = 24481;
+
   class plan_action;
     int epoch;
     int position;
@@ -110,6 +128,10 @@ package test_plan_pkg;
     int    part_first[$];      // first epoch of each
     int    base;               // first epoch of the part being built
     bit    unknown;
+    int    decision_epoch[$];  // windows of entries whose decisions must equal a path's symbols
+    int    decision_from[$];
+    int    decision_to[$];
+    int    decision_path[$];   // delay of that path
 
     function new(string test_name);
       name = test_name;
@@ -189,6 +211,14 @@ package test_plan_pkg;
       add(epoch, position, ACT_EXPECT, address, value, mask, note);
     endfunction
 
+    // The decisions of the last segment that leaves before the part ends.
+    function void expect_decisions(int epoch, int path);
+      decision_epoch.push_back(base + epoch);
+      decision_from.push_back(end_position - LATENCY_ENTRIES - SEGMENT);
+      decision_to.push_back(end_position - LATENCY_ENTRIES - 1);
+      decision_path.push_back(path);
+    endfunction
+
     // STREAMS
 
     // No stream has a gap where the equalizer starts, because the first entry it
@@ -236,6 +266,29 @@ package test_plan_pkg;
           stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
           add_signature_gaps(stream, 2, '{100, 250, 400, 550});
           if (name == "resets") without_repair(stream);
+        end
+        "pre_echo_kept", "pre_echo_kept_auto": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          // A watch starts on a field sync, so a restore eight segments later meets the known
+          // symbols of the next one.
+          stream.field_period = 8;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          if (name == "pre_echo_kept") begin
+            stream.add_phase(2700, '{0, KEPT_LAG}, '{5734, 9830});
+            add_save_gap(stream, KEPT_REQUEST, START_DELAY, 0);
+            add_restore_gap(stream, KEPT_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
+          end else begin
+            // The pre-echo grows until a profile flags it: 0.25, 0.45 and, after the move, 0.6
+            stream.add_phase(2700, '{0, KEPT_LAG}, '{5734, 4096});
+            stream.add_phase(9000, '{0, KEPT_LAG}, '{5734, 7373});
+            stream.add_phase(24000, '{0, KEPT_LAG}, '{5734, 9830});
+            stream.add_gap(KEPT_AUTO_ADAPT_OFF - START_DELAY - 32 - 60, 120, 1);
+            stream.add_gap(KEPT_AUTO_ADAPT_ON - START_DELAY - 32 - 60, 120, 1);
+            add_restore_gap(stream, KEPT_AUTO_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
+          end
         end
         "pre_echo": begin
           stream.sync_position = 150;
@@ -431,6 +484,31 @@ package test_plan_pkg;
           expect_bits(0, 18436, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
           expect_bits(0, ECHO_END - 200, 8'h0b, 16'h07ff, START_DELAY + 90, "read delay after the move to -90");
           end_position = ECHO_END;
+        end
+        "pre_echo_kept", "pre_echo_kept_auto": begin
+          // Every register at its reset value but the thresholds, with LMS and decisions on. The
+          // lock comes on the single path, and the lower threshold after it lets the weaker main
+          // path keep the lock and its field syncs. The move must be kept.
+          bit automatic_request = name == "pre_echo_kept_auto";
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 2700, ACT_WRITE, 8'h06, 16'h0190);
+          add(0, 0, ACT_WRITE, 8'h01, automatic_request ? 16'h000e : 16'h0006);
+          if (!automatic_request) begin
+            expect_bits(0, KEPT_REQUEST - 400, 8'h0c, 16'h0008, 16'h0008, "pre-echo flagged");
+            expect_bits(0, KEPT_REQUEST - 400, 8'h0d, 16'h03ff, KEPT_LAG & 16'h03ff, "peak lag");
+            add(0, KEPT_REQUEST, ACT_WRITE, 8'h0a, KEPT_LAG & 16'h03ff);
+            end_position = KEPT_END;
+          end else begin
+            expect_bits(0, 9000, 8'h0c, 16'h00f8, 16'h0000, "no pre-echo flagged at gain 0.25");
+            add(0, KEPT_AUTO_ADAPT_OFF - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);
+            add(0, KEPT_AUTO_ADAPT_ON - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000e);
+            end_position = KEPT_AUTO_END;
+          end
+          add(0, end_position - 3000, ACT_STATUS);
+          expect_bits(0, end_position - 2900, 8'h0c, 16'h00f0, 16'h0080, "relocation onto the pre-echo done, not restored");
+          expect_bits(0, end_position - 2900, 8'h0b, 16'h07ff, START_DELAY - KEPT_LAG, "read delay on the pre-echo");
+          expect_decisions(0, KEPT_LAG);
         end
         "spi": begin
           add(0, 0, ACT_REGISTER_MAP);
