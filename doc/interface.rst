@@ -265,8 +265,8 @@ Registers
 
 ``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
 cleared by the next one. A relocation that a loss of segment lock ends has no
-outcome, so all three are clear when ``RELOC_BUSY`` falls. ``BIST_DONE`` and the pass bits stay until the next
-start or reset.
+outcome, so all three are clear when ``RELOC_BUSY`` falls. ``BIST_DONE`` and
+the pass bits stay until the next start or reset.
 
 With ``CONTROL.AUTO`` set, a flagged pre-echo makes a request only if its lag
 is at least -132 (-11 times the 12 built feedback lanes) and is not the lag of

@@ -551,8 +551,8 @@ the symbol that entry c held, so D becomes D - L.
    eighth segment, the read index, the tracker and the field-sync index move
    back by -L, taking effect at the fourth symbol after that one. That symbol
    is also the first whose centre is compared with the restored field-sync
-   index. The lag L becomes the blocked lag of automatic requests. LMS is then held while the
-   saved coefficients are written back (about 200 cycles), and
+   index. The lag L becomes the blocked lag of automatic requests. LMS is then
+   held while the saved coefficients are written back (about 200 cycles), and
    ``STATUS.RESTORED`` is set when the copy ends.
 
 Below D = 600 the move comes one segment after a field sync, so the new path's
@@ -566,23 +566,23 @@ partly copied set are not fixed by index when LMS is on.
 
 A loss of segment lock ends a relocation in progress at whatever step it has
 reached, because its lag was measured against the lock that is lost. A request
-taken while the equalizer has not yet run is not affected. Counting from the
-loss, which the symbol of the deciding entry already follows (see *LMS
-update*):
+taken while the equalizer is stopped waits for the lock, and only a later loss
+ends it. The loss acts from the symbol of the entry that decides it, which is
+already unaligned (see *Position counter*):
 
 * ``RELOC_BUSY`` falls with ``REFUSED``, ``RESTORED`` and ``DONE`` clear, and
   no lag is blocked. After the new lock a move needs a new request.
 * A save or write-back copy that runs is stopped and LMS is released. The
   coefficients take the centre-tap setting, as at every loss.
-* A move or move back comes only on a symbol served before the loss. One whose
-  point the symbol of the deciding entry reads never comes, nor does a restore
-  that the watch has decided but not yet moved back. A move that came earlier
-  stays, and D keeps its value.
-* The watch judges a segment two symbols after the symbol that ends it, so a
-  segment that ends on either of the last two symbols before the loss is not
-  judged. ``SEGMENT_ERROR`` keeps the value of the last segment judged. Since
-  alignment is only lost with the lock, the watch never sums unaligned
-  symbols.
+* A move or move back comes only on a symbol served before the loss. A move
+  whose point that symbol reads never comes, nor does a restore that the watch
+  has decided but not yet moved back. A move that came earlier stays, and D
+  keeps its value.
+* A segment of the watch is judged once the two symbols after its last one
+  have been served, so a segment that ends on either of the last two symbols
+  before the loss is not judged. ``SEGMENT_ERROR`` keeps the value of the last
+  segment judged. Since alignment is only lost with the lock, the watch never
+  sums unaligned symbols.
 
 A loss decided by the entry after the one whose symbol reads the move-back
 point is not defined, because the tracker's start has moved back one entry

@@ -186,7 +186,6 @@ module reloc_ctrl #(
     wire [15:0] before_field;      // W - 64
     wire [15:0] next_segment;      // W + 768
     wire [15:0] move_point;
-    wire [15:0] target_distance;
     wire        target_reached;
 
     assign target_load     = ((state == FIELD_WAIT) & field_strobe & eq_running) | back_target_load;
@@ -194,8 +193,7 @@ module reloc_ctrl #(
     assign before_field    = {field_index[15:6] - 10'd1, field_index[5:0]};
     assign next_segment    = {field_index[15:8] + 8'd3, field_index[7:0]};
     assign move_point      = field_move ? before_field : next_segment;
-    assign target_distance = read_index - target;
-    assign target_reached  = ~target_distance[15];
+    assign target_reached  = (read_index - target) < 16'h8000;
 
     // A segment end of the watch also sets the move-back point: the read index one symbol on,
     // so that the move back falls on a fixed entry whatever the length of the square-and-compare.
