@@ -73,14 +73,14 @@
   "plusargs": [
    "+test=full_load",
    "+test=partial_load",
-   "+test=idle",
+   "+test=idle,loss_wait",
    "+test=throughput,move_relock",
    "+test=relocation",
    "+test=latency",
    "+test=resets",
    "+test=enable_writes,join_relock,start_stops,spi",
-   "+test=bist_traffic,launch_phase,loss_wait",
-   "+test=bist_idle,loss_watch",
+   "+test=bist_traffic,launch_phase,pre_echo_kept_auto",
+   "+test=bist_idle,loss_watch,pre_echo_kept",
    "+test=errors,move_field,restore_flags",
    "+test=pre_echo,move_low"
   ],
