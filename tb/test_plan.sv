@@ -111,7 +111,7 @@ package test_plan_pkg;
   localparam int LOSS_LAG          = 100;
   localparam int LOSS_WATCH_REQUEST = 3300;                        // before the field sync at 3478 is found
   localparam int LOSS_WATCH_GAP[2] = '{4000, 12320};               // from after the move is armed
-  localparam int LOSS_WAIT_REQUEST = 4100;                         // after it is found
+  localparam int LOSS_WAIT_REQUEST = 4200;                         // after its profile ends
   localparam int LOSS_WAIT_GAP[2]  = '{4300, 12000};
   localparam int LOSS_WATCH_END    = 26000;
   localparam int LOSS_WAIT_END     = 21500;
@@ -609,7 +609,9 @@ package test_plan_pkg;
             end_position = KEPT_AUTO_END;
           end
           add(0, end_position - 3000, ACT_STATUS);
-          expect_bits(0, end_position - 2900, 8'h0c, 16'h00f0, 16'h0080, "relocation onto the pre-echo done, not restored");
+          // A later flagged profile while the move runs is an automatic request that is refused, so
+          // REFUSED is left out.
+          expect_bits(0, end_position - 2900, 8'h0c, 16'h00d0, 16'h0080, "relocation onto the pre-echo done, not restored");
           expect_bits(0, end_position - 2900, 8'h0b, 16'h07ff, START_DELAY - KEPT_LAG, "read delay on the pre-echo");
           expect_decisions(0, KEPT_LAG);
         end
