@@ -111,10 +111,10 @@ package test_plan_pkg;
   localparam int LOSS_LAG          = 100;
   localparam int LOSS_WATCH_REQUEST = 3300;                        // before the field sync at 3478 is found
   localparam int LOSS_WATCH_GAP[2] = '{4000, 12320};               // from after the move is armed
-  localparam int LOSS_WAIT_REQUEST = 4200;                         // after its profile ends
-  localparam int LOSS_WAIT_GAP[2]  = '{4300, 12000};
+  localparam int LOSS_WAIT_REQUEST = 5150;                         // after its field's profile ends
+  localparam int LOSS_WAIT_GAP[2]  = '{5400, 13100};
   localparam int LOSS_WATCH_END    = 26000;
-  localparam int LOSS_WAIT_END     = 21500;
+  localparam int LOSS_WAIT_END     = 22600;
 
   // move_field, move_low and restore_flags: moves by -96, whose last old symbol has its centre on
   // the moved field-sync index, and a restore by +2, whose symbol m + 3 has its centre on the
@@ -325,10 +325,10 @@ package test_plan_pkg;
             add_save_gap(stream, KEPT_REQUEST, START_DELAY, 0);
             add_restore_gap(stream, KEPT_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
           end else begin
-            // The pre-echo grows until a profile flags it: 0.25, 0.45 and, after the move, 0.6
+            // The pre-echo grows until a profile flags it: 0.25, 0.45 and, once the move is kept, 0.6
             stream.add_phase(2700, '{0, KEPT_LAG}, '{5734, 4096});
             stream.add_phase(9000, '{0, KEPT_LAG}, '{5734, 7373});
-            stream.add_phase(24000, '{0, KEPT_LAG}, '{5734, 9830});
+            stream.add_phase(20000, '{0, KEPT_LAG}, '{5734, 9830});
             stream.add_gap(KEPT_AUTO_ADAPT_OFF - START_DELAY - 32 - 60, 120, 1);
             stream.add_gap(KEPT_AUTO_ADAPT_ON - START_DELAY - 32 - 60, 120, 1);
             add_restore_gap(stream, KEPT_AUTO_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
