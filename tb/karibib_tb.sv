@@ -1046,7 +1046,7 @@ module karibib_tb;
       "full_load", "partial_load": begin
         if (valid_outputs < 500) fail($sformatf("only %0d valid outputs", valid_outputs));
         if (!model.aligned) fail("model never aligned to a field sync");
-        if (model.join_done_symbol != ((part == "full_load") ? 6 : 3) * JOIN_SPACING)
+        if (model.join_done_symbol != ((part == "full_load") ? 6 : 4) * JOIN_SPACING)
           fail($sformatf("the start ended at symbol %0d", model.join_done_symbol));
       end
       "idle": begin

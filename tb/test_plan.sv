@@ -353,7 +353,6 @@ package test_plan_pkg;
           end_position = 4460;
         end
         "partial_load": begin
-          add(0, 20, ACT_WRITE, 8'h03, 16'h000c);
           add(0, 20, ACT_WRITE, 8'h04, 16'h003f);
           add(0, 20, ACT_WRITE, 8'h05, 16'h0000);
           add(0, 3950, ACT_STATUS);
