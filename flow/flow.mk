@@ -253,14 +253,25 @@ check-view-ports-case:
 check-floorplan: place
 	CHECK_DB=$(FLOW_BUILD)/3_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
-# The bad floorplan must fail exactly the items that it breaks.
+# The bad floorplan must fail exactly the items that it breaks. Each bad setting, read with the flow's placed
+# database, must fail its own settings item alone.
 FLOOR_CASE := tests/cases/floorplan/bad_floorplan
+FLOOR_SETTING_CASES := low_utilization wrong_orientation small_halo
+FLOOR_CASE_DB ?= $(FLOW_BUILD)/3_place.odb
 check-floorplan-case:
 	@mkdir -p $(FLOW_BUILD)/logs
 	@if CHECK_DB=$(FLOOR_CASE).def $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_case.log 2>&1; then \
 		echo "check_floorplan passed $(FLOOR_CASE).def"; exit 1; fi
 	@grep '^FAIL' $(FLOW_BUILD)/logs/check_floorplan_case.log | awk '{print $$2}' | diff - $(FLOOR_CASE).expect
 	@echo "check_floorplan fails $(FLOOR_CASE).def on: $$(tr '\n' ' ' < $(FLOOR_CASE).expect)"
+	@for case in $(FLOOR_SETTING_CASES); do \
+		settings=tests/cases/floorplan/$$case; \
+		log=$(FLOW_BUILD)/logs/check_floorplan_$$case.log; \
+		if CHECK_DB=$(FLOOR_CASE_DB) CHECK_SETTINGS=$$settings.tcl $(FLOW_OPENROAD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+			echo "check_floorplan passed $$settings.tcl"; exit 1; fi; \
+		grep '^FAIL' $$log | awk '{print $$2}' | diff - $$settings.expect || exit 1; \
+		grep '^FAIL' $$log; \
+	done
 
 # The committed pinout table, or PINOUT_TABLE, against the pad list of the specification.
 PINOUT_TABLE ?= doc/pinout.csv

@@ -2,8 +2,18 @@
 # Usage: CHECK_DB=build/flow/3_place.odb openroad -exit scripts/check_floorplan.tcl
 # CHECK_DB may also be a DEF, read over the kit's LEFs. CHECK_SETTINGS defaults to flow/settings.tcl.
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
+set floorplan_script flow/scripts/floorplan.tcl
 set database $::env(CHECK_DB)
 set failures 0
+
+# TARGETS
+# Utilization from the requirements' targets, the chains from their item 6 and the signal layers from item 7.
+# Macro orientation and halo from the specification, section Floorplan. No setting of the flow moves them.
+set target_utilization 53.0          ;# percent, standard cells and macros over the core
+set target_chains 4
+set target_layers {Metal1 Metal5}    ;# lowest and highest signal layer
+set target_orientations {R0 MX}
+set target_halo 40.0                 ;# um
 
 proc verdict {item passed detail} {
     if {!$passed} { incr ::failures }
@@ -13,12 +23,6 @@ proc verdict {item passed detail} {
 proc um {value} {
     return [ord::dbu_to_microns $value]
 }
-
-# Utilization tolerance, in percentage points around the target. The core is sized to the target on the
-# scan netlist and rounded up to whole rows, which can only lower the figure, by less than half a point.
-# Placement repair then adds buffers and tie cells, a few percent of the cell area.
-set utilization_below 0.5
-set utilization_above 3.0
 
 # The side of each port's pad, from the interface that the port belongs to.
 proc port_side {name} {
@@ -52,6 +56,74 @@ if {[catch {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+set tech [ord::get_db_tech]
+
+# Routing level of a layer name, or -1 for a name that the kit does not route on.
+proc level {name} {
+    set layer [$::tech findLayer $name]
+    return [expr {$layer eq "NULL" || [$layer getType] ne "ROUTING" ? -1 : [$layer getRoutingLevel]}]
+}
+set bottom_signal [level [lindex $target_layers 0]]
+set top_signal [level [lindex $target_layers 1]]
+
+# SETTINGS
+# The floorplan stage sizes the core from core_utilization and asks scan_replace for its chain count, and
+# the chain stage stitches scan_chain_count chains.
+set floorplan_text ""
+if {[catch {
+    set channel [open $floorplan_script]
+    set floorplan_text [read $channel]
+    close $channel
+} message]} {
+    puts "FAIL read           $floorplan_script: $message"
+    exit 1
+}
+
+set wrong {}
+if {![regexp {/\s*\$core_utilization\M} $floorplan_text]} {
+    lappend wrong "$floorplan_script does not size the core from core_utilization"
+}
+if {![string is double -strict $core_utilization] || abs(100.0 * $core_utilization - $target_utilization) > 1e-9} {
+    lappend wrong "core_utilization is $core_utilization"
+}
+verdict util_setting [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : \
+    "core_utilization $core_utilization, the core sized from it in $floorplan_script"}]
+
+set wrong [lmap orientation $macro_orientations {
+    if {$orientation in $target_orientations} continue
+    set orientation
+}]
+if {![llength $macro_orientations]} { lappend wrong "none" }
+verdict orient_setting [expr {![llength $wrong]}] [expr {[llength $wrong] ? \
+    "macro_orientations holds [join $wrong {, }], not only [join $target_orientations { or }]" : \
+    "macro_orientations {$macro_orientations}"}]
+
+verdict halo_setting [expr {[string is double -strict $macro_halo] && $macro_halo >= $target_halo}] \
+    "macro_halo $macro_halo um, at least $target_halo um"
+
+set wrong {}
+if {$scan_chain_count != $target_chains} { lappend wrong "scan_chain_count is $scan_chain_count" }
+if {![regexp {set_dft_config\s[^\n]*-max_chains\s+(\S+)} $floorplan_text -> max_chains]} {
+    lappend wrong "no set_dft_config -max_chains in $floorplan_script"
+} elseif {[catch {subst $max_chains} max_chains] || $max_chains != $target_chains} {
+    lappend wrong "$floorplan_script asks for $max_chains chains"
+}
+verdict chain_setting [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : \
+    "scan_chain_count and the floorplan stage's -max_chains are $target_chains"}]
+
+set wrong {}
+foreach {name layers} [list signal_layers $signal_layers route_layers $route_layers] {
+    if {[llength $layers] != 2} {
+        lappend wrong "$name is {$layers}"
+        continue
+    }
+    foreach layer $layers {
+        set at [level $layer]
+        if {$at < $bottom_signal || $at > $top_signal} { lappend wrong "$name holds $layer" }
+    }
+}
+verdict layer_setting [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : \
+    "signal_layers {$signal_layers} and route_layers {$route_layers} within [join $target_layers ..]"}]
 
 set macros {}
 set cells {}
@@ -74,6 +146,12 @@ proc is_physical {inst} {
 }
 
 # UTILIZATION
+# The outline divides the scan netlist's cells and the macros by the target and rounds the core side up to
+# whole rows, which lowers the figure by at most 0.21 points (one 3.78 um row on a side of about 1,870 um).
+# Placement then adds repair buffers and the scan chains' link and enable buffers, which the outline does
+# not count: 4.9% of the standard-cell area, or 1.8 points, on the placement of commit c751d4d.
+set utilization_below 0.25           ;# percentage points
+set utilization_above 2.0
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -86,10 +164,11 @@ foreach inst $macros {
     set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set target [expr {100.0 * $core_utilization}]
 set measured [expr {$core_area > 0 ? 100.0 * ($cell_area + $macro_area) / $core_area : 0.0}]
-verdict utilization [expr {$measured >= $target - $utilization_below && $measured <= $target + $utilization_above}] \
-    [format "%.2f%% of the core (target %.0f%%, %.1f below to %.1f above)" $measured $target $utilization_below $utilization_above]
+verdict utilization [expr {$measured >= $target_utilization - $utilization_below && \
+    $measured <= $target_utilization + $utilization_above}] \
+    [format "%.2f%% of the core (target %.0f%%, %.2f below to %.2f above)" $measured $target_utilization \
+    $utilization_below $utilization_above]
 
 # MACROS
 set expected [dict create $sram_wide 6 $sram_narrow 2]
@@ -103,10 +182,10 @@ verdict macros $count_ok "found $found, expected $expected"
 
 set wrong {}
 foreach inst $macros {
-    if {[$inst getOrient] ni $macro_orientations} { lappend wrong "[$inst getName] [$inst getOrient]" }
+    if {[$inst getOrient] ni $target_orientations} { lappend wrong "[$inst getName] [$inst getOrient]" }
 }
 verdict orientation [expr {![llength $wrong]}] \
-    [expr {[llength $wrong] ? [join $wrong ", "] : "every macro is [join $macro_orientations { or }]"}]
+    [expr {[llength $wrong] ? [join $wrong ", "] : "every macro is [join $target_orientations { or }]"}]
 
 set wrong {}
 set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
@@ -128,7 +207,7 @@ foreach inst $macros {
 verdict macro_place [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : "placed, fixed, inside the core, on grid, apart"}]
 
 # KEEP-OUTS
-set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set halo [expr {round($target_halo * [$block getDbUnitsPerMicron])}]
 set intruders {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -145,8 +224,8 @@ foreach inst $macros {
     }
 }
 verdict halo [expr {![llength $intruders]}] [expr {[llength $intruders] ? \
-    "[llength $intruders] cells within $macro_halo um of a macro: [join [lrange $intruders 0 3] {, }]" : \
-    "no cell within $macro_halo um of a macro"}]
+    "[llength $intruders] cells within $target_halo um of a macro: [join [lrange $intruders 0 3] {, }]" : \
+    "no cell within $target_halo um of a macro"}]
 
 # REGIONS
 # Global placement aims at the placement density of 62% in every bin, and repair buffers and legalization add
@@ -367,8 +446,8 @@ if {!$scan_flops} {
         }]}]
         if {"pad_test_mode" ni $gate_inputs} { lappend wrong "[$end getName] is not gated by test_mode" }
     }
-    if {[llength $lengths] != $scan_chain_count || [llength [lsort -unique $ends]] != [llength $ends]} {
-        lappend wrong "[llength $lengths] complete chains reach [llength [lsort -unique $ends]] scan_out pads, not $scan_chain_count"
+    if {[llength $lengths] != $target_chains || [llength [lsort -unique $ends]] != [llength $ends]} {
+        lappend wrong "[llength $lengths] complete chains reach [llength [lsort -unique $ends]] scan_out pads, not $target_chains"
     }
     if {[dict size $visited] != $scan_flops || [tcl::mathop::+ 0 {*}$lengths] != $scan_flops} {
         lappend wrong "the chains hold [dict size $visited] of $scan_flops scan flops in [tcl::mathop::+ 0 {*}$lengths] places"
@@ -382,19 +461,12 @@ if {!$scan_flops} {
     }
     if {$enables != $scan_flops} { lappend wrong "scan_en misses [expr {$scan_flops - $enables}] of $scan_flops scan enables" }
     verdict scan_chains [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : \
-        "$scan_chain_count chains of {$lengths} flops from scan_in to gated scan_out pads, none ending on one of\
+        "$target_chains chains of {$lengths} flops from scan_in to gated scan_out pads, none ending on one of\
         $first_stages synchronizer first stages, and scan_en at all $scan_flops scan enables"}]
 }
 
 # ROUTING LAYERS
-set tech [ord::get_db_tech]
-set top_signal [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
-set bottom_signal [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set wrong {}
-foreach layer $route_layers {
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    if {$level < $bottom_signal || $level > $top_signal} { lappend wrong "route layer $layer" }
-}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} continue
     foreach bpin [$bterm getBPins] {
@@ -415,7 +487,7 @@ foreach net [$block getNets] {
     }
 }
 verdict route_layers [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 5] ", "] : \
-    "signal settings, ports and wires within [join $signal_layers ..]"}]
+    "ports and wires within [join $target_layers ..]"}]
 
 if {$failures} {
     puts "check_floorplan: $failures items failed"

@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set macro_orientations {R0 MY}

@@ -117,7 +117,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make softstart-checks` | the own checks on the ECO layout: scan, reset states, power with windows from the last join, decap, views and pinout, and the supply transient |
 | `make supply-transient` | the transient of die and package on a layout's final database (`-case` fails a run without lock and one with a missing input) |
 | `make supply-setup` | setup at the slow corner with every cell delay scaled to the transient's lowest supplies, from the kit's slow transistor models |
-| `make check-floorplan` | the placed database against the floorplan and scan targets, region densities of logic cells and the room left beside decap cells included |
+| `make check-floorplan` | the flow's settings and the placed database against the floorplan and scan targets, which the check states itself (53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo), region densities of logic cells and the room left beside decap cells included; `check-floorplan-case` also reads the placed database with a low utilization, a wrong orientation and a small halo in the settings |
 | `make check-decap` | placed decap capacitance by region and in total against the budget in `flow/settings_route.tcl` (`DECAP_DB`, by default the final database); `check-decap-case` must fail on the database after the clock tree |
 | `make decap-cells`, `make supply-figures`, `make decap-regions` | the decap cells' capacitance from the kit's typical models (ngspice), the routed design's switched and quiet net capacitance, and the full-load power of each region from the sign-off's per-instance report (the table that the decap stage reads): the figures behind the decap budget (outside CI) |
 | `make check-scan` | shift through every scan chain of the final netlist (Verilator) |
