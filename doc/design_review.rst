@@ -56,8 +56,9 @@ it. A run that has not passed yet is listed as open in the README.
    * - R4
      - Partial load with all six FFE lanes active is 62 to 76% of full load.
      - high
-     - Partial load enables FFE lanes 2 and 3 only. The ratio is estimated
-       on the synthesized netlist.
+     - None. The requirements' partial load keeps all six FFE lanes, and its
+       ratio stands as a miss (74.4% on the synthesized netlist, run
+       ``partial_synth1``). FFE lanes 2 and 3 alone give 53.1%.
      - power script on the synthesized and routed netlists
    * - R5
      - A reset synchronizer on the stopped ``spi_sclk`` loses the first two
@@ -122,7 +123,9 @@ it. A run that has not passed yet is listed as open in the README.
      - high
      - A lane's history segment has its own gate, open while any later lane
        of the filter is enabled.
-     - bench ``+test=partial_load``, bit for bit with the model
+     - the ``enable_writes`` and ``join_relock`` parts of bench run
+       ``+test=enable_writes,join_relock,start_stops,spi`` (FFE lanes 2 and 3
+       alone), bit for bit with the model
    * - D1
      - The first tracker took the largest segment-sync correlation of each
        832-entry window. With random 8-level data about 14 data positions a

@@ -66,7 +66,8 @@ from one plane each.
    * - power from segment lock to the end of the run
      - 64.38 mW at full load (63.64 mW standard cells, 0.25 mW SRAM macros,
        0.49 mW I/O pads); idle 4.1% and partial load 53.1% of the
-       standard-cell figure
+       standard-cell figure, partial load with FFE lanes 2 and 3 and DFE
+       lanes 0 to 5
      - ``make power-final`` on the routed netlist of ``rel1``
    * - core supply current at full load
      - at most 54 mA (64.38 mW / 1.2 V), about 11 mA a VDD pad
@@ -269,9 +270,15 @@ sections *SPI frame* and *Registers*. At the board:
 Partial load
 ------------
 
-For a clean channel, write ``FFE_LANES`` = 0x000C and ``DFE_LANES_LO`` =
-0x003F (``DFE_LANES_HI`` = 0). This keeps the taps 22 to 43 around the main
-tap and the first 66 feedback taps, and gates the rest.
+The partial load of the requirements is a clean channel with DFE lanes 0 to 5
+and every FFE lane: write ``DFE_LANES_LO`` = 0x003F and ``DFE_LANES_HI`` = 0,
+and leave ``FFE_LANES`` at its reset value 0x003F. It draws 74.4% of the
+full-load standard-cell power on the synthesized netlist of the release 1.2
+RTL (run ``partial_synth1``, an estimate), over the specification's 60%.
+
+A clean channel also runs with ``FFE_LANES`` = 0x000C, which keeps the taps 22
+to 43 around the main tap and gates FFE lanes 0, 1, 4 and 5 as well. The
+partial-load ratio under *Supplies and decoupling* uses this setting.
 
 Test
 ----

@@ -218,8 +218,10 @@ Lane enables
 ``FFE_LANES`` and ``DFE_LANES`` enable lanes. A disabled lane contributes 0 to
 the total, and its coefficients hold. A lane's history segment still shifts if
 any later lane of its filter is enabled, because the later lanes take their
-samples through it. Otherwise it holds. The partial-load setting is FFE lanes 2
-and 3 (taps 22 to 43, around the centre tap 32) and DFE lanes 0 to 5.
+samples through it. Otherwise it holds. The partial-load workload enables DFE
+lanes 0 to 5 and leaves ``FFE_LANES`` at its reset value, all six lanes. A
+clean channel can also run with FFE lanes 2 and 3 alone (taps 22 to 43,
+around the centre tap 32).
 
 Soft start
 ~~~~~~~~~~
@@ -268,8 +270,8 @@ use the older samples still in the segment.
 With all 18 lanes enabled the start takes six slots, and the last group
 joins at symbol 6S = 24, about 2.2 us after the run starts. A lane enabled
 later joins at the first slot that has room for it, so a write of all ones to
-``FFE_LANES`` in partial load adds its four lanes in two slots (FFE 1, 4 and 0,
-then FFE 5). The run ends,
+``FFE_LANES`` with FFE lanes 2 and 3 alone adds its four lanes in two slots
+(FFE 1, 4 and 0, then FFE 5). The run ends,
 and the active set is emptied, when the equalizer stops. The symbol whose
 entry decides a loss of lock is the last symbol of its run and is served
 with the active set as it stands. A test mode and BIST
@@ -671,8 +673,7 @@ every register behind it resets on a running clock.
      - input capture and FIFO, ``inbuf`` write side, tracker (once a symbol),
        ``outbuf`` push side, register file on access
    * - partial load
-     - as idle, plus the equalizer with FFE lanes 2 and 3 and DFE lanes 0 to 5,
-       and the history segments of FFE lanes 0 and 1
+     - as idle, plus the equalizer with every FFE lane and DFE lanes 0 to 5
    * - full load
      - everything
 

@@ -434,3 +434,72 @@ Not checked or left open
   (``ir/VDD.current.csv`` of ``power_lock`` holds the currents).
 * The scratch sessions of the table are not a make target. Only
   ``power_lock`` and ``pf_lock`` can be repeated from the repository.
+
+Partial load with every FFE lane
+--------------------------------
+
+The requirements' partial load is a clean single path with six feedback
+lanes, and it names no feedforward lane to switch off. The bench's
+``partial_load`` wrote ``FFE_LANES`` = 0x000C as well as ``DFE_LANES_LO`` =
+0x003F, so every figure above ran with four of the six FFE lanes gated. The
+workload now leaves ``FFE_LANES`` at its reset value 0x003F. Twelve lanes join
+in the start, which then ends at symbol 16 instead of 12, and the bench passes
+with the end check moved to match (run ``partial_bench1``, design and bench
+17 of 17).
+
+Run ``partial_synth1`` is ``make power-synth`` on the synthesized netlist of
+the release 1.2 RTL (commit c751d4d), with full and partial load measured
+from the last join to the end of the run and idle over its whole run:
+
+.. code-block:: text
+
+   full_load      standard_cell_mw 46.2536 macro_mw 0.2566 pad_mw 0.5266 total_mw 47.0369 annotated_pins 1.0000 (243790 of 243790)
+   partial_load   standard_cell_mw 34.4260 macro_mw 0.2551 pad_mw 0.5262 total_mw 35.2072 annotated_pins 1.0000 (243790 of 243790)
+   idle           standard_cell_mw 1.3385 macro_mw 0.0066 pad_mw 0.2937 total_mw 1.6388 annotated_pins 1.0000 (243790 of 243790)
+   ratio idle           0.029 limit 0.15 PASS
+   ratio partial_load   0.744 limit 0.60 FAIL
+
+``scripts/power_groups.tcl`` (``DEPTH=3``) on the same activity shows where
+the power goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full (mW)
+     - partial (mW)
+   * - FFE lanes 0 to 5
+     - 19.41
+     - 18.25
+   * - DFE lanes 0 to 5
+     - 11.35
+     - 11.18
+   * - DFE lanes 6 to 11
+     - 11.16
+     - 0.77
+   * - shared units
+     - 4.33
+     - 4.23
+
+The six FFE lanes draw 42% of full load and stay on in partial load. The six
+DFE lanes that partial load gates draw only 24%, so no lane gating brings
+the ratio under 60%. The review's estimate for this case was 62 to 76%
+(design review row R4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - partial-load lanes
+     - partial / full
+     - run
+   * - FFE lanes 2 and 3, DFE lanes 0 to 5
+     - 53.1% (routed, from segment lock)
+     - ``rel12``
+   * - every FFE lane, DFE lanes 0 to 5
+     - 74.4% (synthesized, from the last join, an estimate)
+     - ``partial_synth1``
+
+The miss stands in ``signoff/pending``. Not run: the workload on the routed
+netlist with its SPEF (``make power-final``), and the mutants with the new
+workload. The synthesized netlist has no clock tree, whose power split
+between the loads much as the lanes that it drives did on the 12-lane tree.

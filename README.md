@@ -56,7 +56,9 @@ release 1.1* and *Soft start*).
 
 Every figure comes from the release layout: `rel12` is its whole sign-off,
 and the `make` targets are the project's own checks that `make signoff` ran on
-its final database and netlist.
+its final database and netlist. The partial load of the requirements, with
+every FFE lane, was not measured on release 1.1, and its row gives the
+release 1.2 RTL.
 
 | target | specification | release 1.1 | run |
 |---|---|---|---|
@@ -73,7 +75,9 @@ its final database and netlist.
 | LVS | every pin and port on its database net | 23 of 23 items pass | `rel12` |
 | IR drop | 1.6% at full-load power | 0.79% on VDD (9.48 mV), 0.61% on VSS, judged at 64.89 mW, the full-load draw from segment lock | `rel12` |
 | full-load power | reported, no limit | 64.89 mW from segment lock (sign-off) | `rel12` |
-| idle / full, partial / full | at most 15% and 60% | 4.1% and 53.1% | `make power-final` |
+| idle / full | at most 15% | 4.1% | `make power-final` |
+| partial / full, every FFE lane and DFE lanes 0 to 5 (`FFE_LANES` at reset, `DFE_LANES_LO` = 0x003F) | at most 60% | not met: 74.4% on the synthesized netlist of the release 1.2 RTL, an estimate | `partial_synth1`, open |
+| partial / full, FFE lanes 2 and 3 and DFE lanes 0 to 5 (`FFE_LANES` = 0x000C) | reported, fewer lanes than the requirements' partial load | 53.1% | `make power-final` |
 | flops behind clock gates | at least 90% | 99.5% | `make power-final` |
 | scan | four chains | 2,680 or 2,681 flops each, shifted through on the routed netlist | `make check-scan` |
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
@@ -87,7 +91,7 @@ to the end of the run, idle over its whole run):
 | workload | standard cells (mW) | SRAM macros (mW) | I/O pads (mW) | total (mW) |
 |---|---|---|---|---|
 | full load | 63.72 | 0.25 | 0.49 | 64.46 |
-| partial load | 33.81 | 0.25 | 0.50 | 34.56 |
+| partial load, FFE lanes 2 and 3 | 33.81 | 0.25 | 0.50 | 34.56 |
 | idle | 2.59 | 0.01 | 0.26 | 2.86 |
 
 The sign-off's full-load figure (64.89 mW) differs mainly by the 10 pF board
