@@ -149,9 +149,11 @@ proc is_physical {inst} {
 # The outline divides the scan netlist's cells and the macros by the target and rounds the core side up to
 # whole rows, which lowers the figure by at most 0.21 points (one 3.78 um row on a side of about 1,870 um).
 # Placement then adds repair buffers and the scan chains' link and enable buffers, which the outline does
-# not count: 4.9% of the standard-cell area, or 1.8 points, on the placement of commit c751d4d.
+# not count: 1.8 and 1.9 points on the placements of commits c751d4d and 34d5c14 (about 5% of the
+# standard-cell area). The bound above leaves half a point for more repair, and a core sized at 54% would
+# exceed it by about 0.2 points.
 set utilization_below 0.25           ;# percentage points
-set utilization_above 2.0
+set utilization_above 2.5
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
