@@ -56,7 +56,9 @@ release 1.1* and *Soft start*).
 
 Every figure comes from the release layout: `rel12` is its whole sign-off,
 and the `make` targets are the project's own checks that `make signoff` ran on
-its final database and netlist.
+its final database and netlist. The partial load of the requirements, with
+every FFE lane, was not measured on release 1.1, and its row gives the
+release 1.2 RTL.
 
 | target | specification | release 1.1 | run |
 |---|---|---|---|
@@ -73,7 +75,9 @@ its final database and netlist.
 | LVS | every pin and port on its database net | 23 of 23 items pass | `rel12` |
 | IR drop | 1.6% at full-load power | 0.79% on VDD (9.48 mV), 0.61% on VSS, judged at 64.89 mW, the full-load draw from segment lock | `rel12` |
 | full-load power | reported, no limit | 64.89 mW from segment lock (sign-off) | `rel12` |
-| idle / full, partial / full | at most 15% and 60% | 4.1% and 53.1% | `make power-final` |
+| idle / full | at most 15% | 4.1% | `make power-final` |
+| partial / full, every FFE lane and DFE lanes 0 to 5 (`FFE_LANES` at reset, `DFE_LANES_LO` = 0x003F) | at most 60% | not met: 74.4% on the synthesized netlist of the release 1.2 RTL, an estimate | `partial_synth1`, open |
+| partial / full, FFE lanes 2 and 3 and DFE lanes 0 to 5 (`FFE_LANES` = 0x000C) | reported, fewer lanes than the requirements' partial load | 53.1% | `make power-final` |
 | flops behind clock gates | at least 90% | 99.5% | `make power-final` |
 | scan | four chains | 2,680 or 2,681 flops each, shifted through on the routed netlist | `make check-scan` |
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
@@ -87,7 +91,7 @@ to the end of the run, idle over its whole run):
 | workload | standard cells (mW) | SRAM macros (mW) | I/O pads (mW) | total (mW) |
 |---|---|---|---|---|
 | full load | 63.72 | 0.25 | 0.49 | 64.46 |
-| partial load | 33.81 | 0.25 | 0.50 | 34.56 |
+| partial load, FFE lanes 2 and 3 | 33.81 | 0.25 | 0.50 | 34.56 |
 | idle | 2.59 | 0.01 | 0.26 | 2.86 |
 
 The sign-off's full-load figure (64.89 mW) differs mainly by the 10 pF board
@@ -117,7 +121,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make softstart-checks` | the own checks on the ECO layout: scan, reset states, power with windows from the last join, decap, views and pinout, and the supply transient |
 | `make supply-transient` | the transient of die and package on a layout's final database (`-case` fails a run without lock and one with a missing input) |
 | `make supply-setup` | setup at the slow corner with every cell delay scaled to the transient's lowest supplies, from the kit's slow transistor models |
-| `make check-floorplan` | the placed database against the floorplan and scan targets, region densities of logic cells and the room left beside decap cells included |
+| `make check-floorplan` | the flow's settings and the placed database against the floorplan and scan targets, which the check states itself (53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo), region densities of logic cells and the room left beside decap cells included; `check-floorplan-case` also reads the placed database with a low utilization, a wrong orientation and a small halo in the settings |
 | `make check-decap` | placed decap capacitance by region and in total against the budget in `flow/settings_route.tcl` (`DECAP_DB`, by default the final database); `check-decap-case` must fail on the database after the clock tree |
 | `make decap-cells`, `make supply-figures`, `make decap-regions` | the decap cells' capacitance from the kit's typical models (ngspice), the routed design's switched and quiet net capacitance, and the full-load power of each region from the sign-off's per-instance report (the table that the decap stage reads): the figures behind the decap budget (outside CI) |
 | `make check-scan` | shift through every scan chain of the final netlist (Verilator) |
