@@ -15,7 +15,9 @@ only the requirements and that part at hand, which gave rows P1 to P5. Its
 fixes that change the RTL wait for the next RTL freeze. The revision for
 release 1.2 (the supply transient, and the soft start as an ECO on the
 release 1.1 layout) was read once against the requirements, which gave rows
-S1 to S5. The specification carries
+S1 to S5. Rows F1 to F5 are faults of the release 1.2 RTL shown at the pads
+after that review, each mended with a bench part that fails before the mend.
+The specification carries
 every fix, and the last column names the bench run or flow step that covers
 it. A run that has not passed yet is listed as open in the README.
 
@@ -338,3 +340,49 @@ it. A run that has not passed yet is listed as open in the README.
        at ``FIGURE join_done_ns``.
      - open: ``make power-final`` and the sign-off's power and IR on the ECO
        layout
+   * - F1
+     - A move onto a pre-echo stronger than the main path started from the
+       centre-tap setting, which leaves the old main path as an uncancelled
+       post-echo, so the watch restored every such move (main path 0.35,
+       pre-echo 0.6 at -16) and automatic relocation never kept one.
+     - high
+     - A move by the last profile's peak lag within the feedback taps starts
+       from the profile: the centre tap at the inverse gain of the new path
+       and the feedback tap at the lag's distance cancelling the old one.
+     - bench parts ``pre_echo_kept`` (SPI) and ``pre_echo_kept_auto``
+       (``CONTROL.AUTO``)
+   * - F2
+     - A relocation kept its state across a loss of lock, so after the new
+       lock its move back or its move shifted the read index, the tracker and
+       the field-sync index off the path that the tracker had found.
+     - high
+     - A loss of lock ends a relocation in progress at any step, with no
+       outcome, and nothing set up before the loss takes place after it.
+     - bench parts ``loss_watch`` and ``loss_wait``
+   * - F3
+     - The symbol last on the old setting compared its position with the
+       field-sync index that the move (or move back) had already moved, so
+       the counter and the sync flags ran a lag off the new path.
+     - high
+     - That symbol compares its centre, moved by the same lag, with the
+       moved index.
+     - bench parts ``move_field``, ``move_low`` and ``restore_flags``
+   * - F4
+     - A start held back for a centre-tap write left every later symbol two
+       cycles behind its entry at ``in_clk`` = ``clk`` / 11, so the entry
+       that decides a loss of lock after a move got no symbol.
+     - medium
+     - Each filter takes the centre-tap or move setting in the last
+       coefficient-read cycle of the symbol before, and no start is held
+       back.
+     - bench part ``move_relock`` (``in_clk`` of exactly 11 ``clk`` periods)
+   * - F5
+     - A soft reset or a BIST start cleared the output launch registers
+       through an asynchronous ``in_clk`` reset at any phase of ``out_clk``,
+       inside the decoder's 42 ns budget.
+     - medium
+     - Each hold reaches the ``in_clk`` side through its own synchronizer,
+       so that side's reset asserts on an ``in_clk`` edge, and ``rst_n``
+       stays asynchronous.
+     - bench part ``launch_phase`` (output changes timed from each
+       ``out_clk`` edge)
