@@ -240,9 +240,8 @@ Soft start
 
 From release 1.2 the lanes join the filter in groups after the equalizer
 starts to run, so that the core current does not step from idle to full load
-in one cycle (see *Supply transient*). Release 1.1, built from the frozen RTL,
-has no soft start: every enabled lane takes part from the first symbol. The
-change is the patch in ``eco/softstart/``.
+in one cycle (see *Supply transient*). Release 1.1 has no soft start: every
+enabled lane takes part from the first symbol.
 
 A *run* starts when the equalizer starts to run (``eq_running`` rises). That
 happens at the first lock, at a lock after a loss of lock, when a soft reset
@@ -1259,13 +1258,14 @@ that range. The two buffers set the ends.
 RTL freeze
 ----------
 
-The RTL is frozen at commit deef9b3 (12 feedback lanes, the tracker with
-clipped search and a pass map, automatic requests limited to lags the feedback
-taps reach, moves at any D in range, and ``spi_miso`` launched on the rising
-edge of ``clk`` in test mode). The first freeze, at commit 5c9f503 with 18
-lanes, held until the first full pass. A later RTL change needs a reason from
-a report, a review row or a failing test, and the outline is derived again
-from its scan netlist.
+Release 1.1 froze the RTL at commit deef9b3 (12 feedback lanes, the tracker
+with clipped search and a pass map, automatic requests limited to lags the
+feedback taps reach, moves at any D in range, and ``spi_miso`` launched on the
+rising edge of ``clk`` in test mode). The first freeze, at commit 5c9f503 with
+18 lanes, held until the first full pass. Release 1.2 changes the RTL for the
+soft start and for the faults of design review rows F1 to F5, and is laid out
+again from it, with the outline derived from its own scan netlist. A later RTL
+change needs a reason from a report, a review row or a failing test.
 
 Unit interfaces
 ---------------
