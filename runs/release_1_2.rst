@@ -109,3 +109,80 @@ Layout of the mended RTL
 
 Run ``r13`` took commit f189b99 (the RTL of every later commit of this
 record) from an empty build folder through the flow at 8 threads.
+It took 2 hours 12 minutes (19:32 to 21:45 UTC) to the final database and
+16 minutes more to the filled GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk setup WNS (ns)
+     - clk hold WNS (ns)
+     - note
+   * - setup round, extracted
+     - -1.449 (50 endpoints)
+     - 
+     - +0.112 after sizing and buffering
+   * - resize round, extracted
+     - -0.187 (8 endpoints)
+     - 
+     - +0.127 after sizing
+   * - sign-off (``r13s``)
+     - R13S_SETUP
+     - R13S_HOLD
+     - slack 60 of 60 items pass
+
+The flow's own final report reads -0.665 ns of setup at slow, on its corner
+extraction that carries 1.27 times the nominal capacitance (run record
+*Hand-off views*); the sign-off's own extraction meets every item.
+
+The sign-off ``r13s`` (``signoff run signoff/karibib.toml --record``, 8 jobs)
+ran on that database at commit 1615e4c, whose RTL, constraints and flow
+stages are those of f189b99, beside the own checks that read no sign-off
+output. Its verdict is R13S_VERDICT. Two checks fail:
+
+* ``crossings``, 13 of 14: the reset entry still named the SPI soft reset
+  and the BIST hold, which now reach the ``in_clk`` side through the
+  synchroniser entry, so they matched no crossing of their own. The entry now
+  names ``rst_n`` alone, and ``--only crossings`` on the same database
+  (run ``r13x``) gives R13X_RESULT.
+* ``electrical``, 13 of 28, on four pins of the input buffer's macros::
+
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst u_core/u_inbuf/u_mem_1/g_512x32.u_sram/A_ADDR[8] 0.9755 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_core/u_inbuf/u_mem_0/g_512x32.u_sram/A_DOUT[21] 169.9 fF (at most 64)
+
+  Each of these nets carries an antenna diode (``macro_diode_59``,
+  ``_29``, ``_363``, ``_191``) placed up to 550 um from its macro pin, at
+  about y = 1,278 um while the macros sit at y = 733 and 1,043 um. The
+  stage ``5_6_eco_antennas`` put them there after the hold rounds, which
+  are where far macro-pin diodes are taken out (``195 far macro pin diodes
+  taken out`` in ``r13pre``). The fix is an ECO stage on the routed
+  database that moves those diodes beside their pins, or takes them out of
+  the last antenna round; it has not been written, and the items stand in
+  ``signoff/pending``.
+
+Own checks on the ``r13`` database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-floorplan``, ``-case``
+     - pass (54.81% placed; every region at most 59.3%); the case fails on
+       its listed items and on the three bad settings
+   * - ``make check-scan``, ``-case``
+     - pass: 4 chains of 2,722 or 2,723 flops; both bad chains fail
+   * - ``make check-reset-states``, ``-case``
+     - pass on RTL and netlist (8,394 checks); the case fails
+   * - ``make power-final``
+     - full load 65.61 mW standard cells, idle/full 4.1%, partial/full
+       74.4% (fails, listed); the target stops at that ratio, so its idle
+       enable check (passes, and fails on full load) and gating share
+       (99.5%, 10,832 of 10,891 flops) ran by hand on the same activity
+   * - ``make check-decap``, ``-case``
+     - pass: 1,391.7 pF, every region over its share
+   * - views, view ports, pinout from the database
+     - R13_VIEWS
+   * - ``make supply-transient`` (run ``r13t``)
+     - R13_TRAN
