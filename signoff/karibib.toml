@@ -72,8 +72,8 @@ reason = "the SPI soft reset and the BIST hold reach the in_clk side through a t
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_spi.soft_reset", "u_core.u_mbist.hold_window"]
-reason = "the chip reset reaches each clock domain through its own two-stage reset synchronizer, while the SPI soft reset and the BIST hold, both clk registers, reset the clk datapath through its reset synchronizer and reach the in_clk side only through their two-flop synchronizers, so that the in_clk reset asserts on an in_clk edge for them"
+from = ["rst_n"]
+reason = "the chip reset reaches each clock domain through its own two-stage reset synchronizer; the SPI soft reset and the BIST hold reach the in_clk side only through the synchroniser entry above"
 
 [[crossing]]
 scheme = "synchroniser"
