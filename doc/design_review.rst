@@ -13,8 +13,8 @@ rows V1 to V5, and row L1 records the lane count. The power grid and
 decoupling part added for release 1.1 was read against the requirements with
 only the requirements and that part at hand, which gave rows P1 to P5. Its
 fixes that change the RTL wait for the next RTL freeze. The revision for
-release 1.2 (the supply transient, and the soft start as an ECO on the
-release 1.1 layout) was read once against the requirements, which gave rows
+release 1.2 (the supply transient, and the soft start, first planned as an
+ECO on the release 1.1 layout) was read once against the requirements, which gave rows
 S1 to S5. Rows F1 to F5 are faults of the release 1.2 RTL shown at the pads
 after that review, each mended with a bench part that fails before the mend.
 Their mends were read once more against the requirements by a reader with only
@@ -247,7 +247,7 @@ it. A run that has not passed yet is listed as open in the README.
      - ``make supply-transient`` on release 1.1 (run ``tran1``): the step is
        28.3 mA with a 10.5 mV droop, and the lowest supply across lock is
        1.049 V, set by the edge bursts (row S1); the soft start (rows S3 to
-       S5) is the fix, open until the transient runs on the ECO layout
+       S5) is the fix, open until the transient on the release 1.2 layout
    * - P2
      - The static drops that the budget used (4.6 mV on VDD, 3.6 mV on VSS)
        were judged at the whole-run power of 30 mW. Judged from lock
@@ -342,8 +342,8 @@ it. A run that has not passed yet is listed as open in the README.
      - medium
      - The windows, the static IR draw and the transient's steady part start
        at ``FIGURE join_done_ns``.
-     - open: ``make power-final`` and the sign-off's power and IR on the ECO
-       layout
+     - ``make power-final`` and the sign-off's power and IR on the release
+       1.2 layout (runs ``r13`` and ``r13s``)
    * - F1
      - A move onto a pre-echo stronger than the main path started from the
        centre-tap setting, which leaves the old main path as an uncancelled

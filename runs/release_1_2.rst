@@ -128,8 +128,8 @@ It took 2 hours 12 minutes (19:32 to 21:45 UTC) to the final database and
      - 
      - +0.127 after sizing
    * - sign-off (``r13s``)
-     - R13S_SETUP
-     - R13S_HOLD
+     - +0.064 (func and bist)
+     - +0.040 (fast)
      - slack 60 of 60 items pass
 
 The flow's own final report reads -0.665 ns of setup at slow, on its corner
@@ -139,13 +139,13 @@ extraction that carries 1.27 times the nominal capacitance (run record
 The sign-off ``r13s`` (``signoff run signoff/karibib.toml --record``, 8 jobs)
 ran on that database at commit 1615e4c, whose RTL, constraints and flow
 stages are those of f189b99, beside the own checks that read no sign-off
-output. Its verdict is R13S_VERDICT. Two checks fail:
+output. Its verdict is ``SIGNOFF FAIL karibib (not signed off): 26 passed; failed: crossings, electrical; open: mutants``. Two checks fail:
 
 * ``crossings``, 13 of 14: the reset entry still named the SPI soft reset
   and the BIST hold, which now reach the ``in_clk`` side through the
   synchroniser entry, so they matched no crossing of their own. The entry now
   names ``rst_n`` alone, and ``--only crossings`` on the same database
-  (run ``r13x``) gives R13X_RESULT.
+  (run ``r13x``) gives ``PASS  crossings    14 of 14 items passed``.
 * ``electrical``, 13 of 28, on four pins of the input buffer's macros::
 
     fail slew/func/slow_1p08V_125C: 3 pins over; worst u_core/u_inbuf/u_mem_1/g_512x32.u_sram/A_ADDR[8] 0.9755 ns (at most 0.5952)
@@ -160,6 +160,12 @@ output. Its verdict is R13S_VERDICT. Two checks fail:
   database that moves those diodes beside their pins, or takes them out of
   the last antenna round; it has not been written, and the items stand in
   ``signoff/pending``.
+
+Other figures of ``r13s``: 76,736 synthesized cells, die 2,670 um square
+(core 1,890 um, 57.4% of it in cells and macros after routing), full-load
+power 66.70 mW from the last join, IR drop 0.74% (8.92 mV), DRC 0
+violations, LVS 23 of 23, gate-level runs 24 of 24, coverage 99.1% of lines
+and branches, mutants 23 of 30.
 
 Own checks on the ``r13`` database and netlist:
 
@@ -183,6 +189,18 @@ Own checks on the ``r13`` database and netlist:
    * - ``make check-decap``, ``-case``
      - pass: 1,391.7 pF, every region over its share
    * - views, view ports, pinout from the database
-     - R13_VIEWS
+     - views built; view ports and the pinout from the database pass (the pinout table is written anew, since the die is now 2,670 um); ``check-views`` fails one arc of 123 by a rounding (the slow ``out_clk`` early arrival reads 6.4551 ns in the model, 0.00001 ns under the sign-off), and its case fails on that arc beside its listed ones
    * - ``make supply-transient`` (run ``r13t``)
-     - R13_TRAN
+     - not finished when this record was written (its gate-level harness was still being built)
+
+Review of the mends
+-------------------
+
+Reading the mends against the requirements gave design review rows E1 to
+E8. A trial of their fixes with bench parts written by another hand (runs
+``integ1`` to ``integ3``, and a clean clone through ``.ci/run``) passed ten
+of twelve runs; ``auto_overlap`` at D = 650 differs from the model at
+output entry 7041 (symbol 80 against 36) with the RTL before the fixes as
+well, and the mutant check refuses to draw while a run fails. The fixes are
+therefore not in release 1.2, and rows E1 to E8 stay open.
+

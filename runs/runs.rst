@@ -355,6 +355,24 @@ uncertainty.
      - 0
      - drc and lvs not run
      - 
+   * - release 1.2 soft-start RTL alone as a new layout (``r13pre``), stopped in the hold round
+     - c751d4d
+     - hold round of the ECO stages; no final database
+     - +0.079 after the resize round (extracted)
+     - 0
+     - +0.060 (fast, after the func hold round)
+     - 0
+     - 0 after routing
+     - 
+   * - release 1.2 with the mends of rows F1 to F5 (``r13``), sign-off ``r13s``
+     - f189b99
+     - final database and GDS; sign-off FAIL on electrical (four input-buffer macro pins), crossings passes with its entry corrected (``r13x``), mutants open
+     - +0.064
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0; drc and lvs pass
+     - 1.48
 
 Run ``rel12`` took 3 hours 53 minutes at 8 threads (13:29 to 17:22 UTC): the
 flow to GDS in 2 hours 20 minutes, the sign-off in 1 hour 8 minutes, the own
@@ -372,11 +390,14 @@ commit 039aeb9, empty HOME) reproduced the fenced placement exactly
 (+0.033 ns) in 18 minutes, with the bench, coverage, mutants, early sign-off
 and floorplan check.
 
-``signoff.csv`` holds the figures that run ``rel12`` (commit bc41888)
-recorded on the release 1.1 layout. At release 1.0 it held those of run
+``signoff.csv`` holds the figures that run ``r13s`` (commit 1615e4c)
+recorded on the release 1.2 layout of run ``r13``. At release 1.1 it held
+those of run ``rel12`` (commit bc41888). At release 1.0 it held those of run
 ``rel2`` (commit 2208252) on the layout of ``rel1``.
 
-Runs ``tran1`` and ``lowv1`` are recorded in ``supply_transient.rst`` and
+Runs ``r13pre``, ``r13``, ``r13s`` and the bench runs of the mends are
+recorded in ``release_1_2.rst``. Runs ``tran1`` and ``lowv1`` are recorded in
+``supply_transient.rst`` and
 ``low_supply_setup.rst``, and ``softstart_bench`` and ``eco1`` in
 ``soft_start.rst``.
 

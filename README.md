@@ -10,93 +10,80 @@ it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of release 1.1 without its filler and decap
-cells (run `rel12`, run record *Decoupling budget*; the decap cells alone
-are in `runs/decaps.png`).
+The picture is the routed layout of release 1.2 without its filler and decap
+cells (run `r13`).
 
-**Release 1.1: the layout of commit bc41888, not signed off (SIGNOFF OPEN on
-the mutant score alone).** Release 1.1 adds about 1.39 nF of decap cells,
-placed before global routing in proportion to each region's full-load power.
-The sign-off now judges power and static IR drop at the full-load draw from
-segment lock. The hand-off Liberty models are timed with the sign-off's
-derates and each corner's extraction, and they are checked never to be
-faster than the sign-off. `make signoff` checks the pinout table written from
-its own database. The RTL (frozen at commit deef9b3 with 12 feedback lanes),
-the testbench's checks and the constraints are those of release 1.0, whose
-layout stays buildable from commit 0750f58 (records at 048694e).
+**Release 1.2: the layout of commit f189b99 (run `r13`), not signed off (SIGNOFF FAIL on the electrical limits of four macro pins, with mutants open).**
+Release 1.2 adds a soft start: after the equalizer starts to run, the lanes
+join three at a time, four symbols apart, so that the core current does not
+step from idle to full load in one cycle (specification, section *Soft
+start*). It also mends five faults of the relocation, the position counter,
+the sequencer and the output launch (design review rows F1 to F5): a move
+onto a stronger pre-echo now starts from the profile and is kept, a loss of
+lock ends a relocation in progress, the last symbol on the old setting keeps
+its position, no start waits for a centre-tap write, and a soft reset or a
+BIST start reaches the `in_clk` side on an `in_clk` edge. Each mend has a
+bench part that failed before it. Release 1.2 is laid out again from its RTL
+with the flow of release 1.1 (run record *Release 1.2 layout*); the
+soft-start ECO on the release 1.1 database, which missed setup, recovery and
+clock slew, stays in `eco/softstart/` and runs at commit 80b5397. Release 1.1
+is the layout of commit bc41888 (run `rel12`).
 
-The release layout comes from one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit bc41888 with
-an empty build folder (run `rel12`, 8 threads): flow to GDS, the whole
-sign-off and every own check on the same database. `signoff run --release`
-then ran once on that database (run `rel12r`). After bc41888 only
-`runs/signoff.csv`, `runs/views_timing.csv`, the other run records (`runs/`)
-and this README changed.
-
-**Release 1.2, in progress: a soft start as an ECO on the release 1.1
-layout.** A transient of die and package (run `tran1`) shows the cells of
-release 1.1 at 1.049 V across segment lock and 1.012 V over steady full load,
-under the 1.08 V at which timing is signed off, because of the charge that
-the flops and the clock tree draw at every rising edge. With every cell at
-1.012 V, setup at the slow corner would be -0.917 ns (run `lowv1`). No fix of
-that burst is well founded, so the shortfall is listed in `signoff/pending`.
-The soft start lets the lanes join three at a time, four symbols apart,
-after the equalizer starts (specification, section *Soft start*). It is a
-patch in `eco/softstart/` over a copy of the frozen RTL and bench, whose 12
-bench runs pass (`softstart_bench2`), and a script that copies the changed
-modules into the release 1.1 database and repairs, routes and finishes it.
-`make signoff` now builds that ECO layout and signs it off with
-`signoff/karibib_softstart.toml`; release 1.1's own sign-off is
-`make signoff-1.1`. The ECO layout still misses setup, reset recovery and
-clock slew (run `softstart_eco5`, below), and no release run of it has been
-made (run records *Supply transient*, *Setup at the lowest supply of
-release 1.1* and *Soft start*).
+Run `r13` took commit f189b99 from an empty build folder to GDS at 8
+threads. The steps of `make signoff` after its flow then ran on that
+database at commit 1615e4c, whose RTL, constraints and flow stages are those
+of f189b99: the sign-off with `--record` (run `r13s`) and every own check.
+It was not one uninterrupted `make signoff` in a clean clone.
 
 ## Targets and results
 
-Every figure comes from the release layout: `rel12` is its whole sign-off,
-and the `make` targets are the project's own checks that `make signoff` ran on
-its final database and netlist. The partial load of the requirements, with
-every FFE lane, was not measured on release 1.1, and its row gives the
-release 1.2 RTL.
+Every figure comes from the release 1.2 layout: `r13s` is its whole sign-off,
+and the `make` targets are the project's own checks run on its final database
+and netlist.
 
-| target | specification | release 1.1 | run |
+| target | specification | release 1.2 | run |
 |---|---|---|---|
-| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.330 ns | `rel12` |
-| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.052 ns | `rel12` |
-| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL, 24 of 24 on the netlists; coverage passes | `rel12` |
-| mutants | 85% caught | 77% (23 of 30), open as in release 1.0 | `rel12`, open |
-| cells | 62,000 planned, at most 1.5 times | 72,187 synthesized | `rel12` |
-| region density and ECO room | each region at most 65% in logic cells, 10% of rows free | passes on the placed database and by hand on the decap stage's (12.5% free in centre-west) | `make check-floorplan` |
-| decap capacitance | at least 1,350 pF, each region its share | 1,390.3 pF in 43,877 cells; every region over its share | `make check-decap` |
-| electrical, clocks, crossings | the sign-off's items | 28 of 28, 21 of 21, 13 of 13 | `rel12` |
-| die | square, at most 2,700 um | 2,650 um square (7.02 mm2) | `rel12` |
-| DRC | the kit's decks, no waiver | passes (the kit's 842 Pad.fR markers inside its pads are not counted) | `rel12` |
-| LVS | every pin and port on its database net | 23 of 23 items pass | `rel12` |
-| IR drop | 1.6% at full-load power | 0.79% on VDD (9.48 mV), 0.61% on VSS, judged at 64.89 mW, the full-load draw from segment lock | `rel12` |
-| full-load power | reported, no limit | 64.89 mW from segment lock (sign-off) | `rel12` |
+| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.064 ns | `r13s` |
+| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.040 ns (fast) | `r13s` |
+| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL (12 runs with the new parts), 24 of 24 on the netlists; coverage passes | `r13s` |
+| mutants | 85% caught | 77% (23 of 30) | `r13s`, open |
+| cells | 62,000 planned, at most 1.5 times | 76,736 synthesized | `r13s` |
+| region density and ECO room | each region at most 65% in logic cells, 10% of rows free | passes on the placed database (centre 59.3%) | `make check-floorplan` |
+| floorplan and scan targets | 53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo | settings and placed database pass (54.81% placed) | `make check-floorplan` |
+| decap capacitance | at least 1,350 pF, each region its share | 1,391.7 pF; every region over its share | `make check-decap` |
+| electrical | the sign-off's items | 13 of 28 items pass: slew on two input-buffer macro pins (0.976 ns against 0.595 ns at slow) and load on two others (169.9 fF against 64 fF) | `r13s`, open |
+| clocks, crossings | the sign-off's items | 21 of 21; 13 of 14 in `r13s` (a reset entry naming two sources that a synchroniser entry covers), 14 of 14 with the entry corrected (`r13x`) | `r13s` |
+| die | square, at most 2,700 um | 2,670 um square (7.13 mm2), core 1,890 um | `r13s` |
+| DRC | the kit's decks, no waiver | passes (0 violations) | `r13s` |
+| LVS | every pin and port on its database net | 23 of 23 items pass | `r13s` |
+| IR drop | 1.6% at full-load power | 0.74% (8.92 mV), judged at 66.70 mW, the full-load draw from the last join | `r13s` |
+| full-load power | reported, no limit | 66.70 mW from the last join (sign-off) | `r13s` |
 | idle / full | at most 15% | 4.1% | `make power-final` |
-| partial / full, every FFE lane and DFE lanes 0 to 5 (`FFE_LANES` at reset, `DFE_LANES_LO` = 0x003F) | at most 60% | not met: 74.4% on the synthesized netlist of the release 1.2 RTL, an estimate | `partial_synth1`, open |
-| partial / full, FFE lanes 2 and 3 and DFE lanes 0 to 5 (`FFE_LANES` = 0x000C) | reported, fewer lanes than the requirements' partial load | 53.1% | `make power-final` |
-| flops behind clock gates | at least 90% | 99.5% | `make power-final` |
-| scan | four chains | 2,680 or 2,681 flops each, shifted through on the routed netlist | `make check-scan` |
+| partial / full, every FFE lane and DFE lanes 0 to 5 (`FFE_LANES` at reset, `DFE_LANES_LO` = 0x003F) | at most 60% | not met: 74.4% | `make power-final`, open |
+| partial / full, FFE lanes 2 and 3 and DFE lanes 0 to 5 (`FFE_LANES` = 0x000C) | reported, fewer lanes than the requirements' partial load | 53.1% on release 1.1 | `rel12` |
+| flops behind clock gates | at least 90% | 99.5% (10,832 of 10,891) | `make power-final` |
+| idle SRAM enables | only the input macro being written | passes | `make power-final` |
+| scan | four chains | 2,722 or 2,723 flops each, shifted through on the routed netlist | `make check-scan` |
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
-| hand-off Liberty | never faster than the sign-off | every arc at or above it at every corner (`runs/views_timing.csv`) | `make check-views` |
+| hand-off Liberty | never faster than the sign-off | not met by a rounding: of 41 arcs at each corner, the slow model of the `out_clk` early arrival reads 6.4551 ns, 0.00001 ns under the sign-off; the other corners pass | `make check-views` |
 | view pins and pinout | LEF, Liberty and netlist ports agree; pinout from the database equals `doc/pinout.csv` | pass | `make check-view-ports`, `make check-pinout-db` |
+| lowest cell supply | at least 1.08 V across the start and at steady full load | not measured on release 1.2: the transient on `r13` had not finished when these figures were taken; release 1.1 gave 1.049 V across lock and 1.012 V at steady full load (`tran1`) | `make supply-transient`, open |
 
 Power of the three workloads on the routed netlist with its SPEF at the
-typical corner (`make power-final`; full and partial load from segment lock
-to the end of the run, idle over its whole run):
+typical corner (`make power-final`; full and partial load from the last
+lane's join to the end of the run, idle over its whole run):
 
 | workload | standard cells (mW) | SRAM macros (mW) | I/O pads (mW) | total (mW) |
 |---|---|---|---|---|
-| full load | 63.72 | 0.25 | 0.49 | 64.46 |
-| partial load, FFE lanes 2 and 3 | 33.81 | 0.25 | 0.50 | 34.56 |
-| idle | 2.59 | 0.01 | 0.26 | 2.86 |
+| full load | 65.61 | 0.26 | 0.49 | 66.36 |
+| partial load, every FFE lane, DFE lanes 0 to 5 | 48.81 | 0.26 | 0.49 | 49.56 |
+| idle | 2.69 | 0.01 | 0.26 | 2.96 |
 
-The sign-off's full-load figure (64.89 mW) differs mainly by the 10 pF board
-loads on the outputs and the Liberty revision that each reads (run record
-*Power estimate*, section *Sign-off power from segment lock*).
+Partial load keeps all six FFE lanes on, and they draw about 42% of full
+load, so no gating of feedback lanes reaches 60% with that workload (run
+record *Power estimate*, section *Partial load with every FFE lane*). The
+`power-final` target stops at that ratio, so the idle enables and the gating
+share were run by hand after it, from the same activity and database.
 
 ## Using it
 
@@ -114,11 +101,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make views` | hand-off views in `build/flow/handoff`: GDS, abstract LEF, Liberty for each corner, logical and physical netlists, the SPEF of each extraction corner and the nominal one, the SDC of each mode, the pinout table (also written to `doc/pinout.csv`); doc/integration.rst describes them |
 | `make check-views` | each corner's Liberty model read back in the timer against the sign-off in `VIEWS_SIGNOFF` (default `build/signoff/karibib`): no arc under the sign-off's figure; the table goes to `runs/views_timing.csv` |
 | `make check-view-ports` | the LEF and Liberty pins of the views against the netlists' ports |
-| `make signoff` | release 1.1 from a clean checkout to GDS, the soft-start ECO on its database, then `signoff run signoff/karibib_softstart.toml` and the project's own checks on the ECO layout; `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
-| `make signoff-1.1` | release 1.1 alone: flow to GDS, `signoff run signoff/karibib.toml` and the own checks on its layout |
-| `make softstart-bench` | the patched copy of RTL and bench (`make softstart-src`) through the sign-off's lock, design and bench checks (in CI) |
-| `make softstart-gds` | the soft-start ECO: synthesis of the patched copy, its changed modules merged into the release netlist and copied into the release 1.1 final database, then the flow's setup, hold and antenna rounds, final database and GDS in `build/softstart/flow` |
-| `make softstart-checks` | the own checks on the ECO layout: scan, reset states, power with windows from the last join, decap, views and pinout, and the supply transient |
+| `make signoff` | the chip from a clean checkout to GDS, then `signoff run signoff/karibib.toml` and every own check on its final database and netlist (logs in `build/signoff/own`); `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make supply-transient` | the transient of die and package on a layout's final database (`-case` fails a run without lock and one with a missing input) |
 | `make supply-setup` | setup at the slow corner with every cell delay scaled to the transient's lowest supplies, from the kit's slow transistor models |
 | `make check-floorplan` | the flow's settings and the placed database against the floorplan and scan targets, which the check states itself (53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo), region densities of logic cells and the room left beside decap cells included; `check-floorplan-case` also reads the placed database with a low utilization, a wrong orientation and a small halo in the settings |
@@ -148,52 +131,53 @@ views into another folder with `HANDOFF_SOURCE`.
 | `constraints/` | SDC for the modes `func`, `shift` and `bist` |
 | `flow/` | synthesis settings and the own Tcl stages after synthesis |
 | `scripts/` | the project's own checks (floorplan, power ratios, tracker, supply transient) |
-| `eco/softstart/` | the soft-start ECO: patches to RTL, bench and power harness, and the scripts that put it on the release 1.1 database |
-| `signoff/` | the sign-off configurations of release 1.1 and of the ECO layout, the locked limits and the pending list |
+| `eco/softstart/` | the soft-start ECO on the release 1.1 database, which release 1.2 no longer uses: patches, scripts and its sign-off configuration, outside the build; they run at commit 80b5397 |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and records |
 
 ## RTL freeze
 
-The RTL is frozen at commit deef9b3, and the outline is derived from its scan
-netlist at 53% utilization (specification, sections *Floorplan* and *RTL
-freeze*). The first freeze, at commit 5c9f503 with 18 feedback lanes, held
-until the first full pass. A later RTL change needs a reason from a report, a
-review row or a failing test.
+Release 1.1 froze the RTL at commit deef9b3. Release 1.2 changes it for the
+soft start and for the faults of design review rows F1 to F5, and is laid out
+again from it, with the outline derived from its own scan netlist
+(specification, sections *Floorplan* and *RTL freeze*). A later RTL change
+needs a reason from a report, a review row or a failing test.
 
 ## Open items
 
-Release 1.1 is not signed off: `make signoff` ends SIGNOFF OPEN and
-`signoff run --release` fails, both on the mutant score alone (runs `rel12`
-and `rel12r`). What is open, with its reason:
+Release 1.2 is not signed off: run `r13s` ends SIGNOFF FAIL on electrical (crossings passes once its entry is corrected, run `r13x`) with mutants open. What is open,
+with its reason:
 
-- The lowest cell supply of release 1.1 is under 1.08 V: 1.049 V across
-  segment lock and 1.012 V over steady full load (run `tran1`; 1.031 V in the
-  three large regions), at 1.25 times full load with the supply at its
-  tolerance. The cause is the burst at each rising clock edge. Damped decap
-  lowers the figure and clock offsets between regions gain 9 to 12 mV, so
-  no fix is made, and setup with every cell at 1.012 V is -0.917 ns (run
-  `lowv1`, a bound, since the dip lasts a fraction of a cycle). The rows
-  stand in `signoff/pending` (review rows P1 and S1).
-- The soft start (review rows S3 to S5) is built and its bench passes (12
-  runs, `softstart_bench2`), but the ECO layout is not closed and has had no
-  release run. The latest ECO run (`eco5`, run record *Soft start*) passes
-  equivalence, the gate-level runs, power, IR (9.85 mV), structure,
-  electrical and frozen at the sign-off, and the scan shift; the run before
-  it (`eco4`) passed DRC and LVS. It misses setup by 2.29 ns in the join
-  choice (the fix is to split it over two cycles in the RTL patch), reset
-  recovery by 0.33 ns (the ECO's repair put two weak buffers at the reset
-  root) and clock slew on 15 new registers (201 ps against 150 ps). These
-  stand in `signoff/pending`. Mutants on the patched RTL catch 23 of 30, as
-  in release 1.1. The transient on the ECO layout, the views and power from
-  `make power-final` on it have not been run.
-
-- Mutants stay under their bar: 77% (23 of 30) against 85% (run `rel2`; run record
-  *Bench and mutants*). The seven survivors have had three rounds of tests
-  written from the specification; no input at the pads reaches them, and the
-  bench may not reach inside the design. They stand in `signoff/pending`
-  with their causes. `signoff run --release` fails on this item.
-- The `clk` tree built from the gates up is 3.77 to 4.08 ns deep at slow,
+- Electrical: four pins of the input buffer's macros are over the Liberty
+  limits (slew on `u_inbuf/u_mem_1` `A_ADDR[8]` 0.976 ns against 0.595 ns at
+  slow, capacitance on `u_inbuf/u_mem_0` `A_DOUT[21]` 169.9 fF against
+  64 fF). The flow's last antenna round put the diodes of these macro pins
+  up to 550 um away from them, after the hold round that takes far macro
+  diodes out. The fix is an ECO stage on the routed database; the items
+  stand in `signoff/pending`.
+- Partial load with every FFE lane is 74.4% of full load against 60%
+  (above). The specification's partial-load setting of release 1.0 (FFE
+  lanes 2 and 3) gave 53.1% on release 1.1.
+- Mutants stay under their bar (77%, 23 of 30, against 85%, runs `bench_m5` and `r13s`). The survivors are listed in
+  `signoff/pending` with their causes; one of them (27) needs a move whose
+  feedback tap is the ninth to eleventh of its lane, which no bench part
+  makes yet.
+- `make check-views` misses by a rounding: the slow model of the `out_clk`
+  early arrival reads 6.4551 ns, 0.00001 ns under the sign-off, so the
+  check and its case fail on that arc (listed in `signoff/pending`).
+- The lowest cell supply: the supply transient has not run to its end on the
+  release 1.2 layout, so whether the soft start lifts the lowest supply
+  across lock to 1.08 V is not known. On release 1.1 it was 1.049 V across
+  segment lock and 1.012 V over steady full load (run `tran1`), from the
+  burst at each rising clock edge; those rows stay in `signoff/pending`.
+- Reading the mends against the requirements found eight further faults
+  (design review rows E1 to E8), two of them high: a pre-echo of the main
+  path's opposite sign is flagged from its magnitude and moved onto, and a
+  soft reset or BIST run with `in_clk` stopped never resets the `in_clk`
+  side. Their fixes are planned in the review table and are not in the
+  release 1.2 RTL.
+- In release 1.1 the `clk` tree built from the gates up is 3.77 to 4.08 ns deep at slow,
   above the 3.5 ns aim, and its spread of 0.31 ns is above 0.3 ns (run
   record *Clock tree*). Timing, clock slew and port skew pass with it.
 - `make check-floorplan` cannot judge the routed database: its route-layer
