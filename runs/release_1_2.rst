@@ -191,7 +191,7 @@ Own checks on the ``r13`` database and netlist:
    * - views, view ports, pinout from the database
      - views built; view ports and the pinout from the database pass (the pinout table is written anew, since the die is now 2,670 um); ``check-views`` fails one arc of 123 by a rounding (the slow ``out_clk`` early arrival reads 6.4551 ns in the model, 0.00001 ns under the sign-off), and its case fails on that arc beside its listed ones
    * - ``make supply-transient`` (run ``r13t``)
-     - not finished when this record was written (its gate-level harness was still being built)
+     - fails: ``TRANSIENT FAIL: no lock edge: the largest rise is 98.3 pC a cycle, on 303.9 pC before it``; its trust check looks for the one-cycle lock step that the soft start removes, so no release 1.2 supply figure is measured
 
 Review of the mends
 -------------------

@@ -67,7 +67,7 @@ and netlist.
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
 | hand-off Liberty | never faster than the sign-off | not met by a rounding: of 41 arcs at each corner, the slow model of the `out_clk` early arrival reads 6.4551 ns, 0.00001 ns under the sign-off; the other corners pass | `make check-views` |
 | view pins and pinout | LEF, Liberty and netlist ports agree; pinout from the database equals `doc/pinout.csv` | pass | `make check-view-ports`, `make check-pinout-db` |
-| lowest cell supply | at least 1.08 V across the start and at steady full load | not measured on release 1.2: the transient on `r13` had not finished when these figures were taken; release 1.1 gave 1.049 V across lock and 1.012 V at steady full load (`tran1`) | `make supply-transient`, open |
+| lowest cell supply | at least 1.08 V across the start and at steady full load | not measured on release 1.2: the transient on `r13` (`r13t`) fails its trust check, which looks for a lock step that the soft start removes; release 1.1 gave 1.049 V across lock and 1.012 V at steady full load (`tran1`) | `make supply-transient`, open |
 
 Power of the three workloads on the routed netlist with its SPEF at the
 typical corner (`make power-final`; full and partial load from the last
@@ -166,9 +166,12 @@ with its reason:
 - `make check-views` misses by a rounding: the slow model of the `out_clk`
   early arrival reads 6.4551 ns, 0.00001 ns under the sign-off, so the
   check and its case fail on that arc (listed in `signoff/pending`).
-- The lowest cell supply: the supply transient has not run to its end on the
-  release 1.2 layout, so whether the soft start lifts the lowest supply
-  across lock to 1.08 V is not known. On release 1.1 it was 1.049 V across
+- The lowest cell supply: the supply transient fails on the release 1.2 layout
+  (run `r13t`: `TRANSIENT FAIL: no lock edge: the largest rise is 98.3 pC a
+  cycle, on 303.9 pC before it`). Its trust check looks for the one-cycle
+  lock step that the soft start has removed, so it must take the start's
+  join slots instead; until then whether the soft start lifts the lowest
+  supply to 1.08 V is not known. On release 1.1 it was 1.049 V across
   segment lock and 1.012 V over steady full load (run `tran1`), from the
   burst at each rising clock edge; those rows stay in `signoff/pending`.
 - Reading the mends against the requirements found eight further faults
