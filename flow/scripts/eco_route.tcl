@@ -109,6 +109,26 @@ proc mend_hold {mode margin} {
 }
 set hold_cells 0
 
+# A diode that guards a macro pin must stay beside it. Legalization after a repair round moved such diodes
+# out of the full pin channels of the input macros, up to 290 um away (run r13), which put 170 fF on macro
+# outputs that allow 64 fF. They are locked for the legalizer, so that the new cells move instead.
+proc lock_macro_diodes {status} {
+    set count 0
+    foreach macro [macros] {
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                if {[[$inst getMaster] getName] ne $::antenna_cell} continue
+                $inst setPlacementStatus $status
+                incr count
+            }
+        }
+    }
+    puts "eco: $count macro pin diodes set $status"
+}
+
 # A decap carries no signal, so an ECO cell may take its place. Every decap that a new or resized cell
 # overlaps is taken out before legalization, which would otherwise push the cell away from where repair put it.
 proc release_decaps {} {

@@ -68,7 +68,9 @@ if {$round eq "setup" && [sta::worst_slack -max] < $eco_setup_margin} {
     report_setup "buffered"
 }
 release_decaps
+lock_macro_diodes LOCKED
 detailed_placement
+lock_macro_diodes PLACED
 report_setup "legalized"
 
 # A resized cell keeps its nets but not its pin shapes, so every net of a cell whose master changed is
