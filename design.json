@@ -75,8 +75,8 @@
    "+test=partial_load",
    "+test=idle,loss_wait",
    "+test=throughput,move_relock",
-   "+test=relocation",
-   "+test=latency",
+   "+test=relocation,reach_lanes",
+   "+test=latency,pre_echo_inverted",
    "+test=resets",
    "+test=enable_writes,join_relock,start_stops,spi",
    "+test=bist_traffic,launch_phase,pre_echo_kept_auto",

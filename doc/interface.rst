@@ -229,7 +229,7 @@ Registers
      - ``PEAK_LAG``
      - R
      - 0
-     - 9:0 signed lag of the last profile's pre-echo peak
+     - 9:0 signed lag of the pre-echo peak of the last whole profile
    * - 0x0E
      - ``PEAK_MAGNITUDE``
      - R
@@ -275,25 +275,32 @@ and are compared as unsigned numbers. Bits outside a register's listed fields
 read 0 and are not stored, and ``RELOC_REQUEST`` reads 0.
 
 ``FIELD_SEEN`` means a field sync found since the last lock, ``PRE_ECHO`` is
-the flag of the last profile, and ``BIST_PASS`` means that all eight pass bits
-are set.
+the flag of the last whole profile, and ``BIST_PASS`` means that all eight
+pass bits are set. A profile that a move or a move back overlaps is dropped:
+``PROFILE_BUSY`` falls at its end as usual, and the profile macro takes its
+values, but ``PRE_ECHO``, ``PEAK_LAG``, ``PEAK_MAGNITUDE`` and
+``MAIN_MAGNITUDE`` keep the last whole profile's results. A pre-echo is
+flagged only when its correlation has the sign of the main path's, since the
+tracker cannot follow an inverted path.
 
 ``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
 cleared by the next one. A relocation that a loss of segment lock ends has no
 outcome, so all three are clear when ``RELOC_BUSY`` falls. ``BIST_DONE`` and
 the pass bits stay until the next start or reset.
 
-With ``CONTROL.AUTO`` set, a flagged pre-echo makes a request only if its lag
-is at least -132 (-11 times the 12 built feedback lanes) and is not the lag of
-the last restored relocation. Otherwise no request is made, and ``STATUS`` bits
-5 to 7 keep their values. The Karibib-EQ specification gives under *Channel
+With ``CONTROL.AUTO`` set, a flagged pre-echo at lag L makes a request only if
+feedback tap -L lies in a DFE lane that is enabled, lane (-L - 1) / 11, and L
+is not the lag of the last restored relocation. So L must be at least -132
+with all 12 lanes on, and at least -66 with DFE lanes 0 to 5. Otherwise no
+request is made, and ``STATUS`` bits 5 to 7 keep their values. The Karibib-EQ specification gives under *Channel
 profile* when that block is lifted. A request is served at any D from 100 to
 1,850, as long as D - L stays in that range.
 
-A request by ``PEAK_LAG`` from -132 to -1, automatic or written, starts the new
-setting from ``PEAK_MAGNITUDE`` and ``MAIN_MAGNITUDE`` as they stand at the
-request: the centre tap at the inverse gain of the pre-echo, and the feedback
-tap at the lag's distance cancelling the old main path (specification,
+A request by ``PEAK_LAG`` whose feedback tap lies in an enabled lane, automatic
+or written, starts the new setting from ``PEAK_MAGNITUDE`` and
+``MAIN_MAGNITUDE`` as they stand at the request: the centre tap at the inverse
+gain of the pre-echo, and the feedback tap at the lag's distance cancelling the
+old main path, both with the sign of the peak's correlation (specification,
 *Relocation*). Any other request starts from the centre-tap setting.
 
 Lane enables
@@ -341,6 +348,15 @@ Requests that meet
        free
    * - a register write in the same cycle as a hardware status change
      - status bits are read-only, so the order is free
+   * - ``RELOC_REQUEST`` taken as a profile may end, from 8,939 ``clk`` cycles
+       after entry W + 642 of its field sync W reaches the core until entry
+       W + 1,650 is written
+     - the order is free: the request takes ``PEAK_LAG``, ``PEAK_MAGNITUDE``
+       and ``MAIN_MAGNITUDE`` for its move setting from that profile or from
+       the one before. A request written after ``PROFILE_BUSY`` reads 0 takes
+       them from the profile that ended
+   * - a move or a move back while a profile runs
+     - the profile is dropped and sets no result or flag
    * - ``PROFILE_DATA`` read while a profile writes the macro
      - the profile goes first, and the read waits for the first free cycle
        (at most 16). The value may be from either profile

@@ -502,20 +502,43 @@ l = -384 to +127:
 
 .. code-block:: text
 
-   P(l) = min(|sum over n = 0..510 of (2 b[n] - 1) * x[W + 4 + n + l]| >>> 2, 65535)
+   S(l) = sum over n = 0..510 of (2 b[n] - 1) * x[W + 4 + n + l]
+   P(l) = min(|S(l)| >>> 2, 65535)
 
 It works 16 lags a pass, two entries a cycle, in cycles when the input macros
 are not written or read by the equalizer, and writes P(l) to the profile macro
 at address l + 384. The peak is the first largest P(l) over l = -384 to -1.
-A pre-echo is flagged when 16 * P(peak) > (16 + ``RELOC_MARGIN``) * P(0).
+A pre-echo is flagged when S(peak) and S(0) are both negative or both not
+negative, and 16 * P(peak) > (16 + ``RELOC_MARGIN``) * P(0). S(0) is the
+correlation that found the field sync, so it is never negative. A path of
+negative gain is therefore never flagged, however strong it is, because the
+tracker needs positive segment syncs and could not follow it after a move.
+
+The profile starts as the field sync is found and waits for entry W + 642,
+the last one the window needs. From the arrival of that entry it takes at
+least 8,939 ``clk`` cycles, the count when every cycle is free, and it always
+ends before entry W + 1,650 is written (see *Sizes and margins*). Its end
+sets ``PEAK_LAG``, ``PEAK_MAGNITUDE``, ``MAIN_MAGNITUDE`` and ``PRE_ECHO``
+together and clears ``PROFILE_BUSY``.
+
+A move or a move back that comes while a profile runs drops that profile,
+because its lags are measured from the path before the move, in the same way
+as a field-sync correlation is dropped. The dropped profile runs to its end
+and still writes the profile macro, but it sets no result and no flag, and
+the registers keep the results of the last profile that ran whole. At
+D >= 600 a relocation's move comes at entry W + D - 64, while the profile of
+its own field sync W still runs up to about D = 1,620, so that profile is
+dropped.
 
 A flag with ``CONTROL.AUTO`` set requests a relocation by the peak's lag L,
 except in the two cases below. In these no request is made, and ``STATUS``
 bits 5 to 7 keep their values.
 
-* L < -11 * ``DFE_LANES`` (-132). After the move the old main path would be a
-  post-echo at -L, beyond the last feedback tap, so no setting could cancel it
-  and the watch would restore the move.
+* Feedback tap -L is not in an enabled lane, that is L < -11 * ``DFE_LANES``
+  (-132) or lane (-L - 1) / 11 is off in ``DFE_LANES``. After the move the old
+  main path would be a post-echo at -L that no active feedback tap reaches,
+  so no setting could cancel it and the watch would restore the move. With
+  DFE lanes 0 to 5 alone the furthest lag is -66.
 * L is the blocked lag. Every restore blocks automatic requests at the lag of
   the relocation it undoes, since the same profile would ask for the same move
   in every later field. The block is lifted when a flagged profile gives a
@@ -563,7 +586,7 @@ the symbol that entry c held, so D becomes D - L.
    the old path. The centre reaches the new path's segment start 95 symbols
    later. At D >= 600 this is the field sync, and the centre trains on its 515
    known symbols.
-   A field-sync correlation under way is dropped.
+   A field-sync correlation and a profile under way are dropped.
    The errors held from the last two symbols before the move update the
    centre-tap setting in the first two symbols after it, as after a lost lock.
 #. Watch: from the first segment start after the move (symbol 0 of the
@@ -576,34 +599,45 @@ the symbol that entry c held, so D becomes D - L.
    eighth segment, the read index, the tracker and the field-sync index move
    back by -L, taking effect at the fourth symbol after that one. That symbol
    is also the first whose centre is compared with the restored field-sync
-   index. The lag L becomes the blocked lag of automatic requests. LMS is then
+   index. A profile under way is dropped. The lag L becomes the blocked lag of
+   automatic requests. LMS is then
    held while the saved coefficients are written back (about 200 cycles), and
    ``STATUS.RESTORED`` is set when the copy ends.
 
 A move starts the new main path from the last profile when L is that
 profile's peak lag (``PEAK_LAG``) and the old main path falls within the
-feedback taps, that is -11 * ``DFE_LANES`` <= L <= -1. Its move setting is then
+enabled feedback taps, that is when feedback tap -L is in a lane that is on in
+``DFE_LANES``, as for an automatic request. Its move setting is then
 
 .. code-block:: text
 
-   FFE tap 32:   c_32 = min(floor(669,777,920 / P(peak)), 32,767)
-   DFE tap -L:   c_-L = -min(floor(16,384 * P(0) / P(peak)), 32,767)
+   FFE tap 32:   c_32 = s * min(floor(669,777,920 / P(peak)), 32,767)
+   DFE tap -L:   c_-L = -s * min(floor(16,384 * P(0) / P(peak)), 32,767)
 
 with every other coefficient 0, where P(peak) and P(0) are ``PEAK_MAGNITUDE``
-and ``MAIN_MAGNITUDE`` as the request finds them. P(peak) = 0 gives 32,767 in
-both quotients. Any other move takes the centre-tap setting as its move
-setting.
+and ``MAIN_MAGNITUDE`` as the request finds them, and s = -1 when S(peak) of
+that profile is negative, else 1. P(peak) = 0 gives 32,767 in both quotients.
+Any other move takes the centre-tap setting as its move setting.
 
-A path of gain g that carries the field sync gives P = 40,880 g (511 symbols
-at 320, >>> 2). So c_32 is the inverse gain of the new path (669,777,920 =
-16,384 * 40,880), and the feedback tap cancels the old main path, which the
-move turns into a post-echo of relative gain P(0) / P(peak) at lag -L. In a
-channel of these two paths the eye is open from the first symbol after the
-move, and LMS trains from there on the known symbols and on decisions. Note
-that:
+A path of gain g that carries the field sync gives P = 40,880 |g| (511 symbols
+at 320, >>> 2), and S(l) has the sign of g. So c_32 is the inverse gain of the
+new path (669,777,920 = 16,384 * 40,880), and the feedback tap cancels the old
+main path, which the move turns into a post-echo of relative gain
+P(0) / P(peak) at lag -L. Note that:
 
-* The profile keeps magnitudes only, so the setting takes both paths to be
-  positive. The tracker needs positive segment syncs to lock on either path.
+* The FFE history is not refilled at the move, so the centre tap first sees a
+  sample of the new path in the 33rd symbol after it. The earlier symbols mix
+  samples of both paths, and their decision errors can run on through the
+  feedback tap until the centre reaches the new path's segment start, 95
+  symbols after the move, where the known symbols begin. With ``CONTROL.DD``
+  set, LMS adapts on those decisions as well. In a channel of these two paths
+  the setting still trains from the known symbols on: in run ``bench2`` every
+  decision of the last segment is the new path's symbol in the parts
+  ``pre_echo_kept`` and ``pre_echo_kept_auto`` (``CONTROL`` at its reset value)
+  and ``pre_echo_inverted`` (s = -1).
+* A move onto a path of negative gain takes s = -1, but the tracker needs
+  positive segment syncs, so it loses the lock on that path within eight
+  segments. Only a written request can ask for such a move.
 * The coefficient range ends at 2.0, so a new path below gain 0.5 cannot be
   brought to unit gain, and c_32 is clamped.
 * The errors held from the last two symbols before the move update the move
@@ -1219,10 +1253,14 @@ that range. The two buffers set the ends.
   a move by L > 0 never takes D below it. At the upper end the read index is
   at most 1,850 entries behind the write index, and the oldest entry is
   overwritten 4,094 behind it, so 2,244 entries are left over. The profile of
-  a field sync at W reads entries from W - 380 to W + 1,157. It takes about
-  10,200 cycles (915 entries at 11.15 cycles each) after W + 642, so its last
-  read is before W + 1,560, while W - 380 is overwritten at W + 3,716. This
-  holds at every D.
+  a field sync at W reads entries from W - 380 to W + 1,157. A pass reads 263
+  or 264 words and needs 16 cycles more for its pipeline and unload, so 32
+  passes and the flag's 6 cycles take at least 8,939 cycles after W + 642. The
+  equalizer's reads and the buffer writes leave it fewer free cycles: with
+  ``in_clk`` at 11.15 cycles it ended 10,241 or 10,242 cycles after W + 642,
+  at W + 1,560, in every profile of the testbench's ``relocation`` and
+  ``pre_echo`` parts (probed at the profiler). So it ends before W + 1,650,
+  while W - 380 is overwritten at W + 3,716. This holds at every D.
 * Output buffer: 2,048 entries. The decision for centre index c is written
   about 33 entries after c is read, that is at w = c + 32 + D + 2, and pushed
   when w = c + 2,000 - K. So D <= 2,000 - K - 34 - 96 (the margin of a move)
@@ -1340,10 +1378,10 @@ unless the width says otherwise.
        feedback tap at its lane (6 on) and tap, 0 when there is none. Set
        within 40 cycles of the request
    * - ``peak_lag``, ``peak_magnitude``, ``main_magnitude``,
-       ``pre_echo_strobe``
+       ``peak_negative``, ``pre_echo_strobe``
      - ``sync_prof``, ``reloc_ctrl`` and ``spi_regs``
-     - the last profile's results, and a strobe in the cycle after them when
-       the profile flags a pre-echo
+     - the last whole profile's results with the sign of S(peak), and a
+       strobe in the cycle after them when the profile flags a pre-echo
    * - ``coef_lane[4:0]``, ``coef_tap[3:0]``, ``coef_write``,
        ``coef_write_data``, ``coef_read_data``
      - ``reloc_ctrl``, equalizer

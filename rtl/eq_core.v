@@ -170,6 +170,7 @@ module eq_core #(
     wire [9:0]  peak_lag;
     wire [15:0] peak_magnitude;
     wire [15:0] main_magnitude;
+    wire        peak_negative;
     wire        eq_running;
     wire        move_strobe;
     wire [9:0]  move_lag;
@@ -208,6 +209,7 @@ module eq_core #(
         .peak_lag             (peak_lag),
         .peak_magnitude       (peak_magnitude),
         .main_magnitude       (main_magnitude),
+        .peak_negative        (peak_negative),
         .bist_active          (bist_active),
         .bist_enable          (bist_enable),
         .bist_mem_enable      (bist_mem_enable),
@@ -309,6 +311,8 @@ module eq_core #(
         .peak_lag          (peak_lag),
         .peak_magnitude    (peak_magnitude),
         .main_magnitude    (main_magnitude),
+        .peak_negative     (peak_negative),
+        .dfe_lanes         (dfe_lanes[DFE_LANES-1:0]),
         .reloc_request     (reloc_request),
         .reloc_request_lag (reloc_request_lag),
         .conv_threshold    (conv_threshold),

@@ -12,6 +12,8 @@ module reloc_ctrl #(
     input  wire [9:0]  peak_lag,
     input  wire [15:0] peak_magnitude,
     input  wire [15:0] main_magnitude,
+    input  wire        peak_negative,
+    input  wire [DFE_LANES-1:0] dfe_lanes,
     input  wire        reloc_request,
     input  wire [9:0]  reloc_request_lag,
     input  wire [15:0] conv_threshold,
@@ -68,7 +70,7 @@ module reloc_ctrl #(
     assign gate_force = test_mode | ~rst_n;
 
     localparam [4:0] LAST_LANE = DFE_LANES + 5;
-    localparam [9:0] REACH_LAG = 10'd0 - 10'd11 * DFE_LANES;    // furthest pre-echo whose old path the feedback taps reach
+    localparam [9:0] REACH_LAG = 10'd0 - 10'd11 * DFE_LANES;    // furthest pre-echo whose old path the built feedback taps reach
 
     localparam [3:0] IDLE        = 4'd0;
     localparam [3:0] SAVE        = 4'd1;
@@ -135,10 +137,19 @@ module reloc_ctrl #(
     wire        block_set;
     wire        block_clear;
     wire        block_clk;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0]  peak_address;      // the lane alone is needed
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [4:0]  peak_lane;
+    wire [31:0] enabled_lanes;
     wire        peak_in_reach;
     wire        peak_blocked;
 
-    assign peak_in_reach = $signed(peak_lag) >= $signed(REACH_LAG);
+    // The old main path can only be cancelled by a feedback tap of an enabled lane.
+    assign peak_address  = feedback_address(~peak_lag[7:0]);
+    assign peak_lane     = peak_address[8:4] - 5'd6;
+    assign enabled_lanes = {{(32 - DFE_LANES){1'b0}}, dfe_lanes};
+    assign peak_in_reach = ($signed(peak_lag) >= $signed(REACH_LAG)) & enabled_lanes[peak_lane];
     assign peak_blocked  = lag_blocked & (peak_lag == blocked_lag);
     assign auto_request  = pre_echo_strobe & auto_relocate & peak_in_reach & ~peak_blocked;
 
@@ -180,9 +191,10 @@ module reloc_ctrl #(
     end
 
     // MOVE SETTING
-    // A move onto the last profile's peak within the feedback taps starts from two restoring
+    // A move onto the last profile's peak within the enabled feedback taps starts from two restoring
     // divisions by P(peak) during the save: 16,384 * 40,880 / P(peak) for the centre tap, then
-    // 16,384 * P(0) / P(peak) for the feedback tap at -L. Both saturate at 32,767.
+    // 16,384 * P(0) / P(peak) for the feedback tap at -L. Both saturate at 32,767, and both
+    // change sign for a peak of negative sum.
     localparam [14:0] PATH_HIGH = 15'd20440;    // 16,384 * 40,880 >> 15, whose low 15 bits are zero
 
     reg  [1:0]  divide_phase;      // 0 idle, 1 centre tap, 2 feedback tap
@@ -264,9 +276,9 @@ module reloc_ctrl #(
                 divide_phase <= (divide_phase == 2'd1) ? 2'd2 : 2'd0;
                 remainder    <= {1'b0, main_magnitude[15:1]};
                 if (divide_phase == 2'd1) begin
-                    setting_centre <= {1'b0, quotient_out};
+                    setting_centre <= peak_negative ? 16'd0 - {1'b0, quotient_out} : {1'b0, quotient_out};
                 end else begin
-                    setting_feedback <= 16'd0 - {1'b0, quotient_out};
+                    setting_feedback <= peak_negative ? {1'b0, quotient_out} : 16'd0 - {1'b0, quotient_out};
                 end
             end
         end

@@ -45,6 +45,7 @@ module sync_prof (
     output reg  [9:0]  peak_lag,
     output reg  [15:0] peak_magnitude,
     output reg  [15:0] main_magnitude,
+    output reg         peak_negative,
 
     // BIST
     input  wire        bist_active,
@@ -472,7 +473,10 @@ module sync_prof (
     reg  [20:0] product;
     reg  [8:0]  data_count;         // sample pipeline
     reg  [15:0] peak_run;           // peak search
+    reg         peak_run_negative;
     reg  [15:0] main_run;
+    reg         main_run_negative;
+    reg         profile_dropped;
 
     wire        profile_start;
     wire [11:0] window_start;
@@ -502,7 +506,7 @@ module sync_prof (
                           (finish_step == 3'd3) ? reloc_margin[1] :
                           reloc_margin[0];
     assign product_next = {product[19:0], 1'b0} + (margin_bit ? {5'd0, main_run} : 21'd0);
-    assign echo_found   = {1'b0, peak_run, 4'd0} > product;
+    assign echo_found   = ({1'b0, peak_run, 4'd0} > product) & (peak_run_negative == main_run_negative);
 
     assign prof_enable = profile_start | (profile_busy & ~profile_waiting)
                        | (profile_waiting & entry_valid) | pre_echo_strobe;
@@ -596,7 +600,7 @@ module sync_prof (
                 end
             end
 
-            pre_echo_strobe <= finish_done & echo_found;
+            pre_echo_strobe <= finish_done & echo_found & ~profile_dropped;
         end
     end
 
@@ -722,6 +726,7 @@ module sync_prof (
     // MAGNITUDE AND PEAK
     // |sum| stays below 2^18, so P = |sum| >>> 2 fits 16 bits and never clamps.
     reg  [15:0] mag_q;
+    reg         mag_negative;
     reg  [8:0]  mag_address;
     reg  [8:0]  peak_address;
 
@@ -747,8 +752,9 @@ module sync_prof (
     );
 
     always @(posedge mag_clk) begin
-        mag_q       <= unload_magnitude;
-        mag_address <= {pass, unload_count};
+        mag_q        <= unload_magnitude;
+        mag_negative <= unload_negative;
+        mag_address  <= {pass, unload_count};
     end
 
     // Lags -384 to -1 are addresses 0 to 383, and lag 0 is address 384.
@@ -772,29 +778,34 @@ module sync_prof (
 
     clock_gate u_result_gate (
         .clk         (prof_clk),
-        .enable      (finish_done),
+        .enable      (finish_done & ~profile_dropped),
         .test_enable (gate_force),
         .gated_clk   (result_clk)
     );
 
     always @(posedge peak_clk or negedge rst_n) begin
         if (!rst_n) begin
-            peak_run     <= 16'd0;
-            peak_address <= 9'd0;
+            peak_run          <= 16'd0;
+            peak_run_negative <= 1'b0;
+            peak_address      <= 9'd0;
         end else if (profile_start) begin
-            peak_run     <= 16'd0;
-            peak_address <= 9'd0;
+            peak_run          <= 16'd0;
+            peak_run_negative <= 1'b0;
+            peak_address      <= 9'd0;
         end else begin
-            peak_run     <= mag_q;
-            peak_address <= mag_address;
+            peak_run          <= mag_q;
+            peak_run_negative <= mag_negative;
+            peak_address      <= mag_address;
         end
     end
 
     always @(posedge main_clk or negedge rst_n) begin
         if (!rst_n) begin
-            main_run <= 16'd0;
+            main_run          <= 16'd0;
+            main_run_negative <= 1'b0;
         end else begin
-            main_run <= mag_q;
+            main_run          <= mag_q;
+            main_run_negative <= mag_negative;
         end
     end
 
@@ -803,12 +814,27 @@ module sync_prof (
             peak_lag       <= 10'd0;
             peak_magnitude <= 16'd0;
             main_magnitude <= 16'd0;
+            peak_negative  <= 1'b0;
             pre_echo       <= 1'b0;
         end else begin
             peak_lag       <= {1'b0, peak_address} + 10'd640;
             peak_magnitude <= peak_run;
             main_magnitude <= main_run;
+            peak_negative  <= peak_run_negative;
             pre_echo       <= echo_found;
+        end
+    end
+
+    // DROPPED PROFILE
+    // A move or move back while a profile runs changes the path its lags are measured from,
+    // so that profile ends without results or a flag.
+    always @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            profile_dropped <= 1'b0;
+        end else if (profile_start) begin
+            profile_dropped <= move_strobe;
+        end else if (move_strobe & profile_busy) begin
+            profile_dropped <= 1'b1;
         end
     end
 

@@ -29,6 +29,7 @@ package eq_model_pkg;
   localparam int SAVE_SPAN     = 90;     // request to end of the coefficient save
   localparam int PROFILE_FIRST = 642;    // after W, first entry with every sample in place
   localparam int PROFILE_LAST  = 1650;   // after W, latest end of the profile
+  localparam int PROFILE_CYCLES = 8900;  // clk cycles from entry W + 642 to the earliest end, less a symbol
   localparam int RESTORE_SPAN  = 90;     // restore to end of the coefficient write-back
   localparam int RESTORE_SYMBOLS = 32;   // symbols whose products may see a partly restored set
   localparam int STATUS_SLACK  = 4;      // entry to a status bit or the lock pin
@@ -124,6 +125,7 @@ package eq_model_pkg;
     int control_change;
     int auto_change;
     int margin_change;
+    int lanes_change;
     int conv_change;
     int datapath_reg_change;
     int sync_change;
@@ -247,14 +249,18 @@ package eq_model_pkg;
     int  profile_prev[512];
     int  profile_cur[512];
     bit  profile_known;
-    int  profile_lo, profile_hi;
-    bit  profile_unsure;
-    bit  profile_result_unsure;
+    int  profile_lo, profile_hi;                   // entries where the macro may take the last profile
+    int  profile_end_first;                        // after W, earliest end of a profile at the run's in_clk
+    int  end_lo, end_hi;                           // entries where the last profile may end
+    bit  profile_dropped;
+    int  result_lag, result_peak, result_main;     // the running profile's results
+    bit  result_negative, result_main_negative;
     int  shown_lag, shown_peak, shown_main;        // profile results as the registers hold them
-    bit  shown_unsure;
+    bit  shown_negative;
     int  earlier_lag, earlier_peak, earlier_main;  // the results before the last profile
-    bit  earlier_unsure;
+    bit  earlier_negative;
     int  profiles_done;
+    int  profiles_dropped;
     bit  pending_auto;
     int  pending_auto_lag;
 
@@ -282,6 +288,8 @@ package eq_model_pkg;
       moves = 0;
       restores_differing = 0;
       profiles_done = 0;
+      profiles_dropped = 0;
+      profile_end_first = PROFILE_FIRST;
       profile_known = 0;
       foreach (profile_cur[a]) begin
         profile_cur[a] = 0;
@@ -323,6 +331,7 @@ package eq_model_pkg;
       control_change = -(1 << 30);
       auto_change = -(1 << 30);
       margin_change = -(1 << 30);
+      lanes_change = -(1 << 30);
       conv_change = -(1 << 30);
       datapath_reg_change = -(1 << 30);
       sync_change = -(1 << 30);
@@ -415,16 +424,17 @@ package eq_model_pkg;
       profile_running = 0;
       profile_lo = -(1 << 30);
       profile_hi = -(1 << 30);
-      profile_unsure = 0;
-      profile_result_unsure = 0;
+      end_lo = -(1 << 30);
+      end_hi = -(1 << 30);
+      profile_dropped = 0;
       shown_lag = 0;
       shown_peak = 0;
       shown_main = 0;
-      shown_unsure = 0;
+      shown_negative = 0;
       earlier_lag = 0;
       earlier_peak = 0;
       earlier_main = 0;
-      earlier_unsure = 0;
+      earlier_negative = 0;
       setting_centre = 16384;
       setting_feedback = 0;
       setting_tap = 0;
@@ -481,10 +491,12 @@ package eq_model_pkg;
         end
         8'h04: begin
           if (running && !soft_start && data[15:0] != dfe_enable[15:0]) datapath_reg_change = index;
+          if (data[15:0] != dfe_enable[15:0]) lanes_change = index;
           dfe_enable = (dfe_enable & 32'h3f0000) | data[15:0];
         end
         8'h05: begin
           if (running && !soft_start && data[5:0] != dfe_enable[21:16]) datapath_reg_change = index;
+          if (data[5:0] != dfe_enable[21:16]) lanes_change = index;
           dfe_enable = (dfe_enable & 32'hffff) | (data[5:0] << 16);
         end
         8'h06: begin
@@ -557,25 +569,36 @@ package eq_model_pkg;
     // next to the end of a profile may find either result.
     function void take_setting(int lag, int lo, int hi, bit from_profile);
       int centre, feedback, tap;
-      move_setting(lag, shown_lag, shown_peak, shown_main, setting_centre, setting_feedback, setting_tap);
-      if (lag == shown_lag && shown_unsure) amb("move setting from a profile that a move overlapped");
-      if (from_profile || hi + REG_SLACK < profile_lo || lo > profile_hi) return;
-      move_setting(lag, earlier_lag, earlier_peak, earlier_main, centre, feedback, tap);
-      if (centre != setting_centre || feedback != setting_feedback || tap != setting_tap ||
-          (lag == earlier_lag && earlier_unsure))
+      if (lag == shown_lag && lanes_change >= lo - REG_SLACK && lanes_change <= hi + REG_SLACK)
+        amb("DFE lane enables written next to a relocation request");
+      move_setting(lag, shown_lag, shown_peak, shown_main, shown_negative, setting_centre, setting_feedback, setting_tap);
+      if (from_profile || hi + REG_SLACK < end_lo || lo > end_hi) return;
+      move_setting(lag, earlier_lag, earlier_peak, earlier_main, earlier_negative, centre, feedback, tap);
+      if (centre != setting_centre || feedback != setting_feedback || tap != setting_tap)
         amb("relocation request while a profile may finish");
     endfunction
 
-    // A move onto the peak lag within the feedback taps starts with the centre tap at the peak
-    // path's inverse gain and the feedback tap at -L cancelling the old main path.
-    function void move_setting(int lag, int peak_lag, int peak, int main_value,
+    // The feedback tap at -lag belongs to an enabled lane.
+    function bit feedback_enabled(int lag);
+      if (lag >= 0 || lag < -FEEDBACK_REACH * dfe_lanes) return 0;
+      return (dfe_enable >> ((-lag - 1) / FEEDBACK_REACH)) & 1;
+    endfunction
+
+    // A move onto the peak lag within the enabled feedback taps starts with the centre tap at the
+    // peak path's inverse gain and the feedback tap at -L cancelling the old main path, both with
+    // the sign of the peak's sum.
+    function void move_setting(int lag, int peak_lag, int peak, int main_value, bit negative,
                                output int centre, output int feedback, output int tap);
       centre = 16384;
       feedback = 0;
       tap = 0;
-      if (lag != peak_lag || lag >= 0 || lag < -FEEDBACK_REACH * dfe_lanes) return;
+      if (lag != peak_lag || !feedback_enabled(lag)) return;
       centre = quotient(longint'(PATH_UNIT) * 16384, peak);
       feedback = -quotient(longint'(main_value) * 16384, peak);
+      if (negative) begin
+        centre = -centre;
+        feedback = -feedback;
+      end
       tap = -lag;
     endfunction
 
@@ -631,7 +654,13 @@ package eq_model_pkg;
         moved_lag = lag;
       end
       field_index = field_index + lag;
-      if (profile_running) profile_unsure = 1;
+      // A move drops a profile that is running, and the RTL profile ends somewhere in [end_lo, end_hi].
+      if (profile_running) begin
+        if (index == profile_field + 514) amb("move on the entry that finds the field sync of a profile");
+        profile_dropped = 1;
+      end else if (index >= end_lo && index <= end_hi) begin
+        amb("move while a profile may end");
+      end
       if (fresh_coefficients) begin
         centre_tap();
         coef_ffe[CENTRE_TAP] = setting_centre;
@@ -641,62 +670,79 @@ package eq_model_pkg;
     endfunction
 
     // PROFILE
+    // The values are taken at W + 642, when every sample of the window is in place, and the macro
+    // takes them from there on. The results count from the earliest end of the profile.
     function void run_profile(int field);
-      int peak, peak_lag, main_value, flagged;
+      int sums[512];
       foreach (profile_cur[a]) profile_prev[a] = profile_cur[a];
       for (int lag = -384; lag <= 127; lag++) begin
         int sum = 0;
+        int magnitude;
         for (int n = 0; n < 511; n++) begin
           int x = sample[(field + 4 + n + lag) & RING_MASK];
           sum += pn[n] ? x : -x;
         end
-        if (sum < 0) sum = -sum;
-        sum = sum >>> 2;
-        if (sum > 65535) sum = 65535;
-        profile_cur[lag + 384] = sum;
+        sums[lag + 384] = sum;
+        magnitude = (sum < 0) ? -sum : sum;
+        magnitude = magnitude >>> 2;
+        if (magnitude > 65535) magnitude = 65535;
+        profile_cur[lag + 384] = magnitude;
       end
-      peak = -1;
-      peak_lag = -384;
+      result_peak = 0;
+      result_lag = -384;
+      result_negative = 0;
       for (int lag = -384; lag <= -1; lag++)
-        if (profile_cur[lag + 384] > peak) begin
-          peak = profile_cur[lag + 384];
-          peak_lag = lag;
+        if (profile_cur[lag + 384] > result_peak) begin
+          result_peak = profile_cur[lag + 384];
+          result_lag = lag;
+          result_negative = sums[lag + 384] < 0;
         end
-      main_value = profile_cur[384];
-      flagged = (16 * peak) > ((16 + reloc_margin) * main_value);
-      profile_result_unsure = profile_unsure;
+      result_main = profile_cur[384];
+      result_main_negative = sums[384] < 0;
       profile_lo = field + PROFILE_FIRST;
       profile_hi = field + PROFILE_LAST;
-      if (margin_change >= field + PROFILE_FIRST - REG_SLACK && margin_change <= field + PROFILE_LAST + REG_SLACK)
+    endfunction
+
+    // The end of the profile: its results and flag, unless a move dropped it.
+    function void end_profile(int field);
+      bit flagged;
+      end_lo = field + profile_end_first;
+      end_hi = field + PROFILE_LAST;
+      set_status(ST_PROFILE_BUSY, 0, end_lo, end_hi);
+      profile_running = 0;
+      if (profile_dropped) begin
+        profiles_dropped++;
+        return;
+      end
+      if (margin_change >= end_lo - REG_SLACK && margin_change <= end_hi + REG_SLACK)
         amb("RELOC_MARGIN written while a profile may finish");
+      flagged = (16 * result_peak) > ((16 + reloc_margin) * result_main) && result_negative == result_main_negative;
       earlier_lag = shown_lag;
       earlier_peak = shown_peak;
       earlier_main = shown_main;
-      earlier_unsure = shown_unsure;
-      shown_lag = peak_lag;
-      shown_peak = peak;
-      shown_main = main_value;
-      shown_unsure = profile_unsure;
-      peak_lag_log.set(peak_lag & 16'h03ff, profile_lo, profile_hi);
-      peak_mag_log.set(peak, profile_lo, profile_hi);
-      main_mag_log.set(main_value, profile_lo, profile_hi);
-      set_status(ST_PRE_ECHO, flagged, profile_lo, profile_hi);
-      set_status(ST_PROFILE_BUSY, 0, profile_lo, profile_hi);
-      profile_running = 0;
+      earlier_negative = shown_negative;
+      shown_lag = result_lag;
+      shown_peak = result_peak;
+      shown_main = result_main;
+      shown_negative = result_negative;
+      peak_lag_log.set(result_lag & 16'h03ff, end_lo, end_hi);
+      peak_mag_log.set(result_peak, end_lo, end_hi);
+      main_mag_log.set(result_main, end_lo, end_hi);
+      set_status(ST_PRE_ECHO, flagged, end_lo, end_hi);
       profiles_done++;
       if (flagged) begin
-        if (auto_change >= profile_lo - REG_SLACK && auto_change <= profile_hi + REG_SLACK)
+        if (auto_change >= end_lo - REG_SLACK && auto_change <= end_hi + REG_SLACK)
           amb("CONTROL.AUTO written while a flagged profile may finish");
-        if (lag_blocked && peak_lag != blocked_lag) lag_blocked = 0;
-        if (auto_reloc && peak_lag >= -FEEDBACK_REACH * dfe_lanes && !(lag_blocked && peak_lag == blocked_lag)) begin
-          if (profile_unsure) amb("automatic request from a profile that a move overlapped");
+        if (lag_blocked && result_lag != blocked_lag) lag_blocked = 0;
+        if (auto_reloc && lanes_change >= end_lo - REG_SLACK && lanes_change <= end_hi + REG_SLACK)
+          amb("DFE lane enables written while a flagged profile may finish");
+        if (auto_reloc && feedback_enabled(result_lag) && !(lag_blocked && result_lag == blocked_lag)) begin
           pending_auto = 1;
-          pending_auto_lag = peak_lag;
-          request_relocation(peak_lag, profile_lo, profile_hi, 1);
+          pending_auto_lag = result_lag;
+          request_relocation(result_lag, end_lo, end_hi, 1);
           if (reloc_state == RELOC_WAIT) auto_relocations++;
         end
       end
-      profile_unsure = 0;
     endfunction
 
     function bit profile_possible(int address, int value, int a, int b);
@@ -883,9 +929,10 @@ package eq_model_pkg;
         reloc_state = RELOC_ARMED;
         move_point = point;
       end
-      if (profile_running) amb("field sync while a profile may run");
+      if (profile_running || (index >= end_lo && index <= end_hi)) amb("field sync while a profile may run");
       if (!profile_running && running) begin
         profile_running = 1;
+        profile_dropped = 0;
         profile_field = start;
         profile_known = 1;
         set_status(ST_PROFILE_BUSY, 1, index, index + STATUS_SLACK);
@@ -1229,6 +1276,7 @@ package eq_model_pkg;
       lock_before = locked;
       tracker(index);
       if (profile_running && index == profile_field + PROFILE_FIRST) run_profile(profile_field);
+      if (profile_running && index == profile_field + profile_end_first) end_profile(profile_field);
 
       commit_enables(index);
       run_now = locked && written >= read_delay + 64;

@@ -885,21 +885,20 @@ module karibib_tb;
         if (value[15:12] != 0) fail($sformatf("STATUS 0x%04h has bits 15:12 set", value));
         for (int bit_number = 0; bit_number <= ST_PROFILE_BUSY; bit_number++) begin
           if (bit_number >= ST_REFUSED && bit_number <= ST_DONE && model.refused_during_run) continue;
-          if (bit_number == ST_PRE_ECHO && model.profile_result_unsure) continue;
           if (!model.status_bit[bit_number].possible(value[bit_number], a, b))
             fail($sformatf("STATUS bit %0d is %0d (STATUS 0x%04h, entries %0d to %0d)", bit_number,
                            value[bit_number], value, a, b));
         end
       end
-      8'h0d: if (!model.profile_result_unsure && !model.peak_lag_log.possible(value, a, b))
+      8'h0d: if (!model.peak_lag_log.possible(value, a, b))
                fail($sformatf("PEAK_LAG 0x%04h, model%s", value, model.peak_lag_log.choices(a, b)));
-      8'h0e: if (!model.profile_result_unsure && !model.peak_mag_log.possible(value, a, b))
+      8'h0e: if (!model.peak_mag_log.possible(value, a, b))
                fail($sformatf("PEAK_MAGNITUDE %0d, model%s", value, model.peak_mag_log.choices(a, b)));
-      8'h0f: if (!model.profile_result_unsure && !model.main_mag_log.possible(value, a, b))
+      8'h0f: if (!model.main_mag_log.possible(value, a, b))
                fail($sformatf("MAIN_MAGNITUDE %0d, model%s", value, model.main_mag_log.choices(a, b)));
       8'h10: if (!model.segment_error_log.possible(value, a, b))
                fail($sformatf("SEGMENT_ERROR %0d, model%s", value, model.segment_error_log.choices(a, b)));
-      8'h12: if (!model.profile_result_unsure && !model.profile_possible(profile_address, value, a, b))
+      8'h12: if (!model.profile_possible(profile_address, value, a, b))
                fail($sformatf("PROFILE_DATA at %0d is %0d, model %0d", profile_address, value,
                               model.profile_cur[profile_address]));
       8'h13, 8'h14: ;
@@ -981,6 +980,7 @@ module karibib_tb;
     foreach (plan.actions[k])
       if (plan.actions[k].epoch == plan_epoch && plan.actions[k].position + 4000 > last_position)
         last_position = plan.actions[k].position + 4000;
+    set_profile_end();
     stream = plan.stream_for(plan_epoch, seed);
     stream.build(-40, last_position);
     stream_origin = first_edge;
@@ -1232,6 +1232,14 @@ module karibib_tb;
     repeat (3) @(posedge clk);
   endtask
 
+  // The earliest end of a profile in entries, at the slowest in_clk of the epoch.
+  function automatic void set_profile_end();
+    real cycles = (plan.in_clk_cycles > 0) ? plan.in_clk_cycles : in_period / clk_period;
+    if (plan_epoch == plan.slow_epoch && plan.slow_cycles > cycles) cycles = plan.slow_cycles;
+    model.profile_end_first = PROFILE_FIRST + int'($floor(PROFILE_CYCLES / cycles));
+    shadow.profile_end_first = model.profile_end_first;
+  endfunction
+
   // RUN
   task automatic finish_run();
     check_reads(1);
@@ -1247,6 +1255,11 @@ module karibib_tb;
     else $display("BENCH FAIL: %0d checks failed", failure_count);
     $finish;
   endtask
+
+  // model counts at the start of the part
+  int  part_auto_requests = 0;
+  int  part_moves = 0;
+  int  part_profiles = 0;
 
   // end checks of the test that the current epoch belongs to
   function automatic void part_checks();
@@ -1325,6 +1338,21 @@ module karibib_tb;
         if (!bist_passed) fail("BIST result not read");
       end
       "loss_watch", "loss_wait": check_relock_flags();
+      "pre_echo_inverted": begin
+        if (lock_losses != 0 || model.auto_relocations != part_auto_requests || model.moves != part_moves + 1)
+          fail($sformatf("%0d losses of lock, %0d automatic requests, %0d moves", lock_losses,
+                         model.auto_relocations - part_auto_requests, model.moves - part_moves));
+        if (decisions_checked < SEGMENT - 100)
+          fail($sformatf("only %0d decisions in the last segment", decisions_checked));
+        if (decisions_wrong != 0)
+          fail($sformatf("%0d of %0d decisions of the last segment differ from the inverted pre-echo's symbols",
+                         decisions_wrong, decisions_checked));
+      end
+      "reach_lanes": begin
+        if (model.profiles_done == part_profiles || model.auto_relocations != part_auto_requests || lock_losses != 0)
+          fail($sformatf("%0d profiles, %0d automatic requests, %0d losses of lock", model.profiles_done - part_profiles,
+                         model.auto_relocations - part_auto_requests, lock_losses));
+      end
       "move_field": check_move_flags(FLAG_REQUEST, 0, FLAG_LAG, START_DELAY, "move by -96 at D = 1,000", 1);
       "move_low": check_move_flags(LOW_REQUEST[2], LOW_LAG[0] + LOW_LAG[1], LOW_LAG[2], 232, "move by -96 at D = 232");
       "restore_flags": check_restore_flags(FLAG_REQUEST, RESTORE_LAG);
@@ -1368,6 +1396,9 @@ module karibib_tb;
     decisions_checked = 0;
     decisions_wrong = 0;
     latency_by_delay.delete();
+    part_auto_requests = model.auto_relocations;
+    part_moves = model.moves;
+    part_profiles = model.profiles_done;
   endfunction
 
   initial begin

@@ -143,6 +143,17 @@ package test_plan_pkg;
   localparam int KEPT_AUTO_ADAPT_ON  = 12100;
   localparam int KEPT_AUTO_END      = 29000;
 
+  // pre_echo_inverted: the pre-echo is an inverted path, so no profile flags it. The SPI request by
+  // its lag moves at the field sync W = 8470 onto the setting of negative sign.
+  localparam int INVERTED_LAG       = -20;
+  localparam int INVERTED_CHECKS[2] = '{5400, 6900};
+  localparam int INVERTED_REQUEST   = 7450;
+  localparam int INVERTED_END       = 12200;
+
+  // reach_lanes: a pre-echo at -100 beyond the feedback taps of DFE lanes 0 to 5
+  localparam int REACH_LAG          = -100;
+  localparam int REACH_END          = 5600;
+
   // A restore would move back at these entries. The symbols that may see its write-back have
   // invalid centre entries, so that a run whose move is restored still reaches its end checks.
   localparam int KEPT_RESTORE       = 17825;
@@ -423,6 +434,20 @@ package test_plan_pkg;
         "launch_phase": begin
           stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
         end
+        "pre_echo_inverted", "reach_lanes": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0200;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{8192});
+          if (name == "pre_echo_inverted") begin
+            stream.add_phase(2700, '{0, INVERTED_LAG}, '{8192, -9830});
+            add_save_gap(stream, INVERTED_REQUEST, START_DELAY, 0);
+          end else begin
+            stream.add_phase(2700, '{0, REACH_LAG}, '{8192, 9830});
+          end
+        end
         "loss_watch", "loss_wait": begin
           int gap_start = (name == "loss_watch") ? LOSS_WATCH_GAP[0] : LOSS_WAIT_GAP[0];
           int gap_end = (name == "loss_watch") ? LOSS_WATCH_GAP[1] : LOSS_WAIT_GAP[1];
@@ -568,8 +593,8 @@ package test_plan_pkg;
           // and request nothing. The field at 6806 flags -100 and moves at 9406; the watch
           // fails and restores at about 16160, which blocks -100. The field at 16790 flags
           // -100 again and requests nothing, and the field at 18454 flags -90 and moves.
-          // The profile of the field at 8470 overlaps the first move, and its request is
-          // refused while that relocation runs, so REFUSED is left out at 18436.
+          // The profiles of the fields at 8470 and 15026 overlap the move and the move back,
+          // so they give no result and request nothing.
           add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
           add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
           add(0, 0, ACT_WRITE, 8'h09, 16'h0000);
@@ -581,7 +606,7 @@ package test_plan_pkg;
           end
           expect_bits(0, 8536, 8'h0c, 16'h00f0, 16'h0010, "pre-echo at -100 requested");
           expect_bits(0, 9636, 8'h0b, 16'h07ff, START_DELAY + 100, "read delay after the move to -100");
-          expect_bits(0, 18436, 8'h0c, 16'h00d8, 16'h0048, "pre-echo at the restored lag, no request");
+          expect_bits(0, 18436, 8'h0c, 16'h00f8, 16'h0048, "pre-echo at the restored lag, no request");
           expect_bits(0, 18436, 8'h0d, 16'h03ff, -100 & 16'h03ff, "peak lag");
           expect_bits(0, 18436, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
           expect_bits(0, ECHO_END - 200, 8'h0b, 16'h07ff, START_DELAY + 90, "read delay after the move to -90");
@@ -608,9 +633,8 @@ package test_plan_pkg;
             end_position = KEPT_AUTO_END;
           end
           add(0, end_position - 3000, ACT_STATUS);
-          // A later flagged profile while the move runs is an automatic request that is refused, so
-          // REFUSED is left out.
-          expect_bits(0, end_position - 2900, 8'h0c, 16'h00d0, 16'h0080, "relocation onto the pre-echo done, not restored");
+          // The profile that the move overlaps gives no result, so no automatic request is refused.
+          expect_bits(0, end_position - 2900, 8'h0c, 16'h00f0, 16'h0080, "relocation onto the pre-echo done, nothing refused");
           expect_bits(0, end_position - 2900, 8'h0b, 16'h07ff, START_DELAY - KEPT_LAG, "read delay on the pre-echo");
           expect_decisions(0, KEPT_LAG);
         end
@@ -722,6 +746,32 @@ package test_plan_pkg;
           add(0, (name == "loss_watch") ? LOSS_WATCH_REQUEST : LOSS_WAIT_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
           add(0, 11000, ACT_WRITE, 8'h06, 16'h0300);     // after the loss
           end_position = (name == "loss_watch") ? LOSS_WATCH_END : LOSS_WAIT_END;
+        end
+        "pre_echo_inverted": begin
+          // The profiles see a pre-echo of larger magnitude but inverted sign, which no relocation could
+          // track, so they flag nothing. The request by its lag is kept, and the decisions of the last
+          // segment must be the pre-echo's symbols.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          foreach (INVERTED_CHECKS[k]) begin
+            expect_bits(0, INVERTED_CHECKS[k], 8'h0c, 16'h00f8, 16'h0000, "inverted pre-echo not flagged, no request");
+            expect_bits(0, INVERTED_CHECKS[k], 8'h0d, 16'h03ff, INVERTED_LAG & 16'h03ff, "peak lag");
+            expect_bits(0, INVERTED_CHECKS[k], 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          end
+          add(0, INVERTED_REQUEST, ACT_WRITE, 8'h0a, INVERTED_LAG & 16'h03ff);
+          expect_bits(0, INVERTED_END - 200, 8'h0b, 16'h07ff, START_DELAY - INVERTED_LAG, "read delay on the pre-echo");
+          end_position = INVERTED_END;
+          expect_decisions(0, INVERTED_LAG);
+        end
+        "reach_lanes": begin
+          // DFE lanes 0 to 5 reach lag -66, so the flagged pre-echo at -100 requests nothing.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h04, 16'h003f);
+          expect_bits(0, REACH_END - 200, 8'h0c, 16'h00f8, 16'h0008, "pre-echo beyond the enabled feedback taps, no request");
+          expect_bits(0, REACH_END - 200, 8'h0d, 16'h03ff, REACH_LAG & 16'h03ff, "peak lag");
+          expect_bits(0, REACH_END - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          end_position = REACH_END;
         end
         "move_field", "restore_flags": begin
           // move_field keeps its move, so SEGMENT_ERROR then holds the first watch segment's
