@@ -73,11 +73,11 @@
   "plusargs": [
    "+test=full_load",
    "+test=partial_load",
-   "+test=idle,loss_wait",
+   "+test=idle,loss_wait,refused_cut",
    "+test=throughput,move_relock",
    "+test=relocation,reach_lanes",
    "+test=latency,pre_echo_inverted",
-   "+test=resets",
+   "+test=resets,clock_stop",
    "+test=enable_writes,join_relock,start_stops,spi",
    "+test=bist_traffic,launch_phase,pre_echo_kept_auto",
    "+test=bist_idle,loss_watch,pre_echo_kept",

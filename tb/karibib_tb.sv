@@ -87,6 +87,8 @@ module karibib_tb;
   bit  datapath_held = 0;            // soft reset or BIST holds the datapath
   bit  soft_reset_bit = 0;
   bit  bist_running = 0;
+  bit  in_clk_hold = 0;              // in_clk stops at its next fall
+  bit  in_clk_stopped = 0;
   int  out_ignore_until = 2;
   int  lock_ignore_until = 2;
 
@@ -182,6 +184,11 @@ module karibib_tb;
     if (plan.in_clk_cycles > 0) in_period = plan.in_clk_cycles * clk_period;
     #13.1;
     forever begin
+      if (in_clk_hold && !in_clk) begin
+        in_clk_stopped = 1;
+        wait (!in_clk_hold);
+        in_clk_stopped = 0;
+      end
       if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to) begin
         #(plan.slow_cycles * clk_period / 2.0) in_clk = ~in_clk;
       end else if (plan.in_clk_cycles > 0) begin
@@ -797,7 +804,7 @@ module karibib_tb;
     int resets_before = reset_count;
     frame_resets_datapath = bits >= 32 && data[0] && rst_n &&
                             ((address == 8'h01 && !soft_reset_bit) || (address == 8'h13 && !bist_running));
-    if (address == 8'h01 && bits >= 32 && !data[0] && soft_reset_bit && rst_n) align_release();
+    if (address == 8'h01 && bits >= 32 && !data[0] && soft_reset_bit && rst_n && !in_clk_hold) align_release();
     spi_frame(bits, {1'b0, address[6:0], 8'h00, data[15:0]}, miso_word);
     frame_resets_datapath = 0;
     if (miso_word !== 32'h0 && !started_in_reset) fail($sformatf("spi_miso 0x%08h during a write frame", miso_word));
@@ -1036,6 +1043,11 @@ module karibib_tb;
     bist_done_log.set(1, end_edge - BIST_SLACK, end_edge + BIST_SLACK);
     bist_pass_log.set(255, end_edge - BIST_SLACK, end_edge + BIST_SLACK);
     if (!datapath_held) hold_datapath(edge_number);
+    // With in_clk stopped the edge counts say nothing of the BIST bits, and the run ends by itself.
+    if (in_clk_hold) begin
+      bist_bits_unsure = 1;
+      return;
+    end
     fork
       finish_bist(end_edge);
     join_none
@@ -1066,6 +1078,37 @@ module karibib_tb;
     read_check(8'h0c);
     check_reads(1);
     bist_passed = 1;
+  endtask
+
+  // STOPPED IN_CLK
+  // in_clk stops low for a soft reset or a whole BIST run and then runs again. The bench takes the
+  // first entry after the restart as index 0 of the new epoch. Its stream starts with invalid
+  // entries, so the entry numbering shows at the pads only through the latency, which the
+  // signature gaps measure, and through every output compared with the model.
+  task automatic stopped_reset(bit with_bist);
+    int valid_before = valid_outputs_epoch;
+    in_clk_hold = 1;
+    wait (in_clk_stopped);
+    #(1000.0);
+    if (with_bist) begin
+      if (valid_before < 200) fail($sformatf("only %0d valid outputs before in_clk stopped for BIST", valid_before));
+      write_check(8'h13, 1);
+      wait_bist();
+      read_check(8'h14);
+      if (last_read != 16'h00ff) fail($sformatf("BIST_RESULT 0x%04h after a run with in_clk stopped", last_read));
+      bist_running = 0;
+      release_datapath(edge_count + 4);
+    end else begin
+      write_check(8'h01, reg_shadow[8'h01] | 1);
+      #(2000.0);
+      write_check(8'h01, reg_shadow[8'h01] & 16'hfffe);
+    end
+    check_reads(1);
+    #(2000.0);
+    // the outputs may show their last values until the in_clk side has taken the reset
+    out_ignore_until = edge_count + OUT_SETTLE;
+    lock_ignore_until = edge_count + OUT_SETTLE;
+    in_clk_hold = 0;
   endtask
 
   // PLAN
@@ -1128,6 +1171,8 @@ module karibib_tb;
         align_write(action.data);
         write_check(8'h13, 1);
       end
+      ACT_STOPPED_SOFT_RESET: stopped_reset(0);
+      ACT_STOPPED_BIST: stopped_reset(1);
       ACT_EXPECT: begin
         read_check(action.address);
         if ((last_read & action.mask) != (action.data & action.mask))
@@ -1260,6 +1305,8 @@ module karibib_tb;
   int  part_auto_requests = 0;
   int  part_moves = 0;
   int  part_profiles = 0;
+  int  part_cuts = 0;
+  int  part_refusals = 0;
 
   // end checks of the test that the current epoch belongs to
   function automatic void part_checks();
@@ -1353,6 +1400,17 @@ module karibib_tb;
           fail($sformatf("%0d profiles, %0d automatic requests, %0d losses of lock", model.profiles_done - part_profiles,
                          model.auto_relocations - part_auto_requests, lock_losses));
       end
+      "clock_stop": begin
+        if (valid_outputs_epoch < 200) fail($sformatf("only %0d valid outputs after the last restart", valid_outputs_epoch));
+        if (!latency_by_delay.exists(START_DELAY) || latency_by_delay[START_DELAY] < 4)
+          fail("fewer than four latency measurements after the restarts of in_clk");
+        if (!bist_passed) fail("BIST result not read");
+      end
+      "refused_cut": begin
+        if (lock_losses != 1 || model.relocations_cut != part_cuts + 1 || model.requests_refused != part_refusals + 1)
+          fail($sformatf("%0d losses of lock, %0d relocations ended by one, %0d requests refused", lock_losses,
+                         model.relocations_cut - part_cuts, model.requests_refused - part_refusals));
+      end
       "move_field": check_move_flags(FLAG_REQUEST, 0, FLAG_LAG, START_DELAY, "move by -96 at D = 1,000", 1);
       "move_low": check_move_flags(LOW_REQUEST[2], LOW_LAG[0] + LOW_LAG[1], LOW_LAG[2], 232, "move by -96 at D = 232");
       "restore_flags": check_restore_flags(FLAG_REQUEST, RESTORE_LAG);
@@ -1399,6 +1457,8 @@ module karibib_tb;
     part_auto_requests = model.auto_relocations;
     part_moves = model.moves;
     part_profiles = model.profiles_done;
+    part_cuts = model.relocations_cut;
+    part_refusals = model.requests_refused;
   endfunction
 
   initial begin

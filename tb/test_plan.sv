@@ -19,6 +19,8 @@ package test_plan_pkg;
     ACT_TIMED_WRITE,    // ACT_WRITE whose frame ends at a set phase of in_clk
     ACT_PHASED_SOFT_RESET, // ACT_SOFT_RESET whose frame ends data ns after an in_clk edge
     ACT_PHASED_BIST,    // ACT_BIST whose frame ends data ns after an in_clk edge
+    ACT_STOPPED_SOFT_RESET, // SOFT_RESET set and cleared while in_clk is stopped; the next epoch starts
+    ACT_STOPPED_BIST,   // a whole BIST run while in_clk is stopped; the next epoch starts
     ACT_PART_END,       // end checks of one part of a run of several
     ACT_END
   } action_kind_t;
@@ -153,6 +155,15 @@ package test_plan_pkg;
   // reach_lanes: a pre-echo at -100 beyond the feedback taps of DFE lanes 0 to 5
   localparam int REACH_LAG          = -100;
   localparam int REACH_END          = 5600;
+
+  // clock_stop: in_clk stops for a soft reset in traffic and for a BIST run
+  localparam int STOP_SOFT_RESET    = 3800;
+  localparam int STOP_BIST          = 4100;
+
+  // refused_cut: the stream and the move of loss_watch, a request during the watch, and the lock
+  // lost at entry 10037, three segments after the request
+  localparam int CUT_REFUSED_REQUEST = 7450;
+  localparam int CUT_END            = 10600;
 
   // A restore would move back at these entries. The symbols that may see its write-back have
   // invalid centre entries, so that a run whose move is restored still reaches its end checks.
@@ -447,6 +458,20 @@ package test_plan_pkg;
           end else begin
             stream.add_phase(2700, '{0, REACH_LAG}, '{8192, 9830});
           end
+        end
+        "clock_stop": begin
+          stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
+          add_signature_gaps(stream, 2, '{100, 250, 400, 550});
+        end
+        "refused_cut": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0200;
+          stream.field_period = 9;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{11469});
+          stream.add_phase(3000, '{0, -LOSS_LAG}, '{9830, 5734});
+          stream.add_gap(LOSS_WATCH_GAP[0], CUT_END + 1000 - LOSS_WATCH_GAP[0], 0);
         end
         "loss_watch", "loss_wait": begin
           int gap_start = (name == "loss_watch") ? LOSS_WATCH_GAP[0] : LOSS_WAIT_GAP[0];
@@ -772,6 +797,34 @@ package test_plan_pkg;
           expect_bits(0, REACH_END - 200, 8'h0d, 16'h03ff, REACH_LAG & 16'h03ff, "peak lag");
           expect_bits(0, REACH_END - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
           end_position = REACH_END;
+        end
+        "clock_stop": begin
+          // Each restart is followed at once by a register write and a read of the datapath's state.
+          expect_lock(1, 80);
+          expect_lock(2, 80);
+          add(0, STOP_SOFT_RESET, ACT_STOPPED_SOFT_RESET);
+          add(1, -8, ACT_WRITE, 8'h09, 16'h0345);
+          add(1, -8, ACT_STATUS);
+          add(1, STOP_BIST, ACT_STOPPED_BIST);
+          add(2, -8, ACT_WRITE, 8'h09, 16'h0123);
+          add(2, -8, ACT_STATUS);
+          add(2, 3500, ACT_STATUS);
+          end_position = 4100;
+        end
+        "refused_cut": begin
+          // The request by -100 moves, the watch cannot converge, a second request during it is
+          // refused, and a loss of lock then ends the relocation, after which no outcome bit is set.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(0, 0, ACT_WRITE, 8'h09, 16'h0000);
+          add(0, LOSS_WATCH_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
+          expect_bits(0, CUT_REFUSED_REQUEST - 200, 8'h0c, 16'h00f0, 16'h0010, "relocation by -100 in progress");
+          add(0, CUT_REFUSED_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
+          expect_bits(0, CUT_REFUSED_REQUEST + 200, 8'h0c, 16'h00f0, 16'h0030, "second request refused, the relocation goes on");
+          expect_bits(0, CUT_END - 300, 8'h0c, 16'h00f1, 16'h0000, "no lock, and no outcome after the loss of lock ended the relocation");
+          expect_bits(0, CUT_END - 300, 8'h0b, 16'h07ff, START_DELAY + LOSS_LAG, "the move stays");
+          end_position = CUT_END;
         end
         "move_field", "restore_flags": begin
           // move_field keeps its move, so SEGMENT_ERROR then holds the first watch segment's
