@@ -77,7 +77,7 @@
    "+test=throughput,move_relock",
    "+test=relocation",
    "+test=latency",
-   "+test=resets",
+   "+test=resets,in_clk_stops",
    "+test=enable_writes,join_relock,start_stops,spi",
    "+test=bist_traffic,launch_phase,pre_echo_kept_auto",
    "+test=bist_idle,loss_watch,pre_echo_kept",

@@ -51,13 +51,14 @@ set_max_delay 20.0 -to [get_ports lock]
 set_false_path -hold -to [get_ports lock]
 
 # CROSSINGS
-# The input FIFO hands entries to clk through Gray pointers and two-flop synchronizers: bound every path across to
-# one clk period, so that a pointer and the entry it points at arrive within one sampling cycle of each other.
+# The input FIFO hands entries to clk through Gray pointers and two-flop synchronizers, and the in_clk side's hold
+# state comes back through one: bound every path across to one clk period, so that a pointer and the entry it
+# points at arrive within one sampling cycle of each other.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks in_clk] -to [get_clocks clk]
 # The synchronizers resolve the crossing, so there is no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks in_clk] -to [get_clocks clk]
-# The output FIFO hands entries to in_clk in the same way, and the soft reset and BIST hold reach the in_clk reset
-# through two-flop synchronizers: one clk period across.
+# The output FIFO hands entries to in_clk in the same way, and the soft reset, the BIST hold and the clk side's
+# wait for the in_clk reset reach that reset through two-flop synchronizers: one clk period across.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks in_clk]
 # The synchronizers resolve the crossing, so there is no hold relation between the two clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks in_clk]

@@ -167,7 +167,8 @@ through their own two-stage synchronizer, so the first two are released on
 the second ``clk`` edge and the third on the second ``in_clk`` edge after
 ``rst_n`` rises. The SPI frame logic is held in reset while ``rst_n`` is low
 or ``spi_cs_n`` is high. No port takes a transfer while the logic behind it is
-in reset.
+in reset. A soft reset or a BIST run ends only after ``in_clk`` has run during
+it, so while ``in_clk`` is stopped the datapath stays in reset.
 
 #. Start ``clk`` and ``in_clk`` and hold ``rst_n`` low for at least three
    ``in_clk`` cycles. Keep ``test_mode`` and ``scan_en`` low.

@@ -112,6 +112,11 @@ rising edge of ``out_clk`` that follows the 32nd rising edge of ``spi_sclk`` of
 the frame that sets ``CONTROL.SOFT_RESET`` or starts BIST. Only ``rst_n``
 clears them at any time.
 
+The datapath leaves a soft reset or BIST only after ``in_clk`` has run during
+it. If ``in_clk`` stops, the datapath stays in reset until ``in_clk`` runs
+again, and index 0 is then the sample of its sixth rising edge. The outputs
+may show the entries that were due on the first two edges.
+
 SPI frame
 ---------
 

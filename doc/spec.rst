@@ -725,6 +725,24 @@ entries go nowhere, since the ``clk`` side behind them is already in reset. Each
 side leaves the reset on the second edge of its own clock after the bit clears.
 Only ``rst_n`` resets the ``in_clk`` side asynchronously.
 
+The ``clk`` side must not restart while the ``in_clk`` side still holds the
+FIFO pointers and the pop count of the traffic before the hold. It therefore
+leaves a hold only once the ``in_clk`` side has been seen in reset during it.
+A register of the ``in_clk`` side that shows that reset comes back to ``clk``
+through a two-flop synchronizer, one ``in_clk`` edge and about three ``clk``
+cycles after the reset asserts. Every hold that lasts five ``in_clk`` cycles
+or more (a soft reset always does, since SPI frames are 6.4 us apart, and so
+does BIST) is therefore left as described above.
+
+If ``in_clk`` stops or runs too slowly to see the hold, the ``clk`` side stays
+in reset after the bit clears. The datapath then stays in reset until
+``in_clk`` runs. The ``clk`` side's wait reaches the ``in_clk`` side through a
+third synchronizer, so when ``in_clk`` runs again that side enters reset on
+the second edge, the ``clk`` side leaves reset shortly after the third, and
+the ``in_clk`` side leaves it on the fifth. Index 0 is the entry of the sixth
+edge. The first edge or two may still launch entries from the output FIFO as
+it stood when ``in_clk`` stopped.
+
 No port accepts a transfer while the logic behind it is in reset. The input port
 ignores entries until the ``in_clk`` side leaves reset, and the output pads
 show ``out_valid`` = 0 and zero data until entry K is popped. An SPI frame
@@ -862,7 +880,8 @@ section *Trees built from the gates up*), so neither aim is met yet.
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
 through two-flop synchronizers (``spi_regs``), and reset synchronizers and the
-two-flop synchronizers of the soft reset and the BIST hold (``clk_rst``). The SPI read data is held for over a microsecond by the
+two-flop synchronizers of the hold and its handshake with the ``in_clk`` side
+(``clk_rst``). The SPI read data is held for over a microsecond by the
 handshake before the frame logic shifts it out.
 
 .. list-table::

@@ -66,14 +66,21 @@ reason = "spi_sclk is stopped between frames, so the SPI frame logic has no rese
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi.soft_reset", "u_core.u_mbist.hold_window"]
-to = ["u_core.u_clk_rst.u_in_soft_reset_sync.stage1", "u_core.u_clk_rst.u_in_bist_hold_sync.stage1"]
-reason = "the SPI soft reset and the BIST hold reach the in_clk side through a two-flop synchronizer each, whose outputs assert and release the in_clk reset on in_clk edges"
+from = ["u_core.u_spi.soft_reset", "u_core.u_mbist.hold_window", "u_core.u_clk_rst.in_wait"]
+to = ["u_core.u_clk_rst.u_in_soft_reset_sync.stage1", "u_core.u_clk_rst.u_in_bist_hold_sync.stage1",
+      "u_core.u_clk_rst.u_in_wait_sync.stage1"]
+reason = "the SPI soft reset, the BIST hold and the clk side's wait for the in_clk reset reach the in_clk side through a two-flop synchronizer each, whose outputs assert and release the in_clk reset on in_clk edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clk_rst.in_held"]
+to = ["u_core.u_clk_rst.u_in_held_sync.stage1"]
+reason = "the in_clk register that shows the in_clk side held in reset reaches clk through a two-flop synchronizer, whose output ends the clk side's wait for that reset"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_spi.soft_reset", "u_core.u_mbist.hold_window"]
-reason = "the chip reset reaches each clock domain through its own two-stage reset synchronizer, while the SPI soft reset and the BIST hold, both clk registers, reset the clk datapath through its reset synchronizer and reach the in_clk side only through their two-flop synchronizers, so that the in_clk reset asserts on an in_clk edge for them"
+from = ["rst_n", "u_core.u_spi.soft_reset", "u_core.u_mbist.hold_window", "u_core.u_clk_rst.in_wait"]
+reason = "the chip reset reaches each clock domain through its own two-stage reset synchronizer, while the SPI soft reset, the BIST hold and the wait for the in_clk reset, all clk registers, reset the clk datapath through its reset synchronizer and reach the in_clk side only through their two-flop synchronizers, so that the in_clk reset asserts on an in_clk edge for them"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -87,6 +87,8 @@ module karibib_tb;
   bit  datapath_held = 0;            // soft reset or BIST holds the datapath
   bit  soft_reset_bit = 0;
   bit  bist_running = 0;
+  bit  in_clk_stopped = 0;
+  bit  release_waiting = 0;          // the datapath leaves its hold once in_clk runs again
   int  out_ignore_until = 2;
   int  lock_ignore_until = 2;
 
@@ -182,6 +184,7 @@ module karibib_tb;
     if (plan.in_clk_cycles > 0) in_period = plan.in_clk_cycles * clk_period;
     #13.1;
     forever begin
+      if (!in_clk) wait (!in_clk_stopped);
       if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to) begin
         #(plan.slow_cycles * clk_period / 2.0) in_clk = ~in_clk;
       end else if (plan.in_clk_cycles > 0) begin
@@ -558,6 +561,7 @@ module karibib_tb;
             if (distance != LATENCY)
               fail($sformatf("pad-to-pad latency %0d in_clk cycles, not %0d", distance, LATENCY));
             latency_count++;
+            latency_count_epoch++;
             latency_by_delay[model.out_delay[(out_gap_start - LATENCY - origin) & RING_MASK]]++;
           end
         end
@@ -797,7 +801,7 @@ module karibib_tb;
     int resets_before = reset_count;
     frame_resets_datapath = bits >= 32 && data[0] && rst_n &&
                             ((address == 8'h01 && !soft_reset_bit) || (address == 8'h13 && !bist_running));
-    if (address == 8'h01 && bits >= 32 && !data[0] && soft_reset_bit && rst_n) align_release();
+    if (address == 8'h01 && bits >= 32 && !data[0] && soft_reset_bit && rst_n && !in_clk_stopped) align_release();
     spi_frame(bits, {1'b0, address[6:0], 8'h00, data[15:0]}, miso_word);
     frame_resets_datapath = 0;
     if (miso_word !== 32'h0 && !started_in_reset) fail($sformatf("spi_miso 0x%08h during a write frame", miso_word));
@@ -933,7 +937,7 @@ module karibib_tb;
         hold_datapath(edge_number);
       end else if (!data[0] && soft_reset_bit) begin
         soft_reset_bit = 0;
-        if (!bist_running) release_datapath(edge_number + 4);
+        if (!bist_running) release_after_hold(edge_number + 4);
       end
     end
     if (address == 8'h0a && datapath_active) queue_effect(address, data, edge_number - 1);
@@ -968,11 +972,52 @@ module karibib_tb;
     datapath_active = 1;
     epoch_id++;
     valid_outputs_epoch = 0;
+    latency_count_epoch = 0;
     clamped_outputs_epoch = 0;
     epoch_origin.push_back(first_edge);
     clear_flag_records();
     out_ignore_until = first_edge - 2;
     lock_ignore_until = first_edge + 2;
+  endfunction
+
+  // A hold that ends while in_clk stands is left once in_clk runs again.
+  function automatic void release_after_hold(int first_edge);
+    if (in_clk_stopped) release_waiting = 1;
+    else release_datapath(first_edge);
+  endfunction
+
+  // IN_CLK STOPS
+  // The clk side stays in its hold until the in_clk side has been in reset. When in_clk comes
+  // back, that side enters reset on its second edge, the clk side sees it and ends its wait, and
+  // the in_clk side leaves reset on the fifth edge and captures index 0 on the sixth.
+  localparam int RESTART_FIRST_ENTRY = 6;
+
+  task automatic stop_in_clk();
+    check_epoch_outputs();
+    in_clk_stopped = 1;
+    wait (!in_clk);
+    #(2.0 * in_period);
+  endtask
+
+  task automatic start_in_clk();
+    if (release_waiting) begin
+      release_waiting = 0;
+      release_datapath(edge_count + RESTART_FIRST_ENTRY);
+    end
+    in_clk_stopped = 0;
+  endtask
+
+  // Every epoch that a stop ends must have shown valid entries and the latency at the pads.
+  int  latency_count_epoch = 0;
+
+  function automatic void check_epoch_outputs();
+    if (plan.part_name(plan_epoch) != "in_clk_stops" || plan_epoch == plan.part_first[plan.part_index(plan_epoch)])
+      return;
+    $display("entry %0d: in_clk stops, %0d valid outputs and %0d latency measurements since the restart",
+             position(), valid_outputs_epoch, latency_count_epoch);
+    if (valid_outputs_epoch < 200) fail($sformatf("only %0d valid outputs after in_clk came back", valid_outputs_epoch));
+    if (latency_count_epoch < 2)
+      fail($sformatf("%0d latency measurements after in_clk came back", latency_count_epoch));
   endfunction
 
   function automatic void new_stream(int first_edge);
@@ -1028,7 +1073,7 @@ module karibib_tb;
   function automatic void start_bist(int edge_number);
     int end_edge = edge_number + int'($ceil(BIST_CYCLES * clk_period / in_period));
     bist_running = 1;
-    bist_bits_unsure = 0;
+    bist_bits_unsure = in_clk_stopped;
     bist_busy_log.set(1, edge_number - 1, edge_number + 2);
     bist_done_log.set(0, edge_number - 1, edge_number + 2);
     bist_pass_log.set(0, edge_number - 1, edge_number + 2);
@@ -1042,9 +1087,13 @@ module karibib_tb;
   endfunction
 
   task automatic finish_bist(int end_edge);
-    while (edge_count < end_edge) @(posedge in_clk);
+    realtime end_time = $realtime + BIST_CYCLES * clk_period;
+    while (edge_count < end_edge && !(in_clk_stopped && $realtime >= end_time)) begin
+      if (in_clk_stopped) #(clk_period);
+      else @(posedge in_clk);
+    end
     bist_running = 0;
-    if (!soft_reset_bit) release_datapath(edge_count + 4);
+    if (!soft_reset_bit) release_after_hold(edge_count + 4);
   endtask
 
   task automatic wait_bist();
@@ -1116,6 +1165,8 @@ module karibib_tb;
       ACT_CS_ABORT: spi_write(action.address, action.data, 20);
       ACT_REGISTER_MAP: register_map();
       ACT_PART_END: end_part();
+      ACT_STOP_IN_CLK: stop_in_clk();
+      ACT_START_IN_CLK: start_in_clk();
       ACT_TIMED_WRITE: begin
         align_write();
         write_check(action.address, action.data);
@@ -1282,6 +1333,7 @@ module karibib_tb;
         if (!model.locked || valid_after_loss < 200)
           fail($sformatf("%0d valid outputs after the signal returned", valid_after_loss));
       end
+      "in_clk_stops": check_epoch_outputs();
       "resets", "bist_idle", "bist_traffic": begin
         if (valid_outputs_epoch < 200) fail($sformatf("only %0d valid outputs after the last reset", valid_outputs_epoch));
         if (part != "resets" && !bist_passed) fail("BIST result not read");

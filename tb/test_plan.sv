@@ -20,6 +20,8 @@ package test_plan_pkg;
     ACT_PHASED_SOFT_RESET, // ACT_SOFT_RESET whose frame ends data ns after an in_clk edge
     ACT_PHASED_BIST,    // ACT_BIST whose frame ends data ns after an in_clk edge
     ACT_PART_END,       // end checks of one part of a run of several
+    ACT_STOP_IN_CLK,    // in_clk stops low, after the outputs of the epoch so far are checked
+    ACT_START_IN_CLK,   // in_clk runs again
     ACT_END
   } action_kind_t;
 
@@ -103,6 +105,11 @@ package test_plan_pkg;
   // this phase of in_clk, so that a clear that is not timed by in_clk falls late in its cycle
   localparam int LAUNCH_STOP       = 3800;
   localparam int LAUNCH_PHASE_NS   = 40;
+
+  // in_clk_stops part: in_clk stops with both FIFOs in traffic, a soft reset and later a BIST run
+  // come and go while it stands, and the datapath restarts once in_clk runs again
+  localparam int STOP_TRAFFIC      = 605;
+  localparam int STOP_END          = 4100;
 
   // loss_watch and loss_wait: a main path and a pre-echo at -LOSS_LAG, a request for the pre-echo,
   // and a stretch of invalid entries that loses the lock, in the watch of the move or while the
@@ -306,10 +313,10 @@ package test_plan_pkg;
             stream.repair_windows.push_back((ERR_RELOCK - stream.sync_position) / SEGMENT - 3);
           end
         end
-        "resets", "bist_traffic": begin
+        "resets", "bist_traffic", "in_clk_stops": begin
           stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
           add_signature_gaps(stream, 2, '{100, 250, 400, 550});
-          if (name == "resets") without_repair(stream);
+          if (name != "bist_traffic") without_repair(stream);
         end
         "pre_echo_kept", "pre_echo_kept_auto": begin
           stream.sync_position = 150;
@@ -562,6 +569,27 @@ package test_plan_pkg;
           add(2, 1500, ACT_READ, 8'h02);
           add(2, 3500, ACT_STATUS);
           end_position = 4100;
+        end
+        "in_clk_stops": begin
+          // The first stop comes before any lock, the second with valid entries in the output FIFO.
+          // A write while the datapath waits for in_clk, and a read and a write as it restarts.
+          for (int epoch = 1; epoch < 3; epoch++) expect_lock(epoch, 80);
+          add(0, STOP_TRAFFIC, ACT_STOP_IN_CLK);
+          add(0, STOP_TRAFFIC, ACT_SOFT_RESET);
+          add(0, STOP_TRAFFIC, ACT_SOFT_RELEASE);
+          add(0, STOP_TRAFFIC, ACT_WRITE, 8'h09, 16'h0345);
+          add(0, STOP_TRAFFIC, ACT_START_IN_CLK);
+          add(1, -8, ACT_READ, 8'h0c);
+          add(1, -8, ACT_WRITE, 8'h08, 16'h0003);
+          add(1, STOP_END, ACT_STOP_IN_CLK);
+          add(1, STOP_END, ACT_BIST);
+          add(1, STOP_END, ACT_BIST_WAIT);
+          add(1, STOP_END, ACT_EXPECT, 8'h14, 16'h00ff, 16'hffff, "BIST passed with in_clk stopped");
+          add(1, STOP_END, ACT_START_IN_CLK);
+          add(2, -8, ACT_READ, 8'h0c);
+          add(2, -8, ACT_WRITE, 8'h08, 16'h0002);
+          add(2, 3500, ACT_STATUS);
+          end_position = STOP_END;
         end
         "pre_echo": begin
           // The fields at 3478 and 5142 flag a pre-echo at -150, beyond the feedback taps,
