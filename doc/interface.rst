@@ -284,8 +284,9 @@ the flag of the last profile, and ``BIST_PASS`` means that all eight pass bits
 are set.
 
 ``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
-cleared by the next one. A relocation that a loss of segment lock ends has no
-outcome, so all three are clear when ``RELOC_BUSY`` falls. ``BIST_DONE`` and
+cleared by the next one. A relocation that a loss of segment lock ends sets
+none of them, so when ``RELOC_BUSY`` falls ``DONE`` and ``RESTORED`` are clear,
+and ``REFUSED`` is set only by a request refused while it ran. ``BIST_DONE`` and
 the pass bits stay until the next start or reset.
 
 With ``CONTROL.AUTO`` set, a flagged pre-echo makes a request only if its lag
@@ -330,9 +331,12 @@ Requests that meet
    * - ``RELOC_REQUEST`` in the same cycle as an automatic request
      - the SPI request is taken, the automatic one is dropped and does not
        set ``REFUSED``
-   * - ``RELOC_REQUEST`` written as a loss of segment lock ends a relocation
-     - the order is free: refused while the relocation still runs, else taken
-       as a new request that waits for the next lock
+   * - ``RELOC_REQUEST`` written as a loss of segment lock stops the
+       equalizer
+     - the order is free. Before the loss the request is refused while a
+       relocation runs, and is otherwise taken and ended by the loss. After
+       it the request is taken, saves the centre-tap setting and waits for
+       the next lock
    * - ``BIST_CONTROL`` start while BIST runs
      - ignored
    * - ``CONTROL.SOFT_RESET`` written during BIST

@@ -622,11 +622,14 @@ partly copied set are not fixed by index when LMS is on.
 A loss of segment lock ends a relocation in progress at whatever step it has
 reached, because its lag was measured against the lock that is lost. A request
 taken while the equalizer is stopped waits for the lock, and only a later loss
-ends it. The loss acts from the symbol of the entry that decides it, which is
-already unaligned (see *Position counter*):
+ends it. Its save starts only after the centre-tap write of the last loss, so
+it saves the centre-tap setting. The loss acts from the symbol of the entry
+that decides it, which is already unaligned (see *Position counter*):
 
-* ``RELOC_BUSY`` falls with ``REFUSED``, ``RESTORED`` and ``DONE`` clear, and
-  no lag is blocked. After the new lock a move needs a new request.
+* ``RELOC_BUSY`` falls and no outcome bit is set, and no lag is blocked.
+  ``DONE`` and ``RESTORED`` are clear, and ``REFUSED`` is set only if a
+  request was refused while the relocation ran. After the new lock a move
+  needs a new request.
 * A save or write-back copy that runs is stopped and LMS is released. The
   coefficients take the centre-tap setting, as at every loss.
 * A move or move back comes only on a symbol served before the loss. A move

@@ -242,6 +242,7 @@ module eq_core #(
     wire        coef_write;
     wire [15:0] coef_write_data;
     wire [15:0] coef_read_data;
+    wire        centre_pending;
 
     equalizer #(
         .DFE_LANES (DFE_LANES)
@@ -277,6 +278,7 @@ module eq_core #(
         .coef_write      (coef_write),
         .coef_write_data (coef_write_data),
         .coef_read_data  (coef_read_data),
+        .centre_pending  (centre_pending),
         .eq_running      (eq_running),
         .read_delay      (read_delay),
         .read_index      (read_index),
@@ -335,6 +337,7 @@ module eq_core #(
         .coef_write        (coef_write),
         .coef_write_data   (coef_write_data),
         .coef_read_data    (coef_read_data),
+        .centre_pending    (centre_pending),
         .reloc_busy        (reloc_busy),
         .reloc_refused     (reloc_refused),
         .reloc_restored    (reloc_restored),

@@ -41,6 +41,7 @@ module eq_seq #(
     input  wire                      coef_write,
     input  wire [15:0]               coef_write_data,
     output reg  [15:0]               coef_read_data,
+    output wire                      centre_pending,
     output wire [10:0]               read_delay,
     output reg  [15:0]               read_index,
 
@@ -224,6 +225,7 @@ module eq_seq #(
     assign ffe_centre_due = ffe_centre_request & ~(|symbol_token[14:12]) & (after_request | ~(|symbol_token[11:1]));
     assign dfe_centre_due = dfe_centre_request & ~(|symbol_token[15:12]) & (after_request | ~(|symbol_token[11:1]));
     assign centre_request = ffe_centre_request | dfe_centre_request;
+    assign centre_pending = centre_request;
 
     always @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -43,6 +43,7 @@ module equalizer #(
     input  wire        coef_write,
     input  wire [15:0] coef_write_data,
     output wire [15:0] coef_read_data,
+    output wire        centre_pending,
 
     // STATUS
     output wire        eq_running,
@@ -154,6 +155,7 @@ module equalizer #(
         .coef_write         (coef_write),
         .coef_write_data    (coef_write_data),
         .coef_read_data     (coef_read_data),
+        .centre_pending     (centre_pending),
         .read_delay         (read_delay),
         .read_index         (read_index),
         .symbol_strobe      (symbol_strobe),

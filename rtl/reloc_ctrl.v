@@ -42,6 +42,7 @@ module reloc_ctrl #(
     output reg         coef_write,
     output wire [15:0] coef_write_data,
     input  wire [15:0] coef_read_data,
+    input  wire        centre_pending,
 
     // STATUS
     output reg         reloc_busy,
@@ -317,6 +318,8 @@ module reloc_ctrl #(
     // COEFFICIENT COPY
     // Save: address on the coefficient bus, data two cycles later into the save macro.
     // Restore: macro read, data three cycles later onto the coefficient bus.
+    // A request taken just after a loss of lock waits for that loss's centre-tap write, so that
+    // the save holds the centre-tap setting and not a mix of it with the trained set.
     reg  [4:0] sequence_lane;
     reg  [3:0] sequence_tap;
     reg        sequence_done;
@@ -333,7 +336,7 @@ module reloc_ctrl #(
     wire       copy_end;
     wire       copy_cut;
 
-    assign saving        = (state == SAVE);
+    assign saving        = (state == SAVE) & ~centre_pending;
     assign restoring     = (state == RESTORE);
     assign sequence_last = (sequence_lane == LAST_LANE) & (sequence_tap == 4'd10);
     assign copy_enable   = saving | restoring;
