@@ -73,10 +73,10 @@
   "plusargs": [
    "+test=full_load",
    "+test=partial_load",
-   "+test=idle,loss_wait",
-   "+test=throughput,move_relock",
+   "+test=idle,loss_wait,auto_overlap",
+   "+test=throughput,move_relock,negative_echo",
    "+test=relocation",
-   "+test=latency",
+   "+test=latency,partial_reach",
    "+test=resets,in_clk_stops",
    "+test=enable_writes,join_relock,start_stops,spi",
    "+test=bist_traffic,launch_phase,pre_echo_kept_auto",

@@ -820,12 +820,14 @@ module karibib_tb;
 
   // read one register and queue its comparison with the model
   int last_read;
+  int delay_reads[$];                // READ_DELAY as read in this part
 
   task automatic read_check(int address);
     int value;
     int lo, hi;
     spi_read(address, value);
     last_read = value;
+    if (address == 8'h0b) delay_reads.push_back(value);
     lo = index_of(frame_first_edge) - READ_LAG;
     hi = index_of(frame_sample_edge) + 1;
     if (index_of(frame_first_edge) < 0) begin
@@ -1377,6 +1379,18 @@ module karibib_tb;
         if (!bist_passed) fail("BIST result not read");
       end
       "loss_watch", "loss_wait": check_relock_flags();
+      "negative_echo": begin : negative_echo_end
+        // At most one move, by -20, and no other after the lock that follows its loss.
+        int last = delay_reads[delay_reads.size() - 1];
+        foreach (delay_reads[k])
+          if (delay_reads[k] != START_DELAY && delay_reads[k] != START_DELAY + 20)
+            fail($sformatf("READ_DELAY read %0d, after more than one move by -20", delay_reads[k]));
+        if (delay_reads[delay_reads.size() - 2] != last)
+          fail($sformatf("READ_DELAY moved from %0d to %0d after the lock that followed the loss",
+                         delay_reads[delay_reads.size() - 2], last));
+        if (lock_falls.size() > 1 || lock_pin !== 1'b1)
+          fail($sformatf("lock lost %0d times, lock pin %0d at the end", lock_falls.size(), lock_pin));
+      end
       "move_field": check_move_flags(FLAG_REQUEST, 0, FLAG_LAG, START_DELAY, "move by -96 at D = 1,000", 1);
       "move_low": check_move_flags(LOW_REQUEST[2], LOW_LAG[0] + LOW_LAG[1], LOW_LAG[2], 232, "move by -96 at D = 232");
       "restore_flags": check_restore_flags(FLAG_REQUEST, RESTORE_LAG);
@@ -1419,6 +1433,7 @@ module karibib_tb;
     adapted_restores = 0;
     decisions_checked = 0;
     decisions_wrong = 0;
+    delay_reads.delete();
     latency_by_delay.delete();
   endfunction
 

@@ -150,6 +150,21 @@ package test_plan_pkg;
   localparam int KEPT_AUTO_ADAPT_ON  = 12100;
   localparam int KEPT_AUTO_END      = 29000;
 
+  // Automatic requests that must not repeat or be refused. negative_echo: a pre-echo of the
+  // opposite sign, which the tracker cannot follow. auto_overlap: a pre-echo at -20, whose move
+  // comes while the profile of its own field runs, at D = 1,000 and at D = 650 after a kept move
+  // by +350. partial_reach: pre-echoes beyond (-100) and within (-60) the feedback taps of DFE
+  // lanes 0 to 5.
+  localparam int NEGATIVE_END      = 21000;
+  localparam int OVERLAP_LAG       = -20;
+  localparam int OVERLAP_UP        = 350;
+  localparam int OVERLAP_UP_REQUEST = 2700;
+  localparam int OVERLAP_AUTO      = 7000;     // AUTO set, once the move by +350 is kept
+  localparam int OVERLAP_END[2]    = '{9000, 13000};
+  localparam int REACH_FAR         = -100;
+  localparam int REACH_NEAR        = -60;
+  localparam int REACH_END[2]      = '{6500, 9000};
+
   // A restore would move back at these entries. The symbols that may see its write-back have
   // invalid centre entries, so that a run whose move is restored still reaches its end checks.
   localparam int KEPT_RESTORE       = 17825;
@@ -340,6 +355,39 @@ package test_plan_pkg;
             stream.add_gap(KEPT_AUTO_ADAPT_ON - START_DELAY - 32 - 60, 120, 1);
             add_restore_gap(stream, KEPT_AUTO_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
           end
+        end
+        "negative_echo": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(2700, '{0, -20}, '{6554, -8192});
+        end
+        "auto_overlap": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          if (epoch == 0) begin
+            stream.add_phase(-100000, '{0}, '{14746});
+            stream.add_phase(2700, '{0, OVERLAP_LAG}, '{8192, 9830});
+          end else begin
+            stream.add_phase(-100000, '{0}, '{14746});
+            stream.add_phase(2700, '{0, OVERLAP_UP}, '{8192, 8192});
+            stream.add_phase(OVERLAP_AUTO - 2000, '{OVERLAP_UP, OVERLAP_UP + OVERLAP_LAG}, '{8192, 9830});
+          end
+        end
+        "partial_reach": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(2700, '{0, (epoch == 0) ? REACH_FAR : REACH_NEAR}, '{8192, 9830});
         end
         "pre_echo": begin
           stream.sync_position = 150;
@@ -614,6 +662,62 @@ package test_plan_pkg;
           expect_bits(0, 18436, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
           expect_bits(0, ECHO_END - 200, 8'h0b, 16'h07ff, START_DELAY + 90, "read delay after the move to -90");
           end_position = ECHO_END;
+        end
+        "negative_echo": begin
+          // The tracker locks on the main path alone, and T = 512 lets it keep the weaker main path
+          // beside the pre-echo, which it cannot follow: at most one move, and none after the lock
+          // that follows its loss. LMS is off, since the save of an automatic request is not timed.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
+          add(0, 2700, ACT_WRITE, 8'h06, 16'h0200);
+          for (int k = 0; k < 4; k++) add(0, 9000 + 3000 * k, ACT_READ, 8'h0b);
+          expect_bits(0, NEGATIVE_END - 200, 8'h0c, 16'h0011, 16'h0001, "locked, and no relocation pending");
+          add(0, NEGATIVE_END - 100, ACT_READ, 8'h0b);
+          end_position = NEGATIVE_END;
+        end
+        "auto_overlap": begin
+          // Epoch 1 first moves by +350 onto the later of two equal paths, with AUTO off.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h09, 16'hffff);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
+          add(1, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(1, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(1, 0, ACT_WRITE, 8'h09, 16'hffff);
+          add(1, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(1, OVERLAP_UP_REQUEST, ACT_WRITE, 8'h06, 16'h0190);
+          add(1, OVERLAP_UP_REQUEST, ACT_WRITE, 8'h0a, OVERLAP_UP);
+          expect_bits(1, OVERLAP_AUTO - 100, 8'h0b, 16'h07ff, START_DELAY - OVERLAP_UP, "read delay after the move by +350");
+          add(1, OVERLAP_AUTO - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);
+          for (int epoch = 0; epoch < 2; epoch++) begin
+            int delay = (epoch == 0) ? START_DELAY : START_DELAY - OVERLAP_UP;
+            expect_bits(epoch, OVERLAP_END[epoch] - 200, 8'h0c, 16'h00f1, 16'h0081, "one automatic move, done, none refused");
+            expect_bits(epoch, OVERLAP_END[epoch] - 200, 8'h0b, 16'h07ff, delay - OVERLAP_LAG, "read delay after one move by -20");
+          end
+          add(0, OVERLAP_END[0], ACT_PART_END);
+          add(0, OVERLAP_END[0], ACT_RESET);
+          end_position = OVERLAP_END[1];
+        end
+        "partial_reach": begin
+          // partial-load lanes from reset, AUTO on and LMS off
+          for (int epoch = 0; epoch < 2; epoch++) begin
+            add(epoch, 0, ACT_WRITE, 8'h06, 16'h0300);
+            add(epoch, 0, ACT_WRITE, 8'h01, 16'h000c);
+            add(epoch, 0, ACT_WRITE, 8'h07, 16'h0800);
+            add(epoch, 0, ACT_WRITE, 8'h09, 16'hffff);
+            add(epoch, 0, ACT_WRITE, 8'h03, 16'h000c);
+            add(epoch, 0, ACT_WRITE, 8'h04, 16'h003f);
+          end
+          expect_bits(0, REACH_END[0] - 200, 8'h0c, 16'h00f9, 16'h0009, "pre-echo at -100 flagged, no request");
+          expect_bits(0, REACH_END[0] - 200, 8'h0d, 16'h03ff, REACH_FAR & 16'h03ff, "peak lag");
+          expect_bits(0, REACH_END[0] - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          // REFUSED is left out: a profile that the move overlaps may make a request that is refused.
+          expect_bits(1, REACH_END[1] - 200, 8'h0c, 16'h00d1, 16'h0081, "move to the pre-echo at -60 done");
+          expect_bits(1, REACH_END[1] - 200, 8'h0b, 16'h07ff, START_DELAY - REACH_NEAR, "read delay after the move");
+          add(0, REACH_END[0], ACT_PART_END);
+          add(0, REACH_END[0], ACT_RESET);
+          end_position = REACH_END[1];
         end
         "pre_echo_kept", "pre_echo_kept_auto": begin
           // Every register at its reset value but the thresholds, with LMS and decisions on. The
