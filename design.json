@@ -74,8 +74,8 @@
    "+test=full_load",
    "+test=partial_load",
    "+test=idle,loss_wait,auto_overlap",
-   "+test=throughput,move_relock,negative_echo",
-   "+test=relocation",
+   "+test=throughput,move_relock",
+   "+test=relocation,negative_echo",
    "+test=latency,partial_reach",
    "+test=resets,in_clk_stops",
    "+test=enable_writes,join_relock,start_stops,spi",
