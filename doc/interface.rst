@@ -112,6 +112,11 @@ rising edge of ``out_clk`` that follows the 32nd rising edge of ``spi_sclk`` of
 the frame that sets ``CONTROL.SOFT_RESET`` or starts BIST. Only ``rst_n``
 clears them at any time.
 
+The datapath leaves a soft reset or BIST only after ``in_clk`` has run during
+it. If ``in_clk`` stops, the datapath stays in reset until ``in_clk`` runs
+again, and index 0 is then the sample of its sixth rising edge. The outputs
+may show the entries that were due on the first two edges.
+
 SPI frame
 ---------
 
@@ -284,8 +289,9 @@ flagged only when its correlation has the sign of the main path's, since the
 tracker cannot follow an inverted path.
 
 ``STATUS`` bits 5 to 7 tell the outcome of the last relocation request and are
-cleared by the next one. A relocation that a loss of segment lock ends has no
-outcome, so all three are clear when ``RELOC_BUSY`` falls. ``BIST_DONE`` and
+cleared by the next one. A relocation that a loss of segment lock ends sets
+none of them, so when ``RELOC_BUSY`` falls ``DONE`` and ``RESTORED`` are clear,
+and ``REFUSED`` is set only by a request refused while it ran. ``BIST_DONE`` and
 the pass bits stay until the next start or reset.
 
 With ``CONTROL.AUTO`` set, a flagged pre-echo at lag L makes a request only if
@@ -332,9 +338,12 @@ Requests that meet
    * - ``RELOC_REQUEST`` in the same cycle as an automatic request
      - the SPI request is taken, the automatic one is dropped and does not
        set ``REFUSED``
-   * - ``RELOC_REQUEST`` written as a loss of segment lock ends a relocation
-     - the order is free: refused while the relocation still runs, else taken
-       as a new request that waits for the next lock
+   * - ``RELOC_REQUEST`` written as a loss of segment lock stops the
+       equalizer
+     - the order is free. Before the loss the request is refused while a
+       relocation runs, and is otherwise taken and ended by the loss. After
+       it the request is taken, saves the centre-tap setting and waits for
+       the next lock
    * - ``BIST_CONTROL`` start while BIST runs
      - ignored
    * - ``CONTROL.SOFT_RESET`` written during BIST

@@ -655,11 +655,14 @@ partly copied set are not fixed by index when LMS is on.
 A loss of segment lock ends a relocation in progress at whatever step it has
 reached, because its lag was measured against the lock that is lost. A request
 taken while the equalizer is stopped waits for the lock, and only a later loss
-ends it. The loss acts from the symbol of the entry that decides it, which is
-already unaligned (see *Position counter*):
+ends it. Its save starts only after the centre-tap write of the last loss, so
+it saves the centre-tap setting. The loss acts from the symbol of the entry
+that decides it, which is already unaligned (see *Position counter*):
 
-* ``RELOC_BUSY`` falls with ``REFUSED``, ``RESTORED`` and ``DONE`` clear, and
-  no lag is blocked. After the new lock a move needs a new request.
+* ``RELOC_BUSY`` falls and no outcome bit is set, and no lag is blocked.
+  ``DONE`` and ``RESTORED`` are clear, and ``REFUSED`` is set only if a
+  request was refused while the relocation ran. After the new lock a move
+  needs a new request.
 * A save or write-back copy that runs is stopped and LMS is released. The
   coefficients take the centre-tap setting, as at every loss.
 * A move or move back comes only on a symbol served before the loss. A move
@@ -757,6 +760,24 @@ after a rising edge of ``out_clk``, as in operation. Until then the input port's
 entries go nowhere, since the ``clk`` side behind them is already in reset. Each
 side leaves the reset on the second edge of its own clock after the bit clears.
 Only ``rst_n`` resets the ``in_clk`` side asynchronously.
+
+The ``clk`` side must not restart while the ``in_clk`` side still holds the
+FIFO pointers and the pop count of the traffic before the hold. It therefore
+leaves a hold only once the ``in_clk`` side has been seen in reset during it.
+A register of the ``in_clk`` side that shows that reset comes back to ``clk``
+through a two-flop synchronizer, one ``in_clk`` edge and about three ``clk``
+cycles after the reset asserts. Every hold that lasts five ``in_clk`` cycles
+or more (a soft reset always does, since SPI frames are 6.4 us apart, and so
+does BIST) is therefore left as described above.
+
+If ``in_clk`` stops or runs too slowly to see the hold, the ``clk`` side stays
+in reset after the bit clears. The datapath then stays in reset until
+``in_clk`` runs. The ``clk`` side's wait reaches the ``in_clk`` side through a
+third synchronizer, so when ``in_clk`` runs again that side enters reset on
+the second edge, the ``clk`` side leaves reset shortly after the third, and
+the ``in_clk`` side leaves it on the fifth. Index 0 is the entry of the sixth
+edge. The first edge or two may still launch entries from the output FIFO as
+it stood when ``in_clk`` stopped.
 
 No port accepts a transfer while the logic behind it is in reset. The input port
 ignores entries until the ``in_clk`` side leaves reset, and the output pads
@@ -895,7 +916,8 @@ section *Trees built from the gates up*), so neither aim is met yet.
 The clocks are asynchronous to each other. Data crosses between them only
 through Gray-pointer FIFOs (``in_port``, ``outbuf``), toggle handshakes
 through two-flop synchronizers (``spi_regs``), and reset synchronizers and the
-two-flop synchronizers of the soft reset and the BIST hold (``clk_rst``). The SPI read data is held for over a microsecond by the
+two-flop synchronizers of the hold and its handshake with the ``in_clk`` side
+(``clk_rst``). The SPI read data is held for over a microsecond by the
 handshake before the frame logic shifts it out.
 
 .. list-table::

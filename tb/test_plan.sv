@@ -22,6 +22,8 @@ package test_plan_pkg;
     ACT_STOPPED_SOFT_RESET, // SOFT_RESET set and cleared while in_clk is stopped; the next epoch starts
     ACT_STOPPED_BIST,   // a whole BIST run while in_clk is stopped; the next epoch starts
     ACT_PART_END,       // end checks of one part of a run of several
+    ACT_STOP_IN_CLK,    // in_clk stops low, after the outputs of the epoch so far are checked
+    ACT_START_IN_CLK,   // in_clk runs again
     ACT_END
   } action_kind_t;
 
@@ -106,6 +108,11 @@ package test_plan_pkg;
   localparam int LAUNCH_STOP       = 3800;
   localparam int LAUNCH_PHASE_NS   = 40;
 
+  // in_clk_stops part: in_clk stops with both FIFOs in traffic, a soft reset and later a BIST run
+  // come and go while it stands, and the datapath restarts once in_clk runs again
+  localparam int STOP_TRAFFIC      = 605;
+  localparam int STOP_END          = 4100;
+
   // loss_watch and loss_wait: a main path and a pre-echo at -LOSS_LAG, a request for the pre-echo,
   // and a stretch of invalid entries that loses the lock, in the watch of the move or while the
   // request waits for its field sync. The signal comes back stronger on the main path, whose third
@@ -153,8 +160,8 @@ package test_plan_pkg;
   localparam int INVERTED_END       = 12200;
 
   // reach_lanes: a pre-echo at -100 beyond the feedback taps of DFE lanes 0 to 5
-  localparam int REACH_LAG          = -100;
-  localparam int REACH_END          = 5600;
+  localparam int LANES_REACH_LAG    = -100;
+  localparam int LANES_REACH_END    = 5600;
 
   // clock_stop: in_clk stops for a soft reset in traffic and for a BIST run
   localparam int STOP_SOFT_RESET    = 3800;
@@ -164,6 +171,21 @@ package test_plan_pkg;
   // lost at entry 10037, three segments after the request
   localparam int CUT_REFUSED_REQUEST = 7450;
   localparam int CUT_END            = 10600;
+
+  // Automatic requests that must not repeat or be refused. negative_echo: a pre-echo of the
+  // opposite sign, which the tracker cannot follow. auto_overlap: a pre-echo at -20, whose move
+  // comes while the profile of its own field runs, at D = 1,000 and at D = 650 after a kept move
+  // by +350. partial_reach: pre-echoes beyond (-100) and within (-60) the feedback taps of DFE
+  // lanes 0 to 5.
+  localparam int NEGATIVE_END      = 21000;
+  localparam int OVERLAP_LAG       = -20;
+  localparam int OVERLAP_UP        = 350;
+  localparam int OVERLAP_UP_REQUEST = 2700;
+  localparam int OVERLAP_AUTO      = 7000;     // AUTO set, once the move by +350 is kept
+  localparam int OVERLAP_END[2]    = '{9000, 13000};
+  localparam int REACH_FAR         = -100;
+  localparam int REACH_NEAR        = -60;
+  localparam int REACH_END[2]      = '{6500, 9000};
 
   // A restore would move back at these entries. The symbols that may see its write-back have
   // invalid centre entries, so that a run whose move is restored still reaches its end checks.
@@ -328,10 +350,10 @@ package test_plan_pkg;
             stream.repair_windows.push_back((ERR_RELOCK - stream.sync_position) / SEGMENT - 3);
           end
         end
-        "resets", "bist_traffic": begin
+        "resets", "bist_traffic", "in_clk_stops": begin
           stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
           add_signature_gaps(stream, 2, '{100, 250, 400, 550});
-          if (name == "resets") without_repair(stream);
+          if (name != "bist_traffic") without_repair(stream);
         end
         "pre_echo_kept", "pre_echo_kept_auto": begin
           stream.sync_position = 150;
@@ -355,6 +377,39 @@ package test_plan_pkg;
             stream.add_gap(KEPT_AUTO_ADAPT_ON - START_DELAY - 32 - 60, 120, 1);
             add_restore_gap(stream, KEPT_AUTO_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
           end
+        end
+        "negative_echo": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(2700, '{0, -20}, '{6554, -8192});
+        end
+        "auto_overlap": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          if (epoch == 0) begin
+            stream.add_phase(-100000, '{0}, '{14746});
+            stream.add_phase(2700, '{0, OVERLAP_LAG}, '{8192, 9830});
+          end else begin
+            stream.add_phase(-100000, '{0}, '{14746});
+            stream.add_phase(2700, '{0, OVERLAP_UP}, '{8192, 8192});
+            stream.add_phase(OVERLAP_AUTO - 2000, '{OVERLAP_UP, OVERLAP_UP + OVERLAP_LAG}, '{8192, 9830});
+          end
+        end
+        "partial_reach": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(2700, '{0, (epoch == 0) ? REACH_FAR : REACH_NEAR}, '{8192, 9830});
         end
         "pre_echo": begin
           stream.sync_position = 150;
@@ -456,7 +511,7 @@ package test_plan_pkg;
             stream.add_phase(2700, '{0, INVERTED_LAG}, '{8192, -9830});
             add_save_gap(stream, INVERTED_REQUEST, START_DELAY, 0);
           end else begin
-            stream.add_phase(2700, '{0, REACH_LAG}, '{8192, 9830});
+            stream.add_phase(2700, '{0, LANES_REACH_LAG}, '{8192, 9830});
           end
         end
         "clock_stop": begin
@@ -613,6 +668,27 @@ package test_plan_pkg;
           add(2, 3500, ACT_STATUS);
           end_position = 4100;
         end
+        "in_clk_stops": begin
+          // The first stop comes before any lock, the second with valid entries in the output FIFO.
+          // A write while the datapath waits for in_clk, and a read and a write as it restarts.
+          for (int epoch = 1; epoch < 3; epoch++) expect_lock(epoch, 80);
+          add(0, STOP_TRAFFIC, ACT_STOP_IN_CLK);
+          add(0, STOP_TRAFFIC, ACT_SOFT_RESET);
+          add(0, STOP_TRAFFIC, ACT_SOFT_RELEASE);
+          add(0, STOP_TRAFFIC, ACT_WRITE, 8'h09, 16'h0345);
+          add(0, STOP_TRAFFIC, ACT_START_IN_CLK);
+          add(1, -8, ACT_READ, 8'h0c);
+          add(1, -8, ACT_WRITE, 8'h08, 16'h0003);
+          add(1, STOP_END, ACT_STOP_IN_CLK);
+          add(1, STOP_END, ACT_BIST);
+          add(1, STOP_END, ACT_BIST_WAIT);
+          add(1, STOP_END, ACT_EXPECT, 8'h14, 16'h00ff, 16'hffff, "BIST passed with in_clk stopped");
+          add(1, STOP_END, ACT_START_IN_CLK);
+          add(2, -8, ACT_READ, 8'h0c);
+          add(2, -8, ACT_WRITE, 8'h08, 16'h0002);
+          add(2, 3500, ACT_STATUS);
+          end_position = STOP_END;
+        end
         "pre_echo": begin
           // The fields at 3478 and 5142 flag a pre-echo at -150, beyond the feedback taps,
           // and request nothing. The field at 6806 flags -100 and moves at 9406; the watch
@@ -636,6 +712,62 @@ package test_plan_pkg;
           expect_bits(0, 18436, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
           expect_bits(0, ECHO_END - 200, 8'h0b, 16'h07ff, START_DELAY + 90, "read delay after the move to -90");
           end_position = ECHO_END;
+        end
+        "negative_echo": begin
+          // The tracker locks on the main path alone, and T = 512 lets it keep the weaker main path
+          // beside the pre-echo, which it cannot follow: at most one move, and none after the lock
+          // that follows its loss. LMS is off, since the save of an automatic request is not timed.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
+          add(0, 2700, ACT_WRITE, 8'h06, 16'h0200);
+          for (int k = 0; k < 4; k++) add(0, 9000 + 3000 * k, ACT_READ, 8'h0b);
+          expect_bits(0, NEGATIVE_END - 200, 8'h0c, 16'h0011, 16'h0001, "locked, and no relocation pending");
+          add(0, NEGATIVE_END - 100, ACT_READ, 8'h0b);
+          end_position = NEGATIVE_END;
+        end
+        "auto_overlap": begin
+          // Epoch 1 first moves by +350 onto the later of two equal paths, with AUTO off.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h09, 16'hffff);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
+          add(1, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(1, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(1, 0, ACT_WRITE, 8'h09, 16'hffff);
+          add(1, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(1, OVERLAP_UP_REQUEST, ACT_WRITE, 8'h06, 16'h0190);
+          add(1, OVERLAP_UP_REQUEST, ACT_WRITE, 8'h0a, OVERLAP_UP);
+          expect_bits(1, OVERLAP_AUTO - 100, 8'h0b, 16'h07ff, START_DELAY - OVERLAP_UP, "read delay after the move by +350");
+          add(1, OVERLAP_AUTO - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);
+          for (int epoch = 0; epoch < 2; epoch++) begin
+            int delay = (epoch == 0) ? START_DELAY : START_DELAY - OVERLAP_UP;
+            expect_bits(epoch, OVERLAP_END[epoch] - 200, 8'h0c, 16'h00f1, 16'h0081, "one automatic move, done, none refused");
+            expect_bits(epoch, OVERLAP_END[epoch] - 200, 8'h0b, 16'h07ff, delay - OVERLAP_LAG, "read delay after one move by -20");
+          end
+          add(0, OVERLAP_END[0], ACT_PART_END);
+          add(0, OVERLAP_END[0], ACT_RESET);
+          end_position = OVERLAP_END[1];
+        end
+        "partial_reach": begin
+          // partial-load lanes from reset, AUTO on and LMS off
+          for (int epoch = 0; epoch < 2; epoch++) begin
+            add(epoch, 0, ACT_WRITE, 8'h06, 16'h0300);
+            add(epoch, 0, ACT_WRITE, 8'h01, 16'h000c);
+            add(epoch, 0, ACT_WRITE, 8'h07, 16'h0800);
+            add(epoch, 0, ACT_WRITE, 8'h09, 16'hffff);
+            add(epoch, 0, ACT_WRITE, 8'h03, 16'h000c);
+            add(epoch, 0, ACT_WRITE, 8'h04, 16'h003f);
+          end
+          expect_bits(0, REACH_END[0] - 200, 8'h0c, 16'h00f9, 16'h0009, "pre-echo at -100 flagged, no request");
+          expect_bits(0, REACH_END[0] - 200, 8'h0d, 16'h03ff, REACH_FAR & 16'h03ff, "peak lag");
+          expect_bits(0, REACH_END[0] - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          // REFUSED is left out: a profile that the move overlaps may make a request that is refused.
+          expect_bits(1, REACH_END[1] - 200, 8'h0c, 16'h00d1, 16'h0081, "move to the pre-echo at -60 done");
+          expect_bits(1, REACH_END[1] - 200, 8'h0b, 16'h07ff, START_DELAY - REACH_NEAR, "read delay after the move");
+          add(0, REACH_END[0], ACT_PART_END);
+          add(0, REACH_END[0], ACT_RESET);
+          end_position = REACH_END[1];
         end
         "pre_echo_kept", "pre_echo_kept_auto": begin
           // Every register at its reset value but the thresholds, with LMS and decisions on. The
@@ -793,10 +925,10 @@ package test_plan_pkg;
           add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
           add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
           add(0, 0, ACT_WRITE, 8'h04, 16'h003f);
-          expect_bits(0, REACH_END - 200, 8'h0c, 16'h00f8, 16'h0008, "pre-echo beyond the enabled feedback taps, no request");
-          expect_bits(0, REACH_END - 200, 8'h0d, 16'h03ff, REACH_LAG & 16'h03ff, "peak lag");
-          expect_bits(0, REACH_END - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
-          end_position = REACH_END;
+          expect_bits(0, LANES_REACH_END - 200, 8'h0c, 16'h00f8, 16'h0008, "pre-echo beyond the enabled feedback taps, no request");
+          expect_bits(0, LANES_REACH_END - 200, 8'h0d, 16'h03ff, LANES_REACH_LAG & 16'h03ff, "peak lag");
+          expect_bits(0, LANES_REACH_END - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          end_position = LANES_REACH_END;
         end
         "clock_stop": begin
           // Each restart is followed at once by a register write and a read of the datapath's state.
@@ -822,7 +954,7 @@ package test_plan_pkg;
           expect_bits(0, CUT_REFUSED_REQUEST - 200, 8'h0c, 16'h00f0, 16'h0010, "relocation by -100 in progress");
           add(0, CUT_REFUSED_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
           expect_bits(0, CUT_REFUSED_REQUEST + 200, 8'h0c, 16'h00f0, 16'h0030, "second request refused, the relocation goes on");
-          expect_bits(0, CUT_END - 300, 8'h0c, 16'h00f1, 16'h0000, "no lock, and no outcome after the loss of lock ended the relocation");
+          expect_bits(0, CUT_END - 300, 8'h0c, 16'h00f1, 16'h0020, "no lock, no outcome of the ended relocation, and the refusal of the last request kept");
           expect_bits(0, CUT_END - 300, 8'h0b, 16'h07ff, START_DELAY + LOSS_LAG, "the move stays");
           end_position = CUT_END;
         end
