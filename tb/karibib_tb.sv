@@ -188,7 +188,7 @@ module karibib_tb;
       if (in_clk_hold && !in_clk) begin
         in_clk_stopped = 1;
         wait (!in_clk_hold);
-        in_clk_stopped = 0;
+        start_in_clk();
       end
       if (!in_clk) wait (!in_clk_stopped);
       if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to) begin
@@ -1147,8 +1147,6 @@ module karibib_tb;
       wait_bist();
       read_check(8'h14);
       if (last_read != 16'h00ff) fail($sformatf("BIST_RESULT 0x%04h after a run with in_clk stopped", last_read));
-      bist_running = 0;
-      release_datapath(edge_count + 4);
     end else begin
       write_check(8'h01, reg_shadow[8'h01] | 1);
       #(2000.0);
