@@ -17,6 +17,9 @@ release 1.2 (the supply transient, and the soft start as an ECO on the
 release 1.1 layout) was read once against the requirements, which gave rows
 S1 to S5. Rows F1 to F5 are faults of the release 1.2 RTL shown at the pads
 after that review, each mended with a bench part that fails before the mend.
+Their mends were read once more against the requirements by a reader with only
+the requirements, the specification and the interface, which gave rows E1 to
+E8.
 The specification carries
 every fix, and the last column names the bench run or flow step that covers
 it. A run that has not passed yet is listed as open in the README.
@@ -386,3 +389,69 @@ it. A run that has not passed yet is listed as open in the README.
        stays asynchronous.
      - bench part ``launch_phase`` (output changes timed from each
        ``out_clk`` edge)
+   * - E1
+     - A pre-echo of the opposite sign to the main path was flagged from its
+       magnitude and moved onto, and the tracker cannot hold a negative path,
+       so lock was lost and, the cut relocation blocking nothing, the same
+       move came again after every new lock.
+     - high
+     - The profile keeps the sign of the sums at the peak and at lag 0 and
+       flags only a pre-echo of the main path's sign. A written move onto a
+       peak of the other sign takes a move setting of that sign.
+     - bench parts ``pre_echo_inverted`` and ``negative_echo``
+   * - E2
+     - With ``in_clk`` stopped, a soft reset or a BIST run never reached the
+       ``in_clk`` side, whose reset now waits for an ``in_clk`` edge, so
+       stale FIFO slots were served as entries and the latency was off until
+       ``rst_n``.
+     - high
+     - The ``clk`` side leaves the hold only once the ``in_clk`` side has
+       been seen in reset, so the datapath stays in reset until ``in_clk``
+       runs.
+     - bench parts ``clock_stop`` and ``in_clk_stops``
+   * - E3
+     - A profile that a move overlapped still measured against the old path
+       and flagged the lag again after the move was kept, which made a
+       second move off every path (D 600 to 693) or a refused request.
+     - medium
+     - A move or a move back drops a profile under way, and the registers
+       keep the last whole profile.
+     - bench part ``auto_overlap`` (at D 1,000; its stretch at D 650 is open)
+   * - E4
+     - Automatic requests and the move setting counted the built feedback
+       lanes, so in partial load a move by -100 was made with its feedback
+       tap in a disabled lane, and the watch restored it.
+     - medium
+     - Both need the feedback tap at -L in an enabled lane.
+     - bench parts ``reach_lanes`` and ``partial_reach``
+   * - E5
+     - The text said that the eye is open from the first symbol after a
+       move, but the centre tap sees the new path only from the 33rd.
+     - low
+     - Text corrected. Moves still converge, since the decisions of the last
+       segment of each relocation part equal the new path's symbols.
+     - bench parts ``pre_echo_kept``, ``pre_echo_kept_auto`` and
+       ``pre_echo_inverted``
+   * - E6
+     - After a loss of lock ended a relocation, ``REFUSED`` stayed set from a
+       request refused during it, against the interface text.
+     - low
+     - Text corrected: ``DONE`` and ``RESTORED`` are clear, and ``REFUSED``
+       keeps the refusal of the last request.
+     - bench part ``refused_cut``
+   * - E7
+     - A request taken just after a loss of lock saved a mix of trained
+       coefficients and the centre-tap setting.
+     - low
+     - The save waits for the pending centre-tap write, so it saves the
+       centre-tap setting.
+     - open: no bench part times a request into those cycles
+   * - E8
+     - An SPI request that meets the end of a profile takes its move setting
+       from either profile, and the interface had no row for it.
+     - low
+     - The interface's table of requests that meet gives the window in which
+       the order is free.
+     - the model marks such a request undecided, so the bench never depends
+       on it
+
