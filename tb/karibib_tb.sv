@@ -1012,6 +1012,8 @@ module karibib_tb;
       release_waiting = 0;
       release_datapath(edge_count + RESTART_FIRST_ENTRY);
     end
+    // the outputs keep their last values until the in_clk side has taken the reset
+    if (out_ignore_until < edge_count + OUT_SETTLE) out_ignore_until = edge_count + OUT_SETTLE;
     in_clk_stopped = 0;
   endtask
 
