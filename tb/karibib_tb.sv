@@ -1149,6 +1149,8 @@ module karibib_tb;
       wait_bist();
       read_check(8'h14);
       if (last_read != 16'h00ff) fail($sformatf("BIST_RESULT 0x%04h after a run with in_clk stopped", last_read));
+      bist_running = 0;
+      release_after_hold(edge_count + 4);
     end else begin
       write_check(8'h01, reg_shadow[8'h01] | 1);
       #(2000.0);
