@@ -19,7 +19,11 @@ package test_plan_pkg;
     ACT_TIMED_WRITE,    // ACT_WRITE whose frame ends at a set phase of in_clk
     ACT_PHASED_SOFT_RESET, // ACT_SOFT_RESET whose frame ends data ns after an in_clk edge
     ACT_PHASED_BIST,    // ACT_BIST whose frame ends data ns after an in_clk edge
+    ACT_STOPPED_SOFT_RESET, // SOFT_RESET set and cleared while in_clk is stopped; the next epoch starts
+    ACT_STOPPED_BIST,   // a whole BIST run while in_clk is stopped; the next epoch starts
     ACT_PART_END,       // end checks of one part of a run of several
+    ACT_STOP_IN_CLK,    // in_clk stops low, after the outputs of the epoch so far are checked
+    ACT_START_IN_CLK,   // in_clk runs again
     ACT_END
   } action_kind_t;
 
@@ -104,6 +108,11 @@ package test_plan_pkg;
   localparam int LAUNCH_STOP       = 3800;
   localparam int LAUNCH_PHASE_NS   = 40;
 
+  // in_clk_stops part: in_clk stops with both FIFOs in traffic, a soft reset and later a BIST run
+  // come and go while it stands, and the datapath restarts once in_clk runs again
+  localparam int STOP_TRAFFIC      = 605;
+  localparam int STOP_END          = 4100;
+
   // loss_watch and loss_wait: a main path and a pre-echo at -LOSS_LAG, a request for the pre-echo,
   // and a stretch of invalid entries that loses the lock, in the watch of the move or while the
   // request waits for its field sync. The signal comes back stronger on the main path, whose third
@@ -142,6 +151,41 @@ package test_plan_pkg;
   localparam int KEPT_AUTO_ADAPT_OFF = 10600;   // ADAPT off over the save window of the automatic request
   localparam int KEPT_AUTO_ADAPT_ON  = 12100;
   localparam int KEPT_AUTO_END      = 29000;
+
+  // pre_echo_inverted: the pre-echo is an inverted path, so no profile flags it. The SPI request by
+  // its lag moves at the field sync W = 8470 onto the setting of negative sign.
+  localparam int INVERTED_LAG       = -20;
+  localparam int INVERTED_CHECKS[2] = '{5400, 6900};
+  localparam int INVERTED_REQUEST   = 7450;
+  localparam int INVERTED_END       = 12200;
+
+  // reach_lanes: a pre-echo at -100 beyond the feedback taps of DFE lanes 0 to 5
+  localparam int LANES_REACH_LAG    = -100;
+  localparam int LANES_REACH_END    = 5600;
+
+  // clock_stop: in_clk stops for a soft reset in traffic and for a BIST run
+  localparam int STOP_SOFT_RESET    = 3800;
+  localparam int STOP_BIST          = 4100;
+
+  // refused_cut: the stream and the move of loss_watch, a request during the watch, and the lock
+  // lost at entry 10037, three segments after the request
+  localparam int CUT_REFUSED_REQUEST = 7450;
+  localparam int CUT_END            = 10600;
+
+  // Automatic requests that must not repeat or be refused. negative_echo: a pre-echo of the
+  // opposite sign, which the tracker cannot follow. auto_overlap: a pre-echo at -20, whose move
+  // comes while the profile of its own field runs, at D = 1,000 and at D = 650 after a kept move
+  // by +350. partial_reach: pre-echoes beyond (-100) and within (-60) the feedback taps of DFE
+  // lanes 0 to 5.
+  localparam int NEGATIVE_END      = 21000;
+  localparam int OVERLAP_LAG       = -20;
+  localparam int OVERLAP_UP        = 350;
+  localparam int OVERLAP_UP_REQUEST = 2700;
+  localparam int OVERLAP_AUTO      = 7000;     // AUTO set, once the move by +350 is kept
+  localparam int OVERLAP_END[2]    = '{9000, 13000};
+  localparam int REACH_FAR         = -100;
+  localparam int REACH_NEAR        = -60;
+  localparam int REACH_END[2]      = '{6500, 9000};
 
   // A restore would move back at these entries. The symbols that may see its write-back have
   // invalid centre entries, so that a run whose move is restored still reaches its end checks.
@@ -306,10 +350,10 @@ package test_plan_pkg;
             stream.repair_windows.push_back((ERR_RELOCK - stream.sync_position) / SEGMENT - 3);
           end
         end
-        "resets", "bist_traffic": begin
+        "resets", "bist_traffic", "in_clk_stops": begin
           stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
           add_signature_gaps(stream, 2, '{100, 250, 400, 550});
-          if (name == "resets") without_repair(stream);
+          if (name != "bist_traffic") without_repair(stream);
         end
         "pre_echo_kept", "pre_echo_kept_auto": begin
           stream.sync_position = 150;
@@ -333,6 +377,39 @@ package test_plan_pkg;
             stream.add_gap(KEPT_AUTO_ADAPT_ON - START_DELAY - 32 - 60, 120, 1);
             add_restore_gap(stream, KEPT_AUTO_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
           end
+        end
+        "negative_echo": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(2700, '{0, -20}, '{6554, -8192});
+        end
+        "auto_overlap": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          if (epoch == 0) begin
+            stream.add_phase(-100000, '{0}, '{14746});
+            stream.add_phase(2700, '{0, OVERLAP_LAG}, '{8192, 9830});
+          end else begin
+            stream.add_phase(-100000, '{0}, '{14746});
+            stream.add_phase(2700, '{0, OVERLAP_UP}, '{8192, 8192});
+            stream.add_phase(OVERLAP_AUTO - 2000, '{OVERLAP_UP, OVERLAP_UP + OVERLAP_LAG}, '{8192, 9830});
+          end
+        end
+        "partial_reach": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(2700, '{0, (epoch == 0) ? REACH_FAR : REACH_NEAR}, '{8192, 9830});
         end
         "pre_echo": begin
           stream.sync_position = 150;
@@ -422,6 +499,34 @@ package test_plan_pkg;
         end
         "launch_phase": begin
           stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
+        end
+        "pre_echo_inverted", "reach_lanes": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0200;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{8192});
+          if (name == "pre_echo_inverted") begin
+            stream.add_phase(2700, '{0, INVERTED_LAG}, '{8192, -9830});
+            add_save_gap(stream, INVERTED_REQUEST, START_DELAY, 0);
+          end else begin
+            stream.add_phase(2700, '{0, LANES_REACH_LAG}, '{8192, 9830});
+          end
+        end
+        "clock_stop": begin
+          stream.add_phase(-100000, '{0, -12, 20}, '{15565, 1966, 2458});
+          add_signature_gaps(stream, 2, '{100, 250, 400, 550});
+        end
+        "refused_cut": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0200;
+          stream.field_period = 9;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{11469});
+          stream.add_phase(3000, '{0, -LOSS_LAG}, '{9830, 5734});
+          stream.add_gap(LOSS_WATCH_GAP[0], CUT_END + 1000 - LOSS_WATCH_GAP[0], 0);
         end
         "loss_watch", "loss_wait": begin
           int gap_start = (name == "loss_watch") ? LOSS_WATCH_GAP[0] : LOSS_WAIT_GAP[0];
@@ -563,13 +668,34 @@ package test_plan_pkg;
           add(2, 3500, ACT_STATUS);
           end_position = 4100;
         end
+        "in_clk_stops": begin
+          // The first stop comes before any lock, the second with valid entries in the output FIFO.
+          // A write while the datapath waits for in_clk, and a read and a write as it restarts.
+          for (int epoch = 1; epoch < 3; epoch++) expect_lock(epoch, 80);
+          add(0, STOP_TRAFFIC, ACT_STOP_IN_CLK);
+          add(0, STOP_TRAFFIC, ACT_SOFT_RESET);
+          add(0, STOP_TRAFFIC, ACT_SOFT_RELEASE);
+          add(0, STOP_TRAFFIC, ACT_WRITE, 8'h09, 16'h0345);
+          add(0, STOP_TRAFFIC, ACT_START_IN_CLK);
+          add(1, -8, ACT_READ, 8'h0c);
+          add(1, -8, ACT_WRITE, 8'h08, 16'h0003);
+          add(1, STOP_END, ACT_STOP_IN_CLK);
+          add(1, STOP_END, ACT_BIST);
+          add(1, STOP_END, ACT_BIST_WAIT);
+          add(1, STOP_END, ACT_EXPECT, 8'h14, 16'h00ff, 16'hffff, "BIST passed with in_clk stopped");
+          add(1, STOP_END, ACT_START_IN_CLK);
+          add(2, -8, ACT_READ, 8'h0c);
+          add(2, -8, ACT_WRITE, 8'h08, 16'h0002);
+          add(2, 3500, ACT_STATUS);
+          end_position = STOP_END;
+        end
         "pre_echo": begin
           // The fields at 3478 and 5142 flag a pre-echo at -150, beyond the feedback taps,
           // and request nothing. The field at 6806 flags -100 and moves at 9406; the watch
           // fails and restores at about 16160, which blocks -100. The field at 16790 flags
           // -100 again and requests nothing, and the field at 18454 flags -90 and moves.
-          // The profile of the field at 8470 overlaps the first move, and its request is
-          // refused while that relocation runs, so REFUSED is left out at 18436.
+          // The profiles of the fields at 8470 and 15026 overlap the move and the move back,
+          // so they give no result and request nothing.
           add(0, 0, ACT_WRITE, 8'h06, 16'h0280);
           add(0, 0, ACT_WRITE, 8'h07, 16'h09c4);
           add(0, 0, ACT_WRITE, 8'h09, 16'h0000);
@@ -581,11 +707,67 @@ package test_plan_pkg;
           end
           expect_bits(0, 8536, 8'h0c, 16'h00f0, 16'h0010, "pre-echo at -100 requested");
           expect_bits(0, 9636, 8'h0b, 16'h07ff, START_DELAY + 100, "read delay after the move to -100");
-          expect_bits(0, 18436, 8'h0c, 16'h00d8, 16'h0048, "pre-echo at the restored lag, no request");
+          expect_bits(0, 18436, 8'h0c, 16'h00f8, 16'h0048, "pre-echo at the restored lag, no request");
           expect_bits(0, 18436, 8'h0d, 16'h03ff, -100 & 16'h03ff, "peak lag");
           expect_bits(0, 18436, 8'h0b, 16'h07ff, START_DELAY, "read delay after the restore");
           expect_bits(0, ECHO_END - 200, 8'h0b, 16'h07ff, START_DELAY + 90, "read delay after the move to -90");
           end_position = ECHO_END;
+        end
+        "negative_echo": begin
+          // The tracker locks on the main path alone, and T = 512 lets it keep the weaker main path
+          // beside the pre-echo, which it cannot follow: at most one move, and none after the lock
+          // that follows its loss. LMS is off, since the save of an automatic request is not timed.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
+          add(0, 2700, ACT_WRITE, 8'h06, 16'h0200);
+          for (int k = 0; k < 4; k++) add(0, 9000 + 3000 * k, ACT_READ, 8'h0b);
+          expect_bits(0, NEGATIVE_END - 200, 8'h0c, 16'h0011, 16'h0001, "locked, and no relocation pending");
+          add(0, NEGATIVE_END - 100, ACT_READ, 8'h0b);
+          end_position = NEGATIVE_END;
+        end
+        "auto_overlap": begin
+          // Epoch 1 first moves by +350 onto the later of two equal paths, with AUTO off.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h09, 16'hffff);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h000c);
+          add(1, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(1, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(1, 0, ACT_WRITE, 8'h09, 16'hffff);
+          add(1, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(1, OVERLAP_UP_REQUEST, ACT_WRITE, 8'h06, 16'h0190);
+          add(1, OVERLAP_UP_REQUEST, ACT_WRITE, 8'h0a, OVERLAP_UP);
+          expect_bits(1, OVERLAP_AUTO - 100, 8'h0b, 16'h07ff, START_DELAY - OVERLAP_UP, "read delay after the move by +350");
+          add(1, OVERLAP_AUTO - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);
+          for (int epoch = 0; epoch < 2; epoch++) begin
+            int delay = (epoch == 0) ? START_DELAY : START_DELAY - OVERLAP_UP;
+            expect_bits(epoch, OVERLAP_END[epoch] - 200, 8'h0c, 16'h00f1, 16'h0081, "one automatic move, done, none refused");
+            expect_bits(epoch, OVERLAP_END[epoch] - 200, 8'h0b, 16'h07ff, delay - OVERLAP_LAG, "read delay after one move by -20");
+          end
+          add(0, OVERLAP_END[0], ACT_PART_END);
+          add(0, OVERLAP_END[0], ACT_RESET);
+          end_position = OVERLAP_END[1];
+        end
+        "partial_reach": begin
+          // partial-load lanes from reset, AUTO on and LMS off
+          for (int epoch = 0; epoch < 2; epoch++) begin
+            add(epoch, 0, ACT_WRITE, 8'h06, 16'h0300);
+            add(epoch, 0, ACT_WRITE, 8'h01, 16'h000c);
+            add(epoch, 0, ACT_WRITE, 8'h07, 16'h0800);
+            add(epoch, 0, ACT_WRITE, 8'h09, 16'hffff);
+            add(epoch, 0, ACT_WRITE, 8'h03, 16'h000c);
+            add(epoch, 0, ACT_WRITE, 8'h04, 16'h003f);
+          end
+          expect_bits(0, REACH_END[0] - 200, 8'h0c, 16'h00f9, 16'h0009, "pre-echo at -100 flagged, no request");
+          expect_bits(0, REACH_END[0] - 200, 8'h0d, 16'h03ff, REACH_FAR & 16'h03ff, "peak lag");
+          expect_bits(0, REACH_END[0] - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          // REFUSED is left out: a profile that the move overlaps may make a request that is refused.
+          expect_bits(1, REACH_END[1] - 200, 8'h0c, 16'h00d1, 16'h0081, "move to the pre-echo at -60 done");
+          expect_bits(1, REACH_END[1] - 200, 8'h0b, 16'h07ff, START_DELAY - REACH_NEAR, "read delay after the move");
+          add(0, REACH_END[0], ACT_PART_END);
+          add(0, REACH_END[0], ACT_RESET);
+          end_position = REACH_END[1];
         end
         "pre_echo_kept", "pre_echo_kept_auto": begin
           // Every register at its reset value but the thresholds, with LMS and decisions on. The
@@ -608,9 +790,8 @@ package test_plan_pkg;
             end_position = KEPT_AUTO_END;
           end
           add(0, end_position - 3000, ACT_STATUS);
-          // A later flagged profile while the move runs is an automatic request that is refused, so
-          // REFUSED is left out.
-          expect_bits(0, end_position - 2900, 8'h0c, 16'h00d0, 16'h0080, "relocation onto the pre-echo done, not restored");
+          // The profile that the move overlaps gives no result, so no automatic request is refused.
+          expect_bits(0, end_position - 2900, 8'h0c, 16'h00f0, 16'h0080, "relocation onto the pre-echo done, nothing refused");
           expect_bits(0, end_position - 2900, 8'h0b, 16'h07ff, START_DELAY - KEPT_LAG, "read delay on the pre-echo");
           expect_decisions(0, KEPT_LAG);
         end
@@ -722,6 +903,60 @@ package test_plan_pkg;
           add(0, (name == "loss_watch") ? LOSS_WATCH_REQUEST : LOSS_WAIT_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
           add(0, 11000, ACT_WRITE, 8'h06, 16'h0300);     // after the loss
           end_position = (name == "loss_watch") ? LOSS_WATCH_END : LOSS_WAIT_END;
+        end
+        "pre_echo_inverted": begin
+          // The profiles see a pre-echo of larger magnitude but inverted sign, which no relocation could
+          // track, so they flag nothing. The request by its lag is kept, and the decisions of the last
+          // segment must be the pre-echo's symbols.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          foreach (INVERTED_CHECKS[k]) begin
+            expect_bits(0, INVERTED_CHECKS[k], 8'h0c, 16'h00f8, 16'h0000, "inverted pre-echo not flagged, no request");
+            expect_bits(0, INVERTED_CHECKS[k], 8'h0d, 16'h03ff, INVERTED_LAG & 16'h03ff, "peak lag");
+            expect_bits(0, INVERTED_CHECKS[k], 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          end
+          add(0, INVERTED_REQUEST, ACT_WRITE, 8'h0a, INVERTED_LAG & 16'h03ff);
+          expect_bits(0, INVERTED_END - 200, 8'h0b, 16'h07ff, START_DELAY - INVERTED_LAG, "read delay on the pre-echo");
+          end_position = INVERTED_END;
+          expect_decisions(0, INVERTED_LAG);
+        end
+        "reach_lanes": begin
+          // DFE lanes 0 to 5 reach lag -66, so the flagged pre-echo at -100 requests nothing.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h04, 16'h003f);
+          expect_bits(0, LANES_REACH_END - 200, 8'h0c, 16'h00f8, 16'h0008, "pre-echo beyond the enabled feedback taps, no request");
+          expect_bits(0, LANES_REACH_END - 200, 8'h0d, 16'h03ff, LANES_REACH_LAG & 16'h03ff, "peak lag");
+          expect_bits(0, LANES_REACH_END - 200, 8'h0b, 16'h07ff, START_DELAY, "read delay");
+          end_position = LANES_REACH_END;
+        end
+        "clock_stop": begin
+          // Each restart is followed at once by a register write and a read of the datapath's state.
+          expect_lock(1, 80);
+          expect_lock(2, 80);
+          add(0, STOP_SOFT_RESET, ACT_STOPPED_SOFT_RESET);
+          add(1, -8, ACT_WRITE, 8'h09, 16'h0345);
+          add(1, -8, ACT_STATUS);
+          add(1, STOP_BIST, ACT_STOPPED_BIST);
+          add(2, -8, ACT_WRITE, 8'h09, 16'h0123);
+          add(2, -8, ACT_STATUS);
+          add(2, 3500, ACT_STATUS);
+          end_position = 4100;
+        end
+        "refused_cut": begin
+          // The request by -100 moves, the watch cannot converge, a second request during it is
+          // refused, and a loss of lock then ends the relocation, after which no outcome bit is set.
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h0004);
+          add(0, 0, ACT_WRITE, 8'h09, 16'h0000);
+          add(0, LOSS_WATCH_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
+          expect_bits(0, CUT_REFUSED_REQUEST - 200, 8'h0c, 16'h00f0, 16'h0010, "relocation by -100 in progress");
+          add(0, CUT_REFUSED_REQUEST, ACT_WRITE, 8'h0a, -LOSS_LAG & 16'h3ff);
+          expect_bits(0, CUT_REFUSED_REQUEST + 200, 8'h0c, 16'h00f0, 16'h0030, "second request refused, the relocation goes on");
+          expect_bits(0, CUT_END - 300, 8'h0c, 16'h00f1, 16'h0020, "no lock, no outcome of the ended relocation, and the refusal of the last request kept");
+          expect_bits(0, CUT_END - 300, 8'h0b, 16'h07ff, START_DELAY + LOSS_LAG, "the move stays");
+          end_position = CUT_END;
         end
         "move_field", "restore_flags": begin
           // move_field keeps its move, so SEGMENT_ERROR then holds the first watch segment's
