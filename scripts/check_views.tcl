@@ -53,6 +53,9 @@ while {[gets $f line] >= 0} {
         slack {
             lassign $fields - side role is_port slack endpoint startpoint
             if {$is_port} { set port $endpoint } else { set port $startpoint }
+            # Printed to 1 fs, rounded to the nearest. A slack is read 0.5 fs low, where a model slack over
+            # the sign-off's can't pass.
+            set slack [expr {$slack - 0.0000005}]
             if {![dict exists $signoff $port $side] || $slack < [dict get $signoff $port $side]} {
                 dict set signoff $port $side $slack
             }
@@ -80,7 +83,10 @@ proc forwarded_arrival {clock} {
         set capture [string range $block [string first "data arrival time" $block] end]
         if {[regexp "(\\S+)\\s+clock $clock \\(rise edge\\)" $capture -> edge]
             && [regexp "(\\S+) \\^ $clock \\(out\\)" $capture -> time]} {
-            return [expr {$time - $edge}]
+            # Both times are printed to 0.1 ps, rounded to the nearest, so their difference lies within
+            # 0.1 ps of the arrival either way. It is read at the top, where a model under the sign-off's
+            # own arrival can't pass.
+            return [expr {$time - $edge + 0.0001}]
         }
     }
     return ""

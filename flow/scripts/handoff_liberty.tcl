@@ -55,8 +55,9 @@ proc append_value {group table value} {
     dict set ::groups $group $table $values
 }
 
-# Every value is rounded up to the next picosecond, so that the model never reads faster than the timer.
-proc round_up {value} { return [format %.3f [expr {ceil($value * 1000.0 - 1e-6) / 1000.0}]] }
+# Every value is rounded up to the next picosecond from 0.2 ps above the timer's figure. The check of the
+# views reads an arrival from two sign-off times printed to 0.1 ps, which can put it 0.2 ps over the timer's.
+proc round_up {value} { return [format %.3f [expr {ceil(($value + 0.0002) * 1000.0) / 1000.0}]] }
 
 # PORTS
 set clock_ports {}
@@ -117,7 +118,8 @@ foreach port [all_inputs] {
 }
 
 # Capacitance seen at an input: the pins and wire of its net, least and most. The model gives the range for
-# both edges.
+# both edges, to nine digits, which keep the timer's single-precision value, so that the board driver sees
+# the same load as here and arcs counted from the pad pin start at the same time.
 proc input_capacitance {port} {
     set net [sta::Pin_net $::pad($port)]
     return [lmap side {min max} { expr {[$net capacitance [sta::cmd_scene] $side] * 1e12} }]
@@ -208,7 +210,7 @@ foreach load $loads {
             }
             append_value $group cell_$output_edge [round_up $delay]
             append_value $group ${output_edge}_transition \
-                [format %.3f [get_property [port_pin $port] slew_max_$output_edge]]
+                [round_up [get_property [port_pin $port] slew_max_$output_edge]]
         }
     }
 }
@@ -317,9 +319,9 @@ proc pin_lines {port} {
     } else {
         if {$port in $::clock_ports} { lappend lines "  clock : true;" }
         lassign [input_capacitance $port] low high
-        lappend lines "  capacitance : [format %.5f $high];"
+        lappend lines "  capacitance : [format %.9g $high];"
         foreach edge {rise fall} {
-            lappend lines "  ${edge}_capacitance_range ([format %.5f $low], [format %.5f $high]);"
+            lappend lines "  ${edge}_capacitance_range ([format %.9g $low], [format %.9g $high]);"
         }
     }
     dict for {group tables} $::groups {
