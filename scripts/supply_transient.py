@@ -26,6 +26,12 @@ LUMPED_BURST = 0.136e-9     # C, first full-load edge at 1.25 times
 STEP_TOLERANCE = 0.20
 BURST_TOLERANCE = 0.25
 
+# A join's rise against its lanes' share of the rise over all joins, and that rise against the charge a
+# cycle before the run starts.
+JOIN_LOW = 0.5
+JOIN_HIGH = 2.5
+START_RISE = 4
+
 BIN = PERIOD / 160          # time step of the load currents
 CLOCK_WIDTH = 0.1e-9        # a clock cell's charge flows in this time after its output's arrival
 FLOP_WIDTH = 0.3e-9         # a flop's from its clock pin's arrival, about its clock-to-output delay
@@ -70,6 +76,35 @@ def figure(log, name):
     if found is None:
         fail(f"no FIGURE {name} line in {log}")
     return found
+
+
+def read_start(log):
+    """The bench's lock entry and join lines up to FIGURE join_done_ns, and the model's lag behind the pads."""
+    if not os.path.exists(log):
+        fail(f"missing input {log}")
+    lock = None
+    lag = None
+    joins = []
+    with open(log) as handle:
+        for line in handle:
+            text = line.strip()
+            match = re.match(r"^entry (\d+): segment lock, ", text)
+            if match and lock is None:
+                lock = int(match.group(1))
+            match = re.match(r"^entry (\d+): symbol (\d+) of the run, joined((?: (?:FFE|DFE) \d+)+)$", text)
+            if match:
+                lanes = re.findall(r"(?:FFE|DFE) \d+", match.group(3))
+                joins.append((int(match.group(1)), int(match.group(2)), lanes))
+            match = re.match(r"^TRANSIENT MODEL LAG (\d+) ", text)
+            if match:
+                lag = int(match.group(1))
+            if text.startswith("FIGURE join_done_ns "):
+                break
+    if not joins:
+        fail(f"no join reported in {log}")
+    if lock is None:
+        fail(f"no segment lock reported in {log}")
+    return lock, joins, lag
 
 
 # WINDOW FOR THE HARNESS
@@ -204,6 +239,7 @@ def parse_vcd(path, pin_weight):
     codes = {}
     weights = []
     clock_code = None
+    entry_code = None
     scope = []
     with open(path, "rb") as handle:
         for raw in handle:
@@ -221,6 +257,8 @@ def parse_vcd(path, pin_weight):
                 width, code, name = int(words[2]), words[3], words[4]
                 if scope[-1:] == ["dut"] and name == "clk":
                     clock_code = code
+                if scope[-1:] == ["dut"] and name == "in_clk":
+                    entry_code = code
                 if len(scope) < 2 or scope[-2] != "dut" or name in INTERNAL_PINS:
                     continue
                 weight = pin_weight(scope[-1], name)
@@ -233,8 +271,8 @@ def parse_vcd(path, pin_weight):
                 weights[index] += weight / width
         else:
             fail(f"no $enddefinitions in {path}")
-        if clock_code is None:
-            fail(f"no clk in the dut scope of {path}")
+        if clock_code is None or entry_code is None:
+            fail(f"no clk or in_clk in the dut scope of {path}")
         clock_index = codes.setdefault(clock_code, len(weights))
         if clock_index == len(weights):
             weights.append(np.zeros_like(weights[0]))
@@ -246,6 +284,7 @@ def parse_vcd(path, pin_weight):
         time = None
         first = None
         clock_rises = []
+        entry_rises = []
         for raw in handle:
             line = raw.strip()
             if not line:
@@ -273,6 +312,8 @@ def parse_vcd(path, pin_weight):
             values[code] = value
             if code == clock_code and value == b"1" and old == b"0":
                 clock_rises.append(time)
+            if code == entry_code and value == b"1" and old == b"0":
+                entry_rises.append(time)
             if time == first or old is None:
                 continue
             index = codes.get(code)
@@ -287,7 +328,8 @@ def parse_vcd(path, pin_weight):
             bits.append(changed)
             times.append(time)
     return (np.array(weights), np.array(indices, dtype=np.int64), np.array(bits, dtype=np.float64),
-            np.array(times, dtype=np.int64) * 1e-12, np.array(clock_rises, dtype=np.int64) * 1e-12)
+            np.array(times, dtype=np.int64) * 1e-12, np.array(clock_rises, dtype=np.int64) * 1e-12,
+            np.array(entry_rises, dtype=np.int64) * 1e-12)
 
 
 # LOAD CURRENT
@@ -493,6 +535,13 @@ def run(arguments):
     duration, saif = read_saif(arguments.saif)
     drops, ir_current = read_ir(arguments.ir, regions, arguments.instance_power)
     start_ns = figure(arguments.activity_log, arguments.start)
+    lock_entry, joins, lag = read_start(arguments.harness_log)
+    if read_start(arguments.activity_log)[:2] != (lock_entry, joins):
+        fail(f"{arguments.harness_log} and {arguments.activity_log} differ on the lock or the joins")
+    if lag is None:
+        fail(f"no model lag in {arguments.harness_log}")
+    if figure(arguments.harness_log, arguments.start) != start_ns:
+        fail(f"{arguments.harness_log} and {arguments.activity_log} differ on {arguments.start}")
     for region in region_names:
         if region not in ir_current or region not in drops["VDD"] or region not in drops["VSS"]:
             fail(f"region {region} has no current or no drop in the static IR run")
@@ -548,7 +597,7 @@ def run(arguments):
         weight[region_names.index(region) * len(CLASSES) + CLASSES.index(cell["class"])] = joules
         return weight
 
-    weights, indices, bits, times, rises = parse_vcd(arguments.vcd, pin_weight)
+    weights, indices, bits, times, rises, entry_rises = parse_vcd(arguments.vcd, pin_weight)
     if len(rises) < 100:
         fail(f"{len(rises)} clk rises in {arguments.vcd}")
     periods = np.diff(rises)
@@ -580,23 +629,62 @@ def run(arguments):
             handle.write(f"{n}\t{rises[n] * 1e9:.3f}\t" +
                          "\t".join(f"{value * 1e12:.3f}" for value in charges[n].ravel()) + "\n")
 
-    # LOCK EDGE
-    # The lock edge is the largest rise between the means of ten cycles on either side.
+    # JOINS
+    # Every in_clk edge carries one entry. The bench's model reaches an entry lag edges after the pads carry
+    # it, and prints its FIGURE lines on the next clk edge, so the entries are placed from those lines.
+    def edge_before(name):
+        ns = figure(arguments.harness_log, name)
+        return int(np.searchsorted(entry_rises, ns * 1e-9 + 1e-12, side="right")) - 1
+
+    last_entry = joins[-1][0]
+    done_edge = edge_before("join_done_ns")
+    lock_offset = edge_before("seg_lock_ns") - (done_edge - (last_entry - lock_entry))
+    if abs(lock_offset) > 1:
+        fail(f"the bench's lock at entry {lock_entry} lies {lock_offset:+d} in_clk edges from where its joins "
+             f"place it")
+
+    def pad_cycle(entry):
+        edge = done_edge - lag - (last_entry - entry)
+        if edge < 0:
+            fail(f"entry {entry} lies before the window")
+        return int(np.searchsorted(rises, entry_rises[edge], side="right")) - 1
+
+    symbol = int(round(np.median(np.diff(entry_rises)) / PERIOD))
+    run_entry = joins[0][0] - joins[0][1]
+    lock = pad_cycle(run_entry)
+    join_cycles = [pad_cycle(entry) for entry, _, _ in joins]
+    lock_end = join_cycles[-1] + arguments.lock_cycles
+    if lock < arguments.pre_lock or lock_end > cycles - arguments.steady - arguments.settle:
+        fail(f"the start from cycle {lock} to the last join at cycle {join_cycles[-1]} of {cycles} leaves no room "
+             f"for the lock and steady parts")
+
+    # A step is the mean charge of the two symbols after the one that takes it, less that of the two before.
     per_cycle = charges.sum(axis=(1, 2, 3))
+
+    def rise(first, last=None):
+        last = first if last is None else last
+        return float(per_cycle[last + symbol:last + 3 * symbol].mean() - per_cycle[first - 2 * symbol:first].mean())
+
+    before = float(per_cycle[lock - 2 * symbol:lock].mean())
+    total = rise(join_cycles[0], join_cycles[-1])
+    if total < START_RISE * before:
+        fail(f"no rise across the joins: the charge a cycle rises {total * 1e12:.1f} pC from before the first to "
+             f"after the last, under {START_RISE} times the {before * 1e12:.1f} pC before the run starts")
+    run_step = rise(lock)
+    if run_step < before:
+        fail(f"no rise at the run start: the charge a cycle rises {run_step * 1e12:.1f} pC, under the "
+             f"{before * 1e12:.1f} pC before it")
+    lanes = sum(len(names) for _, _, names in joins)
+    steps = [rise(cycle) for cycle in join_cycles]
+    ratios = [step / (total * len(names) / lanes) for step, (_, _, names) in zip(steps, joins)]
+    misses = [f"entry {entry} ({steps[k] * 1e12:.1f} pC, {ratios[k]:.2f} of its share)"
+              for k, (entry, _, _) in enumerate(joins) if not JOIN_LOW <= ratios[k] <= JOIN_HIGH]
+    if misses:
+        fail(f"the charge a cycle does not rise by its lanes' share of {total * 1e12:.1f} pC at the join of "
+             + ", ".join(misses))
     averages = np.convolve(per_cycle, np.ones(10) / 10, mode="valid")
     jumps = averages[10:] - averages[:-10]
-    lock = int(np.argmax(jumps)) + 10
-    before = float(np.median(per_cycle[max(lock - 100, 0):lock]))
-    if jumps[lock - 10] < 4 * before:
-        fail(f"no lock edge: the largest rise is {jumps[lock - 10] * 1e12:.1f} pC a cycle, "
-             f"on {before * 1e12:.1f} pC before it")
-    if lock < arguments.pre_lock or lock + arguments.lock_cycles > cycles - arguments.steady - arguments.settle:
-        fail(f"lock edge at cycle {lock} of {cycles} leaves no room for the lock and steady parts")
-    lock_ns = rises[lock] * 1e9
-    if figure(arguments.harness_log, arguments.start) != start_ns:
-        fail(f"{arguments.harness_log} and {arguments.activity_log} differ on {arguments.start}")
-    if abs(lock_ns - start_ns) > 100 * PERIOD * 1e9:
-        fail(f"lock edge at {lock_ns:.3f} ns, more than 100 cycles from {arguments.start} at {start_ns:.3f} ns")
+    largest = lock + int(np.argmax(jumps[lock - 10:lock_end - 20]))
 
     # DIE CAPACITANCE AND GRID BY REGION
     # A net's quiet capacitance belongs to the region of its driver, and half of it lies between the rails.
@@ -640,11 +728,12 @@ def run(arguments):
     c_die = sum(part["c_decap"] + part["c_quiet"] for part in model.values())
 
     # LOAD CURRENTS
-    # The lock part runs from before the lock edge through the step's ring. The steady part is the end of the
-    # window, where full load has reached its level, and its first cycles only settle the model.
+    # The lock part runs from before the run starts through the joins and the LMS updates' onset. The steady
+    # part is the end of the window, where full load has reached its level, and its first cycles only settle
+    # the model.
     shapes, unplaced = build_shapes(cells, regions, region_names)
     lock_first = lock - arguments.pre_lock
-    lock_charges = charges[lock_first:lock + arguments.lock_cycles]
+    lock_charges = charges[lock_first:lock_end]
     steady_charges = charges[cycles - arguments.steady - arguments.settle:]
     lock_currents = load_currents(lock_charges, shapes)
     steady_currents = load_currents(steady_charges, shapes)
@@ -677,26 +766,24 @@ def run(arguments):
     steady_times, steady_waves = simulate(f"{arguments.name}_steady", arguments.build, region_names, model,
                                           steady_currents, 0.0, steady_stop)
 
-    def droop(times, waves):
+    def droop(times, waves, at, span):
         supply = waves.mean(axis=1)
-        ahead = (times > lock_time - 10 * PERIOD) & (times < lock_time)
-        behind = (times >= lock_time) & (times < lock_time + 0.5 / frequency0 + PERIOD)
+        ahead = (times > at - 10 * PERIOD) & (times < at)
+        behind = (times >= at) & (times < at + span)
         return float(supply[ahead].mean() - supply[behind].min())
 
     # TRUST CHECKS
     failures = []
     lumped_droop = LUMPED_STEP * math.sqrt(LOOP_L / c_die)
-    model_droop = droop(lumped_times, lumped_waves)
+    model_droop = droop(lumped_times, lumped_waves, lock_time, 0.5 / frequency0 + PERIOD)
     if abs(model_droop / lumped_droop - 1) > STEP_TOLERANCE:
         failures.append(f"the model's droop on the lumped step is {model_droop * 1e3:.1f} mV against "
                         f"{lumped_droop * 1e3:.1f} mV")
-    step_current = (lock_charges[arguments.pre_lock:arguments.pre_lock + 20].sum(axis=(1, 2, 3)).mean()
-                    - lock_charges[:arguments.pre_lock].sum(axis=(1, 2, 3)).mean()) / PERIOD
-    activity_droop = droop(step_times, step_waves)
+    activity_droop = max(droop(step_times, step_waves, (cycle - lock_first) * PERIOD, 3 * symbol * PERIOD)
+                         for cycle in [lock] + join_cycles)
 
-    # The first edge after the lock edge draws what the lanes' flops draw at lock. The lumped burst is that of
-    # full load, so its check takes the first edge of the steady part whose flops reach the full-load level.
-    lock_edge_charge = float(lock_charges[arguments.pre_lock + 1, :, :3, 0].sum())
+    # The lumped burst is that of full load, so its check takes the first edge of the steady part whose flops
+    # reach the full-load level.
     flops_rise = steady_charges[:, :, 1, 0].sum(axis=1)
     level = float(np.median(flops_rise[arguments.settle:]))
     full_edge = next(n for n in range(arguments.settle, len(flops_rise)) if flops_rise[n] >= level)
@@ -733,13 +820,27 @@ def run(arguments):
     full = steady_charges[arguments.settle:].mean(axis=0).sum(axis=0)
 
     lines = [
-        f"TRANSIENT run {arguments.name}: lock edge at {lock_ns:.3f} ns ({arguments.start} {start_ns:.3f} ns), "
-        f"lock part {-arguments.pre_lock} to {arguments.lock_cycles} cycles, steady part the last {arguments.steady} "
-        f"cycles of the window ({(cycles - arguments.steady - lock):+d} to {cycles - lock:+d})",
+        f"TRANSIENT run {arguments.name}: run start at {rises[lock] * 1e9:.3f} ns (entry {run_entry} at the pads, "
+        f"{arguments.start} {start_ns:.3f} ns), {len(joins)} joins to cycle {join_cycles[-1] - lock:+d}, lock part "
+        f"{-arguments.pre_lock} to {lock_end - lock:+d} cycles, steady part the last {arguments.steady} cycles of "
+        f"the window ({(cycles - arguments.steady - lock):+d} to {cycles - lock:+d})",
         f"TRANSIENT model loop {LOOP_L * 1e9:.2f} nH {LOOP_R * 1e3:.0f} mohm, supply {SUPPLY:.3f} V, "
         f"die {c_die * 1e9:.3f} nF (decap {decap_total * 1e9:.3f}, quiet cells "
         f"{sum(p['c_quiet'] for p in model.values()) * 1e9:.3f}), scale {SCALE}",
     ]
+
+    # Each step's slot runs until the next join slot, four symbols on.
+    def slot_low(cycle):
+        at = (cycle - lock_first) * PERIOD
+        slot = (lock_times >= at) & (lock_times < at + 4 * symbol * PERIOD)
+        return float((lock_waves[slot] - extra).min())
+
+    lines.append(f"TRANSIENT step run start at cycle +0: {run_step * 1e12:.1f} pC a cycle, "
+                 f"lowest {slot_low(lock):.4f} V in its slot")
+    for (entry, symbol_number, names), cycle, step, ratio in zip(joins, join_cycles, steps, ratios):
+        lines.append(f"TRANSIENT step join of entry {entry} (symbol {symbol_number}, {', '.join(names)}) at cycle "
+                     f"{cycle - lock:+d}: {step * 1e12:.1f} pC a cycle, {ratio:.2f} of its lanes' share, "
+                     f"lowest {slot_low(cycle):.4f} V in its slot")
     for region in region_names:
         part = model[region]
         lines.append(f"TRANSIENT region {region.replace(' ', '_')} decap_pf {part['c_decap'] * 1e12:.1f} "
@@ -756,9 +857,13 @@ def run(arguments):
         f"FIGURE transient_lumped_droop_mv {model_droop * 1e3:.1f} lumped {lumped_droop * 1e3:.1f} "
         f"({LUMPED_STEP * 1e3:.1f} mA times sqrt(L/C))",
         f"FIGURE transient_first_edge_nc {edge_charge * 1e9:.4f} flops {edge_flops * 1e9:.4f} "
-        f"lumped {LUMPED_BURST * 1e9:.3f} (flops), after the lock edge {lock_edge_charge * 1e9:.4f}",
+        f"lumped {LUMPED_BURST * 1e9:.3f} (flops)",
         f"FIGURE transient_first_edge_dip_mv {edge_dip * 1e3:.1f} charge over C {dip_lumped * 1e3:.1f}",
-        f"FIGURE transient_lock_step_ma {step_current * 1e3:.2f} droop_mv {activity_droop * 1e3:.1f}",
+        f"FIGURE transient_start_steps_ma run {run_step / PERIOD * 1e3:.2f} joins "
+        + " ".join(f"{step / PERIOD * 1e3:.2f}" for step in steps)
+        + f" droop_mv {activity_droop * 1e3:.1f}",
+        f"TRANSIENT largest ten-cycle rise in the lock part {jumps[largest - 10] * 1e12:.1f} pC at cycle "
+        f"{largest - lock:+d}",
         f"FIGURE transient_resonance_mhz {frequency0 / 1e6:.1f} peak_ohm {peak_ohm:.3f} q {quality:.2f} "
         f"decay_ns {decay * 1e9:.1f} clk_ohm {clock_ohm:.3f}",
         f"FIGURE transient_lock_min_v {lock_low[0]:.4f} region {lock_low[1].replace(' ', '_')} "

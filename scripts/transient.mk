@@ -97,20 +97,31 @@ supply-transient: $(TRANSIENT_BUILD)/full_load.vcd $(TRANSIENT_INPUTS)
 	$(TRANSIENT_SCRIPT) run --vcd $< --harness-log $(TRANSIENT_BUILD)/full_load.log --name $(TRANSIENT_RUN) \
 		$(TRANSIENT_ARGUMENTS) --damping $(TRANSIENT_DAMPING) --offsets $(TRANSIENT_OFFSETS)
 
-# The idle workload over the same window has no lock edge, and a run without the static IR results has a
-# missing input. Both must fail with the reason in tests/cases/transient/expected.txt.
-supply-transient-case: $(TRANSIENT_BUILD)/idle.vcd $(TRANSIENT_INPUTS)
-	@for case in no_lock no_ir; do \
-		if [ $$case = no_lock ]; then \
-			options="--vcd $(TRANSIENT_BUILD)/idle.vcd --harness-log $(TRANSIENT_BUILD)/idle.log $(TRANSIENT_ARGUMENTS)"; \
-		else \
-			options="--vcd $(TRANSIENT_BUILD)/full_load.vcd --harness-log $(TRANSIENT_BUILD)/full_load.log \
-				$(TRANSIENT_ARGUMENTS) --ir $(TRANSIENT_BUILD)/no_such_run/ir"; \
-		fi; \
-		if $(TRANSIENT_SCRIPT) run --name case_$$case $$options > $(TRANSIENT_BUILD)/case_$$case.log 2>&1; then \
+# The idle workload over the same window reports no join, and its activity does not rise at the full-load
+# run's joins. The bench's joins placed one slot early find no rise at the run start, a first join reported
+# with one lane rises far over its share, and a run without the static IR results has a missing input. Each
+# must fail with the reason in tests/cases/transient/expected.txt.
+supply-transient-case: $(TRANSIENT_BUILD)/idle.vcd $(TRANSIENT_BUILD)/full_load.vcd $(TRANSIENT_INPUTS)
+	@awk '/^TRANSIENT MODEL LAG/ { $$4 += 4 } { print }' $(TRANSIENT_BUILD)/full_load.log > $(TRANSIENT_BUILD)/early_joins.log
+	@sed -E '0,/ of the run, joined/ s/(joined (FFE|DFE) [0-9]+) .*/\1/' $(TRANSIENT_BUILD)/full_load.log \
+		> $(TRANSIENT_BUILD)/one_lane_joins.log
+	@sed -E '0,/ of the run, joined/ s/(joined (FFE|DFE) [0-9]+) .*/\1/' $(TRANSIENT_ACTIVITY)/full_load.log \
+		> $(TRANSIENT_BUILD)/one_lane_activity.log
+	@for case in no_join flat early one_lane no_ir; do \
+		full="--vcd $(TRANSIENT_BUILD)/full_load.vcd --harness-log $(TRANSIENT_BUILD)/full_load.log"; \
+		case $$case in \
+			no_join) options="--vcd $(TRANSIENT_BUILD)/idle.vcd --harness-log $(TRANSIENT_BUILD)/idle.log";; \
+			flat) options="$$full --vcd $(TRANSIENT_BUILD)/idle.vcd";; \
+			early) options="$$full --harness-log $(TRANSIENT_BUILD)/early_joins.log";; \
+			one_lane) options="$$full --harness-log $(TRANSIENT_BUILD)/one_lane_joins.log \
+				--activity-log $(TRANSIENT_BUILD)/one_lane_activity.log";; \
+			no_ir) options="$$full --ir $(TRANSIENT_BUILD)/no_such_run/ir";; \
+		esac; \
+		if $(TRANSIENT_SCRIPT) run --name case_$$case $(TRANSIENT_ARGUMENTS) $$options > $(TRANSIENT_BUILD)/case_$$case.log 2>&1; then \
 			echo "supply_transient passed the $$case case"; exit 1; fi; \
 		expected=$$(sed -n "s/^$$case: //p" tests/cases/transient/expected.txt); \
 		grep -F "TRANSIENT FAIL: $$expected" $(TRANSIENT_BUILD)/case_$$case.log \
 			|| { echo "supply_transient failed the $$case case for another reason:"; tail -n 3 $(TRANSIENT_BUILD)/case_$$case.log; exit 1; }; \
 	done
-	@echo "supply_transient fails a run without a lock edge and a run with a missing input"
+	@echo "supply_transient fails a run without joins, activity without the joins' rise, joins placed a slot early," \
+		"a join reported with the wrong lanes and a run with a missing input"

@@ -28,6 +28,8 @@ module transient_harness;
             $display("TRANSIENT FAIL: window from %.3f ns to %.3f ns is empty", from_ns, to_ns);
             $finish;
         end
+        // The bench reports joins at the entry its model has reached, which runs behind the pads.
+        $display("TRANSIENT MODEL LAG %0d in_clk edges", bench.MODEL_LAG);
         #(from_ns);
         @(posedge bench.clk);
         #1;
