@@ -1134,10 +1134,10 @@ database of a layout. The model has these parts:
   is added to the figures.
 
 The load current comes from the full-load workload on the routed netlist,
-cycle by cycle over 3,000 cycles from before segment lock, scaled by 1.25.
-The model runs over the lock step, from 50 cycles before the lock edge to 300
-after it, and over the last 500 cycles of the window, where the full-load
-draw has reached its level:
+cycle by cycle over 3,000 cycles from 500 cycles before the last join,
+scaled by 1.25. The model runs over the start, from 50 cycles before the run
+starts to 300 cycles after the last join, and over the last 500 cycles of the
+window, where the full-load draw has reached its level:
 
 * A gate-level run dumps every cell pin. The timer's power of each cell with
   the extracted parasitics and the workload's activity, divided by the
@@ -1152,9 +1152,32 @@ draw has reached its level:
   output's arrival window. Drawing the whole cycle's charge within the
   tree's spread would read about four times the burst.
 
-The script fails on a run without a lock edge, an unparsed line of any input
-or waveform and a missing input. Before a figure is used, two trust checks
-must pass:
+The start is placed where the testbench reports it, not searched in the
+activity. The testbench prints the entry index and the lanes of every join
+slot, the lock entry, and the times of ``seg_lock_ns`` and ``join_done_ns``.
+Every ``in_clk`` edge carries one entry, and the testbench's model reaches an
+entry four ``in_clk`` edges after the pads carry it (the harness prints that
+lag), so each join is placed at the edge that carried its entry, counted back
+from the edge of ``join_done_ns``. The run starts with the entry of symbol 0.
+
+The script fails on a run without a reported join, an unparsed line of any
+input or waveform and a missing input. It also fails, before the model runs,
+when the activity does not show the start where the testbench places it. A
+step is the mean charge a cycle of the two symbols after the symbol that takes
+it, less that of the two symbols before:
+
+* The lock entry must lie within one ``in_clk`` edge of the time of
+  ``seg_lock_ns`` when it is placed from the joins.
+* From before the first join to after the last, the charge must rise by at
+  least four times the charge a cycle before the run starts, and the run
+  start must at least double that charge.
+* Each join must rise by 0.5 to 2.5 times its lanes' share of the rise over
+  all joins.
+
+Joins placed a slot off fail one of these, and so does a join reported with
+other lanes than the activity shows.
+
+Before a figure is used, two trust checks must pass:
 
 * The model driven by the lumped step of 64.7 mA must droop within 20% of
   the step times the square root of L over the model's own die capacitance.
@@ -1166,32 +1189,43 @@ must pass:
   catches an energy per toggle or a timing split off by 30% or more.
 
 The figures are the lowest cell supply (VDD minus VSS at the worst region)
-across the lock step and over steady full load, against the 1.08 V at which
+across the start and over steady full load, against the 1.08 V at which
 timing is signed off, and the loop's resonance and decay time, from which
-the soft start's group spacing S is chosen. The run on the release 1.1
-layout (run ``tran1``) gave these figures:
+the soft start's group spacing S is chosen. The runs on the release 1.1
+layout (run ``tran1``) and on the release 1.2 layout (run ``r14pre``) gave
+these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1 (``tran1``)
-   * - lowest cell supply across the lock step
+     - release 1.2 (``r14pre``)
+   * - lowest cell supply across the lock step or the start
      - 1.049 V (north-east), 1.089 V in the three large regions
+     - 1.060 V (centre-west), 1.063 V or more within the slots of the joins
    * - lowest cell supply over steady full load
      - 1.012 V (south centre), 1.031 V in the three large regions
-   * - lock step and its first droop
+     - 1.031 V (south centre), 1.035 V in the three large regions
+   * - current steps and the largest first droop
      - 28.3 mA, 10.5 mV
+     - 7.9 mA at the run start, 2.8 to 5.7 mA at the joins, 4.9 mV
    * - loop resonance, Q and decay time
      - 148.8 MHz, 1.71, 24 ns for the package loop alone
+     - 147.1 MHz, 1.67, 24 ns for the package loop alone
 
-Steady full load is under 1.08 V. The cause is the burst at each rising
-edge, 0.181 nC within the tree's spread, of which the clock tree draws about
-0.05 nC that the lumped figure above leaves out. Neither candidate fix is
-well founded in this model. Decap behind a series resistance that lowers the
-loop's Q also makes the burst draw through that resistance, and steady full
-load falls to 0.99 V at 0.1 ohm. Offsetting the clock arrival of the large
-regions gains 9 to 12 mV, and paths run both ways between them, so any
+Steady full load is under 1.08 V in both releases. The cause is the burst
+at each rising edge, 0.181 nC within the tree's spread (0.185 nC in
+``r14pre``), of which the clock tree draws about 0.05 nC that the lumped
+figure above leaves out. In release 1.2 the same bursts set the lowest
+supply of the start. It comes as the draw climbs towards full load once the
+LMS updates begin, at about symbol 35 of the run, and not at the joins'
+steps. Neither
+candidate fix is well founded in this model. Decap behind a series
+resistance that lowers the loop's Q also makes the burst draw through that
+resistance, and steady full load falls to 0.99 V at 0.1 ohm (``tran1``).
+Offsetting the clock arrival of the large regions gains 9 to 12 mV
+(``tran1``), and paths run both ways between them, so any
 offset costs the same setup margin in one direction. The shortfall is listed
 in ``signoff/pending``, beside the setup at the lowest supply.
 

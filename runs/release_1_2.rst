@@ -191,7 +191,7 @@ Own checks on the ``r13`` database and netlist:
    * - views, view ports, pinout from the database
      - views built; view ports and the pinout from the database pass (the pinout table is written anew, since the die is now 2,670 um); ``check-views`` fails one arc of 123 by a rounding (the slow ``out_clk`` early arrival reads 6.4551 ns in the model, 0.00001 ns under the sign-off), and its case fails on that arc beside its listed ones
    * - ``make supply-transient`` (run ``r13t``)
-     - fails: ``TRANSIENT FAIL: no lock edge: the largest rise is 98.3 pC a cycle, on 303.9 pC before it``; its trust check looks for the one-cycle lock step that the soft start removes, so no release 1.2 supply figure is measured
+     - fails: ``TRANSIENT FAIL: no lock edge: the largest rise is 98.3 pC a cycle, on 303.9 pC before it``; its trust check looked for the one-cycle lock step that the soft start removes; run ``r14pre`` places the start from the testbench's joins instead (below)
 
 Review of the mends
 -------------------
@@ -204,3 +204,104 @@ output entry 7041 (symbol 80 against 36) with the RTL before the fixes as
 well, and the mutant check refuses to draw while a run fails. The fixes are
 therefore not in release 1.2, and rows E1 to E8 stay open.
 
+
+Supply transient of the soft start
+----------------------------------
+
+Run ``r13t`` failed because the script took the largest ten-cycle rise of
+the activity as the lock step and asked it to be four times the draw before
+it. With the soft start there is no such step. The start is now placed from
+the testbench's own lines: each join's entry, counted back in ``in_clk`` edges
+from the edge of ``join_done_ns``, less the four edges by which the
+testbench's model runs behind the pads (the harness now prints that lag).
+The lock part runs from 50 cycles before the run starts to 300 cycles after
+the last join. Before the model runs, the activity must rise at the run start
+and at each join by roughly its lanes' share (specification, section
+*Supply transient*).
+
+Run ``r14pre`` (``make supply-transient`` at 4 threads) took the ``r13``
+database, netlist and SPEF, the static IR and instance power of ``r13s`` and
+the full-load activity of ``make power-final`` on ``r13``. The harness and
+the cell, region, decap, supply-load and region-setup tables were built again
+in our own build folder, and the five tables are identical to those of
+``r13t``.
+
+.. code-block:: text
+
+   TRANSIENT run r14pre: run start at 240299.759 ns (entry 2580 at the pads, join_done_ns 242908.301 ns),
+       6 joins to cycle +268, lock part -50 to +568 cycles, steady part the last 500 cycles of the window (+2312 to +2812)
+   TRANSIENT step run start at cycle +0: 65.5 pC a cycle, lowest 1.0639 V in its slot
+   TRANSIENT step join of entry 2584 (symbol 4, FFE 2, FFE 3, FFE 1) at cycle +45: 40.6 pC a cycle, 1.18 of its lanes' share, lowest 1.0628 V in its slot
+   TRANSIENT step join of entry 2588 (symbol 8, FFE 4, FFE 0, FFE 5) at cycle +89: 47.8 pC a cycle, 1.38 of its lanes' share, lowest 1.0632 V in its slot
+   TRANSIENT step join of entry 2592 (symbol 12, DFE 0, DFE 1, DFE 2) at cycle +134: 30.1 pC a cycle, 0.87 of its lanes' share, lowest 1.0653 V in its slot
+   TRANSIENT step join of entry 2596 (symbol 16, DFE 3, DFE 4, DFE 5) at cycle +178: 23.6 pC a cycle, 0.68 of its lanes' share, lowest 1.0632 V in its slot
+   TRANSIENT step join of entry 2600 (symbol 20, DFE 6, DFE 7, DFE 8) at cycle +223: 29.3 pC a cycle, 0.85 of its lanes' share, lowest 1.0640 V in its slot
+   TRANSIENT step join of entry 2604 (symbol 24, DFE 9, DFE 10, DFE 11) at cycle +268: 28.4 pC a cycle, 0.82 of its lanes' share, lowest 1.0674 V in its slot
+   FIGURE transient_lumped_droop_mv 34.7 lumped 35.2 (64.7 mA times sqrt(L/C))
+   FIGURE transient_first_edge_nc 0.1883 flops 0.1316 lumped 0.136 (flops)
+   FIGURE transient_first_edge_dip_mv 103.0 charge over C 92.8
+   FIGURE transient_start_steps_ma run 7.86 joins 4.87 5.73 3.61 2.83 3.52 3.41 droop_mv 4.9
+   TRANSIENT largest ten-cycle rise in the lock part 98.3 pC at cycle +392
+   FIGURE transient_resonance_mhz 147.1 peak_ohm 1.088 q 1.67 decay_ns 3.6 clk_ohm 0.874
+   FIGURE transient_lock_min_v 1.0599 region centre-west at +4660.96 ns
+   FIGURE transient_steady_min_v 1.0313 region south_centre, mean 1.1398
+   TRANSIENT target 1.08 V: lock 1.0599 V, steady 1.0313 V, not met
+
+Every check passed: the lock entry lies on the edge where the joins place
+it, the joins raise the draw by 207 pC a cycle on 26.5 pC before the run
+starts, each join takes 0.68 to 1.38 of its share, and both trust checks of
+the model hold. The steps of the start are 2.8 to 7.9 mA, against the single
+28.3 mA step of release 1.1. The largest rise in the lock part is no longer
+a join: 98.3 pC a cycle in ten cycles at cycle +392, about symbol 35 of the
+run, shortly after the first valid centre entry at symbol 32, when the LMS
+updates start to move the coefficients. That is the rise that ``r13t`` took
+for its lock edge. The lowest supply of the lock part (1.060 V, 559 cycles
+after the run starts) comes from the edge bursts as the draw climbs towards
+full load, not from a step. Within the slots of the run start and the joins
+the supply stays at 1.063 V or above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``tran1``)
+     - release 1.2, ``r13t``
+     - release 1.2, ``r14pre``
+   * - reference of the lock part
+     - lock edge found in the activity
+     - none found (largest rise 98.3 pC)
+     - run start and six joins from the testbench
+   * - lowest cell supply across the start
+     - 1.049 V (north-east)
+     - not measured
+     - 1.060 V (centre-west)
+   * - lowest cell supply over steady full load
+     - 1.012 V (south centre), 1.031 V in the large regions
+     - not measured
+     - 1.031 V (south centre), 1.035 V in the large regions
+   * - steps of the start
+     - 28.3 mA
+     - not measured
+     - 7.86 mA at the run start, 2.83 to 5.73 mA at the joins
+   * - loop resonance, Q
+     - 148.8 MHz, 1.71
+     - not measured
+     - 147.1 MHz, 1.67
+
+Both figures stay under 1.08 V and stand in ``signoff/pending``. Neither
+what-if of ``r14pre`` lifts both to 1.08 V. Decap behind 0.1 ohm gives
+1.0520 V across the start and 1.0345 V over steady full load, 3 mV more
+than without it, and behind 0.3 ohm 1.0057 V and 0.9931 V. Clock offsets
+between the large regions gain at most 26 mV of steady supply, at 2 ns a
+step, which costs far more setup than there is (worst clk setup -0.472 ns on
+the flow's slow extraction in the same run, -3.221 ns with the offsets).
+
+``make supply-transient-case`` fails each of its five cases for its listed
+reason: the idle run reports no join, the idle activity against the full-load
+joins rises 0.5 pC a cycle, the joins placed a slot early find no rise at the
+run start (-0.2 pC), a first join reported with one lane rises 3.13 times its
+share, and a run without the static IR results has a missing input. The
+lock entry two edges off, join lines that differ between the two logs, a
+harness log without the lag and a lock part too long for the window were
+each seen to fail once in scratch runs. Setup at the lowest supplies of
+``r14pre`` (``make supply-setup``) was not run on ``r13``.
