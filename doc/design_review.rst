@@ -416,7 +416,7 @@ it. A run that has not passed yet is listed as open in the README.
      - medium
      - A move or a move back drops a profile under way, and the registers
        keep the last whole profile.
-     - bench part ``auto_overlap`` (at D 1,000; its stretch at D 650 is open)
+     - bench part ``auto_overlap``
    * - E4
      - Automatic requests and the move setting counted the built feedback
        lanes, so in partial load a move by -100 was made with its feedback

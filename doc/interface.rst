@@ -364,6 +364,10 @@ Requests that meet
        and ``MAIN_MAGNITUDE`` for its move setting from that profile or from
        the one before. A request written after ``PROFILE_BUSY`` reads 0 takes
        them from the profile that ended
+   * - ``CONTROL.AUTO``, ``RELOC_MARGIN`` or a DFE lane enable written as a
+       profile may end, in the same window
+     - the order is free: the profile's flag and its automatic request are
+       judged with the value before or after the write
    * - a move or a move back while a profile runs
      - the profile is dropped and sets no result or flag
    * - ``PROFILE_DATA`` read while a profile writes the macro

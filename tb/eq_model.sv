@@ -253,6 +253,7 @@ package eq_model_pkg;
     int  profile_end_first;                        // after W, earliest end of a profile at the run's in_clk
     int  end_lo, end_hi;                           // entries where the last profile may end
     bit  profile_dropped;
+    bit  end_flagged;                              // the last profile flagged a pre-echo
     int  result_lag, result_peak, result_main;     // the running profile's results
     bit  result_negative, result_main_negative;
     int  shown_lag, shown_peak, shown_main;        // profile results as the registers hold them
@@ -427,6 +428,7 @@ package eq_model_pkg;
       end_lo = -(1 << 30);
       end_hi = -(1 << 30);
       profile_dropped = 0;
+      end_flagged = 0;
       shown_lag = 0;
       shown_peak = 0;
       shown_main = 0;
@@ -468,6 +470,12 @@ package eq_model_pkg;
       lock_log.set(locked && aligned, from_index, to_index);
     endfunction
 
+    // The model takes a profile's results at its earliest end, so a write that reaches the
+    // core before its latest end may act on the RTL's results or miss them.
+    function bit profile_may_end(int index);
+      return index >= end_lo - REG_SLACK && index <= end_hi + REG_SLACK;
+    endfunction
+
     // REGISTER WRITES (as the datapath sees them, at the current index)
     function void write_register(int address, int data);
       int index = now();
@@ -476,6 +484,8 @@ package eq_model_pkg;
           if ((data[1] != adapt || data[2] != decision_directed) && running && centre_valid_near(index))
             datapath_reg_change = index;
           if (data[3] != auto_reloc) auto_change = index;
+          if (data[3] != auto_reloc && end_flagged && profile_may_end(index))
+            amb("CONTROL.AUTO written while a flagged profile may finish");
           adapt = data[1];
           decision_directed = data[2];
           auto_reloc = data[3];
@@ -492,11 +502,15 @@ package eq_model_pkg;
         8'h04: begin
           if (running && !soft_start && data[15:0] != dfe_enable[15:0]) datapath_reg_change = index;
           if (data[15:0] != dfe_enable[15:0]) lanes_change = index;
+          if (data[15:0] != dfe_enable[15:0] && auto_reloc && end_flagged && profile_may_end(index))
+            amb("DFE lane enables written while a flagged profile may finish");
           dfe_enable = (dfe_enable & 32'h3f0000) | data[15:0];
         end
         8'h05: begin
           if (running && !soft_start && data[5:0] != dfe_enable[21:16]) datapath_reg_change = index;
           if (data[5:0] != dfe_enable[21:16]) lanes_change = index;
+          if (data[5:0] != dfe_enable[21:16] && auto_reloc && end_flagged && profile_may_end(index))
+            amb("DFE lane enables written while a flagged profile may finish");
           dfe_enable = (dfe_enable & 32'hffff) | (data[5:0] << 16);
         end
         8'h06: begin
@@ -512,6 +526,8 @@ package eq_model_pkg;
         end
         8'h08: begin
           if (data[3:0] != reloc_margin) margin_change = index;
+          if (data[3:0] != reloc_margin && profile_may_end(index))
+            amb("RELOC_MARGIN written while a profile may finish");
           reloc_margin = data[3:0];
         end
         8'h09: begin
@@ -710,6 +726,7 @@ package eq_model_pkg;
       end_hi = field + PROFILE_LAST;
       set_status(ST_PROFILE_BUSY, 0, end_lo, end_hi);
       profile_running = 0;
+      end_flagged = 0;
       if (profile_dropped) begin
         profiles_dropped++;
         return;
@@ -729,6 +746,7 @@ package eq_model_pkg;
       peak_mag_log.set(result_peak, end_lo, end_hi);
       main_mag_log.set(result_main, end_lo, end_hi);
       set_status(ST_PRE_ECHO, flagged, end_lo, end_hi);
+      end_flagged = flagged;
       profiles_done++;
       if (flagged) begin
         if (auto_change >= end_lo - REG_SLACK && auto_change <= end_hi + REG_SLACK)

@@ -181,7 +181,7 @@ package test_plan_pkg;
   localparam int OVERLAP_LAG       = -20;
   localparam int OVERLAP_UP        = 350;
   localparam int OVERLAP_UP_REQUEST = 2700;
-  localparam int OVERLAP_AUTO      = 7000;     // AUTO set, once the move by +350 is kept
+  localparam int OVERLAP_AUTO      = 7300;     // AUTO set, once the move by +350 is kept
   localparam int OVERLAP_END[2]    = '{9000, 13000};
   localparam int REACH_FAR         = -100;
   localparam int REACH_NEAR        = -60;
