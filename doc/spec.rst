@@ -1248,7 +1248,7 @@ The figures are the lowest cell supply (VDD minus VSS at the worst region)
 across the start and over steady full load, against the 1.08 V at which
 timing is signed off, and the loop's resonance and decay time, from which
 the soft start's group spacing S is chosen. The runs on the release 1.1
-layout (run ``tran1``) and on the release 1.2 layout (run ``r14pre``) gave
+layout (run ``tran1``) and on the release 1.2 layout (run ``r13t2``) gave
 these figures:
 
 .. list-table::
@@ -1256,7 +1256,7 @@ these figures:
 
    * - figure
      - release 1.1 (``tran1``)
-     - release 1.2 (``r14pre``)
+     - release 1.2 (``r13t2``)
    * - lowest cell supply across the lock step or the start
      - 1.049 V (north-east), 1.089 V in the three large regions
      - 1.060 V (centre-west), 1.063 V or more within the slots of the joins
@@ -1272,7 +1272,7 @@ these figures:
 
 Steady full load is under 1.08 V in both releases. The cause is the burst
 at each rising edge, 0.181 nC within the tree's spread (0.185 nC in
-``r14pre``), of which the clock tree draws about 0.05 nC that the lumped
+``r13t2``), of which the clock tree draws about 0.05 nC that the lumped
 figure above leaves out. In release 1.2 the same bursts set the lowest
 supply of the start. It comes as the draw climbs towards full load once the
 LMS updates begin, at about symbol 35 of the run, and not at the joins'

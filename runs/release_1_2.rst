@@ -191,7 +191,7 @@ Own checks on the ``r13`` database and netlist:
    * - views, view ports, pinout from the database
      - views built; view ports and the pinout from the database pass (the pinout table is written anew, since the die is now 2,670 um); ``check-views`` fails one arc of 123 by a rounding (the slow ``out_clk`` early arrival reads 6.4551 ns in the model, 0.00001 ns under the sign-off), and its case fails on that arc beside its listed ones
    * - ``make supply-transient`` (run ``r13t``)
-     - fails: ``TRANSIENT FAIL: no lock edge: the largest rise is 98.3 pC a cycle, on 303.9 pC before it``; its trust check looked for the one-cycle lock step that the soft start removes; run ``r14pre`` places the start from the testbench's joins instead (below)
+     - fails: ``TRANSIENT FAIL: no lock edge: the largest rise is 98.3 pC a cycle, on 303.9 pC before it``; its trust check looked for the one-cycle lock step that the soft start removes; run ``r13t2`` places the start from the testbench's joins instead (below)
 
 Review of the mends
 -------------------
@@ -219,7 +219,7 @@ the last join. Before the model runs, the activity must rise at the run start
 and at each join by roughly its lanes' share (specification, section
 *Supply transient*).
 
-Run ``r14pre`` (``make supply-transient`` at 4 threads) took the ``r13``
+Run ``r13t2`` (``make supply-transient`` at 4 threads) took the ``r13``
 database, netlist and SPEF, the static IR and instance power of ``r13s`` and
 the full-load activity of ``make power-final`` on ``r13``. The harness and
 the cell, region, decap, supply-load and region-setup tables were built again
@@ -228,7 +228,7 @@ in our own build folder, and the five tables are identical to those of
 
 .. code-block:: text
 
-   TRANSIENT run r14pre: run start at 240299.759 ns (entry 2580 at the pads, join_done_ns 242908.301 ns),
+   TRANSIENT run r13t2: run start at 240299.759 ns (entry 2580 at the pads, join_done_ns 242908.301 ns),
        6 joins to cycle +268, lock part -50 to +568 cycles, steady part the last 500 cycles of the window (+2312 to +2812)
    TRANSIENT step run start at cycle +0: 65.5 pC a cycle, lowest 1.0639 V in its slot
    TRANSIENT step join of entry 2584 (symbol 4, FFE 2, FFE 3, FFE 1) at cycle +45: 40.6 pC a cycle, 1.18 of its lanes' share, lowest 1.0628 V in its slot
@@ -266,7 +266,7 @@ the supply stays at 1.063 V or above.
    * - figure
      - release 1.1 (``tran1``)
      - release 1.2, ``r13t``
-     - release 1.2, ``r14pre``
+     - release 1.2, ``r13t2``
    * - reference of the lock part
      - lock edge found in the activity
      - none found (largest rise 98.3 pC)
@@ -289,7 +289,7 @@ the supply stays at 1.063 V or above.
      - 147.1 MHz, 1.67
 
 Both figures stay under 1.08 V and stand in ``signoff/pending``. Neither
-what-if of ``r14pre`` lifts both to 1.08 V. Decap behind 0.1 ohm gives
+what-if of ``r13t2`` lifts both to 1.08 V. Decap behind 0.1 ohm gives
 1.0520 V across the start and 1.0345 V over steady full load, 3 mV more
 than without it, and behind 0.3 ohm 1.0057 V and 0.9931 V. Clock offsets
 between the large regions gain at most 26 mV of steady supply, at 2 ns a
@@ -304,4 +304,4 @@ share, and a run without the static IR results has a missing input. The
 lock entry two edges off, join lines that differ between the two logs, a
 harness log without the lag and a lock part too long for the window were
 each seen to fail once in scratch runs. Setup at the lowest supplies of
-``r14pre`` (``make supply-setup``) was not run on ``r13``.
+``r13t2`` (``make supply-setup``) was not run on ``r13``.
