@@ -197,13 +197,31 @@ Review of the mends
 -------------------
 
 Reading the mends against the requirements gave design review rows E1 to
-E8. A trial of their fixes with bench parts written by another hand (runs
-``integ1`` to ``integ3``, and a clean clone through ``.ci/run``) passed ten
-of twelve runs; ``auto_overlap`` at D = 650 differs from the model at
-output entry 7041 (symbol 80 against 36) with the RTL before the fixes as
-well, and the mutant check refuses to draw while a run fails. The fixes are
-therefore not in release 1.2, and rows E1 to E8 stay open.
+E8. Their fixes came with bench parts written by another hand, each seen
+failing on the RTL before its fix, and were merged at commit 8b02c56. The
+trial runs ``integ1`` to ``integ3`` passed ten of twelve runs. ``clock_stop``
+then passed once the bench released its own hold after a BIST run with
+``in_clk`` stopped. ``auto_overlap`` at D = 650 differed from the model at
+output entry 7041 (symbol 80 against 36), on the RTL before the fixes as
+well.
 
+Prints of the lane sums and of the profile and relocation states showed the
+cause in the model. At centre index 7061 the RTL's FFE lane 2 and DFE lane 1
+took the move setting one field before the model's move. The part wrote
+``CONTROL.AUTO`` at entry 7041, inside the window in which the profile of
+field 5492 could still end (the model takes its results at the earliest end,
+entry 6932, and checked only writes made before that). The RTL's profile
+ended at about entry 7049, with ``AUTO`` set, and requested the move. The
+model now marks a write of ``CONTROL.AUTO``, ``RELOC_MARGIN`` or a DFE lane
+enable that reaches the core after a profile's earliest end and before its
+latest as a case the specification leaves open, and the interface lists it.
+With the old timing the part now fails as ``CONTROL.AUTO written while a
+flagged profile may finish``. With ``AUTO`` written at entry 7300 it passes.
+
+Run ``bench1`` (``--only lock,design,bench,coverage,mutants``, 6 jobs,
+commit 5574dee) passed the bench (17 of 17) and coverage. Mutants catch 23
+of 30. The draw changed with the RTL, and the survivors are listed in
+``signoff/pending``. Row E7 has no bench part.
 
 Supply transient of the soft start
 ----------------------------------
