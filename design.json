@@ -74,7 +74,7 @@
    "+test=full_load",
    "+test=partial_load",
    "+test=idle,loss_wait,refused_cut,auto_overlap",
-   "+test=throughput,move_relock",
+   "+test=throughput,move_relock,save_after_loss",
    "+test=relocation,reach_lanes,negative_echo",
    "+test=latency,pre_echo_inverted,partial_reach",
    "+test=resets,clock_stop,in_clk_stops",

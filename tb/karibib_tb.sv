@@ -18,6 +18,7 @@ module karibib_tb;
   localparam int  ID_VALUE       = 16'h4b45;
   localparam real RELEASE_PHASE_NS = 40.0;
   localparam real WRITE_PHASE_NS = 70.0;     // 32nd spi_sclk rise of a timed write after its in_clk edge
+  localparam real REQUEST_PHASE_NS = 10.0;   // the same for a timed relocation request
   localparam int  WRITE_CYCLES_MIN  = 1;     // clk cycles from the 32nd spi_sclk rise to the register
   localparam int  WRITE_CYCLES_MAX  = 8;
   localparam int  SYMBOL_CYCLES_MIN = 1;     // clk cycles from the in_clk edge of an entry to its symbol
@@ -89,6 +90,7 @@ module karibib_tb;
   bit  bist_running = 0;
   bit  in_clk_hold = 0;              // in_clk stops at its next fall
   bit  in_clk_stopped = 0;
+  bit  request_timed = 0;            // the request being written follows the entry before its edge
   bit  release_waiting = 0;          // the datapath leaves its hold once in_clk runs again
   int  out_ignore_until = 2;
   int  lock_ignore_until = 2;
@@ -948,7 +950,7 @@ module karibib_tb;
         if (!bist_running) release_after_hold(edge_number + 4);
       end
     end
-    if (address == 8'h0a && datapath_active) queue_effect(address, data, edge_number - 1);
+    if (address == 8'h0a && datapath_active) queue_effect(address, data, request_timed ? edge_number : edge_number - 1);
     if (address == 8'h13 && data[0] && !bist_running) start_bist(edge_number);
   endfunction
 
@@ -1217,6 +1219,14 @@ module karibib_tb;
       ACT_TIMED_WRITE: begin
         align_write();
         write_check(action.address, action.data);
+      end
+      // The register takes the request after the entry before the frame's edge has had its symbol
+      // start and its loss of lock, so the model takes it between that entry and the next.
+      ACT_TIMED_REQUEST: begin
+        align_write(REQUEST_PHASE_NS);
+        request_timed = 1;
+        spi_write(action.address, action.data);
+        request_timed = 0;
       end
       ACT_PHASED_SOFT_RESET: begin
         align_write(action.data);

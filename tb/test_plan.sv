@@ -24,6 +24,7 @@ package test_plan_pkg;
     ACT_PART_END,       // end checks of one part of a run of several
     ACT_STOP_IN_CLK,    // in_clk stops low, after the outputs of the epoch so far are checked
     ACT_START_IN_CLK,   // in_clk runs again
+    ACT_TIMED_REQUEST,  // RELOC_REQUEST whose frame ends just after an in_clk edge
     ACT_END
   } action_kind_t;
 
@@ -186,6 +187,19 @@ package test_plan_pkg;
   localparam int REACH_FAR         = -100;
   localparam int REACH_NEAR        = -60;
   localparam int REACH_END[2]      = '{6500, 9000};
+
+  // save_after_loss, at one entry every 11 cycles: LMS trains FFE tap 0 on a pre-echo at -32, the
+  // signal stops until the lock is lost, and a request by +130 is taken in the cycles after the loss
+  // while the centre-tap write is still pending. After the relock the move onto a post-echo at +130
+  // is restored, with LMS off, so that the outputs show the saved set.
+  localparam int TIMED_REQUEST_ENTRIES = 72;   // at 11 cycles an entry, a timed request at p follows the edge of p + 72
+  localparam int AFTER_LOSS_ECHO    = -32;
+  localparam int AFTER_LOSS_LAG     = 130;
+  localparam int AFTER_LOSS_OFF     = 9000;
+  localparam int AFTER_LOSS_LOST    = 150 + 18 * SEGMENT + 3;   // entry that decides the loss
+  localparam int AFTER_LOSS_REQUEST = AFTER_LOSS_LOST + 1 - TIMED_REQUEST_ENTRIES;
+  localparam int AFTER_LOSS_BACK    = 15500;
+  localparam int AFTER_LOSS_END     = 31000;
 
   // A restore would move back at these entries. The symbols that may see its write-back have
   // invalid centre entries, so that a run whose move is restored still reaches its end checks.
@@ -541,6 +555,18 @@ package test_plan_pkg;
           stream.add_gap(gap_start, gap_end - gap_start, 0);
           if (name == "loss_watch") stream.add_phase(gap_end, '{0, -LOSS_LAG}, '{12288, 4915});
           else stream.add_phase(gap_end, '{0}, '{12288});
+        end
+        "save_after_loss": begin
+          // The four syncs of the relock and the segment before them carry no field sync.
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0200;
+          stream.field_period = 20;
+          stream.add_phase(-100000, '{0}, '{11469});
+          stream.add_phase(2700, '{0, AFTER_LOSS_ECHO}, '{11469, 4096});
+          stream.add_gap(AFTER_LOSS_OFF, AFTER_LOSS_BACK - AFTER_LOSS_OFF, 0);
+          stream.add_phase(AFTER_LOSS_BACK, '{0, AFTER_LOSS_LAG}, '{9011, 5734});
+          stream.repair_windows.push_back((AFTER_LOSS_BACK - stream.sync_position) / SEGMENT + 1);
         end
         "move_field", "restore_flags": begin
           stream.sync_position = 150;
@@ -1014,6 +1040,20 @@ package test_plan_pkg;
           expect_bits(0, MR_FADE, 8'h0b, 16'h07ff, START_DELAY - MR_LAG, "read delay after the move");
           add(0, MR_END - 400, ACT_STATUS);
           end_position = MR_END;
+        end
+        "save_after_loss": begin
+          // ADAPT goes off while the centre entries are invalid, and CONV_THRESHOLD = 0 restores the move.
+          in_clk_cycles = 11;
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0200);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0500);
+          add(0, 0, ACT_WRITE, 8'h09, 16'h0000);
+          add(0, 0, ACT_WRITE, 8'h01, 16'h0006);
+          add(0, 12000, ACT_WRITE, 8'h01, 16'h0004);
+          add(0, AFTER_LOSS_REQUEST, ACT_TIMED_REQUEST, 8'h0a, AFTER_LOSS_LAG);
+          expect_bits(0, AFTER_LOSS_LOST + 200, 8'h0c, 16'h00f1, 16'h0010, "request taken after the loss, waiting for the lock");
+          add(0, AFTER_LOSS_END - 1500, ACT_STATUS);
+          expect_bits(0, AFTER_LOSS_END - 1000, 8'h0c, 16'h00f1, 16'h0041, "move restored, locked");
+          end_position = AFTER_LOSS_END;
         end
         "launch_phase": begin
           add(0, LAUNCH_STOP, ACT_PHASED_SOFT_RESET, 0, LAUNCH_PHASE_NS);
