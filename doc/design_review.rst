@@ -445,7 +445,7 @@ it. A run that has not passed yet is listed as open in the README.
      - low
      - The save waits for the pending centre-tap write, so it saves the
        centre-tap setting.
-     - open: no bench part times a request into those cycles
+     - bench part ``save_after_loss``
    * - E8
      - An SPI request that meets the end of a profile takes its move setting
        from either profile, and the interface had no row for it.
