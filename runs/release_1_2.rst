@@ -223,6 +223,105 @@ commit 5574dee) passed the bench (17 of 17) and coverage. Mutants catch 23
 of 30. The draw changed with the RTL, and the survivors are listed in
 ``signoff/pending``. Row E7 has no bench part.
 
+Layout with the review mends
+----------------------------
+
+Run ``r14`` took commit 8b02c56 (the mends of rows F1 to F5 and E1 to E8,
+and the flow fix below) in a clean clone from an empty build folder through
+the flow at 8 threads. It took 2 hours 32 minutes (23:42 to 02:14 UTC) to
+the filled GDS.
+
+In ``r13`` the hold round had moved four diodes of input-buffer macro pins
+from beside their pins (y = 988 um) to y = 1,279 um: ``detailed_placement``
+after hold repair found no room in the full pin channels and pushed the
+diodes out, which put 170 fF on macro outputs that allow 64 fF. The repair
+rounds now lock every diode on a macro pin net around their legalization,
+so the new cells move instead. Run again from ``r13``'s resize database,
+the functional hold round left those four diodes where they were. In
+``r14``, after that round, no macro pin diode was over 100 um from every
+other pin of its net (1,031 diodes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk setup WNS (ns)
+     - clk hold WNS (ns)
+     - note
+   * - setup round, extracted
+     - -0.722 (106 endpoints)
+     -
+     - +0.041 after sizing
+   * - resize round, extracted
+     - -0.351 (5 endpoints)
+     -
+     - +0.041 after sizing
+   * - hold rounds, extracted
+     -
+     - -0.227 slow, -0.118 fast
+     - +0.132 slow and +0.060 fast after repair
+   * - sign-off (``r14s``)
+     - +0.020 (func and bist)
+     - +0.047 (fast)
+     - slack 60 of 60 items pass
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran in the same clone and
+build folder at commit 52c8927, whose flow stages up to the GDS are those of
+8b02c56, so the stages were skipped by their input hash. The sign-off
+``r14s`` ended ``SIGNOFF FAIL karibib (not signed off): 26 passed; failed:
+electrical; open: mutants``. Every capacitance item now passes, and the
+sign-off asks for their pending rows to go. Six slew items fail on two pins::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core/u_inbuf/u_mem_1/g_512x32.u_sram/A_DIN[0] 1.036 ns (at most 0.5952), u_core/u_inbuf/u_mem_3/g_512x32.u_sram/A_BIST_DIN[0] 0.747 ns (at most 0.5952)
+    fail slew/func/typ_1p20V_25C: 1 pins over; worst u_core/u_inbuf/u_mem_1/g_512x32.u_sram/A_DIN[0] 0.6037 ns (at most 0.476)
+
+The last antenna round (``5_6_eco_antennas``, 3 rounds, 0 nets left over
+the ratio) added its own diodes to these nets and found room for them only
+about 250 um from the pins, behind ``sg13g2_buf_1`` drivers. Two trials of a
+stage after that round did not close it:
+
+* ``r14b`` made such drivers ``sg13g2_buf_8`` and legalized them. That moved
+  their neighbours, and the reroute of 376 nets left ``Found 10 net
+  violations`` of the antenna rule on input-buffer macro nets. It was
+  stopped before the final database.
+* Widening a driver only where it fits, over decap but over no logic cell,
+  found room for ``sg13g2_buf_2`` on ``A_DIN[0]`` and for nothing on
+  ``A_BIST_DIN[0]`` (scratch run on the ``r14`` database).
+
+The items stand in ``signoff/pending``.
+
+Other figures of ``r14s``: 76,927 synthesized cells, die 2,670 um square
+(core 3.572 mm2, cells 1.480 mm2), full-load power 66.84 mW from the last
+join, IR drop 0.74% on VDD (8.84 mV) and 0.64% on VSS, DRC 3 of 3 with 0
+violations, LVS 23 of 23, equivalence 6 of 6, crossings 15 of 15, gate-level
+runs 24 of 24, bench 17 of 17, mutants 23 of 30.
+
+Own checks of the same ``make signoff`` on the ``r14`` database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-floorplan``, ``-case``
+     - pass (54.85% placed; every region at most 59.3%); the case fails on
+       its listed items and on the three bad settings
+   * - ``make check-scan``, ``-case``
+     - pass: 4 chains of 2,725 or 2,726 flops (10,903); the bad chains fail
+   * - ``make check-reset-states``, ``-case``
+     - pass on RTL and netlist (8,394 checks); the case fails
+   * - ``make power-final``
+     - full load 65.73 mW standard cells, idle/full 4.1%, partial/full
+       74.5% (fails, listed). The target stops at that ratio, so its idle
+       enable check (passes, and fails on full load) and gating share
+       (99.4%, 10,838 of 10,903 flops) ran by hand on the same activity
+   * - ``make check-decap``, ``-case``
+     - pass: 1,391.8 pF, every region over its share; the case fails
+   * - views and their checks
+     - views built again with the rounding fix of the Liberty writer; ``check-views`` passes (41 arcs at each corner, worst margin 0.00010 ns on the slow ``out_clk`` early arrival) and its case fails on its 14 listed items; view ports and the pinout from the database pass (the table equals ``doc/pinout.csv``), and their cases fail
+   * - ``make supply-transient``, ``-case``
+     - @TRANSROW@
+
 Supply transient of the soft start
 ----------------------------------
 

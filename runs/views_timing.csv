@@ -1,124 +1,124 @@
 port,corner,check,liberty_ns,signoff_ns,margin_ns
-in_sample[0],slow_1p08V_125C,setup,5.627,5.616,0.011
-in_sample[0],slow_1p08V_125C,hold,-3.773,-3.773,0.000
-in_sample[0],typ_1p20V_25C,setup,3.277,3.271,0.006
-in_sample[0],typ_1p20V_25C,hold,-2.179,-2.180,0.001
-in_sample[0],fast_1p32V_m40C,setup,2.046,2.043,0.003
-in_sample[0],fast_1p32V_m40C,hold,-1.314,-1.314,0.000
-in_sample[1],slow_1p08V_125C,setup,5.061,5.050,0.011
-in_sample[1],slow_1p08V_125C,hold,-3.202,-3.202,0.000
-in_sample[1],typ_1p20V_25C,setup,2.966,2.960,0.006
-in_sample[1],typ_1p20V_25C,hold,-1.858,-1.859,0.001
-in_sample[1],fast_1p32V_m40C,setup,1.858,1.854,0.004
-in_sample[1],fast_1p32V_m40C,hold,-1.125,-1.126,0.001
-in_sample[2],slow_1p08V_125C,setup,5.834,5.822,0.012
-in_sample[2],slow_1p08V_125C,hold,-3.115,-3.116,0.001
-in_sample[2],typ_1p20V_25C,setup,3.439,3.433,0.006
-in_sample[2],typ_1p20V_25C,hold,-1.802,-1.802,0.000
-in_sample[2],fast_1p32V_m40C,setup,2.178,2.174,0.004
-in_sample[2],fast_1p32V_m40C,hold,-1.106,-1.107,0.001
-in_sample[3],slow_1p08V_125C,setup,6.600,6.589,0.011
-in_sample[3],slow_1p08V_125C,hold,-3.731,-3.731,0.000
-in_sample[3],typ_1p20V_25C,setup,3.897,3.891,0.006
-in_sample[3],typ_1p20V_25C,hold,-2.173,-2.174,0.001
-in_sample[3],fast_1p32V_m40C,setup,2.479,2.475,0.004
-in_sample[3],fast_1p32V_m40C,hold,-1.330,-1.331,0.001
-in_sample[4],slow_1p08V_125C,setup,5.294,5.283,0.011
-in_sample[4],slow_1p08V_125C,hold,-3.358,-3.359,0.001
-in_sample[4],typ_1p20V_25C,setup,3.136,3.130,0.006
-in_sample[4],typ_1p20V_25C,hold,-1.971,-1.972,0.001
-in_sample[4],fast_1p32V_m40C,setup,1.982,1.978,0.004
-in_sample[4],fast_1p32V_m40C,hold,-1.228,-1.228,0.000
-in_sample[5],slow_1p08V_125C,setup,5.288,5.276,0.012
-in_sample[5],slow_1p08V_125C,hold,-3.241,-3.242,0.001
-in_sample[5],typ_1p20V_25C,setup,3.169,3.163,0.006
-in_sample[5],typ_1p20V_25C,hold,-1.921,-1.921,0.000
-in_sample[5],fast_1p32V_m40C,setup,2.037,2.033,0.004
-in_sample[5],fast_1p32V_m40C,hold,-1.242,-1.242,0.000
-in_sample[6],slow_1p08V_125C,setup,5.342,5.331,0.011
-in_sample[6],slow_1p08V_125C,hold,-3.300,-3.301,0.001
-in_sample[6],typ_1p20V_25C,setup,3.199,3.193,0.006
-in_sample[6],typ_1p20V_25C,hold,-1.954,-1.955,0.001
-in_sample[6],fast_1p32V_m40C,setup,2.053,2.049,0.004
-in_sample[6],fast_1p32V_m40C,hold,-1.260,-1.260,0.000
-in_sample[7],slow_1p08V_125C,setup,5.088,5.077,0.011
-in_sample[7],slow_1p08V_125C,hold,-3.052,-3.052,0.000
-in_sample[7],typ_1p20V_25C,setup,3.062,3.056,0.006
-in_sample[7],typ_1p20V_25C,hold,-1.812,-1.812,0.000
-in_sample[7],fast_1p32V_m40C,setup,1.973,1.969,0.004
-in_sample[7],fast_1p32V_m40C,hold,-1.177,-1.177,0.000
-in_sample[8],slow_1p08V_125C,setup,5.173,5.162,0.011
-in_sample[8],slow_1p08V_125C,hold,-3.068,-3.069,0.001
-in_sample[8],typ_1p20V_25C,setup,3.155,3.149,0.006
-in_sample[8],typ_1p20V_25C,hold,-1.858,-1.859,0.001
-in_sample[8],fast_1p32V_m40C,setup,2.056,2.052,0.004
-in_sample[8],fast_1p32V_m40C,hold,-1.247,-1.247,0.000
-in_sample[9],slow_1p08V_125C,setup,4.943,4.932,0.011
-in_sample[9],slow_1p08V_125C,hold,-2.851,-2.851,0.000
-in_sample[9],typ_1p20V_25C,setup,3.027,3.021,0.006
-in_sample[9],typ_1p20V_25C,hold,-1.739,-1.740,0.001
-in_sample[9],fast_1p32V_m40C,setup,1.981,1.977,0.004
-in_sample[9],fast_1p32V_m40C,hold,-1.184,-1.184,0.000
-in_valid,slow_1p08V_125C,setup,4.387,4.376,0.011
-in_valid,slow_1p08V_125C,hold,-2.387,-2.388,0.001
-in_valid,typ_1p20V_25C,setup,2.675,2.669,0.006
-in_valid,typ_1p20V_25C,hold,-1.440,-1.441,0.001
-in_valid,fast_1p32V_m40C,setup,1.741,1.737,0.004
-in_valid,fast_1p32V_m40C,hold,-0.973,-0.973,0.000
-lock,slow_1p08V_125C,setup,8.557,8.557,0.000
-lock,typ_1p20V_25C,setup,5.280,5.279,0.001
-lock,fast_1p32V_m40C,setup,3.593,3.593,0.000
-out_clk,slow_1p08V_125C,early arrival,6.237,6.237,0.000
-out_clk,typ_1p20V_25C,early arrival,3.923,3.922,0.001
-out_clk,fast_1p32V_m40C,early arrival,2.750,2.750,0.000
-out_field_sync,slow_1p08V_125C,output setup,10.021,9.812,0.209
-out_field_sync,typ_1p20V_25C,output setup,6.257,6.117,0.140
-out_field_sync,fast_1p32V_m40C,output setup,4.294,4.196,0.098
-out_seg_sync,slow_1p08V_125C,output setup,10.285,10.076,0.209
-out_seg_sync,typ_1p20V_25C,output setup,6.411,6.271,0.140
-out_seg_sync,fast_1p32V_m40C,output setup,4.385,4.286,0.099
-out_symbol[0],slow_1p08V_125C,output setup,9.401,9.209,0.192
-out_symbol[0],typ_1p20V_25C,output setup,5.898,5.768,0.130
-out_symbol[0],fast_1p32V_m40C,output setup,4.081,3.989,0.092
-out_symbol[1],slow_1p08V_125C,output setup,9.334,9.142,0.192
-out_symbol[1],typ_1p20V_25C,output setup,5.861,5.731,0.130
-out_symbol[1],fast_1p32V_m40C,output setup,4.060,3.967,0.093
-out_symbol[2],slow_1p08V_125C,output setup,9.262,9.069,0.193
-out_symbol[2],typ_1p20V_25C,output setup,5.818,5.688,0.130
-out_symbol[2],fast_1p32V_m40C,output setup,4.033,3.941,0.092
-out_symbol[3],slow_1p08V_125C,output setup,9.244,9.051,0.193
-out_symbol[3],typ_1p20V_25C,output setup,5.807,5.677,0.130
-out_symbol[3],fast_1p32V_m40C,output setup,4.027,3.935,0.092
-out_symbol[4],slow_1p08V_125C,output setup,9.320,9.127,0.193
-out_symbol[4],typ_1p20V_25C,output setup,5.851,5.721,0.130
-out_symbol[4],fast_1p32V_m40C,output setup,4.051,3.958,0.093
-out_symbol[5],slow_1p08V_125C,output setup,10.522,10.313,0.209
-out_symbol[5],typ_1p20V_25C,output setup,6.539,6.398,0.141
-out_symbol[5],fast_1p32V_m40C,output setup,4.440,4.341,0.099
-out_symbol[6],slow_1p08V_125C,output setup,9.893,9.685,0.208
-out_symbol[6],typ_1p20V_25C,output setup,6.177,6.037,0.140
-out_symbol[6],fast_1p32V_m40C,output setup,4.241,4.142,0.099
-out_symbol[7],slow_1p08V_125C,output setup,10.060,9.868,0.192
-out_symbol[7],typ_1p20V_25C,output setup,6.279,6.148,0.131
-out_symbol[7],fast_1p32V_m40C,output setup,4.304,4.212,0.092
-out_valid,slow_1p08V_125C,output setup,10.306,10.097,0.209
-out_valid,typ_1p20V_25C,output setup,6.426,6.285,0.141
-out_valid,fast_1p32V_m40C,output setup,4.394,4.295,0.099
-rst_n,slow_1p08V_125C,setup,1.364,1.352,0.012
-rst_n,typ_1p20V_25C,setup,0.816,0.810,0.006
-rst_n,fast_1p32V_m40C,setup,0.515,0.512,0.003
-spi_cs_n,slow_1p08V_125C,recovery,0.864,0.851,0.013
-spi_cs_n,slow_1p08V_125C,hold,-0.771,-0.771,0.000
-spi_cs_n,typ_1p20V_25C,recovery,0.493,0.486,0.007
-spi_cs_n,typ_1p20V_25C,hold,-0.436,-0.437,0.001
-spi_cs_n,fast_1p32V_m40C,recovery,0.303,0.298,0.005
-spi_cs_n,fast_1p32V_m40C,hold,-0.271,-0.271,0.000
-spi_miso,slow_1p08V_125C,output setup,8.301,8.289,0.012
-spi_miso,typ_1p20V_25C,output setup,5.063,5.057,0.006
-spi_miso,fast_1p32V_m40C,output setup,3.351,3.347,0.004
-spi_mosi,slow_1p08V_125C,setup,4.897,4.886,0.011
-spi_mosi,slow_1p08V_125C,hold,-3.259,-3.260,0.001
-spi_mosi,typ_1p20V_25C,setup,3.037,3.031,0.006
-spi_mosi,typ_1p20V_25C,hold,-2.025,-2.026,0.001
-spi_mosi,fast_1p32V_m40C,setup,2.001,1.997,0.004
-spi_mosi,fast_1p32V_m40C,hold,-1.376,-1.377,0.001
+in_sample[0],slow_1p08V_125C,setup,4.627,4.615,0.012
+in_sample[0],slow_1p08V_125C,hold,-3.148,-3.149,0.001
+in_sample[0],typ_1p20V_25C,setup,2.666,2.660,0.006
+in_sample[0],typ_1p20V_25C,hold,-1.786,-1.786,0.000
+in_sample[0],fast_1p32V_m40C,setup,1.642,1.638,0.004
+in_sample[0],fast_1p32V_m40C,hold,-1.046,-1.047,0.001
+in_sample[1],slow_1p08V_125C,setup,4.992,4.980,0.012
+in_sample[1],slow_1p08V_125C,hold,-3.414,-3.415,0.001
+in_sample[1],typ_1p20V_25C,setup,2.909,2.902,0.007
+in_sample[1],typ_1p20V_25C,hold,-1.965,-1.966,0.001
+in_sample[1],fast_1p32V_m40C,setup,1.817,1.812,0.005
+in_sample[1],fast_1p32V_m40C,hold,-1.191,-1.192,0.001
+in_sample[2],slow_1p08V_125C,setup,4.288,4.276,0.012
+in_sample[2],slow_1p08V_125C,hold,-2.728,-2.729,0.001
+in_sample[2],typ_1p20V_25C,setup,2.515,2.509,0.006
+in_sample[2],typ_1p20V_25C,hold,-1.582,-1.583,0.001
+in_sample[2],fast_1p32V_m40C,setup,1.581,1.577,0.004
+in_sample[2],fast_1p32V_m40C,hold,-0.965,-0.966,0.001
+in_sample[3],slow_1p08V_125C,setup,6.185,6.173,0.012
+in_sample[3],slow_1p08V_125C,hold,-3.604,-3.604,0.000
+in_sample[3],typ_1p20V_25C,setup,3.648,3.642,0.006
+in_sample[3],typ_1p20V_25C,hold,-2.094,-2.094,0.000
+in_sample[3],fast_1p32V_m40C,setup,2.319,2.315,0.004
+in_sample[3],fast_1p32V_m40C,hold,-1.277,-1.278,0.001
+in_sample[4],slow_1p08V_125C,setup,4.572,4.560,0.012
+in_sample[4],slow_1p08V_125C,hold,-2.986,-2.987,0.001
+in_sample[4],typ_1p20V_25C,setup,2.671,2.665,0.006
+in_sample[4],typ_1p20V_25C,hold,-1.722,-1.723,0.001
+in_sample[4],fast_1p32V_m40C,setup,1.667,1.663,0.004
+in_sample[4],fast_1p32V_m40C,hold,-1.041,-1.042,0.001
+in_sample[5],slow_1p08V_125C,setup,4.438,4.426,0.012
+in_sample[5],slow_1p08V_125C,hold,-2.730,-2.731,0.001
+in_sample[5],typ_1p20V_25C,setup,2.634,2.628,0.006
+in_sample[5],typ_1p20V_25C,hold,-1.595,-1.595,0.000
+in_sample[5],fast_1p32V_m40C,setup,1.680,1.675,0.005
+in_sample[5],fast_1p32V_m40C,hold,-1.008,-1.009,0.001
+in_sample[6],slow_1p08V_125C,setup,4.542,4.530,0.012
+in_sample[6],slow_1p08V_125C,hold,-2.873,-2.874,0.001
+in_sample[6],typ_1p20V_25C,setup,2.689,2.683,0.006
+in_sample[6],typ_1p20V_25C,hold,-1.673,-1.674,0.001
+in_sample[6],fast_1p32V_m40C,setup,1.709,1.705,0.004
+in_sample[6],fast_1p32V_m40C,hold,-1.050,-1.051,0.001
+in_sample[7],slow_1p08V_125C,setup,4.886,4.875,0.011
+in_sample[7],slow_1p08V_125C,hold,-3.096,-3.097,0.001
+in_sample[7],typ_1p20V_25C,setup,2.926,2.920,0.006
+in_sample[7],typ_1p20V_25C,hold,-1.829,-1.830,0.001
+in_sample[7],fast_1p32V_m40C,setup,1.880,1.875,0.005
+in_sample[7],fast_1p32V_m40C,hold,-1.176,-1.177,0.001
+in_sample[8],slow_1p08V_125C,setup,4.372,4.361,0.011
+in_sample[8],slow_1p08V_125C,hold,-2.640,-2.641,0.001
+in_sample[8],typ_1p20V_25C,setup,2.646,2.639,0.007
+in_sample[8],typ_1p20V_25C,hold,-1.576,-1.576,0.000
+in_sample[8],fast_1p32V_m40C,setup,1.711,1.707,0.004
+in_sample[8],fast_1p32V_m40C,hold,-1.037,-1.037,0.000
+in_sample[9],slow_1p08V_125C,setup,4.143,4.131,0.012
+in_sample[9],slow_1p08V_125C,hold,-2.432,-2.433,0.001
+in_sample[9],typ_1p20V_25C,setup,2.518,2.511,0.007
+in_sample[9],typ_1p20V_25C,hold,-1.459,-1.460,0.001
+in_sample[9],fast_1p32V_m40C,setup,1.636,1.632,0.004
+in_sample[9],fast_1p32V_m40C,hold,-0.974,-0.975,0.001
+in_valid,slow_1p08V_125C,setup,4.070,4.058,0.012
+in_valid,slow_1p08V_125C,hold,-2.361,-2.362,0.001
+in_valid,typ_1p20V_25C,setup,2.479,2.473,0.006
+in_valid,typ_1p20V_25C,hold,-1.421,-1.422,0.001
+in_valid,fast_1p32V_m40C,setup,1.614,1.610,0.004
+in_valid,fast_1p32V_m40C,hold,-0.954,-0.955,0.001
+lock,slow_1p08V_125C,setup,8.521,8.520,0.001
+lock,typ_1p20V_25C,setup,5.272,5.271,0.001
+lock,fast_1p32V_m40C,setup,3.583,3.582,0.001
+out_clk,slow_1p08V_125C,early arrival,6.129,6.129,0.000
+out_clk,typ_1p20V_25C,early arrival,3.823,3.823,0.000
+out_clk,fast_1p32V_m40C,early arrival,2.666,2.666,0.000
+out_field_sync,slow_1p08V_125C,output setup,10.521,10.384,0.137
+out_field_sync,typ_1p20V_25C,output setup,6.504,6.415,0.089
+out_field_sync,fast_1p32V_m40C,output setup,4.395,4.335,0.060
+out_seg_sync,slow_1p08V_125C,output setup,10.224,10.086,0.138
+out_seg_sync,typ_1p20V_25C,output setup,6.343,6.254,0.089
+out_seg_sync,fast_1p32V_m40C,output setup,4.311,4.251,0.060
+out_symbol[0],slow_1p08V_125C,output setup,9.019,8.882,0.137
+out_symbol[0],typ_1p20V_25C,output setup,5.638,5.548,0.090
+out_symbol[0],fast_1p32V_m40C,output setup,3.894,3.834,0.060
+out_symbol[1],slow_1p08V_125C,output setup,8.952,8.815,0.137
+out_symbol[1],typ_1p20V_25C,output setup,5.597,5.508,0.089
+out_symbol[1],fast_1p32V_m40C,output setup,3.873,3.812,0.061
+out_symbol[2],slow_1p08V_125C,output setup,9.013,8.876,0.137
+out_symbol[2],typ_1p20V_25C,output setup,5.636,5.547,0.089
+out_symbol[2],fast_1p32V_m40C,output setup,3.897,3.836,0.061
+out_symbol[3],slow_1p08V_125C,output setup,9.001,8.864,0.137
+out_symbol[3],typ_1p20V_25C,output setup,5.630,5.540,0.090
+out_symbol[3],fast_1p32V_m40C,output setup,3.894,3.833,0.061
+out_symbol[4],slow_1p08V_125C,output setup,9.190,9.053,0.137
+out_symbol[4],typ_1p20V_25C,output setup,5.731,5.642,0.089
+out_symbol[4],fast_1p32V_m40C,output setup,3.947,3.886,0.061
+out_symbol[5],slow_1p08V_125C,output setup,10.205,10.068,0.137
+out_symbol[5],typ_1p20V_25C,output setup,6.316,6.227,0.089
+out_symbol[5],fast_1p32V_m40C,output setup,4.280,4.220,0.060
+out_symbol[6],slow_1p08V_125C,output setup,9.971,9.780,0.191
+out_symbol[6],typ_1p20V_25C,output setup,6.180,6.057,0.123
+out_symbol[6],fast_1p32V_m40C,output setup,4.214,4.131,0.083
+out_symbol[7],slow_1p08V_125C,output setup,10.114,9.923,0.191
+out_symbol[7],typ_1p20V_25C,output setup,6.270,6.147,0.123
+out_symbol[7],fast_1p32V_m40C,output setup,4.275,4.191,0.084
+out_valid,slow_1p08V_125C,output setup,10.297,10.106,0.191
+out_valid,typ_1p20V_25C,output setup,6.373,6.250,0.123
+out_valid,fast_1p32V_m40C,output setup,4.334,4.250,0.084
+rst_n,slow_1p08V_125C,setup,1.965,1.964,0.001
+rst_n,typ_1p20V_25C,setup,1.133,1.132,0.001
+rst_n,fast_1p32V_m40C,setup,0.684,0.680,0.004
+spi_cs_n,slow_1p08V_125C,recovery,0.738,0.725,0.013
+spi_cs_n,slow_1p08V_125C,hold,-0.596,-0.597,0.001
+spi_cs_n,typ_1p20V_25C,recovery,0.419,0.412,0.007
+spi_cs_n,typ_1p20V_25C,hold,-0.299,-0.300,0.001
+spi_cs_n,fast_1p32V_m40C,recovery,0.211,0.206,0.005
+spi_cs_n,fast_1p32V_m40C,hold,-0.169,-0.170,0.001
+spi_miso,slow_1p08V_125C,output setup,8.425,8.413,0.012
+spi_miso,typ_1p20V_25C,output setup,5.132,5.126,0.006
+spi_miso,fast_1p32V_m40C,output setup,3.387,3.383,0.004
+spi_mosi,slow_1p08V_125C,setup,5.082,5.070,0.012
+spi_mosi,slow_1p08V_125C,hold,-3.490,-3.490,0.000
+spi_mosi,typ_1p20V_25C,setup,3.141,3.135,0.006
+spi_mosi,typ_1p20V_25C,hold,-2.152,-2.152,0.000
+spi_mosi,fast_1p32V_m40C,setup,2.061,2.056,0.005
+spi_mosi,fast_1p32V_m40C,hold,-1.445,-1.445,0.000

@@ -11,63 +11,72 @@ it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
 ![routed layout](runs/routed.png)
 
 The picture is the routed layout of release 1.2 without its filler and decap
-cells (run `r13`).
+cells (run `r14`).
 
-**Release 1.2: the layout of commit f189b99 (run `r13`), not signed off (SIGNOFF FAIL on the electrical limits of four macro pins, with mutants open).**
+**Release 1.2: the layout of commit 8b02c56 (run `r14`), not signed off (SIGNOFF FAIL on the slew of two input-buffer macro pins, with mutants open).**
 Release 1.2 adds a soft start: after the equalizer starts to run, the lanes
 join three at a time, four symbols apart, so that the core current does not
 step from idle to full load in one cycle (specification, section *Soft
-start*). It also mends five faults of the relocation, the position counter,
-the sequencer and the output launch (design review rows F1 to F5): a move
-onto a stronger pre-echo now starts from the profile and is kept, a loss of
-lock ends a relocation in progress, the last symbol on the old setting keeps
-its position, no start waits for a centre-tap write, and a soft reset or a
-BIST start reaches the `in_clk` side on an `in_clk` edge. Each mend has a
-bench part that failed before it. Release 1.2 is laid out again from its RTL
-with the flow of release 1.1 (run record *Release 1.2 layout*); the
-soft-start ECO on the release 1.1 database, which missed setup, recovery and
-clock slew, stays in `eco/softstart/` and runs at commit 80b5397. Release 1.1
-is the layout of commit bc41888 (run `rel12`).
+start*). It also mends faults of the relocation, the position counter, the
+sequencer, the profiler and the resets (design review rows F1 to F5 and E1
+to E8): a move onto a stronger pre-echo starts from the profile and is kept,
+a pre-echo of the main path's opposite sign is not moved onto, a loss of
+lock ends a relocation in progress, a move drops a profile that it
+overlaps, the last symbol on the old setting keeps its position, no start
+waits for a centre-tap write, and a soft reset or a BIST start reaches the
+`in_clk` side on an `in_clk` edge, with the datapath kept in reset until the
+`in_clk` side has taken it. Each RTL mend has a bench part that failed
+before it. Release 1.2 is laid out again from
+its RTL with the flow of release 1.1, whose repair rounds now keep macro pin
+diodes in place (run record *Release 1.2 layout*); the soft-start ECO on
+the release 1.1 database, which missed setup, recovery and clock slew, stays
+in `eco/softstart/` and runs at commit 80b5397. Release 1.1 is the layout of
+commit bc41888 (run `rel12`).
 
-Run `r13` took commit f189b99 from an empty build folder to GDS at 8
-threads. The steps of `make signoff` after its flow then ran on that
-database at commit 1615e4c, whose RTL, constraints and flow stages are those
-of f189b99: the sign-off with `--record` (run `r13s`) and every own check.
-It was not one uninterrupted `make signoff` in a clean clone.
+Run `r14` took commit 8b02c56 from an empty build folder in a clean clone to
+GDS at 8 threads (2 hours 32 minutes). `make signoff SIGNOFF_FLAGS=--record`
+then ran in the same clone and build folder at commit 52c8927, whose RTL,
+constraints and flow stages up to GDS are those of 8b02c56, so those stages
+were skipped by their input hash. It ran the sign-off (run `r14s`), every own
+check, and the hand-off views again with the rounding fix of their Liberty
+writer.
+Later commits add a bench part (`save_after_loss`, design review row E7) and
+change documents and run records only; the bench with that part passes 17 of
+17 items, with coverage, in a clean clone through `.ci/run` (commit db8e56d).
 
 ## Targets and results
 
-Every figure comes from the release 1.2 layout: `r13s` is its whole sign-off,
+Every figure comes from the release 1.2 layout: `r14s` is its whole sign-off,
 and the `make` targets are the project's own checks run on its final database
-and netlist.
+and netlist within the same `make signoff`.
 
 | target | specification | release 1.2 | run |
 |---|---|---|---|
-| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.064 ns | `r13s` |
-| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.040 ns (fast) | `r13s` |
-| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL (12 runs with the new parts), 24 of 24 on the netlists; coverage passes | `r13s` |
-| mutants | 85% caught | 77% (23 of 30) | `r13s`, open |
-| cells | 62,000 planned, at most 1.5 times | 76,736 synthesized | `r13s` |
+| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.020 ns | `r14s` |
+| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.047 (fast) ns | `r14s` |
+| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL (12 runs), 24 of 24 on the netlists; coverage passes | `r14s` |
+| mutants | 85% caught | 77% (23 of 30) | `r14s`, open |
+| cells | 62,000 planned, at most 1.5 times | 76,927 synthesized | `r14s` |
 | region density and ECO room | each region at most 65% in logic cells, 10% of rows free | passes on the placed database (centre 59.3%) | `make check-floorplan` |
-| floorplan and scan targets | 53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo | settings and placed database pass (54.81% placed) | `make check-floorplan` |
-| decap capacitance | at least 1,350 pF, each region its share | 1,391.7 pF; every region over its share | `make check-decap` |
-| electrical | the sign-off's items | 13 of 28 items pass: slew on two input-buffer macro pins (0.976 ns against 0.595 ns at slow) and load on two others (169.9 fF against 64 fF) | `r13s`, open |
-| clocks, crossings | the sign-off's items | 21 of 21; 13 of 14 in `r13s` (a reset entry naming two sources that a synchroniser entry covers), 14 of 14 with the entry corrected (`r13x`) | `r13s` |
-| die | square, at most 2,700 um | 2,670 um square (7.13 mm2), core 1,890 um | `r13s` |
-| DRC | the kit's decks, no waiver | passes (0 violations) | `r13s` |
-| LVS | every pin and port on its database net | 23 of 23 items pass | `r13s` |
-| IR drop | 1.6% at full-load power | 0.74% (8.92 mV), judged at 66.70 mW, the full-load draw from the last join | `r13s` |
-| full-load power | reported, no limit | 66.70 mW from the last join (sign-off) | `r13s` |
+| floorplan and scan targets | 53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo | settings and placed database pass (54.85% placed) | `make check-floorplan` |
+| decap capacitance | at least 1,350 pF, each region its share | 1,391.8 pF; every region over its share | `make check-decap` |
+| electrical | the sign-off's items | every capacitance and fanout item passes; slew is over the limit on two input-buffer macro pins (1.036 ns against 0.595 ns at slow) | `r14s`, open |
+| clocks, crossings | the sign-off's items | 21 of 21, 15 of 15 | `r14s` |
+| die | square, at most 2,700 um | 2,670 um square (7.13 mm2), core 1,890 um | `r14s` |
+| DRC | the kit's decks, no waiver | passes (0 violations) | `r14s` |
+| LVS | every pin and port on its database net | 23 of 23 items pass | `r14s` |
+| IR drop | 1.6% at full-load power | 0.74% (8.84 mV), judged at 66.84 mW, the full-load draw from the last join | `r14s` |
+| full-load power | reported, no limit | 66.84 mW from the last join (sign-off) | `r14s` |
 | idle / full | at most 15% | 4.1% | `make power-final` |
-| partial / full, every FFE lane and DFE lanes 0 to 5 (`FFE_LANES` at reset, `DFE_LANES_LO` = 0x003F) | at most 60% | not met: 74.4% | `make power-final`, open |
+| partial / full, every FFE lane and DFE lanes 0 to 5 (`FFE_LANES` at reset, `DFE_LANES_LO` = 0x003F) | at most 60% | not met: 74.5% | `make power-final`, open |
 | partial / full, FFE lanes 2 and 3 and DFE lanes 0 to 5 (`FFE_LANES` = 0x000C) | reported, fewer lanes than the requirements' partial load | 53.1% on release 1.1 | `rel12` |
-| flops behind clock gates | at least 90% | 99.5% (10,832 of 10,891) | `make power-final` |
+| flops behind clock gates | at least 90% | 99.4% (10,838 of 10,903) | `make power-final` |
 | idle SRAM enables | only the input macro being written | passes | `make power-final` |
-| scan | four chains | 2,722 or 2,723 flops each, shifted through on the routed netlist | `make check-scan` |
+| scan | four chains | 2,725 or 2,726 flops each, shifted through on the routed netlist | `make check-scan` |
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
-| hand-off Liberty | never faster than the sign-off | not met by a rounding: of 41 arcs at each corner, the slow model of the `out_clk` early arrival reads 6.4551 ns, 0.00001 ns under the sign-off; the other corners pass | `make check-views` |
+| hand-off Liberty | never faster than the sign-off | passes: none of the 41 arcs at each corner is under the sign-off (worst margin 0.00010 ns, the slow `out_clk` early arrival) | `make check-views` |
 | view pins and pinout | LEF, Liberty and netlist ports agree; pinout from the database equals `doc/pinout.csv` | pass | `make check-view-ports`, `make check-pinout-db` |
-| lowest cell supply | at least 1.08 V across the start and at steady full load | not measured on release 1.2: the transient on `r13` (`r13t`) fails its trust check, which looks for a lock step that the soft start removes; release 1.1 gave 1.049 V across lock and 1.012 V at steady full load (`tran1`) | `make supply-transient`, open |
+| lowest cell supply | at least 1.08 V across the start and at steady full load | @SUPPLY@ | `make supply-transient`, open |
 
 Power of the three workloads on the routed netlist with its SPEF at the
 typical corner (`make power-final`; full and partial load from the last
@@ -75,9 +84,9 @@ lane's join to the end of the run, idle over its whole run):
 
 | workload | standard cells (mW) | SRAM macros (mW) | I/O pads (mW) | total (mW) |
 |---|---|---|---|---|
-| full load | 65.61 | 0.26 | 0.49 | 66.36 |
-| partial load, every FFE lane, DFE lanes 0 to 5 | 48.81 | 0.26 | 0.49 | 49.56 |
-| idle | 2.69 | 0.01 | 0.26 | 2.96 |
+| full load | 65.73 | 0.26 | 0.49 | 66.48 |
+| partial load, every FFE lane, DFE lanes 0 to 5 | 48.97 | 0.26 | 0.49 | 49.71 |
+| idle | 2.70 | 0.01 | 0.26 | 2.97 |
 
 Partial load keeps all six FFE lanes on, and they draw about 42% of full
 load, so no gating of feedback lanes reaches 60% with that workload (run
@@ -102,7 +111,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make check-views` | each corner's Liberty model read back in the timer against the sign-off in `VIEWS_SIGNOFF` (default `build/signoff/karibib`): no arc under the sign-off's figure; the table goes to `runs/views_timing.csv` |
 | `make check-view-ports` | the LEF and Liberty pins of the views against the netlists' ports |
 | `make signoff` | the chip from a clean checkout to GDS, then `signoff run signoff/karibib.toml` and every own check on its final database and netlist (logs in `build/signoff/own`); `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
-| `make supply-transient` | the transient of die and package on a layout's final database (`-case` fails a run without lock and one with a missing input) |
+| `make supply-transient` | the transient of die and package on a layout's final database, with the start placed from the testbench's joins (`-case` fails a run without joins, idle activity against the joins, joins a slot early, a join with one lane, and a missing input) |
 | `make supply-setup` | setup at the slow corner with every cell delay scaled to the transient's lowest supplies, from the kit's slow transistor models |
 | `make check-floorplan` | the flow's settings and the placed database against the floorplan and scan targets, which the check states itself (53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo), region densities of logic cells and the room left beside decap cells included; `check-floorplan-case` also reads the placed database with a low utilization, a wrong orientation and a small halo in the settings |
 | `make check-decap` | placed decap capacitance by region and in total against the budget in `flow/settings_route.tcl` (`DECAP_DB`, by default the final database); `check-decap-case` must fail on the database after the clock tree |
@@ -139,58 +148,58 @@ views into another folder with `HANDOFF_SOURCE`.
 ## RTL freeze
 
 Release 1.1 froze the RTL at commit deef9b3. Release 1.2 changes it for the
-soft start and for the faults of design review rows F1 to F5, and is laid out
+soft start and for the faults of design review rows F1 to F5 and E1 to E8,
+and is laid out
 again from it, with the outline derived from its own scan netlist
 (specification, sections *Floorplan* and *RTL freeze*). A later RTL change
 needs a reason from a report, a review row or a failing test.
 
 ## Open items
 
-Release 1.2 is not signed off: run `r13s` ends SIGNOFF FAIL on electrical (crossings passes once its entry is corrected, run `r13x`) with mutants open. What is open,
-with its reason:
+Release 1.2 is not signed off: run `r14s` ends SIGNOFF FAIL on the
+electrical items of two macro pins, with mutants open. What is open, with its
+reason:
 
-- Electrical: four pins of the input buffer's macros are over the Liberty
-  limits (slew on `u_inbuf/u_mem_1` `A_ADDR[8]` 0.976 ns against 0.595 ns at
-  slow, capacitance on `u_inbuf/u_mem_0` `A_DOUT[21]` 169.9 fF against
-  64 fF). The flow's last antenna round put the diodes of these macro pins
-  up to 550 um away from them, after the hold round that takes far macro
-  diodes out. The fix is an ECO stage on the routed database; the items
-  stand in `signoff/pending`.
-- Partial load with every FFE lane is 74.4% of full load against 60%
+- Electrical: two input pins of the input buffer's macros are over the
+  Liberty slew limit (`u_inbuf/u_mem_1` `A_DIN[0]` 1.036 ns and
+  `u_inbuf/u_mem_3` `A_BIST_DIN[0]` 0.747 ns against 0.595 ns at slow). The
+  last antenna round put their diodes about 250 um from the pins, where the
+  input macros' pin channels have no room, behind `sg13g2_buf_1` drivers.
+  The repair rounds before it now keep macro pin diodes in place, which took
+  every macro output under its 64 fF. Two trials of a stage after the
+  antenna round did not close it: stronger drivers legalized in place moved
+  their neighbours, and the reroute left 10 antenna violations (`r14b`,
+  stopped); drivers widened only where they fit found room for
+  `sg13g2_buf_2` on one pin and nothing on the other. The items stand in
+  `signoff/pending`.
+- Partial load with every FFE lane is 74.5% of full load against 60%
   (above). The specification's partial-load setting of release 1.0 (FFE
   lanes 2 and 3) gave 53.1% on release 1.1.
-- Mutants stay under their bar (77%, 23 of 30, against 85%, runs `bench_m5` and `r13s`). The survivors are listed in
-  `signoff/pending` with their causes; one of them (27) needs a move whose
-  feedback tap is the ninth to eleventh of its lane, which no bench part
-  makes yet.
-- `make check-views` misses by a rounding: the slow model of the `out_clk`
-  early arrival reads 6.4551 ns, 0.00001 ns under the sign-off, so the
-  check and its case fail on that arc (listed in `signoff/pending`).
-- The lowest cell supply: the supply transient fails on the release 1.2 layout
-  (run `r13t`: `TRANSIENT FAIL: no lock edge: the largest rise is 98.3 pC a
-  cycle, on 303.9 pC before it`). Its trust check looks for the one-cycle
-  lock step that the soft start has removed, so it must take the start's
-  join slots instead; until then whether the soft start lifts the lowest
-  supply to 1.08 V is not known. On release 1.1 it was 1.049 V across
-  segment lock and 1.012 V over steady full load (run `tran1`), from the
-  burst at each rising clock edge; those rows stay in `signoff/pending`.
-- Reading the mends against the requirements found eight further faults
-  (design review rows E1 to E8), two of them high: a pre-echo of the main
-  path's opposite sign is flagged from its magnitude and moved onto, and a
-  soft reset or BIST run with `in_clk` stopped never resets the `in_clk`
-  side. Their fixes are planned in the review table and are not in the
-  release 1.2 RTL.
+- Mutants stay under their bar (77%, 23 of 30, against 85%, runs `bench1`
+  and `r14s`). The survivors are listed in `signoff/pending` with their
+  causes; two output FIFO mutants need a bench part that drives the FIFO's
+  fill, which is not written yet.
+- The lowest cell supply: the supply transient places the start from the
+  testbench's joins. On release 1.2 it gives @SUPPLYTEXT@ against 1.08 V.
+  The soft start cuts the 28.3 mA step of release 1.1 into steps of 2.8 to
+  7.9 mA, and the lowest supply now comes from the clock-edge bursts as the
+  draw climbs and at steady full load. Damped decap and clock offsets
+  between regions do not reach 1.08 V within the setup margin (run record
+  *Release 1.2 layout*). Setup at these supplies (`make supply-setup`) was
+  not run on release 1.2.
+- The bench's model takes a plain SPI relocation request one entry before
+  the RTL, and it does not mark as undecided a request written within eight
+  entries after a loss of lock, where the interface leaves the order free.
+  No part writes one there untimed (`save_after_loss` times its request).
 - In release 1.1 the `clk` tree built from the gates up is 3.77 to 4.08 ns deep at slow,
   above the 3.5 ns aim, and its spread of 0.31 ns is above 0.3 ns (run
   record *Clock tree*). Timing, clock slew and port skew pass with it.
 - `make check-floorplan` cannot judge the routed database: its route-layer
   item stops with a Tcl error on routed wires and it does not follow scan
   chains through repair buffers, so it runs on the placed database.
-- The hand-off views of release 1.0 hold Liberty models faster than the
-  sign-off and slow and typical SPEFs scaled wrongly. The views built again
-  from the same layout (run `h1v`) are held to sign-off run `rel2` by
-  `make check-views`. Their models carry late delays only, so the outputs'
-  hold against `out_clk` comes from the window in the integration notes.
+- The hand-off Liberty models carry late delays only, so the outputs' hold
+  against `out_clk` comes from the window in the integration notes. Each
+  corner's model is written in a timer session with only that corner loaded.
 - The flow's own corner SPEFs, on which the ECO stages repair, carry 1.27
   times the nominal capacitance at slow and 0.89 times at typical instead of
   1.12 and 1.0 (run record *Hand-off views*).
