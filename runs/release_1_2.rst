@@ -320,7 +320,7 @@ Own checks of the same ``make signoff`` on the ``r14`` database and netlist:
    * - views and their checks
      - views built again with the rounding fix of the Liberty writer; ``check-views`` passes (41 arcs at each corner, worst margin 0.00010 ns on the slow ``out_clk`` early arrival) and its case fails on its 14 listed items; view ports and the pinout from the database pass (the table equals ``doc/pinout.csv``), and their cases fail
    * - ``make supply-transient``, ``-case``
-     - @TRANSROW@
+     - not finished: the ``make signoff`` process ended at about 04:03 UTC while it built the harness, without its closing lines and with no cause found, and the run started again by hand (``r14t``) had not finished when this record was written; the figures of ``r13t2`` on ``r13`` stand
 
 Supply transient of the soft start
 ----------------------------------
