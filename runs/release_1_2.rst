@@ -320,7 +320,7 @@ Own checks of the same ``make signoff`` on the ``r14`` database and netlist:
    * - views and their checks
      - views built again with the rounding fix of the Liberty writer; ``check-views`` passes (41 arcs at each corner, worst margin 0.00010 ns on the slow ``out_clk`` early arrival) and its case fails on its 14 listed items; view ports and the pinout from the database pass (the table equals ``doc/pinout.csv``), and their cases fail
    * - ``make supply-transient``, ``-case``
-     - not finished: the ``make signoff`` process ended at about 04:03 UTC while it built the harness, without its closing lines and with no cause found, and the run started again by hand (``r14t``) had not finished when this record was written; the figures of ``r13t2`` on ``r13`` stand
+     - the ``make signoff`` process ended at about 04:03 UTC while it built the harness, without its closing lines and with no cause found; run again by hand on the same folder (``r14t``, named ``unnamed`` in its report) every trust check passes (lumped step 34.6 mV against 35.2 mV, first steady edge 0.1328 nC of flops against 0.136 nC, joins at 0.68 to 1.40 of their share) and the target is not met: ``TRANSIENT target 1.08 V: lock 1.0605 V, steady 1.0324 V, not met``; steps 7.94 mA at the run start and 2.82 to 5.81 mA at the joins; the case fails its five bad inputs
 
 Supply transient of the soft start
 ----------------------------------

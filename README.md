@@ -41,9 +41,9 @@ were skipped by their input hash. It ran the sign-off (run `r14s`), every own
 check but the supply transient, and the hand-off views again with the
 rounding fix of their Liberty writer. The `make signoff` process ended while
 it built the transient's harness, without its closing lines and with no
-cause found, so `make supply-transient` and its case were started again by
-hand on the same build folder (run `r14t`), which had not finished when
-these records were written.
+cause found, so `make supply-transient` and its case ran again by hand on
+the same build folder (run `r14t`, which the script's report calls
+`unnamed`).
 Later commits add a bench part (`save_after_loss`, design review row E7) and
 change documents and run records only; the bench with that part passes 17 of
 17 items, with coverage, in a clean clone through `.ci/run` (commit db8e56d).
@@ -80,7 +80,7 @@ and netlist within the same `make signoff`.
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
 | hand-off Liberty | never faster than the sign-off | passes: none of the 41 arcs at each corner is under the sign-off (worst margin 0.00010 ns, the slow `out_clk` early arrival) | `make check-views` |
 | view pins and pinout | LEF, Liberty and netlist ports agree; pinout from the database equals `doc/pinout.csv` | pass | `make check-view-ports`, `make check-pinout-db` |
-| lowest cell supply | at least 1.08 V across the start and at steady full load | not met on `r13` with the start placed from the joins: 1.060 V across the start and 1.031 V at steady full load (`r13t2`); the run on `r14` (`r14t`) had not finished when these records were written | `make supply-transient`, open |
+| lowest cell supply | at least 1.08 V across the start and at steady full load | not met: 1.061 V across the start and 1.032 V at steady full load, at 1.25 times full load with 1.164 V at the pins; every trust check passes (`r14t`) | `make supply-transient`, `r14t`, open |
 
 Power of the three workloads on the routed netlist with its SPEF at the
 typical corner (`make power-final`; full and partial load from the last
@@ -184,7 +184,7 @@ reason:
   causes; two output FIFO mutants need a bench part that drives the FIFO's
   fill, which is not written yet.
 - The lowest cell supply: the supply transient places the start from the
-  testbench's joins. On release 1.2 it gives 1.060 V across the start and 1.031 V over steady full load on `r13` (run `r13t2`) against 1.08 V.
+  testbench's joins. On release 1.2 it gives 1.061 V across the start and 1.032 V over steady full load (run `r14t`) against 1.08 V.
   The soft start cuts the 28.3 mA step of release 1.1 into steps of 2.8 to
   7.9 mA, and the lowest supply now comes from the clock-edge bursts as the
   draw climbs and at steady full load. Damped decap and clock offsets
