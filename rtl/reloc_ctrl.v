@@ -195,13 +195,17 @@ module reloc_ctrl #(
     // A move onto the last profile's peak within the enabled feedback taps starts from two restoring
     // divisions by P(peak) during the save: 16,384 * 40,880 / P(peak) for the centre tap, then
     // 16,384 * P(0) / P(peak) for the feedback tap at -L. Both saturate at 32,767, and both
-    // change sign for a peak of negative sum.
+    // change sign for a peak of negative sum. The profile's results are taken at the accept, since a
+    // profile that ends during the divisions would otherwise give the two taps different profiles.
     localparam [14:0] PATH_HIGH = 15'd20440;    // 16,384 * 40,880 >> 15, whose low 15 bits are zero
 
     reg  [1:0]  divide_phase;      // 0 idle, 1 centre tap, 2 feedback tap
     reg  [3:0]  divide_step;
     reg  [15:0] remainder;
     reg  [13:0] quotient;
+    reg  [15:0] move_peak;         // P(peak), P(0) and sign as the request found them
+    reg  [15:0] move_main;
+    reg         move_negative;
 
     wire        profile_move;
     wire [7:0]  feedback_index;    // -L - 1, the tap's place among the feedback taps
@@ -213,9 +217,9 @@ module reloc_ctrl #(
 
     assign profile_move   = (request_lag == peak_lag) & peak_in_reach;
     assign feedback_index = ~request_lag[7:0];
-    assign shifted        = {remainder, (divide_phase == 2'd2) & (divide_step == 4'd1) & main_magnitude[0]};
-    assign shifted_fits   = (shifted >= {1'b0, peak_magnitude});
-    assign divide_last    = (divide_step == 4'd15) | ((divide_step == 4'd0) & (remainder >= peak_magnitude));
+    assign shifted        = {remainder, (divide_phase == 2'd2) & (divide_step == 4'd1) & move_main[0]};
+    assign shifted_fits   = (shifted >= {1'b0, move_peak});
+    assign divide_last    = (divide_step == 4'd15) | ((divide_step == 4'd0) & (remainder >= move_peak));
     assign quotient_out   = (divide_step == 4'd0) ? 15'h7fff : {quotient[13:0], shifted_fits};
     assign setting_enable = accept | (divide_phase != 2'd0);
 
@@ -256,6 +260,9 @@ module reloc_ctrl #(
             divide_step      <= 4'd0;
             remainder        <= 16'd0;
             quotient         <= 14'd0;
+            move_peak        <= 16'd0;
+            move_main        <= 16'd0;
+            move_negative    <= 1'b0;
             setting_centre   <= 16'h4000;
             setting_feedback <= 16'd0;
             setting_lane     <= 5'd0;
@@ -264,6 +271,9 @@ module reloc_ctrl #(
             divide_phase     <= profile_move ? 2'd1 : 2'd0;
             divide_step      <= 4'd0;
             remainder        <= {1'b0, PATH_HIGH};
+            move_peak        <= peak_magnitude;
+            move_main        <= main_magnitude;
+            move_negative    <= peak_negative;
             setting_centre   <= 16'h4000;
             setting_feedback <= 16'd0;
             {setting_lane, setting_tap} <= feedback_address(feedback_index);
@@ -271,15 +281,15 @@ module reloc_ctrl #(
             divide_step <= divide_last ? 4'd0 : divide_step + 4'd1;
             quotient    <= quotient_out[13:0];
             if (divide_step != 4'd0) begin
-                remainder <= shifted_fits ? shifted[15:0] - peak_magnitude : shifted[15:0];
+                remainder <= shifted_fits ? shifted[15:0] - move_peak : shifted[15:0];
             end
             if (divide_last) begin
                 divide_phase <= (divide_phase == 2'd1) ? 2'd2 : 2'd0;
-                remainder    <= {1'b0, main_magnitude[15:1]};
+                remainder    <= {1'b0, move_main[15:1]};
                 if (divide_phase == 2'd1) begin
-                    setting_centre <= peak_negative ? 16'd0 - {1'b0, quotient_out} : {1'b0, quotient_out};
+                    setting_centre <= move_negative ? 16'd0 - {1'b0, quotient_out} : {1'b0, quotient_out};
                 end else begin
-                    setting_feedback <= peak_negative ? {1'b0, quotient_out} : 16'd0 - {1'b0, quotient_out};
+                    setting_feedback <= move_negative ? {1'b0, quotient_out} : 16'd0 - {1'b0, quotient_out};
                 end
             end
         end
