@@ -361,8 +361,8 @@ Requests that meet
        after entry W + 642 of its field sync W reaches the core until entry
        W + 1,650 is written
      - the order is free: the request takes ``PEAK_LAG``, ``PEAK_MAGNITUDE``
-       and ``MAIN_MAGNITUDE`` for its move setting from that profile or from
-       the one before. A request written after ``PROFILE_BUSY`` reads 0 takes
+       and ``MAIN_MAGNITUDE`` for its move setting, all three from that
+       profile or all three from the one before. A request written after ``PROFILE_BUSY`` reads 0 takes
        them from the profile that ended
    * - ``CONTROL.AUTO``, ``RELOC_MARGIN`` or a DFE lane enable written as a
        profile may end, in the same window

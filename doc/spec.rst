@@ -586,8 +586,6 @@ the symbol that entry c held, so D becomes D - L.
    later. At D >= 600 this is the field sync, and the centre trains on its 515
    known symbols.
    A field-sync correlation and a profile under way are dropped.
-   The errors held from the last two symbols before the move update the
-   centre-tap setting in the first two symbols after it, as after a lost lock.
 #. Watch: from the first segment start after the move (symbol 0 of the
    position counter while aligned) on, the squared error of every valid
    symbol of a segment is summed (32 bits, saturating). At the end of each
@@ -641,7 +639,7 @@ P(0) / P(peak) at lag -L. Note that:
   brought to unit gain, and c_32 is clamped.
 * The errors held from the last two symbols before the move update the move
   setting in the first two symbols after it, with the regressors that those
-  symbols find in the histories.
+  symbols find in the histories, as after a lost lock.
 
 Below D = 600 the move comes one segment after a field sync, so the new path's
 first field sync can be up to a field later. Until then the new setting trains
