@@ -77,6 +77,7 @@ module karibib_tb;
   vsb_stream stream;
   real       clk_period = 8.333;
   real       in_period = IN_CLK_NS;
+  int        in_cycles = 0;            // in_clk period in clk cycles, 0 for IN_CLK_NS
   int unsigned seed = 1;
 
   int  edge_count = 0;               // in_clk rising edges since time 0
@@ -184,7 +185,7 @@ module karibib_tb;
 
   initial begin
     #5.0;
-    if (plan.in_clk_cycles > 0) in_period = plan.in_clk_cycles * clk_period;
+    set_in_period();
     #13.1;
     forever begin
       if (in_clk_hold && !in_clk) begin
@@ -195,15 +196,21 @@ module karibib_tb;
       if (!in_clk) wait (!in_clk_stopped);
       if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to) begin
         #(plan.slow_cycles * clk_period / 2.0) in_clk = ~in_clk;
-      end else if (plan.in_clk_cycles > 0) begin
+      end else if (in_cycles > 0) begin
         // Counted in clk edges: a period rounded to 1 ps would run slightly faster than clk / 11.
-        repeat (in_clk ? plan.in_clk_cycles / 2 : plan.in_clk_cycles - plan.in_clk_cycles / 2) @(posedge clk);
+        repeat (in_clk ? in_cycles / 2 : in_cycles - in_cycles / 2) @(posedge clk);
         #(clk_period / 4.0) in_clk = ~in_clk;
       end else begin
         #(in_period / 2.0) in_clk = ~in_clk;
       end
     end
   end
+
+  // Each part of a run has its own in_clk period.
+  function automatic void set_in_period();
+    in_cycles = plan.clk_cycles(plan_epoch);
+    in_period = (in_cycles > 0) ? in_cycles * clk_period : IN_CLK_NS;
+  endfunction
 
   // INPUT SIDE
   // Data for edge E are driven on the falling edge before it.
@@ -1035,6 +1042,7 @@ module karibib_tb;
   function automatic void new_stream(int first_edge);
     int last_position = plan.end_position + 200;
     plan_epoch++;
+    set_in_period();
     foreach (plan.actions[k])
       if (plan.actions[k].epoch == plan_epoch && plan.actions[k].position + 4000 > last_position)
         last_position = plan.actions[k].position + 4000;
@@ -1344,7 +1352,7 @@ module karibib_tb;
 
   // The earliest end of a profile in entries, at the slowest in_clk of the epoch.
   function automatic void set_profile_end();
-    real cycles = (plan.in_clk_cycles > 0) ? plan.in_clk_cycles : in_period / clk_period;
+    real cycles = (in_cycles > 0) ? in_cycles : in_period / clk_period;
     if (plan_epoch == plan.slow_epoch && plan.slow_cycles > cycles) cycles = plan.slow_cycles;
     model.profile_end_first = PROFILE_FIRST + int'($floor(PROFILE_CYCLES / cycles));
     shadow.profile_end_first = model.profile_end_first;

@@ -218,7 +218,8 @@ package test_plan_pkg;
 
   class test_plan;
     string name;
-    int    in_clk_cycles;      // in_clk period in clk cycles, 0 for 92.9 ns
+    int    in_clk_cycles;      // in_clk period of the part being built in clk cycles, 0 for 92.9 ns
+    int    part_cycles[$];     // the same for each part
     int    slow_epoch;         // a window of positions in one epoch with a longer in_clk period
     int    slow_from;
     int    slow_to;
@@ -252,7 +253,9 @@ package test_plan_pkg;
       foreach (parts[k]) begin
         base = (k == 0) ? 0 : epochs;
         part_first.push_back(base);
+        in_clk_cycles = 0;
         build_actions(parts[k]);
+        part_cycles.push_back(in_clk_cycles);
         if (k + 1 < parts.size()) begin
           add(epochs - 1 - base, end_position, ACT_PART_END);
           add(epochs - 1 - base, end_position, ACT_RESET);
@@ -280,6 +283,10 @@ package test_plan_pkg;
 
     function string part_name(int epoch);
       return parts[part_index(epoch)];
+    endfunction
+
+    function int clk_cycles(int epoch);
+      return part_cycles[part_index(epoch)];
     endfunction
 
     function void add(int epoch, int position, action_kind_t kind, int address = 0, int data = 0,
