@@ -93,6 +93,11 @@ package eq_model_pkg;
       return 0;
     endfunction
 
+    function value_log copy();
+      value_log twin = new this;
+      return twin;
+    endfunction
+
     function string choices(int a, int b);
       string text = "";
       for (int k = 0; k < val.size(); k++) begin
@@ -218,6 +223,12 @@ package eq_model_pkg;
     int  setting_centre;                // move setting: centre tap, and the feedback tap at -L
     int  setting_feedback;
     int  setting_tap;                   // 0 for none
+    int  other_centre;                  // the setting from the other profile a request may find
+    int  other_feedback;
+    int  other_tap;
+    bit  setting_open;                  // the request may take either setting
+    bit  setting_earlier;               // the setting comes from the profile before the last one
+    int  setting_peak, setting_main;    // P(peak) and P(0) that gave it
     int  move_point;
     bit  lag_blocked;
     int  blocked_lag;
@@ -253,6 +264,7 @@ package eq_model_pkg;
     int  profile_end_first;                        // after W, earliest end of a profile at the run's in_clk
     int  end_lo, end_hi;                           // entries where the last profile may end
     bit  profile_dropped;
+    bit  end_took_results;                         // the last profile ended whole and set its results
     bit  end_flagged;                              // the last profile flagged a pre-echo
     int  result_lag, result_peak, result_main;     // the running profile's results
     bit  result_negative, result_main_negative;
@@ -428,6 +440,7 @@ package eq_model_pkg;
       end_lo = -(1 << 30);
       end_hi = -(1 << 30);
       profile_dropped = 0;
+      end_took_results = 0;
       end_flagged = 0;
       shown_lag = 0;
       shown_peak = 0;
@@ -440,6 +453,8 @@ package eq_model_pkg;
       setting_centre = 16384;
       setting_feedback = 0;
       setting_tap = 0;
+      setting_open = 0;
+      setting_earlier = 0;
       pending_auto = 0;
       pushed_index_valid_from = 0;
       // readable state restarts with the datapath
@@ -582,16 +597,44 @@ package eq_model_pkg;
     endfunction
 
     // The setting of a move comes from the profile results that the request finds. An SPI request
-    // next to the end of a profile may find either result.
+    // next to the end of a profile may find the results of that profile or of the one before, and
+    // takes all three values from one of them. Where the two settings differ, setting_open asks
+    // the bench to follow a copy of the model with the other one.
     function void take_setting(int lag, int lo, int hi, bit from_profile);
-      int centre, feedback, tap;
       if (lag == shown_lag && lanes_change >= lo - REG_SLACK && lanes_change <= hi + REG_SLACK)
         amb("DFE lane enables written next to a relocation request");
       move_setting(lag, shown_lag, shown_peak, shown_main, shown_negative, setting_centre, setting_feedback, setting_tap);
-      if (from_profile || hi + REG_SLACK < end_lo || lo > end_hi) return;
-      move_setting(lag, earlier_lag, earlier_peak, earlier_main, earlier_negative, centre, feedback, tap);
-      if (centre != setting_centre || feedback != setting_feedback || tap != setting_tap)
-        amb("relocation request while a profile may finish");
+      setting_open = 0;
+      setting_earlier = 0;
+      setting_peak = shown_peak;
+      setting_main = shown_main;
+      if (from_profile || !end_took_results || hi + REG_SLACK < end_lo || lo > end_hi) return;
+      move_setting(lag, earlier_lag, earlier_peak, earlier_main, earlier_negative, other_centre, other_feedback, other_tap);
+      setting_open = other_centre != setting_centre || other_feedback != setting_feedback || other_tap != setting_tap;
+    endfunction
+
+    // The copy that takes the setting of the profile before
+    function void take_earlier_setting();
+      setting_centre = other_centre;
+      setting_feedback = other_feedback;
+      setting_tap = other_tap;
+      setting_open = 0;
+      setting_earlier = 1;
+      setting_peak = earlier_peak;
+      setting_main = earlier_main;
+    endfunction
+
+    // The readable state is held in value logs, which a shallow copy would share.
+    function eq_model copy();
+      eq_model twin = new this;
+      foreach (status_bit[b]) twin.status_bit[b] = status_bit[b].copy();
+      twin.read_delay_log = read_delay_log.copy();
+      twin.peak_lag_log = peak_lag_log.copy();
+      twin.peak_mag_log = peak_mag_log.copy();
+      twin.main_mag_log = main_mag_log.copy();
+      twin.segment_error_log = segment_error_log.copy();
+      twin.lock_log = lock_log.copy();
+      return twin;
     endfunction
 
     // The feedback tap at -lag belongs to an enabled lane.
@@ -727,6 +770,7 @@ package eq_model_pkg;
       set_status(ST_PROFILE_BUSY, 0, end_lo, end_hi);
       profile_running = 0;
       end_flagged = 0;
+      end_took_results = !profile_dropped;
       if (profile_dropped) begin
         profiles_dropped++;
         return;

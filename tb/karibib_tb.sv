@@ -74,6 +74,8 @@ module karibib_tb;
   test_plan  plan;
   eq_model   model;
   eq_model   shadow;                   // the same equalizer without soft start
+  eq_model   other_model;              // both with the other move setting, while either may hold
+  eq_model   other_shadow;
   vsb_stream stream;
   real       clk_period = 8.333;
   real       in_period = IN_CLK_NS;
@@ -273,9 +275,18 @@ module karibib_tb;
         if (lag >= 512) lag -= 1024;
         model.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
         shadow.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+        if (other_model != null) begin
+          other_model.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+          other_shadow.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+        end
+        if (model.setting_open) open_setting();
       end else begin
         model.write_register(address, data);
         shadow.write_register(address, data);
+        if (other_model != null) begin
+          other_model.write_register(address, data);
+          other_shadow.write_register(address, data);
+        end
       end
     end
   endfunction
@@ -288,6 +299,11 @@ module karibib_tb;
       model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
       shadow.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
       shadow.ambiguity.delete();
+      if (other_model != null) begin
+        other_model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
+        other_shadow.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
+        other_shadow.ambiguity.delete();
+      end
       note_errors();
       note_joins();
       if (model.locked) ever_locked = 1;
@@ -366,6 +382,10 @@ module karibib_tb;
     end
     model.lane_enable_window(first - origin, last - origin);
     shadow.lane_enable_window(first - origin, last - origin);
+    if (other_model != null) begin
+      other_model.lane_enable_window(first - origin, last - origin);
+      other_shadow.lane_enable_window(first - origin, last - origin);
+    end
   endfunction
 
   // joins of the model, printed for the run log
@@ -519,6 +539,7 @@ module karibib_tb;
     end
     pad_entry[index] = got;
     if (out_valid) note_decision(index);
+    if (other_model != null) decide_setting(index, got);
     if (model.output_unsure(index)) return;
     expected = model.expected_output(index);
     if (out_valid !== expected[10])
@@ -538,6 +559,71 @@ module karibib_tb;
       end
     end
     note_output_gap(edge_number);
+  endfunction
+
+  // OPEN MOVE SETTING
+  // A request next to the end of a profile may take the move setting of that profile or of the one
+  // before, but never a mix. The models follow both until an output entry fits only one of them.
+  int  settings_decided = 0;
+
+  function automatic string setting_text(eq_model branch);
+    string profile = "the profile that ended";
+    if (branch.setting_earlier) profile = "the profile before";
+    profile = $sformatf("%s (P(peak) %0d, P(0) %0d)", profile, branch.setting_peak, branch.setting_main);
+    if (branch.setting_tap == 0) return {"the centre-tap setting of ", profile};
+    return $sformatf("c_32 = %0d and c_-%0d = %0d of %s", branch.setting_centre, branch.setting_tap,
+                     branch.setting_feedback, profile);
+  endfunction
+
+  function automatic void open_setting();
+    if (other_model != null) begin
+      fail("a second request left its move setting open before the outputs decided the first");
+    end else begin
+      other_model = model.copy();
+      other_model.take_earlier_setting();
+      other_shadow = shadow.copy();
+      if (shadow.setting_open) other_shadow.take_earlier_setting();
+      $display("entry %0d: request next to a profile end, move setting %s or %s", model.now(), setting_text(model),
+               setting_text(other_model));
+    end
+    model.setting_open = 0;
+    shadow.setting_open = 0;
+  endfunction
+
+  function automatic void close_setting();
+    if (other_model != null) $display("entry %0d: move setting left open (%s or %s)", model.now(),
+                                      setting_text(model), setting_text(other_model));
+    other_model = null;
+    other_shadow = null;
+  endfunction
+
+  function automatic void decide_setting(int index, int got);
+    int expected = model.expected_output(index);
+    int other_expected = other_model.expected_output(index);
+    bit fits = model.output_unsure(index) || got == expected;
+    bit other_fits = other_model.output_unsure(index) || got == other_expected;
+    eq_model swap;
+    if (fits && other_fits) return;
+    if (!fits && !other_fits) begin
+      fail($sformatf("output entry %0d: symbol %0d fits neither move setting, %0d with %s, %0d with %s",
+                     index, $signed(got[7:0]), $signed(expected[7:0]), setting_text(model),
+                     $signed(other_expected[7:0]), setting_text(other_model)));
+      other_model = null;
+      other_shadow = null;
+      return;
+    end
+    if (other_fits) begin
+      swap = model;
+      model = other_model;
+      other_model = swap;
+      swap = shadow;
+      shadow = other_shadow;
+      other_shadow = swap;
+    end
+    $display("entry %0d: output entry %0d shows that the move took %s", model.now(), index, setting_text(model));
+    settings_decided++;
+    other_model = null;
+    other_shadow = null;
   endfunction
 
   // DECISIONS AGAINST THE STREAM
@@ -966,6 +1052,7 @@ module karibib_tb;
     apply_effects(1 << 30);
     check_reads(1);
     if (model.running && !model.join_done) stops_in_start++;
+    close_setting();
     model.reset_datapath();
     shadow.reset_datapath();
     model_was_locked = 0;
@@ -980,6 +1067,7 @@ module karibib_tb;
     datapath_held = 0;
     origin = first_edge;
     new_stream(first_edge);
+    close_setting();
     model.reset_datapath();
     shadow.reset_datapath();
     errors_noted = 0;
@@ -1065,6 +1153,7 @@ module karibib_tb;
     effect_address.delete();
     effect_data.delete();
     effect_time.delete();
+    close_setting();
     model.reset_all();
     shadow.reset_all();
     model_was_locked = 0;
@@ -1356,6 +1445,10 @@ module karibib_tb;
     if (plan_epoch == plan.slow_epoch && plan.slow_cycles > cycles) cycles = plan.slow_cycles;
     model.profile_end_first = PROFILE_FIRST + int'($floor(PROFILE_CYCLES / cycles));
     shadow.profile_end_first = model.profile_end_first;
+    if (other_model != null) begin
+      other_model.profile_end_first = model.profile_end_first;
+      other_shadow.profile_end_first = model.profile_end_first;
+    end
   endfunction
 
   // RUN
@@ -1541,6 +1634,7 @@ module karibib_tb;
     decisions_wrong = 0;
     delay_reads.delete();
     latency_by_delay.delete();
+    settings_decided = 0;
     part_auto_requests = model.auto_relocations;
     part_moves = model.moves;
     part_profiles = model.profiles_done;
