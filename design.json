@@ -81,7 +81,7 @@
    "+test=enable_writes,join_relock,start_stops,spi",
    "+test=bist_traffic,launch_phase,pre_echo_kept_auto",
    "+test=bist_idle,loss_watch,pre_echo_kept",
-   "+test=errors,move_field,restore_flags",
+   "+test=errors,move_field,restore_flags,profile_meet",
    "+test=pre_echo,move_low"
   ],
   "timescale": "1ns/1ps"

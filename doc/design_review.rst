@@ -452,6 +452,6 @@ it. A run that has not passed yet is listed as open in the README.
      - low
      - The interface's table of requests that meet gives the window in which
        the order is free.
-     - the model marks such a request undecided, so the bench never depends
-       on it
+     - bench part ``profile_meet``: the model follows both settings until
+       the outputs tell them apart, and a mix of the two fails
 

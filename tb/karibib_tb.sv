@@ -181,6 +181,7 @@ module karibib_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("release_phase_ns=%f", release_phase_ns));
+    void'($value$plusargs("request_shift=%d", request_shift));
     #1.37;
     forever #(clk_period / 2.0) clk = ~clk;
   end
@@ -875,6 +876,7 @@ module karibib_tb;
   // SOFT_RESET is therefore started so that its 32nd rising edge comes RELEASE_PHASE_NS
   // after an in_clk edge, which leaves the release well clear of both neighbouring edges.
   real release_phase_ns = RELEASE_PHASE_NS;
+  int  request_shift = 0;
 
   task automatic align_release();
     real frame_to_edge = 150.0 + 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
@@ -1325,6 +1327,27 @@ module karibib_tb;
         spi_write(action.address, action.data);
         request_timed = 0;
       end
+      // The in_clk edge of the action's entry comes a quarter cycle after a clk rise. The clk rises are
+      // counted from that one, so that the frame's 32nd spi_sclk rise falls half a cycle after another.
+      // +request_shift=N moves it by N cycles.
+      ACT_COUNTED_REQUEST: begin : counted_request
+        real frame_to_edge = 150.0 + 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
+        int lead = int'($ceil(frame_to_edge / clk_period));
+        int cycles = action.cycles + request_shift;
+        realtime entry_edge = in_edge_time[(stream_origin + action.position) % HISTORY];
+        int passed;
+        @(posedge clk);
+        passed = int'(($realtime - entry_edge + clk_period / 4.0) / clk_period);
+        if (cycles - passed - lead < 0)
+          fail($sformatf("the request %0d cycles after entry %0d cannot start in time", cycles, action.position), 1);
+        repeat (cycles - passed - lead) @(posedge clk);
+        #(lead * clk_period + clk_period / 2.0 - frame_to_edge);
+        request_timed = 1;
+        spi_write(action.address, action.data);
+        request_timed = 0;
+        $display("entry %0d: RELOC_REQUEST 0x%03h, 32nd spi_sclk rise %0d clk cycles after the in_clk edge of entry %0d",
+                 model.now(), action.data, cycles, action.position);
+      end
       ACT_PHASED_SOFT_RESET: begin
         align_write(action.data);
         write_check(8'h01, reg_shadow[8'h01] | 1);
@@ -1589,6 +1612,10 @@ module karibib_tb;
                          delay_reads[delay_reads.size() - 2], last));
         if (lock_falls.size() > 1 || lock_pin !== 1'b1)
           fail($sformatf("lock lost %0d times, lock pin %0d at the end", lock_falls.size(), lock_pin));
+      end
+      "profile_meet": begin
+        if (settings_decided != 1)
+          fail($sformatf("%0d requests next to a profile end were decided by the outputs, not one", settings_decided));
       end
       "move_field": check_move_flags(FLAG_REQUEST, 0, FLAG_LAG, START_DELAY, "move by -96 at D = 1,000", 1);
       "move_low": check_move_flags(LOW_REQUEST[2], LOW_LAG[0] + LOW_LAG[1], LOW_LAG[2], 232, "move by -96 at D = 232");

@@ -25,6 +25,7 @@ package test_plan_pkg;
     ACT_STOP_IN_CLK,    // in_clk stops low, after the outputs of the epoch so far are checked
     ACT_START_IN_CLK,   // in_clk runs again
     ACT_TIMED_REQUEST,  // RELOC_REQUEST whose frame ends just after an in_clk edge
+    ACT_COUNTED_REQUEST, // RELOC_REQUEST whose 32nd spi_sclk rise comes a count of clk cycles after its entry's in_clk edge
     ACT_END
   } action_kind_t;
 
@@ -201,6 +202,19 @@ package test_plan_pkg;
   localparam int AFTER_LOSS_BACK    = 15500;
   localparam int AFTER_LOSS_END     = 31000;
 
+  // profile_meet, at one entry every 12 cycles: a main path of 0.33, a pre-echo of 0.55 at -9 and a
+  // post-echo of 0.3. The pre-echo falls to 0.45 between the windows of the profiles of the field
+  // syncs at 3478 and W = MEET_FIELD, and in each of two epochs a request by -9 meets the end of the
+  // profile of W. A request whose 32nd spi_sclk rise comes MEET_BOUNDARY cycles after the in_clk edge
+  // of entry W + 642 still finds the results of the profile before, and one a cycle later those of W.
+  localparam int MEET_LAG           = -9;
+  localparam int MEET_POST          = 20;
+  localparam int MEET_ECHO          = 2700;
+  localparam int MEET_FIELD         = 150 + 6 * SEGMENT;
+  localparam int MEET_BOUNDARY      = 10146;
+  localparam int MEET_BEFORE[2]     = '{16, 8};    // cycles from the request's 32nd spi_sclk rise to the boundary
+  localparam int MEET_END           = 9400;
+
   // A restore would move back at these entries. The symbols that may see its write-back have
   // invalid centre entries, so that a run whose move is restored still reaches its end checks.
   localparam int KEPT_RESTORE       = 17825;
@@ -214,6 +228,7 @@ package test_plan_pkg;
     int data;
     int mask;
     string note;
+    int cycles;         // the count of ACT_COUNTED_REQUEST
   endclass
 
   class test_plan;
@@ -290,7 +305,7 @@ package test_plan_pkg;
     endfunction
 
     function void add(int epoch, int position, action_kind_t kind, int address = 0, int data = 0,
-                      int mask = 16'hffff, string note = "");
+                      int mask = 16'hffff, string note = "", int cycles = 0);
       plan_action item = new;
       epoch += base;
       item.epoch = epoch;
@@ -300,6 +315,7 @@ package test_plan_pkg;
       item.data = data;
       item.mask = mask;
       item.note = note;
+      item.cycles = cycles;
       // keep the list in epoch and position order, equal keys in insertion order
       for (int k = actions.size(); k >= 0; k--) begin
         if (k == 0 || actions[k - 1].epoch < epoch ||
@@ -574,6 +590,16 @@ package test_plan_pkg;
           stream.add_gap(AFTER_LOSS_OFF, AFTER_LOSS_BACK - AFTER_LOSS_OFF, 0);
           stream.add_phase(AFTER_LOSS_BACK, '{0, AFTER_LOSS_LAG}, '{9011, 5734});
           stream.repair_windows.push_back((AFTER_LOSS_BACK - stream.sync_position) / SEGMENT + 1);
+        end
+        "profile_meet": begin
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          stream.field_period = 2;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(MEET_ECHO, '{0, MEET_LAG, MEET_POST}, '{5407, 9011, 4915});
+          stream.add_phase(MEET_FIELD - 450, '{0, MEET_LAG, MEET_POST}, '{5407, 7373, 4915});
         end
         "move_field", "restore_flags": begin
           stream.sync_position = 150;
@@ -1061,6 +1087,27 @@ package test_plan_pkg;
           add(0, AFTER_LOSS_END - 1500, ACT_STATUS);
           expect_bits(0, AFTER_LOSS_END - 1000, 8'h0c, 16'h00f1, 16'h0041, "move restored, locked");
           end_position = AFTER_LOSS_END;
+        end
+        "profile_meet": begin
+          // The lock comes on the single path, and SYNC_THRESHOLD = 0x00C0 then keeps the weaker main
+          // path beside the pre-echo. With LMS off the outputs after the move show its setting, and
+          // CONV_THRESHOLD = 0xFFFF keeps the move.
+          in_clk_cycles = 12;
+          for (int epoch = 0; epoch < 2; epoch++) begin
+            add(epoch, 0, ACT_WRITE, 8'h06, 16'h0300);
+            add(epoch, 0, ACT_WRITE, 8'h07, 16'h0800);
+            add(epoch, 0, ACT_WRITE, 8'h09, 16'hffff);
+            add(epoch, 0, ACT_WRITE, 8'h01, 16'h0000);
+            add(epoch, MEET_ECHO, ACT_WRITE, 8'h06, 16'h00c0);
+            add(epoch, MEET_FIELD + 100, ACT_STATUS);
+            add(epoch, MEET_FIELD + 642, ACT_COUNTED_REQUEST, 8'h0a, MEET_LAG & 16'h3ff, 16'hffff, "",
+                MEET_BOUNDARY - MEET_BEFORE[epoch]);
+            expect_bits(epoch, MEET_END - 300, 8'h0c, 16'h00f0, 16'h0080, "move by -9 done");
+            expect_bits(epoch, MEET_END - 300, 8'h0b, 16'h07ff, START_DELAY - MEET_LAG, "read delay after the move");
+          end
+          add(0, MEET_END, ACT_PART_END);
+          add(0, MEET_END, ACT_RESET);
+          end_position = MEET_END;
         end
         "launch_phase": begin
           add(0, LAUNCH_STOP, ACT_PHASED_SOFT_RESET, 0, LAUNCH_PHASE_NS);
