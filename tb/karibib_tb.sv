@@ -74,9 +74,12 @@ module karibib_tb;
   test_plan  plan;
   eq_model   model;
   eq_model   shadow;                   // the same equalizer without soft start
+  eq_model   other_model;              // both with the other move setting, while either may hold
+  eq_model   other_shadow;
   vsb_stream stream;
   real       clk_period = 8.333;
   real       in_period = IN_CLK_NS;
+  int        in_cycles = 0;            // in_clk period in clk cycles, 0 for IN_CLK_NS
   int unsigned seed = 1;
 
   int  edge_count = 0;               // in_clk rising edges since time 0
@@ -178,13 +181,14 @@ module karibib_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("release_phase_ns=%f", release_phase_ns));
+    void'($value$plusargs("request_shift=%d", request_shift));
     #1.37;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin
     #5.0;
-    if (plan.in_clk_cycles > 0) in_period = plan.in_clk_cycles * clk_period;
+    set_in_period();
     #13.1;
     forever begin
       if (in_clk_hold && !in_clk) begin
@@ -195,15 +199,21 @@ module karibib_tb;
       if (!in_clk) wait (!in_clk_stopped);
       if (plan_epoch == plan.slow_epoch && position() >= plan.slow_from && position() < plan.slow_to) begin
         #(plan.slow_cycles * clk_period / 2.0) in_clk = ~in_clk;
-      end else if (plan.in_clk_cycles > 0) begin
+      end else if (in_cycles > 0) begin
         // Counted in clk edges: a period rounded to 1 ps would run slightly faster than clk / 11.
-        repeat (in_clk ? plan.in_clk_cycles / 2 : plan.in_clk_cycles - plan.in_clk_cycles / 2) @(posedge clk);
+        repeat (in_clk ? in_cycles / 2 : in_cycles - in_cycles / 2) @(posedge clk);
         #(clk_period / 4.0) in_clk = ~in_clk;
       end else begin
         #(in_period / 2.0) in_clk = ~in_clk;
       end
     end
   end
+
+  // Each part of a run has its own in_clk period.
+  function automatic void set_in_period();
+    in_cycles = plan.clk_cycles(plan_epoch);
+    in_period = (in_cycles > 0) ? in_cycles * clk_period : IN_CLK_NS;
+  endfunction
 
   // INPUT SIDE
   // Data for edge E are driven on the falling edge before it.
@@ -266,9 +276,18 @@ module karibib_tb;
         if (lag >= 512) lag -= 1024;
         model.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
         shadow.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+        if (other_model != null) begin
+          other_model.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+          other_shadow.request_relocation(lag, index - REG_SLACK, index + REG_SLACK);
+        end
+        if (model.setting_open) open_setting();
       end else begin
         model.write_register(address, data);
         shadow.write_register(address, data);
+        if (other_model != null) begin
+          other_model.write_register(address, data);
+          other_shadow.write_register(address, data);
+        end
       end
     end
   endfunction
@@ -281,6 +300,11 @@ module karibib_tb;
       model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
       shadow.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
       shadow.ambiguity.delete();
+      if (other_model != null) begin
+        other_model.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
+        other_shadow.push_entry(in_data_at[edge_number % HISTORY], in_valid_at[edge_number % HISTORY]);
+        other_shadow.ambiguity.delete();
+      end
       note_errors();
       note_joins();
       if (model.locked) ever_locked = 1;
@@ -359,6 +383,10 @@ module karibib_tb;
     end
     model.lane_enable_window(first - origin, last - origin);
     shadow.lane_enable_window(first - origin, last - origin);
+    if (other_model != null) begin
+      other_model.lane_enable_window(first - origin, last - origin);
+      other_shadow.lane_enable_window(first - origin, last - origin);
+    end
   endfunction
 
   // joins of the model, printed for the run log
@@ -512,6 +540,7 @@ module karibib_tb;
     end
     pad_entry[index] = got;
     if (out_valid) note_decision(index);
+    if (other_model != null) decide_setting(index, got);
     if (model.output_unsure(index)) return;
     expected = model.expected_output(index);
     if (out_valid !== expected[10])
@@ -531,6 +560,71 @@ module karibib_tb;
       end
     end
     note_output_gap(edge_number);
+  endfunction
+
+  // OPEN MOVE SETTING
+  // A request next to the end of a profile may take the move setting of that profile or of the one
+  // before, but never a mix. The models follow both until an output entry fits only one of them.
+  int  settings_decided = 0;
+
+  function automatic string setting_text(eq_model branch);
+    string profile = "the profile that ended";
+    if (branch.setting_earlier) profile = "the profile before";
+    profile = $sformatf("%s (P(peak) %0d, P(0) %0d)", profile, branch.setting_peak, branch.setting_main);
+    if (branch.setting_tap == 0) return {"the centre-tap setting of ", profile};
+    return $sformatf("c_32 = %0d and c_-%0d = %0d of %s", branch.setting_centre, branch.setting_tap,
+                     branch.setting_feedback, profile);
+  endfunction
+
+  function automatic void open_setting();
+    if (other_model != null) begin
+      fail("a second request left its move setting open before the outputs decided the first");
+    end else begin
+      other_model = model.copy();
+      other_model.take_earlier_setting();
+      other_shadow = shadow.copy();
+      if (shadow.setting_open) other_shadow.take_earlier_setting();
+      $display("entry %0d: request next to a profile end, move setting %s or %s", model.now(), setting_text(model),
+               setting_text(other_model));
+    end
+    model.setting_open = 0;
+    shadow.setting_open = 0;
+  endfunction
+
+  function automatic void close_setting();
+    if (other_model != null) $display("entry %0d: move setting left open (%s or %s)", model.now(),
+                                      setting_text(model), setting_text(other_model));
+    other_model = null;
+    other_shadow = null;
+  endfunction
+
+  function automatic void decide_setting(int index, int got);
+    int expected = model.expected_output(index);
+    int other_expected = other_model.expected_output(index);
+    bit fits = model.output_unsure(index) || got == expected;
+    bit other_fits = other_model.output_unsure(index) || got == other_expected;
+    eq_model swap;
+    if (fits && other_fits) return;
+    if (!fits && !other_fits) begin
+      fail($sformatf("output entry %0d: symbol %0d fits neither move setting, %0d with %s, %0d with %s",
+                     index, $signed(got[7:0]), $signed(expected[7:0]), setting_text(model),
+                     $signed(other_expected[7:0]), setting_text(other_model)));
+      other_model = null;
+      other_shadow = null;
+      return;
+    end
+    if (other_fits) begin
+      swap = model;
+      model = other_model;
+      other_model = swap;
+      swap = shadow;
+      shadow = other_shadow;
+      other_shadow = swap;
+    end
+    $display("entry %0d: output entry %0d shows that the move took %s", model.now(), index, setting_text(model));
+    settings_decided++;
+    other_model = null;
+    other_shadow = null;
   endfunction
 
   // DECISIONS AGAINST THE STREAM
@@ -782,6 +876,7 @@ module karibib_tb;
   // SOFT_RESET is therefore started so that its 32nd rising edge comes RELEASE_PHASE_NS
   // after an in_clk edge, which leaves the release well clear of both neighbouring edges.
   real release_phase_ns = RELEASE_PHASE_NS;
+  int  request_shift = 0;
 
   task automatic align_release();
     real frame_to_edge = 150.0 + 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
@@ -959,6 +1054,7 @@ module karibib_tb;
     apply_effects(1 << 30);
     check_reads(1);
     if (model.running && !model.join_done) stops_in_start++;
+    close_setting();
     model.reset_datapath();
     shadow.reset_datapath();
     model_was_locked = 0;
@@ -973,6 +1069,7 @@ module karibib_tb;
     datapath_held = 0;
     origin = first_edge;
     new_stream(first_edge);
+    close_setting();
     model.reset_datapath();
     shadow.reset_datapath();
     errors_noted = 0;
@@ -1035,6 +1132,7 @@ module karibib_tb;
   function automatic void new_stream(int first_edge);
     int last_position = plan.end_position + 200;
     plan_epoch++;
+    set_in_period();
     foreach (plan.actions[k])
       if (plan.actions[k].epoch == plan_epoch && plan.actions[k].position + 4000 > last_position)
         last_position = plan.actions[k].position + 4000;
@@ -1057,6 +1155,7 @@ module karibib_tb;
     effect_address.delete();
     effect_data.delete();
     effect_time.delete();
+    close_setting();
     model.reset_all();
     shadow.reset_all();
     model_was_locked = 0;
@@ -1228,6 +1327,27 @@ module karibib_tb;
         spi_write(action.address, action.data);
         request_timed = 0;
       end
+      // The in_clk edge of the action's entry comes a quarter cycle after a clk rise. The clk rises are
+      // counted from that one, so that the frame's 32nd spi_sclk rise falls half a cycle after another.
+      // +request_shift=N moves it by N cycles.
+      ACT_COUNTED_REQUEST: begin : counted_request
+        real frame_to_edge = 150.0 + 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
+        int lead = int'($ceil(frame_to_edge / clk_period));
+        int cycles = action.cycles + request_shift;
+        realtime entry_edge = in_edge_time[(stream_origin + action.position) % HISTORY];
+        int passed;
+        @(posedge clk);
+        passed = int'(($realtime - entry_edge + clk_period / 4.0) / clk_period);
+        if (cycles - passed - lead < 0)
+          fail($sformatf("the request %0d cycles after entry %0d cannot start in time", cycles, action.position), 1);
+        repeat (cycles - passed - lead) @(posedge clk);
+        #(lead * clk_period + clk_period / 2.0 - frame_to_edge);
+        request_timed = 1;
+        spi_write(action.address, action.data);
+        request_timed = 0;
+        $display("entry %0d: RELOC_REQUEST 0x%03h, 32nd spi_sclk rise %0d clk cycles after the in_clk edge of entry %0d",
+                 model.now(), action.data, cycles, action.position);
+      end
       ACT_PHASED_SOFT_RESET: begin
         align_write(action.data);
         write_check(8'h01, reg_shadow[8'h01] | 1);
@@ -1344,10 +1464,14 @@ module karibib_tb;
 
   // The earliest end of a profile in entries, at the slowest in_clk of the epoch.
   function automatic void set_profile_end();
-    real cycles = (plan.in_clk_cycles > 0) ? plan.in_clk_cycles : in_period / clk_period;
+    real cycles = (in_cycles > 0) ? in_cycles : in_period / clk_period;
     if (plan_epoch == plan.slow_epoch && plan.slow_cycles > cycles) cycles = plan.slow_cycles;
     model.profile_end_first = PROFILE_FIRST + int'($floor(PROFILE_CYCLES / cycles));
     shadow.profile_end_first = model.profile_end_first;
+    if (other_model != null) begin
+      other_model.profile_end_first = model.profile_end_first;
+      other_shadow.profile_end_first = model.profile_end_first;
+    end
   endfunction
 
   // RUN
@@ -1489,6 +1613,10 @@ module karibib_tb;
         if (lock_falls.size() > 1 || lock_pin !== 1'b1)
           fail($sformatf("lock lost %0d times, lock pin %0d at the end", lock_falls.size(), lock_pin));
       end
+      "profile_meet": begin
+        if (settings_decided != 1)
+          fail($sformatf("%0d requests next to a profile end were decided by the outputs, not one", settings_decided));
+      end
       "move_field": check_move_flags(FLAG_REQUEST, 0, FLAG_LAG, START_DELAY, "move by -96 at D = 1,000", 1);
       "move_low": check_move_flags(LOW_REQUEST[2], LOW_LAG[0] + LOW_LAG[1], LOW_LAG[2], 232, "move by -96 at D = 232");
       "restore_flags": check_restore_flags(FLAG_REQUEST, RESTORE_LAG);
@@ -1533,6 +1661,7 @@ module karibib_tb;
     decisions_wrong = 0;
     delay_reads.delete();
     latency_by_delay.delete();
+    settings_decided = 0;
     part_auto_requests = model.auto_relocations;
     part_moves = model.moves;
     part_profiles = model.profiles_done;
