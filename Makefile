@@ -16,7 +16,7 @@ KIT_MODELS := \
 RTL := $(sort $(wildcard rtl/*.v))
 
 .PHONY: all lint bench early ci signoff clean decap-regions power-synth check-power-window check-gating check-gating-case check-idle-enables tracker-rate tracker-unit tracker-unit-case \
-	decap-cells supply-figures check-decap check-decap-case
+	decap-cells supply-figures check-decap check-decap-case reloc-lanes
 
 all: lint bench
 
@@ -64,6 +64,16 @@ tracker-unit-case: $(TRACKER_BUILD)/unit_dir/tracker_unit
 		echo "tracker_unit passed a model that saw another stream"; exit 1; fi
 	@grep FAIL $(TRACKER_BUILD)/unit_case.log
 	@echo "tracker_unit fails a model that saw another stream"
+
+# RELOCATION ACROSS LANE COUNTS
+# The margin_move part over RUNS seeds on a bench built with LANES feedback lanes, four runs at a
+# time. It prints how many runs kept the move and how many restored it, so CI leaves it out.
+LANES ?= 12
+RUNS ?= 24
+FIRST_SEED ?= 1
+
+reloc-lanes:
+	scripts/reloc_lanes.sh $(LANES) $(RUNS) $(FIRST_SEED)
 
 # SIGN-OFF GROUPS
 bench:

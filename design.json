@@ -82,7 +82,7 @@
    "+test=bist_traffic,launch_phase,pre_echo_kept_auto",
    "+test=bist_idle,loss_watch,pre_echo_kept",
    "+test=errors,move_field,restore_flags",
-   "+test=pre_echo,move_low"
+   "+test=pre_echo,move_low,margin_move"
   ],
   "timescale": "1ns/1ps"
  },

@@ -6,7 +6,11 @@ module karibib_tb;
   import vsb_stream_pkg::*;
   import test_plan_pkg::*;
 
+`ifdef BENCH_DFE_LANES
+  localparam int  DFE_LANE_COUNT = `BENCH_DFE_LANES;
+`else
   localparam int  DFE_LANE_COUNT = 12;
+`endif
   localparam real IN_CLK_NS      = 92.9;
   localparam real SCLK_HALF_NS   = 100.0;
   localparam int  HISTORY        = 1 << 17;
@@ -68,6 +72,11 @@ module karibib_tb;
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
+
+  // Builds of other lane counts, outside the sign-off's runs, define BENCH_DFE_LANES.
+`ifdef BENCH_DFE_LANES
+  defparam dut.DFE_LANES = DFE_LANE_COUNT;
+`endif
 
   // RUN STATE
   string     test_name;
@@ -388,9 +397,17 @@ module karibib_tb;
   bit  error_counted[ERROR_WINDOW];
   int  errors_noted = 0;
 
+  // The same squared errors over the symbols whose decisions are held to a path, summed as the
+  // relocation watch sums a segment.
+  longint decision_energy = 0;
+
   function automatic void note_errors();
     int slot = errors_noted % ERROR_WINDOW;
     if (!model.symbol_done) return;
+    foreach (plan.decision_epoch[k])
+      if (plan.decision_epoch[k] == plan_epoch && model.last_centre_valid &&
+          model.last_centre >= plan.decision_from[k] && model.last_centre <= plan.decision_to[k])
+        decision_energy += model.last_error * model.last_error;
     error_counted[slot] = model.last_centre_valid;
     error_power[slot] = model.last_error * model.last_error;
     error_power_shadow[slot] = shadow.last_error * shadow.last_error;
@@ -425,6 +442,7 @@ module karibib_tb;
   int  dones_seen = 0;
   int  adapted_moves = 0;
   int  adapted_restores = 0;
+  int  watch_segments_seen = 0;
 
   function automatic void note_relocation_events();
     if (model.moves != moves_seen) begin
@@ -436,6 +454,11 @@ module karibib_tb;
       restores_seen = model.relocations_restored;
       if (model.adapt) adapted_restores++;
       $display("entry %0d: restored, D %0d, ADAPT %0d", model.now(), model.read_delay, model.adapt);
+    end
+    if (model.watch_segments != watch_segments_seen) begin
+      watch_segments_seen = model.watch_segments;
+      if (watch_segments_seen > 0)
+        $display("entry %0d: watch segment %0d, SEGMENT_ERROR %0d", model.now(), watch_segments_seen, model.watch_energy);
     end
     if (model.relocations_done != dones_seen) begin
       dones_seen = model.relocations_done;
@@ -830,6 +853,7 @@ module karibib_tb;
   // read one register and queue its comparison with the model
   int last_read;
   int delay_reads[$];                // READ_DELAY as read in this part
+  int segment_error_reads[$];        // SEGMENT_ERROR as read in this part
 
   task automatic read_check(int address);
     int value;
@@ -837,6 +861,7 @@ module karibib_tb;
     spi_read(address, value);
     last_read = value;
     if (address == 8'h0b) delay_reads.push_back(value);
+    if (address == 8'h10) segment_error_reads.push_back(value);
     lo = index_of(frame_first_edge) - READ_LAG;
     hi = index_of(frame_sample_edge) + 1;
     if (index_of(frame_first_edge) < 0) begin
@@ -1040,6 +1065,8 @@ module karibib_tb;
         last_position = plan.actions[k].position + 4000;
     set_profile_end();
     stream = plan.stream_for(plan_epoch, seed);
+    if (plan.part_name(plan_epoch) == "margin_move")
+      $display("margin_move: lag %0d, %0d feedback lanes", margin_lag(seed), DFE_LANE_COUNT);
     stream.build(-40, last_position);
     stream_origin = first_edge;
   endfunction
@@ -1372,6 +1399,8 @@ module karibib_tb;
   int  part_profiles = 0;
   int  part_cuts = 0;
   int  part_refusals = 0;
+  int  part_dones = 0;
+  int  part_restores = 0;
 
   // end checks of the test that the current epoch belongs to
   function automatic void part_checks();
@@ -1501,6 +1530,26 @@ module karibib_tb;
           fail($sformatf("%0d of %0d decisions of the last segment differ from the pre-echo's symbols",
                          decisions_wrong, decisions_checked));
       end
+      "margin_move": begin : margin_move_end
+        int last_error = segment_error_reads.size() > 0 ? segment_error_reads[segment_error_reads.size() - 1] : -1;
+        if (model.auto_relocations != part_auto_requests + 1 || model.moves != part_moves + 1 || lock_losses != 0)
+          fail($sformatf("%0d automatic requests, %0d moves, %0d losses of lock", model.auto_relocations - part_auto_requests,
+                         model.moves - part_moves, lock_losses));
+        if (model.relocations_done != part_dones + 1 || model.relocations_restored != part_restores)
+          fail($sformatf("%0d relocations done, %0d restored", model.relocations_done - part_dones,
+                         model.relocations_restored - part_restores));
+        $display("margin_move: SEGMENT_ERROR %0d at the end of the watch, %0d over the last segment", last_error,
+                 decision_energy >>> 16);
+        if (last_error < 0 || last_error >= reg_shadow[8'h09])
+          fail($sformatf("SEGMENT_ERROR %0d after the watch, CONV_THRESHOLD %0d", last_error, reg_shadow[8'h09]));
+        if ((decision_energy >>> 16) > MARGIN_ERROR_MAX)
+          fail($sformatf("error energy %0d over the last segment, at most %0d", decision_energy >>> 16, MARGIN_ERROR_MAX));
+        if (decisions_checked < SEGMENT - 100)
+          fail($sformatf("only %0d decisions in the last segment", decisions_checked));
+        if (decisions_wrong != 0)
+          fail($sformatf("%0d of %0d decisions of the last segment differ from the pre-echo's symbols",
+                         decisions_wrong, decisions_checked));
+      end
       "join_relock", "enable_writes", "start_stops": begin
         if (valid_outputs_epoch < 500) fail($sformatf("only %0d valid outputs in the last run", valid_outputs_epoch));
         if (part == "join_relock" && lock_losses != 1) fail($sformatf("lock lost %0d times", lock_losses));
@@ -1531,13 +1580,17 @@ module karibib_tb;
     adapted_restores = 0;
     decisions_checked = 0;
     decisions_wrong = 0;
+    decision_energy = 0;
     delay_reads.delete();
+    segment_error_reads.delete();
     latency_by_delay.delete();
     part_auto_requests = model.auto_relocations;
     part_moves = model.moves;
     part_profiles = model.profiles_done;
     part_cuts = model.relocations_cut;
     part_refusals = model.requests_refused;
+    part_dones = model.relocations_done;
+    part_restores = model.relocations_restored;
   endfunction
 
   initial begin
@@ -1549,7 +1602,7 @@ module karibib_tb;
     keep_going = $test$plusargs("keep_going");
     void'($value$plusargs("printed_failures=%d", printed_failures));
     void'($value$plusargs("seed=%d", seed));
-    plan = new(test_name);
+    plan = new(test_name, seed);
     if (plan.end_position == 1000 && test_name != "spi") fail($sformatf("unknown test %s", test_name), 1);
     if (plan.unknown) fail($sformatf("unknown test in %s", test_name), 1);
     model = new(DFE_LANE_COUNT);

@@ -206,6 +206,31 @@ package test_plan_pkg;
   localparam int KEPT_RESTORE       = 17825;
   localparam int KEPT_AUTO_RESTORE  = 24481;
 
+  // margin_move: one path of gain 0.9 up to the lock, then a main path of 0.46 and a pre-echo of
+  // 0.54, which passes the reset RELOC_MARGIN by about 4%. The seed draws the lag from -4 to -103.
+  // The profile of the field at 3478 requests the move, which comes at the field sync 10134, and a
+  // restore would move back at KEPT_RESTORE.
+  localparam int MARGIN_LAG_NEAR    = 4;
+  localparam int MARGIN_LAG_FAR     = 103;
+  localparam int MARGIN_ADAPT_OFF   = 3944;    // ADAPT off over the save window of the request
+  localparam int MARGIN_ADAPT_ON    = 5444;
+  localparam int MARGIN_WATCH_READS = 12400;   // SEGMENT_ERROR read once a segment from here
+  localparam int MARGIN_CHECKS      = 17950;   // after the write-back of a restore
+  localparam int MARGIN_END         = 18600;
+
+  // error energy >>> 16 of the last segment of a kept move, a quarter of CONV_THRESHOLD at reset
+  localparam int MARGIN_ERROR_MAX   = 64;
+
+  function automatic int margin_lag(int unsigned seed);
+    int unsigned state = seed ^ 32'h2545f491;
+    repeat (3) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+    end
+    return -(MARGIN_LAG_NEAR + int'(state % (MARGIN_LAG_FAR - MARGIN_LAG_NEAR + 1)));
+  endfunction
+
   class plan_action;
     int epoch;
     int position;
@@ -234,9 +259,11 @@ package test_plan_pkg;
     int    decision_from[$];
     int    decision_to[$];
     int    decision_path[$];   // delay of that path
+    int unsigned seed;
 
-    function new(string test_name);
+    function new(string test_name, int unsigned run_seed = 1);
       name = test_name;
+      seed = run_seed;
       in_clk_cycles = 0;
       slow_epoch = -1;
       slow_from = 0;
@@ -391,6 +418,21 @@ package test_plan_pkg;
             stream.add_gap(KEPT_AUTO_ADAPT_ON - START_DELAY - 32 - 60, 120, 1);
             add_restore_gap(stream, KEPT_AUTO_RESTORE, START_DELAY - KEPT_LAG, START_DELAY);
           end
+        end
+        "margin_move": begin
+          int lag = margin_lag(seed);
+          stream.sync_position = 150;
+          stream.quiet_end = 100;
+          stream.candidate_threshold = 16'h0300;
+          // The watch starts on the moved path's field sync, so a restore eight segments later
+          // meets the known symbols of the next one.
+          stream.field_period = 8;
+          stream.noise_sigma = 2 * 1024;
+          stream.add_phase(-100000, '{0}, '{14746});
+          stream.add_phase(2700, '{0, lag}, '{7537, 8847});
+          stream.add_gap(MARGIN_ADAPT_OFF - START_DELAY - 32 - 60, 120, 1);
+          stream.add_gap(MARGIN_ADAPT_ON - START_DELAY - 32 - 60, 120, 1);
+          add_restore_gap(stream, KEPT_RESTORE, START_DELAY - lag, START_DELAY);
         end
         "negative_echo": begin
           stream.sync_position = 150;
@@ -820,6 +862,24 @@ package test_plan_pkg;
           expect_bits(0, end_position - 2900, 8'h0c, 16'h00f0, 16'h0080, "relocation onto the pre-echo done, nothing refused");
           expect_bits(0, end_position - 2900, 8'h0b, 16'h07ff, START_DELAY - KEPT_LAG, "read delay on the pre-echo");
           expect_decisions(0, KEPT_LAG);
+        end
+        "margin_move": begin
+          // Registers at reset but the thresholds, as in pre_echo_kept_auto. The SEGMENT_ERROR reads
+          // follow the watch, and the end checks come after the write-back of a restore.
+          int lag = margin_lag(seed);
+          add(0, 0, ACT_WRITE, 8'h06, 16'h0300);
+          add(0, 0, ACT_WRITE, 8'h07, 16'h0800);
+          add(0, 2700, ACT_WRITE, 8'h06, 16'h0190);
+          add(0, MARGIN_ADAPT_OFF - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000c);
+          add(0, MARGIN_ADAPT_ON - SPI_WRITE_ENTRIES, ACT_WRITE, 8'h01, 16'h000e);
+          expect_bits(0, 9000, 8'h0c, 16'h00f8, 16'h0018, "pre-echo flagged at the reset margin, move requested");
+          expect_bits(0, 9000, 8'h0d, 16'h03ff, lag & 16'h03ff, "peak lag");
+          for (int k = 0; k < 7; k++) add(0, MARGIN_WATCH_READS + k * SEGMENT, ACT_READ, 8'h10);
+          expect_bits(0, MARGIN_CHECKS, 8'h0c, 16'h00f0, 16'h0080, "automatic move done and not restored");
+          expect_bits(0, MARGIN_CHECKS, 8'h0b, 16'h07ff, START_DELAY - lag, "read delay on the pre-echo");
+          add(0, MARGIN_CHECKS, ACT_READ, 8'h10);
+          end_position = MARGIN_END;
+          expect_decisions(0, lag);
         end
         "spi": begin
           add(0, 0, ACT_REGISTER_MAP);
