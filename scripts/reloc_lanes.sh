@@ -36,47 +36,51 @@ if [ ! -x $bench ] || [ -n "$(find rtl tb -newer $bench -name '*.*v' | head -n 1
 fi
 
 # RUNS
-# A run that the time limit stops or that crashes prints no BENCH line and counts as failed.
+# Seeds already run on this build are not run again. A run that the time limit stops or that
+# crashes prints no BENCH line and counts as failed.
 seq $first_seed $((first_seed + runs - 1)) | xargs -P $jobs -I SEED sh -c \
-    "/usr/bin/time -f '%e s' -o $out/runs/SEED.time timeout $run_seconds $bench +test=margin_move +seed=SEED \
+    "[ $out/runs/SEED.rc -nt $bench ] && exit 0; \
+     /usr/bin/time -f '%e s' -o $out/runs/SEED.time timeout $run_seconds $bench +test=margin_move +seed=SEED \
      +period_ns=8.333 > $out/runs/SEED.log 2>&1; echo \$? > $out/runs/SEED.rc"
 
-# SUMMARY
-kept=0; high=0; restored=0; failed=0
-restored_seeds=""; high_seeds=""; failed_seeds=""
+# VERDICTS
+# kept: done, not restored and every check passed. unconverged: done and not restored, but the
+# first failure is an end check on the last segment's error energy or decisions.
 for seed in $(seq $first_seed $((first_seed + runs - 1))); do
     log=$out/runs/$seed.log
     status=$(cat $out/runs/$seed.rc 2>/dev/null || echo none)
     errors=$(sed -n 's/.*watch segment [0-9]*, SEGMENT_ERROR \([0-9]*\)/\1/p' $log | tr '\n' ' ' | sed 's/ $//')
     last=$(sed -n 's/.*, \([0-9]*\) over the last segment/\1/p' $log)
     lag=$(sed -n 's/.*margin_move: lag \(-*[0-9]*\),.*/\1/p' $log)
+    first_failure=$(grep -m 1 "BENCH FAIL" $log | cut -c 1-160)
     verdict=failed
     if grep -q ": restored, D" $log; then
         verdict=restored
     elif grep -q ": relocation done" $log && [ "$status" = 0 ]; then
         if [ "$(grep '^BENCH' $log | tail -n 1)" = "BENCH PASS" ]; then
             verdict=kept
-        elif grep -q "BENCH FAIL: error energy .* over the last segment" $log; then
-            verdict=high
+        elif echo "$first_failure" | grep -q "over the last segment, at most\|decisions of the last segment differ"; then
+            verdict=unconverged
         fi
     fi
-    case $verdict in
-        kept) kept=$((kept + 1)) ;;
-        high) high=$((high + 1)); high_seeds="$high_seeds $seed" ;;
-        restored) restored=$((restored + 1)); restored_seeds="$restored_seeds $seed" ;;
-        *) failed=$((failed + 1)); failed_seeds="$failed_seeds $seed" ;;
-    esac
     reason=""
-    [ $verdict = failed ] && reason="exit $status: $(grep -m 1 'BENCH FAIL' $log | cut -c 1-160)"
-    printf "seed %s: %s, lag %s, %s, SEGMENT_ERROR %s, last segment %s %s\n" $seed $verdict "${lag:-?}" \
-        "$(tail -n 1 $out/runs/$seed.time 2>/dev/null)" "$errors" "${last:--}" "$reason"
+    [ $verdict != kept ] && [ $verdict != restored ] && reason=" (exit $status: $first_failure)"
+    printf "seed %s: %s, lag %s, %s, SEGMENT_ERROR %s, last segment %s%s\n" $seed $verdict "${lag:-?}" \
+        "$(tail -n 1 $out/runs/$seed.time 2>/dev/null)" "${errors:--}" "${last:--}" "$reason"
 done > $out/seeds.txt
 
+# SUMMARY
+count() { grep -c "^seed [0-9]*: $1," $out/seeds.txt; }
+seeds() { sed -n "s/^seed \([0-9]*\): $1,.*/\1/p" $out/seeds.txt | tr '\n' ' ' | sed 's/ $//'; }
+second=$(sed -n 's/.*SEGMENT_ERROR [0-9]* \([0-9]*\).*/\1/p' $out/seeds.txt | sort -n)
 {
     cat $out/seeds.txt
-    echo "lanes $lanes, seeds $first_seed to $((first_seed + runs - 1)): kept $kept, kept above the bound $high," \
-         "restored $restored, failed $failed"
-    [ -n "$restored_seeds" ] && echo "restored seeds:$restored_seeds"
-    [ -n "$high_seeds" ] && echo "seeds kept above the bound:$high_seeds"
-    [ -n "$failed_seeds" ] && echo "failed seeds:$failed_seeds"
+    echo "lanes $lanes, seeds $first_seed to $((first_seed + runs - 1)): kept $(count kept)," \
+         "unconverged $(count unconverged), restored $(count restored), failed $(count failed)"
+    echo "second watch segment: $(echo "$second" | grep -c .) runs, median" \
+         "$(echo "$second" | awk '{v[NR] = $1} END {print v[int((NR + 1) / 2)]}'), highest $(echo "$second" | tail -n 1)," \
+         "$(echo "$second" | awk '$1 >= 128' | grep -c .) at 128 or above"
+    for verdict in restored unconverged failed; do
+        [ $(count $verdict) -gt 0 ] && echo "$verdict seeds: $(seeds $verdict)"
+    done
 } | tee $out/summary.txt
