@@ -45,7 +45,8 @@ seq $first_seed $((first_seed + runs - 1)) | xargs -P $jobs -I SEED sh -c \
 
 # VERDICTS
 # kept: done, not restored and every check passed. unconverged: done and not restored, but the
-# first failure is an end check on the last segment's error energy or decisions.
+# first failure is an end check on the last segment's error energy or decisions. unflagged: the
+# first profile did not flag the pre-echo, which depends on the seed's data and noise alone.
 for seed in $(seq $first_seed $((first_seed + runs - 1))); do
     log=$out/runs/$seed.log
     status=$(cat $out/runs/$seed.rc 2>/dev/null || echo none)
@@ -54,7 +55,9 @@ for seed in $(seq $first_seed $((first_seed + runs - 1))); do
     lag=$(sed -n 's/.*margin_move: lag \(-*[0-9]*\),.*/\1/p' $log)
     first_failure=$(grep -m 1 "BENCH FAIL" $log | cut -c 1-160)
     verdict=failed
-    if grep -q ": restored, D" $log; then
+    if echo "$first_failure" | grep -q "BENCH FAIL: pre-echo flagged at the reset margin"; then
+        verdict=unflagged
+    elif grep -q ": restored, D" $log; then
         verdict=restored
     elif grep -q ": relocation done" $log && [ "$status" = 0 ]; then
         if [ "$(grep '^BENCH' $log | tail -n 1)" = "BENCH PASS" ]; then
@@ -64,7 +67,7 @@ for seed in $(seq $first_seed $((first_seed + runs - 1))); do
         fi
     fi
     reason=""
-    [ $verdict != kept ] && [ $verdict != restored ] && reason=" (exit $status: $first_failure)"
+    [ $verdict = failed ] || [ $verdict = unconverged ] && reason=" (exit $status: $first_failure)"
     printf "seed %s: %s, lag %s, %s, SEGMENT_ERROR %s, last segment %s%s\n" $seed $verdict "${lag:-?}" \
         "$(tail -n 1 $out/runs/$seed.time 2>/dev/null)" "${errors:--}" "${last:--}" "$reason"
 done > $out/seeds.txt
@@ -76,11 +79,12 @@ second=$(sed -n 's/.*SEGMENT_ERROR [0-9]* \([0-9]*\).*/\1/p' $out/seeds.txt | so
 {
     cat $out/seeds.txt
     echo "lanes $lanes, seeds $first_seed to $((first_seed + runs - 1)): kept $(count kept)," \
-         "unconverged $(count unconverged), restored $(count restored), failed $(count failed)"
+         "unconverged $(count unconverged), restored $(count restored), unflagged $(count unflagged)," \
+         "failed $(count failed)"
     echo "second watch segment: $(echo "$second" | grep -c .) runs, median" \
          "$(echo "$second" | awk '{v[NR] = $1} END {print v[int((NR + 1) / 2)]}'), highest $(echo "$second" | tail -n 1)," \
          "$(echo "$second" | awk '$1 >= 128' | grep -c .) at 128 or above"
-    for verdict in restored unconverged failed; do
+    for verdict in restored unconverged unflagged failed; do
         [ $(count $verdict) -gt 0 ] && echo "$verdict seeds: $(seeds $verdict)"
     done
 } | tee $out/summary.txt

@@ -127,6 +127,7 @@ and KLayout, as on the build machine, and `make`, `tclsh` and `python3`.
 | `make check-power-window` | the power window's bad cases: idle measured from segment lock, and a window without a cycle |
 | `make tracker-unit` | `sync_prof` beside the model through search, lock, loss and a second lock; `tracker-unit-case` must fail |
 | `make tracker-rate` | the model's segment sync tracker on 200,000 segments of random data and 2,000 acquisitions: false-lock rate and lock time against the specification (about a minute, outside CI) |
+| `make reloc-lanes LANES=N RUNS=M` | the bench built with N feedback lanes runs the part `margin_move` (an automatic relocation at the reset margin) over M seeds, four at a time, and counts the moves kept, not converged and restored (a few minutes for 128 seeds, outside CI) |
 
 Each own check has a `-case` target that shows it failing on a bad input.
 A flow stage reruns when the content of its inputs or its command changes,
