@@ -418,7 +418,8 @@ Runs ``r13pre``, ``r13``, ``r13s``, ``r14``, ``r14s``, ``r14b`` and the bench ru
 recorded in ``release_1_2.rst``. Runs ``tran1`` and ``lowv1`` are recorded in
 ``supply_transient.rst`` and
 ``low_supply_setup.rst``, and ``softstart_bench`` and ``eco1`` in
-``soft_start.rst``.
+``soft_start.rst``. Bench runs ``lanes12a`` to ``lanes22c`` are recorded in
+``reloc_lanes.rst``.
 
 The records of these runs are ``trial_placement.rst``, ``scan_stitching.rst``,
 ``bench_and_mutants.rst``, ``tracker_rate.rst``, ``lock_loss.rst``,
