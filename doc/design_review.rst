@@ -178,8 +178,12 @@ it. A run that has not passed yet is listed as open in the README.
        count within 12 to 22 nearest the estimate of 31,000 cells.
      - medium
      - ``DFE_LANES`` = 12 (132 feedback taps). The planned size is corrected
-       to the measured count of both trial syntheses.
-     - every bench run at 12 lanes and the sign-off's size check
+       to the measured count of both trial syntheses. Relocation at the reset
+       margin holds at 12 to 17 lanes, which bounds the count of a build,
+       since at 22 lanes some moves are restored.
+     - every bench run at 12 lanes, the sign-off's size check, and
+       ``make reloc-lanes`` at 12 to 22 lanes (runs ``lanes12b`` to
+       ``lanes22c``)
    * - V1
      - A ``clk`` tree under 3.5 ns moves the shift-mode mean to about 3.5 ns,
        while the ``in_clk`` registers stay behind the test mux and their own

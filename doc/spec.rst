@@ -1340,6 +1340,14 @@ that range. The two buffers set the ends.
   script, hierarchical) gives 86,518 cells at 18 lanes (whole sign-off of the
   first full pass, run ``eco2``) and 71,406 at 12 (flow run ``flow12``, stage
   ``1_synth``).
+* Relocation holds at 12 to 17 feedback lanes, so a build takes
+  ``DFE_LANES`` within that range. The error of the watch grows with the
+  number of feedback taps that adapt from the move setting. With an automatic
+  request at the reset ``RELOC_MARGIN`` and every other setting at reset, the
+  second watch segment read at most 70 up to 17 lanes and up to 189 at 18 and
+  19 lanes, against a ``CONV_THRESHOLD`` of 256. At 20 lanes one kept move of
+  505 did not settle, and at 22 lanes 6 moves of 256 were restored (bench part
+  ``margin_move``, runs ``lanes12b`` to ``lanes22c``).
 * K = 8. Entry i is captured into an input FIFO slot at ``in_clk`` edge i,
   reaches the ``clk`` side at most four ``clk`` cycles later, and its output
   entry is in the output FIFO six cycles after that, within 10 ``clk`` cycles

@@ -1,7 +1,7 @@
 Relocation at the reset margin across lane counts
 =================================================
 
-The register map accepts builds of 12 to 22 feedback lanes. We measured at
+The register map serves builds of up to 22 feedback lanes. We measured at
 which lane counts an automatic relocation onto a pre-echo that just passes the
 reset ``RELOC_MARGIN`` is kept, with the bench part ``margin_move`` and
 ``make reloc-lanes``, which builds the bench with ``BENCH_DFE_LANES`` set to
@@ -194,3 +194,7 @@ Not run
 * Gate-level runs of the part, and the sign-off's bench check at any lane
   count but 12. The other counts were built outside the sign-off, with the
   same sources and the Verilator options in ``scripts/reloc_lanes.sh``.
+
+From these runs the specification bounds a build to 12 to 17 lanes, the
+counts at which no second watch segment came within a factor of three of the
+threshold.
