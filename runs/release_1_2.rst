@@ -422,3 +422,158 @@ lock entry two edges off, join lines that differ between the two logs, a
 harness log without the lag and a lock part too long for the window were
 each seen to fail once in scratch runs. Setup at the lowest supplies of
 ``r13t2`` (``make supply-setup``) was not run on ``r13``.
+
+Move setting from one profile
+-----------------------------
+
+A ``RELOC_REQUEST`` that met the end of a profile moved with c_32 of one
+profile and c_-L of the next. ``reloc_ctrl`` decided the move at the accept
+and then read ``peak_magnitude``, ``main_magnitude`` and ``peak_negative``
+live in each step of its two 16-step divisions, so a profile that ended
+between them changed the divisor of the second. The request now latches the
+three values with its lag (commit 0c36efb, 33 flops), and both divisions work
+from that copy.
+
+The model had marked such a request as a case the specification leaves open,
+so the bench could not see the mix. It now follows both settings: where a
+request may take either profile's results and the two settings differ, the
+bench keeps a copy of the model with the other setting, drops the copy whose
+outputs stop matching, and fails when neither matches. Bench part
+``profile_meet`` (run ``errors,move_field,restore_flags,profile_meet``) has a
+main path of 0.33, a pre-echo of 0.55 at -9 that falls to 0.45 before the
+trial profile, ``in_clk`` at exactly 12 ``clk`` periods, and two requests
+16 and 8 cycles before the cycle at which that profile's results change
+(10,146 cycles after the ``in_clk`` edge of entry W + 642, found by moving
+the request a cycle at a time). On the RTL before the mend, requests 3 to 21
+cycles before that cycle moved with a mixed setting, and the part fails::
+
+    BENCH FAIL: output entry 6702: symbol -61 fits neither move setting, -63 with c_32 = 32767 and c_-9 = -11776 of the profile that ended (P(peak) 18342, P(0) 13184), -55 with c_32 = 30234 and c_-9 = -9690 of the profile before (P(peak) 22153, P(0) 13103)
+
+At 0c36efb both requests take the profile before whole, and the bench check
+passes 17 of 17 items with every run. Weaknesses of the part: it tests the
+mix only while its requests fall within the window in which the old RTL
+mixed, so a change of the profile's length or of the SPI latency can leave
+it passing without testing; register reads and end checks use the first copy
+of the model while two are kept; and a second open setting before the first
+is decided fails the run.
+
+Relocation across lane counts
+-----------------------------
+
+An automatic move at the reset ``RELOC_MARGIN`` was restored now and then
+with 22 feedback lanes, because the watch error of the specified start and
+LMS step grows with the number of feedback taps that adapt. Bench part
+``margin_move`` and ``make reloc-lanes`` measured it from 12 to 22 lanes
+(record *Relocation at the reset margin across lane counts*): no restore up
+to 20 lanes, the second watch segment at most 70 up to 17 lanes and up to 189
+at 18 and 19 against 256, one kept move that did not settle at 20 lanes, and
+6 restores in 256 runs at 22. The specification now bounds a build to 12 to
+17 lanes (section *RTL freeze*, and review row L1). The release is built at
+12, so neither the RTL nor the layout changes for it.
+
+Layout of the move-setting mend
+-------------------------------
+
+Run ``r15`` took commit 0c36efb in a clean clone from an empty build folder
+through the flow at 8 threads, 2 hours 39 minutes (07:18 to 09:57 UTC) to
+the filled GDS. ``make signoff SIGNOFF_FLAGS=--record`` then ran in the same
+clone and build folder at commit 0f9bcdd, whose RTL, constraints and flow
+are those of 0c36efb, so the flow stages were skipped by their input hash.
+The sign-off ``r15s`` ended ``SIGNOFF FAIL karibib (not signed off): 24
+passed; failed: antenna, slack, electrical; open: mutants``::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: u_core/bist_address[8] on Metal2 at u_core/u_mbist/bist_address[6]$_DFF_PN0_/SCD (ratio 357.79, at most 200.00)
+    FAIL  electrical   19 of 34 items passed
+            fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_core/u_inbuf/u_mem_1/g_512x32.u_sram/A_DOUT[4] 110 fF (at most 64), u_core/u_inbuf/u_mem_0/g_512x32.u_sram/A_DOUT[4] 97.08 fF (at most 64)
+    FAIL  slack        58 of 60 items passed
+            fail setup/func/slow_1p08V_125C: -0.22224 ns (at least 0), u_core/u_inbuf/u_mem_0/g_512x32.u_sram/A_DOUT[2] to u_core/u_inbuf/u_mem_0/read_data[2]$_DFFE_PP_/D; 2 of 23435 endpoints miss, by 0.281 ns in all
+
+The slew of ``r14s`` is gone (its six pending rows were asked to go), and the
+three failures are new. All three sit at the input macros and come from the
+repair rounds after routing, not from the RTL change:
+
+* Setup. The read path of ``u_inbuf/u_mem_0`` ``A_DOUT[2]`` runs through a
+  ``sg13g2_nor2_1`` into the read register. After the setup round it stood
+  at (399, 983) um beside the macro's pins on its top edge (y = 924.7 um).
+  Legalization after the resize round moved it to (396, 688) um, below the
+  macro, where it drives 74 fF at 1.03 ns of slew (0.83 ns of delay). The
+  path through ``u_mem_2`` ``A_DOUT[2]`` is the second endpoint.
+* Capacitance. The resize round's ``repair_design`` (``Inserted 47 buffers in
+  127 nets``) put chains of ``sg13g2_buf_1`` on read nets of ``u_mem_0`` and
+  ``u_mem_1``, and legalization found room for them only at y = 682 to
+  690 um, 240 um from the pins. The last antenna round put a diode of
+  ``u_mem_1`` ``A_DOUT[4]`` 360 um away. Seven output pins carry 70 to
+  110 fF against 64 fF.
+* Antenna. Each of the three rounds of ``5_6_eco_antennas`` added a diode
+  26 to 50 um from the scan input, which the router joined above Metal2, and
+  the stage ended with ``1 nets still over the ratio``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clk setup WNS (ns)
+     - clk hold WNS (ns)
+     - note
+   * - setup round, extracted
+     - -1.256 (33 endpoints)
+     -
+     - +0.101 after sizing and buffering
+   * - resize round, extracted
+     - -0.212 (12 endpoints)
+     -
+     - +0.118 after sizing; 47 buffers for slew and capacitance
+   * - hold rounds, extracted
+     -
+     - -0.144 slow, -0.054 fast
+     - +0.170 slow and +0.060 fast after repair
+   * - flow's final report (1.27 times nominal capacitance)
+     - -0.366
+     - +0.148
+     -
+   * - sign-off (``r15s``)
+     - -0.222 (func and bist, 2 endpoints)
+     - +0.052 (fast)
+     - slack 58 of 60 items pass
+
+None of the three is mended in this layout. Each stands in
+``signoff/pending`` with its cause. A mend belongs in the repair rounds (a
+bound on how far legalization may move a cell out of the full rows at the
+input macros' pins), and it needs the flow from the resize round and the
+whole sign-off again.
+
+Other figures of ``r15s``: 76,898 synthesized cells, die 2,670 um square
+(core 3.572 mm2, cells 1.483 mm2), full-load power 66.80 mW from the last
+join, IR drop 0.75% on VDD (9.03 mV) and 0.64% on VSS, DRC 3 of 3 with 0
+violations, LVS 23 of 23, equivalence 6 of 6, rtl 7 of 7, crossings 15 of
+15, gate-level runs 24 of 24, bench 17 of 17, coverage 3 of 3, mutants 23 of
+30 (the survivors of ``bench1``).
+
+Own checks of the same ``make signoff`` on the ``r15`` database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-floorplan``, ``-case``
+     - pass (54.90% placed; every region at most 59.2%); the case fails on
+       its listed items and on the three bad settings
+   * - ``make check-scan``, ``-case``
+     - pass: 4 chains of 2,734 flops (10,936); the bad chains fail
+   * - ``make check-reset-states``, ``-case``
+     - pass on RTL and netlist (8,394 checks); the case fails
+   * - ``make power-final``
+     - full load 65.69 mW standard cells, idle/full 4.2%, partial/full
+       74.5% (fails, listed). The target stops at that ratio, so its idle
+       enable check (passes, and fails on full load) and gating share
+       (99.4%, 10,871 of 10,936 flops) ran by hand on the same activity
+   * - ``make check-decap``, ``-case``
+     - pass: 1,391.7 pF, every region over its share; the case fails
+   * - views and their checks
+     - views built from the ``r15`` database; ``check-views`` passes (41 arcs
+       at each corner, worst margin 0.00020 ns on the slow ``out_clk`` early
+       arrival) and its case fails on its 14 listed items; view ports and the
+       pinout from the database pass (the table equals ``doc/pinout.csv``),
+       and their cases fail

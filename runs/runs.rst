@@ -391,6 +391,15 @@ uncertainty.
      - 0
      - 
      - 
+   * - release 1.2 with the move-setting mend (``r15``), sign-off ``r15s``
+     - 0c36efb
+     - final database and GDS; sign-off FAIL on setup (two input-macro read paths), antenna (one net) and electrical (capacitance on seven input-macro outputs), mutants open
+     - -0.222
+     - -0.281
+     - +0.052 (fast)
+     - 0
+     - 0; drc and lvs pass
+     - 1.48
 
 Run ``rel12`` took 3 hours 53 minutes at 8 threads (13:29 to 17:22 UTC): the
 flow to GDS in 2 hours 20 minutes, the sign-off in 1 hour 8 minutes, the own
@@ -408,13 +417,14 @@ commit 039aeb9, empty HOME) reproduced the fenced placement exactly
 (+0.033 ns) in 18 minutes, with the bench, coverage, mutants, early sign-off
 and floorplan check.
 
-``signoff.csv`` holds the figures that run ``r14s`` (commit 52c8927)
-recorded on the release 1.2 layout of run ``r14``. Before it held those of
+``signoff.csv`` holds the figures that run ``r15s`` (commit 0f9bcdd)
+recorded on the release 1.2 layout of run ``r15``. Before it held those of
+run ``r14s`` (commit 52c8927) on the layout of ``r14``, and of
 run ``r13s`` (commit 1615e4c) on the layout of ``r13``. At release 1.1 it held
 those of run ``rel12`` (commit bc41888). At release 1.0 it held those of run
 ``rel2`` (commit 2208252) on the layout of ``rel1``.
 
-Runs ``r13pre``, ``r13``, ``r13s``, ``r14``, ``r14s``, ``r14b`` and the bench runs of the mends are
+Runs ``r13pre``, ``r13``, ``r13s``, ``r14``, ``r14s``, ``r14b``, ``r15``, ``r15s`` and the bench runs of the mends are
 recorded in ``release_1_2.rst``. Runs ``tran1`` and ``lowv1`` are recorded in
 ``supply_transient.rst`` and
 ``low_supply_setup.rst``, and ``softstart_bench`` and ``eco1`` in

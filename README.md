@@ -11,9 +11,9 @@ it, and the pad-to-pad latency stays at exactly 2,000 symbols. The core runs at
 ![routed layout](runs/routed.png)
 
 The picture is the routed layout of release 1.2 without its filler and decap
-cells (run `r14`).
+cells (run `r15`).
 
-**Release 1.2: the layout of commit 8b02c56 (run `r14`), not signed off (SIGNOFF FAIL on the slew of two input-buffer macro pins, with mutants open).**
+**Release 1.2: the layout of commit 0c36efb (run `r15`), not signed off (SIGNOFF FAIL on setup at two input-macro read paths, on one antenna net and on the capacitance of seven input-macro outputs, with mutants open).**
 Release 1.2 adds a soft start: after the equalizer starts to run, the lanes
 join three at a time, four symbols apart, so that the core current does not
 step from idle to full load in one cycle (specification, section *Soft
@@ -25,60 +25,59 @@ lock ends a relocation in progress, a move drops a profile that it
 overlaps, the last symbol on the old setting keeps its position, no start
 waits for a centre-tap write, and a soft reset or a BIST start reaches the
 `in_clk` side on an `in_clk` edge, with the datapath kept in reset until the
-`in_clk` side has taken it. Each RTL mend has a bench part that failed
-before it. Release 1.2 is laid out again from
+`in_clk` side has taken it. A relocation takes its move setting from one
+profile, also when its request meets the end of a profile. Each RTL mend has
+a bench part that failed before it. Builds are bounded to 12 to 17 feedback
+lanes, at which relocation at the reset margin holds (specification,
+section *RTL freeze*). Release 1.2 is laid out again from
 its RTL with the flow of release 1.1, whose repair rounds now keep macro pin
 diodes in place (run record *Release 1.2 layout*); the soft-start ECO on
 the release 1.1 database, which missed setup, recovery and clock slew, stays
 in `eco/softstart/` and runs at commit 80b5397. Release 1.1 is the layout of
 commit bc41888 (run `rel12`).
 
-Run `r14` took commit 8b02c56 from an empty build folder in a clean clone to
-GDS at 8 threads (2 hours 32 minutes). `make signoff SIGNOFF_FLAGS=--record`
-then ran in the same clone and build folder at commit 52c8927, whose RTL,
-constraints and flow stages up to GDS are those of 8b02c56, so those stages
-were skipped by their input hash. It ran the sign-off (run `r14s`), every own
-check but the supply transient, and the hand-off views again with the
-rounding fix of their Liberty writer. The `make signoff` process ended while
-it built the transient's harness, without its closing lines and with no
-cause found, so `make supply-transient` and its case ran again by hand on
-the same build folder (run `r14t`, which the script's report calls
-`unnamed`).
-Later commits add a bench part (`save_after_loss`, design review row E7) and
-change documents and run records only; the bench with that part passes 17 of
-17 items, with coverage, in a clean clone through `.ci/run` (commit db8e56d).
+Run `r15` took commit 0c36efb from an empty build folder in a clean clone to
+GDS at 8 threads (2 hours 39 minutes). `make signoff SIGNOFF_FLAGS=--record`
+then ran in the same clone and build folder at commit 0f9bcdd, whose RTL,
+constraints and flow are those of 0c36efb, so the flow stages were skipped
+by their input hash. It ran the sign-off (run `r15s`), every own check, the
+hand-off views and the supply transient (run `r15t`). Later commits change
+the pending list, documents and run records only. The earlier layout of
+release 1.2, run `r14` (commit 8b02c56, sign-off `r14s`), has the RTL
+before the move-setting mend.
 
 ## Targets and results
 
-Every figure comes from the release 1.2 layout: `r14s` is its whole sign-off,
+Every figure comes from the release 1.2 layout: `r15s` is its whole sign-off,
 and the `make` targets are the project's own checks run on its final database
 and netlist within the same `make signoff`.
 
 | target | specification | release 1.2 | run |
 |---|---|---|---|
-| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | met in every mode; worst +0.020 ns | `r14s` |
-| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.047 (fast) ns | `r14s` |
-| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL (12 runs), 24 of 24 on the netlists; coverage passes | `r14s` |
-| mutants | 85% caught | 77% (23 of 30) | `r14s`, open |
-| cells | 62,000 planned, at most 1.5 times | 76,927 synthesized | `r14s` |
-| region density and ECO room | each region at most 65% in logic cells, 10% of rows free | passes on the placed database (centre 59.3%) | `make check-floorplan` |
-| floorplan and scan targets | 53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo | settings and placed database pass (54.85% placed) | `make check-floorplan` |
-| decap capacitance | at least 1,350 pF, each region its share | 1,391.8 pF; every region over its share | `make check-decap` |
-| electrical | the sign-off's items | every capacitance and fanout item passes; slew is over the limit on two input-buffer macro pins (1.036 ns against 0.595 ns at slow) | `r14s`, open |
-| clocks, crossings | the sign-off's items | 21 of 21, 15 of 15 | `r14s` |
-| die | square, at most 2,700 um | 2,670 um square (7.13 mm2), core 1,890 um | `r14s` |
-| DRC | the kit's decks, no waiver | passes (0 violations) | `r14s` |
-| LVS | every pin and port on its database net | 23 of 23 items pass | `r14s` |
-| IR drop | 1.6% at full-load power | 0.74% (8.84 mV), judged at 66.84 mW, the full-load draw from the last join | `r14s` |
-| full-load power | reported, no limit | 66.84 mW from the last join (sign-off) | `r14s` |
-| idle / full | at most 15% | 4.1% | `make power-final` |
+| clock `clk` setup | 8.333 ns at 1.08 V, 125 C, OCV, 0.25 ns uncertainty | not met: -0.222 ns in `func` and `bist` on two input-macro read paths (2 endpoints, 0.281 ns in all); `shift` met | `r15s`, open |
+| hold at slow, typical and fast | met, 0.05 ns uncertainty | met; worst +0.052 (fast) ns | `r15s` |
+| bench, gate-level bench, coverage | self-checking; 90% lines and branches | 17 of 17 on RTL (12 runs), 24 of 24 on the netlists; coverage passes | `r15s` |
+| mutants | 85% caught | 77% (23 of 30) | `r15s`, open |
+| cells | 62,000 planned, at most 1.5 times | 76,898 synthesized | `r15s` |
+| region density and ECO room | each region at most 65% in logic cells, 10% of rows free | passes on the placed database (centre 59.2%) | `make check-floorplan` |
+| floorplan and scan targets | 53% utilization, four chains, signals on Metal1 to Metal5, macros R0 or MX with a 40 um halo | settings and placed database pass (54.90% placed) | `make check-floorplan` |
+| decap capacitance | at least 1,350 pF, each region its share | 1,391.7 pF; every region over its share | `make check-decap` |
+| electrical | the sign-off's items | every slew and fanout item passes; seven output pins of the input macros carry 70 to 110 fF against 64 fF | `r15s`, open |
+| antennas | the sign-off's rule | one net over the ratio (357.8 against 200, a scan input on Metal2) | `r15s`, open |
+| clocks, crossings | the sign-off's items | 21 of 21, 15 of 15 | `r15s` |
+| die | square, at most 2,700 um | 2,670 um square (7.13 mm2), core 1,890 um | `r15s` |
+| DRC | the kit's decks, no waiver | passes (0 violations) | `r15s` |
+| LVS | every pin and port on its database net | 23 of 23 items pass | `r15s` |
+| IR drop | 1.6% at full-load power | 0.75% (9.03 mV), judged at 66.80 mW, the full-load draw from the last join | `r15s` |
+| full-load power | reported, no limit | 66.80 mW from the last join (sign-off) | `r15s` |
+| idle / full | at most 15% | 4.2% | `make power-final` |
 | partial / full, every FFE lane and DFE lanes 0 to 5 (`FFE_LANES` at reset, `DFE_LANES_LO` = 0x003F) | at most 60% | not met: 74.5% | `make power-final`, open |
 | partial / full, FFE lanes 2 and 3 and DFE lanes 0 to 5 (`FFE_LANES` = 0x000C) | reported, fewer lanes than the requirements' partial load | 53.1% on release 1.1 | `rel12` |
-| flops behind clock gates | at least 90% | 99.4% (10,838 of 10,903) | `make power-final` |
+| flops behind clock gates | at least 90% | 99.4% (10,871 of 10,936) | `make power-final` |
 | idle SRAM enables | only the input macro being written | passes | `make power-final` |
-| scan | four chains | 2,725 or 2,726 flops each, shifted through on the routed netlist | `make check-scan` |
+| scan | four chains | 2,734 flops each, shifted through on the routed netlist | `make check-scan` |
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
-| hand-off Liberty | never faster than the sign-off | passes: none of the 41 arcs at each corner is under the sign-off (worst margin 0.00010 ns, the slow `out_clk` early arrival) | `make check-views` |
+| hand-off Liberty | never faster than the sign-off | passes: none of the 41 arcs at each corner is under the sign-off (worst margin 0.00020 ns, the slow `out_clk` early arrival) | `make check-views` |
 | view pins and pinout | LEF, Liberty and netlist ports agree; pinout from the database equals `doc/pinout.csv` | pass | `make check-view-ports`, `make check-pinout-db` |
 | lowest cell supply | at least 1.08 V across the start and at steady full load | not met: 1.061 V across the start and 1.032 V at steady full load, at 1.25 times full load with 1.164 V at the pins; every trust check passes (`r14t`) | `make supply-transient`, `r14t`, open |
 
@@ -88,9 +87,9 @@ lane's join to the end of the run, idle over its whole run):
 
 | workload | standard cells (mW) | SRAM macros (mW) | I/O pads (mW) | total (mW) |
 |---|---|---|---|---|
-| full load | 65.73 | 0.26 | 0.49 | 66.48 |
-| partial load, every FFE lane, DFE lanes 0 to 5 | 48.97 | 0.26 | 0.49 | 49.71 |
-| idle | 2.70 | 0.01 | 0.26 | 2.97 |
+| full load | 65.69 | 0.26 | 0.49 | 66.44 |
+| partial load, every FFE lane, DFE lanes 0 to 5 | 48.91 | 0.26 | 0.49 | 49.66 |
+| idle | 2.74 | 0.01 | 0.26 | 3.01 |
 
 Partial load keeps all six FFE lanes on, and they draw about 42% of full
 load, so no gating of feedback lanes reaches 60% with that workload (run
@@ -153,35 +152,38 @@ views into another folder with `HANDOFF_SOURCE`.
 ## RTL freeze
 
 Release 1.1 froze the RTL at commit deef9b3. Release 1.2 changes it for the
-soft start and for the faults of design review rows F1 to F5 and E1 to E8,
-and is laid out
+soft start, for the faults of design review rows F1 to F5 and E1 to E8, and
+for a move setting taken from two profiles (commit 0c36efb), and is laid out
 again from it, with the outline derived from its own scan netlist
 (specification, sections *Floorplan* and *RTL freeze*). A later RTL change
 needs a reason from a report, a review row or a failing test.
 
 ## Open items
 
-Release 1.2 is not signed off: run `r14s` ends SIGNOFF FAIL on the
-electrical items of two macro pins, with mutants open. What is open, with its
-reason:
+Release 1.2 is not signed off: run `r15s` ends SIGNOFF FAIL on setup,
+antennas and electrical, with mutants open. What is open, with its reason:
 
-- Electrical: two input pins of the input buffer's macros are over the
-  Liberty slew limit (`u_inbuf/u_mem_1` `A_DIN[0]` 1.036 ns and
-  `u_inbuf/u_mem_3` `A_BIST_DIN[0]` 0.747 ns against 0.595 ns at slow). The
-  last antenna round put their diodes about 250 um from the pins, where the
-  input macros' pin channels have no room, behind `sg13g2_buf_1` drivers.
-  The repair rounds before it now keep macro pin diodes in place, which took
-  every macro output under its 64 fF. Two trials of a stage after the
-  antenna round did not close it: stronger drivers legalized in place moved
-  their neighbours, and the reroute left 10 antenna violations (`r14b`,
-  stopped); drivers widened only where they fit found room for
-  `sg13g2_buf_2` on one pin and nothing on the other. The items stand in
-  `signoff/pending`.
+- Setup, capacitance and one antenna net at the input macros (run record
+  *Release 1.2 layout*, section *Layout of the move-setting mend*). The
+  repair rounds after routing push cells out of the full rows beside the
+  input macros' pins. Legalization after the resize round moved a NOR of
+  the read path of `u_inbuf/u_mem_0` `A_DOUT[2]` 295 um, to below the macro,
+  which leaves setup at -0.222 ns (and the same path of `u_mem_2`). The
+  resize round's capacitance buffers on read nets of `u_mem_0` and `u_mem_1`
+  stand 240 um from the pins, and the last antenna round put a diode of
+  `u_mem_1` `A_DOUT[4]` 360 um away, so seven macro outputs carry 70 to
+  110 fF against 64 fF. The last antenna round also left one scan input
+  (`u_mbist`, Metal2 ratio 357.8 against 200) over the ratio after its three
+  rounds, each of which placed its diode 26 to 50 um away. The slew of two
+  macro inputs in `r14s` passes in this layout. A mend belongs in the
+  repair rounds (a bound on how far legalization may move a cell at the
+  input macros) and needs the flow from the resize round and the whole
+  sign-off again; it is not made. The items stand in `signoff/pending`.
 - Partial load with every FFE lane is 74.5% of full load against 60%
   (above). The specification's partial-load setting of release 1.0 (FFE
   lanes 2 and 3) gave 53.1% on release 1.1.
 - Mutants stay under their bar (77%, 23 of 30, against 85%, runs `bench1`
-  and `r14s`). The survivors are listed in `signoff/pending` with their
+  and `r15s`). The survivors are listed in `signoff/pending` with their
   causes; two output FIFO mutants need a bench part that drives the FIFO's
   fill, which is not written yet.
 - The lowest cell supply: the supply transient places the start from the
@@ -196,6 +198,15 @@ reason:
   the RTL, and it does not mark as undecided a request written within eight
   entries after a loss of lock, where the interface leaves the order free.
   No part writes one there untimed (`save_after_loss` times its request).
+- The bench part `profile_meet` tests a move setting mixed from two
+  profiles only while its requests fall where the RTL before the mend mixed
+  (3 to 21 cycles before the profile's results change), so a change of the
+  profile's length or of the SPI latency can leave it passing without
+  testing. While the model keeps two settings open, register reads and end
+  checks use one of them.
+- Relocation at the reset margin was measured on one channel (bench part
+  `margin_move`) at 12, 16 to 20 and 22 feedback lanes. The statement that it
+  holds at 12 to 17 lanes rests on those runs alone.
 - In release 1.1 the `clk` tree built from the gates up is 3.77 to 4.08 ns deep at slow,
   above the 3.5 ns aim, and its spread of 0.31 ns is above 0.3 ns (run
   record *Clock tree*). Timing, clock slew and port skew pass with it.
