@@ -468,7 +468,7 @@ LMS step grows with the number of feedback taps that adapt. Bench part
 to 20 lanes, the second watch segment at most 70 up to 17 lanes and up to 189
 at 18 and 19 against 256, one kept move that did not settle at 20 lanes, and
 6 restores in 256 runs at 22. The specification now bounds a build to 12 to
-17 lanes (section *RTL freeze*, and review row L1). The release is built at
+17 lanes (section *Sizes and margins*, and review row L1). The release is built at
 12, so neither the RTL nor the layout changes for it.
 
 Layout of the move-setting mend

@@ -29,7 +29,7 @@ waits for a centre-tap write, and a soft reset or a BIST start reaches the
 profile, also when its request meets the end of a profile. Each RTL mend has
 a bench part that failed before it. Builds are bounded to 12 to 17 feedback
 lanes, at which relocation at the reset margin holds (specification,
-section *RTL freeze*). Release 1.2 is laid out again from
+section *Sizes and margins*). Release 1.2 is laid out again from
 its RTL with the flow of release 1.1, whose repair rounds now keep macro pin
 diodes in place (run record *Release 1.2 layout*); the soft-start ECO on
 the release 1.1 database, which missed setup, recovery and clock slew, stays
