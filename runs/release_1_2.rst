@@ -577,3 +577,16 @@ Own checks of the same ``make signoff`` on the ``r15`` database and netlist:
        arrival) and its case fails on its 14 listed items; view ports and the
        pinout from the database pass (the table equals ``doc/pinout.csv``),
        and their cases fail
+   * - ``make supply-transient``, ``-case``
+     - run ``r15t``: every trust check passes (lumped step 34.8 mV against
+       35.1 mV, first steady edge 0.1318 nC of flops against 0.136 nC, joins
+       at 0.68 to 1.39 of their share) and the target is not met:
+       ``TRANSIENT target 1.08 V: lock 1.0564 V, steady 1.0349 V, not met``
+       (``r14t``: 1.0605 V and 1.0324 V); steps 7.88 mA at the run start and
+       2.82 to 5.74 mA at the joins; the case fails its five bad inputs
+
+The ``make signoff`` process ran to its end this time and closed with
+``make signoff: failed: signoff power-final``: the sign-off's verdict above
+and the partial-load ratio. Its transient harness took 58 minutes to build,
+most of it in one 24 MB C++ file of the model and bench, against 19 minutes
+for ``r14t``.

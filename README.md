@@ -79,7 +79,7 @@ and netlist within the same `make signoff`.
 | reset states | no control output unknown | none in 8,394 checks, RTL and routed netlist | `make check-reset-states` |
 | hand-off Liberty | never faster than the sign-off | passes: none of the 41 arcs at each corner is under the sign-off (worst margin 0.00020 ns, the slow `out_clk` early arrival) | `make check-views` |
 | view pins and pinout | LEF, Liberty and netlist ports agree; pinout from the database equals `doc/pinout.csv` | pass | `make check-view-ports`, `make check-pinout-db` |
-| lowest cell supply | at least 1.08 V across the start and at steady full load | not met: 1.061 V across the start and 1.032 V at steady full load, at 1.25 times full load with 1.164 V at the pins; every trust check passes (`r14t`) | `make supply-transient`, `r14t`, open |
+| lowest cell supply | at least 1.08 V across the start and at steady full load | not met: 1.056 V across the start and 1.035 V at steady full load, at 1.25 times full load with 1.164 V at the pins; every trust check passes (`r15t`) | `make supply-transient`, `r15t`, open |
 
 Power of the three workloads on the routed netlist with its SPEF at the
 typical corner (`make power-final`; full and partial load from the last
@@ -187,7 +187,8 @@ antennas and electrical, with mutants open. What is open, with its reason:
   causes; two output FIFO mutants need a bench part that drives the FIFO's
   fill, which is not written yet.
 - The lowest cell supply: the supply transient places the start from the
-  testbench's joins. On release 1.2 it gives 1.061 V across the start and 1.032 V over steady full load (run `r14t`) against 1.08 V.
+  testbench's joins. On release 1.2 it gives 1.056 V across the start and
+  1.035 V over steady full load (run `r15t`) against 1.08 V.
   The soft start cuts the 28.3 mA step of release 1.1 into steps of 2.8 to
   7.9 mA, and the lowest supply now comes from the clock-edge bursts as the
   draw climbs and at steady full load. Damped decap and clock offsets
